@@ -1,0 +1,351 @@
+Brubru-LL specification
+=======================
+
+Brubru-LL is the logical layer of a two-port USB4 host controller. It connects four PHY
+lanes, running at Gen 3 (20 Gbit/s, 32-bit words at 625 MHz) or Gen 2 (10 Gbit/s, 32-bit
+words at 312.5 MHz), to the transport layer. Port 0 bonds lanes 0 and 1, and port 1 bonds
+lanes 2 and 3. Each port moves payload to and from the transport layer on a 64-bit
+valid/ready bus clocked by ``core_clk`` (1.0625 GHz).
+
+The block is built as one hardened lane partition, ``brubru_lane``, placed four times
+(``u_lane0`` to ``u_lane3``, lane 0 north), and a top level, ``brubru_ll``, that holds the
+deskew buffers, the FEC decoders, the port logic and the register file. The ports and
+registers are listed in the interface document (doc/interface.rst). This document defines
+the line format, the units and their pipeline, clocking, resets, the floorplan and the
+budgets.
+
+Line format
+-----------
+
+Entries
+~~~~~~~
+
+Both levels move data in 66-bit entries. An entry is 64 data bits and a 2-bit tag.
+
+=========  ======  =====================================================
+Tag        Name    Meaning
+=========  ======  =====================================================
+``2'b01``  data    the 64 bits are payload, or FEC parity in entry 23
+``2'b10``  control the 64 bits are an ordered set or an idle entry
+``2'b00``  marker  inside the lane only: the elastic buffer's SKIP marker
+``2'b11``  --      never sent; received only through a line error
+=========  ======  =====================================================
+
+Data byte *k* of an entry is ``data[8k+7:8k]``. Bit 0 of an entry goes first on the line.
+
+Blocks
+~~~~~~
+
+At Gen 3 a block is 132 bits, a 4-bit header and two entries. At Gen 2 a block is 66
+bits, a 2-bit header and one entry. Counting line bits from 0 in time order:
+
+======  ========================  ===================================
+Rate    Bits                      Field
+======  ========================  ===================================
+Gen 3   0, 1                      tag of entry 0 (bit 0 is ``tag[0]``)
+Gen 3   2, 3                      tag of entry 1
+Gen 3   4 to 67                   data of entry 0 (bit 4 is ``data[0]``)
+Gen 3   68 to 131                 data of entry 1
+Gen 2   0, 1                      tag of the entry
+Gen 2   2 to 65                   data of the entry
+======  ========================  ===================================
+
+Each entry is typed on its own, so a Gen 3 block may hold one data and one control entry.
+A header is valid when every 2-bit tag in it is ``01`` or ``10``. Inverting the line
+polarity keeps a valid header valid, so polarity is found from the SYNC ordered set.
+
+PHY words
+~~~~~~~~~
+
+``phy_rx_data[0]`` is the earliest bit of a received word, and ``phy_tx_data[0]`` the
+earliest bit of a transmitted word. A received word counts only while ``phy_rx_valid`` is
+high. The transmitter sends one word in every ``tx_clk`` cycle, and ``phy_tx_idle`` high
+asks the PHY for electrical idle, when the word is ignored. A Gen 3 block boundary moves by
+4 bits a word and repeats every 33 words; a Gen 2 boundary moves by 2 bits and repeats
+every 33 words as well.
+
+Ordered sets
+~~~~~~~~~~~~
+
+Ordered sets are control entries that are never scrambled. At Gen 3 an ordered set block
+carries the same 64 bits in both entries. Every byte of the entry holds the set's code,
+except where the table says otherwise.
+
+==========  ======  ===========================================================
+Set         Code    Other bytes
+==========  ======  ===========================================================
+SYNC        0xE1    none
+SLOS1       0x4B    none
+SLOS2       0x2D    none
+TS1         0x1E    byte 1 is ``{7'b0, lane}``, the sender's lane within its port
+TS2         0x3C    byte 1 is ``{7'b0, lane}``
+SKIP        0x99    none
+SKIP_END    0x78    bytes 2 to 4 are the seed, ``{1'b0, seed[22:0]}``, byte 2 lowest
+==========  ======  ===========================================================
+
+A receiver recognizes a set by byte counts, so that one bit error doesn't hide it. An
+entry is a SYNC, SLOS1, SLOS2, TS1, TS2 or SKIP when at least 6 of its bytes that hold the
+code (bytes 0 and 2 to 7 for TS1 and TS2, all 8 otherwise) equal that code. It is a
+SKIP_END when at least 4 of bytes 0, 1, 5, 6 and 7 equal 0x78. Tags are not used to
+recognize a set.
+
+Idle entries
+~~~~~~~~~~~~
+
+An idle entry is a control entry inside an FEC block whose 64 data bits are zero before
+scrambling (apart from parity in entry 23). A transmitter fills every slot that has no
+payload with an idle entry, and a receiver drops every control entry that it finds inside
+an FEC block. A port word is therefore never held back to complete a symbol.
+
+Scrambling
+~~~~~~~~~~
+
+The data bits of every entry of an FEC block are scrambled. Tags, ordered sets and
+training blocks are not. The scrambler is a 23-bit Fibonacci LFSR with the polynomial
+x^23 + x^21 + x^16 + x^8 + x^5 + x^2 + 1. With state ``s[22:0]``, one step outputs
+``s[22]`` and shifts in ``s[22] ^ s[20] ^ s[15] ^ s[7] ^ s[4] ^ s[1]`` at ``s[0]``. Data bit
+*i* of a scrambled entry is XORed with the output of step *i*, so each scrambled entry
+advances the LFSR by 64 steps. Entries that are not scrambled don't advance it.
+
+The transmitter starts the LFSR at ``23'h7FFFFF`` when it enters the data state, and each
+SKIP_END carries the state that will scramble the next entry. The descrambler loads the
+seed of the first SKIP_END after it is enabled and is then in step. In step, it runs on
+and compares each SKIP_END's seed with its own state. It reloads only when two SKIP_ENDs in
+a row disagree with it, so one bit error in a seed costs nothing. Each disagreement raises
+``core_sts_seed_mismatch`` for one cycle.
+
+FEC blocks
+~~~~~~~~~~
+
+An FEC block is 24 entries, E0 to E23, which is twelve 132-bit symbols at Gen 3 or 24
+blocks at Gen 2. Its 198 code bytes are the 192 data bytes and six tag bytes. Tag byte *t*
+(0 to 5) holds the tags of entries 4t to 4t+3, with the tag of entry 4t+m in bits
+2m+1:2m.
+
+Two interleaved codewords protect the block. Codeword *c* (0 or 1) holds the data bytes
+*k* with *k* mod 2 = *c*, in order of entry and then byte (96 bytes), followed by the tag
+bytes *t* with *t* mod 2 = *c* in order (3 bytes). Byte *n* of the codeword (0 to 98) is the
+coefficient of x^(98-n). Each codeword is RS(99,97) over GF(2^8) with the field polynomial
+x^8 + x^4 + x^3 + x^2 + 1 and alpha = 0x02, so a valid codeword has C(1) = 0 and
+C(alpha) = 0.
+
+The parity bytes are bytes 4 to 7 of E23. Byte 4 and byte 6 are codeword 0's bytes 94 and
+95, and byte 5 and byte 7 are codeword 1's. The transmitter sends E23 with those bytes zero
+to its encoder, which fills them. Entry 23 has 4 payload bytes, so a lane carries 188
+payload bytes in a block.
+
+The decoder computes S0 = C(1) and S1 = C(alpha) for each codeword. Both zero means no
+error. Both nonzero, with log_alpha(S1/S0) = L at most 98, means one byte error of value S0
+at byte 98 - L, which is corrected. Any other case makes the codeword uncorrectable, and
+the block is then dropped whole.
+
+SKIP ordered sets and the schedule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A SKIP ordered set is one or more SKIP blocks followed by one SKIP_END block. A transmitter
+sends two SKIP blocks. A retimer on the link may add or remove SKIP blocks, but keeps at
+least one. SKIP ordered sets stand only between FEC blocks: one before block 0, and then
+one after every 16th block, on both lanes of a port at the same block number. In a port's
+capacity, the SKIP ordered sets take 3 blocks in every 16 FEC blocks, which is 6 entries
+in 390 at Gen 3 and 3 entries in 387 at Gen 2.
+
+Striping across a port
+~~~~~~~~~~~~~~~~~~~~~~
+
+A bonded port sends both lanes' FEC blocks in step: block *k* of lane A and block *k* of
+lane B together, where lane A is the port's lower-numbered lane on the sending side. The
+slots of a block pair are taken in the order (A, E0), (B, E0), (A, E1), (B, E1) and so on.
+Port words fill the slots in that order, each slot holding one word or an idle entry. The
+two E23 slots together carry one port word, bytes 0 to 3 in lane A's E23 and bytes 4 to 7
+in lane B's, or they are both idle. A bonded block pair therefore carries at most 47 port
+words.
+
+In single-lane operation a port uses one lane, and its E23 never carries payload, so
+every block starts on a port word boundary and a lost block shifts nothing. It carries at
+most 23 port words.
+
+The receiver takes the slots in the same order. It learns the sender's lane numbers from
+the TS1 and TS2 ordered sets, and swaps its two lanes when the partner's lane 0 arrives on
+its upper lane (lane reversal).
+
+Lane initialization
+-------------------
+
+Each lane partition runs its own initialization state machine on ``core_clk``, because the
+recovered receive clock can stop when the lane has no signal. The state is sent to the
+transmit side as a 3-bit Gray-coded level, on a cycle in which each step changes one bit.
+
+=======  ========  ===========================================================
+Code     State     Transmitter sends
+=======  ========  ===========================================================
+``000``  IDLE      electrical idle
+``001``  SLOS1     SYNC then three SLOS1 blocks, repeated
+``011``  SLOS2     SYNC then three SLOS2 blocks, repeated
+``010``  TS1       SYNC then three TS1 blocks, repeated
+``110``  TS2       SYNC then three TS2 blocks, repeated
+``111``  DATA      SKIP ordered sets and FEC blocks from the transmit FIFO
+``101``  QUIET_A   electrical idle, on the way from DATA to IDLE
+``100``  QUIET_B   electrical idle, on the way to IDLE
+=======  ========  ===========================================================
+
+Normal training:
+
+#. IDLE holds electrical idle for the warm-reset time, then waits for
+   ``core_ctl_enable`` and a synchronized ``phy_rx_signal``, and enters SLOS1.
+#. SLOS1 enters SLOS2 once the receiver has block lock.
+#. SLOS2 enters TS1 once the receiver has seen 8 blocks of SLOS2, TS1 or TS2 since lock.
+#. TS1 enters TS2 once the receiver has seen 8 TS1 or TS2 blocks.
+#. TS2 raises ``core_sts_train_done`` once the receiver has seen 8 TS2 blocks and the
+   lane has sent TS2 for at least the TS2 hold time since then. It enters DATA in the
+   first cycle in which ``core_ctl_data_go`` is high as well. The top raises
+   ``core_ctl_data_go`` on both lanes of a bonded port in the same cycle, once both
+   lanes have raised ``core_sts_train_done``.
+
+Retraining returns to IDLE along the code cycle, through codes that send electrical
+idle or the set of an earlier state, never a later one: SLOS1 and TS1 step straight to
+IDLE, SLOS2 goes through SLOS1, TS2 through QUIET_B, and DATA through QUIET_A and QUIET_B.
+Each code is held for at least 4 cycles. A lane retrains, and raises ``core_sts_retrain``
+for one cycle, on any of these:
+
+* loss of block lock after SLOS1,
+* ``phy_rx_signal`` low, or the receive clock stopped (no activity for 64 core cycles),
+* ``core_ctl_retrain`` high, or ``core_ctl_enable`` low,
+* a training state lasting longer than the training time-out,
+* a reset of the lane's receive or transmit domain.
+
+======================  ==================  ======================
+Timer (core cycles)     Normal              ``core_ctl_short_timers``
+======================  ==================  ======================
+warm-reset time         16,384              256
+TS2 hold time           1,024               1,024
+training time-out       262,144             8,192
+======================  ==================  ======================
+
+Receive path
+------------
+
+In each partition, west to east:
+
+=====  =====  ==========================  ==================================================
+Stage  Clock  Unit                        Work
+=====  =====  ==========================  ==================================================
+1      rx     PHY input register          capture ``phy_rx_data``, ``phy_rx_valid``
+2, 3   rx     ``lane_rx_aligner``         header search, bit slip, polarity, lock, gearbox
+4      rx     ``lane_descrambler``        framing, SKIP recognition, descrambling
+5      rx     ``lane_rx_elastic_buffer``  write the entry or the SKIP marker, Gray pointer
+sync   core   same unit, read side        two-flop Gray synchronizer, read, ``core_rx_*``
+=====  =====  ==========================  ==================================================
+
+Block lock
+~~~~~~~~~~
+
+The aligner tries one bit offset at a time. At an offset, it checks each block's header.
+An invalid header slips the offset by one bit. Eight valid headers in a row give header
+lock, and a SYNC block (or an inverted one, which sets the polarity flag) within the next
+16 blocks gives block lock. Otherwise it slips. Once polarity is set, all received bits
+are inverted before use. Block lock is lost when 16 of any 64 consecutive blocks have an
+invalid header, and the lane then retrains. Block lock, polarity and the counts of
+received training blocks cross to ``core_clk`` as synchronized levels, each one monotonic
+until lock is lost.
+
+Framing and the elastic buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The receive side starts framing at the first SKIP_END after it is enabled by the TS2
+state. From there it counts entries in blocks of 24. At each block boundary, an entry that
+is a SKIP or SKIP_END is part of a SKIP ordered set, and anything else starts the next FEC
+block. SKIP entries are dropped. At each SKIP_END the write side puts one marker entry
+(tag ``2'b00``, data ``64'hA55A_5AA5_C33C_3CC3``) into the elastic buffer in place of the
+SKIP ordered set, and every entry of an FEC block is written as received, after
+descrambling.
+
+The read side takes an entry as soon as the buffer is not empty and the top is ready. It
+never sends a marker to the top. It counts entries in blocks of 24, restarting at each
+marker, and flags the first entry of a block with ``core_rx_block_start``, and the first
+entry after a marker with ``core_rx_after_skip`` as well.
+
+When an entry arrives and the buffer is full, the write side counts an overflow, raises
+``core_sts_rx_overflow`` in the core domain and drops everything up to the next SKIP
+ordered set. Its marker then restarts the count, so the top sees a short block, which it
+drops whole, followed by a block that starts on a marker.
+
+The buffer's depth is ``FIFO_DEPTH`` entries, 16 by default, and must be even. Its pointers
+count modulo 2 x ``FIFO_DEPTH`` in a cyclic code in which every step changes one bit.
+
+Deskew, FEC and merge in the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each lane, ``deskew_buffer`` writes the entries of each FEC block into the lane's
+64-word SRAM (the tags into a flop sideband) and numbers the blocks from the first marker.
+``fec_decoder`` accumulates the syndromes as entries are written and finds the error
+locations and values when the block ends. Each lane keeps a queue of three decode results
+(locations, values and the block's start address) indexed by block number. A port reads
+block *k* of both lanes together only when both are complete, corrects each entry on read,
+and ``port_merge`` drops control entries and packs the payload onto ``portN_rx_*`` in slot
+order. When a lane's SRAM cannot take another entry, the top drops that lane's
+``core_rx_ready`` and the elastic buffer holds entries.
+
+A short block, an uncorrectable block or an elastic-buffer overflow makes the port drop
+the affected block whole, count it as uncorrectable and set sticky status. After an
+overflow or a short block, the port discards the queued blocks of both lanes and starts
+again, on both lanes, at the next block that follows a marker. Blocks lost that way are
+missing from the port bus, and no later block is merged with a block of another number.
+
+Transmit path
+-------------
+
+``port_stripe`` takes port words, fills the slots of each block pair in slot order, fills
+the rest with idle entries and sends both lanes' entries to the partitions in step. In
+each partition, ``lane_fec_encoder`` fills the parity bytes of E23 on ``core_clk``, the
+transmit FIFO's write side adds the SKIP ordered sets on the schedule, and on ``tx_clk``
+the read side fills in the seed, ``lane_scrambler`` scrambles and the gearbox packs blocks
+into 32-bit words.
+
+The lane grants the top one credit for each cycle in which ``core_tx_ready`` is high, and
+the top sends at most one entry for each credit, with ``core_tx_valid``. The lane keeps the
+FIFO at a fill target derived from the worst pointer round trip, so that it never runs dry
+inside an FEC block. The write side holds ``core_tx_ready`` low during the slots of each
+SKIP ordered set, so a SKIP never delays an entry that was already accepted. A FIFO that
+runs dry inside the data state raises ``core_sts_tx_underrun`` and sends idle entries.
+
+Clocking
+--------
+
+=================  ==========================  ===========  ===============================
+Clock              Source                      Period       Reaches
+=================  ==========================  ===========  ===============================
+``core_clk``       router PLL                  0.941 ns     top and every partition
+``rx_clk0`` to 3   PHY clock recovery          1.6 ns       its partition's receive side
+``tx_clk0`` to 3   PHY transmit PLL            1.6 ns       its partition's transmit side
+``cfg_clk``        always-on domain            10 ns        register port
+=================  ==========================  ===========  ===============================
+
+The lane clocks run at 3.2 ns at Gen 2. All clocks are asynchronous to one another. Only
+Gray pointers, synchronized levels, FIFO storage qualified by a synchronized pointer and
+the register handshake cross between domains.
+
+Resets
+------
+
+Every domain has its own active-low reset input. Each is synchronized into the domains
+that it resets by ``reset_sync``, two flops that synchronize both the assertion and the
+release, with a ``test_mode`` bypass. Functional flops use the synchronized reset on
+their D input. A reset must be held for at least 16 cycles of the slowest clock that it
+resets.
+
+``lane_rx_elastic_buffer`` and the transmit FIFO are emptied whenever their lane leaves
+the data state, by levels from the initialization state machine, so a reset of one side
+alone never leaves a pointer that the other side misreads.
+
+===============  ====================================================================
+Reset            What it resets
+===============  ====================================================================
+``core_rst_n``   all core-domain logic of the top and the partitions, and through it
+                 every lane's receive and transmit side. Every lane goes to IDLE. The
+                 register port answers every request at once with ``reg_error`` set.
+``rx_rst_nN``    lane N's receive side. The lane retrains, its port's link goes down and
+                 the port's receive bus stops.
+``tx_rst_nN``    lane N's transmit side. The lane retrains, its port's link goes down and
+                 the port's transmit bus stops accepting words.
+``cfg_rst_n``    the ``cfg_clk`` side of the register port. Registers keep their values.
+===============  ====================================================================
