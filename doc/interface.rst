@@ -3,7 +3,7 @@ Brubru-LL interface
 
 This is what you see at the ports and registers of ``brubru_ll``, and at the ports of the
 lane partition ``brubru_lane``. The line format, training and the block's internals are
-in the specification (doc/specification.rst).
+in the Brubru-LL specification.
 
 Top ports
 ---------

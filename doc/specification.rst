@@ -10,7 +10,7 @@ valid/ready bus clocked by ``core_clk`` (1.0625 GHz).
 The block is built as one hardened lane partition, ``brubru_lane``, placed four times
 (``u_lane0`` to ``u_lane3``, lane 0 north), and a top level, ``brubru_ll``, that holds the
 deskew buffers, the FEC decoders, the port logic and the register file. The ports and
-registers are listed in the interface document (doc/interface.rst). This document defines
+registers are listed in the Brubru-LL interface document. This document defines
 the line format, the units and their pipeline, clocking, resets, the floorplan and the
 budgets.
 
