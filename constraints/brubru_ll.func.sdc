@@ -1,0 +1,66 @@
+# Logical layer top, functional mode
+
+# Core clock
+create_clock -name core_clk -period 941 [get_ports core_clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+
+# Lane clocks
+foreach lane {0 1 2 3} {
+  create_clock -name rx_clk$lane -period 1600 [get_ports rx_clk$lane]
+  create_clock -name tx_clk$lane -period 1600 [get_ports tx_clk$lane]
+}
+set_clock_uncertainty -setup 50 [get_clocks {rx_clk* tx_clk*}]
+
+# Register clock
+create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
+set_clock_uncertainty -setup 300 [get_clocks cfg_clk]
+
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# Hold scan shift and the reset bypass off, as they are in mission mode
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Derates, with the SRAM's typical-only view taken twice as wide
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_64x64]
+
+# Port budgets
+source /opt/signoff/sdc.tcl
+
+# PHY lanes, each against its own lane clock
+foreach lane {0 1 2 3} {
+  set rx_inputs [get_ports "phy_rx_data$lane\[*\] phy_rx_valid$lane"]
+  set rx_outside [at_mean_arrival rx_clk$lane]
+  set_input_delay {*}$rx_outside -max 640 $rx_inputs
+  set_input_delay {*}$rx_outside -min 0 $rx_inputs
+
+  set tx_outputs [get_ports "phy_tx_data$lane\[*\] phy_tx_idle$lane phy_rate$lane"]
+  set tx_outside [at_mean_arrival tx_clk$lane]
+  set_output_delay {*}$tx_outside -max 640 $tx_outputs
+  set_output_delay {*}$tx_outside -min 0 $tx_outputs
+}
+
+# Port buses
+set bus_inputs [get_ports {port*_rx_ready port*_tx_data[*] port*_tx_valid}]
+set bus_outputs [get_ports {port*_rx_data[*] port*_rx_valid port*_tx_ready port*_link_up}]
+set core_outside [at_mean_arrival core_clk]
+set_input_delay {*}$core_outside -max 470 $bus_inputs
+set_input_delay {*}$core_outside -min 0 $bus_inputs
+set_output_delay {*}$core_outside -max 470 $bus_outputs
+set_output_delay {*}$core_outside -min 0 $bus_outputs
+
+# Register port
+set reg_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set reg_outputs [get_ports {reg_ack reg_error reg_rdata[*]}]
+set cfg_outside [at_mean_arrival cfg_clk]
+set_input_delay {*}$cfg_outside -max 4000 $reg_inputs
+set_input_delay {*}$cfg_outside -min 0 $reg_inputs
+set_output_delay {*}$cfg_outside -max 4000 $reg_outputs
+set_output_delay {*}$cfg_outside -min 0 $reg_outputs

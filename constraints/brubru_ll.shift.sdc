@@ -1,0 +1,31 @@
+# Logical layer top, scan shift
+
+# Scan clock on every clock port, because the tester drives all of them from one source
+set clock_ports [get_ports {core_clk cfg_clk rx_clk* tx_clk*}]
+create_clock -name scan_clk -period 10000 $clock_ports
+
+set_clock_uncertainty -setup 300 [get_clocks scan_clk]
+set_clock_uncertainty -hold 10 [get_clocks scan_clk]
+
+# Hold the chains in shift and the reset synchronizers bypassed for the whole mode
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Derates, with the SRAM's typical-only view taken twice as wide
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_64x64]
+
+# Port budgets
+source /opt/signoff/sdc.tcl
+
+set scan_outside [at_mean_arrival scan_clk]
+set_input_delay {*}$scan_outside -max 4000 [all_inputs -no_clocks]
+set_input_delay {*}$scan_outside -min 0 [all_inputs -no_clocks]
+set_output_delay {*}$scan_outside -max 4000 [all_outputs]
+set_output_delay {*}$scan_outside -min 0 [all_outputs]

@@ -1,0 +1,58 @@
+{
+  "top": "brubru_ll",
+  "files": [
+    "rtl/brubru_pkg.sv",
+    "rtl/fifo_pointer_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/reset_sync.sv",
+    "rtl/sync_level.sv",
+    "rtl/sync_gray.sv",
+    "rtl/lane_rx_aligner.sv",
+    "rtl/lane_descrambler.sv",
+    "rtl/lane_rx_monitor.sv",
+    "rtl/lane_rx_elastic_buffer.sv",
+    "rtl/brubru_lane.sv",
+    "rtl/deskew_ram.sv",
+    "rtl/brubru_ll.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 0.941, "target_ns": 0.941},
+    {"port": "rx_clk0", "period_ns": 1.6, "target_ns": 1.6},
+    {"port": "rx_clk1", "period_ns": 1.6, "target_ns": 1.6},
+    {"port": "rx_clk2", "period_ns": 1.6, "target_ns": 1.6},
+    {"port": "rx_clk3", "period_ns": 1.6, "target_ns": 1.6},
+    {"port": "tx_clk0", "period_ns": 1.6, "target_ns": 1.6},
+    {"port": "tx_clk1", "period_ns": 1.6, "target_ns": 1.6},
+    {"port": "tx_clk2", "period_ns": 1.6, "target_ns": 1.6},
+    {"port": "tx_clk3", "period_ns": 1.6, "target_ns": 1.6},
+    {"port": "cfg_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "cfg_rst_n", "active": "low"},
+    {"port": "rx_rst_n0", "active": "low"},
+    {"port": "rx_rst_n1", "active": "low"},
+    {"port": "rx_rst_n2", "active": "low"},
+    {"port": "rx_rst_n3", "active": "low"},
+    {"port": "tx_rst_n0", "active": "low"},
+    {"port": "tx_rst_n1", "active": "low"},
+    {"port": "tx_rst_n2", "active": "low"},
+    {"port": "tx_rst_n3", "active": "low"}
+  ],
+  "bench": {
+    "top": "brubru_tb",
+    "files": ["tb/brubru_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": null,
+  "platform": "asap7",
+  "flow": {"config": null, "sdc": ["constraints/brubru_ll.func.sdc"]},
+  "macros": ["fakeregfile_64x64", "brubru_lane"],
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}

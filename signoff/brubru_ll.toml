@@ -1,0 +1,51 @@
+# Top-level sign-off
+include = "signoff/brubru_ll.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/brubru_ll/synth.v"
+def = "build/brubru_ll/final.def"
+gds = "build/brubru_ll/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/brubru_ll.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/brubru_ll.shift.sdc"]
+
+# Drivers and loads at every pin
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# Scan shift budgets for the tester
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# Deskew SRAM, with a model written from its LEF and Liberty pins
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+model = ["macros/fakeregfile_64x64.sv"]
+
+# Hardened lane partition
+[[macro]]
+name = "brubru_lane"
+lef = "build/brubru_lane/abstract/brubru_lane.lef"
+gds = "build/brubru_lane/final.gds"
+lib = { slow = "build/brubru_lane/abstract/brubru_lane_slow.lib", typical = "build/brubru_lane/abstract/brubru_lane_typical.lib", fast = "build/brubru_lane/abstract/brubru_lane_fast.lib" }
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
