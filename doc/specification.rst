@@ -239,6 +239,12 @@ sync   core   same unit, read side        two-flop Gray synchronizer, read, ``co
 Block lock
 ~~~~~~~~~~
 
+The aligner follows the 128b/132b receiver practice described in "USB3-PIPE at 10Gbps:
+SuperSpeedPlus on a second-hand Kintex UltraScale+ card" (Enjoy-Digital), sections on
+128b/132b coding and on simulation first: a header search that locks on SYNC ordered sets,
+a warm reset on loss of block lock, and tests through a channel model that slips bits,
+inverts polarity, corrupts headers and resizes SKIP ordered sets.
+
 The aligner tries one bit offset at a time. At an offset, it checks each block's header.
 An invalid header slips the offset by one bit. Eight valid headers in a row give header
 lock, and a SYNC block (or an inverted one, which sets the polarity flag) within the next
