@@ -1,0 +1,157 @@
+# Brubru-LL build
+
+BUILD     ?= build
+THREADS   ?= 8
+TOOLS_DIR ?= tools
+FLOW_HOME ?= /opt/orfs/flow
+LEVELS    := brubru_lane brubru_ll
+STAGES    := synth floorplan power scan global place
+
+.DELETE_ON_ERROR:
+.SECONDARY:
+.PHONY: all flow images ci-flow ci-eqcheck FORCE
+
+all: flow
+
+include $(TOOLS_DIR)/tools.mk
+-include mk/*.mk
+
+# Kit views
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR      := $(PLATFORM_DIR)/lef
+
+corner_libs = $(foreach vt,$(2), \
+	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+
+SYNTH_LIBS := $(call corner_libs,SS,RVT LVT)
+PNR_LIBS   := $(call corner_libs,SS,RVT LVT SLVT)
+VIEW_LIBS_slow    := $(PNR_LIBS)
+VIEW_LIBS_typical := $(call corner_libs,TT,RVT LVT SLVT)
+VIEW_LIBS_fast    := $(call corner_libs,FF,RVT LVT SLVT)
+RAM_LIB    := $(LIB_DIR)/fakeregfile_64x64.lib
+KIT_LEFS   := $(LEF_DIR)/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(LEF_DIR)/fakeregfile_64x64.lef
+
+# DFFHQx4 has no scan twin, and scan flops come in after the floorplan
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* ICGx*DC*
+
+# Design inputs
+RTL_FILES ?= $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)) $(wildcard macros/*.sv)
+SDC_brubru_lane ?= constraints/brubru_lane.func.sdc
+SDC_brubru_ll   ?= constraints/brubru_ll.func.sdc
+SDC_READ_DIR    ?= /opt/signoff
+
+BOXES_brubru_lane := fakeregfile_64x64
+BOXES_brubru_ll   := fakeregfile_64x64 brubru_lane
+
+LANE_ABSTRACT := $(BUILD)/brubru_lane/abstract/views.done
+LEFS_brubru_lane       := $(KIT_LEFS)
+LEFS_brubru_ll         := $(KIT_LEFS) $(BUILD)/brubru_lane/abstract/brubru_lane.lef
+MACRO_LIBS_brubru_lane := $(RAM_LIB)
+MACRO_LIBS_brubru_ll   := $(RAM_LIB) $(BUILD)/brubru_lane/abstract/brubru_lane_slow.lib
+
+FLOORPLAN_brubru_lane := flow/floorplan_lane.tcl
+FLOORPLAN_brubru_ll   := flow/floorplan_top.tcl
+POWER_brubru_lane     := flow/power_lane.tcl
+POWER_brubru_ll       := flow/power_top.tcl
+
+export PLATFORM_DIR THREADS PNR_LIBS DONT_USE HOOK_FLOORPLAN HOOK_GLOBAL HOOK_PLACE
+
+# Environment of one level's steps
+level_env = LEVEL=$(1) BUILD_DIR=$(or $(2),$(BUILD))/$(1) SDC='$(SDC_$(1))' \
+	LEFS='$(LEFS_$(1))' MACRO_LIBS='$(MACRO_LIBS_$(1))'
+
+# A stage runs only when the hash of its inputs, the key of the stage before included, differs from the
+# key that it last ran with. Content decides, not dates, because the build folder outlives checkouts.
+define run_stage
+	@mkdir -p $(@D)
+	@key=$$({ echo '$(strip $(2))'; sha256sum $(1); } | sha256sum | cut -d' ' -f1); \
+	if [ -f $@ ] && [ "$$key" = "$$(cat $@.key 2>/dev/null)" ]; then \
+	  echo "$(3): $(4) up to date"; \
+	else \
+	  echo "$(3): $(4)"; rm -f $@.key; \
+	  $(5) && echo $$key > $@.key; \
+	fi
+endef
+
+# Synthesis
+$(BUILD)/%/synth.v: FORCE
+	$(call run_stage,$(RTL_FILES) $(SDC_$*) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk, \
+	  $(SYNTH_LIBS) $(DONT_USE) $(BOXES_$*),synthesis,$*, \
+	  rm -rf $(@D)/stages; \
+	  DESIGN=$* OUT_DIR=$(@D) RTL_INCLUDE=rtl RTL_FILES='$(RTL_FILES)' SDC=$(SDC_$*) SDC_READ_DIR=$(SDC_READ_DIR) \
+	  SYNTH_LIBS='$(SYNTH_LIBS)' MACRO_LIBS='$(RAM_LIB)' BLACKBOXES='$(BOXES_$*)' \
+	  $(call run_synth,$(@D)/synth.log) && grep -h FLOW-040 $(@D)/synth.log)
+
+# Floorplan, power grid, scan flops, global placement with scan stitching, detailed placement
+$(BUILD)/%/floorplan.odb: $(BUILD)/%/synth.v FORCE
+	$(call run_stage,$<.key flow/common.tcl $(FLOORPLAN_$*) $(if $(filter brubru_ll,$*),$(LANE_ABSTRACT).key),,floorplan,$*, \
+	  $(call level_env,$*) $(call run_pnr,$(FLOORPLAN_$*),$(@D)/floorplan.log))
+
+$(BUILD)/brubru_ll/floorplan.odb: $(LANE_ABSTRACT)
+
+$(BUILD)/%/power.odb: $(BUILD)/%/floorplan.odb FORCE
+	$(call run_stage,$<.key $(POWER_$*),,power grid,$*, \
+	  $(call level_env,$*) $(call run_pnr,$(POWER_$*),$(@D)/power.log))
+
+$(BUILD)/%/scan.odb: $(BUILD)/%/power.odb FORCE
+	$(call run_stage,$<.key flow/scan_swap.tcl,,scan flops,$*, \
+	  $(call level_env,$*) $(call run_pnr,flow/scan_swap.tcl,$(@D)/scan.log))
+
+$(BUILD)/%/global.odb: $(BUILD)/%/scan.odb FORCE
+	$(call run_stage,$<.key flow/global_place.tcl,,global placement,$*, \
+	  $(call level_env,$*) $(call run_pnr,flow/global_place.tcl,$(@D)/global.log))
+
+$(BUILD)/%/place.odb: $(BUILD)/%/global.odb FORCE
+	$(call run_stage,$<.key flow/place.tcl,,detailed placement,$*, \
+	  $(call level_env,$*) $(call run_pnr,flow/place.tcl,$(@D)/place.log))
+
+# Partition views for the top, one session a corner
+$(LANE_ABSTRACT): $(BUILD)/brubru_lane/place.odb FORCE
+	$(call run_stage,$<.key flow/abstract.tcl,$(VIEW_LIBS_typical) $(VIEW_LIBS_fast),partition views,brubru_lane, \
+	  $(foreach corner,slow typical fast,$(call level_env,brubru_lane) CORNER=$(corner) PNR_LIBS='$(VIEW_LIBS_$(corner))' \
+	    $(call run_pnr,flow/abstract.tcl,$(BUILD)/brubru_lane/abstract_$(corner).log) &&) touch $@)
+
+# Named targets
+$(foreach level,$(LEVELS),$(foreach stage,$(STAGES), \
+	$(eval .PHONY: $(level)-$(stage)) \
+	$(eval $(level)-$(stage): $(BUILD)/$(level)/$(if $(filter synth,$(stage)),synth.v,$(stage).odb))))
+
+flow: brubru_lane-place brubru_ll-place
+
+# Pictures of the placed levels, drawn by OpenROAD from the DEF (the router draws none)
+IMAGE_DIR ?= doc/layout
+IMAGE_RESOLUTION_brubru_lane := 0.05
+IMAGE_RESOLUTION_brubru_ll   := 0.1
+
+images: flow
+	@mkdir -p $(IMAGE_DIR)
+	$(foreach picture,$(foreach level,$(LEVELS),$(level)/floorplan $(level)/place), \
+	  QT_QPA_PLATFORM=offscreen LEFS='$(LEFS_$(patsubst %/,%,$(dir $(picture))))' IMAGE_DEF=$(BUILD)/$(picture).def \
+	  IMAGE_RESOLUTION=$(IMAGE_RESOLUTION_$(patsubst %/,%,$(dir $(picture)))) IMAGE_PNG=$(IMAGE_DIR)/$(subst /,_,$(picture)).png \
+	  openroad -no_init -no_splash -exit flow/image.tcl > $(BUILD)/$(subst /,_,$(picture))_image.log 2>&1 &&) true
+
+# Continuous integration: the partition from a clean build through global placement, its checks, and equivalence
+CI_BUILD := $(BUILD)/ci-flow
+CI_LANE  := $(CI_BUILD)/brubru_lane
+
+ci-flow:
+	rm -rf $(CI_BUILD)
+	$(MAKE) --no-print-directory BUILD=$(CI_BUILD) $(CI_LANE)/global.odb
+	@echo "checks: brubru_lane"
+	@$(call level_env,brubru_lane,$(CI_BUILD)) $(call run_pnr,flow/check_global.tcl,$(CI_LANE)/check.log); \
+	status=$$?; grep -h '^check:\|^  ' $(CI_LANE)/check.log; exit $$status
+
+ci-eqcheck:
+	$(MAKE) --no-print-directory BUILD=$(CI_BUILD) $(CI_LANE)/global.odb
+	@echo "netlist: brubru_lane global placement"
+	@STAGE=global $(call level_env,brubru_lane,$(CI_BUILD)) $(call run_pnr,flow/write_netlist.tcl,$(CI_LANE)/netlist.log)
+	@echo "equivalence: brubru_lane"
+	$(call check_equivalence,brubru_lane,$(CI_LANE),global_noscan.v,$(BOXES_brubru_lane),core_clk rx_clk tx_clk)
+

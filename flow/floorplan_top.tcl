@@ -1,0 +1,172 @@
+# Top floorplan
+
+source [file join [file dirname [info script]] common.tcl]
+open_netlist
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc snap {value step} {
+  return [expr {round($value / $step) * $step}]
+}
+proc microns {value} {
+  return [ord::dbu_to_microns $value]
+}
+
+# Find the partitions and SRAMs, and the lane of each by the number in its name
+set partitions [dict create]
+set rams [dict create]
+set logic {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {([0-3])} [$inst getName] -> lane]} {
+    set lane ""
+  }
+  switch $master {
+    brubru_lane { dict set partitions $lane $inst }
+    fakeregfile_64x64 { dict set rams $lane $inst }
+    default { lappend logic $inst }
+  }
+}
+if {[dict size $partitions] != 4 || [dict size $rams] != 4} {
+  error "floorplan: expected four partitions and four SRAMs, one for each lane"
+}
+set lane_master [[dict get $partitions 0] getMaster]
+set ram_master  [[dict get $rams 0] getMaster]
+set lane_width  [microns [$lane_master getWidth]]
+set lane_height [microns [$lane_master getHeight]]
+set ram_width   [microns [$ram_master getWidth]]
+set ram_height  [microns [$ram_master getHeight]]
+
+# West to east: PHY buffer strip, partitions, a gap for their east pins, SRAMs, top logic
+set row_height 0.27
+set site_width 0.054
+set margin     1.08
+set strip      5.0
+set pin_gap    8.0
+set ram_gap    3.0
+set channel    [snap 6.0 $row_height]
+set edge_space [snap 4.0 $row_height]
+
+set lane_x  [snap [expr {$margin + $strip}] $site_width]
+set ram_x   [snap [expr {$lane_x + $lane_width + $pin_gap}] $site_width]
+set logic_x [expr {$ram_x + $ram_width + $ram_gap}]
+
+# Size the logic column for the top's own cells at 55%
+set core_height [snap [expr {4 * $lane_height + 3 * $channel + 2 * $edge_space}] $row_height]
+set column [expr {max(20.0, [cell_area $logic] / 0.55 / $core_height)}]
+set core_width [snap [expr {$logic_x + $column - $margin}] $site_width]
+set die_width  [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+puts "floorplan: die [format %.2f $die_width] x [format %.2f $die_height] um, logic column [format %.1f $column] um"
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+
+# Stack the partitions with lane 0 north, each SRAM beside its own lane and mirrored so that its pins face east
+set bands [dict create]
+for {set lane 0} {$lane < 4} {incr lane} {
+  set lane_y [expr {$margin + $edge_space + (3 - $lane) * ($lane_height + $channel)}]
+  set ram_y  [snap [expr {$lane_y + ($lane_height - $ram_height) / 2.0}] $row_height]
+  dict set bands $lane [list $lane_y [expr {$lane_y + $lane_height}]]
+  place_macro -macro_name [[dict get $partitions $lane] getName] -location [list $lane_x $lane_y] -orientation R0 -exact
+  place_macro -macro_name [[dict get $rams $lane] getName] -location [list $ram_x $ram_y] -orientation MY -exact
+}
+foreach inst [concat [dict values $partitions] [dict values $rams]] {
+  $inst setPlacementStatus FIRM
+}
+
+# Keep placement out of the channels and the pin gap, which the partitions' wires and the clock trunk need
+set gap_x1 [expr {$lane_x + $lane_width}]
+create_blockage -region [list $gap_x1 $margin $ram_x [expr {$margin + $core_height}]] -soft
+for {set lane 0} {$lane < 3} {incr lane} {
+  set lower [lindex [dict get $bands [expr {$lane + 1}]] 1]
+  set upper [lindex [dict get $bands $lane] 0]
+  create_blockage -region [list $lane_x $lower $gap_x1 $upper] -soft
+}
+
+# Pins: PHY lanes west in their bands, port buses east with core_clk between them, registers north, scan south
+set mid [expr {$die_height / 2.0}]
+for {set lane 0} {$lane < 4} {incr lane} {
+  lassign [dict get $bands $lane] low high
+  set half [expr {($low + $high) / 2.0}]
+  set rx {}
+  set tx {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![regexp {^([a-z_]+?)([0-3])(\[[0-9]+\])?$} $name -> base number] || $number != $lane} {
+      continue
+    }
+    switch -glob $base {
+      rx_clk - rx_rst_n - phy_rx_* { lappend rx $name }
+      tx_clk - tx_rst_n - phy_tx_* - phy_rate { lappend tx $name }
+    }
+  }
+  set_io_pin_constraint -pin_names $rx -region left:$half-$high
+  set_io_pin_constraint -pin_names $tx -region left:$low-$half
+}
+
+set port0 {}
+set port1 {}
+set core {}
+set register {}
+set test {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  switch -glob $name {
+    port0_* { lappend port0 $name }
+    port1_* { lappend port1 $name }
+    core_clk - core_rst_n { lappend core $name }
+    cfg_* - reg_* { lappend register $name }
+    scan_* - test_mode { lappend test $name }
+  }
+}
+set right_edge [expr {$die_height - $margin}]
+set_io_pin_constraint -pin_names $port0 -region right:[expr {$mid + 3.0}]-$right_edge
+set_io_pin_constraint -pin_names $port1 -region right:$margin-[expr {$mid - 3.0}]
+set_io_pin_constraint -pin_names $core -region right:[expr {$mid - 3.0}]-[expr {$mid + 3.0}]
+set_io_pin_constraint -pin_names $register -region top:$logic_x-[expr {$die_width - $margin}]
+set_io_pin_constraint -pin_names $test -region bottom:$gap_x1-[expr {$die_width - $margin}]
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
+
+# Place taps and end caps, then a tap in each short strip row that the tapper left bare
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x 0.54 -halo_width_y 0.27
+
+set tap_master [[ord::get_db] findMaster TAPCELL_ASAP7_75t_R]
+set taps [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] eq $tap_master} {
+    lassign [$inst getLocation] x y
+    dict lappend taps $y $x
+  }
+}
+set strip_taps 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[microns [$box xMax]] > $lane_x + 0.01} {
+    continue
+  }
+  set tapped 0
+  if {[dict exists $taps [$box yMin]]} {
+    foreach x [dict get $taps [$box yMin]] {
+      if {$x >= [$box xMin] && $x < [$box xMax]} {
+        set tapped 1
+      }
+    }
+  }
+  if {!$tapped} {
+    set tap [odb::dbInst_create $block $tap_master STRIP_TAP_$strip_taps]
+    set x [expr {[$box xMin] + (([$box xMax] - [$box xMin]) / 2 / [$tap_master getWidth]) * [$tap_master getWidth]}]
+    $tap setOrient [$row getOrient]
+    $tap setLocation $x [$box yMin]
+    $tap setPlacementStatus LOCKED
+    incr strip_taps
+  }
+}
+puts "floorplan: $strip_taps taps added in the PHY buffer strip"
+
+run_hook FLOORPLAN
+report_design_area
+save_stage floorplan

@@ -1,0 +1,168 @@
+# Global placement and scan stitching
+
+source [file join [file dirname [info script]] common.tcl]
+open_stage scan
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Aim the density a little above the cells' share of the free rows, so that repair finds room
+set core [$block getCoreArea]
+set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+set fixed {}
+set movable {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+    lappend fixed $inst
+  } else {
+    lappend movable $inst
+  }
+}
+set utilization [expr {[cell_area $movable] / ($core_area - [cell_area $fixed])}]
+set density [format %.2f [expr {min(0.90, $utilization + 0.10)}]]
+puts "global placement: utilization [format %.3f $utilization], target density $density"
+
+run_hook GLOBAL
+global_placement -timing_driven -density $density
+
+# Take the scan ports that no partition uses yet, in bit order
+set free_ports {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> bit]} {
+    continue
+  }
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [llength [$net getITerms]] > 0} {
+    continue
+  }
+  lappend free_ports $bit
+}
+set free_ports [lsort -integer $free_ports]
+
+# Group the scan flops by clock domain
+set domains [dict create]
+foreach inst [$block getInsts] {
+  if {![is_scan_flop $inst]} {
+    continue
+  }
+  set clock [clock_port $inst]
+  if {$clock eq ""} {
+    error "scan: no clock port reaches [$inst getName]"
+  }
+  dict lappend domains $clock $inst
+}
+
+# Give each domain enough chains for 400 flops, then the spare chains to the longest
+set max_length 400
+set chains [dict create]
+dict for {clock flops} $domains {
+  dict set chains $clock [expr {([llength $flops] + $max_length - 1) / $max_length}]
+}
+set used [tcl::mathop::+ {*}[dict values $chains]]
+if {$used > [llength $free_ports]} {
+  error "scan: $used chains needed, [llength $free_ports] scan ports free"
+}
+for {} {$used < [llength $free_ports]} {incr used} {
+  set longest ""
+  set length 0
+  dict for {clock count} $chains {
+    set each [expr {double([llength [dict get $domains $clock]]) / $count}]
+    if {$each > $length} {
+      set longest $clock
+      set length $each
+    }
+  }
+  dict incr chains $longest
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Cut each domain into vertical slices of equal count, and snake through each slice in bands of 2 um
+set band [expr {2 * $dbu}]
+set ordered {}
+dict for {clock flops} $domains {
+  set count [dict get $chains $clock]
+  set by_x {}
+  foreach inst $flops {
+    lappend by_x [list {*}[center $inst] $inst]
+  }
+  set by_x [lsort -integer -index 0 $by_x]
+  set total [llength $by_x]
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set slice [lrange $by_x [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
+    set keyed {}
+    foreach entry $slice {
+      lassign $entry x y inst
+      set row [expr {$y / $band}]
+      set key [expr {$row % 2 ? -$x : $x}]
+      lappend keyed [list $row $key $inst]
+    }
+    # lsort is stable, so rows keep their order along x
+    set keyed [lsort -integer -index 1 $keyed]
+    set keyed [lsort -integer -index 0 $keyed]
+    set insts {}
+    foreach entry $keyed {
+      lappend insts [lindex $entry 2]
+    }
+
+    # End no chain on a synchronizer's first stage
+    if {[is_first_sync_stage [lindex $insts end]]} {
+      for {set i [expr {[llength $insts] - 2}]} {$i >= 0} {incr i -1} {
+        if {![is_first_sync_stage [lindex $insts $i]]} {
+          set last [lindex $insts $i]
+          set insts [linsert [lreplace $insts $i $i] end $last]
+          break
+        }
+      }
+    }
+    lappend ordered [list $clock $insts]
+  }
+}
+
+# Wire each chain from its scan_in bit through SI and QN to its scan_out bit
+proc port_net {name} {
+  set bterm [$::block findBTerm $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+set chain_report [open $build_dir/scan_chains.rpt w]
+foreach entry $ordered port $free_ports {
+  lassign $entry clock insts
+  set net [port_net "scan_in\[$port\]"]
+  foreach inst $insts {
+    [$inst findITerm SI] connect $net
+    set net [[$inst findITerm QN] getNet]
+  }
+
+  # Free scan_out from its tie and drive it from the chain
+  set out [$block findBTerm "scan_out\[$port\]"]
+  set tie [$out getNet]
+  $out disconnect
+  $out connect $net
+  if {$tie ne "NULL" && [llength [$tie getBTerms]] == 0} {
+    set loads 0
+    foreach iterm [$tie getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == 0} {
+      foreach iterm [$tie getITerms] {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+      odb::dbNet_destroy $tie
+    }
+  }
+  puts $chain_report "chain $port $clock [llength $insts] [[lindex $insts 0] getName] [[lindex $insts end] getName]"
+  puts "scan: chain $port on $clock, [llength $insts] flops"
+}
+close $chain_report
+
+save_stage global
