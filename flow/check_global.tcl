@@ -73,8 +73,9 @@ foreach inst $macros {
     lappend illegal "$name is off the row grid"
   }
   foreach other $macros {
-    if {$other ne $inst && [$box overlaps [$other getBBox]] && [$box xMax] != [[$other getBBox] xMin]
-        && [$box xMin] != [[$other getBBox] xMax] && [$box yMax] != [[$other getBBox] yMin] && [$box yMin] != [[$other getBBox] yMax]} {
+    set next [$other getBBox]
+    if {$other ne $inst && [$box xMin] < [$next xMax] && [$next xMin] < [$box xMax]
+        && [$box yMin] < [$next yMax] && [$next yMin] < [$box yMax]} {
       lappend illegal "$name overlaps [$other getName]"
     }
   }

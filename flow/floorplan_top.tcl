@@ -77,7 +77,8 @@ foreach inst [concat [dict values $partitions] [dict values $rams]] {
   $inst setPlacementStatus FIRM
 }
 
-# Keep placement out of the channels and the pin gap, which the partitions' wires and the clock trunk need
+# Keep logic out of the channels and the pin gap, which the partitions' wires and the clock trunk need.
+# The blockages are soft, because a partial one covers the taps there and fails legalization.
 set gap_x1 [expr {$lane_x + $lane_width}]
 create_blockage -region [list $gap_x1 $margin $ram_x [expr {$margin + $core_height}]] -soft
 for {set lane 0} {$lane < 3} {incr lane} {

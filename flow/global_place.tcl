@@ -5,7 +5,8 @@ open_stage scan
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Aim the density a little above the cells' share of the free rows, so that repair finds room
+# Aim the density a little above the cells' share of the free rows, so that repair finds room.
+# The top's rows are mostly strip, channels and gap, so its logic is held at 60% or more.
 set core [$block getCoreArea]
 set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
 set fixed {}
@@ -18,7 +19,7 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {[cell_area $movable] / ($core_area - [cell_area $fixed])}]
-set density [format %.2f [expr {min(0.90, $utilization + 0.10)}]]
+set density [format %.2f [expr {min(0.90, max(0.60, $utilization + 0.10))}]]
 puts "global placement: utilization [format %.3f $utilization], target density $density"
 
 run_hook GLOBAL

@@ -6,7 +6,8 @@ set block [ord::get_db_block]
 
 run_hook PLACE
 
-# Repair slews, loads and fanout, the scan enable tree among them
+# Buffer the ports, then repair slews, loads and fanout, the scan enable tree among them
+buffer_ports
 estimate_parasitics -placement
 repair_design
 detailed_placement
@@ -18,15 +19,10 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-# Report timing per clock at the slow corner
+# Report setup and hold per clock at the slow corner, clocks still ideal
 estimate_parasitics -placement
-set report [open $build_dir/place_timing.rpt w]
-set clocks {}
-foreach clock [all_clocks] {
-  lappend clocks [get_name $clock]
-}
-foreach clock [lsort $clocks] {
-  set ends [find_timing_paths -path_group $clock -sort_by_slack -group_path_count 100000 -endpoint_path_count 1]
+proc clock_slack {clock delay} {
+  set ends [find_timing_paths -path_delay $delay -path_group $clock -sort_by_slack -group_path_count 100000 -endpoint_path_count 1]
   set worst ""
   set total 0.0
   foreach end $ends {
@@ -38,7 +34,22 @@ foreach clock [lsort $clocks] {
       set total [expr {$total + $slack}]
     }
   }
-  puts $report [format "%-10s endpoints %6d  wns %9s  tns %10.1f" $clock [llength $ends] $worst $total]
+  if {$worst eq ""} {
+    set worst 0
+  }
+  return [list [llength $ends] $worst $total]
+}
+
+set clocks {}
+foreach clock [all_clocks] {
+  lappend clocks [get_name $clock]
+}
+set report [open $build_dir/place_timing.rpt w]
+puts $report [format "%-10s %9s %10s %12s %10s" clock endpoints "setup wns" "setup tns" "hold wns"]
+foreach clock [lsort $clocks] {
+  lassign [clock_slack $clock max] count setup_worst setup_total
+  lassign [clock_slack $clock min] - hold_worst -
+  puts $report [format "%-10s %9d %10.1f %12.1f %10.1f" $clock $count $setup_worst $setup_total $hold_worst]
 }
 close $report
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 > $build_dir/place_paths.rpt

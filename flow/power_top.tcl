@@ -32,7 +32,7 @@ define_pdn_grid -name partitions -macro -cells brubru_lane -voltage_domains CORE
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # Cross each SRAM's M4 supply pins with M5 stripes, joined to the M6 straps
-define_pdn_grid -name rams -macro -cells fakeregfile_64x64 -voltage_domains CORE -halo {0.5 0.27 0.5 0.27}
+define_pdn_grid -name rams -macro -cells fakeregfile_64x64 -voltage_domains CORE -halo {0.5 0 0.5 0}
 add_pdn_stripe -grid rams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
 add_pdn_connect -grid rams -layers {M4 M5}
 add_pdn_connect -grid rams -layers {M5 M6}
