@@ -1,0 +1,350 @@
+// Lane initialization unit bench
+
+`timescale 1ps / 1ps
+
+module lane_init_fsm_tb;
+  import brubru_pkg::*;
+
+  localparam int PERIOD_PS    = 941;
+  localparam int RX_PERIOD_PS = 1600;
+
+  logic       core_clk = 1'b0;
+  logic       core_rst_n = 1'b0;
+  logic       rx_reset_n = 1'b1;
+  logic       tx_reset_n = 1'b1;
+  logic       core_ctl_enable = 1'b0;
+  logic       core_ctl_rate = 1'b1;
+  logic       core_ctl_short_timers = 1'b1;
+  logic       core_ctl_lane = 1'b0;
+  logic       core_ctl_retrain = 1'b0;
+  logic       core_ctl_data_go = 1'b0;
+  logic       phy_rx_signal = 1'b0;
+  logic       rx_block_lock = 1'b0;
+  logic       rx_polarity = 1'b0;
+  logic       rx_activity = 1'b0;
+  logic       rx_slos2_seen = 1'b0;
+  logic       rx_ts1_seen = 1'b0;
+  logic       rx_ts2_seen = 1'b0;
+  logic       rx_partner_lane = 1'b0;
+  logic       rx_seed_mismatch_toggle = 1'b0;
+  logic       rx_overflow = 1'b0;
+  logic       tx_underrun_toggle = 1'b0;
+  logic [2:0] lane_state;
+  logic       lane_rate;
+  logic       lane_number;
+  logic       framing_enable;
+  logic       data_state;
+  logic       tx_write_run;
+  logic       tx_write_flush;
+  logic [2:0] core_sts_state;
+  logic       core_sts_block_lock;
+  logic       core_sts_polarity;
+  logic       core_sts_partner_lane;
+  logic       core_sts_train_done;
+  logic       core_sts_rx_overflow;
+  logic       core_sts_tx_underrun;
+  logic       core_sts_seed_mismatch;
+  logic       core_sts_retrain;
+
+  lane_init_fsm dut (.*);
+
+  always #(PERIOD_PS / 2) core_clk = ~core_clk;
+
+  // The receive clock toggles the activity level while it runs
+  bit rx_clock_running = 1'b1;
+
+  initial forever begin
+    #(RX_PERIOD_PS);
+    if (rx_clock_running) rx_activity = ~rx_activity;
+  end
+
+  int errors;
+  int cycle;
+
+  // Count the one-cycle status pulses
+  int overflow_pulses;
+  int underrun_pulses;
+  int mismatch_pulses;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n && core_sts_rx_overflow) overflow_pulses++;
+    if (core_rst_n && core_sts_tx_underrun) underrun_pulses++;
+    if (core_rst_n && core_sts_seed_mismatch) mismatch_pulses++;
+  end
+
+  // Record every code with the cycles it was held, and check each step
+  logic [2:0] codes[$];
+  int         code_start;
+  logic [2:0] last_code;
+  int         retrains;
+
+  always @(posedge core_clk) begin
+    cycle <= cycle + 1;
+    if (core_rst_n && lane_state != last_code) begin
+      if ($countones(lane_state ^ last_code) != 1) begin
+        $display("FAIL: code stepped from %b to %b", last_code, lane_state);
+        errors++;
+      end
+      if (cycle - code_start < 4) begin
+        $display("FAIL: code %b held %0d cycles", last_code, cycle - code_start);
+        errors++;
+      end
+      codes.push_back(lane_state);
+      code_start = cycle;
+    end
+    last_code <= lane_state;
+    if (core_sts_retrain) retrains++;
+  end
+
+  // Levels that must follow the state
+  always @(posedge core_clk) begin
+    if (core_rst_n) begin
+      if (framing_enable != (lane_state == LANE_TS2 || lane_state == LANE_DATA)) begin
+        $display("FAIL: framing enable %b in state %b", framing_enable, lane_state);
+        errors++;
+      end
+      if (tx_write_flush != (lane_state != LANE_DATA && lane_state != LANE_QUIET_A)) begin
+        $display("FAIL: FIFO flush %b in state %b", tx_write_flush, lane_state);
+        errors++;
+      end
+      if (tx_write_run && (lane_state != LANE_DATA || !tx_reset_n)) begin
+        $display("FAIL: FIFO runs in state %b", lane_state);
+        errors++;
+      end
+    end
+  end
+
+  task automatic wait_code(logic [2:0] code, int limit, string label);
+    int waited;
+    waited = 0;
+    while (lane_state != code && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (lane_state != code) begin
+      $display("FAIL: %s: code %b not reached in %0d cycles, at %b", label, code, limit, lane_state);
+      errors++;
+    end
+    @(posedge core_clk);
+  endtask
+
+  // Receiver model: answer each state with the status a link partner would give, except the
+  // state named silent
+  logic [2:0] silent_state = LANE_DATA;
+
+  always @(posedge core_clk) begin
+    if (lane_state != silent_state) begin
+      case (lane_state)
+        LANE_SLOS1: rx_block_lock <= 1'b1;
+        LANE_SLOS2: rx_slos2_seen <= 1'b1;
+        LANE_TS1:   rx_ts1_seen <= 1'b1;
+        LANE_TS2:   rx_ts2_seen <= 1'b1;
+        default:    ;
+      endcase
+    end
+    if (lane_state == LANE_IDLE) begin
+      rx_block_lock <= 1'b0;
+      rx_slos2_seen <= 1'b0;
+      rx_ts1_seen <= 1'b0;
+      rx_ts2_seen <= 1'b0;
+    end
+  end
+
+  // Train from IDLE to DATA and check the path and the TS2 hold time
+  task automatic train(string label);
+    int ts2_seen_cycle;
+    int train_done_cycle;
+    codes.delete();
+    wait_code(LANE_TS2, 20000, label);
+    wait (rx_ts2_seen);
+    ts2_seen_cycle = cycle;
+    wait_code(LANE_TS2, 10, label);
+    wait (core_sts_train_done);
+    train_done_cycle = cycle;
+    if (train_done_cycle - ts2_seen_cycle < 1024) begin
+      $display("FAIL: %s: training done %0d cycles after TS2 was seen", label, train_done_cycle - ts2_seen_cycle);
+      errors++;
+    end
+    repeat (20) @(posedge core_clk);
+    if (lane_state != LANE_TS2) begin
+      $display("FAIL: %s: left TS2 without data go", label);
+      errors++;
+    end
+    core_ctl_data_go <= 1'b1;
+    wait_code(LANE_DATA, 10, label);
+    core_ctl_data_go <= 1'b0;
+    if (codes.size() < 5 || codes[$-4] != LANE_SLOS1 || codes[$-3] != LANE_SLOS2 || codes[$-2] != LANE_TS1 ||
+        codes[$-1] != LANE_TS2 || codes[$] != LANE_DATA) begin
+      $display("FAIL: %s: training path %p", label, codes);
+      errors++;
+    end
+  endtask
+
+  // Apply a cause, then check one retrain pulse and the way back to IDLE
+  task automatic retrain_case(string label, logic [2:0] expected_path[$], int limit = 200);
+    int retrains_before;
+    retrains_before = retrains;
+    codes.delete();
+    wait_code(LANE_IDLE, limit, label);
+    repeat (4) @(posedge core_clk);
+    if (retrains - retrains_before != 1) begin
+      $display("FAIL: %s: %0d retrain pulses", label, retrains - retrains_before);
+      errors++;
+    end
+    if (codes != expected_path) begin
+      $display("FAIL: %s: path %p, expected %p", label, codes, expected_path);
+      errors++;
+    end else begin
+      $display("Retrain on %s: path back to IDLE %p", label, codes);
+    end
+  endtask
+
+  task automatic restore();
+    phy_rx_signal <= 1'b1;
+    rx_clock_running = 1'b1;
+    core_ctl_enable <= 1'b1;
+    rx_reset_n <= 1'b1;
+    tx_reset_n <= 1'b1;
+    silent_state = LANE_DATA;
+  endtask
+
+  initial begin
+    logic [2:0] from_data[$];
+    errors = 0;
+    cycle = 0;
+    retrains = 0;
+    code_start = 0;
+    last_code = LANE_IDLE;
+    from_data = '{LANE_QUIET_A, LANE_QUIET_B, LANE_IDLE};
+
+    $display("Initialization bench: warm reset time at normal timers");
+    core_ctl_short_timers = 1'b0;
+    repeat (4) @(posedge core_clk);
+    core_rst_n <= 1'b1;
+    phy_rx_signal <= 1'b1;
+    core_ctl_enable <= 1'b1;
+    wait_code(LANE_SLOS1, 20000, "normal warm reset");
+    if (cycle < 16384) begin
+      $display("FAIL: IDLE held for %0d cycles", cycle);
+      errors++;
+    end
+    core_ctl_short_timers <= 1'b1;
+
+    $display("Initialization bench: training and status");
+    core_ctl_retrain <= 1'b1;
+    @(posedge core_clk);
+    core_ctl_retrain <= 1'b0;
+    wait_code(LANE_IDLE, 100, "retrain from SLOS1");
+    core_ctl_rate <= 1'b0;
+    train("first training");
+    if (lane_rate != 1'b0) begin
+      $display("FAIL: rate not taken in IDLE");
+      errors++;
+    end
+    core_ctl_rate <= 1'b1;
+    repeat (10) @(posedge core_clk);
+    if (lane_rate != 1'b0) begin
+      $display("FAIL: rate changed outside IDLE");
+      errors++;
+    end
+    rx_polarity <= 1'b1;
+    rx_partner_lane <= 1'b1;
+    core_ctl_lane <= 1'b1;
+    rx_seed_mismatch_toggle <= 1'b1;
+    tx_underrun_toggle <= 1'b1;
+    @(posedge core_clk);
+    rx_overflow <= 1'b1;
+    @(posedge core_clk);
+    rx_overflow <= 1'b0;
+    repeat (6) @(posedge core_clk);
+    if (!core_sts_polarity || !core_sts_partner_lane || !lane_number || core_sts_state != LANE_DATA ||
+        !core_sts_block_lock || !data_state || !tx_write_run) begin
+      $display("FAIL: status in DATA is wrong");
+      errors++;
+    end
+
+    $display("Initialization bench: retrain causes from DATA");
+    rx_block_lock <= 1'b0;
+    silent_state = LANE_SLOS1;
+    retrain_case("loss of block lock", from_data);
+    restore();
+    train("after loss of lock");
+    phy_rx_signal <= 1'b0;
+    retrain_case("signal lost", from_data);
+    restore();
+    train("after signal loss");
+    rx_clock_running = 1'b0;
+    retrain_case("receive clock stopped", from_data);
+    restore();
+    train("after the receive clock stopped");
+    core_ctl_retrain <= 1'b1;
+    @(posedge core_clk);
+    core_ctl_retrain <= 1'b0;
+    retrain_case("retrain request", from_data);
+    train("after a retrain request");
+    core_ctl_enable <= 1'b0;
+    retrain_case("lane disabled", from_data);
+    repeat (400) @(posedge core_clk);
+    if (lane_state != LANE_IDLE) begin
+      $display("FAIL: a disabled lane left IDLE");
+      errors++;
+    end
+    restore();
+    train("after the lane was enabled");
+    rx_reset_n <= 1'b0;
+    retrain_case("receive reset", from_data);
+    restore();
+    train("after a receive reset");
+    tx_reset_n <= 1'b0;
+    @(posedge core_clk);
+    if (tx_write_run) begin
+      $display("FAIL: transmit FIFO still runs in a transmit reset");
+      errors++;
+    end
+    retrain_case("transmit reset", from_data);
+    restore();
+
+    $display("Initialization bench: retrain causes during training");
+    silent_state = LANE_SLOS1;
+    wait_code(LANE_SLOS1, 2000, "time-out");
+    retrain_case("time-out in SLOS1", '{LANE_IDLE}, 9000);
+    silent_state = LANE_SLOS2;
+    wait_code(LANE_SLOS2, 2000, "SLOS2");
+    retrain_case("time-out in SLOS2", '{LANE_SLOS1, LANE_IDLE}, 9000);
+    silent_state = LANE_TS1;
+    wait_code(LANE_TS1, 2000, "TS1");
+    rx_block_lock <= 1'b0;
+    silent_state = LANE_SLOS1;
+    retrain_case("loss of block lock in TS1", '{LANE_IDLE});
+    silent_state = LANE_DATA;
+    wait_code(LANE_TS2, 2000, "TS2");
+    core_ctl_retrain <= 1'b1;
+    @(posedge core_clk);
+    core_ctl_retrain <= 1'b0;
+    retrain_case("retrain request in TS2", '{LANE_QUIET_B, LANE_IDLE});
+    wait_code(LANE_TS2, 2000, "TS2 without data go");
+    retrain_case("time-out waiting for data go", '{LANE_QUIET_B, LANE_IDLE}, 9000);
+
+    // Status pulses seen along the way
+    if (overflow_pulses != 1 || underrun_pulses != 1 || mismatch_pulses != 1) begin
+      $display("FAIL: status pulses: %0d overflow, %0d underrun, %0d seed mismatch, expected one each",
+               overflow_pulses, underrun_pulses, mismatch_pulses);
+      errors++;
+    end
+    $display("Status: polarity, partner lane, overflow, underrun and seed mismatch passed through");
+    if (errors == 0) begin
+      $display("PASS lane_init_fsm_tb");
+    end else begin
+      $display("FAIL lane_init_fsm_tb: %0d errors", errors);
+    end
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    #(64'(PERIOD_PS) * 64'd400_000);
+    $display("FAIL lane_init_fsm_tb: watchdog expired");
+    $finish;
+  end
+
+endmodule

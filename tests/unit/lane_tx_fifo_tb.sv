@@ -1,0 +1,305 @@
+// Transmit FIFO unit bench
+
+`timescale 1ps / 1ps
+
+module lane_tx_fifo_tb;
+  import brubru_pkg::*;
+
+  parameter int DEPTH = FIFO_DEPTH;
+
+  localparam int DATA_SLOTS = BLOCK_ENTRIES * SKIP_INTERVAL;
+  localparam int PERIODS    = 3;
+
+  // Residence from the credit cycle to the read, at most the fill target's read intervals
+  // plus two core cycles, and a margin for the clock jitter of this bench
+  localparam int RESIDENCE_LIMIT_GEN3_PS = 13500;
+  localparam int RESIDENCE_LIMIT_GEN2_PS = 21500;
+
+  logic        core_clk = 1'b0;
+  logic        core_rst_n = 1'b0;
+  logic        core_rate = 1'b1;
+  logic        core_run = 1'b0;
+  logic        core_flush = 1'b1;
+  logic [63:0] write_data = '0;
+  logic [1:0]  write_tag = TAG_CONTROL;
+  logic        write_valid = 1'b0;
+  logic        core_tx_ready;
+  logic        tx_clk = 1'b0;
+  logic        tx_rst_n = 1'b0;
+  logic        tx_rate = 1'b1;
+  logic [2:0]  tx_lane_state = LANE_IDLE;
+  logic        read_request = 1'b0;
+  logic [22:0] lfsr_state = '0;
+  logic        read_started;
+  logic        read_take;
+  logic [63:0] read_data0;
+  logic [1:0]  read_tag0;
+  logic [63:0] read_data1;
+  logic [1:0]  read_tag1;
+  logic        read_scramble;
+  logic        underrun_toggle;
+  logic        scan_en = 1'b0;
+
+  lane_tx_fifo #(.DEPTH(DEPTH)) dut (.*);
+
+  // Asynchronous clocks with a fresh half period every time
+  int tx_half_ps = 800;
+
+  initial forever #($urandom_range(440, 500)) core_clk = ~core_clk;
+  initial forever #($urandom_range(tx_half_ps * 95 / 100, tx_half_ps * 105 / 100)) tx_clk = ~tx_clk;
+
+  int errors;
+  int underruns;
+  int hold_limit;
+  bit checking;
+
+  // Top: count credits and answer each with one entry, held back up to hold_limit cycles.
+  // The entry passes the top's output register and the partition's input register.
+  int          credits;
+  int          hold;
+  int          sequence_number;
+  logic [65:0] top_stage;
+  logic        top_stage_valid;
+  logic [65:0] sent[$];
+  longint      credit_time[$];
+
+  always @(posedge core_clk) begin
+    if (core_tx_ready) begin
+      credits++;
+      credit_time.push_back($time);
+    end
+    write_valid <= top_stage_valid;
+    write_data <= top_stage[65:2];
+    write_tag <= top_stage[1:0];
+    top_stage_valid <= 1'b0;
+    if (credits > 0 && hold == 0) begin
+      logic [65:0] entry;
+      entry = {16'hDA7A, 16'(sequence_number / BLOCK_ENTRIES), 32'(sequence_number),
+               ($urandom_range(0, 1) == 1) ? TAG_DATA : TAG_CONTROL};
+      sequence_number++;
+      top_stage <= entry;
+      top_stage_valid <= 1'b1;
+      sent.push_back(entry);
+      credits--;
+      hold = $urandom_range(0, hold_limit);
+    end else if (hold > 0) begin
+      hold--;
+    end
+  end
+
+  // Gearbox cadence: 132 or 66 bits a block through 32-bit words
+  int held_bits;
+
+  always @(posedge tx_clk) begin
+    int width;
+    int after;
+    width = tx_rate ? 132 : 66;
+    after = (held_bits < 32) ? held_bits + width - 32 : held_bits - 32;
+    held_bits <= after;
+    read_request <= after < 32;
+    lfsr_state <= 23'($urandom());
+  end
+
+  // Expected read stream: a SKIP ordered set, then DATA_SLOTS entries from the top
+  int          slot;
+  longint      residence_max_ps;
+  int          entries_read;
+
+  task automatic check_entry(logic [63:0] data, logic [1:0] tag, logic scramble, logic [22:0] seed);
+    int skip_slots;
+    int end_slots;
+    skip_slots = tx_rate ? 2 * (SKIP_BLOCKS_SENT + 1) : SKIP_BLOCKS_SENT + 1;
+    end_slots = tx_rate ? 2 : 1;
+    if (slot < skip_slots - end_slots) begin
+      if (data != {8{OS_SKIP}} || tag != TAG_CONTROL || scramble) begin
+        $display("FAIL: slot %0d should be a SKIP, read %h/%b scramble %b", slot, data, tag, scramble);
+        errors++;
+      end
+    end else if (slot < skip_slots) begin
+      if (data != {{3{OS_SKIP_END}}, 1'b0, seed, {2{OS_SKIP_END}}} || tag != TAG_CONTROL || scramble) begin
+        $display("FAIL: slot %0d should be a SKIP_END with seed %h, read %h/%b", slot, seed, data, tag);
+        errors++;
+      end
+    end else if (sent.size() == 0) begin
+      $display("FAIL: slot %0d read %h before it was sent", slot, data);
+      errors++;
+    end else begin
+      logic [65:0] expected;
+      longint      residence;
+      expected = sent.pop_front();
+      residence = $time - credit_time.pop_front();
+      if (residence > residence_max_ps) residence_max_ps = residence;
+      if ({data, tag} != expected || !scramble) begin
+        if (errors < 10) begin
+          $display("FAIL: slot %0d read %h/%b, expected %h/%b", slot, data, tag, expected[65:2], expected[1:0]);
+        end
+        errors++;
+      end
+    end
+    slot = (slot == skip_slots + DATA_SLOTS - 1) ? 0 : slot + 1;
+    entries_read++;
+  endtask
+
+  always @(posedge tx_clk) begin
+    if (checking && read_take) begin
+      if (!dut.available) begin
+        underruns++;
+        if (read_data0 != '0 || read_tag0 != TAG_CONTROL || !read_scramble) begin
+          $display("FAIL: the idle unit of an underrun is %h/%b", read_data0, read_tag0);
+          errors++;
+        end
+      end else begin
+        check_entry(read_data0, read_tag0, read_scramble, lfsr_state);
+        if (tx_rate) begin
+          check_entry(read_data1, read_tag1, read_scramble, lfsr_state);
+        end
+      end
+    end
+  end
+
+  // Every pointer step changes one bit
+  logic [6:0] write_code_last;
+  logic [6:0] read_code_last;
+  int         write_steps;
+  int         read_steps;
+
+  always @(posedge core_clk) begin
+    if (7'(dut.write_code) != write_code_last) begin
+      write_steps++;
+      if ($countones(7'(dut.write_code) ^ write_code_last) != 1 && core_rst_n && !core_flush) begin
+        $display("FAIL: write pointer stepped from %b to %b", write_code_last, 7'(dut.write_code));
+        errors++;
+      end
+    end
+    write_code_last <= 7'(dut.write_code);
+  end
+
+  always @(posedge tx_clk) begin
+    if (7'(dut.read_code) != read_code_last) begin
+      read_steps++;
+      if ($countones(7'(dut.read_code) ^ read_code_last) != 1 && tx_rst_n && tx_lane_state == LANE_DATA) begin
+        $display("FAIL: read pointer stepped from %b to %b", read_code_last, 7'(dut.read_code));
+        errors++;
+      end
+    end
+    read_code_last <= 7'(dut.read_code);
+  end
+
+  // Credits never run ahead of the reads by more than the fill target and one read unit
+  // still crossing
+  always @(posedge core_clk) begin
+    int limit;
+    limit = core_rate ? 4 + 2 : 3 + 1;
+    if (checking && sent.size() + credits > limit) begin
+      $display("FAIL: %0d entries promised ahead of the reads", sent.size() + credits);
+      errors++;
+    end
+  end
+
+  // Enter the data state: core side first, the transmit side a few cycles later
+  task automatic enter_data(bit gen3);
+    core_rate <= gen3;
+    tx_rate <= gen3;
+    tx_half_ps = gen3 ? 800 : 1600;
+    repeat (20) @(posedge tx_clk);
+    slot = 0;
+    sent.delete();
+    credit_time.delete();
+    credits = 0;
+    held_bits = 0;
+    @(posedge core_clk);
+    core_flush <= 1'b0;
+    core_run <= 1'b1;
+    repeat (3) @(posedge tx_clk);
+    tx_lane_state <= LANE_DATA;
+    checking = 1'b1;
+  endtask
+
+  // Leave through QUIET_A and QUIET_B, as the state machine does
+  task automatic leave_data();
+    @(posedge core_clk);
+    core_run <= 1'b0;
+    checking = 1'b0;
+    repeat (3) @(posedge tx_clk);
+    tx_lane_state <= LANE_QUIET_A;
+    repeat (4) @(posedge core_clk);
+    core_flush <= 1'b1;
+    repeat (3) @(posedge tx_clk);
+    tx_lane_state <= LANE_QUIET_B;
+    repeat (4) @(posedge core_clk);
+    tx_lane_state <= LANE_IDLE;
+    repeat (8) @(posedge tx_clk);
+  endtask
+
+  task automatic run_case(bit gen3, int hold, int periods);
+    int skip_slots;
+    int underruns_before;
+    int errors_before;
+    string label;
+    skip_slots = gen3 ? 2 * (SKIP_BLOCKS_SENT + 1) : SKIP_BLOCKS_SENT + 1;
+    label = $sformatf("depth %0d, Gen %0d, credits held up to %0d cycles", DEPTH, gen3 ? 3 : 2, hold);
+    hold_limit = hold;
+    errors_before = errors;
+    underruns_before = underruns;
+    residence_max_ps = 0;
+    entries_read = 0;
+    enter_data(gen3);
+    while (entries_read < periods * (skip_slots + DATA_SLOTS) + skip_slots + 8) begin
+      @(posedge tx_clk);
+    end
+    if (underruns != underruns_before) begin
+      $display("FAIL: %s: %0d underruns", label, underruns - underruns_before);
+      errors++;
+    end
+    if (residence_max_ps > (gen3 ? RESIDENCE_LIMIT_GEN3_PS : RESIDENCE_LIMIT_GEN2_PS)) begin
+      $display("FAIL: %s: %0d ps from credit to read", label, residence_max_ps);
+      errors++;
+    end
+    $display("%s: %0d entries in order, %0d SKIP ordered sets, at most %0d ps from credit to read, %s",
+             label, entries_read, periods + 1, residence_max_ps, errors == errors_before ? "passed" : "FAILED");
+    leave_data();
+  endtask
+
+  initial begin
+    errors = 0;
+    underruns = 0;
+    checking = 1'b0;
+    hold = 0;
+    top_stage_valid = 1'b0;
+    sequence_number = 0;
+    $display("Transmit FIFO bench, depth %0d", DEPTH);
+    repeat (4) @(posedge tx_clk);
+    core_rst_n <= 1'b1;
+    tx_rst_n <= 1'b1;
+    repeat (4) @(posedge tx_clk);
+
+    run_case(1'b1, 0, PERIODS);
+    run_case(1'b1, 1, PERIODS);
+    run_case(1'b0, 0, PERIODS);
+    run_case(1'b0, 2, PERIODS);
+
+    // Leave the data state in the middle of a period, and start again from a SKIP
+    run_case(1'b1, 0, 0);
+    run_case(1'b0, 1, 0);
+
+    if (write_steps == 0 || read_steps == 0) begin
+      $display("FAIL: pointers did not move");
+      errors++;
+    end
+    $display("Pointer steps: %0d written, %0d read, each one bit", write_steps, read_steps);
+    if (errors == 0) begin
+      $display("PASS lane_tx_fifo_tb");
+    end else begin
+      $display("FAIL lane_tx_fifo_tb: %0d errors", errors);
+    end
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    #(64'd200_000_000);
+    $display("FAIL lane_tx_fifo_tb: watchdog expired");
+    $finish;
+  end
+
+endmodule
