@@ -20,4 +20,139 @@ module lane_descrambler
   output logic        seed_mismatch_toggle
 );
 
+  // Flag the bytes that hold a code
+  function automatic logic [7:0] byte_hits(input logic [63:0] data, input logic [7:0] code);
+    logic [7:0] hits;
+    for (int i = 0; i < 8; i++) begin
+      hits[i] = data[8*i +: 8] == code;
+    end
+    return hits;
+  endfunction
+
+  function automatic logic [3:0] count_ones(input logic [7:0] flags);
+    logic [3:0] count;
+    count = '0;
+    for (int i = 0; i < 8; i++) begin
+      count = count + 4'(flags[i]);
+    end
+    return count;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // SKIP ordered set recognition
+
+  logic [7:0]  skip_hits;
+  logic [7:0]  skip_end_hits;
+  logic [7:0]  seed_free_hits;
+  logic        skip_found;
+  logic        skip_end_found;
+  logic [22:0] seed;
+
+  assign skip_hits      = byte_hits(align_data, OS_SKIP);
+  assign skip_end_hits  = byte_hits(align_data, OS_SKIP_END);
+  assign skip_found     = count_ones(skip_hits) >= 4'd6;
+  assign seed_free_hits = skip_end_hits & 8'b1110_0011;
+  assign skip_end_found = count_ones(seed_free_hits) >= 4'd4;
+  assign seed           = align_data[38:16];
+
+  // ---------------------------------------------------------------------------
+  // Keystream for one entry
+
+  logic [22:0] lfsr;
+  logic [22:0] lfsr_advanced;
+  logic [63:0] keystream;
+
+  always_comb begin
+    lfsr_advanced = lfsr;
+    for (int i = 0; i < 64; i++) begin
+      keystream[i]  = lfsr_advanced[22];
+      lfsr_advanced = {lfsr_advanced[21:0],
+                       lfsr_advanced[22] ^ lfsr_advanced[20] ^ lfsr_advanced[15] ^
+                       lfsr_advanced[7] ^ lfsr_advanced[4] ^ lfsr_advanced[1]};
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Framing
+
+  // Framing and the LFSR start together at the first SKIP_END. At a block boundary the
+  // second entry of a Gen 3 block is always the twin of an ordered set, so it is dropped.
+  logic       framed;
+  logic       in_block;
+  logic [4:0] entry_index;
+  logic       seed_disagreed;
+  logic       at_boundary;
+  logic       start_framing;
+  logic       boundary_skip_end;
+  logic       fec_entry;
+  logic       marker;
+  logic       seed_differs;
+
+  assign at_boundary       = framed & ~in_block;
+  assign start_framing     = align_valid & ~framed & ~align_second & skip_end_found;
+  assign boundary_skip_end = align_valid & at_boundary & ~align_second & skip_end_found;
+  assign fec_entry         = align_valid & (in_block | (at_boundary & ~align_second & ~skip_found & ~skip_end_found));
+  assign marker            = start_framing | boundary_skip_end;
+  assign seed_differs      = seed != lfsr;
+
+  always_ff @(posedge rx_clk) begin
+    if (!rx_rst_n || !framing_enable) begin
+      framed         <= 1'b0;
+      in_block       <= 1'b0;
+      entry_index    <= '0;
+      seed_disagreed <= 1'b0;
+    end else begin
+      if (start_framing) begin
+        framed <= 1'b1;
+      end
+      if (fec_entry) begin
+        if (entry_index == 5'(BLOCK_ENTRIES - 1)) begin
+          in_block    <= 1'b0;
+          entry_index <= '0;
+        end else begin
+          in_block    <= 1'b1;
+          entry_index <= entry_index + 5'd1;
+        end
+      end
+      if (boundary_skip_end) begin
+        seed_disagreed <= seed_differs & ~seed_disagreed;
+      end
+    end
+  end
+
+  // Reload the LFSR on the first SKIP_END, or when two in a row disagree with it
+  always_ff @(posedge rx_clk) begin
+    if (start_framing | (boundary_skip_end & seed_differs & seed_disagreed)) begin
+      lfsr <= seed;
+    end else if (fec_entry) begin
+      lfsr <= lfsr_advanced;
+    end
+  end
+
+  always_ff @(posedge rx_clk) begin
+    if (!rx_rst_n) begin
+      seed_mismatch_toggle <= 1'b0;
+    end else if (framing_enable & boundary_skip_end & seed_differs) begin
+      seed_mismatch_toggle <= ~seed_mismatch_toggle;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Output register
+
+  always_ff @(posedge rx_clk) begin
+    desc_data <= align_data ^ keystream;
+    desc_tag  <= align_tag;
+  end
+
+  always_ff @(posedge rx_clk) begin
+    if (!rx_rst_n || !framing_enable) begin
+      desc_valid  <= 1'b0;
+      desc_marker <= 1'b0;
+    end else begin
+      desc_valid  <= fec_entry | marker;
+      desc_marker <= marker;
+    end
+  end
+
 endmodule
