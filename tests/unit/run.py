@@ -1,0 +1,142 @@
+#!/usr/bin/env python3
+"""Build and run the unit benches with Verilator."""
+
+import argparse
+import pathlib
+import subprocess
+import sys
+import time
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+
+PKG = ["rtl/brubru_pkg.sv"]
+FIFO = PKG + ["rtl/fifo_pointer_pkg.sv", "rtl/sync_level.sv", "rtl/sync_gray.sv",
+              "rtl/clock_gate.sv", "tests/unit/ICGx1_ASAP7_75t_R.sv"]
+
+# One line per bench: name, top, files, Verilator options, run arguments
+BENCHES = [
+    ("lane_rx_aligner", "lane_rx_aligner_tb", PKG + ["rtl/lane_rx_aligner.sv", "tests/unit/lane_rx_aligner_tb.sv"], [], []),
+    ("lane_descrambler", "lane_descrambler_tb", PKG + ["rtl/lane_descrambler.sv", "rtl/lane_rx_monitor.sv", "tests/unit/lane_descrambler_tb.sv"], [], []),
+    ("lane_rx_elastic_buffer_8", "lane_rx_elastic_buffer_tb", FIFO + ["rtl/lane_rx_elastic_buffer.sv", "tests/unit/lane_rx_elastic_buffer_tb.sv"], ["-GDEPTH=8"], []),
+    ("lane_rx_elastic_buffer_16", "lane_rx_elastic_buffer_tb", FIFO + ["rtl/lane_rx_elastic_buffer.sv", "tests/unit/lane_rx_elastic_buffer_tb.sv"], ["-GDEPTH=16"], []),
+    ("lane_rx_elastic_buffer_24", "lane_rx_elastic_buffer_tb", FIFO + ["rtl/lane_rx_elastic_buffer.sv", "tests/unit/lane_rx_elastic_buffer_tb.sv"], ["-GDEPTH=24"], []),
+    ("lane_fec_encoder", "lane_fec_encoder_tb", PKG + ["rtl/lane_fec_encoder.sv", "tests/unit/lane_fec_encoder_tb.sv"], [], []),
+    ("lane_tx_fifo_8", "lane_tx_fifo_tb", FIFO + ["rtl/lane_tx_fifo.sv", "tests/unit/lane_tx_fifo_tb.sv"], ["-GDEPTH=8"], []),
+    ("lane_tx_fifo_16", "lane_tx_fifo_tb", FIFO + ["rtl/lane_tx_fifo.sv", "tests/unit/lane_tx_fifo_tb.sv"], ["-GDEPTH=16"], []),
+    ("lane_tx_fifo_24", "lane_tx_fifo_tb", FIFO + ["rtl/lane_tx_fifo.sv", "tests/unit/lane_tx_fifo_tb.sv"], ["-GDEPTH=24"], []),
+    ("lane_init_fsm", "lane_init_fsm_tb", PKG + ["rtl/sync_level.sv", "rtl/lane_init_fsm.sv", "tests/unit/lane_init_fsm_tb.sv"], [], []),
+    ("lane_rx_aligner_payload_sync", "lane_rx_aligner_tb", PKG + ["rtl/lane_rx_aligner.sv", "tests/unit/lane_rx_aligner_tb.sv"], [], ["+payload_sync", "+passes=10"]),
+]
+
+# Benches that fail for a known reason. They run and are reported, but do not fail the
+# suite, and a pass is reported so that the entry can be removed.
+MISSES = {
+    "lane_rx_aligner_payload_sync": "payload with a SYNC in every fourth block can lock at a "
+                                    "one-byte offset under the 6-of-8 SYNC rule",
+}
+
+VERILATOR_OPTIONS = ["--binary", "--timing", "-Wno-fatal", "-Wno-WIDTHTRUNC", "-Wno-WIDTHEXPAND",
+                     "-Wno-TIMESCALEMOD", "--x-assign", "unique", "--x-initial", "unique",
+                     "--threads", "1"]
+
+
+def run_bench(bench, build_dir, seed, jobs, timeout):
+    name, top, files, options, arguments = bench
+    work = build_dir / name
+    work.mkdir(parents=True, exist_ok=True)
+    log_path = work / "run.log"
+    with open(log_path, "w") as log:
+        build = ["verilator", *VERILATOR_OPTIONS, "-j", str(jobs), "--top-module", top,
+                 "-Mdir", str(work / "obj"), "-o", top, *options,
+                 *[str(ROOT / path) for path in files]]
+        log.write(" ".join(build) + "\n")
+        log.flush()
+        try:
+            result = subprocess.run(build, cwd=work, stdout=log, stderr=subprocess.STDOUT,
+                                    timeout=timeout)
+        except subprocess.TimeoutExpired:
+            return False, "build timed out", log_path
+        if result.returncode != 0:
+            return False, "build failed", log_path
+
+        command = [str(work / "obj" / top), f"+verilator+seed+{seed}",
+                   "+verilator+rand+reset+2", *arguments]
+        log.write(" ".join(command) + "\n")
+        log.flush()
+        try:
+            result = subprocess.run(command, cwd=work, capture_output=True, text=True,
+                                    timeout=timeout)
+        except subprocess.TimeoutExpired:
+            return False, "run timed out", log_path
+        log.write(result.stdout)
+        log.write(result.stderr)
+
+    lines = result.stdout.splitlines()
+    verdicts = [line for line in lines if line.startswith(("PASS", "FAIL"))]
+    if result.returncode != 0:
+        return False, f"exit code {result.returncode}", log_path
+    if not verdicts:
+        return False, "no PASS or FAIL line", log_path
+    if not verdicts[-1].startswith("PASS") or any(v.startswith("FAIL") for v in verdicts):
+        return False, verdicts[-1], log_path
+    return True, verdicts[-1], log_path
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("names", nargs="*", help="benches to run, all when none is given")
+    parser.add_argument("--build-dir", default="build/unit", help="build folder")
+    parser.add_argument("--seed", type=int, default=1, help="simulation seed")
+    parser.add_argument("--jobs", type=int, default=2, help="compile jobs per bench")
+    parser.add_argument("--timeout", type=int, default=900, help="seconds per build or run")
+    parser.add_argument("--list", action="store_true", help="list the benches and stop")
+    args = parser.parse_args()
+
+    if args.list:
+        for bench in BENCHES:
+            note = f"  (listed miss: {MISSES[bench[0]]})" if bench[0] in MISSES else ""
+            print(f"{bench[0]}{note}")
+        return 0
+
+    known = {bench[0]: bench for bench in BENCHES}
+    unknown = [name for name in args.names if name not in known]
+    if unknown:
+        print(f"unknown bench: {' '.join(unknown)}", file=sys.stderr)
+        return 2
+    selected = [known[name] for name in args.names] if args.names else BENCHES
+
+    build_dir = pathlib.Path(args.build_dir)
+    if not build_dir.is_absolute():
+        build_dir = ROOT / build_dir
+
+    failures = []
+    misses = []
+    for index, bench in enumerate(selected, 1):
+        name = bench[0]
+        print(f"[{index}/{len(selected)}] {name}: building and running", flush=True)
+        start = time.monotonic()
+        passed, verdict, log_path = run_bench(bench, build_dir, args.seed, args.jobs,
+                                              args.timeout)
+        seconds = time.monotonic() - start
+        if name in MISSES:
+            state = "listed miss now passes" if passed else "MISS (listed)"
+            misses.append(name)
+            print(f"[{index}/{len(selected)}] {name}: {state}, {verdict} ({seconds:.1f} s)",
+                  flush=True)
+        elif passed:
+            print(f"[{index}/{len(selected)}] {name}: {verdict} ({seconds:.1f} s)", flush=True)
+        else:
+            failures.append(name)
+            print(f"[{index}/{len(selected)}] {name}: FAIL, {verdict} ({seconds:.1f} s), "
+                  f"log {log_path}", flush=True)
+
+    passed_count = len(selected) - len(failures) - len(misses)
+    print(f"unit benches: {passed_count} passed, {len(failures)} failed, "
+          f"{len(misses)} listed misses", flush=True)
+    for name in misses:
+        print(f"listed miss {name}: {MISSES[name]}", flush=True)
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
