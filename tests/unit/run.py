@@ -25,6 +25,7 @@ BENCHES = [
     ("lane_tx_fifo_16", "lane_tx_fifo_tb", FIFO + ["rtl/lane_tx_fifo.sv", "tests/unit/lane_tx_fifo_tb.sv"], ["-GDEPTH=16"], []),
     ("lane_tx_fifo_24", "lane_tx_fifo_tb", FIFO + ["rtl/lane_tx_fifo.sv", "tests/unit/lane_tx_fifo_tb.sv"], ["-GDEPTH=24"], []),
     ("lane_init_fsm", "lane_init_fsm_tb", PKG + ["rtl/sync_level.sv", "rtl/lane_init_fsm.sv", "tests/unit/lane_init_fsm_tb.sv"], [], []),
+    ("brubru_lane", "brubru_lane_tb", FIFO + ["rtl/lane_rx_aligner.sv", "rtl/lane_descrambler.sv", "rtl/lane_rx_monitor.sv", "rtl/lane_rx_elastic_buffer.sv", "rtl/lane_fec_encoder.sv", "rtl/lane_tx_fifo.sv", "rtl/lane_scrambler.sv", "rtl/lane_tx_gearbox.sv", "rtl/lane_init_fsm.sv", "rtl/reset_sync.sv", "rtl/brubru_lane.sv", "tests/unit/brubru_lane_tb.sv"], [], []),
     ("lane_rx_aligner_payload_sync", "lane_rx_aligner_tb", PKG + ["rtl/lane_rx_aligner.sv", "tests/unit/lane_rx_aligner_tb.sv"], [], ["+payload_sync", "+passes=10"]),
 ]
 
