@@ -49,6 +49,7 @@ module lane_rx_elastic_buffer
   logic [POINTER_BITS-1:0] write_count;
   logic [POINTER_BITS-1:0] write_code;
   logic [ADDRESS_BITS-1:0] write_address;
+  logic [POINTER_BITS-1:0] read_code;
   logic [POINTER_BITS-1:0] read_code_rx;
   logic [POINTER_BITS-1:0] read_count_rx;
   logic                    full;
@@ -135,7 +136,6 @@ module lane_rx_elastic_buffer
   // Read side, core_clk
 
   logic [POINTER_BITS-1:0] read_count;
-  logic [POINTER_BITS-1:0] read_code;
   logic [ADDRESS_BITS-1:0] read_address;
   logic [POINTER_BITS-1:0] write_code_core;
   logic                    ready_last;
