@@ -87,7 +87,8 @@ proc clock_port {inst} {
 }
 
 proc is_flop {inst} {
-  return [string match {*DFF*} [[$inst getMaster] getName]]
+  set cell [[$inst getMaster] getName]
+  return [expr {[string match {DFF*} $cell] || [string match {SDF*} $cell]}]
 }
 
 proc is_scan_flop {inst} {

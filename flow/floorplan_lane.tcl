@@ -62,7 +62,7 @@ foreach bus {phy_rx_data phy_tx_data core_rx_data core_tx_data scan_in scan_out}
 }
 place_pins -hor_layers {M4 M6} -ver_layers {M5} -exclude top:* -exclude bottom:* -min_distance 2 -min_distance_in_tracks
 
-# Gather the synchronizers with the flops that launch their Gray buses
+# Gather the synchronizers with the flops that launch their Gray buses, receive crossings to the north
 set launches [dict create]
 foreach inst [$block getInsts] {
   if {[is_flop $inst]} {
@@ -86,39 +86,103 @@ dict for {inst launch} $launches {
       lappend group $second
     }
   }
-  if {[lsearch -glob $domains rx_clk*] >= 0} {
+  foreach bterm [[[$inst findITerm D] getNet] getBTerms] {
+    lappend domains [$bterm getName]
+  }
+  if {[lsearch -regexp $domains {rx_}] >= 0} {
     lappend north_sync {*}$group
   } else {
     lappend south_sync {*}$group
   }
 }
+set north_sync [lsort -unique $north_sync]
+set south_sync [lmap inst [lsort -unique $south_sync] {expr {[lsearch -exact $north_sync $inst] < 0 ? $inst : [continue]}}]
 
-# Fence each half's synchronizers at mid-strip, sized for scan flops at half density
-proc sync_fence {name insts low high} {
-  global block core_width margin row_height
-  set insts [lsort -unique $insts]
-  if {[llength $insts] == 0} {
-    return
-  }
-  set area [expr {2.0 * 1.6 * [cell_area $insts]}]
-  set height [expr {($high - $low) * 0.5}]
-  set width [expr {max(2.0, $area / $height)}]
-  set x0 [expr {$margin + ($core_width - $width) / 2.0}]
-  set y0 [expr {$low + ($high - $low - $height) / 2.0}]
-  set y0 [expr {$margin + round(($y0 - $margin) / $row_height) * $row_height}]
+# Fence a group of cells into a box given in microns
+proc fence {name insts x0 y0 x1 y1} {
+  global block
   set dbu [$block getDbUnitsPerMicron]
   set region [odb::dbRegion_create $block $name]
   $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region [expr {int($x0 * $dbu)}] [expr {int($y0 * $dbu)}] \
-    [expr {int(($x0 + $width) * $dbu)}] [expr {int(($y0 + $height) * $dbu)}]
+  odb::dbBox_create $region [expr {int($x0 * $dbu)}] [expr {int($y0 * $dbu)}] [expr {int($x1 * $dbu)}] [expr {int($y1 * $dbu)}]
   set group [odb::dbGroup_create $region $name]
   foreach inst $insts {
     $group addInst $inst
   }
-  puts "floorplan: $name holds [llength $insts] flops in [format %.1f $width] x [format %.1f $height] um"
+  puts [format "floorplan: %s holds %d cells in %.1f x %.1f um" $name [llength $insts] [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
 }
-sync_fence rx_sync $north_sync [expr {$die_height / 2.0}] [expr {$die_height - $margin}]
-sync_fence tx_sync $south_sync $margin [expr {$die_height / 2.0}]
+
+# Give every cell the clock domain of the flops and clock gates that its logic feeds
+proc is_sink {inst} {
+  return [expr {[is_flop $inst] || [string match {ICG*} [[$inst getMaster] getName]]}]
+}
+set domain [dict create]
+foreach inst [$block getInsts] {
+  if {![is_sink $inst]} {
+    continue
+  }
+  set clock [clock_port $inst]
+  dict set domain $inst $clock
+  set pin [expr {[is_flop $inst] ? "D" : "ENA"}]
+  set stack [list [[$inst findITerm $pin] getNet]]
+  while {[llength $stack] > 0} {
+    set net [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} {
+        continue
+      }
+      set cell [$driver getInst]
+      if {[is_sink $cell]} {
+        continue
+      }
+      if {[dict exists $domain $cell]} {
+        if {[dict get $domain $cell] ne $clock} {
+          dict set domain $cell shared
+        }
+        continue
+      }
+      dict set domain $cell $clock
+      foreach input [$cell getITerms] {
+        if {[$input isInputSignal]} {
+          lappend stack [$input getNet]
+        }
+      }
+    }
+  }
+}
+
+# Fence the lane-clock logic in the west, receive north and transmit south, and each half's synchronizers
+# at its boundary with the core_clk logic to the east. Each fence is sized for its cells as scan flops at 75%.
+# The domain fences hold only through global placement, so that repair and clock buffers are never shut out.
+set halves [list \
+  rx $north_sync [expr {$margin + ceil(($die_height / 2.0 - $margin) / $row_height) * $row_height}] $top_edge \
+  tx $south_sync $margin [expr {$margin + floor(($die_height / 2.0 - $margin) / $row_height) * $row_height}]]
+foreach {side syncs low high} $halves {
+  set syncs [lsort -unique $syncs]
+  set insts {}
+  dict for {inst owner} $domain {
+    if {$owner eq "${side}_clk" && [lsearch -exact $syncs $inst] < 0} {
+      lappend insts $inst
+    }
+  }
+  set height [expr {$high - $low}]
+  set width [expr {1.2 * [cell_area $insts] / 0.75 / $height}]
+  if {$width > 0.8 * $core_width} {
+    puts "floorplan: warning, the ${side}_clk logic needs [format %.1f $width] um of the [format %.1f $core_width] um width"
+    set width [expr {0.8 * $core_width}]
+  }
+  set boundary [expr {$margin + $width}]
+  fence ${side}_domain $insts $margin $low $boundary $high
+
+  set sync_height [expr {$height * 0.5}]
+  set sync_width  [expr {max(2.0, 2.0 * 1.6 * [cell_area $syncs] / $sync_height)}]
+  set sync_low [expr {$margin + round(($low + ($height - $sync_height) / 2.0 - $margin) / $row_height) * $row_height}]
+  fence ${side}_sync $syncs [expr {$boundary + 0.5}] $sync_low [expr {$boundary + 0.5 + $sync_width}] [expr {$sync_low + $sync_height}]
+}
 
 # Place taps and end caps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R

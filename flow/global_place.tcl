@@ -25,6 +25,15 @@ puts "global placement: utilization [format %.3f $utilization], target density $
 run_hook GLOBAL
 global_placement -timing_driven -density $density
 
+# Lift the clock domain fences, which only shape global placement; the synchronizer fences stay
+foreach group [$block getGroups] {
+  if {[string match {*_domain} [$group getName]]} {
+    set region [$group getRegion]
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+  }
+}
+
 # Take the scan ports that no partition uses yet, in bit order
 set free_ports {}
 foreach bterm [$block getBTerms] {

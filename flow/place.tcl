@@ -78,4 +78,24 @@ dict for {vt count} $counts {
 }
 close $vt_report
 
+# Report where each clock domain's flops sit, as shares of the die from its south-west corner
+set die [$block getDieArea]
+set spread [dict create]
+foreach inst [$block getInsts] {
+  if {[is_flop $inst]} {
+    lassign [$inst getLocation] x y
+    dict lappend spread [clock_port $inst] [list [expr {double($x - [$die xMin]) / [$die dx]}] [expr {double($y - [$die yMin]) / [$die dy]}]]
+  }
+}
+set domain_report [open $build_dir/place_domains.rpt w]
+puts $domain_report [format "%-12s %6s %7s %7s %7s %7s" clock flops "x mean" "x min" "x max" "y mean"]
+dict for {clock points} $spread {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  puts $domain_report [format "%-12s %6d %7.2f %7.2f %7.2f %7.2f" $clock [llength $points] \
+    [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] \
+    [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+close $domain_report
+
 save_stage place
