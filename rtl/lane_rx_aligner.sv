@@ -72,6 +72,8 @@ module lane_rx_aligner
   assign window = {word, history};
   assign extract = word_valid & (position[6:5] == 2'b00);
 
+  // Step past the chunk and the new word. A slip from stage 3 always arrives in the cycle
+  // after an extraction, so it moves the next chunk one bit later and never a chunk in flight.
   always_comb begin
     position_next = position;
     if (extract) begin
