@@ -15,7 +15,7 @@ set core_width  [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 set die_width   [expr {$core_width + 2 * $margin}]
 set die_height  [expr {$core_height + 2 * $margin}]
-puts "floorplan: core $core_width x $core_height um, $rows rows of $sites sites"
+puts [format "floorplan: core %.2f x %.2f um, %d rows of %d sites" $core_width $core_height $rows $sites]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area  [list 0 0 $die_width $die_height] \

@@ -40,20 +40,28 @@ proc clock_slack {clock delay} {
   return [list [llength $ends] $worst $total]
 }
 
-set clocks {}
+# Crossing bounds of set_max_delay form a group of their own
+set groups {}
 foreach clock [all_clocks] {
-  lappend clocks [get_name $clock]
+  lappend groups [get_name $clock]
 }
+set groups [concat [lsort $groups] [list "path delay"]]
 set report [open $build_dir/place_timing.rpt w]
-puts $report [format "%-10s %9s %10s %12s %10s" clock endpoints "setup wns" "setup tns" "hold wns"]
-foreach clock [lsort $clocks] {
-  lassign [clock_slack $clock max] count setup_worst setup_total
-  lassign [clock_slack $clock min] - hold_worst -
-  puts $report [format "%-10s %9d %10.1f %12.1f %10.1f" $clock $count $setup_worst $setup_total $hold_worst]
+puts $report [format "%-12s %9s %10s %12s %10s" group endpoints "setup wns" "setup tns" "hold wns"]
+foreach group $groups {
+  lassign [clock_slack $group max] count setup_worst setup_total
+  lassign [clock_slack $group min] - hold_worst -
+  puts $report [format "%-12s %9d %10.1f %12.1f %10.1f" [string map {" " _} $group] $count $setup_worst $setup_total $hold_worst]
 }
 close $report
-report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 > $build_dir/place_paths.rpt
-report_checks -path_delay max -format end -group_path_count 20 >> $build_dir/place_paths.rpt
+
+# Keep the worst paths of each group for the RTL's authors
+set paths $build_dir/place_paths.rpt
+file delete $paths
+foreach group $groups {
+  report_checks -path_delay max -path_group $group -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $paths
+}
+report_checks -path_delay max -format end -group_path_count 20 >> $paths
 report_design_area
 
 # Count the cells by threshold voltage
