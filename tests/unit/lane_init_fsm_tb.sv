@@ -74,6 +74,7 @@ module lane_init_fsm_tb;
 
   // Record every code with the cycles it was held, and check each step
   logic [2:0] codes[$];
+  int         held[$];
   int         code_start;
   logic [2:0] last_code;
   int         retrains;
@@ -90,6 +91,7 @@ module lane_init_fsm_tb;
         errors++;
       end
       codes.push_back(lane_state);
+      held.push_back(cycle - code_start);
       code_start = cycle;
     end
     last_code <= lane_state;
@@ -181,11 +183,16 @@ module lane_init_fsm_tb;
   endtask
 
   // Apply a cause, then check one retrain pulse and the way back to IDLE
-  task automatic retrain_case(string label, logic [2:0] expected_path[$], int limit = 200);
+  task automatic retrain_case(string label, logic [2:0] expected_path[$], int limit = 200, int least = 0);
     int retrains_before;
     retrains_before = retrains;
     codes.delete();
+    held.delete();
     wait_code(LANE_IDLE, limit, label);
+    if (held.size() == 0 || held[0] < least) begin
+      $display("FAIL: %s: left after %0d cycles, expected at least %0d", label, held.size() ? held[0] : 0, least);
+      errors++;
+    end
     repeat (4) @(posedge core_clk);
     if (retrains - retrains_before != 1) begin
       $display("FAIL: %s: %0d retrain pulses", label, retrains - retrains_before);
@@ -307,10 +314,10 @@ module lane_init_fsm_tb;
     $display("Initialization bench: retrain causes during training");
     silent_state = LANE_SLOS1;
     wait_code(LANE_SLOS1, 2000, "time-out");
-    retrain_case("time-out in SLOS1", '{LANE_IDLE}, 9000);
+    retrain_case("time-out in SLOS1", '{LANE_IDLE}, 9000, 8192);
     silent_state = LANE_SLOS2;
     wait_code(LANE_SLOS2, 2000, "SLOS2");
-    retrain_case("time-out in SLOS2", '{LANE_SLOS1, LANE_IDLE}, 9000);
+    retrain_case("time-out in SLOS2", '{LANE_SLOS1, LANE_IDLE}, 9000, 8192);
     silent_state = LANE_TS1;
     wait_code(LANE_TS1, 2000, "TS1");
     rx_block_lock <= 1'b0;
@@ -323,7 +330,7 @@ module lane_init_fsm_tb;
     core_ctl_retrain <= 1'b0;
     retrain_case("retrain request in TS2", '{LANE_QUIET_B, LANE_IDLE});
     wait_code(LANE_TS2, 2000, "TS2 without data go");
-    retrain_case("time-out waiting for data go", '{LANE_QUIET_B, LANE_IDLE}, 9000);
+    retrain_case("time-out waiting for data go", '{LANE_QUIET_B, LANE_IDLE}, 9000, 8192);
 
     // Status pulses seen along the way
     if (overflow_pulses != 1 || underrun_pulses != 1 || mismatch_pulses != 1) begin
