@@ -260,10 +260,13 @@ Framing and the elastic buffer
 The receive side starts framing at the first SKIP_END after it is enabled by the TS2
 state. From there it counts entries in blocks of 24. At each block boundary, an entry that
 is a SKIP or SKIP_END is part of a SKIP ordered set, and anything else starts the next FEC
-block. SKIP entries are dropped. At each SKIP_END the write side puts one marker entry
+block. A SKIP or SKIP_END found inside an FEC block ends that block early and restarts the
+count, so framing lost to a SKIP corrupted past recognition returns at the next SKIP
+ordered set. SKIP entries are dropped. At each SKIP_END the write side puts one marker entry
 (tag ``2'b00``, data ``64'hA55A_5AA5_C33C_3CC3``) into the elastic buffer in place of the
 SKIP ordered set, and every entry of an FEC block is written as received, after
-descrambling.
+descrambling. After the buffer is emptied, the write side writes nothing until the first
+marker, so the top never starts inside an FEC block.
 
 The read side takes an entry as soon as the buffer is not empty and the top is ready. It
 never sends a marker to the top. It counts entries in blocks of 24, restarting at each

@@ -83,16 +83,22 @@ module lane_descrambler
   logic       seed_disagreed;
   logic       at_boundary;
   logic       start_framing;
-  logic       boundary_skip_end;
+  logic       skip_end_seen;
+  logic       realign;
   logic       fec_entry;
   logic       marker;
   logic       seed_differs;
 
   assign at_boundary       = framed & ~in_block;
   assign start_framing     = align_valid & ~framed & ~align_second & skip_end_found;
-  assign boundary_skip_end = align_valid & at_boundary & ~align_second & skip_end_found;
-  assign fec_entry         = align_valid & (in_block | (at_boundary & ~align_second & ~skip_found & ~skip_end_found));
-  assign marker            = start_framing | boundary_skip_end;
+  assign skip_end_seen     = align_valid & framed & ~align_second & skip_end_found;
+  assign fec_entry         = align_valid & ((in_block & ~realign) | (at_boundary & ~align_second & ~skip_found & ~skip_end_found));
+  assign marker            = start_framing | skip_end_seen;
+
+  // End the block early at a SKIP or SKIP_END found inside it, so that framing lost to a
+  // SKIP corrupted past recognition comes back at the next SKIP ordered set. The top
+  // drops the short block.
+  assign realign = align_valid & in_block & ~align_second & (skip_found | skip_end_found);
   assign seed_differs      = seed != lfsr;
 
   always_ff @(posedge rx_clk) begin
@@ -105,6 +111,10 @@ module lane_descrambler
       if (start_framing) begin
         framed <= 1'b1;
       end
+      if (realign) begin
+        in_block    <= 1'b0;
+        entry_index <= '0;
+      end
       if (fec_entry) begin
         if (entry_index == 5'(BLOCK_ENTRIES - 1)) begin
           in_block    <= 1'b0;
@@ -114,7 +124,7 @@ module lane_descrambler
           entry_index <= entry_index + 5'd1;
         end
       end
-      if (boundary_skip_end) begin
+      if (skip_end_seen) begin
         seed_disagreed <= seed_differs & ~seed_disagreed;
       end
     end
@@ -122,7 +132,7 @@ module lane_descrambler
 
   // Reload the LFSR on the first SKIP_END, or when two in a row disagree with it
   always_ff @(posedge rx_clk) begin
-    if (start_framing | (boundary_skip_end & seed_differs & seed_disagreed)) begin
+    if (start_framing | (skip_end_seen & seed_differs & seed_disagreed)) begin
       lfsr <= seed;
     end else if (fec_entry) begin
       lfsr <= lfsr_advanced;
@@ -132,7 +142,7 @@ module lane_descrambler
   always_ff @(posedge rx_clk) begin
     if (!rx_rst_n) begin
       seed_mismatch_toggle <= 1'b0;
-    end else if (framing_enable & boundary_skip_end & seed_differs) begin
+    end else if (framing_enable & skip_end_seen & seed_differs) begin
       seed_mismatch_toggle <= ~seed_mismatch_toggle;
     end
   end

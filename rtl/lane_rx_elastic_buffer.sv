@@ -31,16 +31,16 @@ module lane_rx_elastic_buffer
 
   localparam int POINTER_BITS = pointer_bits(DEPTH);
   localparam int ADDRESS_BITS = $clog2(DEPTH);
-  localparam int ENTRY_BITS   = 67;
+  localparam int ENTRY_BITS   = 66;
 
   localparam logic [POINTER_BITS-1:0] COUNT_START = '0;
   localparam logic [POINTER_BITS-1:0] CODE_START  = POINTER_BITS'(count_to_code('0, DEPTH));
   localparam logic [POINTER_BITS-1:0] COUNT_FULL  = POINTER_BITS'(DEPTH);
   localparam logic [ADDRESS_BITS-1:0] ADDRESS_END = ADDRESS_BITS'(DEPTH - 1);
 
-  // Each stored entry carries a marker flag above its tag and data, because a line error
-  // can also deliver tag 2'b00 inside an FEC block.
-  localparam logic [ENTRY_BITS-1:0] MARKER_ENTRY = {1'b1, TAG_MARKER, MARKER_DATA};
+  // Recognize the marker by its whole entry. A line error can deliver tag 2'b00 inside an
+  // FEC block, but not with these 64 data bits as well, short of a 2^-64 coincidence.
+  localparam logic [ENTRY_BITS-1:0] MARKER_ENTRY = {TAG_MARKER, MARKER_DATA};
 
   // ---------------------------------------------------------------------------
   // Write side, rx_clk
@@ -77,7 +77,7 @@ module lane_rx_elastic_buffer
   assign full          = POINTER_BITS'(occupancy(pointer_t'(write_count), pointer_t'(read_count_rx), DEPTH)) == COUNT_FULL;
   assign write_enable  = data_state_rx & desc_valid & ~full & (~discarding | desc_marker);
   assign overflow      = data_state_rx & desc_valid & full & ~discarding;
-  assign write_entry   = desc_marker ? MARKER_ENTRY : {1'b0, desc_tag, desc_data};
+  assign write_entry   = desc_marker ? MARKER_ENTRY : {desc_tag, desc_data};
 
   // Hold the write side empty outside the data state. It then waits for the first marker,
   // so the read side never starts inside an FEC block.
@@ -158,7 +158,7 @@ module lane_rx_elastic_buffer
   // Storage is read across the domain, qualified by the synchronized write pointer
   assign empty      = write_code_core == read_code;
   assign top        = storage[read_address];
-  assign top_marker = top[ENTRY_BITS-1];
+  assign top_marker = top == MARKER_ENTRY;
   assign read       = core_data_state & ~empty & (ready_last | top_marker);
   assign send       = read & ~top_marker;
 
