@@ -22,7 +22,7 @@ check_placement -verbose
 # Report setup and hold per clock at the slow corner, clocks still ideal
 estimate_parasitics -placement
 proc clock_slack {clock delay} {
-  set ends [find_timing_paths -path_delay $delay -path_group $clock -sort_by_slack -group_path_count 100000 -endpoint_path_count 1]
+  set ends [find_timing_paths -path_delay $delay -path_group [list $clock] -sort_by_slack -group_path_count 100000 -endpoint_path_count 1]
   set worst ""
   set total 0.0
   foreach end $ends {
@@ -59,7 +59,7 @@ close $report
 set paths $build_dir/place_paths.rpt
 file delete $paths
 foreach group $groups {
-  report_checks -path_delay max -path_group $group -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $paths
+  report_checks -path_delay max -path_group [list $group] -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $paths
 }
 report_checks -path_delay max -format end -group_path_count 20 >> $paths
 report_design_area

@@ -1,0 +1,6 @@
+run,level,stage,rtl,cells,area_um2,utilization,setup_wns_core_ps,setup_wns_lane_ps,setup_tns_ps,hold_wns_ps,overflow,drc,record
+lane_synth_depth8,brubru_lane,synthesis,97f7590,9246,1465.1,,,,,,,,lane_first_synthesis.rst
+lane_synth_depth16,brubru_lane,synthesis,97f7590,11039,1866.5,,,,,,,,lane_first_synthesis.rst
+lane_synth_depth24,brubru_lane,synthesis,97f7590,12722,2268.0,,,,,,,,lane_first_synthesis.rst
+lane_place_unfenced,brubru_lane,detailed placement,c5bf176,12010,2229,0.68,80.5,246.3,0.0,18.6,0.099,not routed,lane_domain_fences.rst
+lane_place_fenced,brubru_lane,detailed placement,c5bf176,12008,2227,0.68,120.7,164.8,0.0,18.4,0.097,not routed,lane_domain_fences.rst
