@@ -14,7 +14,8 @@ define check_equivalence
 	mkdir -p $(2)/eqcheck/in
 	cp $(2)/$(3) $(2)/eqcheck/in/net.v
 	cp -r $(2)/stages $(2)/eqcheck/in/stages
-	gatesyn ref --top $(1) $(foreach box,$(4),--blackbox $(box)) --remove-port scan_out --threads $(THREADS) \
+	gatesyn ref --top $(1) $(foreach lib,$(EQ_LIBS),--lib $(lib)) $(foreach box,$(4),--blackbox $(box)) \
+	  --remove-port scan_out --threads $(THREADS) \
 	  --findings $(2)/eqcheck/in/ref.findings -o $(2)/eqcheck/in/ref.v $(RTL_FILES) > $(2)/eqcheck/ref.log 2>&1
 	printf '%s\n' \
 	  "input_paths:" \
