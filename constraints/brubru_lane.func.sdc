@@ -41,3 +41,54 @@ set_input_delay {*}$core_outside -max 470 $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
 set_output_delay {*}$core_outside -max 470 $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
+
+# Asynchronous pins
+
+# Bound the resets and the PHY's signal detect to their synchronizers within one core period, the shortest period of any domain they reach, because nothing outside times them against a clock
+set async_inputs [get_ports {phy_rx_signal rx_rst_n tx_rst_n core_rst_n}]
+set_max_delay 941 -ignore_clock_latency -from $async_inputs
+
+# Bound the scan pins like asynchronous pins in mission mode, where the chip holds scan_in and nothing samples scan_out, so that no clock times them
+set_max_delay 941 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_max_delay 941 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+
+# Gray buses
+
+set gray_heads [get_pins -hierarchical {
+  u_rx_buffer.u_write_pointer_sync.meta*/D
+  u_rx_buffer.u_read_pointer_sync.meta*/D
+  u_tx_fifo.u_write_sync.meta*/D
+  u_tx_fifo.u_read_sync.meta*/D
+  u_state_tx_sync.meta*/D
+}]
+
+# Bound each FIFO pointer bit and each bit of the lane state from its launch flop to the first synchronizer stage, so that a step lands well inside one source period. Hold has no meaning between asynchronous clocks.
+set_max_delay 700 -ignore_clock_latency -to $gray_heads
+set_false_path -hold -to $gray_heads
+
+# FIFO storage read across a domain
+
+set rx_storage [get_cells -hierarchical u_rx_buffer.g_entry*.entry*]
+set tx_storage [get_cells -hierarchical u_tx_fifo.g_entry*.entry*]
+
+# Bound the entries to one period of the reading clock. The pointer step that makes an entry visible passes two reading stages after it, so the bound leaves a period of margin.
+set_max_delay 941 -ignore_clock_latency -from $rx_storage -to [get_clocks core_clk]
+set_max_delay 1600 -ignore_clock_latency -from $tx_storage -to [get_clocks tx_clk]
+set_false_path -hold -from $rx_storage -to [get_clocks core_clk]
+set_false_path -hold -from $tx_storage -to [get_clocks tx_clk]
+
+# Synchronized levels
+
+set level_heads [get_pins -hierarchical {
+  u_init_fsm.u_rx_status_sync.meta*/D
+  u_init_fsm.u_underrun_sync.meta*/D
+  u_rx_buffer.u_overflow_sync.meta*/D
+  u_rx_buffer.u_data_state_sync.meta*/D
+  u_rx_control_sync.meta*/D
+  u_tx_control_sync.meta*/D
+}]
+
+# Bound each level to one period of the clock that samples it, so that a change is seen at the first or second edge after it. Hold has no meaning between asynchronous clocks.
+set_max_delay 941 -ignore_clock_latency -from [get_clocks {rx_clk tx_clk}] -to $level_heads
+set_max_delay 1600 -ignore_clock_latency -from [get_clocks core_clk] -to $level_heads
+set_false_path -hold -to $level_heads
