@@ -7,10 +7,15 @@
     "rtl/reset_sync.sv",
     "rtl/sync_level.sv",
     "rtl/sync_gray.sv",
+    "rtl/lane_init_fsm.sv",
     "rtl/lane_rx_aligner.sv",
     "rtl/lane_descrambler.sv",
     "rtl/lane_rx_monitor.sv",
     "rtl/lane_rx_elastic_buffer.sv",
+    "rtl/lane_fec_encoder.sv",
+    "rtl/lane_tx_fifo.sv",
+    "rtl/lane_scrambler.sv",
+    "rtl/lane_tx_gearbox.sv",
     "rtl/brubru_lane.sv"
   ],
   "inc": [],
@@ -28,7 +33,14 @@
     "top": "brubru_tb",
     "instance": "dut.u_lane0",
     "files": [
+      "rtl/gf256_pkg.sv",
       "rtl/deskew_ram.sv",
+      "rtl/deskew_buffer.sv",
+      "rtl/fec_decoder.sv",
+      "rtl/port_merge.sv",
+      "rtl/port_stripe.sv",
+      "rtl/reg_port.sv",
+      "rtl/reg_file.sv",
       "rtl/brubru_ll.sv",
       "tb/brubru_tb.sv"
     ],

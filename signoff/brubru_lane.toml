@@ -52,3 +52,47 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# Gray buses: the FIFO pointers and the lane state that the transmit side reads
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_buffer.write_code", "u_rx_buffer.read_code", "u_tx_fifo.write_code", "u_tx_fifo.read_code", "u_init_fsm.state"]
+to = ["u_rx_buffer.u_write_pointer_sync.meta", "u_rx_buffer.u_read_pointer_sync.meta", "u_tx_fifo.u_write_sync.meta", "u_tx_fifo.u_read_sync.meta", "u_state_tx_sync.meta"]
+reason = "Gray-coded pointers and lane state, one bit a step, through sync_gray"
+
+# Synchronized levels: receive status and event toggles into core, control levels out to the lane clocks
+[[crossing]]
+scheme = "synchroniser"
+from = [
+  "u_rx_aligner.block_lock", "u_rx_aligner.polarity", "u_rx_aligner.activity_count",
+  "u_rx_monitor.slos2_seen", "u_rx_monitor.ts1_seen", "u_rx_monitor.ts2_seen", "u_rx_monitor.partner_lane",
+  "u_descrambler.seed_mismatch_toggle", "u_rx_buffer.overflow_toggle", "u_tx_fifo.underrun_toggle",
+  "u_init_fsm.lane_rate", "u_init_fsm.lane_number", "u_init_fsm.framing_enable",
+]
+reason = "levels and toggles that hold for many cycles of either clock, through sync_level"
+
+# The data state level into the elastic buffer's write side
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_init_fsm.state"]
+to = ["u_rx_buffer.u_data_state_sync.meta"]
+reason = "a level that holds for the whole data state, through sync_level"
+
+# The PHY's signal detect, asynchronous to every clock
+[[crossing]]
+scheme = "synchroniser"
+from = ["phy_rx_signal"]
+reason = "asynchronous pin, through sync_level into core"
+
+# FIFO storage read across a domain
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx_buffer.g_entry[*].entry", "u_tx_fifo.g_entry[*].entry"]
+reason = "entries are read only at addresses that the synchronized write pointer has passed"
+
+# Resets, released through reset_sync in every domain they reach
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "rx_rst_n", "tx_rst_n"]
+modes = ["func"]
+reason = "each reset is synchronized into every domain that it resets"
