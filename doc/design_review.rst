@@ -37,7 +37,7 @@ R8     Ungated SRAM clock pins draw about 5.7 mW    medium    A clock gate on ea
        each, against 2 mW allowed
 R9     Rows in the PHY buffer strip are about 3     low       Tap cells placed by script in every row of   early sign-off on the placed top,
        um long and get no taps from the placer                the strip                                    floorplan check
-R10    One scan bit per partition can't carry the   low       12 scan chains per partition, each with its  scan shift simulation through
+R10    One scan bit per partition can't carry the   low       14 scan chains per partition, each with its  scan shift simulation through
        chains that the 400-flop rule needs                    own ``scan_in`` and ``scan_out`` bit         every chain
 R11    Port budgets read as counted from the ideal  none      None: port budgets count from the mean       sign-off timing in ``func``
        clock edge                                             clock arrival at the port registers

@@ -178,7 +178,7 @@ Port                        Dir  Width  Use
 ``core_sts_seed_mismatch``  out  1      one cycle for each SKIP_END seed that disagrees
 ``core_sts_retrain``        out  1      one cycle when a retrain starts
 ``scan_en``, ``test_mode``  in   1      as at the top
-``scan_in``, ``scan_out``   in,  12     one bit per chain
+``scan_in``, ``scan_out``   in,  14     one bit per chain
                             out
 ==========================  ===  =====  ==================================================
 
