@@ -64,3 +64,35 @@ set_input_delay {*}$cfg_outside -max 4000 $reg_inputs
 set_input_delay {*}$cfg_outside -min 0 $reg_inputs
 set_output_delay {*}$cfg_outside -max 4000 $reg_outputs
 set_output_delay {*}$cfg_outside -min 0 $reg_outputs
+
+# Asynchronous pins
+
+# Bound the core and lane resets and the PHY's signal detect to their synchronizers within one core period, the shortest period of any domain they reach, because nothing outside times them against a clock
+set async_inputs [get_ports {core_rst_n rx_rst_n* tx_rst_n* phy_rx_signal*}]
+set_max_delay 941 -ignore_clock_latency -from $async_inputs
+
+# Bound the register port's reset to one period of cfg_clk, the only domain it reaches
+set_max_delay 10000 -ignore_clock_latency -from [get_ports cfg_rst_n]
+
+# Bound the scan pins like asynchronous pins in mission mode, where the chip holds scan_in and nothing samples scan_out, so that no clock times them
+set_max_delay 941 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_max_delay 941 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+
+# Register handshake
+
+set request_head [get_pins -hierarchical u_reg_file.u_request_sync.meta*/D]
+set acknowledge_head [get_pins -hierarchical u_reg_port.u_acknowledge_sync.meta*/D]
+
+# Bound the request and acknowledge levels to one period of the clock that samples them, so that each edge is seen at the first or second sampling edge. Hold has no meaning between asynchronous clocks.
+set_max_delay 941 -ignore_clock_latency -from [get_clocks cfg_clk] -to $request_head
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -to $acknowledge_head
+set_false_path -hold -to [concat $request_head $acknowledge_head]
+
+set request_fields [get_cells -hierarchical {u_reg_port.request_write* u_reg_port.request_address* u_reg_port.request_wdata*}]
+set response_fields [get_cells -hierarchical {u_reg_file.response_error* u_reg_file.response_rdata*}]
+
+# Bound the held request and response fields to one period of the reading clock. Each is stable from before its level is raised until the handshake ends, so the bound leaves more than a period of margin.
+set_max_delay 941 -ignore_clock_latency -from $request_fields -to [get_clocks core_clk]
+set_max_delay 10000 -ignore_clock_latency -from $response_fields -to [get_clocks cfg_clk]
+set_false_path -hold -from $request_fields -to [get_clocks core_clk]
+set_false_path -hold -from $response_fields -to [get_clocks cfg_clk]

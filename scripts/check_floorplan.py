@@ -416,12 +416,18 @@ def check_flow_layers(result, level, targets, flow_dir):
         print(f"NOTE  layers/flow: no script of {flow_dir} sets the routing layers yet")
 
 
-def check_fences(result, design, die):
-    """The synchronizers are fenced at mid-strip, receive north and transmit south."""
+def check_fences(result, design, masters, die):
+    """Each half's synchronizers are fenced where its lane-clock logic in the west meets the core logic in the east."""
     units = design["units"]
-    width = die[2] - die[0]
-    middle_x, middle_y = (die[0] + die[2]) / 2, (die[1] + die[3]) / 2
-    for name, half in (("rx_sync", "north"), ("tx_sync", "south")):
+    middle_y = (die[1] + die[3]) / 2
+    netlist = Netlist(design)
+    fenced = {member for group in design["groups"].values() for member in group["members"]}
+    flops = defaultdict(list)
+    for name, component in design["components"].items():
+        if re.match(r"(SDFH|DFFHQN)", component["master"]) and component["placed"] and name not in fenced:
+            box = placed_box(component, masters[component["master"]], units)
+            flops[netlist.clock_root(name), (box[1] + box[3]) / 2 > middle_y].append((box[0] + box[2]) / 2)
+    for name, lane_clock, north in (("rx_sync", "rx_clk", True), ("tx_sync", "tx_clk", False)):
         boxes = design["regions"].get(name)
         if not boxes:
             result.check(f"fences/{name}", False, "no such region")
@@ -429,9 +435,16 @@ def check_fences(result, design, die):
         x0, y0, x1, y1 = (value / units for value in boxes[0])
         centre_x, centre_y = (x0 + x1) / 2, (y0 + y1) / 2
         members = len(design["groups"].get(name, {}).get("members", []))
-        placed = abs(centre_x - middle_x) <= 0.1 * width and (centre_y > middle_y) == (half == "north")
-        result.check(f"fences/{name}", placed and members > 0,
-                     f"{x1 - x0:.1f} x {y1 - y0:.1f} um at ({centre_x:.1f}, {centre_y:.1f}), {members} members, in the {half} half at mid-strip")
+        lane = sorted(flops[lane_clock, north])
+        core = sorted(flops["core_clk", north])
+        if not lane or not core:
+            result.check(f"fences/{name}", False, f"no {lane_clock} or core_clk flops in its half to place it between")
+            continue
+        lane_x, core_x = lane[len(lane) // 2], core[len(core) // 2]
+        between = lane_x < centre_x < core_x and (centre_y > middle_y) == north
+        result.check(f"fences/{name}", between and members > 0,
+                     f"{members} cells at x {centre_x:.1f} um, between the middle {lane_clock} flop at {lane_x:.1f} "
+                     f"and the middle core_clk flop at {core_x:.1f} of the {'north' if north else 'south'} half")
 
 
 def check_macros(result, design, masters, die):
@@ -477,9 +490,8 @@ def check_macros(result, design, masters, die):
     result.check("macros/ram_bands", len(rams) == 4 and not homes, ", ".join(homes) + " outside its lane's band" if homes else "each SRAM in its lane's band")
 
 
-def check_chains(result, design, level, targets):
+def check_chains(result, design, level, targets, count):
     netlist = Netlist(design)
-    count = scan_chain_count(targets["chains_parameter"])
     flops = {name for name, component in design["components"].items() if component["master"].startswith("SDFH")}
     chained, faults, lengths = set(), [], []
     for bit in range(count):
@@ -519,7 +531,7 @@ def check_chains(result, design, level, targets):
     print(f"      chain lengths: longest {longest} (at most {targets['chain_length']})")
 
 
-def run(level, def_path, lef_paths, flow_dir):
+def run(level, def_path, lef_paths, flow_dir, chains=None):
     targets = TARGETS[level]
     print(f"check_floorplan: {level} from {def_path}")
     masters = read_lef(lef_paths)
@@ -531,15 +543,15 @@ def run(level, def_path, lef_paths, flow_dir):
     check_layers(result, design, targets)
     check_flow_layers(result, level, targets, flow_dir)
     if level == "brubru_lane":
-        check_fences(result, design, die)
+        check_fences(result, design, masters, die)
     else:
         check_macros(result, design, masters, die)
-    check_chains(result, design, level, targets)
+    check_chains(result, design, level, targets, chains or scan_chain_count(targets["chains_parameter"]))
     print(f"check_floorplan: {level} {'failed: ' + ', '.join(result.lines) if result.lines else 'passed'}")
     return result.lines
 
 
-# Each case names its level, DEF and expected outcome; LEFs come from the kit
+# Each case names its level, chain count and expected outcome on its first line; LEFs come from the kit
 def self_test(lef_paths):
     cases = sorted(CASES.glob("*.def"))
     if not cases:
@@ -548,13 +560,13 @@ def self_test(lef_paths):
     passed = failed = 0
     for case in cases:
         first = case.read_text().splitlines()[0]
-        expected = re.search(r"level (\w+), expect (pass|fail ([\w/, ]+?)):", first)
+        expected = re.search(r"level (\w+), (\d+) chains, expect (pass|fail ([\w/, ]+?)):", first)
         if not expected:
             print(f"self-test: {case.name} does not say its level and outcome on its first line")
             failed += 1
             continue
-        failures = run(expected[1], case, lef_paths + sorted(str(path) for path in CASES.glob("*.lef")), CASES)
-        wanted = [name.strip() for name in (expected[3] or "").split(",") if name.strip()]
+        failures = run(expected[1], case, lef_paths + sorted(str(path) for path in CASES.glob("*.lef")), CASES, int(expected[2]))
+        wanted = [name.strip() for name in (expected[4] or "").split(",") if name.strip()]
         right = failures == wanted
         print(f"self-test: {case.name} {'as expected' if right else 'NOT as expected'} (failed: {', '.join(failures) or 'nothing'})\n")
         passed += right

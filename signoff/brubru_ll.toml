@@ -49,3 +49,29 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# Register handshake levels
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request", "u_reg_file.acknowledge"]
+reason = "four-phase request and acknowledge levels, through sync_level"
+
+# Register fields held across the handshake
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.request_write", "u_reg_port.request_address", "u_reg_port.request_wdata", "u_reg_file.response_error", "u_reg_file.response_rdata"]
+reason = "fields held stable while their level is high, and taken only once that level is through its synchronizer"
+
+# Asynchronous pins into the partitions
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "rx_rst_n*", "tx_rst_n*", "phy_rx_signal*"]
+to = ["u_lane*"]
+reason = "synchronized inside the partition, whose own sign-off checks those synchronizers"
+
+# Resets of the top's own domains
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n", "rx_rst_n*", "tx_rst_n*"]
+modes = ["func"]
+reason = "each reset is synchronized into every domain of the top that it resets"
