@@ -358,3 +358,167 @@ Reset            What it resets
                  the port's transmit bus stops accepting words.
 ``cfg_rst_n``    the ``cfg_clk`` side of the register port. Registers keep their values.
 ===============  ====================================================================
+
+Protocol models
+---------------
+
+Two Murphi models check the protocols that the RTL has to get right: the deskew read
+pipeline of a port and lane initialization between two link partners. They are
+model/deskew.m and model/lane_init.m, and ``make model`` checks both with rumur outside CI.
+A run passes when the checker reports no error within 300 s.
+
+======================  =========  =========  ========
+Model                   States     Run time   Result
+======================  =========  =========  ========
+``deskew``              1,299,471  98 s       no error
+``lane_init``           18,675     2 s        no error
+======================  =========  =========  ========
+
+The times are for two checker threads.
+
+Deskew read pipeline
+~~~~~~~~~~~~~~~~~~~~
+
+The deskew model steps one port a core cycle at a time. Each cycle, each lane's line may
+or may not deliver its next item (an entry or a SKIP ordered set) within the skew bound,
+and the port bus may or may not be ready. The model holds both partitions' elastic buffers
+with their overflow and marker handling, the registered ``core_rx_ready`` and its skid, both
+lanes' deskew buffers, the decode stage, the queue of decode results and the port's read
+of each block pair in slot order. Every entry carries its block number and entry index, so
+that the checker can compare what is read with what was sent.
+
+The sizes are scaled down. The model keeps the two ratios that decide the outcome: a
+buffer holds more than two blocks and less than three, and a buffer, an elastic buffer
+and the skid together hold less than one SKIP interval.
+
+====================================  ==========  =======
+Quantity                              Design      Model
+====================================  ==========  =======
+entries in an FEC block               24          3
+deskew buffer words per lane          64          8
+decode results per lane               3           3
+elastic buffer entries                16          2
+``core_rx_ready`` skid (cycles)       2           2
+FEC blocks between SKIP ordered sets  16          4
+lane skew (line items)                36.4        2
+====================================  ==========  =======
+
+These are the checks:
+
+* no entry is written over an unread word,
+* every word is read with its own block's decode result, in entry order,
+* both lanes of a pair come from the same block,
+* each lane's decode results arrive in block order, and the queue never overflows,
+* from every reachable state a block pair can still reach the port bus.
+
+The deskew buffer must work as follows, because the model passes with these rules and fails
+without them:
+
+#. An entry is written in the cycle in which it arrives. A word freed by a read can take
+   a new entry from the next cycle on.
+#. ``core_rx_ready`` is a register. It is high only if at least 3 words were free at the
+   end of the previous cycle (at most 61 live words), which covers the two entries in the
+   skid and the one in hand.
+#. A block's decode result enters the lane's queue one cycle after the block's last entry
+   is written. The queue has three places. The port reads the pair at the heads of both
+   queues once both are present, and frees each word as it reads it. An uncorrectable
+   result at either head drops the whole pair before any of its words is read.
+#. The port restarts on ``core_sts_rx_overflow`` from either lane, on a marker that ends a
+   short block or arrives after a number of blocks other than 16, and on a block start where
+   a marker is due. The overflow pulse must reach the port before the first entry that the
+   elastic buffer wrote after the overflow.
+#. On a restart, a pair that is partly on the port bus is read to its end, so that no block
+   leaves in part. Everything else in both lanes is discarded. Each lane then drops entries,
+   with ``core_rx_ready`` high, until one flagged ``core_rx_after_skip``, which starts its
+   block 0. A marker that causes a restart starts its own lane at once.
+
+No further logic is needed to pair the lanes after a restart. A lane that starts at a
+marker of the wrong SKIP interval cannot be read until the other lane starts, so it fills
+its deskew buffer and its elastic buffer and overflows before the other lane's marker
+arrives, which restarts both lanes again. In the design this takes at most 64 + 16 + 2
+entries plus the skew, against 385 line items between markers. With the overflow pulse in
+place, the marker count never caught a fault first, and it is kept as a guard.
+
+The model leaves out the buffer addresses (it keeps each buffer as an ordered list of live
+words), the line rates (any lane may deliver an item in any cycle, so the 40-cycle stall
+bound is not checked here), the clock crossing inside the elastic buffer, control entries,
+the split E23 word, lane reversal, single-lane operation and link down. Only lane 0 has
+uncorrectable blocks, because either lane's drops the pair.
+
+Lane initialization
+~~~~~~~~~~~~~~~~~~~
+
+The lane initialization model has two link partners that run the same state machine, each
+with the two lanes of one bonded port and the port logic that raises ``core_ctl_data_go``
+and takes the link down. Lock and each count of 8 received blocks are single events, and
+every timer may end at any time after its condition holds. Until a "faults stop" event, a
+lane may also lose lock through a line fault, take a retrain request from software, or lose
+lock in the cycle in which ``core_ctl_data_go`` rises.
+
+These are the checks:
+
+* every change of the state code flips exactly one bit,
+* a retraining lane never sends the set of a later state,
+* no lane in a training state receives the set of a partner more than one training step
+  ahead (a message that the state does not expect),
+* from every reachable state, once faults stop, all four lanes reach DATA.
+
+A lane enters DATA only through ``core_ctl_data_go``, which both lanes of a port take in the
+same cycle.
+
+The lane state machine must work as follows:
+
+#. IDLE must not wait for ``phy_rx_signal``, because two partners that both wait in IDLE send
+   electrical idle to each other forever. IDLE ends after the warm-reset time, once the lane
+   is enabled and ``phy_rx_signal`` has been low at some time since the retrain began, which
+   shows that the partner has been through electrical idle as well.
+#. The receive side is held in reset, with no lock and all counts zero, from the start of a
+   retrain until the lane leaves IDLE.
+#. Signal loss and loss of block lock retrain the lane from SLOS2 on. In SLOS1 the lane
+   waits for lock or the training time-out. Otherwise two partners can take turns between
+   IDLE and SLOS1 and never overlap. The model cannot show such a cycle, so this rule rests
+   on reasoning alone.
+#. When either lane of a bonded port leaves DATA, the port logic retrains the other lane.
+   Otherwise the other lane stays in DATA, never raises ``core_sts_train_done`` again, and
+   the port never returns.
+#. Each code on the way back to IDLE is held for 4 cycles. The model relies on this being
+   far shorter than the 8 blocks (about 56 core cycles at Gen 3) that lock or a count needs,
+   so that a receiver gains nothing from a partner that is retraining.
+
+Cases for the bench
+~~~~~~~~~~~~~~~~~~~
+
+Each counterexample that a model found on the way to these rules, and the one corner that
+the lane model adds on purpose (M8), is a case for the top-level testbench.
+
+====  ==================================================  ==================================================
+Case  Model finding                                       Bench case
+====  ==================================================  ==================================================
+M1    With two decode results per lane, the leading lane  Skew of 100 ns and of 120 ns, ``portP_rx_ready``
+      completes a third block while the pair being read   low for 20 cycles in the middle of a block pair,
+      waits for the port bus.                             correctable errors in three consecutive blocks of
+                                                          the leading lane. Each block is corrected at its
+                                                          own location.
+M2    With ``core_rx_ready`` high at 2 free words, the    Skew of 120 ns, ``portP_rx_ready`` low for 13
+      skid entries overwrite an unread word.              cycles (no loss) and for 200 cycles (whole blocks
+                                                          lost, counted in the port's ``UNCORRECTABLE``
+                                                          counter).
+M3    Without the overflow pulse, an overflow right       ``portP_rx_ready`` low from just after a SKIP
+      after a SKIP ordered set drops the whole interval.  ordered set until after the next one (over 16 FEC
+      The two markers merge into one, the block count     blocks). The lost blocks are counted and flagged,
+      stays 16, and the loss is not seen.                 and no later block is merged with a block of
+                                                          another number.
+M4    IDLE waiting for ``phy_rx_signal`` deadlocks two    Both ends start in IDLE with electrical idle on
+      partners from reset.                                the line. Both train to DATA.
+M5    A lane that leaves IDLE before it has seen the      Retrain the partner from SLOS2, TS1 and TS2 with
+      partner's electrical idle meets a partner still     short timers. No lane receives a set more than one
+      stepping down from TS1.                             training step ahead of its own state.
+M6    Without the port retrain, one lane of a port stays  Retrain one lane of a port in DATA through
+      in DATA and the port never returns.                 ``LANE_CONTROL``. Both lanes retrain and
+                                                          ``portP_link_up`` returns.
+M7    A step from DATA straight to IDLE changes three     Assert on ``core_sts_state`` that every change
+      bits of the state code.                             flips one bit, in every retrain run.
+M8    ``core_ctl_data_go`` rises in the cycle in which    Break block lock on one lane in the cycle in which
+      one lane loses lock, and the other lane enters      ``core_ctl_data_go`` rises. The port comes up
+      DATA alone.                                         after one retrain.
+====  ==================================================  ==================================================
