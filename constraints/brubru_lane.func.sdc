@@ -7,9 +7,11 @@ create_clock -name tx_clk -period 1600 [get_ports tx_clk]
 
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -setup 50 [get_clocks {rx_clk tx_clk}]
+
+# Hold uncertainty
 set_clock_uncertainty -hold 10 [all_clocks]
 
-# Hold scan shift and the reset bypass off, as they are in mission mode
+# Hold scan shift and the reset bypass off in mission mode
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
@@ -21,7 +23,7 @@ set_load 5 [all_outputs]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# Port budgets
+# Port budgets, from the mean clock arrival at the port registers
 source /opt/signoff/sdc.tcl
 
 set rx_inputs [get_ports {phy_rx_data[*] phy_rx_valid}]
@@ -44,11 +46,13 @@ set_output_delay {*}$core_outside -min 0 $core_outputs
 
 # Asynchronous pins
 
-# Bound the resets and the PHY's signal detect to their synchronizers within one core period, the shortest period of any domain they reach, because nothing outside times them against a clock
+# Bound the resets and the PHY's signal detect to their synchronizers within one core period, the
+# shortest period of any domain they reach, because nothing outside times them against a clock
 set async_inputs [get_ports {phy_rx_signal rx_rst_n tx_rst_n core_rst_n}]
 set_max_delay 941 -ignore_clock_latency -from $async_inputs
 
-# Bound the scan pins like asynchronous pins in mission mode, where the chip holds scan_in and nothing samples scan_out, so that no clock times them
+# Bound the scan pins like asynchronous pins in mission mode, where the chip holds scan_in and
+# nothing samples scan_out, so that no clock times them
 set_max_delay 941 -ignore_clock_latency -from [get_ports {scan_in[*]}]
 set_max_delay 941 -ignore_clock_latency -to [get_ports {scan_out[*]}]
 
@@ -62,7 +66,9 @@ set gray_heads [get_pins -hierarchical {
   u_state_tx_sync.meta*/D
 }]
 
-# Bound each FIFO pointer bit and each bit of the lane state from its launch flop to the first synchronizer stage, so that a step lands well inside one source period. Hold has no meaning between asynchronous clocks.
+# Bound each FIFO pointer bit and each bit of the lane state from its launch flop to the first
+# synchronizer stage, so that a step lands well inside one source period. Hold has no meaning
+# between asynchronous clocks.
 set_max_delay 700 -ignore_clock_latency -to $gray_heads
 set_false_path -hold -to $gray_heads
 
@@ -71,7 +77,8 @@ set_false_path -hold -to $gray_heads
 set rx_storage [get_cells -hierarchical u_rx_buffer.g_entry*.entry*]
 set tx_storage [get_cells -hierarchical u_tx_fifo.g_entry*.entry*]
 
-# Bound the entries to one period of the reading clock. The pointer step that makes an entry visible passes two reading stages after it, so the bound leaves a period of margin.
+# Bound the entries to one period of the reading clock. The pointer step that makes an entry
+# visible passes two reading stages after it, so the bound leaves a period of margin.
 set_max_delay 941 -ignore_clock_latency -from $rx_storage -to [get_clocks core_clk]
 set_max_delay 1600 -ignore_clock_latency -from $tx_storage -to [get_clocks tx_clk]
 set_false_path -hold -from $rx_storage -to [get_clocks core_clk]
@@ -88,7 +95,8 @@ set level_heads [get_pins -hierarchical {
   u_tx_control_sync.meta*/D
 }]
 
-# Bound each level to one period of the clock that samples it, so that a change is seen at the first or second edge after it. Hold has no meaning between asynchronous clocks.
+# Bound each level to one period of the clock that samples it, so that a change is seen at the
+# first or second edge after it. Hold has no meaning between asynchronous clocks.
 set_max_delay 941 -ignore_clock_latency -from [get_clocks {rx_clk tx_clk}] -to $level_heads
 set_max_delay 1600 -ignore_clock_latency -from [get_clocks core_clk] -to $level_heads
 set_false_path -hold -to $level_heads

@@ -18,7 +18,7 @@ set_load 5 [all_outputs]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# Port budgets
+# Port budgets, from the mean clock arrival at the port registers
 source /opt/signoff/sdc.tcl
 
 set scan_outside [at_mean_arrival scan_clk]

@@ -15,9 +15,10 @@ set_clock_uncertainty -setup 50 [get_clocks {rx_clk* tx_clk*}]
 create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
 set_clock_uncertainty -setup 300 [get_clocks cfg_clk]
 
+# Hold uncertainty
 set_clock_uncertainty -hold 10 [all_clocks]
 
-# Hold scan shift and the reset bypass off, as they are in mission mode
+# Hold scan shift and the reset bypass off in mission mode
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
@@ -25,13 +26,13 @@ set_case_analysis 0 [get_ports test_mode]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-# Derates, with the SRAM's typical-only view taken twice as wide
+# Derates, 10% on the SRAM, whose Liberty is typical only
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_64x64]
 
-# Port budgets
+# Port budgets, from the mean clock arrival at the port registers
 source /opt/signoff/sdc.tcl
 
 # PHY lanes, each against its own lane clock
@@ -67,14 +68,17 @@ set_output_delay {*}$cfg_outside -min 0 $reg_outputs
 
 # Asynchronous pins
 
-# Bound the core and lane resets and the PHY's signal detect to their synchronizers within one core period, the shortest period of any domain they reach, because nothing outside times them against a clock
+# Bound the core and lane resets and the PHY's signal detect to their synchronizers within one
+# core period, the shortest period of any domain they reach, because nothing outside times them
+# against a clock
 set async_inputs [get_ports {core_rst_n rx_rst_n* tx_rst_n* phy_rx_signal*}]
 set_max_delay 941 -ignore_clock_latency -from $async_inputs
 
 # Bound the register port's reset to one period of cfg_clk, the only domain it reaches
 set_max_delay 10000 -ignore_clock_latency -from [get_ports cfg_rst_n]
 
-# Bound the scan pins like asynchronous pins in mission mode, where the chip holds scan_in and nothing samples scan_out, so that no clock times them
+# Bound the scan pins like asynchronous pins in mission mode, where the chip holds scan_in and
+# nothing samples scan_out, so that no clock times them
 set_max_delay 941 -ignore_clock_latency -from [get_ports {scan_in[*]}]
 set_max_delay 941 -ignore_clock_latency -to [get_ports {scan_out[*]}]
 
@@ -83,7 +87,9 @@ set_max_delay 941 -ignore_clock_latency -to [get_ports {scan_out[*]}]
 set request_head [get_pins -hierarchical u_reg_file.u_request_sync.meta*/D]
 set acknowledge_head [get_pins -hierarchical u_reg_port.u_acknowledge_sync.meta*/D]
 
-# Bound the request and acknowledge levels to one period of the clock that samples them, so that each edge is seen at the first or second sampling edge. Hold has no meaning between asynchronous clocks.
+# Bound the request and acknowledge levels to one period of the clock that samples them, so that
+# each edge is seen at the first or second sampling edge. Hold has no meaning between asynchronous
+# clocks.
 set_max_delay 941 -ignore_clock_latency -from [get_clocks cfg_clk] -to $request_head
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -to $acknowledge_head
 set_false_path -hold -to [concat $request_head $acknowledge_head]
@@ -91,7 +97,9 @@ set_false_path -hold -to [concat $request_head $acknowledge_head]
 set request_fields [get_cells -hierarchical {u_reg_port.request_write* u_reg_port.request_address* u_reg_port.request_wdata*}]
 set response_fields [get_cells -hierarchical {u_reg_file.response_error* u_reg_file.response_rdata*}]
 
-# Bound the held request and response fields to one period of the reading clock. Each is stable from before its level is raised until the handshake ends, so the bound leaves more than a period of margin.
+# Bound the held request and response fields to one period of the reading clock. Each is stable
+# from before its level is raised until the handshake ends, so the bound leaves more than a period
+# of margin.
 set_max_delay 941 -ignore_clock_latency -from $request_fields -to [get_clocks core_clk]
 set_max_delay 10000 -ignore_clock_latency -from $response_fields -to [get_clocks cfg_clk]
 set_false_path -hold -from $request_fields -to [get_clocks core_clk]

@@ -15,13 +15,13 @@ set_case_analysis 1 [get_ports test_mode]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-# Derates, with the SRAM's typical-only view taken twice as wide
+# Derates, 10% on the SRAM, whose Liberty is typical only
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_64x64]
 
-# Port budgets
+# Port budgets, from the mean clock arrival at the port registers
 source /opt/signoff/sdc.tcl
 
 set scan_outside [at_mean_arrival scan_clk]

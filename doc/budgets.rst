@@ -50,7 +50,9 @@ and keeps 10 - 5 - 0.3 = 4.7 ns inside.
 The asynchronous pins (``rx_rst_n``, ``tx_rst_n``, ``core_rst_n`` and
 ``phy_rx_signal``) have no budget. Each is bounded to its synchronizers with a maximum
 delay of one core period (941 ps), the shortest period of the domains that it
-reaches.
+reaches. In mission mode the scan pins are bounded the same way, because the chip
+holds ``scan_in`` and nothing samples ``scan_out`` there. At the top, ``cfg_rst_n``
+reaches only the ``cfg_clk`` domain and is bounded to its period (10 ns).
 
 Drivers and loads
 -----------------
@@ -97,16 +99,19 @@ The clocks are asynchronous, and every path between two of them is bounded with
 ``set_max_delay -ignore_clock_latency`` and freed from hold. No clock groups are
 declared, because they would remove the bound.
 
-=====================================  =================  ==========================
-Crossing                               Bound              Example
-=====================================  =================  ==========================
-Gray pointer, launch to first stage    700 ps             write pointer into core
-FIFO storage read across domains       reading period     entries read on core_clk
-synchronized level                     destination period block lock into core
-asynchronous pin to its synchronizer   941 ps             ``rx_rst_n``
-=====================================  =================  ==========================
+=====================================  ==================  ==========================
+Crossing                               Bound               Example
+=====================================  ==================  ==========================
+Gray bus, launch to first stage        700 ps              write pointer into core
+FIFO storage read across domains       reading period      entries read on core_clk
+synchronized level                     destination period  block lock into core
+held register field                    reading period      register write data
+asynchronous pin to its synchronizer   941 ps              ``rx_rst_n``
+register port reset                    10 ns               ``cfg_rst_n``
+=====================================  ==================  ==========================
 
-A Gray pointer steps at most once in a cycle of its source clock, which is never
+The Gray buses are the FIFO pointers and the lane state that the transmit side reads.
+A Gray bus steps at most once in a cycle of its source clock, which is never
 shorter than 941 ps. A bound of 700 ps lands each step before the next one leaves, and
 the partition's floorplan puts the launch flops beside the first synchronizer stage,
 so the real delay is far below it. The bits of one step must also reach their first
