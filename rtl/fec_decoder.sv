@@ -16,7 +16,6 @@ module fec_decoder
   input  logic [5:0]  entry_address,
 
   // Decode results
-  output logic        decode_done,
   output logic [1:0]  decode_corrected,
   output logic        head_valid,
   output logic        head_correctable,
@@ -247,14 +246,17 @@ module fec_decoder
   end
 
   always_ff @(posedge clk) begin
-    if (push) begin
-      queue[write_slot] <= new_result;
+    for (int slot = 0; slot < QUEUE_SLOTS; slot++) begin
+      if (push && write_slot == 2'(slot)) begin
+        queue[slot] <= new_result;
+      end
     end
   end
 
+  // Slot code 3 never occurs and reads slot 2
   result_t head;
 
-  assign head             = queue[read_slot];
+  assign head             = read_slot[1] ? queue[2] : queue[{1'b0, read_slot[0]}];
   assign head_valid       = queue_count != 2'd0;
   assign head_correctable = head.correctable;
   assign head_address     = head.address;
@@ -262,10 +264,8 @@ module fec_decoder
   // Report corrected codewords
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
-      decode_done      <= 1'b0;
       decode_corrected <= 2'd0;
     end else begin
-      decode_done      <= push;
       decode_corrected <= push ? 2'(has_error[0]) + 2'(has_error[1]) : 2'd0;
     end
   end

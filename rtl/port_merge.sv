@@ -195,23 +195,13 @@ module port_merge
   logic [1:0]  pair_b_tag;
 
   assign lane_a_from_upper = single_lane ? upper_lane : reversed;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || !link_up) begin
-      pair_valid <= 1'b0;
-    end else begin
-      pair_valid <= read_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    pair_last   <= read_last;
-    pair_words  <= read_words;
-    pair_a_data <= lane_a_from_upper ? upper_read_data : lower_read_data;
-    pair_a_tag  <= lane_a_from_upper ? upper_read_tag : lower_read_tag;
-    pair_b_data <= lane_a_from_upper ? lower_read_data : upper_read_data;
-    pair_b_tag  <= lane_a_from_upper ? lower_read_tag : upper_read_tag;
-  end
+  assign pair_valid        = read_valid;
+  assign pair_last         = read_last;
+  assign pair_words        = read_words;
+  assign pair_a_data       = lane_a_from_upper ? upper_read_data : lower_read_data;
+  assign pair_a_tag        = lane_a_from_upper ? upper_read_tag : lower_read_tag;
+  assign pair_b_data       = lane_a_from_upper ? lower_read_data : upper_read_data;
+  assign pair_b_tag        = lane_a_from_upper ? lower_read_tag : upper_read_tag;
 
   // Pack payload in slot order and drop control entries
   logic        a_payload;
@@ -238,35 +228,26 @@ module port_merge
     end
   end
 
-  // Output queue, shifted toward the port. The ready input is registered, so a word
-  // shown in one cycle is known to be taken only in the next, and entry 1 is shown then.
+  // Output queue, shifted toward the port
   logic [63:0] queue [QUEUE_WORDS];
   logic [3:0]  queue_count;
-  logic        shown_valid;
-  logic        ready_seen;
-  logic        taken;
   logic [3:0]  kept_count;
   logic [1:0]  unused_words;
+  logic        skid_valid;
+  logic [63:0] skid_data;
+  logic        forward;
 
   assign unused_words = pair_valid ? pair_words - packed_count : 2'd0;
-
-  assign taken      = shown_valid && ready_seen;
-  assign kept_count = queue_count - 4'(taken);
-  assign rx_valid   = kept_count != 4'd0;
-  assign rx_data    = taken ? queue[1] : queue[0];
+  assign forward      = queue_count != 4'd0 && !skid_valid;
+  assign kept_count   = queue_count - 4'(forward);
 
   always_ff @(posedge clk) begin
     if (!rst_n || !link_up) begin
-      shown_valid <= 1'b0;
-      ready_seen  <= 1'b0;
       queue_count <= 4'd0;
       occupied    <= 4'd0;
     end else begin
-      shown_valid <= rx_valid;
-      ready_seen  <= rx_ready;
       queue_count <= kept_count + 4'(packed_count);
-      occupied    <= occupied + 4'(issue ? issue_words : 2'd0)
-                     - 4'(unused_words) - 4'(taken);
+      occupied    <= occupied + 4'(issue ? issue_words : 2'd0) - 4'(unused_words) - 4'(forward);
     end
   end
 
@@ -284,9 +265,32 @@ module port_merge
         queue[index] <= packed_first;
       end else if (packed_count == 2'd2 && kept_count + 4'd1 == 4'(index)) begin
         queue[index] <= packed_second;
-      end else if (taken) begin
+      end else if (forward) begin
         queue[index] <= behind;
       end
+    end
+  end
+
+  // Port register with a skid register behind it. The port's ready input steers only these
+  // two, and the queue moves a word forward only while the skid register is empty.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !link_up) begin
+      rx_valid   <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (!rx_valid || rx_ready) begin
+      rx_valid   <= skid_valid || forward;
+      skid_valid <= 1'b0;
+    end else if (forward) begin
+      skid_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rx_valid || rx_ready) begin
+      rx_data <= skid_valid ? skid_data : queue[0];
+    end
+    if (forward) begin
+      skid_data <= queue[0];
     end
   end
 

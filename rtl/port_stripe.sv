@@ -127,35 +127,19 @@ module port_stripe
 
   assign tx_ready = offer_ready;
 
-  // Register the port word with its slot
-  slot_t      word_slot;
-  logic [4:0] word_entry;
-  logic       word_valid;
-  logic [63:0] word_data;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || !link_up) begin
-      word_slot  <= SLOT_NONE;
-      word_valid <= 1'b0;
-    end else begin
-      word_slot  <= offer_slot;
-      word_valid <= tx_valid && offer_ready;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    word_entry <= offer_entry;
-    word_data  <= tx_data;
-  end
-
-  // Hold lane A's word until lane B's slot has passed
+  // The port word in each cycle belongs to the slot on offer. Lane A's word waits in a
+  // register for lane B's slot; every other word goes from the port straight into the lane
+  // entry registers, which saves a cycle of the credit loop through the lane FIFO.
+  logic        word_valid;
   logic        held_valid;
   logic [63:0] held_data;
 
+  assign word_valid = tx_valid && offer_ready;
+
   always_ff @(posedge clk) begin
-    if (word_slot == SLOT_A) begin
+    if (offer_slot == SLOT_A) begin
       held_valid <= word_valid;
-      held_data  <= word_data;
+      held_data  <= tx_data;
     end
   end
 
@@ -166,19 +150,17 @@ module port_stripe
   logic [1:0]  entry_b_tag;
   logic [63:0] split_low_data;
   logic [63:0] split_high_data;
-  logic [1:0]  word_tag;
   logic        emit_pair;
   logic        emit_single;
 
   assign entry_a_data    = held_valid ? held_data : 64'd0;
   assign entry_a_tag     = held_valid ? TAG_DATA : TAG_CONTROL;
-  assign entry_b_data    = word_valid ? word_data : 64'd0;
+  assign entry_b_data    = word_valid ? tx_data : 64'd0;
   assign entry_b_tag     = word_valid ? TAG_DATA : TAG_CONTROL;
-  assign word_tag        = entry_b_tag;
-  assign split_low_data  = word_valid ? {32'd0, word_data[31:0]} : 64'd0;
-  assign split_high_data = word_valid ? {32'd0, word_data[63:32]} : 64'd0;
-  assign emit_pair       = word_slot == SLOT_B || word_slot == SLOT_SPLIT;
-  assign emit_single     = word_slot == SLOT_SINGLE || word_slot == SLOT_SINGLE_IDLE;
+  assign split_low_data  = word_valid ? {32'd0, tx_data[31:0]} : 64'd0;
+  assign split_high_data = word_valid ? {32'd0, tx_data[63:32]} : 64'd0;
+  assign emit_pair       = offer_slot == SLOT_B || offer_slot == SLOT_SPLIT;
+  assign emit_single     = offer_slot == SLOT_SINGLE || offer_slot == SLOT_SINGLE_IDLE;
 
   // Send both lanes' entries in the same cycle
   always_ff @(posedge clk) begin
@@ -192,10 +174,10 @@ module port_stripe
   end
 
   always_ff @(posedge clk) begin
-    lower_block_start <= word_entry == 5'd0;
-    upper_block_start <= word_entry == 5'd0;
+    lower_block_start <= offer_entry == 5'd0;
+    upper_block_start <= offer_entry == 5'd0;
 
-    case (word_slot)
+    case (offer_slot)
       SLOT_B: begin
         lower_data <= entry_a_data;
         lower_tag  <= entry_a_tag;
@@ -204,9 +186,9 @@ module port_stripe
       end
       SLOT_SPLIT: begin
         lower_data <= split_low_data;
-        lower_tag  <= word_tag;
+        lower_tag  <= entry_b_tag;
         upper_data <= split_high_data;
-        upper_tag  <= word_tag;
+        upper_tag  <= entry_b_tag;
       end
       SLOT_SINGLE: begin
         lower_data <= entry_b_data;

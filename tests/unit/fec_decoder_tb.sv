@@ -17,7 +17,6 @@ module fec_decoder_tb;
   logic [63:0] entry_data = '0;
   logic [1:0]  entry_tag = '0;
   logic [5:0]  entry_address = '0;
-  logic        decode_done;
   logic [1:0]  decode_corrected;
   logic        head_valid;
   logic        head_correctable;
@@ -62,9 +61,7 @@ module fec_decoder_tb;
   int          uncorrectable;
 
   always @(posedge clk) begin
-    if (decode_done) begin
-      corrected_total <= corrected_total + int'(decode_corrected);
-    end
+    corrected_total <= corrected_total + int'(decode_corrected);
   end
 
   // Codeword byte n of a block, n from 0 to 98

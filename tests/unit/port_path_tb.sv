@@ -86,7 +86,6 @@ module port_path_tb;
   logic [1:0]  read_tag [2];
   logic [4:0]  release_count [2];
   logic [4:0]  read_entry;
-  logic        decode_done [2];
   logic [1:0]  decode_corrected [2];
   logic        head_valid [2];
   logic        head_correctable [2];
@@ -141,7 +140,6 @@ module port_path_tb;
       .entry_data      (entry_data[lane]),
       .entry_tag       (entry_tag[lane]),
       .entry_address   (entry_address[lane]),
-      .decode_done     (decode_done[lane]),
       .decode_corrected(decode_corrected[lane]),
       .head_valid      (head_valid[lane]),
       .head_correctable(head_correctable[lane]),
