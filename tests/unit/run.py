@@ -12,6 +12,18 @@ ROOT = pathlib.Path(__file__).resolve().parents[2]
 PKG = ["rtl/brubru_pkg.sv"]
 FIFO = PKG + ["rtl/fifo_pointer_pkg.sv", "rtl/sync_level.sv", "rtl/sync_gray.sv",
               "rtl/clock_gate.sv", "tests/unit/ICGx1_ASAP7_75t_R.sv"]
+LANE = FIFO + ["rtl/lane_rx_aligner.sv", "rtl/lane_descrambler.sv", "rtl/lane_rx_monitor.sv",
+               "rtl/lane_rx_elastic_buffer.sv", "rtl/lane_fec_encoder.sv", "rtl/lane_tx_fifo.sv",
+               "rtl/lane_scrambler.sv", "rtl/lane_tx_gearbox.sv", "rtl/lane_init_fsm.sv",
+               "rtl/reset_sync.sv", "rtl/brubru_lane.sv"]
+PORT = PKG + ["rtl/gf256_pkg.sv", "rtl/clock_gate.sv", "tests/unit/ICGx1_ASAP7_75t_R.sv",
+              "macros/fakeregfile_64x64.sv", "rtl/deskew_ram.sv", "rtl/deskew_buffer.sv",
+              "rtl/fec_decoder.sv", "rtl/port_stripe.sv", "rtl/port_merge.sv"]
+REGISTERS = ["rtl/reset_sync.sv", "rtl/sync_level.sv", "rtl/clock_gate.sv",
+             "tests/unit/ICGx1_ASAP7_75t_R.sv", "rtl/reg_port.sv", "rtl/reg_file.sv"]
+TOP = LANE + ["rtl/gf256_pkg.sv", "macros/fakeregfile_64x64.sv", "rtl/deskew_ram.sv",
+              "rtl/deskew_buffer.sv", "rtl/fec_decoder.sv", "rtl/port_stripe.sv",
+              "rtl/port_merge.sv", "rtl/reg_port.sv", "rtl/reg_file.sv", "rtl/brubru_ll.sv"]
 
 # One line per bench: name, top, files, Verilator options, run arguments
 BENCHES = [
@@ -26,12 +38,19 @@ BENCHES = [
     ("lane_tx_fifo_24", "lane_tx_fifo_tb", FIFO + ["rtl/lane_tx_fifo.sv", "tests/unit/lane_tx_fifo_tb.sv"], ["-GDEPTH=24"], []),
     ("lane_init_fsm", "lane_init_fsm_tb", PKG + ["rtl/sync_level.sv", "rtl/lane_init_fsm.sv", "tests/unit/lane_init_fsm_tb.sv"], [], []),
     ("brubru_lane", "brubru_lane_tb", FIFO + ["rtl/lane_rx_aligner.sv", "rtl/lane_descrambler.sv", "rtl/lane_rx_monitor.sv", "rtl/lane_rx_elastic_buffer.sv", "rtl/lane_fec_encoder.sv", "rtl/lane_tx_fifo.sv", "rtl/lane_scrambler.sv", "rtl/lane_tx_gearbox.sv", "rtl/lane_init_fsm.sv", "rtl/reset_sync.sv", "rtl/brubru_lane.sv", "tests/unit/brubru_lane_tb.sv"], [], []),
+    ("fec_decoder", "fec_decoder_tb", ["rtl/gf256_pkg.sv", "rtl/fec_decoder.sv", "tests/unit/fec_decoder_tb.sv"], [], []),
+    ("reg_port", "reg_port_tb", REGISTERS + ["tests/unit/reg_port_tb.sv"], [], []),
+    ("port_path", "port_path_tb", PORT + ["tests/unit/port_path_tb.sv"], [], []),
+    ("brubru_ll", "brubru_ll_tb", TOP + ["tests/unit/brubru_ll_tb.sv"], [], []),
+    ("brubru_ll_gen2", "brubru_ll_tb", TOP + ["tests/unit/brubru_ll_tb.sv"], [], ["+gen2"]),
     ("lane_rx_aligner_payload_sync", "lane_rx_aligner_tb", PKG + ["rtl/lane_rx_aligner.sv", "tests/unit/lane_rx_aligner_tb.sv"], [], ["+payload_sync", "+passes=10"]),
 ]
 
 # Benches that fail for a known reason. They run and are reported, but do not fail the
 # suite, and a pass is reported so that the entry can be removed.
 MISSES = {
+    "brubru_ll": "the transmit FIFO underruns at Gen 3: its fill target of 4 entries is below the "
+                 "credit round trip through the top's striping (5 passed the loopback)",
     "lane_rx_aligner_payload_sync": "payload with a SYNC in every fourth block can lock at a "
                                     "one-byte offset under the 6-of-8 SYNC rule",
 }

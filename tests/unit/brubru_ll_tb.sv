@@ -1,0 +1,256 @@
+// Top-level loopback unit bench
+
+`timescale 1ps / 1ps
+
+module brubru_ll_tb;
+  import brubru_pkg::*;
+
+  localparam int CORE_PERIOD_PS = 941;
+  localparam int CFG_PERIOD_PS  = 10000;
+  localparam int TRAFFIC_CYCLES = 20000;
+
+  logic        core_clk = 1'b0;
+  logic        cfg_clk = 1'b0;
+  logic [3:0]  lane_clk = '0;
+  logic        core_rst_n = 1'b0;
+  logic        cfg_rst_n = 1'b0;
+  logic [3:0]  lane_rst_n = '0;
+  logic [31:0] phy_tx_data [4];
+  logic [3:0]  phy_tx_idle;
+  logic [3:0]  phy_rate;
+  logic [31:0] phy_rx_data [4];
+  logic [3:0]  phy_rx_signal = 4'hF;
+  logic [63:0] port_rx_data [2];
+  logic [1:0]  port_rx_valid;
+  logic [1:0]  port_rx_ready = '0;
+  logic [63:0] port_tx_data [2];
+  logic [1:0]  port_tx_valid = '0;
+  logic [1:0]  port_tx_ready;
+  logic [1:0]  port_link_up;
+  logic        reg_req = 1'b0;
+  logic        reg_write = 1'b0;
+  logic [11:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic        reg_ack;
+  logic        reg_error;
+  logic [31:0] reg_rdata;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  // Gen 3 by default, Gen 2 with +gen2
+  bit gen2 = $test$plusargs("gen2");
+  int lane_period_ps = gen2 ? 3200 : 1600;
+
+  always #(CORE_PERIOD_PS / 2) core_clk = ~core_clk;
+  always #(CFG_PERIOD_PS / 2) cfg_clk = ~cfg_clk;
+
+  // Each lane's clock at its own phase
+  for (genvar lane = 0; lane < 4; lane++) begin : g_clock
+    initial begin
+      #(lane * 377);
+      forever #(lane_period_ps / 2) lane_clk[lane] = ~lane_clk[lane];
+    end
+
+    // Loop the transmitter back to the receiver through one register; the PHY reports a
+    // signal throughout, because a lane in IDLE sends electrical idle to itself
+    always @(posedge lane_clk[lane]) begin
+      phy_rx_data[lane] <= phy_tx_data[lane];
+    end
+  end
+
+  brubru_ll dut (
+    .rx_clk0       (lane_clk[0]),
+    .tx_clk0       (lane_clk[0]),
+    .rx_rst_n0     (lane_rst_n[0]),
+    .tx_rst_n0     (lane_rst_n[0]),
+    .phy_rx_data0  (phy_rx_data[0]),
+    .phy_rx_valid0 (1'b1),
+    .phy_rx_signal0(phy_rx_signal[0]),
+    .phy_tx_data0  (phy_tx_data[0]),
+    .phy_tx_idle0  (phy_tx_idle[0]),
+    .phy_rate0     (phy_rate[0]),
+    .rx_clk1       (lane_clk[1]),
+    .tx_clk1       (lane_clk[1]),
+    .rx_rst_n1     (lane_rst_n[1]),
+    .tx_rst_n1     (lane_rst_n[1]),
+    .phy_rx_data1  (phy_rx_data[1]),
+    .phy_rx_valid1 (1'b1),
+    .phy_rx_signal1(phy_rx_signal[1]),
+    .phy_tx_data1  (phy_tx_data[1]),
+    .phy_tx_idle1  (phy_tx_idle[1]),
+    .phy_rate1     (phy_rate[1]),
+    .rx_clk2       (lane_clk[2]),
+    .tx_clk2       (lane_clk[2]),
+    .rx_rst_n2     (lane_rst_n[2]),
+    .tx_rst_n2     (lane_rst_n[2]),
+    .phy_rx_data2  (phy_rx_data[2]),
+    .phy_rx_valid2 (1'b1),
+    .phy_rx_signal2(phy_rx_signal[2]),
+    .phy_tx_data2  (phy_tx_data[2]),
+    .phy_tx_idle2  (phy_tx_idle[2]),
+    .phy_rate2     (phy_rate[2]),
+    .rx_clk3       (lane_clk[3]),
+    .tx_clk3       (lane_clk[3]),
+    .rx_rst_n3     (lane_rst_n[3]),
+    .tx_rst_n3     (lane_rst_n[3]),
+    .phy_rx_data3  (phy_rx_data[3]),
+    .phy_rx_valid3 (1'b1),
+    .phy_rx_signal3(phy_rx_signal[3]),
+    .phy_tx_data3  (phy_tx_data[3]),
+    .phy_tx_idle3  (phy_tx_idle[3]),
+    .phy_rate3     (phy_rate[3]),
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .port0_rx_data (port_rx_data[0]),
+    .port0_rx_valid(port_rx_valid[0]),
+    .port0_rx_ready(port_rx_ready[0]),
+    .port0_tx_data (port_tx_data[0]),
+    .port0_tx_valid(port_tx_valid[0]),
+    .port0_tx_ready(port_tx_ready[0]),
+    .port0_link_up (port_link_up[0]),
+    .port1_rx_data (port_rx_data[1]),
+    .port1_rx_valid(port_rx_valid[1]),
+    .port1_rx_ready(port_rx_ready[1]),
+    .port1_tx_data (port_tx_data[1]),
+    .port1_tx_valid(port_tx_valid[1]),
+    .port1_tx_ready(port_tx_ready[1]),
+    .port1_link_up (port_link_up[1]),
+    .cfg_clk       (cfg_clk),
+    .cfg_rst_n     (cfg_rst_n),
+    .reg_req       (reg_req),
+    .reg_write     (reg_write),
+    .reg_addr      (reg_addr),
+    .reg_wdata     (reg_wdata),
+    .reg_ack       (reg_ack),
+    .reg_error     (reg_error),
+    .reg_rdata     (reg_rdata),
+    .scan_en       (1'b0),
+    .test_mode     (1'b0),
+    .scan_in       ('0),
+    .scan_out      (scan_out)
+  );
+
+  int errors;
+
+  // Register access
+  task automatic register_access(input bit write, input logic [11:0] address,
+                                 input logic [31:0] wdata, output logic [31:0] rdata);
+    @(negedge cfg_clk);
+    reg_write = write;
+    reg_addr  = address;
+    reg_wdata = wdata;
+    reg_req   = 1'b1;
+    while (!reg_ack) @(negedge cfg_clk);
+    rdata = reg_rdata;
+    if (reg_error) begin
+      $display("ERROR: register access to %h failed", address);
+      errors++;
+    end
+    reg_req = 1'b0;
+    while (reg_ack) @(negedge cfg_clk);
+  endtask
+
+  // Numbered words on each port, sent at random and checked in order at the far end
+  logic [31:0] sent [2];
+  logic [31:0] expected [2];
+  int          received [2];
+  bit          traffic;
+  bit          taken [2];
+
+  always @(posedge core_clk) begin
+    for (int port = 0; port < 2; port++) begin
+      taken[port] <= port_tx_valid[port] && port_tx_ready[port];
+      if (port_tx_valid[port] && port_tx_ready[port]) begin
+        sent[port] <= sent[port] + 32'd1;
+      end
+      if (port_rx_valid[port] && port_rx_ready[port]) begin
+        if (port_rx_data[port] !== {expected[port], ~expected[port] ^ 32'(port)}) begin
+          $display("ERROR: port %0d received %h, expected word %0d", port, port_rx_data[port],
+                   expected[port]);
+          errors++;
+        end
+        expected[port] <= port_rx_data[port][63:32] + 32'd1;
+        received[port] <= received[port] + 1;
+      end
+    end
+  end
+
+  always @(negedge core_clk) begin
+    for (int port = 0; port < 2; port++) begin
+      port_tx_data[port] = {sent[port], ~sent[port] ^ 32'(port)};
+      if (!port_tx_valid[port] || taken[port] || !port_link_up[port]) begin
+        port_tx_valid[port] = traffic && port_link_up[port] && $urandom_range(0, 3) != 0;
+      end
+      port_rx_ready[port] = $urandom_range(0, 7) != 0;
+    end
+  end
+
+  initial begin
+    logic [31:0] value;
+
+    sent = '{0, 0};
+    expected = '{0, 0};
+    received = '{0, 0};
+    repeat (20) @(negedge cfg_clk);
+    cfg_rst_n = 1'b1;
+    core_rst_n = 1'b1;
+    lane_rst_n = 4'hF;
+    repeat (4) @(negedge cfg_clk);
+
+    // Enable every lane with short training timers
+    $display("brubru_ll_tb: training four lanes on their own transmitters at Gen %0d",
+             gen2 ? 2 : 3);
+    register_access(1'b0, 12'h000, 32'h0, value);
+    if (value !== 32'h4242_4C4C) begin
+      $display("ERROR: ID reads %h", value);
+      errors++;
+    end
+    register_access(1'b1, 12'h004, gen2 ? 32'h0000_020F : 32'h0000_030F, value);
+    fork
+      wait (port_link_up == 2'b11);
+      begin
+        #(CORE_PERIOD_PS * 200000);
+        $display("ERROR: links not up, lane states %h", {dut.sts_state[3], dut.sts_state[2],
+                                                        dut.sts_state[1], dut.sts_state[0]});
+        errors++;
+      end
+    join_any
+    disable fork;
+    register_access(1'b0, 12'h020, 32'h0, value);
+    $display("brubru_ll_tb: port status %h", value);
+
+    // Traffic on both ports
+    $display("brubru_ll_tb: traffic for %0d core cycles", TRAFFIC_CYCLES);
+    traffic = 1'b1;
+    repeat (TRAFFIC_CYCLES) @(negedge core_clk);
+    traffic = 1'b0;
+    repeat (4000) @(negedge core_clk);
+    for (int port = 0; port < 2; port++) begin
+      $display("brubru_ll_tb: port %0d sent %0d words, received %0d", port, sent[port],
+               received[port]);
+      if (received[port] != int'(sent[port]) || sent[port] < 32'd1000) begin
+        $display("ERROR: port %0d lost words", port);
+        errors++;
+      end
+    end
+    register_access(1'b0, 12'h030, 32'h0, value);
+    $display("brubru_ll_tb: error status %h", value);
+    if (value !== 32'h0) begin
+      $display("ERROR: error status %h", value);
+      errors++;
+    end
+
+    if (errors == 0) begin
+      $display("PASS");
+    end else begin
+      $display("FAIL: %0d errors", errors);
+    end
+    $finish;
+  end
+
+  initial begin
+    #(CORE_PERIOD_PS * 400000);
+    $display("FAIL: watchdog");
+    $finish;
+  end
+
+endmodule
