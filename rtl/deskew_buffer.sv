@@ -119,7 +119,7 @@ module deskew_buffer
     end
   end
 
-  // Track the live words; a restart keeps only the rest of the block pair being read
+  // Count the live words. A restart keeps only the unread rest of the pair on the port bus.
   logic [5:0] write_address;
   logic [5:0] write_base;
   logic [6:0] live;

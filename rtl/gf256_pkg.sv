@@ -20,7 +20,7 @@ package gf256_pkg;
     return value;
   endfunction
 
-  // Multiply two elements; with one constant operand this reduces to XOR gates
+  // Multiply two elements, which reduces to XOR gates when one is constant
   function automatic logic [7:0] gf_multiply(input logic [7:0] left, input logic [7:0] right);
     logic [7:0] product;
     logic [7:0] shifted;

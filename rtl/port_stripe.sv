@@ -128,7 +128,7 @@ module port_stripe
   assign tx_ready = offer_ready;
 
   // The port word in each cycle belongs to the slot on offer. Lane A's word waits in a
-  // register for lane B's slot; every other word goes from the port straight into the lane
+  // register for lane B's slot. Every other word goes from the port straight into the lane
   // entry registers, which saves a cycle of the credit loop through the lane FIFO.
   logic        word_valid;
   logic        held_valid;

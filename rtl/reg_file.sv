@@ -5,7 +5,7 @@ module reg_file (
   input  logic             rst_n,
   input  logic             scan_en,
 
-  // Request from the register port, held stable while request is high, word address
+  // Request from the register port, by word address, held while request is high
   input  logic             request,
   input  logic             request_write,
   input  logic [9:0]       request_address,
@@ -150,7 +150,7 @@ module reg_file (
     end
   end
 
-  // Sticky errors; an event in the cycle of a clearing write wins
+  // Sticky errors, where an event beats a clearing write in the same cycle
   logic [15:0] error_status;
   logic [15:0] error_events;
   logic [15:0] error_clear;

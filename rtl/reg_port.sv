@@ -36,7 +36,7 @@ module reg_port (
 
   port_state_t state;
 
-  // Register the pins; the access fields are frozen once a request is under way
+  // Register the pins, and freeze the access fields while a request is under way
   logic request_pin;
 
   always_ff @(posedge clk) begin
