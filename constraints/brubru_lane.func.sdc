@@ -46,15 +46,23 @@ set_output_delay {*}$core_outside -min 0 $core_outputs
 
 # Asynchronous pins
 
-# Bound the resets and the PHY's signal detect to their synchronizers within one core period, the
-# shortest period of any domain they reach, because nothing outside times them against a clock
 set async_inputs [get_ports {phy_rx_signal rx_rst_n tx_rst_n core_rst_n}]
-set_max_delay 941 -ignore_clock_latency -from $async_inputs
 
-# Bound the scan pins like asynchronous pins in mission mode, where the chip holds scan_in and
-# nothing samples scan_out, so that no clock times them
+# Time the resets and the PHY's signal detect from core_clk only so that every tool sees their
+# paths as constrained. Bound each to its synchronizers within one core period, the shortest
+# period of any domain it reaches, and cut hold, because no clock outside launches them.
+set_input_delay 0 -clock core_clk $async_inputs
+set_max_delay 941 -ignore_clock_latency -from $async_inputs
+set_false_path -hold -from $async_inputs
+
+# Treat the scan pins the same way in mission mode, where the chip holds scan_in and nothing
+# samples scan_out.
+set_input_delay 0 -clock core_clk [get_ports {scan_in[*]}]
+set_output_delay 0 -clock core_clk [get_ports {scan_out[*]}]
 set_max_delay 941 -ignore_clock_latency -from [get_ports {scan_in[*]}]
 set_max_delay 941 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set_false_path -hold -from [get_ports {scan_in[*]}]
+set_false_path -hold -to [get_ports {scan_out[*]}]
 
 # Gray buses
 

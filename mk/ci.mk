@@ -2,13 +2,14 @@
 
 CI_OUT  ?= $(BUILD)/ci
 CI_JOBS ?= 3
+CI_PARALLEL ?= 3
 
 .PHONY: ci ci-function-lane ci-function-top ci-layout ci-early ci-floorplan ci-floorplan-cases
 
 # Run the RTL checks beside the layout steps, keep each step's output together, and go on past a failure
 ci:
 	@echo "ci: function and layout checks"
-	$(MAKE) --no-print-directory -k -j 3 --output-sync=recurse ci-function-lane ci-function-top ci-layout ci-floorplan-cases
+	$(MAKE) --no-print-directory -k -j $(CI_PARALLEL) --output-sync=recurse ci-function-lane ci-function-top ci-layout ci-floorplan-cases
 	@echo "ci: passed"
 
 # Lock, design description and bench at each level
