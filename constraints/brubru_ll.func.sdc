@@ -68,19 +68,30 @@ set_output_delay {*}$cfg_outside -min 0 $reg_outputs
 
 # Asynchronous pins
 
-# Bound the core and lane resets and the PHY's signal detect to their synchronizers within one
-# core period, the shortest period of any domain they reach, because nothing outside times them
-# against a clock
 set async_inputs [get_ports {core_rst_n rx_rst_n* tx_rst_n* phy_rx_signal*}]
+
+# Time the core and lane resets and the PHY's signal detects from core_clk only so that every
+# tool sees their paths as constrained. Bound each to its synchronizers within one core period,
+# the shortest period of any domain it reaches, and cut hold, because no clock outside launches
+# them.
+set_input_delay 0 -clock core_clk $async_inputs
 set_max_delay 941 -ignore_clock_latency -from $async_inputs
+set_false_path -hold -from $async_inputs
 
-# Bound the register port's reset to one period of cfg_clk, the only domain it reaches
+# Time the register port's reset from cfg_clk in the same way, bounded to one period of the
+# only domain it reaches.
+set_input_delay 0 -clock cfg_clk [get_ports cfg_rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports cfg_rst_n]
+set_false_path -hold -from [get_ports cfg_rst_n]
 
-# Bound the scan pins like asynchronous pins in mission mode, where the chip holds scan_in and
-# nothing samples scan_out, so that no clock times them
+# Treat the scan pins like the resets in mission mode, where the chip holds scan_in and nothing
+# samples scan_out.
+set_input_delay 0 -clock core_clk [get_ports {scan_in[*]}]
+set_output_delay 0 -clock core_clk [get_ports {scan_out[*]}]
 set_max_delay 941 -ignore_clock_latency -from [get_ports {scan_in[*]}]
 set_max_delay 941 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set_false_path -hold -from [get_ports {scan_in[*]}]
+set_false_path -hold -to [get_ports {scan_out[*]}]
 
 # Register handshake
 
