@@ -522,3 +522,47 @@ M8    ``core_ctl_data_go`` rises in the cycle in which    Break block lock on on
       one lane loses lock, and the other lane enters      ``core_ctl_data_go`` rises. The port comes up
       DATA alone.                                         after one retrain.
 ====  ==================================================  ==================================================
+
+Reference model
+~~~~~~~~~~~~~~~
+
+model/brubru_model.py is the reference model of the line format, in Python 3.11 with the
+standard library alone. It covers GF(2^8) and the RS(99,97) encoder and decoder for the two
+interleaved codewords of an FEC block, the scrambler, block framing and PHY words at both
+rates, the ordered sets, a lane's stream in the data state with its SKIP ordered sets and
+seeds, and striping and merging across a port, bonded (with lane reversal) and single-lane.
+It leaves out the aligner (bit slips, polarity and lock) and checks no SKIP schedule on
+receive.
+
+``make reference`` runs its tests in tests/model/, and ``make cases`` rewrites the case
+files in tests/cases/ through model/gen_cases.py. A test fails when a committed case file
+differs from what the generator writes.
+
+A double error in one codeword is never taken for a clean codeword. Two error positions map
+the 255 x 255 pairs of error values one to one onto the syndrome pairs that are not single
+errors at those two positions, so exactly 97 x 255 of them look like a single error
+elsewhere. The decoder therefore flags 158 in 255 double errors and miscorrects 97 in 255
+(38%). A bench that injects double errors must accept both outcomes, and the FEC case file
+records which one each of its double errors gives.
+
+==============================================  ===============================================
+Case file                                       Contents
+==============================================  ===============================================
+``fec_blocks.txt``                              23 received FEC blocks (idle, clean, single
+                                                errors in data, parity and tag bytes of each
+                                                codeword, one error in each codeword, flagged
+                                                and miscorrected double errors) with the
+                                                expected output and each codeword's status
+``fec_encode.txt``                              8 blocks before and after the encoder
+``scrambler_keystream.txt``                     32 entries of keystream from each of 7 seeds,
+                                                with the state after each entry
+``ordered_sets.txt``                            the 64 data bits of every ordered set
+``lane_stream_entries.txt``                     17 FEC blocks, before scrambling
+``lane_stream_gen3_words.txt``                  the Gen 3 PHY words that carry those blocks,
+                                                with SKIP ordered sets before blocks 0 and 16
+``lane_stream_gen2_words.txt``                  the same at Gen 2
+``stripe_bonded_slots.txt``                     141 port slots (3 block pairs) with idle gaps
+``stripe_bonded_lanes.txt``                     both lanes' encoded blocks for those slots
+``stripe_single_slots.txt``                     69 port slots (3 blocks) with idle gaps
+``stripe_single_lanes.txt``                     the lane's encoded blocks for those slots
+==============================================  ===============================================

@@ -23,7 +23,7 @@ $(MODEL_NAMES:%=model-%): model-%: model/%.m
 	@echo "model $*: PASS"
 
 reference:
-	python3 -m unittest discover -v -s tests/model -t .
+	python3 -m unittest discover -v -s tests/model
 
 cases:
 	python3 model/gen_cases.py
