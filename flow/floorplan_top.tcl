@@ -12,15 +12,23 @@ proc microns {value} {
   return [ord::dbu_to_microns $value]
 }
 
-# Find the partitions and SRAMs, and the lane of each by the number in its name
+# Find the partitions and SRAMs, and the lane of each from its name: lane 2p + s in port p's side s
+proc lane_of {name} {
+  if {[regexp {g_port\\?\[([0-9])\\?\]\.g_side\\?\[([0-9])\\?\]} $name -> port side]} {
+    return [expr {2 * $port + $side}]
+  }
+  if {[regexp {lane[^0-9]*([0-9])} $name -> lane] || [regexp {([0-9])} $name -> lane]} {
+    return $lane
+  }
+  return ""
+}
+
 set partitions [dict create]
 set rams [dict create]
 set logic {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {![regexp {([0-3])} [$inst getName] -> lane]} {
-    set lane ""
-  }
+  set lane [lane_of [$inst getName]]
   switch $master {
     brubru_lane { dict set partitions $lane $inst }
     fakeregfile_64x64 { dict set rams $lane $inst }

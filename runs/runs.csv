@@ -5,3 +5,4 @@ lane_synth_depth24,brubru_lane,synthesis,97f7590,12722,2268.0,,,,,,,,lane_first_
 lane_place_unfenced,brubru_lane,detailed placement,c5bf176,12010,2229,0.68,80.5,246.3,0.0,18.6,0.099,not routed,lane_domain_fences.rst
 lane_place_fenced,brubru_lane,detailed placement,c5bf176,12008,2227,0.68,120.7,164.8,0.0,18.4,0.097,not routed,lane_domain_fences.rst
 lane_global_depth24,brubru_lane,global placement (stopped),477674b,,,,,,,,,,lane_scan_chains.rst
+top_global_first,brubru_ll,global placement (stopped),01d7fae,23969,4247.6,,,,,,,,top_scan_chains.rst
