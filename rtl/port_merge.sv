@@ -6,8 +6,9 @@ module port_merge
   input  logic        clk,
   input  logic        rst_n,
 
-  // Port state and configuration
+  // Port state and configuration; link_next is what link_up will be in the next cycle
   input  logic        link_up,
+  input  logic        link_next,
   input  logic        single_lane,
   input  logic        upper_lane,
   input  logic        reversed,
@@ -274,7 +275,7 @@ module port_merge
   // Port register with a skid register behind it. The port's ready input steers only these
   // two, and the queue moves a word forward only while the skid register is empty.
   always_ff @(posedge clk) begin
-    if (!rst_n || !link_up) begin
+    if (!rst_n || !link_up || !link_next) begin
       rx_valid   <= 1'b0;
       skid_valid <= 1'b0;
     end else if (!rx_valid || rx_ready) begin

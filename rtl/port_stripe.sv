@@ -6,8 +6,9 @@ module port_stripe
   input  logic        clk,
   input  logic        rst_n,
 
-  // Port state and configuration
+  // Port state and configuration; link_next is what link_up will be in the next cycle
   input  logic        link_up,
+  input  logic        link_next,
   input  logic        single_lane,
   input  logic        upper_lane,
 
@@ -117,7 +118,7 @@ module port_stripe
       next_entry  <= 5'd0;
     end else begin
       offer_slot  <= next_slot;
-      offer_ready <= next_slot != SLOT_NONE && next_slot != SLOT_SINGLE_IDLE;
+      offer_ready <= link_next && next_slot != SLOT_NONE && next_slot != SLOT_SINGLE_IDLE;
       if (open_pair) begin
         next_entry  <= (next_entry == 5'(LAST_ENTRY)) ? 5'd0 : next_entry + 5'd1;
         offer_entry <= next_entry;
