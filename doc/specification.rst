@@ -22,14 +22,14 @@ Entries
 
 Both levels move data in 66-bit entries. An entry is 64 data bits and a 2-bit tag.
 
-=========  ======  =====================================================
-Tag        Name    Meaning
-=========  ======  =====================================================
-``2'b01``  data    the 64 bits are payload, or FEC parity in entry 23
-``2'b10``  control the 64 bits are an ordered set or an idle entry
-``2'b00``  marker  inside the lane only: the elastic buffer's SKIP marker
-``2'b11``  --      never sent; received only through a line error
-=========  ======  =====================================================
+=========  =======  =====================================================
+Tag        Name     Meaning
+=========  =======  =====================================================
+``2'b01``  data     the 64 bits are payload, or FEC parity in entry 23
+``2'b10``  control  the 64 bits are an ordered set or an idle entry
+``2'b00``  marker   inside the lane only, the elastic buffer's SKIP marker
+``2'b11``  none     never sent, received only through a line error
+=========  =======  =====================================================
 
 Data byte *k* of an entry is ``data[8k+7:8k]``. Bit 0 of an entry goes first on the line.
 
@@ -191,7 +191,10 @@ Code     State     Transmitter sends
 Normal training:
 
 #. IDLE holds electrical idle for the warm-reset time, then waits for
-   ``core_ctl_enable`` and a synchronized ``phy_rx_signal``, and enters SLOS1.
+   ``core_ctl_enable`` and for the partner to have been seen quiet (``phy_rx_signal``
+   low) since the retrain began, and enters SLOS1. Waiting for the partner's signal
+   instead would deadlock two partners that both start in IDLE. The receive side is held
+   in reset from the start of a retrain until the lane enters SLOS1.
 #. SLOS1 enters SLOS2 once the receiver has block lock.
 #. SLOS2 enters TS1 once the receiver has seen 8 blocks of SLOS2, TS1 or TS2 since lock.
 #. TS1 enters TS2 once the receiver has seen 8 TS1 or TS2 blocks.
@@ -207,8 +210,8 @@ IDLE, SLOS2 goes through SLOS1, TS2 through QUIET_B, and DATA through QUIET_A an
 Each code is held for at least 4 cycles. A lane retrains, and raises ``core_sts_retrain``
 for one cycle, on any of these:
 
-* loss of block lock after SLOS1,
-* ``phy_rx_signal`` low, or the receive clock stopped (no activity for 64 core cycles),
+* from SLOS2 on, loss of block lock, ``phy_rx_signal`` low, or the receive clock
+  stopped (no activity for 64 core cycles),
 * ``core_ctl_retrain`` high, or ``core_ctl_enable`` low,
 * a training state lasting longer than the training time-out,
 * a reset of the lane's receive or transmit domain.

@@ -129,6 +129,7 @@ module brubru_lane
   logic       lane_rate;
   logic       lane_number;
   logic       framing_enable;
+  logic       receive_enable;
   logic       data_state;
   logic       tx_write_run;
   logic       tx_write_flush;
@@ -169,6 +170,7 @@ module brubru_lane
     .lane_rate               (lane_rate),
     .lane_number             (lane_number),
     .framing_enable          (framing_enable),
+    .receive_enable          (receive_enable),
     .data_state              (data_state),
     .tx_write_run            (tx_write_run),
     .tx_write_flush          (tx_write_flush),
@@ -186,6 +188,8 @@ module brubru_lane
   // Receive side
   logic        rate_rx;
   logic        framing_enable_rx;
+  logic        receive_enable_rx;
+  logic        rx_search_reset_n;
   logic [63:0] align_data;
   logic [1:0]  align_tag;
   logic        align_valid;
@@ -195,15 +199,18 @@ module brubru_lane
   logic        desc_valid;
   logic        desc_marker;
 
-  sync_level #(.WIDTH(2)) u_rx_control_sync (
+  sync_level #(.WIDTH(3)) u_rx_control_sync (
     .clk       (rx_clk),
-    .level_in  ({lane_rate, framing_enable}),
-    .level_out ({rate_rx, framing_enable_rx})
+    .level_in  ({lane_rate, framing_enable, receive_enable}),
+    .level_out ({rate_rx, framing_enable_rx, receive_enable_rx})
   );
+
+  // Restart the block search on every pass through IDLE
+  assign rx_search_reset_n = rx_reset_n && receive_enable_rx;
 
   lane_rx_aligner u_rx_aligner (
     .rx_clk       (rx_clk),
-    .rx_rst_n     (rx_reset_n),
+    .rx_rst_n     (rx_search_reset_n),
     .rate         (rate_rx),
     .phy_rx_data  (phy_rx_data),
     .phy_rx_valid (phy_rx_valid),
@@ -218,7 +225,7 @@ module brubru_lane
 
   lane_descrambler u_descrambler (
     .rx_clk               (rx_clk),
-    .rx_rst_n             (rx_reset_n),
+    .rx_rst_n             (rx_search_reset_n),
     .framing_enable       (framing_enable_rx),
     .align_data           (align_data),
     .align_tag            (align_tag),
@@ -233,7 +240,7 @@ module brubru_lane
 
   lane_rx_monitor u_rx_monitor (
     .rx_clk       (rx_clk),
-    .rx_rst_n     (rx_reset_n),
+    .rx_rst_n     (rx_search_reset_n),
     .align_data   (align_data),
     .align_valid  (align_valid),
     .align_second (align_second),

@@ -36,6 +36,7 @@ module lane_init_fsm
   output logic       lane_rate,
   output logic       lane_number,
   output logic       framing_enable,
+  output logic       receive_enable,
   output logic       data_state,
   output logic       tx_write_run,
   output logic       tx_write_flush,
@@ -199,9 +200,23 @@ module lane_init_fsm
   assign training      = active && state != STATE_DATA;
   assign locked        = active && state != STATE_SLOS1;
   assign lane_in_reset = !rx_reset_n || !tx_reset_n;
-  assign retrain_cause = active && (lane_in_reset || !signal_present || rx_clock_stopped ||
-                                    retrain_request || !enable || (locked && !block_lock) ||
+  // Take signal and lock losses only from SLOS2 on. In SLOS1 the partner may still be
+  // quiet, and the time-out ends the wait.
+  assign retrain_cause = active && (lane_in_reset || retrain_request || !enable ||
+                                    (locked && (!signal_present || rx_clock_stopped || !block_lock)) ||
                                     (training && timed_out));
+
+  // Wait in IDLE until the partner has been seen quiet since the retrain began, so that
+  // two partners never wait for each other's signal
+  logic partner_quiet_seen;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n || active) begin
+      partner_quiet_seen <= 1'b0;
+    end else if (!signal_present) begin
+      partner_quiet_seen <= 1'b1;
+    end
+  end
 
   // Hold a cause until the current code has been sent for long enough
   always_ff @(posedge core_clk) begin
@@ -219,7 +234,7 @@ module lane_init_fsm
     next_state = state;
     case (state)
       STATE_IDLE: begin
-        if (hold_done && warm_reset_done && enable && signal_present && !lane_in_reset) begin
+        if (hold_done && warm_reset_done && enable && partner_quiet_seen && !lane_in_reset) begin
           next_state = STATE_SLOS1;
         end
       end
@@ -288,6 +303,17 @@ module lane_init_fsm
       lane_rate <= 1'b1;
     end else if (state == STATE_IDLE) begin
       lane_rate <= rate;
+    end
+  end
+
+  // Hold the receive side in reset from the start of a retrain until SLOS1
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      receive_enable <= 1'b0;
+    end else begin
+      receive_enable <= next_state == STATE_SLOS1 || next_state == STATE_SLOS2 ||
+                        next_state == STATE_TS1 || next_state == STATE_TS2 ||
+                        next_state == STATE_DATA;
     end
   end
 

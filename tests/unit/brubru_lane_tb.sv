@@ -13,7 +13,7 @@ module brubru_lane_tb;
   logic                        tx_rst_n = 1'b0;
   logic [31:0]                 phy_rx_data;
   logic                        phy_rx_valid;
-  logic                        phy_rx_signal = 1'b1;
+  logic                        phy_rx_signal;
   logic [31:0]                 phy_tx_data;
   logic                        phy_tx_idle;
   logic                        phy_rate;
@@ -61,6 +61,7 @@ module brubru_lane_tb;
   assign rx_clk        = tx_clk;
   assign phy_rx_data   = phy_tx_data;
   assign phy_rx_valid  = 1'b1;
+  assign phy_rx_signal = !phy_tx_idle;
 
   int errors;
   int retrains;

@@ -18,7 +18,8 @@ module lane_init_fsm_tb;
   logic       core_ctl_lane = 1'b0;
   logic       core_ctl_retrain = 1'b0;
   logic       core_ctl_data_go = 1'b0;
-  logic       phy_rx_signal = 1'b0;
+  logic       partner_signal = 1'b1;
+  logic       phy_rx_signal;
   logic       rx_block_lock = 1'b0;
   logic       rx_polarity = 1'b0;
   logic       rx_activity = 1'b0;
@@ -33,6 +34,7 @@ module lane_init_fsm_tb;
   logic       lane_rate;
   logic       lane_number;
   logic       framing_enable;
+  logic       receive_enable;
   logic       data_state;
   logic       tx_write_run;
   logic       tx_write_flush;
@@ -47,6 +49,9 @@ module lane_init_fsm_tb;
   logic       core_sts_retrain;
 
   lane_init_fsm dut (.*);
+
+  // Model a partner that goes quiet with the lane, unless the bench takes its signal away
+  assign phy_rx_signal = partner_signal && receive_enable;
 
   always #(PERIOD_PS / 2) core_clk = ~core_clk;
 
@@ -207,7 +212,7 @@ module lane_init_fsm_tb;
   endtask
 
   task automatic restore();
-    phy_rx_signal <= 1'b1;
+    partner_signal <= 1'b1;
     rx_clock_running = 1'b1;
     core_ctl_enable <= 1'b1;
     rx_reset_n <= 1'b1;
@@ -228,7 +233,7 @@ module lane_init_fsm_tb;
     core_ctl_short_timers = 1'b0;
     repeat (4) @(posedge core_clk);
     core_rst_n <= 1'b1;
-    phy_rx_signal <= 1'b1;
+    partner_signal <= 1'b1;
     core_ctl_enable <= 1'b1;
     wait_code(LANE_SLOS1, 20000, "normal warm reset");
     if (cycle < 16384) begin
@@ -236,6 +241,24 @@ module lane_init_fsm_tb;
       errors++;
     end
     core_ctl_short_timers <= 1'b1;
+
+    $display("Initialization bench: IDLE waits for a quiet partner");
+    force phy_rx_signal = 1'b1;
+    core_ctl_retrain <= 1'b1;
+    @(posedge core_clk);
+    core_ctl_retrain <= 1'b0;
+    wait_code(LANE_IDLE, 100, "retrain with a partner that never goes quiet");
+    repeat (2000) @(posedge core_clk);
+    if (lane_state != LANE_IDLE) begin
+      $display("FAIL: left IDLE without seeing the partner quiet");
+      errors++;
+    end
+    release phy_rx_signal;
+    wait_code(LANE_SLOS1, 400, "partner seen quiet");
+    if (receive_enable != 1'b1) begin
+      $display("FAIL: receive side still held in SLOS1");
+      errors++;
+    end
 
     $display("Initialization bench: training and status");
     core_ctl_retrain <= 1'b1;
@@ -276,7 +299,7 @@ module lane_init_fsm_tb;
     retrain_case("loss of block lock", from_data);
     restore();
     train("after loss of lock");
-    phy_rx_signal <= 1'b0;
+    partner_signal <= 1'b0;
     retrain_case("signal lost", from_data);
     restore();
     train("after signal loss");
