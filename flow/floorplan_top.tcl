@@ -59,9 +59,11 @@ set lane_x  [snap [expr {$margin + $strip}] $site_width]
 set ram_x   [snap [expr {$lane_x + $lane_width + $pin_gap}] $site_width]
 set logic_x [expr {$ram_x + $ram_width + $ram_gap}]
 
-# Size the logic column for the top's own cells at 55%
+# Size the logic column so that the top's own cells, 15% larger as scan flops, fill the SRAM and logic
+# columns to 60%
 set core_height [snap [expr {4 * $lane_height + 3 * $channel + 2 * $edge_space}] $row_height]
-set column [expr {max(20.0, [cell_area $logic] / 0.55 / $core_height)}]
+set east_area [expr {1.15 * [cell_area $logic] / 0.60 + 4 * $ram_width * $ram_height}]
+set column [expr {max(20.0, $east_area / $core_height - $ram_width - $ram_gap)}]
 set core_width [snap [expr {$logic_x + $column - $margin}] $site_width]
 set die_width  [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
@@ -93,6 +95,18 @@ for {set lane 0} {$lane < 3} {incr lane} {
   set lower [lindex [dict get $bands [expr {$lane + 1}]] 1]
   set upper [lindex [dict get $bands $lane] 0]
   create_blockage -region [list $lane_x $lower $gap_x1 $upper] -soft
+}
+
+# Fence the top's own logic east of the pin gap through global placement, which ignores soft blockages.
+# The fence is lifted after it, so that the port buffers of the west edge find the PHY buffer strip.
+set dbu [$block getDbUnitsPerMicron]
+set region [odb::dbRegion_create $block core_domain]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region [expr {int($ram_x * $dbu)}] [expr {int($margin * $dbu)}] \
+  [expr {int(($margin + $core_width) * $dbu)}] [expr {int(($margin + $core_height) * $dbu)}]
+set group [odb::dbGroup_create $region core_domain]
+foreach inst $logic {
+  $group addInst $inst
 }
 
 # Pins: PHY lanes west in their bands, port buses east with core_clk between them, registers north, scan south
