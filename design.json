@@ -54,16 +54,29 @@
   ],
   "bench": {
     "top": "brubru_tb",
-    "files": ["tb/brubru_tb.sv"],
+    "files": ["tb/line_format.sv", "tb/channel.sv", "tb/link_partner.sv", "tb/brubru_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=latency +seed=2",
+      "+test=gen2 +seed=3",
+      "+test=retrain +seed=4",
+      "+test=channel +seed=5",
+      "+test=fec +seed=6",
+      "+test=skew_fec +seed=7",
+      "+test=lane_resets +seed=8",
+      "+test=core_resets +seed=9",
+      "+test=stall +seed=10",
+      "+test=registers +seed=11",
+      "+test=lanes +seed=12"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": null,
   "platform": "asap7",
-  "flow": {"config": null, "sdc": ["constraints/brubru_ll.func.sdc"]},
+  "flow": {"config": "Makefile", "sdc": ["constraints/brubru_ll.func.sdc"]},
   "macros": ["fakeregfile_64x64", "brubru_lane"],
   "goal": null,
   "lineage": {"kind": "own", "documents": []}

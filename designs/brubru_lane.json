@@ -52,7 +52,7 @@
   "spec": "doc/specification.rst",
   "model": null,
   "platform": "asap7",
-  "flow": {"config": null, "sdc": ["constraints/brubru_lane.func.sdc"]},
+  "flow": {"config": "Makefile", "sdc": ["constraints/brubru_lane.func.sdc"]},
   "macros": [],
   "goal": null,
   "lineage": {"kind": "own", "documents": []}
