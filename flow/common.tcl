@@ -25,6 +25,11 @@ proc read_constraints {} {
   set_dont_use $::env(DONT_USE)
 }
 
+# Route signals from M2 up to the level's top layer, clocks from M4; this needs the tracks
+proc set_layers {} {
+  set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
+}
+
 proc open_netlist {} {
   foreach lef $::env(LEFS) {
     read_lef $lef
@@ -39,6 +44,7 @@ proc open_stage {stage} {
   read_db $::build_dir/$stage.odb
   read_views
   read_constraints
+  set_layers
 }
 
 # Save the database, and a DEF for the open tools that can't read it

@@ -21,6 +21,7 @@ initialize_floorplan -site asap7sc7p5t \
   -die_area  [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 source $platform/openRoad/make_tracks.tcl
+set_layers
 
 # Split the ports by edge and by direction of the data
 set west_rx {}

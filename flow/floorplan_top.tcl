@@ -73,6 +73,7 @@ initialize_floorplan -site asap7sc7p5t \
   -die_area  [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 source $platform/openRoad/make_tracks.tcl
+set_layers
 
 # Stack the partitions with lane 0 north, each SRAM beside its own lane and mirrored so that its pins face east
 set bands [dict create]
