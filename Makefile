@@ -56,8 +56,8 @@ LEFS_brubru_ll         := $(KIT_LEFS) $(BUILD)/brubru_lane/abstract/brubru_lane.
 MACRO_LIBS_brubru_lane := $(RAM_LIB)
 MACRO_LIBS_brubru_ll   := $(RAM_LIB) $(BUILD)/brubru_lane/abstract/brubru_lane_slow.lib
 
-TOP_LAYER_brubru_lane := M6
-TOP_LAYER_brubru_ll   := M7
+SETTINGS_brubru_lane  := flow/settings_lane.tcl
+SETTINGS_brubru_ll    := flow/settings_top.tcl
 
 FLOORPLAN_brubru_lane := flow/floorplan_lane.tcl
 FLOORPLAN_brubru_ll   := flow/floorplan_top.tcl
@@ -67,7 +67,7 @@ POWER_brubru_ll       := flow/power_top.tcl
 export PLATFORM_DIR THREADS PNR_LIBS DONT_USE HOOK_FLOORPLAN HOOK_GLOBAL HOOK_PLACE
 
 # Environment of one level's steps
-level_env = LEVEL=$(1) BUILD_DIR=$(or $(2),$(BUILD))/$(1) SDC='$(SDC_$(1))' TOP_LAYER=$(TOP_LAYER_$(1)) \
+level_env = LEVEL=$(1) BUILD_DIR=$(or $(2),$(BUILD))/$(1) SDC='$(SDC_$(1))' SETTINGS=$(notdir $(SETTINGS_$(1))) \
 	LEFS='$(LEFS_$(1))' MACRO_LIBS='$(MACRO_LIBS_$(1))'
 
 # A stage runs only when the hash of its inputs, the key of the stage before included, differs from the
@@ -94,8 +94,8 @@ $(BUILD)/%/synth.v: FORCE
 
 # Floorplan, power grid, scan flops, global placement with scan stitching, detailed placement
 $(BUILD)/%/floorplan.odb: $(BUILD)/%/synth.v FORCE
-	$(call run_stage,$<.key flow/common.tcl $(FLOORPLAN_$*) $(if $(filter brubru_ll,$*),$(LANE_ABSTRACT).key), \
-	  $(PNR_LIBS) $(DONT_USE) $(TOP_LAYER_$*),floorplan,$*, \
+	$(call run_stage,$<.key flow/common.tcl $(SETTINGS_$*) $(FLOORPLAN_$*) $(if $(filter brubru_ll,$*),$(LANE_ABSTRACT).key), \
+	  $(PNR_LIBS) $(DONT_USE),floorplan,$*, \
 	  $(call level_env,$*) $(call run_pnr,$(FLOORPLAN_$*),$(@D)/floorplan.log))
 
 $(BUILD)/brubru_ll/floorplan.odb: $(LANE_ABSTRACT)

@@ -3,6 +3,7 @@
 set level     $::env(LEVEL)
 set build_dir $::env(BUILD_DIR)
 set platform  $::env(PLATFORM_DIR)
+set flow_dir  [file dirname [file normalize [info script]]]
 set_thread_count $::env(THREADS)
 
 # Read the views and the constraints
@@ -25,9 +26,9 @@ proc read_constraints {} {
   set_dont_use $::env(DONT_USE)
 }
 
-# Route signals from M2 up to the level's top layer, clocks from M4; this needs the tracks
+# Apply the level's own settings, which need the tracks
 proc set_layers {} {
-  set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
+  source [file join $::flow_dir $::env(SETTINGS)]
 }
 
 proc open_netlist {} {
