@@ -19,7 +19,7 @@ module brubru_ll_tb;
   logic [3:0]  phy_tx_idle;
   logic [3:0]  phy_rate;
   logic [31:0] phy_rx_data [4];
-  logic [3:0]  phy_rx_signal = 4'hF;
+  logic [3:0]  phy_rx_signal;
   logic [63:0] port_rx_data [2];
   logic [1:0]  port_rx_valid;
   logic [1:0]  port_rx_ready = '0;
@@ -50,10 +50,11 @@ module brubru_ll_tb;
       forever #(lane_period_ps / 2) lane_clk[lane] = ~lane_clk[lane];
     end
 
-    // Loop the transmitter back to the receiver through one register; the PHY reports a
-    // signal throughout, because a lane in IDLE sends electrical idle to itself
+    // Loop the transmitter back to the receiver through one register, with signal detect
+    // taken from the transmitter's own electrical idle
     always @(posedge lane_clk[lane]) begin
       phy_rx_data[lane] <= phy_tx_data[lane];
+      phy_rx_signal[lane] <= !phy_tx_idle[lane];
     end
   end
 
