@@ -9,7 +9,7 @@ STAGES    := synth floorplan power scan global place
 
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: all flow images ci-flow ci-eqcheck FORCE
+.PHONY: all flow images images-% ci-flow ci-eqcheck FORCE
 
 all: flow
 
@@ -131,15 +131,17 @@ flow: brubru_lane-place brubru_ll-place
 
 # Pictures of the placed levels, drawn by OpenROAD from the DEF (the router draws none)
 IMAGE_DIR ?= doc/layout
-IMAGE_RESOLUTION_brubru_lane := 0.05
-IMAGE_RESOLUTION_brubru_ll   := 0.1
+IMAGE_RESOLUTION_brubru_lane := 0.08
+IMAGE_RESOLUTION_brubru_ll   := 0.15
 
-images: flow
+images: $(foreach level,$(LEVELS),images-$(level))
+
+images-%: %-place
 	@mkdir -p $(IMAGE_DIR)
-	$(foreach picture,$(foreach level,$(LEVELS),$(level)/floorplan $(level)/place), \
-	  QT_QPA_PLATFORM=offscreen LEFS='$(LEFS_$(patsubst %/,%,$(dir $(picture))))' IMAGE_DEF=$(BUILD)/$(picture).def \
-	  IMAGE_RESOLUTION=$(IMAGE_RESOLUTION_$(patsubst %/,%,$(dir $(picture)))) IMAGE_PNG=$(IMAGE_DIR)/$(subst /,_,$(picture)).png \
-	  openroad -no_init -no_splash -exit flow/image.tcl > $(BUILD)/$(subst /,_,$(picture))_image.log 2>&1 &&) true
+	$(foreach stage,floorplan place, \
+	  QT_QPA_PLATFORM=offscreen LEFS='$(LEFS_$*)' IMAGE_DEF=$(BUILD)/$*/$(stage).def \
+	  IMAGE_RESOLUTION=$(IMAGE_RESOLUTION_$*) IMAGE_PNG=$(IMAGE_DIR)/$*_$(stage).png \
+	  openroad -no_init -no_splash -exit flow/image.tcl > $(BUILD)/$*/image_$(stage).log 2>&1 &&) true
 
 # Continuous integration: the partition from a clean build through global placement, its checks, and equivalence
 CI_BUILD := $(BUILD)/ci-flow
