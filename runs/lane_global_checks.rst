@@ -30,3 +30,19 @@ that does not exist, a supply pin of one cell disconnected, and an SRAM of the t
 off the row grid by one database unit. ``make ci-eqcheck`` proved the same netlist
 equal to the RTL, and failed (exit 1, NOT-EQUIVALENT) once one AND2 of the netlist was
 changed to an OR2.
+
+After
+-----
+
+The constraints then gave the asynchronous pins an input delay from ``core_clk`` before
+their bounds, and handled the scan ports (527a253 and later). On the partition of
+8f40ec3 all four checks pass::
+
+  check: constraints match their objects passed
+  check: every endpoint constrained passed
+  check: blocks placed legally passed
+  check: every supply connected passed
+  check: 4 of 4 checks passed
+
+``signoff run --early`` on the same ``global.def`` passes its lock, placement (taps),
+exceptions, constrained and sdc checks.
