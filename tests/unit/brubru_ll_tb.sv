@@ -130,7 +130,7 @@ module brubru_ll_tb;
     .scan_out      (scan_out)
   );
 
-  int errors;
+  int errors = 0;
 
   // Register access
   task automatic register_access(input bit write, input logic [11:0] address,
@@ -154,7 +154,7 @@ module brubru_ll_tb;
   logic [31:0] sent [2];
   logic [31:0] expected [2];
   int          received [2];
-  bit          traffic;
+  bit          traffic = 0;
   bit          taken [2];
 
   always @(posedge core_clk) begin

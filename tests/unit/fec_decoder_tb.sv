@@ -50,18 +50,20 @@ module fec_decoder_tb;
   logic [63:0] memory_data [128];
   logic [1:0]  memory_tag [128];
   logic [6:0]  write_address;
-  int          errors;
-  int          blocks_checked;
-  int          corrected_total;
-  int          expected_corrected_total;
-  int          single_errors;
-  int          double_errors;
-  int          tag_errors;
-  int          miscorrected;
-  int          uncorrectable;
+  int          errors = 0;
+  int          blocks_checked = 0;
+  int          corrected_total = 0;
+  int          expected_corrected_total = 0;
+  int          single_errors = 0;
+  int          double_errors = 0;
+  int          tag_errors = 0;
+  int          miscorrected = 0;
+  int          uncorrectable = 0;
 
   always @(posedge clk) begin
-    corrected_total <= corrected_total + int'(decode_corrected);
+    if (rst_n) begin
+      corrected_total <= corrected_total + int'(decode_corrected);
+    end
   end
 
   // Codeword byte n of a block, n from 0 to 98

@@ -202,14 +202,14 @@ module port_path_tb;
     int          entry;
   } item_t;
 
-  int          errors;
-  int          cycle;
+  int          errors = 0;
+  int          cycle = 0;
   int          skew [2];
   int          error_every [2];
-  int          slot_phase;
-  bit          crossed;
-  bit          double_errors;
-  bit          line_tick;
+  int          slot_phase = 0;
+  bit          crossed = 0;
+  bit          double_errors = 0;
+  bit          line_tick = 0;
 
   // Transmit lane: credits, the FIFO kept at its fill target, the encoder and the SKIP schedule
   item_t       tx_fifo [2][$];
@@ -218,7 +218,7 @@ module port_path_tb;
   int          tx_entry [2];
   logic [63:0] tx_block_data [2][24];
   logic [1:0]  tx_block_tag [2][24];
-  int          underruns;
+  int          underruns = 0;
 
   // Line delay and receive lane: elastic buffer, marker and block flags
   item_t       line [2][$];
@@ -231,19 +231,19 @@ module port_path_tb;
   bit          ready_seen [2];
   bit          ready_before [2];
   bit          line_started [2];
-  int          overflows;
+  int          overflows = 0;
 
   // Port checks
   logic [31:0] send_sequence;
   logic [31:0] expect_sequence;
-  int          words_sent;
-  int          words_received;
-  int          words_skipped;
-  bit          lossy;
+  int          words_sent = 0;
+  int          words_received = 0;
+  int          words_skipped = 0;
+  bit          lossy = 0;
   int          block_first_word [int];
   int          block_complete_cycle [int];
-  int          latency_min;
-  int          latency_max;
+  int          latency_min = 0;
+  int          latency_max = 0;
   int          word_block [int];
 
   always @(posedge clk) cycle <= cycle + 1;
@@ -455,8 +455,8 @@ module port_path_tb;
   endtask
 
   // Port source: numbered words, offered at random
-  int offer_percent;
-  bit tx_taken;
+  int offer_percent = 0;
+  bit tx_taken = 0;
 
   always @(posedge clk) tx_taken <= tx_valid && tx_ready;
 
@@ -470,11 +470,11 @@ module port_path_tb;
   endtask
 
   // Port sink: every word in order; a lossy run allows whole missing blocks
-  int stall_cycles;
-  int window_words;
-  int ready_percent;
-  int run_offer;
-  int run_ready;
+  int stall_cycles = 0;
+  int window_words = 0;
+  int ready_percent = 0;
+  int run_offer = 0;
+  int run_ready = 0;
 
   always @(posedge clk) begin
     if (rx_valid && rx_ready) begin

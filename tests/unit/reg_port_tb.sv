@@ -131,9 +131,9 @@ module reg_port_tb;
     .numbering_restart  (numbering_restart)
   );
 
-  int errors;
-  int retrain_pulses [4];
-  bit counting;
+  int errors = 0;
+  int retrain_pulses [4] = '{0, 0, 0, 0};
+  bit counting = 0;
 
   // Count retrain requests, which must last one core cycle each
   always @(posedge core_clk) begin
