@@ -396,24 +396,20 @@ def check_layers(result, design, targets):
     result.check("layers/supply", not supply, f"supply wires on {', '.join(sorted(supply))}" if supply else f"no supply wire above {targets['supply_top_layer']}")
 
 
-def check_flow_layers(result, level, targets, flow_dir):
-    """Routing layer settings in the flow's scripts for this level, where a script states them."""
+def check_flow_layers(result, level, targets, scripts):
+    """Routing layer settings in the flow's scripts for this level."""
     found = []
-    for path in sorted(Path(flow_dir).glob("*.tcl")):
+    for path in scripts:
         own = "lane" in path.stem if level == "brubru_lane" else "top" in path.stem
-        shared = "lane" not in path.stem and "top" not in path.stem
-        if not (own or shared):
+        if not own and ("lane" in path.stem or "top" in path.stem):
             continue
         for number, line in enumerate(path.read_text().splitlines(), 1):
-            setting = re.search(r"set_routing_layers\b.*-signal\s+\{?(M\d)-(M\d)", line)
-            if setting:
-                found.append((f"{path.name}:{number}", setting[2]))
+            for kind, layer in re.findall(r"-(signal|clock)\s+\{?M\d-(M\d)", line if "set_routing_layers" in line else ""):
+                found.append((f"{path.name}:{number} {kind}", layer))
     high = [place for place, layer in found if LAYERS.index(layer) > LAYERS.index(targets["signal_top_layer"])]
-    if found:
-        result.check("layers/flow", not high, f"{', '.join(high)} route above {targets['signal_top_layer']}" if high
-                     else f"{len(found)} routing layer settings up to {targets['signal_top_layer']}")
-    else:
-        print(f"NOTE  layers/flow: no script of {flow_dir} sets the routing layers yet")
+    result.check("layers/flow", bool(found) and not high,
+                 f"{', '.join(high)} route above {targets['signal_top_layer']}" if high else
+                 f"{len(found)} routing layer settings up to {targets['signal_top_layer']}" if found else "no script of the flow sets the routing layers")
 
 
 def check_fences(result, design, masters, die):
@@ -531,7 +527,7 @@ def check_chains(result, design, level, targets, count):
     print(f"      chain lengths: longest {longest} (at most {targets['chain_length']})")
 
 
-def run(level, def_path, lef_paths, flow_dir, chains=None):
+def run(level, def_path, lef_paths, flow_scripts, chains=None):
     targets = TARGETS[level]
     print(f"check_floorplan: {level} from {def_path}")
     masters = read_lef(lef_paths)
@@ -541,7 +537,7 @@ def run(level, def_path, lef_paths, flow_dir, chains=None):
     check_utilization(result, design, masters, targets)
     check_pins(result, design, die, level, targets)
     check_layers(result, design, targets)
-    check_flow_layers(result, level, targets, flow_dir)
+    check_flow_layers(result, level, targets, flow_scripts)
     if level == "brubru_lane":
         check_fences(result, design, masters, die)
     else:
@@ -565,7 +561,10 @@ def self_test(lef_paths):
             print(f"self-test: {case.name} does not say its level and outcome on its first line")
             failed += 1
             continue
-        failures = run(expected[1], case, lef_paths + sorted(str(path) for path in CASES.glob("*.lef")), CASES, int(expected[2]))
+        # A case may bring its own flow settings, beside it under its own name
+        own = case.with_suffix(".tcl")
+        scripts = [own] if own.is_file() else sorted(CASES.glob("settings_*.tcl"))
+        failures = run(expected[1], case, lef_paths, scripts, int(expected[2]))
         wanted = [name.strip() for name in (expected[4] or "").split(",") if name.strip()]
         right = failures == wanted
         print(f"self-test: {case.name} {'as expected' if right else 'NOT as expected'} (failed: {', '.join(failures) or 'nothing'})\n")
@@ -591,7 +590,7 @@ def main():
         if not Path(path).is_file():
             print(f"check_floorplan: no file {path}")
             return 1
-    return 1 if run(args.level, args.def_path, args.lef, args.flow) else 0
+    return 1 if run(args.level, args.def_path, args.lef, sorted(Path(args.flow).glob("*.tcl"))) else 0
 
 
 if __name__ == "__main__":
