@@ -31,7 +31,8 @@ after the 5% derate. The figures that it must hold are the clock-to-output of a
 60 um of buffered wire.
 
 Minimum delays are zero at both levels, so each level meets hold without credit from
-the other.
+the other. If you move a pin's register away from its pin, the partition's share
+grows, and you must derive these budgets again.
 
 ============================  ==========  ==========  =============  ==================
 Partition pins                Clock       Top budget  Top's share    Partition budget
@@ -131,6 +132,10 @@ counts hold for every level.
 
 Gen 2 halves the lane clocks, which doubles every lane period while every bound stays
 absolute, so the Gen 3 constraints cover Gen 2.
+
+When you add a synchronizer, name its first stage in its level's functional SDC under
+the class of its crossing, and list its source in that level's sign-off
+configuration. Otherwise the early sign-off run in CI reports the crossing as unbounded.
 
 Static IR drop
 --------------
