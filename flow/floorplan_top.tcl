@@ -60,9 +60,9 @@ set ram_x   [snap [expr {$lane_x + $lane_width + $pin_gap}] $site_width]
 set logic_x [expr {$ram_x + $ram_width + $ram_gap}]
 
 # Size the logic column so that the top's own cells, 15% larger as scan flops, fill the SRAM and logic
-# columns to 60%
+# columns to 50%, which leaves global placement's 60% density room for its timing buffers
 set core_height [snap [expr {4 * $lane_height + 3 * $channel + 2 * $edge_space}] $row_height]
-set east_area [expr {1.15 * [cell_area $logic] / 0.60 + 4 * $ram_width * $ram_height}]
+set east_area [expr {1.15 * [cell_area $logic] / 0.50 + 4 * $ram_width * $ram_height}]
 set column [expr {max(20.0, $east_area / $core_height - $ram_width - $ram_gap)}]
 set core_width [snap [expr {$logic_x + $column - $margin}] $site_width]
 set die_width  [expr {$core_width + 2 * $margin}]

@@ -22,8 +22,9 @@ set utilization [expr {[cell_area $movable] / ($core_area - [cell_area $fixed])}
 set density [format %.2f [expr {min(0.90, max(0.60, $utilization + 0.10))}]]
 puts "global placement: utilization [format %.3f $utilization], target density $density"
 
+# Weight nets by timing but add no buffers here, since new cells join no fence and would land outside them
 run_hook GLOBAL
-global_placement -timing_driven -density $density
+global_placement -timing_driven -density $density -keep_resize_below_overflow 0
 
 # Lift the clock domain fences, which only shape global placement; the synchronizer fences stay
 foreach group [$block getGroups] {

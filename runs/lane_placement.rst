@@ -38,3 +38,27 @@ The chains are 6 on ``core_clk`` (338 flops), 6 on ``rx_clk`` (365 and 366) and 
 0.4% of the total, against the 32% allowed. The clock trees are not built, so
 insertion delay, skew, the Gray-bus spread and hold are not measured yet, and the
 partition is not routed.
+
+Global placement without its own repair
+---------------------------------------
+
+Timing-driven global placement also buffers and sizes as it goes. Its new buffers join
+no fence, so in the partition they were placed outside the lane-clock fences (41 um2 of
+them) and at the top outside the logic fence, in the PHY buffer strip and the pin gap
+(55 um2). Global placement now only weights nets by timing
+(``-keep_resize_below_overflow 0``), and the repair after it, with the domain fences
+lifted, does the buffering.
+
+====================  ==============  ==============
+Figure                With its repair  Without
+====================  ==============  ==============
+Cells after repair    13,733          13,330
+Area (um2)            2,719           2,697
+core_clk setup WNS    96.6 ps         85.0 ps
+rx_clk setup WNS      202.9 ps        225.8 ps
+tx_clk setup WNS      359.9 ps        286.6 ps
+Crossing bounds WNS   265.9 ps        258.2 ps
+====================  ==============  ==============
+
+``core_clk`` loses 11.6 ps and still meets its period with 85 ps to spare, for 400
+fewer cells.

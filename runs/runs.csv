@@ -7,3 +7,4 @@ lane_place_fenced,brubru_lane,detailed placement,c5bf176,12008,2227,0.68,120.7,1
 lane_global_depth24,brubru_lane,global placement (stopped),477674b,,,,,,,,,,lane_scan_chains.rst
 top_global_first,brubru_ll,global placement (stopped),01d7fae,23969,4247.6,,,,,,,,top_scan_chains.rst
 lane_place_depth24,brubru_lane,detailed placement,8f40ec3,13733,2719,0.68,96.6,202.9,0.0,18.4,0.095,not routed,lane_placement.rst
+lane_place_no_gpl_repair,brubru_lane,detailed placement,8f40ec3,13330,2697,0.68,85.0,225.8,0.0,18.4,0.097,not routed,lane_placement.rst
