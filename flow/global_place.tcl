@@ -149,7 +149,14 @@ foreach entry $ordered port $free_ports {
   set net [port_net "scan_in\[$port\]"]
   foreach inst $insts {
     [$inst findITerm SI] connect $net
-    set net [[$inst findITerm QN] getNet]
+    set output [$inst findITerm QN]
+    set net [$output getNet]
+
+    # Give a flop that nothing reads a net of its own to carry the chain on
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "[$inst getName]_scan"]
+      $output connect $net
+    }
   }
 
   # Free scan_out from its tie and drive it from the chain
