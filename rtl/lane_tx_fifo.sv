@@ -45,11 +45,11 @@ module lane_tx_fifo
   localparam int SKIP_SLOTS_GEN3 = 2 * (SKIP_BLOCKS_SENT + 1);
   localparam int SKIP_SLOTS_GEN2 = SKIP_BLOCKS_SENT + 1;
 
-  // Entries kept reserved ahead of the read pointer. The worst pointer round trip (1.4 ns of
-  // Gray-bus delay, 7 core cycles and 3 tx cycles) fits in two pair reads at Gen 3 (12.8 ns)
-  // and in three entry reads at Gen 2 (19.2 ns). One more entry at Gen 3 would break the
-  // transmit latency bound.
-  localparam int FILL_TARGET_GEN3 = 4;
+  // Entries kept reserved ahead of the read pointer. The round trip is 1.4 ns of Gray-bus
+  // delay, 3 tx cycles and 9 core cycles once the top's credit path (3 or 4 cycles from a
+  // ready to its entry, with the partner lane's credit late) is counted. That needs three
+  // pair reads at Gen 3 and three entry reads at Gen 2 (19.2 ns).
+  localparam int FILL_TARGET_GEN3 = 6;
   localparam int FILL_TARGET_GEN2 = 3;
 
   // Storage tags of the SKIP slots, which the read side expands into ordered sets

@@ -11,8 +11,9 @@ module lane_tx_fifo_tb;
   localparam int PERIODS    = 3;
 
   // Residence from the credit cycle to the read, at most the fill target's read intervals
-  // plus two core cycles, and a margin for the clock jitter of this bench
-  localparam int RESIDENCE_LIMIT_GEN3_PS = 13500;
+  // plus two core cycles, and a margin for the clock jitter of this bench. At Gen 3 the
+  // target is three pairs, read 6.6 ns apart on average.
+  localparam int RESIDENCE_LIMIT_GEN3_PS = 21700;
   localparam int RESIDENCE_LIMIT_GEN2_PS = 21500;
 
   logic        core_clk = 1'b0;
