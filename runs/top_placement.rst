@@ -70,3 +70,6 @@ top. The SRAMs sit beside their lanes (lane 2p + s for ``g_port[p].g_side[s]``),
 the check reads from the first digit of the name, and a trace of the chains in the
 database shows every chain whole from its ``scan_in`` to its ``scan_out`` bit, so both
 look like faults of the check.
+
+The pictures ``doc/layout/brubru_ll_floorplan.png`` and ``doc/layout/brubru_ll_place.png``
+are of this last run, with 14 top chains in the copy of the package.
