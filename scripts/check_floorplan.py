@@ -468,7 +468,7 @@ def check_macros(result, design, masters, die):
     result.check("macros/partition_orientation", not upright, f"{', '.join(upright)} turned, which swaps its west and east pins" if upright
                  else "every partition keeps its PHY pins west")
     west = min((box[0] for _, box, _ in ordered), default=die[0])
-    facing, homes = [], []
+    facing, bands = [], defaultdict(list)
     for name, (box, component, master) in sorted(rams.items()):
         pins = [rect for pin in master["pins"].values() if pin["use"] == "SIGNAL" for rect in pin["rects"]]
         centre = sum((rect[0] + rect[2]) / 2 for rect in pins) / max(1, len(pins))
@@ -477,13 +477,13 @@ def check_macros(result, design, masters, die):
         if not east or box[0] < west:
             facing.append(f"{name} ({component['orient']})")
         middle = (box[1] + box[3]) / 2
-        own = [number for number, (_, lane_box, _) in lanes.items() if lane_box[1] <= middle <= lane_box[3]]
-        number = re.search(r"(\d+)", name)
-        if not own or not number or int(number[1]) != own[0]:
-            homes.append(name)
+        for number, (_, lane_box, _) in lanes.items():
+            if lane_box[1] <= middle <= lane_box[3]:
+                bands[number].append(name)
     result.check("macros/ram_orientation", len(rams) == 4 and not facing,
                  f"{len(rams)} SRAMs; " + (f"pins not east of the partitions: {', '.join(facing)}" if facing else "pins face east"))
-    result.check("macros/ram_bands", len(rams) == 4 and not homes, ", ".join(homes) + " outside its lane's band" if homes else "each SRAM in its lane's band")
+    crowded = [f"lane {number} band holds {len(bands[number])}" for number in sorted(lanes) if len(bands[number]) != 1]
+    result.check("macros/ram_bands", len(rams) == 4 and not crowded, "; ".join(crowded) or "one SRAM in each lane's band")
 
 
 def check_chains(result, design, level, targets, count):
