@@ -62,3 +62,10 @@ Crossing bounds WNS   265.9 ps        258.2 ps
 
 ``core_clk`` loses 11.6 ps and still meets its period with 85 ps to spare, for 400
 fewer cells.
+
+Later RTL
+---------
+
+After the transmit fill target was raised (9b55382) the partition places with
+``core_clk`` at +53.3 ps, ``rx_clk`` at +204.9 ps and ``tx_clk`` at +214.9 ps
+(f8e5bf4, 13,386 cells, 68%). The pictures are of this placement.

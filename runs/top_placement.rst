@@ -3,8 +3,9 @@ Top, first placements
 
 The top was placed from the integrated RTL with the partition's abstract and slow
 timing view from its placed database. ``TOP_SCAN_CHAINS`` was raised to 14 in a copy of
-``brubru_pkg.sv`` for these runs only, because the committed 12 stop the flow at the
-scan stitch (see ``top_scan_chains.rst``). Partitions are 91.31 by 46.71 um. Every
+``brubru_pkg.sv`` for these runs, because the committed 12 stopped the flow at the scan
+stitch (see ``top_scan_chains.rst``). Once the package gave the top 14 chains
+(f8e5bf4), ``make flow`` placed the top with the same figures as the last run below. Partitions are 91.31 by 46.71 um. Every
 figure at the top rests on the partition's abstract and on the SRAM's typical-only
 view, so they are estimates.
 
@@ -65,11 +66,13 @@ The top's timing into and out of the partitions uses the partition's view writte
 its placement with ideal clocks, so the clock latency that the partition's tree will
 add is not in it. The top's clock trunk is not built, and the channels and the pin gap
 hold only soft blockages, which later steps must keep free of logic. The floorplan check
-(``scripts/check_floorplan.py``) fails ``macros/ram_bands`` and ``chains/count`` on this
-top. The SRAMs sit beside their lanes (lane 2p + s for ``g_port[p].g_side[s]``), which
-the check reads from the first digit of the name, and a trace of the chains in the
-database shows every chain whole from its ``scan_in`` to its ``scan_out`` bit, so both
-look like faults of the check.
+(``scripts/check_floorplan.py``) fails ``chains/count`` and ``chains/flops`` on the top's
+chains 56, 57, 58 and 60. A trace of the chains in the database shows every chain
+whole from its ``scan_in`` to its ``scan_out`` bit. The check follows each ``QN``
+through buffers and inverters and stops a chain where it finds a partition pin as well
+as the next ``SI``. That is the case for 290 functional registers, such as
+``ctl_data_go[0]``, that drive a partition's inputs through an inverter, so this looks
+like a fault of the check.
 
 The pictures ``doc/layout/brubru_ll_floorplan.png`` and ``doc/layout/brubru_ll_place.png``
-are of this last run, with 14 top chains in the copy of the package.
+are of this placement.
