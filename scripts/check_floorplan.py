@@ -497,7 +497,8 @@ def check_chains(result, design, level, targets, count):
             continue
         net, length, domains, partition = netlist.port_net[port], 0, set(), None
         for _ in range(100000):
-            heads = [(instance, pin) for instance, pin in netlist.forward(net) if pin == "SI" or design["components"][instance]["master"] == "brubru_lane"]
+            heads = [(instance, pin) for instance, pin in netlist.forward(net)
+                     if pin == "SI" or pin.startswith("scan_in[") and design["components"][instance]["master"] == "brubru_lane"]
             if len(heads) != 1:
                 break
             instance, pin = heads[0]
