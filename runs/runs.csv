@@ -8,5 +8,5 @@ lane_global_depth24,brubru_lane,global placement (stopped),477674b,,,,,,,,,,lane
 top_global_first,brubru_ll,global placement (stopped),01d7fae,23969,4247.6,,,,,,,,top_scan_chains.rst
 lane_place_depth24,brubru_lane,detailed placement,8f40ec3,13733,2719,0.68,96.6,202.9,0.0,18.4,0.095,not routed,lane_placement.rst
 lane_place_no_gpl_repair,brubru_lane,detailed placement,8f40ec3,13330,2697,0.68,85.0,225.8,0.0,18.4,0.097,not routed,lane_placement.rst
-top_place,brubru_ll,detailed placement,f8e5bf4,25759,22060,0.72,51.8,686.4,0.0,43.6,0.098,not routed,top_placement.rst
+top_place,brubru_ll,detailed placement,f8e5bf4,25759,4062,0.32,51.8,686.4,0.0,43.6,0.098,not routed,top_placement.rst
 lane_place_tx_fill,brubru_lane,detailed placement,f8e5bf4,13386,2702,0.68,53.3,204.9,0.0,18.5,0.094,not routed,lane_placement.rst

@@ -54,7 +54,8 @@ derates and the uncertainties in, on placed wires and with ideal clocks::
   tx_clk0             34      686.4          0.0      146.2
   path_delay         278      109.5          0.0        0.0
 
-The other lane clocks read as lane 0. The worst ``core_clk`` path runs from
+The other lane clocks read as lane 0. The top's own cells take 4,062 um2, 32% of the
+rows outside the partitions and SRAMs, most of it in the SRAM and logic columns. The worst ``core_clk`` path runs from
 ``g_port[0].u_merge.reading`` through the deskew buffer's fill arithmetic to
 ``g_port[0].g_side[0].u_deskew.rx_ready``, 24 cells deep (818 ps of 870 ps). SLVT
 cells are 1.5% of the top's own cells.
