@@ -9,7 +9,7 @@ STAGES    := synth floorplan power scan global place
 
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: all flow images images-% ci-flow ci-eqcheck FORCE
+.PHONY: all flow images ci-flow ci-eqcheck FORCE
 
 all: flow
 
