@@ -327,7 +327,15 @@ module lane_init_fsm
   end
 
   // Run the FIFOs in the data state, and hold them empty from the second exit code on
-  assign data_state     = state == STATE_DATA;
+  // Register the data state level, because the receive side synchronizes it
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      data_state <= 1'b0;
+    end else begin
+      data_state <= next_state == STATE_DATA;
+    end
+  end
+
   assign tx_write_run   = data_state && tx_reset_n;
   assign tx_write_flush = state != STATE_DATA && state != STATE_QUIET_A;
 
