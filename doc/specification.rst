@@ -362,6 +362,53 @@ Reset            What it resets
 ``cfg_rst_n``    the ``cfg_clk`` side of the register port. Registers keep their values.
 ===============  ====================================================================
 
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition's core is sized from its synthesized cell area at 58% utilization, in a
+2:1 outline with the long side west to east, on rows of 0.27 um and sites of 0.054 um,
+with a 1.08 um margin. At ``FIFO_DEPTH`` 24 its 12,815 synthesized cells take 2,580
+um2, which gives a core of 89.15 by 44.55 um and an outline of 91.31 by 46.71 um.
+Placement with scan flops, port buffers and repair brings it to 68%.
+
+The north half holds the receive path and the south half the transmit path. In each
+half the lane-clock logic is fenced to the west for global placement, and the core-clock
+logic fills the east. The synchronizers sit where the two meet, with each Gray bus's
+launch flops beside its first synchronizer stage. The lane initialization state machine
+and the control and status logic sit in the east between the halves. PHY pins are on the
+west edge (receive in the north 45%, transmit in the south 45%), core pins on the east
+edge in the same order, on M4 and M6, and no pin is on the north or south edge.
+Signals route on M1 to M6. The supply runs on M1 and M2 rails, M5 vertical straps and M6
+horizontal straps, and the M6 straps are the partition's supply pins.
+
+Top
+~~~
+
+From west to east the top holds a 5 um strip for the PHY port buffers, the four
+partitions stacked with lane 0 north and 6 um channels between them, an 8 um gap for the
+partitions' east pins, a column of the four SRAMs, each centred on its own lane and
+mirrored (MY) so that its M4 pins face east, and a column of top logic. The logic column
+is sized so that the top's own cells, 15% larger once they are scan flops, fill the SRAM
+and logic columns to 50%. With 23,970 synthesized top cells the die is 146.9 by 214.9
+um. The core height is four partitions, three channels and 4 um at each end.
+
+Each lane's deskew and FEC logic sits in its lane's band, each port's merge and striping
+between its two lanes, and the register block at the north end. Port buses leave on the
+east edge (port 0 north, port 1 south), ``core_clk`` enters on the east edge between the
+ports, the register port is on the north edge and the scan ports on the south edge.
+Receive data flows west to east and transmit east to west, so no bus doubles back. The
+strip's rows are short beside the partitions, so their tap cells are placed by script.
+
+The top routes signals on M1 to M7. It adds M5 and M6 straps in its own area, M7
+vertical straps across the die that join the partitions' M6 supply pins, and M8
+horizontal and M9 vertical straps that carry power. Each SRAM gets a macro grid of M5
+stripes over its M4 supply pins. The supply is fed at modelled bump points on M9.
+
+.. include:: budgets.rst
+
 Protocol models
 ---------------
 
