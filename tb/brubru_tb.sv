@@ -1,0 +1,1511 @@
+// Brubru-LL top-level testbench
+
+module brubru_tb;
+  import line_format::*;
+  import channel_model::*;
+  import link_partner_model::*;
+
+  // Register map
+  localparam bit [11:0] REG_ID            = 12'h000;
+  localparam bit [11:0] REG_LANE_CONTROL  = 12'h004;
+  localparam bit [11:0] REG_PORT_CONTROL  = 12'h008;
+  localparam bit [11:0] REG_LANE_STATUS   = 12'h010;
+  localparam bit [11:0] REG_PORT_STATUS   = 12'h020;
+  localparam bit [11:0] REG_ERROR_STATUS  = 12'h030;
+  localparam bit [11:0] REG_CORRECTED     = 12'h040;
+  localparam bit [11:0] REG_UNCORRECTABLE = 12'h050;
+  localparam bit [11:0] REG_RETRAINS      = 12'h060;
+  localparam bit [31:0] ID_VALUE          = 32'h4242_4C4C;
+  localparam bit [31:0] SHORT_TIMERS      = 32'h0000_0200;
+  localparam bit [31:0] RATE_GEN3         = 32'h0000_0100;
+
+  // Lane states as LANE_STATUS reports them
+  localparam bit [2:0] CODE_DATA = 3'b111;
+
+  // Run settings
+  string   test = "workload";
+  int      seed = 1;
+  real     core_period = 0.941;
+  realtime time_limit = 100000;
+  bit      gen3 = 1;
+
+  // DUT ports
+  logic        core_clk = 0;
+  logic        core_rst_n = 0;
+  logic        cfg_clk = 0;
+  logic        cfg_rst_n = 0;
+  logic [3:0]  rx_clk = 0;
+  logic [3:0]  tx_clk = 0;
+  logic [3:0]  rx_rst_n = 0;
+  logic [3:0]  tx_rst_n = 0;
+  logic [31:0] phy_rx_data [4];
+  logic [3:0]  phy_rx_valid = 0;
+  logic [3:0]  phy_rx_signal = 0;
+  wire  [31:0] phy_tx_data [4];
+  wire  [3:0]  phy_tx_idle;
+  wire  [3:0]  phy_rate;
+  logic [63:0] port_tx_data [2];
+  logic [1:0]  port_tx_valid = 0;
+  logic [1:0]  port_rx_ready = 0;
+  wire  [63:0] port_rx_data [2];
+  wire  [1:0]  port_rx_valid;
+  wire  [1:0]  port_tx_ready;
+  wire  [1:0]  port_link_up;
+  logic        reg_req = 0;
+  logic        reg_write = 0;
+  logic [11:0] reg_addr = 0;
+  logic [31:0] reg_wdata = 0;
+  wire         reg_ack;
+  wire         reg_error;
+  wire  [31:0] reg_rdata;
+  logic        scan_en = 0;
+  logic        test_mode = 0;
+  logic [brubru_pkg::SCAN_CHAINS-1:0] scan_in = 0;
+  wire  [brubru_pkg::SCAN_CHAINS-1:0] scan_out;
+
+  brubru_ll dut (
+    .rx_clk0(rx_clk[0]), .tx_clk0(tx_clk[0]), .rx_rst_n0(rx_rst_n[0]), .tx_rst_n0(tx_rst_n[0]),
+    .phy_rx_data0(phy_rx_data[0]), .phy_rx_valid0(phy_rx_valid[0]), .phy_rx_signal0(phy_rx_signal[0]),
+    .phy_tx_data0(phy_tx_data[0]), .phy_tx_idle0(phy_tx_idle[0]), .phy_rate0(phy_rate[0]),
+    .rx_clk1(rx_clk[1]), .tx_clk1(tx_clk[1]), .rx_rst_n1(rx_rst_n[1]), .tx_rst_n1(tx_rst_n[1]),
+    .phy_rx_data1(phy_rx_data[1]), .phy_rx_valid1(phy_rx_valid[1]), .phy_rx_signal1(phy_rx_signal[1]),
+    .phy_tx_data1(phy_tx_data[1]), .phy_tx_idle1(phy_tx_idle[1]), .phy_rate1(phy_rate[1]),
+    .rx_clk2(rx_clk[2]), .tx_clk2(tx_clk[2]), .rx_rst_n2(rx_rst_n[2]), .tx_rst_n2(tx_rst_n[2]),
+    .phy_rx_data2(phy_rx_data[2]), .phy_rx_valid2(phy_rx_valid[2]), .phy_rx_signal2(phy_rx_signal[2]),
+    .phy_tx_data2(phy_tx_data[2]), .phy_tx_idle2(phy_tx_idle[2]), .phy_rate2(phy_rate[2]),
+    .rx_clk3(rx_clk[3]), .tx_clk3(tx_clk[3]), .rx_rst_n3(rx_rst_n[3]), .tx_rst_n3(tx_rst_n[3]),
+    .phy_rx_data3(phy_rx_data[3]), .phy_rx_valid3(phy_rx_valid[3]), .phy_rx_signal3(phy_rx_signal[3]),
+    .phy_tx_data3(phy_tx_data[3]), .phy_tx_idle3(phy_tx_idle[3]), .phy_rate3(phy_rate[3]),
+    .core_clk(core_clk), .core_rst_n(core_rst_n),
+    .port0_rx_data(port_rx_data[0]), .port0_rx_valid(port_rx_valid[0]), .port0_rx_ready(port_rx_ready[0]),
+    .port0_tx_data(port_tx_data[0]), .port0_tx_valid(port_tx_valid[0]), .port0_tx_ready(port_tx_ready[0]),
+    .port0_link_up(port_link_up[0]),
+    .port1_rx_data(port_rx_data[1]), .port1_rx_valid(port_rx_valid[1]), .port1_rx_ready(port_rx_ready[1]),
+    .port1_tx_data(port_tx_data[1]), .port1_tx_valid(port_tx_valid[1]), .port1_tx_ready(port_tx_ready[1]),
+    .port1_link_up(port_link_up[1]),
+    .cfg_clk(cfg_clk), .cfg_rst_n(cfg_rst_n),
+    .reg_req(reg_req), .reg_write(reg_write), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack), .reg_error(reg_error), .reg_rdata(reg_rdata),
+    .scan_en(scan_en), .test_mode(test_mode), .scan_in(scan_in), .scan_out(scan_out)
+  );
+
+  // Far end and channel of every lane
+  link_partner partner [2];
+  channel      line [4];
+
+  // Bench state shared by the processes
+  int      errors;
+  string   first_error;
+  bit      judge;
+  longint  random_state = 1;
+
+  // Reporting
+  function automatic void fail(string text);
+    errors++;
+    if (errors == 1) first_error = text;
+    if (errors <= 20) $display("ERROR %s (at %0.1f ns)", text, $realtime);
+  endfunction
+
+  function automatic void note(string text);
+    $display("%0.1f ns: %s", $realtime, text);
+  endfunction
+
+  // Draw from the bench's own generator, so that runs repeat whatever the simulator seeds
+  function automatic int random_below(int limit);
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return int'((random_state >> 11) % longint'(limit));
+  endfunction
+
+  task automatic finish_run();
+    for (int p = 0; p < 2; p++) begin
+      if (partner[p] != null && partner[p].errors > 0 && errors == 0) fail(partner[p].first_error);
+      note($sformatf("port %0d: %0d words received and %0d sent, %0d blocks taken by the far end, %0d and %0d words lost at retrains, %0d blocks dropped",
+                     p, rx_words[p], tx_words[p], partner[p].dut_blocks, lost_to_retrain[p], tx_lost[p], dropped_blocks[p]));
+    end
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors; first: %s", errors, first_error);
+      $display("BENCH FAIL %s", first_error);
+    end
+    $finish;
+  endtask
+
+  // Watchdog and early stop
+  initial begin
+    #1;
+    forever begin
+      #50;
+      for (int p = 0; p < 2; p++) begin
+        if (partner[p] != null && partner[p].errors > 0 && errors == 0) fail(partner[p].first_error);
+      end
+      if (errors > 0) begin
+        #200;
+        finish_run();
+      end
+      if ($realtime > time_limit) begin
+        fail($sformatf("watchdog: run %s still going after %0.0f ns", test, time_limit));
+        finish_run();
+      end
+    end
+  end
+
+  // Clocks
+  real  rx_period [4];
+  real  tx_period [4];
+  real  rx_phase [4];
+  real  tx_phase [4];
+  bit   rx_running [4];
+  logic [3:0] rx_line_clk = 0;
+  real  cfg_period = 10.0;
+
+  // Edges come from a running sum, so that a period with a ppm offset keeps its mean at 1 ps resolution
+  initial begin
+    realtime next_edge;
+    #1;
+    next_edge = $realtime;
+    forever begin
+      next_edge += core_period / 2;
+      #(next_edge - $realtime);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    realtime next_edge;
+    #3.3;
+    next_edge = $realtime;
+    forever begin
+      next_edge += cfg_period / 2;
+      #(next_edge - $realtime);
+      cfg_clk = ~cfg_clk;
+    end
+  end
+
+  // The recovered clock at the DUT can stop while the far end keeps sending on rx_line_clk
+  for (genvar n = 0; n < 4; n++) begin : g_clock
+    initial begin
+      realtime next_edge;
+      #1;
+      #(rx_phase[n]);
+      next_edge = $realtime;
+      forever begin
+        next_edge += rx_period[n] / 2;
+        #(next_edge - $realtime);
+        rx_line_clk[n] = ~rx_line_clk[n];
+        if (rx_running[n] || rx_clk[n]) rx_clk[n] = rx_line_clk[n];
+      end
+    end
+
+    initial begin
+      realtime next_edge;
+      #1;
+      #(tx_phase[n]);
+      next_edge = $realtime;
+      forever begin
+        next_edge += tx_period[n] / 2;
+        #(next_edge - $realtime);
+        tx_clk[n] = ~tx_clk[n];
+      end
+    end
+  end
+
+  function automatic real lane_period(bit fast, real ppm);
+    return (fast ? 1.6 : 3.2) * (1.0 + ppm * 1e-6);
+  endfunction
+
+  // PHY side of each lane
+  longint rx_cycles [4];
+  longint tx_cycles [4];
+  realtime tx_last_edge [4];
+  bit     lane_gen3 [4];
+  real    rx_ppm [2];
+  real    tx_ppm [2];
+
+  for (genvar n = 0; n < 4; n++) begin : g_lane
+    always @(posedge rx_line_clk[n]) begin
+      bit [131:0] bits;
+      line_info_t info;
+      bit [31:0] word;
+      bit idle;
+
+      if (partner[n/2] != null) begin
+        while (line[n].needs_block()) begin
+          partner[n/2].next_block(n % 2, bits, info);
+          line[n].push_block(bits, info);
+        end
+        line[n].pop_word(word, idle, $realtime);
+        while (line[n].seen_serial.size() > 0) begin
+          partner[n/2].note_last_symbol(line[n].seen_serial.pop_front(), line[n].seen_time.pop_front());
+        end
+        phy_rx_data[n] <= word;
+        phy_rx_valid[n] <= !idle;
+        phy_rx_signal[n] <= !idle;
+      end
+      rx_cycles[n]++;
+    end
+
+    always @(posedge tx_clk[n]) begin
+      if (judge && phy_tx_idle[n] === 1'b0 && $isunknown(phy_tx_data[n])) fail($sformatf("phy_tx_data%0d is unknown while the lane sends", n));
+      if (partner[n/2] != null) begin
+        partner[n/2].receive_word(n % 2, phy_tx_data[n], phy_tx_idle[n] !== 1'b0, tx_last_edge[n]);
+      end
+      tx_last_edge[n] = $realtime;
+      tx_cycles[n]++;
+
+      // Follow the rate that the DUT asks of its PHY
+      if (judge && (phy_rate[n] === 1'b0 || phy_rate[n] === 1'b1) && phy_rate[n] != lane_gen3[n]) begin
+        lane_gen3[n] = phy_rate[n];
+        rx_period[n] = lane_period(lane_gen3[n], rx_ppm[n/2]);
+        tx_period[n] = lane_period(lane_gen3[n], tx_ppm[n/2]);
+        line[n].gen3 = lane_gen3[n];
+        if (n % 2 == 0 || partner[n/2].single_lane) begin
+          partner[n/2].gen3 = lane_gen3[n];
+          partner[n/2].drop_lock(0);
+          partner[n/2].drop_lock(1);
+        end
+        note($sformatf("lane %0d now at Gen %0d", n, lane_gen3[n] ? 3 : 2));
+      end
+    end
+  end
+
+  // Transmit source, bench to DUT
+  typedef enum int {SOURCE_OFF, SOURCE_FULL, SOURCE_RANDOM, SOURCE_BURST} source_t;
+  source_t tx_mode [2];
+  int      tx_load_pct [2];
+  int      tx_burst [2];
+  longint  tx_seq [2];
+  longint  tx_expect [2];
+  longint  tx_base [2];
+  realtime tx_accept_time [2][$];
+  int      tx_accept_epoch [2][$];
+
+  // Receive side, DUT to bench
+  longint  rx_next [2];
+  bit      rx_pending [2];
+  bit [63:0] rx_pending_data [2];
+  realtime rx_appeared [2];
+  bit      garble_ok [2];
+  int      garbled [2];
+  longint  drop_from [2];
+  longint  drop_to [2];
+  bit      drop_expected [2][longint];
+  bit      drop_seen [2][longint];
+  int      dropped_blocks [2];
+  int      lost_to_retrain [2];
+  int      tx_lost [2];
+
+  // Link state
+  bit      link_was_up [2];
+  int      epoch [2];
+  realtime core_edge_last;
+
+  // Counts for the rate window
+  longint  rx_words [2];
+  longint  tx_words [2];
+
+  // Latency results
+  bit      check_rx_bound;
+  realtime rx_latency_max;
+  realtime tx_latency_max;
+  int      rx_latency_count;
+  int      tx_latency_count;
+  realtime first_latency [2][$];
+  int      first_session_seen [2];
+
+  function automatic real rx_bound(int p);
+    return 6 * rx_period[2*p] + 16 * core_period;
+  endfunction
+
+  function automatic real tx_bound(int p);
+    return 8 * core_period + 8 * tx_period[2*p];
+  endfunction
+
+  // Excuse a word of the far end missing before word arrived: lost at a retrain, or in a block that may drop
+  function automatic bit excused(int p, longint m, longint arrived);
+    link_partner far_end = partner[p];
+    longint serial = far_end.sent_serial[m - far_end.sent_base];
+    longint first;
+    int count;
+
+    if (far_end.sent_session[m - far_end.sent_base] < far_end.sent_session[arrived - far_end.sent_base]) begin
+      lost_to_retrain[p]++;
+      return 1;
+    end
+    if (!drop_expected[p].exists(serial) && !(serial >= drop_from[p] && serial <= drop_to[p])) return 0;
+
+    // A dropped block is dropped whole
+    first = far_end.block_first_seq[serial - far_end.block_base];
+    count = far_end.block_words[serial - far_end.block_base];
+    if (first < rx_next[p] || first + count > arrived) begin
+      fail($sformatf("port %0d block %0d was delivered in part", p, serial));
+    end
+    if (!drop_seen[p].exists(serial)) begin
+      drop_seen[p][serial] = 1;
+      dropped_blocks[p]++;
+    end
+    return 1;
+  endfunction
+
+  function automatic void measure_rx(int p, longint serial, realtime appeared);
+    link_partner far_end = partner[p];
+    int lanes = far_end.single_lane ? 1 : 2;
+    realtime latency;
+
+    if (!far_end.last_symbol_time.exists(serial) || far_end.last_symbol_lanes[serial] < lanes) return;
+    latency = appeared - far_end.last_symbol_time[serial];
+    if (check_rx_bound) begin
+      rx_latency_count++;
+      if (latency > rx_latency_max) rx_latency_max = latency;
+      if (latency > rx_bound(p)) begin
+        fail($sformatf("port %0d block %0d receive latency %0.3f ns, bound %0.3f ns; its first word is in slot %0d", p, serial, latency,
+                       rx_bound(p), far_end.block_first_slot[serial - far_end.block_base]));
+      end
+    end
+    if (far_end.session_first_serial.exists(far_end.session) && serial == far_end.session_first_serial[far_end.session]
+        && first_session_seen[p] != far_end.session) begin
+      first_session_seen[p] = far_end.session;
+      first_latency[p].push_back(latency);
+    end
+  endfunction
+
+  // A word on portP_rx_data
+  function automatic void rx_word(int p, bit [63:0] word, realtime appeared);
+    link_partner far_end = partner[p];
+    longint seq = longint'(word[31:0]);
+    longint serial;
+
+    if (word != payload_word(p, 0, seq) || seq >= far_end.next_seq || seq < far_end.sent_base) begin
+      if (garble_ok[p]) begin
+        garbled[p]++;
+        return;
+      end
+      fail($sformatf("port %0d received a corrupt word %h", p, word));
+      return;
+    end
+    if (seq < rx_next[p]) begin
+      fail($sformatf("port %0d received word %0d again or out of order, expected %0d", p, seq, rx_next[p]));
+      return;
+    end
+    for (longint m = rx_next[p]; m < seq; m++) begin
+      if (garble_ok[p]) begin
+        garbled[p]++;
+        continue;
+      end
+      if (!excused(p, m, seq)) begin
+        fail($sformatf("port %0d lost word %0d (block %0d), next came %0d", p, m, far_end.sent_serial[m - far_end.sent_base], seq));
+        break;
+      end
+    end
+
+    serial = far_end.sent_serial[seq - far_end.sent_base];
+    if (drop_expected[p].exists(serial)) fail($sformatf("port %0d delivered block %0d, which carries an uncorrectable codeword", p, serial));
+    if (far_end.block_first_seq[serial - far_end.block_base] == seq) measure_rx(p, serial, appeared);
+    rx_next[p] = seq + 1;
+    rx_words[p]++;
+    far_end.release_words(seq + 1);
+    far_end.release_blocks(serial);
+  endfunction
+
+  // A word that the far end took from the DUT's lanes
+  function automatic void tx_word(int p, bit [63:0] word, realtime first_bit);
+    longint seq = longint'(word[31:0]);
+    realtime latency;
+
+    if (word != payload_word(p, 1, seq)) begin
+      fail($sformatf("port %0d sent a corrupt word %h", p, word));
+      return;
+    end
+    if (seq < tx_expect[p]) begin
+      fail($sformatf("port %0d sent word %0d again or out of order, expected %0d", p, seq, tx_expect[p]));
+      return;
+    end
+    if (seq >= tx_base[p] + tx_accept_time[p].size()) begin
+      fail($sformatf("port %0d sent word %0d, which it never accepted", p, seq));
+      return;
+    end
+    for (longint m = tx_expect[p]; m < seq; m++) begin
+      if (tx_accept_epoch[p][m - tx_base[p]] >= tx_accept_epoch[p][seq - tx_base[p]]) begin
+        fail($sformatf("port %0d lost word %0d on the way out, next came %0d", p, m, seq));
+        break;
+      end
+      tx_lost[p]++;
+    end
+
+    latency = first_bit - tx_accept_time[p][seq - tx_base[p]];
+    tx_latency_count++;
+    if (latency > tx_latency_max) tx_latency_max = latency;
+    if (latency > tx_bound(p)) begin
+      fail($sformatf("port %0d word %0d transmit latency %0.3f ns, bound %0.3f ns", p, seq, latency, tx_bound(p)));
+    end
+    tx_expect[p] = seq + 1;
+    while (tx_base[p] < tx_expect[p] && tx_accept_time[p].size() > 0) begin
+      void'(tx_accept_time[p].pop_front());
+      void'(tx_accept_epoch[p].pop_front());
+      tx_base[p]++;
+    end
+  endfunction
+
+  // Core-clock side of both ports
+  always @(posedge core_clk) begin
+    realtime now;
+
+    now = $realtime;
+
+    for (int p = 0; p < 2; p++) begin
+      // Known control outputs once reset has acted
+      if (judge && ($isunknown(port_rx_valid[p]) || $isunknown(port_tx_ready[p]) || $isunknown(port_link_up[p]))) begin
+        fail($sformatf("port %0d control outputs unknown", p));
+      end
+
+      // Link state
+      if (judge && port_link_up[p] !== link_was_up[p]) begin
+        note($sformatf("port %0d link %s", p, port_link_up[p] ? "up" : "down"));
+        if (!port_link_up[p]) epoch[p]++;
+        link_was_up[p] = port_link_up[p] === 1'b1;
+      end
+      if (judge && port_tx_ready[p] === 1'b1 && port_link_up[p] !== 1'b1) fail($sformatf("port %0d takes words while its link is down", p));
+      if (judge && port_rx_valid[p] === 1'b1 && port_link_up[p] !== 1'b1) fail($sformatf("port %0d sends words while its link is down", p));
+
+      // Transmit bus: a word is taken when valid and ready are both high
+      if (port_tx_valid[p] && port_tx_ready[p] === 1'b1) begin
+        tx_accept_time[p].push_back(now);
+        tx_accept_epoch[p].push_back(epoch[p]);
+        tx_seq[p]++;
+        tx_words[p]++;
+        port_tx_valid[p] <= 0;
+        if (tx_burst[p] > 0) tx_burst[p]--;
+      end
+      if (!(port_tx_valid[p] && port_tx_ready[p] !== 1'b1)) begin
+        bit offer;
+        case (tx_mode[p])
+          SOURCE_FULL:   offer = 1;
+          SOURCE_RANDOM: offer = random_below(100) < tx_load_pct[p];
+          SOURCE_BURST:  offer = tx_burst[p] > 0;
+          default:       offer = 0;
+        endcase
+        port_tx_valid[p] <= offer;
+        port_tx_data[p] <= payload_word(p, 1, tx_seq[p]);
+      end
+
+      // Receive bus: a held word must stay as it was
+      if (judge && rx_pending[p] && (port_rx_valid[p] !== 1'b1 || port_rx_data[p] !== rx_pending_data[p])) begin
+        fail($sformatf("port %0d dropped or changed a word before it was taken", p));
+      end
+      if (judge && port_rx_valid[p] === 1'b1) begin
+        if (!rx_pending[p]) rx_appeared[p] = core_edge_last;
+        if (port_rx_ready[p]) begin
+          rx_word(p, port_rx_data[p], rx_appeared[p]);
+          rx_pending[p] = 0;
+        end else begin
+          rx_pending[p] = 1;
+          rx_pending_data[p] = port_rx_data[p];
+        end
+      end else begin
+        rx_pending[p] = 0;
+      end
+
+      // Words that reached the far end
+      if (partner[p] != null) begin
+        while (partner[p].dut_words.size() > 0) begin
+          tx_word(p, partner[p].dut_words.pop_front(), partner[p].dut_word_time.pop_front());
+        end
+      end
+    end
+    core_edge_last = now;
+  end
+
+  int last_ack_cycles;
+
+  // Drive a request at the current cfg_clk edge
+  task automatic reg_request(input bit write, input bit [11:0] address, input bit [31:0] data);
+    reg_write <= write;
+    reg_addr <= address;
+    reg_wdata <= data;
+    reg_req <= 1;
+  endtask
+
+  // Wait for the acknowledge, then end the handshake
+  task automatic reg_complete(input bit [11:0] address, output bit [31:0] rdata, output bit error);
+    int cycles = 0;
+
+    @(posedge cfg_clk);
+    while (reg_ack !== 1'b1) begin
+      @(posedge cfg_clk);
+      cycles++;
+      if (cycles > 200) begin
+        fail($sformatf("no acknowledge for the access to 0x%03h", address));
+        break;
+      end
+    end
+    last_ack_cycles = cycles + 1;
+    rdata = reg_rdata;
+    error = reg_error === 1'b1;
+    reg_req <= 0;
+    cycles = 0;
+    @(posedge cfg_clk);
+    while (reg_ack !== 1'b0) begin
+      @(posedge cfg_clk);
+      cycles++;
+      if (cycles > 200) begin
+        fail($sformatf("acknowledge for 0x%03h never fell", address));
+        break;
+      end
+    end
+  endtask
+
+  task automatic reg_access(input bit write, input bit [11:0] address, input bit [31:0] data,
+                            output bit [31:0] rdata, output bit error);
+    @(posedge cfg_clk);
+    while (reg_ack === 1'b1) @(posedge cfg_clk);
+    reg_request(write, address, data);
+    reg_complete(address, rdata, error);
+  endtask
+
+  task automatic reg_read(input bit [11:0] address, output bit [31:0] value);
+    bit error;
+    reg_access(0, address, 0, value, error);
+    if (error) fail($sformatf("read of 0x%03h failed", address));
+  endtask
+
+  task automatic reg_write_value(input bit [11:0] address, input bit [31:0] value);
+    bit [31:0] rdata;
+    bit error;
+    reg_access(1, address, value, rdata, error);
+    if (error) fail($sformatf("write of 0x%03h failed", address));
+  endtask
+
+  task automatic expect_reg(input bit [11:0] address, input bit [31:0] mask, input bit [31:0] value, input string what);
+    bit [31:0] got;
+    reg_read(address, got);
+    if ((got & mask) !== (value & mask)) fail($sformatf("%s: 0x%03h reads %h, expected %h under mask %h", what, address, got, value, mask));
+  endtask
+
+  bit [31:0] lane_control;
+
+  task automatic wait_ns(realtime delay);
+    #(delay);
+  endtask
+
+  task automatic wait_links(bit [1:0] ports, realtime limit);
+    realtime start = $realtime;
+    while ((port_link_up & ports) !== ports) begin
+      @(posedge core_clk);
+      if ($realtime - start > limit) begin
+        fail($sformatf("links %b not up after %0.0f ns (link_up %b, far end states %0d %0d)", ports, limit, port_link_up,
+                       partner[0].state, partner[1].state));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_link_down(int p, realtime limit);
+    realtime start = $realtime;
+    while (port_link_up[p] !== 1'b0) begin
+      @(posedge core_clk);
+      if ($realtime - start > limit) begin
+        fail($sformatf("port %0d link still up after %0.0f ns", p, limit));
+        return;
+      end
+    end
+  endtask
+
+  // Set the lane delays before training. Aligned lanes of a port share bit offset and clock phase, which makes the skew exact.
+  task automatic setup_lanes(real skew_ns [2], bit late_upper [2], bit aligned);
+    for (int p = 0; p < 2; p++) begin
+      int offset = random_below(132);
+      for (int i = 0; i < 2; i++) begin
+        int n = 2 * p + i;
+        int bits_per_ns = gen3 ? 20 : 10;
+        int delay = aligned ? offset : random_below(132);
+        if (late_upper[p] == (i == 1)) delay += int'(skew_ns[p] * bits_per_ns);
+        line[n].pending_delay = delay;
+      end
+      if (aligned) rx_phase[2*p+1] = rx_phase[2*p];
+    end
+  endtask
+
+  // Hold every reset, then release them one domain at a time
+  task automatic reset_all();
+    core_rst_n = 0;
+    cfg_rst_n = 0;
+    rx_rst_n = 0;
+    tx_rst_n = 0;
+    wait_ns(40);
+
+    // Outputs are judged only once the resets have reached every domain
+    wait_ns(200);
+    judge = 1;
+    for (int p = 0; p < 2; p++) link_was_up[p] = 0;
+    @(posedge cfg_clk) cfg_rst_n <= 1;
+    for (int n = 0; n < 4; n++) begin
+      @(posedge rx_clk[n]) rx_rst_n[n] <= 1;
+      @(posedge tx_clk[n]) tx_rst_n[n] <= 1;
+    end
+    @(posedge core_clk) core_rst_n <= 1;
+    repeat (4) @(posedge cfg_clk);
+  endtask
+
+  // Offset the far end's clock (rx) and the DUT's transmit clock (tx) of a port
+  task automatic set_ppm(int p, real rx, real tx);
+    rx_ppm[p] = rx;
+    tx_ppm[p] = tx;
+    for (int n = 2 * p; n < 2 * p + 2; n++) begin
+      rx_period[n] = lane_period(lane_gen3[n], rx);
+      tx_period[n] = lane_period(lane_gen3[n], tx);
+    end
+  endtask
+
+  task automatic configure(bit [3:0] lanes, bit [31:0] port_control);
+    lane_control = {28'b0, lanes} | SHORT_TIMERS | (gen3 ? RATE_GEN3 : 0);
+    reg_write_value(REG_PORT_CONTROL, port_control);
+    reg_write_value(REG_LANE_CONTROL, lane_control);
+  endtask
+
+  task automatic sources(source_t mode, int load_pct);
+    for (int p = 0; p < 2; p++) begin
+      tx_mode[p] = mode;
+      tx_load_pct[p] = load_pct;
+      partner[p].source_on = mode != SOURCE_OFF;
+      partner[p].load_pct = mode == SOURCE_RANDOM ? load_pct : 100;
+    end
+  endtask
+
+  // Stop the sources and wait until every word has arrived or is accounted for
+  task automatic drain(realtime limit);
+    realtime start;
+    sources(SOURCE_OFF, 0);
+    for (int p = 0; p < 2; p++) partner[p].burst_words = -1;
+    wait_ns(300);
+    start = $realtime;
+    forever begin
+      bit done = 1;
+      for (int p = 0; p < 2; p++) begin
+        if (tx_expect[p] < tx_seq[p] && port_link_up[p] === 1'b1) done = 0;
+        if (rx_next[p] < partner[p].next_seq && partner[p].state == STATE_DATA) begin
+          longint tail_serial = partner[p].sent_serial[rx_next[p] - partner[p].sent_base];
+          if (!drop_expected[p].exists(tail_serial)) done = 0;
+        end
+      end
+      if (done) break;
+      @(posedge core_clk);
+      if ($realtime - start > limit) begin
+        for (int p = 0; p < 2; p++) begin
+          if (tx_expect[p] < tx_seq[p]) fail($sformatf("port %0d: %0d accepted words never reached the far end", p, tx_seq[p] - tx_expect[p]));
+          if (rx_next[p] < partner[p].next_seq) fail($sformatf("port %0d: %0d words from the far end never arrived", p, partner[p].next_seq - rx_next[p]));
+        end
+        return;
+      end
+    end
+  endtask
+
+  real  no_skew [2] = '{0.0, 0.0};
+  bit   lower_late [2] = '{0, 0};
+
+  // Both ends start from IDLE with electrical idle on the line
+  task automatic bring_up(bit [3:0] lanes, bit [31:0] port_control, bit [1:0] ports);
+    for (int p = 0; p < 2; p++) partner[p].enabled = 0;
+    configure(lanes, port_control);
+    for (int p = 0; p < 2; p++) partner[p].enabled = ports[p];
+    wait_links(ports, 20000);
+    note($sformatf("links up, far end retrains %0d %0d", partner[0].retrains, partner[1].retrains));
+  endtask
+
+  task automatic check_clean_status(string what);
+    expect_reg(REG_ERROR_STATUS, 32'hFFFF, 0, what);
+    for (int n = 0; n < 4; n++) expect_reg(REG_CORRECTED + 4 * n, 32'hFFFF_FFFF, 0, what);
+    for (int p = 0; p < 2; p++) expect_reg(REG_UNCORRECTABLE + 4 * p, 32'hFFFF_FFFF, 0, what);
+  endtask
+
+  // Rate window: payload moved against lane capacity over whole lane cycles
+  real rate_pct [2][2];
+
+  task automatic measure_rate(int window_cycles);
+    longint rx_start [2];
+    longint tx_start [2];
+    longint rx_clock_start [2];
+    longint tx_clock_start [2];
+    bit     rx_done [2];
+    bit     tx_done [2];
+    real    entries_per_period = gen3 ? 390.0 : 387.0;
+    real    bytes_per_cycle = 32.0 * 16 * PAYLOAD_BYTES / (entries_per_period * 66.0);
+
+    for (int p = 0; p < 2; p++) begin
+      rx_start[p] = rx_words[p];
+      tx_start[p] = tx_words[p];
+      rx_clock_start[p] = rx_cycles[2*p];
+      tx_clock_start[p] = tx_cycles[2*p];
+      rx_done[p] = 0;
+      tx_done[p] = 0;
+    end
+    while (!(rx_done[0] && rx_done[1] && tx_done[0] && tx_done[1])) begin
+      @(posedge core_clk);
+      for (int p = 0; p < 2; p++) begin
+        if (!rx_done[p] && rx_cycles[2*p] - rx_clock_start[p] >= window_cycles) begin
+          rx_done[p] = 1;
+          rate_pct[p][0] = 100.0 * 8 * (rx_words[p] - rx_start[p]) / (2 * bytes_per_cycle * (rx_cycles[2*p] - rx_clock_start[p]));
+        end
+        if (!tx_done[p] && tx_cycles[2*p] - tx_clock_start[p] >= window_cycles) begin
+          tx_done[p] = 1;
+          rate_pct[p][1] = 100.0 * 8 * (tx_words[p] - tx_start[p]) / (2 * bytes_per_cycle * (tx_cycles[2*p] - tx_clock_start[p]));
+        end
+      end
+    end
+    for (int p = 0; p < 2; p++) begin
+      note($sformatf("port %0d payload rate: receive %0.2f%%, transmit %0.2f%% of line capacity", p, rate_pct[p][0], rate_pct[p][1]));
+    end
+  endtask
+
+  task automatic run_workload();
+    real skew [2] = '{20.0, 35.0};
+    real lowest = 1000.0;
+
+    set_ppm(0, 100, -60);
+    set_ppm(1, -100, 80);
+    setup_lanes(skew, lower_late, 0);
+    reset_all();
+    bring_up(4'hF, 0, 2'b11);
+    sources(SOURCE_FULL, 100);
+    for (int p = 0; p < 2; p++) port_rx_ready[p] <= 1;
+    wait_ns(1500);
+
+    // Four SKIP periods of lane words
+    measure_rate(gen3 ? 3218 : 3193);
+    for (int p = 0; p < 2; p++) begin
+      for (int d = 0; d < 2; d++) if (rate_pct[p][d] < lowest) lowest = rate_pct[p][d];
+    end
+    drain(3000);
+    check_clean_status("after the workload");
+    $display("FIGURE line_rate_pct %0.2f", lowest);
+  endtask
+
+  task automatic run_latency(bit fast);
+    check_rx_bound = 1;
+    if (!fast) begin
+      set_ppm(0, 150, -150);
+      set_ppm(1, -90, 120);
+    end
+    setup_lanes(no_skew, lower_late, 1);
+    reset_all();
+    bring_up(4'hF, 0, 2'b11);
+    for (int p = 0; p < 2; p++) port_rx_ready[p] <= 1;
+
+    // Full load, then a light random load
+    sources(SOURCE_FULL, 100);
+    wait_ns(3000);
+    sources(SOURCE_RANDOM, 30);
+    wait_ns(3000);
+    drain(3000);
+
+    // One word alone in its symbol, in each direction
+    for (int p = 0; p < 2; p++) begin
+      tx_burst[p] = 1;
+      tx_mode[p] = SOURCE_BURST;
+      partner[p].burst_words = 1;
+      partner[p].source_on = 1;
+    end
+    wait_ns(600);
+    for (int p = 0; p < 2; p++) begin
+      if (tx_expect[p] != tx_seq[p] || tx_burst[p] != 0) fail($sformatf("port %0d: the single transmitted word did not arrive", p));
+      if (rx_next[p] != partner[p].next_seq) fail($sformatf("port %0d: the single received word did not arrive", p));
+    end
+    tx_mode[0] = SOURCE_OFF;
+    tx_mode[1] = SOURCE_OFF;
+    drain(2000);
+    check_clean_status("after the latency run");
+    note($sformatf("%0d receive and %0d transmit latencies measured", rx_latency_count, tx_latency_count));
+    if (rx_latency_count < 50 || tx_latency_count < 1000) fail("too few latencies measured");
+    if (fast) begin
+      $display("FIGURE rx_latency_ns %0.3f", rx_latency_max);
+      $display("FIGURE tx_latency_ns %0.3f", tx_latency_max);
+    end else begin
+      note($sformatf("Gen 2 latency: receive %0.3f ns, transmit %0.3f ns", rx_latency_max, tx_latency_max));
+    end
+  endtask
+
+  task automatic run_retrain();
+    real skew [2];
+    bit  late [2];
+    real spread = 0;
+
+    setup_lanes(no_skew, lower_late, 0);
+    reset_all();
+    bring_up(4'hF, 0, 2'b11);
+    for (int p = 0; p < 2; p++) port_rx_ready[p] <= 1;
+    sources(SOURCE_FULL, 100);
+    wait_ns(500);
+    for (int p = 0; p < 2; p++) first_latency[p].delete();
+
+    for (int round = 0; round < 10; round++) begin
+      int sessions [2];
+      for (int p = 0; p < 2; p++) begin
+        skew[p] = random_below(1200) / 10.0;
+        late[p] = random_below(2);
+        sessions[p] = partner[p].session;
+      end
+
+      // Retrain every lane, and change skew, offsets and clocks while they are idle
+      reg_write_value(REG_LANE_CONTROL, lane_control | 32'h000F_0000);
+      for (int p = 0; p < 2; p++) wait_link_down(p, 2000);
+      setup_lanes(skew, late, 0);
+      for (int p = 0; p < 2; p++) set_ppm(p, random_below(401) - 200, random_below(401) - 200);
+      wait_links(2'b11, 20000);
+      for (int p = 0; p < 2; p++) begin
+        realtime start = $realtime;
+        while (first_latency[p].size() < round + 1 && $realtime - start < 2000) @(posedge core_clk);
+        if (first_latency[p].size() < round + 1) fail($sformatf("port %0d: no first block seen after retrain %0d", p, round + 1));
+      end
+      note($sformatf("retrain %0d: skew %0.1f/%0.1f ns, first block latency %0.3f/%0.3f ns", round + 1, skew[0], skew[1],
+                     first_latency[0][round], first_latency[1][round]));
+    end
+
+    for (int p = 0; p < 2; p++) begin
+      realtime low = first_latency[p][0];
+      realtime high = first_latency[p][0];
+      for (int i = 0; i < first_latency[p].size(); i++) begin
+        if (first_latency[p][i] < low) low = first_latency[p][i];
+        if (first_latency[p][i] > high) high = first_latency[p][i];
+      end
+      if (high - low > spread) spread = high - low;
+    end
+    drain(3000);
+    for (int n = 0; n < 4; n++) begin
+      bit [31:0] count;
+      reg_read(REG_RETRAINS + 4 * n, count);
+      if (count < 10) fail($sformatf("RETRAINS%0d reads %0d after ten retrains", n, count));
+    end
+    $display("FIGURE rx_latency_spread_ns %0.3f", spread);
+  endtask
+
+  // Lanes that carry an FEC block of a port, in the far end's lane order
+  function automatic int lane_of(int p, int logical);
+    return 2 * p + (logical ^ int'(partner[p].reversed));
+  endfunction
+
+  // Corrupt one byte of an FEC entry on the line
+  function automatic void flip_byte(int n, longint serial, int entry, int byte_index, bit [7:0] mask);
+    line[n].byte_faults.push_back('{serial: serial, entry: entry, byte_index: byte_index, mask: mask});
+  endfunction
+
+  function automatic bit [7:0] random_mask();
+    return 8'(1 + random_below(255));
+  endfunction
+
+  // Corrected codewords that the channel of lane n has caused
+  function automatic int corrections_sent(int n, longint first, longint last);
+    int total = 0;
+    int corrected;
+    for (longint serial = first; serial <= last; serial++) begin
+      void'(line[n].verdict(serial, corrected));
+      total += corrected;
+    end
+    return total;
+  endfunction
+
+  task automatic run_channel();
+    real skew [2] = '{30.0, 60.0};
+    bit [31:0] value;
+    bit [31:0] retrains;
+
+    // Inverted lanes, and scattered header errors while lane 1 trains
+    line[0].invert = 1;
+    line[3].invert = 1;
+    line[1].header_faults = 30;
+    line[1].header_spacing = 16;
+    line[1].header_one_kind = 1;
+    line[1].header_kind = LINE_TRAIN;
+    setup_lanes(skew, lower_late, 0);
+    reset_all();
+    bring_up(4'hF, 0, 2'b11);
+    for (int p = 0; p < 2; p++) port_rx_ready[p] <= 1;
+    sources(SOURCE_FULL, 100);
+    wait_ns(300);
+    for (int n = 0; n < 4; n++) begin
+      expect_reg(REG_LANE_STATUS + 4 * n, 32'h1F, {27'b0, line[n].invert, 1'b1, CODE_DATA}, "lane state and polarity");
+    end
+
+    // Resize SKIP ordered sets, break one seed and a few headers inside FEC blocks
+    note("SKIP resizing, a seed error and header errors");
+    line[0].skip_adds = 2;
+    line[1].skip_drops = 2;
+    line[2].skip_adds = 1;
+    line[2].skip_drops = 1;
+    line[3].seed_faults = 1;
+    line[3].seed_bit = random_below(23);
+    line[1].header_faults = 0;
+    line[2].header_faults = 4;
+    line[2].header_spacing = 13;
+    line[2].header_one_kind = 1;
+    line[2].header_kind = LINE_FEC;
+    wait_ns(3000);
+    if (line[0].skips_added != 2 || line[1].skips_dropped != 2 || line[3].seeds_corrupted != 1 || line[2].headers_corrupted != 4) begin
+      fail("the channel faults were not all applied");
+    end
+    wait_ns(500);
+    expect_reg(REG_ERROR_STATUS, 32'hFFFF, 32'h8000, "a seed error is flagged and costs nothing");
+    expect_reg(REG_CORRECTED + 8, 32'hFFFF_FFFF, 4, "header errors in FEC blocks are corrected");
+    for (int n = 0; n < 2; n++) expect_reg(REG_CORRECTED + 4 * n, 32'hFFFF_FFFF, 0, "no corrections on port 0");
+    reg_write_value(REG_ERROR_STATUS, 32'hFFFF);
+    expect_reg(REG_ERROR_STATUS, 32'hFFFF, 0, "ERROR_STATUS clears on write");
+
+    // A bit slip loses block lock, and the lane retrains
+    note("bit slip on lane 0");
+    garble_ok[0] = 1;
+    line[0].pending_slip = 1;
+    wait_link_down(0, 3000);
+    wait_links(2'b11, 20000);
+    wait_ns(200);
+    garble_ok[0] = 0;
+    reg_read(REG_RETRAINS, retrains);
+    if (retrains < 1) fail("RETRAINS0 did not count the retrain after the bit slip");
+
+    // Headers broken in a row also lose block lock
+    note("header errors in a row on lane 3");
+    garble_ok[1] = 1;
+    line[3].header_faults = 40;
+    line[3].header_spacing = 1;
+    line[3].header_one_kind = 0;
+    wait_link_down(1, 3000);
+    wait_links(2'b11, 20000);
+    wait_ns(200);
+    garble_ok[1] = 0;
+    wait_ns(1000);
+
+    // Lose block lock on lane 1 near the cycle in which the port would enter the data state
+    for (int k = 0; k < 3; k++) begin
+      realtime aim;
+      note($sformatf("lock lost near the data state, offset %0d", k));
+      garble_ok[0] = 1;
+      reg_write_value(REG_LANE_CONTROL, lane_control | 32'h0003_0000);
+      wait_link_down(0, 2000);
+      while (partner[0].state != STATE_TS2) @(posedge core_clk);
+
+      // Aim at the end of the DUT's TS2 hold, which starts 8 TS2 blocks after the far end enters TS2, less the 16 broken headers that lose lock
+      aim = partner[0].state_since + line[1].delay_bits / 20.0 + 11 * 6.6 + 1024 * core_period - 16 * 6.6 + 9.4 * (k - 1);
+      if (aim > $realtime) wait_ns(aim - $realtime);
+      line[1].header_faults = 24;
+      line[1].header_spacing = 1;
+      line[1].header_one_kind = 0;
+      wait_links(2'b11, 20000);
+      wait_ns(300);
+      garble_ok[0] = 0;
+      wait_ns(500);
+    end
+    drain(3000);
+    if (lost_to_retrain[0] == 0 && lost_to_retrain[1] == 0) note("no words were in flight at the retrains");
+    note($sformatf("garbled words while lock was lost: %0d and %0d", garbled[0], garbled[1]));
+  endtask
+
+  task automatic run_fec();
+    longint base [2];
+    int planned [4] = '{0, 0, 0, 0};
+
+    setup_lanes(no_skew, lower_late, 0);
+    reset_all();
+    bring_up(4'hF, 0, 2'b11);
+    for (int p = 0; p < 2; p++) port_rx_ready[p] <= 1;
+    sources(SOURCE_FULL, 100);
+    wait_ns(1000);
+
+    // Single byte errors, then pairs of equal errors in one codeword
+    for (int p = 0; p < 2; p++) begin
+      base[p] = partner[p].serial + 2;
+      for (int k = 0; k < 20; k++) begin
+        int n = lane_of(p, k % 2);
+        int byte_index = random_below(8);
+        flip_byte(n, base[p] + k, random_below(24), byte_index, random_mask());
+        if (k % 4 == 0) flip_byte(n, base[p] + k, random_below(24), byte_index ^ 1, random_mask());
+      end
+      for (int k = 0; k < 4; k++) begin
+        int n = lane_of(p, k % 2);
+        longint serial = base[p] + 24 + 3 * k;
+        int byte_index = random_below(8);
+        int entry = random_below(23);
+        bit [7:0] mask = random_mask();
+        flip_byte(n, serial, entry, byte_index, mask);
+        flip_byte(n, serial, entry + 1, byte_index ^ 2, mask);
+        drop_expected[p][serial] = 1;
+      end
+    end
+    while (partner[0].serial < base[0] + 40 || partner[1].serial < base[1] + 40) wait_ns(200);
+    drain(3000);
+
+    for (int p = 0; p < 2; p++) begin
+      if (dropped_blocks[p] != 4) fail($sformatf("port %0d dropped %0d blocks, expected 4", p, dropped_blocks[p]));
+      expect_reg(REG_UNCORRECTABLE + 4 * p, 32'hFFFF_FFFF, 4, "blocks dropped as uncorrectable");
+      for (int i = 0; i < 2; i++) begin
+        int n = 2 * p + i;
+        int expected = corrections_sent(n, base[p], base[p] + 40);
+        expect_reg(REG_CORRECTED + 4 * n, 32'hFFFF_FFFF, expected, $sformatf("codewords corrected on lane %0d", n));
+      end
+    end
+    expect_reg(REG_ERROR_STATUS, 32'hFFFF, 32'h0300, "uncorrectable blocks flagged per port");
+  endtask
+
+  task automatic run_skew_fec();
+    real skew [2] = '{120.0, 100.0};
+    bit  late [2] = '{1, 0};
+    longint base [2];
+
+    setup_lanes(skew, late, 1);
+    reset_all();
+    bring_up(4'hF, 0, 2'b11);
+    for (int p = 0; p < 2; p++) port_rx_ready[p] <= 1;
+    sources(SOURCE_FULL, 100);
+    wait_ns(1500);
+
+    // A different correctable error on each lane in every one of several blocks in a row
+    for (int p = 0; p < 2; p++) begin
+      base[p] = partner[p].serial + 2;
+      for (int k = 0; k < 12; k++) begin
+        for (int i = 0; i < 2; i++) begin
+          int byte_index = random_below(8);
+          flip_byte(2 * p + i, base[p] + k, random_below(24), byte_index, random_mask());
+          if (k >= 8) flip_byte(2 * p + i, base[p] + k, random_below(24), byte_index ^ 1, random_mask());
+        end
+      end
+    end
+
+    // Stall the port buses in the middle of block pairs while the errored blocks pass
+    while (partner[0].serial < base[0] + 16 || partner[1].serial < base[1] + 16) begin
+      wait_ns(40 + random_below(40));
+      fork
+        stall(0, 20);
+        stall(1, 20);
+      join
+    end
+    drain(3000);
+
+    note($sformatf("lane skew seen at the pins: %0.1f ns and %0.1f ns", partner[0].lane_skew, partner[1].lane_skew));
+    if (partner[0].lane_skew > 120.01 || partner[0].lane_skew < 119.99) fail($sformatf("port 0 skew %0.2f ns, not 120 ns", partner[0].lane_skew));
+    for (int n = 0; n < 4; n++) begin
+      expect_reg(REG_CORRECTED + 4 * n, 32'hFFFF_FFFF, corrections_sent(n, base[n/2], base[n/2] + 16), $sformatf("codewords corrected on lane %0d", n));
+    end
+    expect_reg(REG_ERROR_STATUS, 32'hFFFF, 0, "no errors flagged");
+    for (int p = 0; p < 2; p++) expect_reg(REG_UNCORRECTABLE + 4 * p, 32'hFFFF_FFFF, 0, "nothing dropped");
+  endtask
+
+  // Reset one lane domain in mid-traffic and access the block in the first cycle after
+  task automatic reset_lane(int n, bit receive);
+    int p = n / 2;
+    int epoch_before = epoch[p];
+    bit [31:0] retrains_before;
+    bit [31:0] retrains_after;
+    bit [31:0] status;
+    bit error;
+
+    reg_read(REG_RETRAINS + 4 * n, retrains_before);
+    note($sformatf("%s reset of lane %0d", receive ? "receive" : "transmit", n));
+    if (receive) begin
+      @(posedge rx_clk[n]) rx_rst_n[n] <= 0;
+      repeat (24) @(posedge rx_clk[n]);
+      rx_rst_n[n] <= 1;
+    end else begin
+      @(posedge tx_clk[n]) tx_rst_n[n] <= 0;
+      repeat (24) @(posedge tx_clk[n]);
+      tx_rst_n[n] <= 1;
+    end
+    @(posedge core_clk);
+    if (port_tx_ready[p] === 1'b1) fail($sformatf("port %0d takes a word in the first cycle after the lane %0d reset", p, n));
+    reg_access(0, REG_LANE_STATUS + 4 * n, 0, status, error);
+    if (error) fail($sformatf("LANE%0d_STATUS read right after the lane reset failed", n));
+    wait_links(2'b11, 20000);
+    if (epoch[p] == epoch_before) fail($sformatf("port %0d link stayed up through the lane %0d reset", p, n));
+    reg_read(REG_RETRAINS + 4 * n, retrains_after);
+    if (retrains_after <= retrains_before) fail($sformatf("RETRAINS%0d did not count the reset", n));
+    wait_ns(800);
+  endtask
+
+  task automatic run_lane_resets();
+    setup_lanes(no_skew, lower_late, 0);
+    reset_all();
+    bring_up(4'hF, 0, 2'b11);
+    for (int p = 0; p < 2; p++) port_rx_ready[p] <= 1;
+    sources(SOURCE_FULL, 100);
+    wait_ns(500);
+    for (int n = 0; n < 4; n++) reset_lane(n, 1);
+    for (int n = 0; n < 4; n++) reset_lane(n, 0);
+    drain(3000);
+  endtask
+
+  task automatic run_core_resets();
+    bit [31:0] value;
+    bit error;
+    int epochs [2];
+
+    setup_lanes(no_skew, lower_late, 0);
+    reset_all();
+    bring_up(4'hF, 0, 2'b11);
+    for (int p = 0; p < 2; p++) port_rx_ready[p] <= 1;
+    sources(SOURCE_FULL, 100);
+    wait_ns(500);
+
+    // The register port alone: links and traffic carry on, registers keep their values
+    note("cfg_rst_n alone");
+    epochs = epoch;
+    @(posedge cfg_clk) cfg_rst_n <= 0;
+    repeat (20) @(posedge cfg_clk);
+    cfg_rst_n <= 1;
+    reg_request(0, REG_LANE_CONTROL, 0);
+    reg_complete(REG_LANE_CONTROL, value, error);
+    if (error || value != lane_control) fail($sformatf("LANE_CONTROL reads %h (error %0d) right after cfg_rst_n, expected %h", value, error, lane_control));
+    wait_ns(1000);
+    if (epoch != epochs) fail("a link went down during cfg_rst_n");
+
+    // The core domain: every request fails at once and changes nothing
+    note("core_rst_n alone");
+    @(posedge core_clk) core_rst_n <= 0;
+    repeat (40) @(posedge core_clk);
+    reg_access(1, REG_LANE_CONTROL, 32'h0000_0305, value, error);
+    if (!error || last_ack_cycles > 4) fail($sformatf("a write during core reset was answered after %0d cycles with error %0d", last_ack_cycles, error));
+    reg_access(0, REG_ID, 0, value, error);
+    if (!error || value != 0 || last_ack_cycles > 4) fail($sformatf("a read during core reset gave %h, error %0d, after %0d cycles", value, error, last_ack_cycles));
+    for (int p = 0; p < 2; p++) begin
+      if (port_link_up[p] !== 1'b0 || port_tx_ready[p] !== 1'b0 || port_rx_valid[p] !== 1'b0) fail($sformatf("port %0d active during core reset", p));
+    end
+    repeat (200) @(posedge core_clk);
+    core_rst_n <= 1;
+    reg_access(0, REG_LANE_CONTROL, 0, value, error);
+    if (error ? value != 0 : value != 32'h0000_0100) fail($sformatf("LANE_CONTROL reads %h (error %0d) in the first access after core_rst_n", value, error));
+    expect_reg(REG_LANE_CONTROL, 32'hFFFF_FFFF, 32'h0000_0100, "LANE_CONTROL is back at its reset value");
+    check_clean_status("counters after core reset");
+
+    // Train again from reset values
+    bring_up(4'hF, 0, 2'b11);
+    wait_ns(1500);
+    drain(3000);
+  endtask
+
+  // Hold portP_rx_ready low for a number of cycles
+  task automatic stall(int p, int cycles);
+    @(posedge core_clk) port_rx_ready[p] <= 0;
+    repeat (cycles) @(posedge core_clk);
+    port_rx_ready[p] <= 1;
+  endtask
+
+  task automatic run_stall();
+    real skew [2] = '{120.0, 120.0};
+    bit  late [2] = '{1, 0};
+    bit [31:0] status;
+    bit [31:0] count;
+
+    setup_lanes(skew, late, 1);
+    reset_all();
+    bring_up(4'hF, 0, 2'b11);
+    for (int p = 0; p < 2; p++) port_rx_ready[p] <= 1;
+    sources(SOURCE_FULL, 100);
+    wait_ns(1500);
+
+    // Short stalls lose nothing
+    note($sformatf("stalls of 13 and 40 cycles at a lane skew of %0.2f and %0.2f ns", partner[0].lane_skew, partner[1].lane_skew));
+    for (int p = 0; p < 2; p++) if (partner[p].lane_skew > 120.01 || partner[p].lane_skew < 119.99) fail($sformatf("port %0d skew %0.2f ns, not 120 ns", p, partner[p].lane_skew));
+    for (int k = 0; k < 24; k++) begin
+      fork
+        stall(0, k < 16 ? 13 : 40);
+        stall(1, k < 16 ? 13 : 40);
+      join
+      wait_ns(60 + random_below(300));
+    end
+    wait_ns(500);
+    expect_reg(REG_ERROR_STATUS, 32'hFFFF, 0, "stalls within the limit");
+
+    // A long stall may overflow: whole blocks lost, counted and flagged, then order again
+    for (int p = 0; p < 2; p++) begin
+      note($sformatf("stall of 200 cycles on port %0d", p));
+      drop_from[p] = partner[p].serial - 8;
+      drop_to[p] = partner[p].serial + 40;
+      stall(p, 200);
+      wait_ns(2500);
+      reg_read(REG_ERROR_STATUS, status);
+      reg_read(REG_UNCORRECTABLE + 4 * p, count);
+      note($sformatf("port %0d: %0d blocks lost, ERROR_STATUS %h, UNCORRECTABLE%0d %0d", p, dropped_blocks[p], status, p, count));
+      if (dropped_blocks[p] > 0) begin
+        if (count < 1 || count > dropped_blocks[p]) fail($sformatf("UNCORRECTABLE%0d reads %0d for %0d lost blocks", p, count, dropped_blocks[p]));
+        if (status[2*p +: 2] == 0 || !status[8+p] || !status[10+p]) fail($sformatf("ERROR_STATUS %h does not flag the overflow on port %0d", status, p));
+      end else if (status != 0 || count != 0) begin
+        fail($sformatf("port %0d lost nothing, yet ERROR_STATUS reads %h and UNCORRECTABLE %0d", p, status, count));
+      end
+      reg_write_value(REG_ERROR_STATUS, 32'hFFFF);
+    end
+    if (dropped_blocks[0] == 0 && dropped_blocks[1] == 0) note("no stall of 200 cycles overflowed");
+
+    // A stall from just after one SKIP ordered set until after the next
+    begin
+      int lost_before = dropped_blocks[0];
+      bit [31:0] count_before;
+      reg_read(REG_UNCORRECTABLE, count_before);
+      note("stall over a whole SKIP interval on port 0");
+      while (!(partner[0].skip_position == 3 && partner[0].blocks_since_skip == 0 && partner[0].entry_position == 2)) @(posedge rx_line_clk[0]);
+      wait_ns((line[0].delay_bits > line[1].delay_bits ? line[0].delay_bits : line[1].delay_bits) / 20.0 + 20);
+      drop_from[0] = partner[0].serial - 8;
+      drop_to[0] = partner[0].serial + 40;
+      stall(0, 1500);
+      wait_ns(2500);
+      reg_read(REG_ERROR_STATUS, status);
+      reg_read(REG_UNCORRECTABLE, count);
+      note($sformatf("port 0: %0d more blocks lost, ERROR_STATUS %h, UNCORRECTABLE0 %0d", dropped_blocks[0] - lost_before, status, count));
+      if (dropped_blocks[0] - lost_before < 16) fail($sformatf("a stall over a SKIP interval lost only %0d blocks", dropped_blocks[0] - lost_before));
+      if (status[1:0] == 0 || !status[8] || !status[10]) fail($sformatf("ERROR_STATUS %h does not flag the long stall", status));
+      if (count <= count_before) fail("UNCORRECTABLE0 did not count the blocks lost to the long stall");
+      reg_write_value(REG_ERROR_STATUS, 32'hFFFF);
+    end
+
+    // A receive clock that stops must retrain its lane
+    note("rx_clk2 stops");
+    rx_running[2] = 0;
+    wait_link_down(1, 3000);
+    wait_ns(1000);
+    rx_running[2] = 1;
+    wait_links(2'b11, 20000);
+    wait_ns(1000);
+    drain(3000);
+  endtask
+
+  task automatic run_registers();
+    bit [31:0] value;
+    bit [31:0] previous;
+    bit [31:0] after;
+    bit error;
+    longint base;
+    int epoch_before;
+    int single_delta;
+    bit [31:0] other_lane;
+
+    setup_lanes(no_skew, lower_late, 0);
+    reset_all();
+
+    // Reset values and refused accesses
+    expect_reg(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
+    expect_reg(REG_ID | 12'h003, 32'hFFFF_FFFF, ID_VALUE, "ID with address bits 1:0 set");
+    expect_reg(REG_LANE_CONTROL, 32'hFFFF_FFFF, 32'h0000_0100, "LANE_CONTROL reset value");
+    expect_reg(REG_PORT_CONTROL, 32'hFFFF_FFFF, 0, "PORT_CONTROL reset value");
+    expect_reg(REG_PORT_STATUS, 32'hFFFF_FFFF, 0, "PORT_STATUS with the lanes off");
+    check_clean_status("after reset");
+    for (int n = 0; n < 4; n++) expect_reg(REG_RETRAINS + 4 * n, 32'hFFFF_FFFF, 0, "RETRAINS after reset");
+    reg_access(1, REG_ID, 32'h1234_5678, value, error);
+    if (!error) fail("a write to ID was not refused");
+    reg_access(1, REG_LANE_STATUS, 32'hFFFF_FFFF, value, error);
+    if (!error) fail("a write to LANE0_STATUS was not refused");
+    reg_access(0, 12'h0F0, 0, value, error);
+    if (!error || value != 0) fail($sformatf("a read of an unmapped address gave %h, error %0d", value, error));
+    reg_access(0, 12'h03C, 0, value, error);
+    if (!error || value != 0) fail($sformatf("a read of 0x03C gave %h, error %0d", value, error));
+    reg_access(1, 12'h0F0, 32'hFFFF_FFFF, value, error);
+    if (!error) fail("a write to an unmapped address was not refused");
+    expect_reg(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after the refused write");
+    reg_write_value(REG_LANE_CONTROL, 32'hFFF0_FC00 | SHORT_TIMERS | RATE_GEN3);
+    expect_reg(REG_LANE_CONTROL, 32'hFFFF_FFFF, SHORT_TIMERS | RATE_GEN3, "LANE_CONTROL unlisted bits");
+    reg_write_value(REG_PORT_CONTROL, 32'hFFFF_FFCC);
+    expect_reg(REG_PORT_CONTROL, 32'hFFFF_FFFF, 0, "PORT_CONTROL unlisted bits");
+
+    bring_up(4'hF, 0, 2'b11);
+    for (int p = 0; p < 2; p++) port_rx_ready[p] <= 1;
+    sources(SOURCE_FULL, 100);
+    wait_ns(1000);
+
+    // Counter reads while the counter steps: each value lies between what was surely counted and what was sent
+    note("CORRECTED0 read while it counts");
+    base = partner[0].serial + 2;
+    for (int k = 0; k < 30; k++) flip_byte(lane_of(0, 0), base + k, random_below(24), random_below(8), random_mask());
+    previous = 0;
+    while (partner[0].serial < base + 32) begin
+      realtime asked = $realtime;
+      int low = 0;
+      int high = 0;
+      reg_read(REG_CORRECTED + 4 * lane_of(0, 0), value);
+      for (longint serial = base; serial < base + 30; serial++) begin
+        if (partner[0].last_symbol_time.exists(serial)) begin
+          if (partner[0].last_symbol_time[serial] + 200 < asked) low++;
+          high++;
+        end else if (serial < partner[0].block_base) begin
+          low++;
+          high++;
+        end
+      end
+      if (value < previous || value < low || value > high) fail($sformatf("CORRECTED read %0d, previous %0d, bounds %0d to %0d", value, previous, low, high));
+      previous = value;
+    end
+    wait_ns(500);
+    expect_reg(REG_CORRECTED + 4 * lane_of(0, 0), 32'hFFFF_FFFF, 30, "CORRECTED after the run of errors");
+
+    // W1C of the uncorrectable bit around the event that sets it
+    note("ERROR_STATUS write around the event");
+    for (int k = 0; k < 12; k++) begin
+      longint serial = partner[0].serial + 2;
+      realtime event_time;
+      realtime asked;
+      realtime answered;
+      int entry = random_below(23);
+      bit [7:0] mask = random_mask();
+      flip_byte(lane_of(0, 1), serial, entry, 2, mask);
+      flip_byte(lane_of(0, 1), serial, entry + 1, 4, mask);
+      drop_expected[0][serial] = 1;
+      while (!partner[0].last_symbol_time.exists(serial) || partner[0].last_symbol_lanes[serial] < 2) @(posedge core_clk);
+      event_time = partner[0].last_symbol_time[serial] + rx_bound(0);
+      wait_ns(random_below(40));
+      asked = $realtime;
+      reg_access(1, REG_ERROR_STATUS, 32'h0000_0100, value, error);
+      answered = $realtime;
+      wait_ns(300);
+      reg_read(REG_ERROR_STATUS, value);
+      if (asked > event_time + 100 && value[8]) fail("a W1C well after the event left the bit set");
+      if (answered < event_time - 30 && !value[8]) fail("an event after the W1C did not set the bit");
+    end
+    reg_write_value(REG_ERROR_STATUS, 32'h0000_0100);
+    expect_reg(REG_ERROR_STATUS, 32'hFFFF, 0, "ERROR_STATUS after the last W1C");
+    expect_reg(REG_UNCORRECTABLE, 32'hFFFF_FFFF, 12, "UNCORRECTABLE0 after the W1C trials");
+
+    // A retrain request to a lane that is already retraining does nothing more
+    note("retrain requests that meet");
+    reg_read(REG_RETRAINS + 4, other_lane);
+    reg_read(REG_RETRAINS, previous);
+    epoch_before = epoch[0];
+    reg_write_value(REG_LANE_CONTROL, lane_control | 32'h0001_0000);
+    wait_links(2'b11, 20000);
+    wait_ns(500);
+    reg_read(REG_RETRAINS, after);
+    single_delta = after - previous;
+    if (epoch[0] != epoch_before + 1) fail($sformatf("one retrain request took port 0 down %0d times", epoch[0] - epoch_before));
+    reg_read(REG_RETRAINS + 4, value);
+    if (value <= other_lane) fail("a retrain request to lane 0 did not retrain lane 1 of its port");
+    previous = after;
+    epoch_before = epoch[0];
+    reg_write_value(REG_LANE_CONTROL, lane_control | 32'h0001_0000);
+    reg_write_value(REG_LANE_CONTROL, lane_control | 32'h0001_0000);
+    wait_link_down(0, 2000);
+    wait_links(2'b11, 20000);
+    wait_ns(500);
+    reg_read(REG_RETRAINS, after);
+    if (epoch[0] != epoch_before + 1) fail($sformatf("two requests that met took port 0 down %0d times", epoch[0] - epoch_before));
+    if (after - previous != single_delta) fail($sformatf("two requests that met counted %0d retrains, one request %0d", after - previous, single_delta));
+
+    // A rate change while enabled waits for the next pass through IDLE
+    note("rate change while the lanes are enabled");
+    epoch_before = epoch[0] + epoch[1];
+    lane_control = lane_control & ~RATE_GEN3;
+    reg_write_value(REG_LANE_CONTROL, lane_control);
+    repeat (1000) begin
+      @(posedge core_clk);
+      if (phy_rate !== 4'b1111) begin
+        fail($sformatf("phy_rate changed to %b previous the lanes passed IDLE", phy_rate));
+        break;
+      end
+    end
+    if (epoch[0] + epoch[1] != epoch_before) fail("a rate change alone retrained a lane");
+    drain(3000);
+    reg_write_value(REG_LANE_CONTROL, lane_control | 32'h000F_0000);
+    wait_link_down(0, 2000);
+    wait_links(2'b11, 20000);
+    if (phy_rate !== 4'b0000) fail($sformatf("phy_rate is %b after the retrain at Gen 2", phy_rate));
+    sources(SOURCE_FULL, 100);
+    wait_ns(3000);
+    drain(3000);
+    for (int n = 0; n < 4; n++) expect_reg(REG_LANE_STATUS + 4 * n, 32'h7, CODE_DATA, "lane back in data at Gen 2");
+  endtask
+
+  task automatic run_lanes();
+    bit [31:0] value;
+
+    // Port 0 on its lower lane alone, port 1 on its upper lane alone
+    note("single-lane ports");
+    partner[0].single_lane = 1;
+    partner[0].single_phys = 0;
+    partner[1].single_lane = 1;
+    partner[1].single_phys = 1;
+    setup_lanes(no_skew, lower_late, 0);
+    reset_all();
+    bring_up(4'b1001, 32'h0000_0023, 2'b11);
+    for (int p = 0; p < 2; p++) port_rx_ready[p] <= 1;
+    sources(SOURCE_FULL, 100);
+    wait_ns(3000);
+    drain(3000);
+    expect_reg(REG_PORT_STATUS, 32'h33, 32'h03, "single-lane links up");
+
+    // Both ports bonded again, port 0 with its lanes crossed at the far end
+    note("lane reversal on port 0");
+    reg_write_value(REG_LANE_CONTROL, lane_control & ~32'hF);
+    for (int p = 0; p < 2; p++) begin
+      partner[p].enabled = 0;
+      wait_link_down(p, 2000);
+    end
+    wait_ns(500);
+    partner[0].single_lane = 0;
+    partner[1].single_lane = 0;
+    partner[0].reversed = 1;
+    partner[0].enabled = 1;
+    partner[1].enabled = 1;
+    bring_up(4'hF, 0, 2'b11);
+    expect_reg(REG_PORT_STATUS, 32'h33, 32'h13, "port 0 reversed, port 1 not");
+    for (int n = 0; n < 4; n++) expect_reg(REG_LANE_STATUS + 4 * n, 32'h20, (n == 0 || n == 3) ? 32'h20 : 0, "partner lane numbers");
+    sources(SOURCE_FULL, 100);
+    wait_ns(3000);
+    drain(3000);
+
+    // The far end retrains from SLOS2, TS1 and TS2 while port 1 trains
+    for (int step = 0; step < 3; step++) begin
+      partner_state_t from = step == 0 ? STATE_SLOS2 : (step == 1 ? STATE_TS1 : STATE_TS2);
+      note($sformatf("far end of port 1 retrains from %s", from.name()));
+      partner[1].retrain();
+      wait_link_down(1, 2000);
+      while (partner[1].state != from) @(posedge core_clk);
+      wait_ns(20);
+      partner[1].retrain();
+      wait_links(2'b11, 20000);
+    end
+    sources(SOURCE_FULL, 100);
+    wait_ns(1000);
+    drain(3000);
+  endtask
+
+  initial begin
+    real period_ns;
+
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    if ($value$plusargs("period_ns=%f", period_ns)) core_period = period_ns;
+    random_state = 64'h2545_F491_4F6C_DD1D ^ longint'(seed);
+    if (test == "gen2") gen3 = 0;
+
+    for (int p = 0; p < 2; p++) begin
+      partner[p] = new(p, seed);
+      partner[p].enabled = 0;
+      rx_ppm[p] = 0;
+      tx_ppm[p] = 0;
+      drop_from[p] = -1;
+      drop_to[p] = -2;
+    end
+    for (int n = 0; n < 4; n++) begin
+      line[n] = new(gen3);
+      lane_gen3[n] = 1;
+      rx_running[n] = 1;
+      rx_period[n] = 1.6;
+      tx_period[n] = 1.6;
+      rx_phase[n] = random_below(1600) / 1000.0;
+      tx_phase[n] = random_below(1600) / 1000.0;
+      phy_rx_data[n] = 0;
+    end
+    port_tx_data[0] = 0;
+    port_tx_data[1] = 0;
+    $display("run %s, seed %0d, core period %0.3f ns", test, seed, core_period);
+
+    case (test)
+      "workload":     run_workload();
+      "latency":      run_latency(1);
+      "gen2":         run_latency(0);
+      "retrain":      run_retrain();
+      "channel":      run_channel();
+      "fec":          run_fec();
+      "skew_fec":     run_skew_fec();
+      "lane_resets":  run_lane_resets();
+      "core_resets":  run_core_resets();
+      "stall":        run_stall();
+      "registers":    run_registers();
+      "lanes":        run_lanes();
+      default:        fail($sformatf("unknown run %s", test));
+    endcase
+    finish_run();
+  end
+
+endmodule
