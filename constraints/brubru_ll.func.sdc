@@ -84,14 +84,14 @@ set_input_delay 0 -clock cfg_clk [get_ports cfg_rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports cfg_rst_n]
 set_false_path -hold -from [get_ports cfg_rst_n]
 
-# Treat the scan pins like the resets in mission mode, where the chip holds scan_in and nothing
-# samples scan_out.
+# Treat scan_in the like the resets in mission mode, where the chip holds it.
 set_input_delay 0 -clock core_clk [get_ports {scan_in[*]}]
-set_output_delay 0 -clock core_clk [get_ports {scan_out[*]}]
 set_max_delay 941 -ignore_clock_latency -from [get_ports {scan_in[*]}]
-set_max_delay 941 -ignore_clock_latency -to [get_ports {scan_out[*]}]
 set_false_path -hold -from [get_ports {scan_in[*]}]
-set_false_path -hold -to [get_ports {scan_out[*]}]
+
+# Bound scan_out to one core period in mission mode, where nothing samples it. It gets no
+# clock, because each bit ends a chain of its own domain.
+set_max_delay 941 -ignore_clock_latency -to [get_ports {scan_out[*]}]
 
 # Register handshake
 

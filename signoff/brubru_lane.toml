@@ -67,14 +67,14 @@ from = [
   "u_rx_aligner.block_lock", "u_rx_aligner.polarity", "u_rx_aligner.activity_count",
   "u_rx_monitor.slos2_seen", "u_rx_monitor.ts1_seen", "u_rx_monitor.ts2_seen", "u_rx_monitor.partner_lane",
   "u_descrambler.seed_mismatch_toggle", "u_rx_buffer.overflow_toggle", "u_tx_fifo.underrun_toggle",
-  "u_init_fsm.lane_rate", "u_init_fsm.lane_number", "u_init_fsm.framing_enable",
+  "u_init_fsm.lane_rate", "u_init_fsm.lane_number", "u_init_fsm.framing_enable", "u_init_fsm.receive_enable",
 ]
 reason = "levels and toggles that hold for many cycles of either clock, through sync_level"
 
 # The data state level into the elastic buffer's write side
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_init_fsm.state"]
+from = ["u_init_fsm.data_state"]
 to = ["u_rx_buffer.u_data_state_sync.meta"]
 reason = "a level that holds for the whole data state, through sync_level"
 

@@ -69,6 +69,13 @@ from = ["core_rst_n", "rx_rst_n*", "tx_rst_n*", "phy_rx_signal*"]
 to = ["u_lane*"]
 reason = "synchronized inside the partition, whose own sign-off checks those synchronizers"
 
+# Scan inputs into the partitions
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_lane*.scan_in"]
+reason = "scan data, which the chip holds in mission mode and shifts only in the scan mode, where every domain runs on the scan clock"
+
 # Resets of the top's own domains
 [[crossing]]
 scheme = "reset"
