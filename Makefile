@@ -5,11 +5,11 @@ THREADS   ?= 8
 TOOLS_DIR ?= tools
 FLOW_HOME ?= /opt/orfs/flow
 LEVELS    := brubru_lane brubru_ll
-STAGES    := synth floorplan power scan global place
+STAGES    := synth floorplan power scan global place cts groute route eco final
 
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: all flow images ci-flow ci-eqcheck FORCE
+.PHONY: all flow images handoff ci-flow ci-eqcheck FORCE
 
 all: flow
 
@@ -55,6 +55,8 @@ LEFS_brubru_lane       := $(KIT_LEFS)
 LEFS_brubru_ll         := $(KIT_LEFS) $(BUILD)/brubru_lane/abstract/brubru_lane.lef
 MACRO_LIBS_brubru_lane := $(RAM_LIB)
 MACRO_LIBS_brubru_ll   := $(RAM_LIB) $(BUILD)/brubru_lane/abstract/brubru_lane_slow.lib
+FAST_MACRO_LIBS_brubru_lane := $(RAM_LIB)
+FAST_MACRO_LIBS_brubru_ll   := $(RAM_LIB) $(BUILD)/brubru_lane/abstract/brubru_lane_fast.lib
 
 SETTINGS_brubru_lane  := flow/settings_lane.tcl
 SETTINGS_brubru_ll    := flow/settings_top.tcl
@@ -64,11 +66,26 @@ FLOORPLAN_brubru_ll   := flow/floorplan_top.tcl
 POWER_brubru_lane     := flow/power_lane.tcl
 POWER_brubru_ll       := flow/power_top.tcl
 
-export PLATFORM_DIR THREADS PNR_LIBS DONT_USE HOOK_FLOORPLAN HOOK_GLOBAL HOOK_PLACE
+# Clock tree: one strong LVT buffer, and the partition's share of the flat core_clk skew
+CTS_BUFFER      := BUFx12f_ASAP7_75t_L
+CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_L
+RAM_CLOCK_GATE  := ICGx5_ASAP7_75t_L
+CTS_MAX_SKEW_brubru_lane := 40
+CTS_MAX_SKEW_brubru_ll   := 50
+
+# Hold margin from the tree on, for routing and for flat timing across the partition's edge
+HOLD_MARGIN := 15
+
+export PLATFORM_DIR THREADS PNR_LIBS DONT_USE HOOK_FLOORPLAN HOOK_GLOBAL HOOK_PLACE HOOK_CTS HOOK_GROUTE HOOK_ROUTE HOOK_ECO
 
 # Environment of one level's steps
 level_env = LEVEL=$(1) BUILD_DIR=$(or $(2),$(BUILD))/$(1) SDC='$(SDC_$(1))' SETTINGS=$(notdir $(SETTINGS_$(1))) \
 	LEFS='$(LEFS_$(1))' MACRO_LIBS='$(MACRO_LIBS_$(1))'
+
+# Environment of the stages from the clock tree on, which time the shift mode and the fast corner too
+route_env = FAST_LIBS='$(VIEW_LIBS_fast)' FAST_MACRO_LIBS='$(FAST_MACRO_LIBS_$(1))' SHIFT_SDC=constraints/$(1).shift.sdc \
+	HOLD_MARGIN=$(HOLD_MARGIN) \
+	CTS_BUFFER=$(CTS_BUFFER) CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_MAX_SKEW=$(CTS_MAX_SKEW_$(1)) RAM_CLOCK_GATE=$(RAM_CLOCK_GATE)
 
 # A stage runs only when the hash of its inputs, the key of the stage before included, differs from the
 # key that it last ran with. Content decides, not dates, because the build folder outlives checkouts.
@@ -116,29 +133,81 @@ $(BUILD)/%/place.odb: $(BUILD)/%/global.odb FORCE
 	$(call run_stage,$<.key flow/place.tcl,,detailed placement,$*, \
 	  $(call level_env,$*) $(call run_pnr,flow/place.tcl,$(@D)/place.log))
 
-# Partition views for the top, one session a corner
-$(LANE_ABSTRACT): $(BUILD)/brubru_lane/place.odb FORCE
-	$(call run_stage,$<.key flow/abstract.tcl,$(VIEW_LIBS_typical) $(VIEW_LIBS_fast),partition views,brubru_lane, \
-	  $(foreach corner,slow typical fast,$(call level_env,brubru_lane) CORNER=$(corner) PNR_LIBS='$(VIEW_LIBS_$(corner))' \
-	    $(call run_pnr,flow/abstract.tcl,$(BUILD)/brubru_lane/abstract_$(corner).log) &&) touch $@)
+# Clock trees, global routing, detailed routing, repair on the routed wires, fill
+$(BUILD)/%/cts.odb: $(BUILD)/%/place.odb FORCE
+	$(call run_stage,$<.key flow/cts.tcl $(SDC_$*) constraints/$*.shift.sdc,$(call route_env,$*),clock tree,$*, \
+	  $(call level_env,$*) $(call route_env,$*) $(call run_pnr,flow/cts.tcl,$(@D)/cts.log))
+
+$(BUILD)/%/groute.odb: $(BUILD)/%/cts.odb FORCE
+	$(call run_stage,$<.key flow/route_global.tcl,$(call route_env,$*),global routing,$*, \
+	  $(call level_env,$*) $(call route_env,$*) $(call run_pnr,flow/route_global.tcl,$(@D)/groute.log))
+
+$(BUILD)/%/route.odb: $(BUILD)/%/groute.odb FORCE
+	$(call run_stage,$<.key flow/route.tcl,$(call route_env,$*),detailed routing,$*, \
+	  $(call level_env,$*) $(call route_env,$*) $(call run_pnr,flow/route.tcl,$(@D)/route.log))
+
+$(BUILD)/%/eco.odb: $(BUILD)/%/route.odb FORCE
+	$(call run_stage,$<.key flow/eco.tcl,$(call route_env,$*),routed repair,$*, \
+	  $(call level_env,$*) $(call route_env,$*) $(call run_pnr,flow/eco.tcl,$(@D)/eco.log))
+
+$(BUILD)/%/final.odb: $(BUILD)/%/eco.odb FORCE
+	$(call run_stage,$<.key flow/final.tcl,$(call route_env,$*),fill and final views,$*, \
+	  $(call level_env,$*) $(call route_env,$*) $(call run_pnr,flow/final.tcl,$(@D)/final.log))
+
+# GDS, merged from the cells' layouts by KLayout; the SRAM has none and stays an empty cell
+GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_BLOCKS_brubru_lane :=
+GDS_BLOCKS_brubru_ll   := $(BUILD)/brubru_lane/final.gds
+
+$(BUILD)/%/final.gds: $(BUILD)/%/final.odb FORCE
+	$(call run_stage,$<.key flow/gds.py $(GDS_BLOCKS_$*),$(GDS_CELLS),GDS,$*, \
+	  DEF=$(@D)/final.def GDS=$@ LEFS='$(LEFS_$*)' CELL_GDS='$(GDS_CELLS) $(GDS_BLOCKS_$*)' EMPTY_CELLS=fakeregfile_64x64 \
+	  TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt klayout -zz -r flow/gds.py > $(@D)/gds.log 2>&1)
+
+$(BUILD)/brubru_ll/final.gds: $(BUILD)/brubru_lane/final.gds
+
+view_macro_libs = $(RAM_LIB) $(if $(filter brubru_ll,$(1)),$(BUILD)/brubru_lane/abstract/brubru_lane_$(2).lib)
+
+# Abstract and timing views of a level, from its final database, one session a corner
+$(BUILD)/%/abstract/views.done: $(BUILD)/%/final.odb FORCE
+	$(call run_stage,$<.key flow/abstract.tcl,$(VIEW_LIBS_typical) $(VIEW_LIBS_fast),views,$*, \
+	  $(foreach corner,slow typical fast,$(call level_env,$*) CORNER=$(corner) PNR_LIBS='$(VIEW_LIBS_$(corner))' \
+	    MACRO_LIBS='$(call view_macro_libs,$*,$(corner))' \
+	    $(call run_pnr,flow/abstract.tcl,$(BUILD)/$*/abstract_$(corner).log) &&) touch $@)
+
+# Hand-off views of both levels: GDS, LEF, Liberty of each corner, netlist, SPEF and an SDC for each mode
+HANDOFF := $(BUILD)/handoff
+MODES   := func shift
+
+handoff: $(foreach level,$(LEVELS),handoff-$(level))
+
+handoff-%: $(BUILD)/%/final.gds $(BUILD)/%/abstract/views.done
+	@mkdir -p $(HANDOFF)/$*
+	cp $(BUILD)/$*/final.gds $(HANDOFF)/$*/$*.gds
+	cp $(BUILD)/$*/abstract/$*.lef $(BUILD)/$*/abstract/$*_*.lib $(HANDOFF)/$*/
+	cp $(BUILD)/$*/final.v $(HANDOFF)/$*/$*.v
+	cp $(BUILD)/$*/final.spef $(HANDOFF)/$*/$*.spef
+	$(foreach mode,$(MODES),$(call level_env,$*) SDC=constraints/$*.$(mode).sdc SDC_OUT=$(HANDOFF)/$*/$*.$(mode).sdc \
+	  $(call run_pnr,flow/write_sdc.tcl,$(BUILD)/$*/handoff_$(mode).log) &&) true
+	@ls -l $(HANDOFF)/$*
 
 # Named targets
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES), \
 	$(eval .PHONY: $(level)-$(stage)) \
 	$(eval $(level)-$(stage): $(BUILD)/$(level)/$(if $(filter synth,$(stage)),synth.v,$(stage).odb))))
 
-flow: brubru_lane-place brubru_ll-place
+flow: brubru_lane-final brubru_ll-final
 
-# Pictures of the placed levels, drawn by OpenROAD from the DEF (the router draws none)
+# Pictures of the placed and routed levels, drawn by OpenROAD from the DEF (the router draws none)
 IMAGE_DIR ?= doc/layout
 IMAGE_RESOLUTION_brubru_lane := 0.08
 IMAGE_RESOLUTION_brubru_ll   := 0.15
 
 images: $(foreach level,$(LEVELS),images-$(level))
 
-images-%: %-place
+images-%: %-final
 	@mkdir -p $(IMAGE_DIR)
-	$(foreach stage,floorplan place, \
+	$(foreach stage,floorplan place final, \
 	  QT_QPA_PLATFORM=offscreen LEFS='$(LEFS_$*)' IMAGE_DEF=$(BUILD)/$*/$(stage).def \
 	  IMAGE_RESOLUTION=$(IMAGE_RESOLUTION_$*) IMAGE_PNG=$(IMAGE_DIR)/$*_$(stage).png \
 	  openroad -no_init -no_splash -exit flow/image.tcl > $(BUILD)/$*/image_$(stage).log 2>&1 &&) true

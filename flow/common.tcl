@@ -6,8 +6,18 @@ set platform  $::env(PLATFORM_DIR)
 set flow_dir  [file dirname [file normalize [info script]]]
 set_thread_count $::env(THREADS)
 
-# Read the views and the constraints
+# Read the views and the constraints, the fast corner too where the stage repairs hold
 proc read_views {} {
+  if {[info exists ::env(FAST_LIBS)] && $::env(FAST_LIBS) ne ""} {
+    define_corners slow fast
+    foreach lib [concat $::env(PNR_LIBS) $::env(MACRO_LIBS)] {
+      read_liberty -corner slow $lib
+    }
+    foreach lib [concat $::env(FAST_LIBS) $::env(FAST_MACRO_LIBS)] {
+      read_liberty -corner fast $lib
+    }
+    return
+  }
   foreach lib $::env(PNR_LIBS) {
     read_liberty $lib
   }
@@ -16,14 +26,53 @@ proc read_views {} {
   }
 }
 
+# From the clock tree on, the scan shift mode is timed beside the functional one, at both corners,
+# so that repair mends hold on the shift paths that only that mode times
+proc read_modes {} {
+  if {![info exists ::env(SHIFT_SDC)] || $::env(SHIFT_SDC) eq ""} {
+    read_sdc $::env(SDC)
+    set ::timing_modes [list "" [lmap scene [sta::scenes] {$scene name}]]
+    return
+  }
+  read_sdc -mode func $::env(SDC)
+  read_sdc -mode shift $::env(SHIFT_SDC)
+  if {[llength [sta::scenes]] < 4} {
+    define_scene shift_slow -mode shift -liberty [concat $::env(PNR_LIBS) $::env(MACRO_LIBS)]
+    define_scene shift_fast -mode shift -liberty [concat $::env(FAST_LIBS) $::env(FAST_MACRO_LIBS)]
+  }
+  set_mode func
+  set ::timing_modes {func {slow fast} shift {shift_slow shift_fast}}
+}
+
+# Run a command in every timing mode
+proc in_modes {command} {
+  foreach {mode scenes} $::timing_modes {
+    if {$mode ne ""} {
+      set_mode $mode
+    }
+    uplevel 1 $command
+  }
+  if {[lindex $::timing_modes 0] ne ""} {
+    set_mode [lindex $::timing_modes 0]
+  }
+}
+
 proc read_constraints {} {
-  read_sdc $::env(SDC)
+  read_modes
   source $::platform/setRC.tcl
 
   # The kit gives M8 and M9 no resistance, which stops power analysis
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.4e-1
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.4e-1
   set_dont_use $::env(DONT_USE)
+
+  # Price clock wires as M5, where the tree is routed, and not at the kit's mean of 51 ohm/um
+  set_wire_rc -clock -layer M5
+
+  # Behind a built tree, the SDC's port budgets refer to the registers' mean arrival
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    in_modes {set_propagated_clock [all_clocks]}
+  }
 }
 
 # Apply the level's own settings, which need the tracks
@@ -142,4 +191,78 @@ proc cell_area {insts} {
     set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
   }
   return $area
+}
+
+# Write setup and hold per path group and corner: clocks, then the crossing bounds of set_max_delay
+proc group_slack {group delay corner} {
+  set ends [find_timing_paths -path_delay $delay -path_group [list $group] -corner $corner -sort_by_slack \
+    -group_path_count 100000 -endpoint_path_count 1]
+  set worst ""
+  set total 0.0
+  foreach end $ends {
+    set slack [get_property $end slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+    if {$slack < 0} {
+      set total [expr {$total + $slack}]
+    }
+  }
+  if {$worst eq ""} {
+    set worst 0
+  }
+  return [list [llength $ends] $worst $total]
+}
+
+proc report_groups {file} {
+  set report [open $file w]
+  puts $report [format "%-12s %-10s %9s %10s %12s %10s" group scene endpoints "setup wns" "setup tns" "hold wns"]
+  foreach {mode scenes} $::timing_modes {
+    if {$mode ne ""} {
+      set_mode $mode
+    }
+    set groups [lsort [lmap clock [all_clocks] {get_name $clock}]]
+    lappend groups "path delay"
+    foreach group $groups {
+      foreach scene $scenes {
+        lassign [group_slack $group max $scene] count setup_worst setup_total
+        lassign [group_slack $group min $scene] - hold_worst -
+        if {$count == 0} {
+          continue
+        }
+        puts $report [format "%-12s %-10s %9d %10.1f %12.1f %10.1f" [string map {" " _} $group] $scene $count \
+          $setup_worst $setup_total $hold_worst]
+      }
+    }
+  }
+  if {[lindex $::timing_modes 0] ne ""} {
+    set_mode [lindex $::timing_modes 0]
+  }
+  close $report
+  puts [exec cat $file]
+}
+
+# Write each clock's late arrival at the slow corner, at flops and apart at block and SRAM clock pins
+proc report_clock_arrivals {file} {
+  set arrivals [dict create]
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set master [get_property [$pin instance] ref_name]
+    set kind [expr {[string match {*DFF*} $master] || [string match {SDF*} $master] ? "registers" : $master}]
+    foreach clock [get_property $pin clocks] {
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival ne "" && $arrival < 1e6} {
+        dict lappend arrivals [list [get_name $clock] $kind] $arrival
+      }
+    }
+  }
+  set report [open $file w]
+  puts $report [format "%-12s %-18s %6s %8s %8s %8s" clock sinks count "min ps" "max ps" "spread"]
+  foreach key [lsort [dict keys $arrivals]] {
+    set values [dict get $arrivals $key]
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    puts $report [format "%-12s %-18s %6d %8.1f %8.1f %8.1f" {*}$key [llength $values] $low $high [expr {$high - $low}]]
+  }
+  close $report
+  puts [exec cat $file]
 }

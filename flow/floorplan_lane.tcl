@@ -156,6 +156,40 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Keep each FIFO's read multiplexer with the storage that feeds it, so that only the selected entry
+# crosses to the reading side. With the reader, all entries of both FIFOs (3,168 wires at depth 24)
+# crossed the fence edges and overflowed the horizontal layers there.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![is_flop $inst] || !([string match {u_rx_buffer.g_entry*} $name] || [string match {u_tx_fifo.g_entry*} $name])} {
+    continue
+  }
+  set owner [dict get $domain $inst]
+  set stack [list [[$inst findITerm QN] getNet]]
+  while {[llength $stack] > 0} {
+    set net [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set cell [$load getInst]
+      if {[is_sink $cell] || ([dict exists $domain $cell] && [dict get $domain $cell] eq $owner)} {
+        continue
+      }
+      dict set domain $cell $owner
+      foreach output [$cell getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend stack [$output getNet]
+        }
+      }
+    }
+  }
+}
+
 # Fence the lane-clock logic in the west, receive north and transmit south, and each half's synchronizers
 # at its boundary with the core_clk logic to the east. Each fence is sized for its cells as scan flops at 75%.
 # The domain fences hold only through global placement, so that repair and clock buffers are never shut out.
