@@ -55,3 +55,7 @@ VERILATE = poppy verilate
 HOOK_FLOORPLAN =
 HOOK_GLOBAL    =
 HOOK_PLACE     =
+HOOK_CTS       =
+HOOK_GROUTE    =
+HOOK_ROUTE     =
+HOOK_ECO       =
