@@ -42,12 +42,28 @@
       "rtl/reg_port.sv",
       "rtl/reg_file.sv",
       "rtl/brubru_ll.sv",
+      "tb/line_format.sv",
+      "tb/channel.sv",
+      "tb/link_partner.sv",
       "tb/brubru_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=latency +seed=2",
+      "+test=gen2 +seed=3",
+      "+test=retrain +seed=4",
+      "+test=channel +seed=5",
+      "+test=fec +seed=6",
+      "+test=skew_fec +seed=7",
+      "+test=lane_resets +seed=8",
+      "+test=core_resets +seed=9",
+      "+test=stall +seed=10",
+      "+test=registers +seed=11",
+      "+test=lanes +seed=12"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": null,

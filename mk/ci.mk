@@ -4,6 +4,9 @@ CI_OUT  ?= $(BUILD)/ci
 CI_JOBS ?= 3
 CI_PARALLEL ?= 3
 
+# Add mutants from the first landing whose bench passes every run
+CI_FUNCTION ?= lock,design,bench
+
 .PHONY: ci ci-function-lane ci-function-top ci-layout ci-early ci-floorplan ci-floorplan-cases
 
 # Run the RTL checks beside the layout steps, keep each step's output together, and go on past a failure
@@ -15,11 +18,11 @@ ci:
 # Lock, design description and bench at each level
 ci-function-lane:
 	@echo "ci: lock, design and bench of the partition"
-	signoff run signoff/brubru_lane.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_OUT)/brubru_lane.function
+	signoff run signoff/brubru_lane.toml --only $(CI_FUNCTION) -j $(CI_JOBS) --out $(CI_OUT)/brubru_lane.function
 
 ci-function-top:
 	@echo "ci: lock, design and bench of the top"
-	signoff run signoff/brubru_ll.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_OUT)/brubru_ll.function
+	signoff run signoff/brubru_ll.toml --only $(CI_FUNCTION) -j $(CI_JOBS) --out $(CI_OUT)/brubru_ll.function
 
 # The partition through global placement and its equivalence, then constraints and floorplan on that layout
 ci-layout:
