@@ -59,3 +59,6 @@ HOOK_CTS       =
 HOOK_GROUTE    =
 HOOK_ROUTE     =
 HOOK_ECO       =
+
+# Router in batch, for the sign-off scripts' own Tcl; each script adds its threads and log
+ROUTER = laypnr -no_init -no_splash -exit
