@@ -1,0 +1,79 @@
+# Sign-off scripts for the targets that the sign-off command does not measure
+
+CHECKS_OUT     ?= $(BUILD)/checks
+CHECKS_THREADS ?= 3
+CHECKS         := gray-buses clocks slvt flat-timing scan-shift four-state latency
+CHECKS_STAGES  := final eco route groute cts place
+CORNER_LIBS    = LIBS_slow='$(VIEW_LIBS_slow)' LIBS_fast='$(VIEW_LIBS_fast)'
+FLAT_VIEWS     = FLAT_LEFS='$(KIT_LEFS)' RAM_LIBS='$(RAM_LIB)' $(CORNER_LIBS)
+
+.PHONY: checks checks-self-test checks-snapshot $(CHECKS:%=check-%) $(CHECKS:%=self-test-%)
+
+# Run every check past a failure, then show each one's verdict
+checks:
+	@$(MAKE) --no-print-directory -k $(CHECKS:%=check-%); status=$$?; \
+	  echo "checks: verdicts"; \
+	  for name in gray_buses clocks slvt_share flat_timing scan_shift four_state netlist_latency; do \
+	    cat $(CHECKS_OUT)/$$name.excerpt 2>/dev/null | grep -E "^[a-z_]+: (PASS|FAIL)" || echo "$$name: FAIL, no report"; \
+	  done; \
+	  exit $$status
+
+checks-self-test: $(CHECKS:%=self-test-%)
+
+# Netlist and parasitics of each level's latest stage, for the flat checks and simulations
+checks-snapshot:
+	$(foreach level,$(LEVELS),$(call level_env,$(level)) ROUTER='$(ROUTER)' \
+	  python3 scripts/checks_snapshot.py --build $(BUILD) --out $(CHECKS_OUT) --threads $(CHECKS_THREADS) &&) true
+
+# Launch delay and bit-to-bit spread of every Gray bus, in the partition's own layout
+self-test-gray-buses:
+	python3 scripts/gray_bus_report.py --self-test --out $(CHECKS_OUT)
+
+check-gray-buses: self-test-gray-buses
+	$(call level_env,brubru_lane) ROUTER='$(ROUTER)' $(CORNER_LIBS) \
+	  python3 scripts/gray_bus_report.py --build $(BUILD) --out $(CHECKS_OUT) --threads $(CHECKS_THREADS)
+
+# Clock insertion from the top pins and skew, flat across the hierarchy
+self-test-clocks:
+	python3 scripts/clock_report.py --self-test --out $(CHECKS_OUT)
+
+check-clocks: self-test-clocks checks-snapshot
+	ROUTER='$(ROUTER)' $(FLAT_VIEWS) python3 scripts/clock_report.py --build $(BUILD) --out $(CHECKS_OUT) --threads $(CHECKS_THREADS)
+
+# SLVT share of each level, and the channels between partitions, which the floorplan check measures
+self-test-slvt:
+	python3 scripts/check_slvt.py --self-test --out $(CHECKS_OUT)
+
+check-slvt: self-test-slvt
+	python3 scripts/check_slvt.py --build $(BUILD) --out $(CHECKS_OUT)
+	@layout=$$(for stage in $(CHECKS_STAGES); do [ -f $(BUILD)/brubru_ll/$$stage.def ] && echo $(BUILD)/brubru_ll/$$stage.def && break; done); \
+	  echo "channels: the floorplan check on $$layout"; \
+	  python3 scripts/check_floorplan.py --level brubru_ll --lef $(LEFS_brubru_ll) --def $$layout
+
+# Setup and hold of the top and its partitions flat, in both modes at both corners
+self-test-flat-timing:
+	python3 scripts/flat_timing.py --self-test --out $(CHECKS_OUT)
+
+check-flat-timing: self-test-flat-timing checks-snapshot
+	ROUTER='$(ROUTER)' $(FLAT_VIEWS) python3 scripts/flat_timing.py --build $(BUILD) --out $(CHECKS_OUT) --threads $(CHECKS_THREADS)
+
+# A pattern shifted through every scan chain of both levels' netlists
+self-test-scan-shift:
+	python3 scripts/scan_shift.py --self-test --out $(CHECKS_OUT)
+
+check-scan-shift: self-test-scan-shift checks-snapshot
+	VERILATE='$(VERILATE)' $(CORNER_LIBS) python3 scripts/scan_shift.py --build $(BUILD) --out $(CHECKS_OUT) --threads $(CHECKS_THREADS)
+
+# Four-state simulation of the top's netlist, with no control output unknown after reset
+self-test-four-state:
+	python3 scripts/four_state.py --self-test --out $(CHECKS_OUT)
+
+check-four-state: self-test-four-state checks-snapshot
+	SIM='$(SIM)' $(CORNER_LIBS) python3 scripts/four_state.py --build $(BUILD) --out $(CHECKS_OUT) --threads $(CHECKS_THREADS)
+
+# The bench's latency run on the RTL, the partition's netlist, and both levels' netlists
+self-test-latency:
+	python3 scripts/netlist_latency.py --self-test --out $(CHECKS_OUT)
+
+check-latency: self-test-latency checks-snapshot
+	VERILATE='$(VERILATE)' $(CORNER_LIBS) python3 scripts/netlist_latency.py --build $(BUILD) --out $(CHECKS_OUT) --threads $(CHECKS_THREADS)
