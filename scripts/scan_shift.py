@@ -142,7 +142,24 @@ def measure(args, out_dir):
     return judge(read_patterns(patterns), stitched_lengths(build, copies), flops, report)
 
 
-# Each case is a pattern file whose lines '# expect: TEXT', '# stitched: LENGTHS' and '# flops: N' set the outcome
+def case_patterns(text, cycles=300):
+    """Patterns of the chains that a case describes, one line each: chain, length and an optional fault."""
+    patterns, state = {}, 0xACE1
+    for line in text.splitlines():
+        if line.startswith("#") or not line.strip():
+            continue
+        chain, length, *fault = line.split()
+        sent = ""
+        for _ in range(cycles):
+            state = (state >> 1) ^ (0xB400 if state & 1 else 0)
+            sent += str(state & 1)
+        invert = int(length) % 2
+        seen = "".join("0" if at < int(length) - 1 else str(int(sent[at - int(length) + 1]) ^ invert) for at in range(cycles))
+        patterns[int(chain)] = (sent, "0" * cycles if fault == ["stuck"] else seen)
+    return patterns
+
+
+# Each case describes its chains, and its lines '# expect: TEXT', '# stitched: LENGTHS' and '# flops: N' set the outcome
 def self_test(out_dir):
     cases = sorted(CASES.glob("scan_*.txt"))
     if not cases:
@@ -156,7 +173,7 @@ def self_test(out_dir):
         flops = int(re.search(r"^# flops: (\d+)$", text, flags=re.M)[1])
         report = Report(NAME, out_dir / "self_test" / f"{case.stem}.rpt")
         try:
-            status = judge(read_patterns(case), dict(enumerate(stitched)), flops, report)
+            status = judge(case_patterns(text), dict(enumerate(stitched)), flops, report)
             result = report.path.read_text()
         except CheckError as error:
             status, result = 1, f"cannot run: {error}"
