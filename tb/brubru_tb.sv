@@ -797,6 +797,13 @@ module brubru_tb;
     wait_ns(3000);
     sources(SOURCE_RANDOM, 30);
     wait_ns(3000);
+
+    // Blocks whose first word comes late in the block pair
+    for (int slot = 12; slot <= 36; slot += 12) begin
+      for (int p = 0; p < 2; p++) partner[p].first_slot = slot;
+      wait_ns(400);
+    end
+    for (int p = 0; p < 2; p++) partner[p].first_slot = 0;
     drain(3000);
 
     // One word alone in its symbol, in each direction

@@ -31,6 +31,7 @@ package link_partner_model;
     bit      source_on;
     int      load_pct = 100;
     int      burst_words = -1;
+    int      first_slot;
     longint  next_seq;
     longint  random_state = 64'h9E37_79B9_7F4A_7C15;
 
@@ -224,7 +225,7 @@ package link_partner_model;
 
     // Take a payload word from the source, if it has one
     function bit take_word(input int slot, output bit [63:0] word);
-      if (!source_on || burst_words == 0) return 0;
+      if (!source_on || burst_words == 0 || slot < first_slot) return 0;
       if (load_pct < 100 && random_below(100) >= load_pct) return 0;
       if (burst_words > 0) burst_words--;
       word = payload_word(port, 0, next_seq);
@@ -414,10 +415,10 @@ package link_partner_model;
 
       for (int j = 0; j < 32; j++) begin
         int at = 232 - length + 1 + j;
-        bits = 132'(history[phys] >> at);
-        if (header_valid(bits[3:0], gen3)) header_run[phys][offset]++;
+        if (header_valid(history[phys][at +: 4], gen3)) header_run[phys][offset]++;
         else header_run[phys][offset] = 0;
         if (header_run[phys][offset] >= 8) begin
+          bits = 132'(history[phys] >> at);
           entry = unpack_entry(bits, 0, gen3);
           if (recognize(entry.data) == SET_SYNC || recognize(~entry.data) == SET_SYNC) begin
             drop_lock(phys);
