@@ -30,9 +30,11 @@ def judge(rows_by_corner, source, missing_trees, report):
     report.add()
     for level, stage in missing_trees:
         report.miss(f"{level} has no clock tree yet ({stage} stage), so these figures are not the tree's")
-    table = []
+    table, pins = [], []
     for corner in CORNERS:
-        rows = rows_by_corner.get(corner)
+        rows = [row for row in rows_by_corner.get(corner, []) if not row["group"].endswith(":pin")]
+        pins += [f"{corner} {row['group'].removesuffix(':pin')} {row['late_max']:.1f}"
+                 for row in rows_by_corner.get(corner, []) if row["group"].endswith(":pin")]
         if not rows:
             report.miss(f"no clock sinks at the {corner} corner")
             continue
@@ -70,6 +72,9 @@ def judge(rows_by_corner, source, missing_trees, report):
             if limits and skew > limits[1]:
                 report.miss(f"{corner}: {clock} skew {skew:.1f} ps {scope} (at most {limits[1]:.0f})")
     report.table(["corner", "clock", "sinks", "measured over", "insertion", "limit", "skew", "limit", "latest sink"], table)
+    if pins:
+        report.add()
+        report.add(f"core_clk at the partition pins (ps): {', '.join(pins)}")
     report.excerpt = [source] + ["  " + "  ".join(str(cell) for cell in row[:8]) for row in table]
     return report.finish("core_clk within 595 ps and 100 ps, each lane clock within 350 ps and 80 ps")
 

@@ -64,5 +64,13 @@ dict for {key values} $figures {
   lassign $values count low low_pin high high_pin earliest
   puts $out [join [list {*}$key $count [format %.2f $low] $low_pin [format %.2f $high] $high_pin [format %.2f $earliest]] \t]
 }
+
+# Add the core clock's arrival at each partition's pin, where the top's share ends
+foreach partition $partitions {
+  set pin [sta::find_pin $partition/core_clk]
+  set late [format %.2f [get_property $pin arrival_max_rise]]
+  puts $out [join [list core_clk $partition:pin 1 $late $partition/core_clk $late $partition/core_clk \
+    [format %.2f [get_property $pin arrival_min_rise]]] \t]
+}
 puts $out "# end"
 close $out
