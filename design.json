@@ -57,7 +57,7 @@
     "files": ["tb/line_format.sv", "tb/channel.sv", "tb/link_partner.sv", "tb/brubru_tb.sv"],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 30,
     "plusargs": [
       "+test=workload +seed=1",
       "+test=latency +seed=2",
