@@ -64,7 +64,13 @@ transmit latency bound, and is never held back waiting for the next word.
 
 ``portP_rx_ready`` may stay low for up to 40 consecutive cycles, at any lane skew up to 120
 ns, with no loss. A longer stall can overflow a lane's elastic buffer. The blocks lost that
-way are dropped whole and counted, and the rest of the stream continues in order.
+way are dropped whole, and the rest of the stream continues in order from the next block
+that follows a SKIP ordered set. Each such restart counts one in ``UNCORRECTABLEP`` and sets
+the port's bits in ``ERROR_STATUS``. Blocks lost inside an elastic buffer never reach the
+top and are not counted one by one.
+
+Words in flight when a port's link goes down are lost. Nothing is promised about words
+received between a bit slip on the line and the loss of block lock that it causes.
 
 ``portP_link_up`` rises once both lanes of the port (or its single lane) are in the data
 state, and falls when either leaves it.

@@ -109,7 +109,8 @@ advances the LFSR by 64 steps. Entries that are not scrambled don't advance it.
 
 The transmitter starts the LFSR at ``23'h7FFFFF`` when it enters the data state, and each
 SKIP_END carries the state that will scramble the next entry. The descrambler loads the
-seed of the first SKIP_END after it is enabled and is then in step. In step, it runs on
+seed of the first SKIP_END after it is enabled and is then in step. At Gen 3 the seed is
+taken from the first entry of the SKIP_END block. In step, it runs on
 and compares each SKIP_END's seed with its own state. It reloads only when two SKIP_ENDs in
 a row disagree with it, so one bit error in a seed costs nothing. Each disagreement raises
 ``core_sts_seed_mismatch`` for one cycle.
@@ -268,7 +269,8 @@ count, so framing lost to a SKIP corrupted past recognition returns at the next 
 ordered set. SKIP entries are dropped. At each SKIP_END the write side puts one marker entry
 (tag ``2'b00``, data ``64'hA55A_5AA5_C33C_3CC3``) into the elastic buffer in place of the
 SKIP ordered set, and every entry of an FEC block is written as received, after
-descrambling. After the buffer is emptied, the write side writes nothing until the first
+descrambling. An entry of an FEC block whose tag arrives as ``2'b00`` is written as it is,
+and FEC corrects its tag. Only the whole 66-bit marker entry is taken as a marker. After the buffer is emptied, the write side writes nothing until the first
 marker, so the top never starts inside an FEC block.
 
 The read side takes an entry as soon as the buffer is not empty and the top is ready. It
@@ -319,6 +321,43 @@ FIFO at a fill target derived from the worst pointer round trip, so that it neve
 inside an FEC block. The write side holds ``core_tx_ready`` low during the slots of each
 SKIP ordered set, so a SKIP never delays an entry that was already accepted. A FIFO that
 runs dry inside the data state raises ``core_sts_tx_underrun`` and sends idle entries.
+
+The fill target comes from the credit round trip: 1.4 ns of Gray-bus delay on the two
+pointer crossings, 3 ``tx_clk`` cycles of write-pointer synchronization and read, and 9
+core cycles for the read-pointer synchronization, the ready register and the top's
+credit path (3 or 4 cycles from a ready to its entry, when the partner lane's credit is
+late). That is 16.7 ns at Gen 3, which three pair reads of 6.6 ns on average cover, and
+21.5 ns at Gen 2, which three entry reads cover. The targets are therefore 6 entries at
+Gen 3 and 3 at Gen 2. The lane starts reading the FIFO once it holds the target, and keeps
+sending TS2 until then.
+
+Latency
+-------
+
+Receive latency is measured from the PHY word that carries an FEC block's last symbol
+to the block's first payload word on the port bus, wherever that word sits in the block.
+Transmit latency is measured from a word taken on ``portP_tx_data`` to the PHY word that
+carries its first bit. Both are measured with no lane skew and no backpressure.
+
+=========  =========================================  =====================================
+Path       Stages                                     Bound
+=========  =========================================  =====================================
+Receive    5 lane cycles (input, two aligner          6 lane and 16 core cycles, 24.656 ns
+           stages, descrambler, buffer write), 2 or   at Gen 3 and 34.256 ns at Gen 2
+           3 core cycles of pointer synchronization,
+           the buffer read, and 7 core cycles in the
+           top (input, SRAM write and final
+           syndromes, log lookup, error location,
+           SRAM read, correction and packing, port
+           register)
+Transmit   4 core cycles (input, striping, encoder,   8 core and 8 lane cycles, 20.328 ns
+           FIFO write), the residence at the fill     at Gen 3 and 33.128 ns at Gen 2
+           target, and 2 lane cycles (read with
+           scrambler, gearbox and output register)
+=========  =========================================  =====================================
+
+The first block after each retrain must show a receive latency within two core cycles
+(1.882 ns) of the others.
 
 Clocking
 --------
