@@ -101,7 +101,7 @@ def judge(tables, buses, source, copies, out_dir):
                 continue
             bus_report.add()
             bus_report.add(f"Bits at the {corner} corner (ps)")
-            bus_report.table(["bit", "launch flop", "launch clock", "arrival late", "arrival early", "delay"],
+            bus_report.table(["bit", "launch flop", "launch clock edge", "arrival late", "arrival early", "delay"],
                              [[row["bit"], row["launch"], f"{row['launch_clk_late']:.1f}", f"{row['arrival_late']:.1f}",
                                f"{row['arrival_early']:.1f}", f"{row['arrival_late'] - row['launch_clk_late']:.1f}"]
                               for row in figures[corner]["rows"]])
