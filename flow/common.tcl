@@ -34,12 +34,16 @@ proc read_modes {} {
     set ::timing_modes [list "" [lmap scene [sta::scenes] {$scene name}]]
     return
   }
+  # Give the shift mode its scenes before its constraints, whose port budgets need a timed mode to find
+  # the registers' mean arrival. Read without one, they count from the ideal edge, and hold repair pads
+  # every input by the whole tree.
   read_sdc -mode func $::env(SDC)
-  read_sdc -mode shift $::env(SHIFT_SDC)
   if {[llength [sta::scenes]] < 4} {
+    set_mode shift
     define_scene shift_slow -mode shift -liberty [concat $::env(PNR_LIBS) $::env(MACRO_LIBS)]
     define_scene shift_fast -mode shift -liberty [concat $::env(FAST_LIBS) $::env(FAST_MACRO_LIBS)]
   }
+  read_sdc -mode shift $::env(SHIFT_SDC)
   set_mode func
   set ::timing_modes {func {slow fast} shift {shift_slow shift_fast}}
 }

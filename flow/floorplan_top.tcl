@@ -75,14 +75,17 @@ initialize_floorplan -site asap7sc7p5t \
 source $platform/openRoad/make_tracks.tcl
 set_layers
 
-# Stack the partitions with lane 0 north, each SRAM beside its own lane and mirrored so that its pins face east
+# Stack the partitions with lane 0 north, each SRAM beside its own lane and mirrored so that its pins face east.
+# The blocks are moved onto the tracks, by up to a few tens of nm, so that the router reaches their M4 and M6 pins.
 set bands [dict create]
 for {set lane 0} {$lane < 4} {incr lane} {
   set lane_y [expr {$margin + $edge_space + (3 - $lane) * ($lane_height + $channel)}]
   set ram_y  [snap [expr {$lane_y + ($lane_height - $ram_height) / 2.0}] $row_height]
+  set partition [dict get $partitions $lane]
+  place_macro -macro_name [$partition getName] -location [list $lane_x $lane_y] -orientation R0
+  place_macro -macro_name [[dict get $rams $lane] getName] -location [list $ram_x $ram_y] -orientation MY
+  set lane_y [microns [lindex [$partition getLocation] 1]]
   dict set bands $lane [list $lane_y [expr {$lane_y + $lane_height}]]
-  place_macro -macro_name [[dict get $partitions $lane] getName] -location [list $lane_x $lane_y] -orientation R0 -exact
-  place_macro -macro_name [[dict get $rams $lane] getName] -location [list $ram_x $ram_y] -orientation MY -exact
 }
 foreach inst [concat [dict values $partitions] [dict values $rams]] {
   $inst setPlacementStatus FIRM
