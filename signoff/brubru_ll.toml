@@ -29,6 +29,31 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+# Supply fed at modelled bumps on M9: a 16 um pad on every other strap of its rail, 43.2 um apart, set
+# in a checkerboard with the other rail and fed at three points on the strap under the pad.
+# Written by flow/bumps.py from the top's DEF.
+[power]
+sources.VDD = [
+  ["M9", 7.68, 16.67], ["M9", 7.68, 22.67], ["M9", 7.68, 28.67], ["M9", 7.68, 59.87], ["M9", 7.68, 65.87], ["M9", 7.68, 71.87],
+  ["M9", 7.68, 103.07], ["M9", 7.68, 109.07], ["M9", 7.68, 115.07], ["M9", 7.68, 146.27], ["M9", 7.68, 152.27], ["M9", 7.68, 158.27],
+  ["M9", 7.68, 189.47], ["M9", 7.68, 195.47], ["M9", 7.68, 201.47], ["M9", 50.88, 16.67], ["M9", 50.88, 22.67], ["M9", 50.88, 28.67],
+  ["M9", 50.88, 59.87], ["M9", 50.88, 65.87], ["M9", 50.88, 71.87], ["M9", 50.88, 103.07], ["M9", 50.88, 109.07], ["M9", 50.88, 115.07],
+  ["M9", 50.88, 146.27], ["M9", 50.88, 152.27], ["M9", 50.88, 158.27], ["M9", 50.88, 189.47], ["M9", 50.88, 195.47], ["M9", 50.88, 201.47],
+  ["M9", 94.08, 16.67], ["M9", 94.08, 22.67], ["M9", 94.08, 28.67], ["M9", 94.08, 59.87], ["M9", 94.08, 65.87], ["M9", 94.08, 71.87],
+  ["M9", 94.08, 103.07], ["M9", 94.08, 109.07], ["M9", 94.08, 115.07], ["M9", 94.08, 146.27], ["M9", 94.08, 152.27], ["M9", 94.08, 158.27],
+  ["M9", 94.08, 189.47], ["M9", 94.08, 195.47], ["M9", 94.08, 201.47], ["M9", 137.28, 16.67], ["M9", 137.28, 22.67], ["M9", 137.28, 28.67],
+  ["M9", 137.28, 59.87], ["M9", 137.28, 65.87], ["M9", 137.28, 71.87], ["M9", 137.28, 103.07], ["M9", 137.28, 109.07], ["M9", 137.28, 115.07],
+  ["M9", 137.28, 146.27], ["M9", 137.28, 152.27], ["M9", 137.28, 158.27], ["M9", 137.28, 189.47], ["M9", 137.28, 195.47], ["M9", 137.28, 201.47],
+]
+sources.VSS = [
+  ["M9", 26.68, 38.27], ["M9", 26.68, 44.27], ["M9", 26.68, 50.27], ["M9", 26.68, 81.47], ["M9", 26.68, 87.47], ["M9", 26.68, 93.47],
+  ["M9", 26.68, 124.67], ["M9", 26.68, 130.67], ["M9", 26.68, 136.67], ["M9", 26.68, 167.87], ["M9", 26.68, 173.87], ["M9", 26.68, 179.87],
+  ["M9", 69.88, 38.27], ["M9", 69.88, 44.27], ["M9", 69.88, 50.27], ["M9", 69.88, 81.47], ["M9", 69.88, 87.47], ["M9", 69.88, 93.47],
+  ["M9", 69.88, 124.67], ["M9", 69.88, 130.67], ["M9", 69.88, 136.67], ["M9", 69.88, 167.87], ["M9", 69.88, 173.87], ["M9", 69.88, 179.87],
+  ["M9", 113.08, 38.27], ["M9", 113.08, 44.27], ["M9", 113.08, 50.27], ["M9", 113.08, 81.47], ["M9", 113.08, 87.47], ["M9", 113.08, 93.47],
+  ["M9", 113.08, 124.67], ["M9", 113.08, 130.67], ["M9", 113.08, 136.67], ["M9", 113.08, 167.87], ["M9", 113.08, 173.87], ["M9", 113.08, 179.87],
+]
+
 # Deskew SRAM, with a model written from its LEF and Liberty pins
 [[macro]]
 name = "fakeregfile_64x64"
