@@ -34,7 +34,7 @@ TARGETS = {
 }
 
 
-class Failure:
+class Results:
     def __init__(self):
         self.lines = []
 
@@ -168,6 +168,8 @@ def scan_chain_count(parameter):
     expression = values[parameter]
     for key, value in values.items():
         expression = re.sub(rf"\b{key}\b", f"({value})", expression)
+    if not re.fullmatch(r"[\d\s()+*-]+", expression):
+        raise ValueError(f"{parameter} in brubru_pkg.sv is not a plain sum of numbers: {expression}")
     return int(eval(expression, {"__builtins__": {}}))
 
 
@@ -533,7 +535,7 @@ def run(level, def_path, lef_paths, flow_scripts, chains=None):
     print(f"check_floorplan: {level} from {def_path}")
     masters = read_lef(lef_paths)
     design = read_def(def_path)
-    result = Failure()
+    result = Results()
     die = check_outline(result, design, targets)
     check_utilization(result, design, masters, targets)
     check_pins(result, design, die, level, targets)
