@@ -79,5 +79,5 @@
   "flow": {"config": "Makefile", "sdc": ["constraints/brubru_ll.func.sdc"]},
   "macros": ["fakeregfile_64x64", "brubru_lane"],
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {"kind": "own", "documents": ["USB3-PIPE at 10Gbps: SuperSpeedPlus on a second-hand Kintex UltraScale+ card (Enjoy-Digital), for the 128b/132b receiver practice of the aligner"]}
 }

@@ -71,5 +71,5 @@
   "flow": {"config": "Makefile", "sdc": ["constraints/brubru_lane.func.sdc"]},
   "macros": [],
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {"kind": "own", "documents": ["USB3-PIPE at 10Gbps: SuperSpeedPlus on a second-hand Kintex UltraScale+ card (Enjoy-Digital), for the 128b/132b receiver practice of the aligner"]}
 }
