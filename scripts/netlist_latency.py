@@ -121,14 +121,16 @@ def measure(args, out_dir):
         outputs[label] = text
 
     report = Report(NAME, out_dir / f"{NAME}.rpt")
+    report.add(f"The top-level bench's latency run ({' '.join(plusargs)}) on the netlists, cells from Liberty without delays")
+    report.add(f"Partition: {lane}. Top: {top}.")
 
     # Note RTL files changed since a level was synthesized, since its netlist then lags the RTL run
     for level in ("brubru_lane", "brubru_ll"):
         synthesized = build / level / "synth.v"
-        newer = [path for path in design["files"] if synthesized.is_file() and (ROOT / path).stat().st_mtime > synthesized.stat().st_mtime]
+        newer = [path for path in design["files"]
+                 if synthesized.is_file() and (ROOT / path).stat().st_mtime > synthesized.stat().st_mtime]
         if newer:
-            report.add(f"Note: {', '.join(newer)} changed after {level} was synthesized.") ({' '.join(plusargs)}) on the netlists, cells from Liberty without delays")
-    report.add(f"Partition: {lane}. Top: {top}.")
+            report.add(f"Note: {', '.join(newer)} changed after {level} was synthesized.")
     report.add()
     return judge(outputs, bounds, report)
 
