@@ -182,27 +182,35 @@ def fail(name, error, report_path=None):
     return 1
 
 
-def rtl_instances(top, module):
-    """Instance paths of a module under a top, from the RTL's own instantiations."""
+def rtl_modules():
+    """Each RTL module's body and file."""
     modules = {}
     for source in sorted((ROOT / "rtl").glob("*.sv")):
         text = re.sub(r"//[^\n]*|/\*.*?\*/", "", source.read_text(), flags=re.S)
         for match in re.finditer(r"\bmodule\s+(\w+)(.*?)\bendmodule\b", text, flags=re.S):
-            modules[match[1]] = match[2]
+            modules[match[1]] = (match[2], source)
+    return modules
+
+
+def rtl_instances(top, module=None):
+    """Instance paths of a module under a top from the RTL's own instantiations, or with no module, the files of the
+    modules under the top."""
+    modules = rtl_modules()
     if top not in modules:
         raise CheckError(f"no module {top} in rtl/")
     pattern = re.compile(r"^\s*(\w+)\s*(?:#\s*\((?:[^()]|\([^()]*\))*\))?\s*(\w+)\s*\(", flags=re.M)
-    found = []
+    found, files = [], {modules[top][1]}
 
     def walk(name, prefix):
-        for child, instance in pattern.findall(modules[name]):
+        for child, instance in pattern.findall(modules[name][0]):
             if child == module:
                 found.append(prefix + instance)
             elif child in modules:
+                files.add(modules[child][1])
                 walk(child, f"{prefix}{instance}.")
 
     walk(top, "")
-    return found
+    return found if module else sorted(files)
 
 
 def main_guard(name, report_path, body):

@@ -11,7 +11,7 @@ import time
 import tomllib
 from pathlib import Path
 
-from checks_common import CASES, ROOT, CheckError, Report, level_views, main_guard, need_env, need_file, say
+from checks_common import CASES, ROOT, CheckError, Report, level_views, main_guard, need_env, need_file, rtl_instances, say
 from liberty_cells import LibertyError, write_models
 
 NAME = "netlist_latency"
@@ -127,8 +127,8 @@ def measure(args, out_dir):
     # Note RTL files changed since a level was synthesized, since its netlist then lags the RTL run
     for level in ("brubru_lane", "brubru_ll"):
         synthesized = build / level / "synth.v"
-        newer = [path for path in design["files"]
-                 if synthesized.is_file() and (ROOT / path).stat().st_mtime > synthesized.stat().st_mtime]
+        newer = [str(path.relative_to(ROOT)) for path in rtl_instances(level)
+                 if synthesized.is_file() and path.stat().st_mtime > synthesized.stat().st_mtime]
         if newer:
             report.add(f"Note: {', '.join(newer)} changed after {level} was synthesized.")
     report.add()
