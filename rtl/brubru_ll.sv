@@ -478,6 +478,7 @@ module brubru_ll
     logic        head_valid [2];
     logic        head_correctable [2];
     logic [5:0]  head_address [2];
+    logic [23:0] head_payload [2];
     logic        head_pop [2];
     logic [63:0] corrected_data [2];
     logic [1:0]  corrected_tag [2];
@@ -532,6 +533,7 @@ module brubru_ll
         .head_valid      (head_valid[side]),
         .head_correctable(head_correctable[side]),
         .head_address    (head_address[side]),
+        .head_payload    (head_payload[side]),
         .head_pop        (head_pop[side]),
         .read_enable     (read_enable[side]),
         .read_entry      (read_entry),
@@ -557,6 +559,7 @@ module brubru_ll
       .lower_head_valid      (head_valid[0]),
       .lower_head_correctable(head_correctable[0]),
       .lower_head_address    (head_address[0]),
+      .lower_head_payload    (head_payload[0]),
       .lower_head_pop        (head_pop[0]),
       .lower_read_enable     (read_enable[0]),
       .lower_read_address    (read_address[0]),
@@ -565,6 +568,7 @@ module brubru_ll
       .upper_head_valid      (head_valid[1]),
       .upper_head_correctable(head_correctable[1]),
       .upper_head_address    (head_address[1]),
+      .upper_head_payload    (head_payload[1]),
       .upper_head_pop        (head_pop[1]),
       .upper_read_enable     (read_enable[1]),
       .upper_read_address    (read_address[1]),

@@ -20,6 +20,7 @@ module fec_decoder
   output logic        head_valid,
   output logic        head_correctable,
   output logic [5:0]  head_address,
+  output logic [23:0] head_payload,
   input  logic        head_pop,
 
   // Correction on read
@@ -37,6 +38,10 @@ module fec_decoder
   localparam logic [2047:0] LOG_TABLE        = gf_log_table(0);
   localparam logic [2047:0] LOCATION_TABLE   = gf_log_table(98);
   localparam logic [7:0]    LAST_LOCATION    = 8'd98;
+  localparam logic [7:0]    FIRST_TAG_BYTE   = 8'd96;
+
+  // The data tag is repeated here because the decoder's bench builds without the top's package
+  localparam logic [1:0]    TAG_DATA         = 2'b01;
 
   typedef struct packed {
     logic [1:0] error;
@@ -49,6 +54,7 @@ module fec_decoder
   typedef struct packed {
     logic        correctable;
     logic [5:0]  address;
+    logic [23:0] payload;
     correction_t correction;
   } result_t;
 
@@ -138,10 +144,11 @@ module fec_decoder
   end
 
   // Register the final syndromes
-  logic       syndrome_valid;
-  logic [5:0] syndrome_address;
-  logic [7:0] syndrome_s0 [2];
-  logic [7:0] syndrome_s1 [2];
+  logic        syndrome_valid;
+  logic [5:0]  syndrome_address;
+  logic [7:0]  syndrome_s0 [2];
+  logic [7:0]  syndrome_s1 [2];
+  logic [47:0] syndrome_tags;
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
@@ -156,6 +163,7 @@ module fec_decoder
       syndrome_s0      <= final_s0;
       syndrome_s1      <= final_s1;
       syndrome_address <= block_address;
+      syndrome_tags    <= block_tags;
     end
   end
 
@@ -190,10 +198,11 @@ module fec_decoder
   end
 
   // Find each error location, modulo 255
-  logic [7:0] location [2];
-  logic [1:0] has_error;
-  logic [1:0] uncorrectable;
-  result_t    new_result;
+  logic [7:0]  location [2];
+  logic [1:0]  has_error;
+  logic [1:0]  uncorrectable;
+  logic [47:0] corrected_tags;
+  result_t     new_result;
 
   always_comb begin
     for (int codeword = 0; codeword < 2; codeword++) begin
@@ -216,6 +225,23 @@ module fec_decoder
     new_result.correction.location_1 = location[1][6:0];
     new_result.correction.value_0    = lookup_value[0];
     new_result.correction.value_1    = lookup_value[1];
+
+    // Mark the payload entries from the corrected tags. The tags come from the syndrome
+    // stage, which holds them until the next block's last entry, more than 20 cycles on.
+    corrected_tags = syndrome_tags;
+    for (int codeword = 0; codeword < 2; codeword++) begin
+      for (int group = 0; group < 3; group++) begin
+        // Tag byte 2j + c is byte 96 + j of codeword c
+        if (!lookup_zero_s0[codeword] && !lookup_zero_s1[codeword]
+            && location[codeword] == FIRST_TAG_BYTE + 8'(group)) begin
+          corrected_tags[8 * (2 * group + codeword) +: 8] ^= lookup_value[codeword];
+        end
+      end
+    end
+
+    for (int entry = 0; entry < 24; entry++) begin
+      new_result.payload[entry] = corrected_tags[2 * entry +: 2] == TAG_DATA;
+    end
   end
 
   // Queue results by block number, modulo three
@@ -260,6 +286,7 @@ module fec_decoder
   assign head_valid       = queue_count != 2'd0;
   assign head_correctable = head.correctable;
   assign head_address     = head.address;
+  assign head_payload     = head.payload;
 
   // Report corrected codewords
   always_ff @(posedge clk) begin

@@ -23,6 +23,7 @@ module port_merge
   input  logic        lower_head_valid,
   input  logic        lower_head_correctable,
   input  logic [5:0]  lower_head_address,
+  input  logic [23:0] lower_head_payload,
   output logic        lower_head_pop,
   output logic        lower_read_enable,
   output logic [5:0]  lower_read_address,
@@ -33,6 +34,7 @@ module port_merge
   input  logic        upper_head_valid,
   input  logic        upper_head_correctable,
   input  logic [5:0]  upper_head_address,
+  input  logic [23:0] upper_head_payload,
   output logic        upper_head_pop,
   output logic        upper_read_enable,
   output logic [5:0]  upper_read_address,
@@ -57,10 +59,11 @@ module port_merge
   localparam logic [3:0] QUEUE_LIMIT = 4'(QUEUE_WORDS);
 
   // Pick the lanes that hold the block pair
-  logic lower_used;
-  logic upper_used;
-  logic heads_valid;
-  logic heads_correctable;
+  logic                     lower_used;
+  logic                     upper_used;
+  logic                     heads_valid;
+  logic                     heads_correctable;
+  logic [BLOCK_ENTRIES-1:0] heads_payload;
 
   assign lower_used = !single_lane || !upper_lane;
   assign upper_used = !single_lane || upper_lane;
@@ -69,97 +72,208 @@ module port_merge
   assign heads_correctable = (lower_head_correctable || !lower_used)
                              && (upper_head_correctable || !upper_used);
 
-  // Reserve queue space for the words an entry pair can give
-  logic       reading;
-  logic [4:0] entry;
-  logic [4:0] issue_entry;
+  // The E23 pair carries a word only when both lanes' E23 are data, and never on a single lane
+  always_comb begin
+    heads_payload = (lower_used ? lower_head_payload : '0) | (upper_used ? upper_head_payload : '0);
+    heads_payload[LAST_ENTRY] = !single_lane && lower_head_payload[LAST_ENTRY]
+                                && upper_head_payload[LAST_ENTRY];
+  end
+
+  // Register the block pair at the heads of both queues
+  logic                     taken;
+  logic                     pending_valid;
+  logic                     pending_correctable;
+  logic [5:0]               pending_lower_address;
+  logic [5:0]               pending_upper_address;
+  logic [BLOCK_ENTRIES-1:0] pending_payload;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !link_up) begin
+      pending_valid <= 1'b0;
+    end else begin
+      pending_valid <= heads_valid && !taken && !discard;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pending_correctable   <= heads_correctable;
+    pending_lower_address <= lower_head_address;
+    pending_upper_address <= upper_head_address;
+    pending_payload       <= heads_payload;
+  end
+
+  // Lowest payload entry pair of a mask, and the pairs above it
+  typedef struct packed {
+    logic [4:0]               index;
+    logic                     split;
+    logic                     final_pair;
+    logic                     none;
+    logic [BLOCK_ENTRIES-1:0] rest;
+  } lowest_t;
+
+  function automatic lowest_t lowest_payload(input logic [BLOCK_ENTRIES-1:0] search);
+    lowest_t                  result;
+    logic [BLOCK_ENTRIES-1:0] prefix;
+    logic [BLOCK_ENTRIES-1:0] below;
+    logic [BLOCK_ENTRIES-1:0] lowest;
+
+    // Prefix OR in log steps, so that bit i is set when any entry up to i carries payload
+    prefix = search;
+    for (int step = 1; step < BLOCK_ENTRIES; step = 2 * step) begin
+      prefix = prefix | (prefix << step);
+    end
+    below  = prefix << 1;
+    lowest = search & ~below;
+
+    result.index = 5'd0;
+    for (int index = 0; index < BLOCK_ENTRIES; index++) begin
+      if (lowest[index]) begin
+        result.index = result.index | 5'(index);
+      end
+    end
+    result.split      = lowest[LAST_ENTRY];
+    result.rest       = search & below;
+    result.final_pair = result.rest == '0;
+    result.none       = !prefix[LAST_ENTRY];
+    return result;
+  endfunction
+
+  // Search the pending block pair and the rest of the one being read side by side, and
+  // choose late, to keep the choice off the search path
+  logic                     loaded;
+  logic                     active;
+  logic [4:0]               entry;
+  logic                     entry_final;
+  logic [BLOCK_ENTRIES-1:0] remaining;
+  lowest_t                  first_found;
+  lowest_t                  next_found;
+  lowest_t                  found;
+
+  assign first_found = lowest_payload(pending_payload);
+  assign next_found  = lowest_payload(remaining);
+  assign found       = (loaded && !entry_final) ? next_found : first_found;
+
+  // Issue one entry pair a cycle while the output queue has room for its words
+  logic       correctable;
+  logic       entry_split;
+  logic       entry_none;
+  logic [5:0] lower_start;
+  logic [5:0] upper_start;
   logic [1:0] issue_words;
   logic [3:0] occupied;
   logic       space;
   logic       start;
   logic       drop;
   logic       issue;
-
-  assign issue_entry = reading ? entry : 5'd0;
+  logic       issue_read;
+  logic       advance;
+  logic       take;
 
   always_comb begin
-    if (single_lane) begin
-      issue_words = (issue_entry == 5'(LAST_ENTRY)) ? 2'd0 : 2'd1;
+    if (entry_none) begin
+      issue_words = 2'd0;
+    end else if (single_lane || entry_split) begin
+      issue_words = 2'd1;
     end else begin
-      issue_words = (issue_entry == 5'(LAST_ENTRY)) ? 2'd1 : 2'd2;
+      issue_words = 2'd2;
     end
   end
 
   assign space = occupied + 4'(issue_words) <= QUEUE_LIMIT;
 
-  // Start a block pair when both results are in, or drop it whole
-  assign drop  = link_up && !reading && !discard && heads_valid && !heads_correctable;
-  assign start = link_up && !reading && !discard && heads_valid && heads_correctable && space;
-  assign issue = start || (reading && space);
+  // Start a block pair, or drop it whole when a codeword is uncorrectable
+  assign drop       = link_up && loaded && !active && !discard && !correctable;
+  assign start      = link_up && loaded && !active && !discard && correctable && space;
+  assign issue      = start || (active && space);
+  assign issue_read = issue && !entry_none;
+  assign taken      = start || drop;
+
+  // A block pair with no payload starts and ends in one issue, without a read
+  assign advance = issue && !entry_final;
+  assign take    = pending_valid && !discard && !taken && (!loaded || (issue && entry_final));
 
   always_ff @(posedge clk) begin
     if (!rst_n || !link_up) begin
-      reading <= 1'b0;
-      entry   <= 5'd0;
-    end else if (issue) begin
-      reading <= issue_entry != 5'(LAST_ENTRY);
-      entry   <= issue_entry + 5'd1;
+      loaded <= 1'b0;
+      active <= 1'b0;
+    end else if (advance) begin
+      loaded <= 1'b1;
+      active <= 1'b1;
+    end else if (take) begin
+      loaded <= 1'b1;
+      active <= 1'b0;
+    end else if (issue || drop || (discard && !active)) begin
+      loaded <= 1'b0;
+      active <= 1'b0;
     end
   end
-
-  logic [5:0] lower_start;
-  logic [5:0] upper_start;
 
   always_ff @(posedge clk) begin
-    if (start) begin
-      lower_start <= lower_head_address;
-      upper_start <= upper_head_address;
+    if (advance || take) begin
+      entry       <= found.index;
+      entry_final <= found.final_pair;
+      entry_split <= found.split;
+      entry_none  <= found.none;
+      remaining   <= found.rest;
+    end
+    if (take) begin
+      correctable <= pending_correctable;
+      lower_start <= pending_lower_address;
+      upper_start <= pending_upper_address;
     end
   end
 
-  assign lower_head_pop = (start || drop) && lower_used;
-  assign upper_head_pop = (start || drop) && upper_used;
+  assign lower_head_pop = taken && lower_used;
+  assign upper_head_pop = taken && upper_used;
 
-  // Read both lanes' entry together; the single lane's E23 is only released
-  logic [5:0] lower_base;
-  logic [5:0] upper_base;
-  logic       issue_read;
-
-  assign lower_base = reading ? lower_start : lower_head_address;
-  assign upper_base = reading ? upper_start : upper_head_address;
-  assign issue_read = issue && issue_words != 2'd0;
-
-  assign read_entry         = issue_entry;
+  // Read both lanes' entry together
+  assign read_entry         = entry;
   assign lower_read_enable  = issue_read && lower_used;
   assign upper_read_enable  = issue_read && upper_used;
-  assign lower_read_address = lower_base + 6'(issue_entry);
-  assign upper_read_address = upper_base + 6'(issue_entry);
-  assign lower_block_end    = lower_base + 6'(BLOCK_ENTRIES);
-  assign upper_block_end    = upper_base + 6'(BLOCK_ENTRIES);
+  assign lower_read_address = lower_start + 6'(entry);
+  assign upper_read_address = upper_start + 6'(entry);
+  assign lower_block_end    = lower_start + 6'(BLOCK_ENTRIES);
+  assign upper_block_end    = upper_start + 6'(BLOCK_ENTRIES);
 
+  // Release every entry up to the one issued, and the tail after the last payload entry.
+  // The count leaves through a register, one cycle after its issue, to keep it off the
+  // path into the buffers' ready logic.
+  logic [4:0] unread;
+  logic [4:0] unread_before;
+  logic [4:0] unread_after;
+  logic [4:0] release_next;
   logic [4:0] release_count;
   logic [4:0] unread_count;
 
+  assign unread_before = active ? unread : 5'(BLOCK_ENTRIES);
+  assign unread_after  = entry_final ? 5'd0 : 5'(LAST_ENTRY) - entry;
+
   always_comb begin
     if (drop) begin
-      release_count = 5'(BLOCK_ENTRIES);
+      release_next = 5'(BLOCK_ENTRIES);
     end else if (issue) begin
-      release_count = 5'd1;
+      release_next = unread_before - unread_after;
     end else begin
-      release_count = 5'd0;
+      release_next = 5'd0;
     end
   end
 
-  // Entries of the block pair still to be read after this cycle
-  always_comb begin
-    if (issue) begin
-      unread_count = 5'(LAST_ENTRY) - issue_entry;
-    end else if (reading) begin
-      unread_count = 5'(BLOCK_ENTRIES) - entry;
+  always_ff @(posedge clk) begin
+    if (!rst_n || !link_up) begin
+      release_count <= 5'd0;
     end else begin
-      unread_count = 5'd0;
+      release_count <= release_next;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      unread <= unread_after;
+    end
+  end
+
+  // Entries still to be released after this cycle's count, which a restart keeps
+  assign unread_count = active ? unread : 5'd0;
 
   assign lower_release = lower_used ? release_count : 5'd0;
   assign upper_release = upper_used ? release_count : 5'd0;
@@ -182,7 +296,7 @@ module port_merge
   end
 
   always_ff @(posedge clk) begin
-    read_last  <= issue_entry == 5'(LAST_ENTRY);
+    read_last  <= entry_split;
     read_words <= issue_words;
   end
 

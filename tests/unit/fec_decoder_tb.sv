@@ -21,6 +21,7 @@ module fec_decoder_tb;
   logic        head_valid;
   logic        head_correctable;
   logic [5:0]  head_address;
+  logic [23:0] head_payload;
   logic        head_pop = 1'b0;
   logic        read_enable = 1'b0;
   logic [4:0]  read_entry = '0;
@@ -59,6 +60,7 @@ module fec_decoder_tb;
   int          tag_errors = 0;
   int          miscorrected = 0;
   int          uncorrectable = 0;
+  int          payload_checked = 0;
 
   always @(posedge clk) begin
     if (rst_n) begin
@@ -211,6 +213,23 @@ module fec_decoder_tb;
         corrupt(block, 1, $urandom_range(96, 98));
         tag_errors++;
       end
+      4: begin
+        // Sixteen idle entries before the payload. A tag-byte error in each codeword turns
+        // E12 into data and E16 into an idle entry, and only the correction puts them back.
+        for (int e = 0; e < 16; e++) begin
+          block.sent_data[e] = '0;
+          block.sent_tag[e] = 2'b10;
+        end
+        for (int e = 16; e < 24; e++) begin
+          block.sent_tag[e] = 2'b01;
+        end
+        encode(block);
+        block.received_data = block.sent_data;
+        block.received_tag = block.sent_tag;
+        add_error(block.received_data, block.received_tag, 1, 97, 8'h03);
+        add_error(block.received_data, block.received_tag, 0, 98, 8'h03);
+        tag_errors += 2;
+      end
       default: begin
       end
     endcase
@@ -244,11 +263,28 @@ module fec_decoder_tb;
     end
   endtask
 
+  // Entries that the corrected block carries as data
+  function automatic logic [23:0] payload_of(block_t block);
+    logic [23:0] payload;
+    for (int e = 0; e < 24; e++) begin
+      payload[e] = block.corrected_tag[e] == 2'b01;
+    end
+    return payload;
+  endfunction
+
   // Take the head result and read the block back through the correction
   task automatic read_block();
     block_t block;
     block = pending.pop_front();
     while (!head_valid) @(negedge clk);
+    if (block.expect_correctable) begin
+      payload_checked++;
+      if (head_payload !== payload_of(block)) begin
+        $display("ERROR: block %0d payload entries %h, expected %h", blocks_checked, head_payload,
+                 payload_of(block));
+        errors++;
+      end
+    end
     if (head_address !== block.address[5:0]) begin
       $display("ERROR: head address %0d, expected %0d", head_address, block.address);
       errors++;
@@ -309,6 +345,24 @@ module fec_decoder_tb;
       read_block();
     end
 
+    // Leading idle entries with tag-byte errors, alone and queued behind other blocks
+    $display("fec_decoder_tb: leading idle entries with tag-byte errors");
+    for (int b = 0; b < 6; b++) begin
+      block = make_block(4);
+      if (payload_of(block) !== 24'hFF_0000) begin
+        $display("ERROR: bench's idle block has payload entries %h", payload_of(block));
+        errors++;
+      end
+      write_block(block);
+      pending.push_back(block);
+      if (b % 3 == 2 || b == 0) begin
+        while (pending.size() > 0) begin
+          repeat (4) @(negedge clk);
+          read_block();
+        end
+      end
+    end
+
     // Discard a half-written block and a queued one, then decode cleanly again
     $display("fec_decoder_tb: flush");
     block = make_block(0);
@@ -347,6 +401,7 @@ module fec_decoder_tb;
              blocks_checked, single_errors, double_errors, tag_errors, corrected_total);
     $display("fec_decoder_tb: %0d uncorrectable, %0d double errors decoded as a single error elsewhere",
              uncorrectable, miscorrected);
+    $display("fec_decoder_tb: payload entries checked on %0d blocks", payload_checked);
     if (errors == 0) begin
       $display("PASS");
     end else begin

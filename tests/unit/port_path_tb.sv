@@ -91,6 +91,7 @@ module port_path_tb;
   logic        head_valid [2];
   logic        head_correctable [2];
   logic [5:0]  head_address [2];
+  logic [23:0] head_payload [2];
   logic        head_pop [2];
   logic [63:0] corrected_data [2];
   logic [1:0]  corrected_tag [2];
@@ -145,6 +146,7 @@ module port_path_tb;
       .head_valid      (head_valid[lane]),
       .head_correctable(head_correctable[lane]),
       .head_address    (head_address[lane]),
+      .head_payload    (head_payload[lane]),
       .head_pop        (head_pop[lane]),
       .read_enable     (read_enable[lane]),
       .read_entry      (read_entry),
@@ -170,6 +172,7 @@ module port_path_tb;
     .lower_head_valid      (head_valid[0]),
     .lower_head_correctable(head_correctable[0]),
     .lower_head_address    (head_address[0]),
+    .lower_head_payload    (head_payload[0]),
     .lower_head_pop        (head_pop[0]),
     .lower_read_enable     (read_enable[0]),
     .lower_read_address    (read_address[0]),
@@ -178,6 +181,7 @@ module port_path_tb;
     .upper_head_valid      (head_valid[1]),
     .upper_head_correctable(head_correctable[1]),
     .upper_head_address    (head_address[1]),
+    .upper_head_payload    (head_payload[1]),
     .upper_head_pop        (head_pop[1]),
     .upper_read_enable     (read_enable[1]),
     .upper_read_address    (read_address[1]),
@@ -209,6 +213,7 @@ module port_path_tb;
   int          slot_phase = 0;
   bit          crossed = 0;
   bit          double_errors = 0;
+  bit          tag_errors = 0;
   bit          line_tick = 0;
 
   // Transmit lane: credits, the FIFO kept at its fill target, the encoder and the SKIP schedule
@@ -245,6 +250,10 @@ module port_path_tb;
   int          latency_min = 0;
   int          latency_max = 0;
   int          word_block [int];
+  int          block_first_entry [int];
+  int          late_blocks = 0;
+  int          slot_zero_latency = 0;
+  int          tag_errors_sent = 0;
 
   always @(posedge clk) cycle <= cycle + 1;
 
@@ -295,6 +304,7 @@ module port_path_tb;
   task automatic lane_step();
     item_t item;
     bit    full;
+    int    first_data;
 
     // Gen 3 line timing: one entry every 3.5 core cycles
     slot_phase = (slot_phase + 2) % 7;
@@ -333,6 +343,7 @@ module port_path_tb;
           if (!block_first_word.exists(tx_block[lane])
               || block_first_word[tx_block[lane]] > int'(lane_tx_data[lane][63:32])) begin
             block_first_word[tx_block[lane]] = int'(lane_tx_data[lane][63:32]);
+            block_first_entry[tx_block[lane]] = tx_entry[lane];
           end
           word_block[int'(lane_tx_data[lane][63:32])] = tx_block[lane];
         end
@@ -358,12 +369,24 @@ module port_path_tb;
             errors++;
           end
           encode(tx_block_data[lane], tx_block_tag[lane]);
+
+          // With tag_errors, every other block has the tag of its first data entry turned
+          // into a control tag, one error in a tag byte that only the decoder can undo
+          first_data = -1;
+          if (tag_errors && tx_block[lane] % 2 == 0) begin
+            for (int e = 22; e >= 0; e--) begin
+              if (tx_block_tag[lane][e] == TAG_DATA) first_data = e;
+            end
+            if (first_data >= 0) tag_errors_sent++;
+          end
+
           for (int e = 0; e < 24; e++) begin
             item.skip = 1'b0;
             item.data = tx_block_data[lane][e];
             item.tag = tx_block_tag[lane][e];
             item.block = tx_block[lane];
             item.entry = e;
+            if (e == first_data) item.tag ^= 2'b11;
             if (error_every[lane] != 0 && tx_block[lane] % error_every[lane] == 0) begin
               // One byte error, or with double_errors the same value twice in codeword 0,
               // which leaves S0 zero and S1 not, so the block cannot be corrected
@@ -454,8 +477,11 @@ module port_path_tb;
     end
   endtask
 
-  // Port source: numbered words, offered at random
+  // Port source: numbered words, offered at random. With late_entry set, words are offered
+  // only while lane A is between that entry and entry 20 of its block, so that each block's
+  // first word comes late and no word spills into the next block.
   int offer_percent = 0;
+  int late_entry = 0;
   bit tx_taken = 0;
 
   always @(posedge clk) tx_taken <= tx_valid && tx_ready;
@@ -467,6 +493,11 @@ module port_path_tb;
     end
     tx_data = {send_sequence, ~send_sequence};
     tx_valid = link_up && ($urandom_range(0, 99) < offer_percent);
+    if (late_entry != 0) begin
+      int position;
+      position = tx_entry[(single_lane && upper_lane) ? 1 : 0];
+      tx_valid = tx_valid && position >= late_entry && position <= 20;
+    end
   endtask
 
   // Port sink: every word in order; a lossy run allows whole missing blocks
@@ -505,6 +536,9 @@ module port_path_tb;
         latency = cycle - block_complete_cycle[word_block[int'(rx_data[63:32])]];
         if (latency < latency_min) latency_min = latency;
         if (latency > latency_max) latency_max = latency;
+        if (late_entry != 0 && block_first_entry[word_block[int'(rx_data[63:32])]] >= late_entry) begin
+          late_blocks++;
+        end
       end
     end
   end
@@ -557,7 +591,10 @@ module port_path_tb;
     underruns = 0;
     latency_min = 1000000;
     latency_max = 0;
+    late_blocks = 0;
+    tag_errors_sent = 0;
     block_first_word.delete();
+    block_first_entry.delete();
     block_complete_cycle.delete();
     word_block.delete();
     lane_in_data[0] = !single_lane || !upper_lane;
@@ -582,6 +619,10 @@ module port_path_tb;
       $display("port_path_tb: %s: latency from the block's last entry to its first word %0d to %0d cycles",
                name, latency_min, latency_max);
     end
+    if (late_entry != 0) begin
+      $display("port_path_tb: %s: %0d blocks measured with the first word from entry %0d, %0d tag errors",
+               name, late_blocks, late_entry, tag_errors_sent);
+    end
     if (words_received + words_skipped != words_sent) begin
       $display("ERROR: %s: %0d words sent, %0d received and %0d skipped", name, words_sent,
                words_received, words_skipped);
@@ -593,6 +634,27 @@ module port_path_tb;
     end
     if (underruns != 0) begin
       $display("ERROR: %s: %0d transmit FIFO underruns", name, underruns);
+      errors++;
+    end
+  endtask
+
+  // Blocks whose first word comes late, with a tag-byte error on that word's entry: the
+  // latency must stay that of a block that starts with payload, and no word may be lost
+  task automatic run_late(input string name, input int from_entry);
+    run_offer = 100;
+    run_ready = 100;
+    late_entry = from_entry;
+    tag_errors = 1'b1;
+    run(name, 8000, -1, 0);
+    late_entry = 0;
+    tag_errors = 1'b0;
+    if (late_blocks < 20 || tag_errors_sent < 20) begin
+      $display("ERROR: %s: only %0d late blocks and %0d tag errors", name, late_blocks, tag_errors_sent);
+      errors++;
+    end
+    if (latency_max > slot_zero_latency) begin
+      $display("ERROR: %s: latency %0d cycles, %0d when the block starts with payload", name,
+               latency_max, slot_zero_latency);
       errors++;
     end
   endtask
@@ -619,6 +681,7 @@ module port_path_tb;
     // Full load, no skew: throughput against the line's payload capacity. The bench's
     // SKIP ordered set takes one entry slot, so 16 block pairs of 47 words take 385 slots.
     run("bonded, full load", 12000, -1, 0);
+    slot_zero_latency = latency_max;
     rate_words = window_words * 1000 / (12000 - WARM_UP);
     rate_capacity = 47 * 16 * 1000 * 2 / (7 * (16 * 24 + 1));
     $display("port_path_tb: %0d words in 1000 cycles, capacity %0d", rate_words, rate_capacity);
@@ -666,15 +729,26 @@ module port_path_tb;
     double_errors = 1'b0;
     lossy = 1'b0;
 
+    // Leading idle entries on a bonded port, lanes crossed and straight
+    skew = '{0, 0};
+    crossed = 1'b1;
+    reversed = 1'b1;
+    run_late("bonded, lanes reversed, first words from entry 12", 12);
+    crossed = 1'b0;
+    reversed = 1'b0;
+    run_late("bonded, first words from entry 18", 18);
+
     // Single lane, lower and upper
     skew = '{0, 0};
     single_lane = 1'b1;
     upper_lane = 1'b0;
     run("single lower lane", 8000, -1, 0);
+    run_late("single lower lane, first words from entry 12", 12);
     upper_lane = 1'b1;
     run_offer = 60;
     run_ready = 70;
     run("single upper lane", 8000, -1, 0);
+    run_late("single upper lane, first words from entry 18", 18);
     single_lane = 1'b0;
     upper_lane = 1'b0;
 
