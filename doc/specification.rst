@@ -296,7 +296,10 @@ locations and values when the block ends. Each lane keeps a queue of three decod
 (locations, values and the block's start address) indexed by block number. A port reads
 block *k* of both lanes together only when both are complete, corrects each entry on read,
 and ``port_merge`` drops control entries and packs the payload onto ``portN_rx_*`` in slot
-order. When a lane's SRAM cannot take another entry, the top drops that lane's
+order. Each decode result carries a mask of the block's payload entries, taken from the
+tags after correction, and the merge jumps straight to the next entry pair that holds
+payload, so idle slots are never read and a block's first word leaves at the same time
+wherever it sits. When a lane's SRAM cannot take another entry, the top drops that lane's
 ``core_rx_ready`` and the elastic buffer holds entries.
 
 A short block, an uncorrectable block or an elastic-buffer overflow makes the port drop
@@ -345,10 +348,12 @@ Path       Stages                                     Bound
 Receive    5 lane cycles (input, two aligner          6 lane and 16 core cycles, 24.656 ns
            stages, descrambler, buffer write), 2 or   at Gen 3 and 34.256 ns at Gen 2
            3 core cycles of pointer synchronization,
-           the buffer read, and 7 core cycles in the
-           top (input, SRAM write and final
-           syndromes, log lookup, error location,
-           SRAM read, correction and packing, port
+           the buffer read, and 9 core cycles in the
+           top (input, SRAM write and syndromes,
+           log lookup, error location and payload
+           mask, block pair at the queue heads,
+           search for the first payload pair, SRAM
+           read, correction and packing, port
            register)
 Transmit   4 core cycles (input, striping, encoder,   8 core and 8 lane cycles, 20.328 ns
            FIFO write), the residence at the fill     at Gen 3 and 33.128 ns at Gen 2
