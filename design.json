@@ -74,7 +74,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": null,
+  "model": "model/brubru_model.py",
   "platform": "asap7",
   "flow": {"config": "Makefile", "sdc": ["constraints/brubru_ll.func.sdc"]},
   "macros": ["fakeregfile_64x64", "brubru_lane"],

@@ -66,7 +66,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": null,
+  "model": "model/brubru_model.py",
   "platform": "asap7",
   "flow": {"config": "Makefile", "sdc": ["constraints/brubru_lane.func.sdc"]},
   "macros": [],
