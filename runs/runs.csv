@@ -10,3 +10,6 @@ lane_place_depth24,brubru_lane,detailed placement,8f40ec3,13733,2719,0.68,96.6,2
 lane_place_no_gpl_repair,brubru_lane,detailed placement,8f40ec3,13330,2697,0.68,85.0,225.8,0.0,18.4,0.097,not routed,lane_placement.rst
 top_place,brubru_ll,detailed placement,f8e5bf4,25759,4062,0.32,51.8,686.4,0.0,43.6,0.098,not routed,top_placement.rst
 lane_place_tx_fill,brubru_lane,detailed placement,f8e5bf4,13386,2702,0.68,53.3,204.9,0.0,18.5,0.094,not routed,lane_placement.rst
+lane_groute_first,brubru_lane,global routing (rejected),f4aa3a8,,,0.70,-63.3,121.0,-4749.2,13.8,291 edges,not routed,lane_routing.rst
+lane_signoff_first,brubru_lane,sign-off (whole),c340cd2,16524,2970,0.75,50.5,151.9,0.0,13.4,0,0,lane_signoff.rst
+lane_signoff_second,brubru_lane,sign-off (whole),6bc674c,15723,2910,0.74,83.9,174.9,0.0,11.6,0,0,lane_signoff.rst
