@@ -374,7 +374,7 @@ module brubru_tb;
   // A word on portP_rx_data
   function automatic void rx_word(int p, bit [63:0] word, realtime appeared);
     link_partner far_end = partner[p];
-    longint seq = longint'(word[31:0]);
+    longint seq = payload_seq(word);
     longint serial;
 
     if (word != payload_word(p, 0, seq) || seq >= far_end.next_seq || seq < far_end.sent_base) begin
@@ -411,7 +411,7 @@ module brubru_tb;
 
   // A word that the far end took from the DUT's lanes
   function automatic void tx_word(int p, bit [63:0] word, realtime first_bit);
-    longint seq = longint'(word[31:0]);
+    longint seq = payload_seq(word);
     realtime latency;
 
     if (word != payload_word(p, 1, seq)) begin
@@ -923,9 +923,20 @@ module brubru_tb;
     line[1].header_spacing = 16;
     line[1].header_one_kind = 1;
     line[1].header_kind = LINE_TRAIN;
+
+    // Two bad bytes in every SYNC, a different pair on each lane, and SLOS2 lost on lane 0, which must then count TS1
+    line[0].set_damage[SET_SYNC] = 8'b0100_0010;
+    line[1].set_damage[SET_SYNC] = 8'b0000_1001;
+    line[2].set_damage[SET_SYNC] = 8'b1001_0000;
+    line[3].set_damage[SET_SYNC] = 8'b0010_0100;
+    line[0].set_damage[SET_SLOS2] = 8'b0010_1001;
     setup_lanes(skew, lower_late, 0);
     reset_all();
     bring_up(4'hF, 0, 2'b11);
+    for (int n = 0; n < 4; n++) begin
+      if (line[n].sets_damaged == 0) fail($sformatf("no training block was damaged on lane %0d", n));
+      line[n].set_damage.delete();
+    end
     for (int p = 0; p < 2; p++) port_rx_ready[p] <= 1;
     sources(SOURCE_FULL, 100);
     wait_ns(300);
@@ -1185,11 +1196,14 @@ module brubru_tb;
     drain(3000);
   endtask
 
-  // Hold portP_rx_ready low for a number of cycles
+  // Hold portP_rx_ready low for a number of cycles. Ready changes a quarter period after the
+  // edge, because the simulator may let the bus monitor see a change made at the edge while
+  // the DUT still samples the old value.
   task automatic stall(int p, int cycles);
-    @(posedge core_clk) port_rx_ready[p] <= 0;
+    @(posedge core_clk);
+    #(core_period / 4) port_rx_ready[p] = 0;
     repeat (cycles) @(posedge core_clk);
-    port_rx_ready[p] <= 1;
+    #(core_period / 4) port_rx_ready[p] = 1;
   endtask
 
   task automatic run_stall();

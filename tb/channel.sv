@@ -32,11 +32,15 @@ package channel_model;
     int seed_bit;
     byte_fault_t byte_faults[$];
 
+    // Bytes to invert in every training block of a set, by set kind
+    bit [7:0] set_damage[int];
+
     // What was applied
     int headers_corrupted;
     int skips_added;
     int skips_dropped;
     int seeds_corrupted;
+    int sets_damaged;
     int codeword_bytes[longint];
     bit codeword_touched[longint];
 
@@ -126,6 +130,19 @@ package channel_model;
         seeds_corrupted++;
         bits[first] = ~bits[first];
         if (gen3) bits[second] = ~bits[second];
+      end
+
+      // Damage chosen bytes of both entries of a training block
+      if (info.kind == LINE_TRAIN) begin
+        int kind = int'(recognize(unpack_entry(bits, 0, gen3).data));
+        if (set_damage.exists(kind)) begin
+          for (int index = 0; index < per_block; index++) begin
+            for (int k = 0; k < 8; k++) begin
+              if (set_damage[kind][k]) bits[data_offset(index, gen3) + 8 * k +: 8] = ~bits[data_offset(index, gen3) + 8 * k +: 8];
+            end
+          end
+          sets_damaged++;
+        end
       end
 
       // Flip chosen data bytes of FEC entries

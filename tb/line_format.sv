@@ -218,13 +218,23 @@ package line_format;
     return index == 0 ? 4 : 68;
   endfunction
 
-  // Payload word with its own check half
+  // Payload word with its own check half. The sequence number is masked by the check half,
+  // so that every data bit of an entry toggles and not only the low bits of a count.
+  function automatic bit [31:0] payload_mask(bit [31:0] check);
+    return {check[12:0], check[31:13]} ^ 32'h6D2B_79F5;
+  endfunction
+
   function automatic bit [63:0] payload_word(int port, bit from_dut, longint seq);
     bit [31:0] check = {seq[31:0]} ^ {port[1:0], from_dut, 29'h0A5C3E1};
     check = check ^ (check << 13);
     check = check ^ (check >> 17);
     check = check ^ (check << 5);
-    return {check, seq[31:0]};
+    return {check, seq[31:0] ^ payload_mask(check)};
+  endfunction
+
+  // Sequence number of a payload word
+  function automatic longint payload_seq(bit [63:0] word);
+    return longint'(word[31:0] ^ payload_mask(word[63:32]));
   endfunction
 
 endpackage

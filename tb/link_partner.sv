@@ -88,6 +88,7 @@ package link_partner_model;
     int      count_ts[2];
     int      count_ts2[2];
     int      partner_lane[2];
+    int      sync_gap[2];
     bit      framed[2];
     bit [22:0] rx_lfsr[2];
     int      rx_entry[2];
@@ -112,6 +113,7 @@ package link_partner_model;
       if (random_state == 0) random_state = 1;
       for (int i = 0; i < 2; i++) begin
         partner_lane[i] = -1;
+        sync_gap[i] = -1;
         rx_current[i] = new();
         history_base[i] = -264;
       end
@@ -397,6 +399,7 @@ package link_partner_model;
     function void drop_lock(int phys);
       locked[phys] = 0;
       framed[phys] = 0;
+      sync_gap[phys] = -1;
       count_train[phys] = 0;
       count_ts[phys] = 0;
       count_ts2[phys] = 0;
@@ -423,6 +426,7 @@ package link_partner_model;
           if (recognize(entry.data) == SET_SYNC || recognize(~entry.data) == SET_SYNC) begin
             drop_lock(phys);
             locked[phys] = 1;
+            sync_gap[phys] = 0;
             inverted[phys] = recognize(entry.data) != SET_SYNC;
             block_start[phys] = first + j + length;
             return;
@@ -541,6 +545,18 @@ package link_partner_model;
         if (training_step(kind) > training_step_of_state() + 1) begin
           fail($sformatf("lane %0d received %s while in %s", phys, kind.name(), state.name()));
         end
+
+        // Each SYNC is followed by exactly three blocks of the state's set
+        if (kind == SET_SYNC) begin
+          if (sync_gap[phys] >= 0 && sync_gap[phys] != 3) fail($sformatf("lane %0d sent %0d training blocks between two SYNCs", phys, sync_gap[phys]));
+          sync_gap[phys] = 0;
+        end else if (kind inside {SET_SLOS1, SET_SLOS2, SET_TS1, SET_TS2}) begin
+          if (sync_gap[phys] >= 0) sync_gap[phys]++;
+          if (sync_gap[phys] > 3) fail($sformatf("lane %0d sent %0d training blocks after a SYNC", phys, sync_gap[phys]));
+        end else begin
+          sync_gap[phys] = -1;
+        end
+
         if (kind == SET_SLOS2 || kind == SET_TS1 || kind == SET_TS2) count_train[phys]++;
         if (kind == SET_TS1 || kind == SET_TS2) begin
           count_ts[phys]++;
