@@ -4,8 +4,8 @@ CI_OUT  ?= $(BUILD)/ci
 CI_JOBS ?= 3
 CI_PARALLEL ?= 3
 
-# Add mutants from the first landing whose bench passes every run
-CI_FUNCTION ?= lock,design,bench
+# Mutants joined once the bench passed every run; coverage joins at RTL freeze
+CI_FUNCTION ?= lock,design,bench,mutants
 
 .PHONY: ci ci-function-lane ci-function-top ci-layout ci-early ci-floorplan ci-floorplan-cases
 
@@ -15,13 +15,13 @@ ci:
 	$(MAKE) --no-print-directory -k -j $(CI_PARALLEL) --output-sync=recurse ci-function-lane ci-function-top ci-layout ci-floorplan-cases
 	@echo "ci: passed"
 
-# Lock, design description and bench at each level
+# Lock, design description, bench and mutants at each level
 ci-function-lane:
-	@echo "ci: lock, design and bench of the partition"
+	@echo "ci: $(CI_FUNCTION) of the partition"
 	signoff run signoff/brubru_lane.toml --only $(CI_FUNCTION) -j $(CI_JOBS) --out $(CI_OUT)/brubru_lane.function
 
 ci-function-top:
-	@echo "ci: lock, design and bench of the top"
+	@echo "ci: $(CI_FUNCTION) of the top"
 	signoff run signoff/brubru_ll.toml --only $(CI_FUNCTION) -j $(CI_JOBS) --out $(CI_OUT)/brubru_ll.function
 
 # The partition through global placement and its equivalence, then constraints and floorplan on that layout
