@@ -26,16 +26,19 @@ set_timing_derate -late 1.05
 # Port budgets, from the mean clock arrival at the port registers
 source /opt/signoff/sdc.tcl
 
+# PHY receive, west edge
 set rx_inputs [get_ports {phy_rx_data[*] phy_rx_valid}]
 set rx_outside [at_mean_arrival rx_clk]
 set_input_delay {*}$rx_outside -max 700 $rx_inputs
 set_input_delay {*}$rx_outside -min 0 $rx_inputs
 
+# PHY transmit, west edge
 set tx_outputs [get_ports {phy_tx_data[*] phy_tx_idle phy_rate}]
 set tx_outside [at_mean_arrival tx_clk]
 set_output_delay {*}$tx_outside -max 700 $tx_outputs
 set_output_delay {*}$tx_outside -min 0 $tx_outputs
 
+# Core side, east edge
 set core_inputs [get_ports {core_rx_ready core_tx_data[*] core_tx_tag[*] core_tx_valid core_tx_block_start core_ctl_*}]
 set core_outputs [get_ports {core_rx_data[*] core_rx_tag[*] core_rx_valid core_rx_block_start core_rx_after_skip core_tx_ready core_sts_*}]
 set core_outside [at_mean_arrival core_clk]
