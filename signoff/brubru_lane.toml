@@ -96,3 +96,14 @@ scheme = "reset"
 from = ["core_rst_n", "rx_rst_n", "tx_rst_n"]
 modes = ["func"]
 reason = "each reset is synchronized into every domain that it resets"
+
+# Coverage exclusions
+[[coverage.exclude]]
+module = "lane_init_fsm"
+text = ["default: begin"]
+reason = "the state register is reset to IDLE and loaded only with the nine codes of its type, so no other code reaches the default item"
+
+[[coverage.exclude]]
+module = "lane_rx_aligner"
+text = ["default: begin"]
+reason = "the lock state is reset to SEARCH and loaded only with SEARCH, HEADER_LOCK or LOCKED, so its fourth code never occurs"
