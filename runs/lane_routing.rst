@@ -99,6 +99,17 @@ functional constraints cut. From the clock tree on, the stages now read the shif
 constraints as a second mode with a slow and a fast scene. Hold repair after the tree then
 added 1,841 buffers where it had added 440, and every scene meets hold with the margin.
 
+Judging the global route
+------------------------
+
+``route_global.tcl`` saves the database as ``groute_rejected`` and stops the flow when any
+gcell edge overflows or a clock misses setup by more than 5% of its period, so that
+detailed routing starts only from a route that can close. On the partition's tree with
+signals and clocks held to M2 and M3, a bad input made for the purpose, it stopped::
+
+  Error: route_global.tcl, 49 global route rejected: 3138 gcell edges overflow; core_clk
+  setup WNS -272.1 ps, beyond -47.1 ps; tx_clk setup WNS -168.7 ps, beyond -80.0 ps
+
 What is not checked here
 ------------------------
 

@@ -13,3 +13,5 @@ lane_place_tx_fill,brubru_lane,detailed placement,f8e5bf4,13386,2702,0.68,53.3,2
 lane_groute_first,brubru_lane,global routing (rejected),f4aa3a8,,,0.70,-63.3,121.0,-4749.2,13.8,291 edges,not routed,lane_routing.rst
 lane_signoff_first,brubru_lane,sign-off (whole),c340cd2,16524,2970,0.75,50.5,151.9,0.0,13.4,0,0,lane_signoff.rst
 lane_signoff_second,brubru_lane,sign-off (whole),6bc674c,15723,2910,0.74,83.9,174.9,0.0,11.6,0,0,lane_signoff.rst
+top_global_merge,brubru_ll,global placement (stopped),93ccec7,,,,,,,,,not routed,top_scan_chains.rst
+top_fill_merge_15_chains,brubru_ll,fill (15 top chains in a package copy),93ccec7,,,0.73,14.7,480.5,0.0,11.8,0,0,top_scan_chains.rst
