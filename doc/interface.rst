@@ -44,8 +44,8 @@ Port                      Dir    Width  Clock        Use
 ``reg_rdata``             out    32     ``cfg_clk``  read data, valid with ack
 ``scan_en``               in     1                   scan shift enable, 0 in function
 ``test_mode``             in     1                   reset bypass, 0 in function
-``scan_in``               in     70     scan clock   one bit per chain
-``scan_out``              out    70     scan clock   one bit per chain, low in the RTL
+``scan_in``               in     72     scan clock   one bit per chain
+``scan_out``              out    72     scan clock   one bit per chain, low in the RTL
 ========================  =====  =====  ===========  ===================================
 
 Port buses

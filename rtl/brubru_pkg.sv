@@ -5,7 +5,7 @@ package brubru_pkg;
   // Buffer depth and scan
   localparam int FIFO_DEPTH        = 24;
   localparam int LANE_SCAN_CHAINS  = 14;
-  localparam int TOP_SCAN_CHAINS   = 14;
+  localparam int TOP_SCAN_CHAINS   = 16;
   localparam int SCAN_CHAINS       = 4 * LANE_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
   // Entry tags
