@@ -1,7 +1,7 @@
 # Continuous integration
 
 CI_OUT  ?= $(BUILD)/ci
-CI_JOBS ?= 3
+CI_JOBS ?= 4
 CI_PARALLEL ?= 3
 
 # Mutants joined once the bench passed every run; coverage joins at RTL freeze
