@@ -196,7 +196,7 @@ $(foreach level,$(LEVELS),$(foreach stage,$(STAGES), \
 	$(eval .PHONY: $(level)-$(stage)) \
 	$(eval $(level)-$(stage): $(BUILD)/$(level)/$(if $(filter synth,$(stage)),synth.v,$(stage).odb))))
 
-flow: brubru_lane-final brubru_ll-final
+flow: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds)
 
 # Pictures of the placed and routed levels, drawn by OpenROAD from the DEF (the router draws none)
 IMAGE_DIR ?= doc/layout
