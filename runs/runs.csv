@@ -14,4 +14,8 @@ lane_groute_first,brubru_lane,global routing (rejected),f4aa3a8,,,0.70,-63.3,121
 lane_signoff_first,brubru_lane,sign-off (whole),c340cd2,16524,2970,0.75,50.5,151.9,0.0,13.4,0,0,lane_signoff.rst
 lane_signoff_second,brubru_lane,sign-off (whole),6bc674c,15723,2910,0.74,83.9,174.9,0.0,11.6,0,0,lane_signoff.rst
 top_global_merge,brubru_ll,global placement (stopped),93ccec7,,,,,,,,,not routed,top_scan_chains.rst
-top_fill_merge_15_chains,brubru_ll,fill (15 top chains in a package copy),93ccec7,,,0.73,14.7,480.5,0.0,11.8,0,0,top_scan_chains.rst
+top_fill_merge_15_chains,brubru_ll,fill (15 top chains in a package copy),93ccec7,34519,4904,0.36,14.7,480.5,0.0,11.8,0,0,top_scan_chains.rst
+top_route_pin_access,brubru_ll,detailed routing (stopped),c340cd2,,,,,,,,0,no access to 1872 block pins,top_routing.rst
+top_route_strap_spacing,brubru_ll,fill,c340cd2,,,,0.6,510.0,0.0,-74.0,0,17,top_routing.rst
+top_routed_first,brubru_ll,fill,e79aae2,31424,4389,0.34,49.7,449.1,0.0,12.5,0,0,top_routing.rst
+top_routed_16_chains,brubru_ll,fill,b62083c,34719,4918,0.36,41.0,462.6,0.0,12.4,0,0,top_routing.rst
