@@ -22,6 +22,11 @@ module brubru_tb;
   // Lane states as LANE_STATUS reports them
   localparam bit [2:0] CODE_DATA = 3'b111;
 
+  // Training timers in core cycles
+  localparam int WARM_RESET_CYCLES     = 16384;
+  localparam int TIME_OUT_CYCLES       = 262144;
+  localparam int TIME_OUT_SHORT_CYCLES = 8192;
+
   // Run settings
   string   test = "workload";
   int      seed = 1;
@@ -224,6 +229,10 @@ module brubru_tb;
   real    rx_ppm [2];
   real    tx_ppm [2];
 
+  // First change of electrical idle on each lane since the test cleared them
+  realtime send_start [4];
+  realtime send_stop [4];
+
   for (genvar n = 0; n < 4; n++) begin : g_lane
     always @(posedge rx_line_clk[n]) begin
       bit [131:0] bits;
@@ -248,9 +257,19 @@ module brubru_tb;
     end
 
     always @(posedge tx_clk[n]) begin
+      bit saw_ts;
+
       if (judge && phy_tx_idle[n] === 1'b0 && $isunknown(phy_tx_data[n])) fail($sformatf("phy_tx_data%0d is unknown while the lane sends", n));
+      if (judge && phy_tx_idle[n] === 1'b0 && send_start[n] < 0) send_start[n] = $realtime;
+      if (judge && phy_tx_idle[n] === 1'b1 && send_start[n] >= 0 && send_stop[n] < 0) send_stop[n] = $realtime;
+
+      // A lane may send TS1 only once it has received 8 countable training blocks since the line was idle
       if (partner[n/2] != null) begin
+        saw_ts = partner[n/2].count_ts[n % 2] > 0;
         partner[n/2].receive_word(n % 2, phy_tx_data[n], phy_tx_idle[n] !== 1'b0, tx_last_edge[n]);
+        if (!saw_ts && partner[n/2].count_ts[n % 2] > 0 && line[n].train_delivered < 8) begin
+          fail($sformatf("lane %0d sent TS1 after receiving only %0d SLOS2, TS1 or TS2 blocks", n, line[n].train_delivered));
+        end
       end
       tx_last_edge[n] = $realtime;
       tx_cycles[n]++;
@@ -658,8 +677,10 @@ module brubru_tb;
     end
   endtask
 
+  bit short_timers = 1;
+
   task automatic configure(bit [3:0] lanes, bit [31:0] port_control);
-    lane_control = {28'b0, lanes} | SHORT_TIMERS | (gen3 ? RATE_GEN3 : 0);
+    lane_control = {28'b0, lanes} | (short_timers ? SHORT_TIMERS : 0) | (gen3 ? RATE_GEN3 : 0);
     reg_write_value(REG_PORT_CONTROL, port_control);
     reg_write_value(REG_LANE_CONTROL, lane_control);
   endtask
@@ -705,11 +726,11 @@ module brubru_tb;
   bit   lower_late [2] = '{0, 0};
 
   // Both ends start from IDLE with electrical idle on the line
-  task automatic bring_up(bit [3:0] lanes, bit [31:0] port_control, bit [1:0] ports);
+  task automatic bring_up(bit [3:0] lanes, bit [31:0] port_control, bit [1:0] ports, realtime limit = 20000);
     for (int p = 0; p < 2; p++) partner[p].enabled = 0;
     configure(lanes, port_control);
     for (int p = 0; p < 2; p++) partner[p].enabled = ports[p];
-    wait_links(ports, 20000);
+    wait_links(ports, limit);
     note($sformatf("links up, far end retrains %0d %0d", partner[0].retrains, partner[1].retrains));
   endtask
 
@@ -1016,12 +1037,55 @@ module brubru_tb;
     note($sformatf("garbled words while lock was lost: %0d and %0d", garbled[0], garbled[1]));
   endtask
 
+  // Freeze the far end of port 0 in SLOS2, at first with bytes 0, 1 and 7 of every SLOS2 damaged on lane 1.
+  // Lane 0 goes on to TS1 and lane 1 follows later, so lane 0 is the first to reach the time-out.
+  task automatic check_time_out();
+    realtime time_out = TIME_OUT_SHORT_CYCLES * core_period;
+    realtime start;
+    realtime sent_for;
+    bit [31:0] count;
+
+    note("far end of port 0 frozen in SLOS2");
+    for (int n = 0; n < 2; n++) begin
+      send_start[n] = -1;
+      send_stop[n] = -1;
+    end
+    partner[0].freeze = 1;
+    partner[0].freeze_state = STATE_SLOS2;
+    line[1].set_damage[SET_SLOS2] = 8'b1000_0011;
+    partner[0].enabled = 1;
+    configure(4'b0011, 0);
+
+    // Lift the damage once lane 1 has had a good while to count the damaged blocks
+    start = $realtime;
+    while (partner[0].state != STATE_SLOS2 && $realtime - start < 3000) @(posedge core_clk);
+    wait_ns(1000);
+    if (line[1].sets_damaged == 0) fail("no SLOS2 block was damaged on lane 1");
+    line[1].set_damage.delete();
+
+    // Wait for both lanes to give up and return to electrical idle
+    start = $realtime;
+    while ((send_stop[0] < 0 || send_stop[1] < 0) && $realtime - start < time_out + 3000) @(posedge core_clk);
+    for (int n = 0; n < 2; n++) begin
+      if (send_stop[n] < 0) fail($sformatf("lane %0d still sends with its far end frozen in SLOS2", n));
+    end
+    sent_for = send_stop[0] - send_start[0];
+    note($sformatf("lane 0 sent for %0.1f ns before it timed out", sent_for));
+    if (send_stop[0] >= 0 && (sent_for < time_out || sent_for > time_out + 1000)) begin
+      fail($sformatf("lane 0 sent for %0.1f ns with its far end frozen, training time-out %0.1f ns", sent_for, time_out));
+    end
+    reg_read(REG_RETRAINS, count);
+    if (count == 0) fail("RETRAINS0 did not count the time-out");
+    partner[0].freeze = 0;
+  endtask
+
   task automatic run_fec();
     longint base [2];
     int planned [4] = '{0, 0, 0, 0};
 
     setup_lanes(no_skew, lower_late, 0);
     reset_all();
+    check_time_out();
     bring_up(4'hF, 0, 2'b11);
     for (int p = 0; p < 2; p++) port_rx_ready[p] <= 1;
     sources(SOURCE_FULL, 100);
@@ -1152,6 +1216,8 @@ module brubru_tb;
     bit [31:0] value;
     bit error;
     int epochs [2];
+    realtime released;
+    realtime warm_ns = WARM_RESET_CYCLES * core_period;
 
     setup_lanes(no_skew, lower_late, 0);
     reset_all();
@@ -1185,13 +1251,28 @@ module brubru_tb;
     end
     repeat (200) @(posedge core_clk);
     core_rst_n <= 1;
+    released = $realtime;
+    for (int n = 0; n < 4; n++) send_start[n] = -1;
     reg_access(0, REG_LANE_CONTROL, 0, value, error);
     if (error ? value != 0 : value != 32'h0000_0100) fail($sformatf("LANE_CONTROL reads %h (error %0d) in the first access after core_rst_n", value, error));
     expect_reg(REG_LANE_CONTROL, 32'hFFFF_FFFF, 32'h0000_0100, "LANE_CONTROL is back at its reset value");
     check_clean_status("counters after core reset");
 
-    // Train again from reset values
-    bring_up(4'hF, 0, 2'b11);
+    // Train again from reset values with normal timers at both ends, and time IDLE from the reset
+    note("training with normal timers");
+    short_timers = 0;
+    for (int p = 0; p < 2; p++) begin
+      partner[p].warm_ns = warm_ns;
+      partner[p].timeout_ns = TIME_OUT_CYCLES * core_period;
+    end
+    bring_up(4'hF, 0, 2'b11, warm_ns + 20000);
+    for (int n = 0; n < 4; n++) begin
+      realtime idle_time = send_start[n] - released;
+      note($sformatf("lane %0d left IDLE %0.1f ns after core_rst_n", n, idle_time));
+      if (send_start[n] < 0 || idle_time < warm_ns || idle_time > warm_ns + 300) begin
+        fail($sformatf("lane %0d left IDLE %0.1f ns after core_rst_n, warm-reset time %0.1f ns", n, idle_time, warm_ns));
+      end
+    end
     wait_ns(1500);
     drain(3000);
   endtask
@@ -1428,6 +1509,7 @@ module brubru_tb;
 
   task automatic run_lanes();
     bit [31:0] value;
+    longint moved [2][2];
 
     // Port 0 on its lower lane alone, port 1 on its upper lane alone
     note("single-lane ports");
@@ -1443,6 +1525,35 @@ module brubru_tb;
     wait_ns(3000);
     drain(3000);
     expect_reg(REG_PORT_STATUS, 32'h33, 32'h03, "single-lane links up");
+
+    // Port 0 on its upper lane alone, port 1 on its lower lane alone
+    note("single-lane ports on the other lanes");
+    reg_write_value(REG_LANE_CONTROL, lane_control & ~32'hF);
+    for (int p = 0; p < 2; p++) begin
+      partner[p].enabled = 0;
+      wait_link_down(p, 2000);
+    end
+    wait_ns(500);
+    partner[0].single_phys = 1;
+    partner[1].single_phys = 0;
+    bring_up(4'b0110, 32'h0000_0013, 2'b11);
+    for (int p = 0; p < 2; p++) begin
+      moved[p][0] = rx_words[p];
+      moved[p][1] = tx_words[p];
+    end
+    sources(SOURCE_FULL, 100);
+    wait_ns(1500);
+    drain(3000);
+    expect_reg(REG_PORT_STATUS, 32'h33, 32'h03, "single-lane links up on the other lanes");
+
+    // Each port must have carried payload both ways on its one lane
+    for (int p = 0; p < 2; p++) begin
+      moved[p][0] = rx_words[p] - moved[p][0];
+      moved[p][1] = tx_words[p] - moved[p][1];
+      if (moved[p][0] < 100 || moved[p][1] < 100) begin
+        fail($sformatf("port %0d on one lane moved %0d words in and %0d out", p, moved[p][0], moved[p][1]));
+      end
+    end
 
     // Both ports bonded again, port 0 with its lanes crossed at the far end
     note("lane reversal on port 0");
@@ -1503,6 +1614,8 @@ module brubru_tb;
       rx_running[n] = 1;
       rx_period[n] = 1.6;
       tx_period[n] = 1.6;
+      send_start[n] = -1;
+      send_stop[n] = -1;
       rx_phase[n] = random_below(1600) / 1000.0;
       tx_phase[n] = random_below(1600) / 1000.0;
       phy_rx_data[n] = 0;

@@ -41,6 +41,7 @@ package channel_model;
     int skips_dropped;
     int seeds_corrupted;
     int sets_damaged;
+    int train_delivered;
     int codeword_bytes[longint];
     bit codeword_touched[longint];
 
@@ -57,6 +58,9 @@ package channel_model;
     longint mark_serial[$];
     longint seen_serial[$];
     realtime seen_time[$];
+
+    // Last bits of training blocks that a receiver can count, after damage
+    longint train_position[$];
 
     function new(bit gen3_rate);
       gen3 = gen3_rate;
@@ -108,6 +112,12 @@ package channel_model;
       if (info.kind == LINE_FEC) touch(info.serial, ((info.entry / 4) % 2), 96 + (info.entry / 8));
       headers_corrupted++;
       return bits;
+    endfunction
+
+    // SLOS2, TS1 and TS2 count towards training, and a header error doesn't hide them
+    function bit counted_set(bit [131:0] bits, int index);
+      set_kind_t kind = recognize(unpack_entry(bits, index, gen3).data);
+      return kind == SET_SLOS2 || kind == SET_TS1 || kind == SET_TS2;
     endfunction
 
     // Apply the block faults, then queue the block for the line
@@ -170,6 +180,7 @@ package channel_model;
       end
 
       write_bits(bits, info.bits, idle);
+      if (info.kind == LINE_TRAIN && (counted_set(bits, 0) || (gen3 && counted_set(bits, 1)))) train_position.push_back(written - 1);
 
       // Repeat a SKIP block
       if (info.kind == LINE_SKIP && skip_adds > 0) begin
@@ -213,6 +224,13 @@ package channel_model;
       idle = busy == 0;
       next_out += 32;
       sent += 32;
+
+      // Count the countable training blocks delivered since the line was last idle
+      if (idle) train_delivered = 0;
+      while (train_position.size() > 0 && train_position[0] < next_out) begin
+        if (!idle) train_delivered++;
+        void'(train_position.pop_front());
+      end
 
       while (mark_position.size() > 0 && mark_position[0] < next_out) begin
         seen_serial.push_back(mark_serial.pop_front());

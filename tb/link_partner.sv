@@ -25,6 +25,8 @@ package link_partner_model;
     realtime warm_ns = 241;
     realtime hold_ns = 964;
     realtime timeout_ns = 7710;
+    bit      freeze;
+    partner_state_t freeze_state;
     int      idle_words_to_drop = 4;
 
     // Payload source
@@ -169,6 +171,11 @@ package link_partner_model;
       return 0;
     endfunction
 
+    // A frozen state keeps sending its set whatever the DUT does, and never times out
+    function bit frozen();
+      return freeze && state == freeze_state;
+    endfunction
+
     function void enter(partner_state_t next);
       // A block cut short keeps its serial, so the next session starts a new one
       if (state == STATE_DATA && entry_position != 0) begin
@@ -204,13 +211,14 @@ package link_partner_model;
       if (state != STATE_IDLE) begin
         if (!enabled || retrain_request) begin
           enter(STATE_IDLE);
-        end else if (state != STATE_SLOS1 && lost_dut()) begin
+        end else if (!frozen() && state != STATE_SLOS1 && lost_dut()) begin
           enter(STATE_IDLE);
-        end else if (state != STATE_DATA && now - state_since > timeout_ns) begin
+        end else if (!frozen() && state != STATE_DATA && now - state_since > timeout_ns) begin
           enter(STATE_IDLE);
         end
       end
       retrain_request = 0;
+      if (frozen()) return;
 
       case (state)
         STATE_IDLE:  if (enabled && now - state_since >= warm_ns && all_used(5)) enter(STATE_SLOS1);
