@@ -86,3 +86,33 @@ Hold repair after the tree keeps a 15 ps margin in both modes, which added 1,841
 (5% of the cell area), most of them on ``SI`` pins. Flat timing reads hold inside the
 partition 4 to 6 ps worse than alone, so a margin of about 8 ps would do and is the first
 place to win area back.
+
+Third run: signed off
+---------------------
+
+The partition was signed off whole on the same layout (byte for byte the GDS and DEF of
+the rebuild from b62083c), with the bench of aff82b9, which catches the mutants that the
+second run missed. ``signoff run signoff/brubru_lane.toml -j 4 --record`` took 2,300 s::
+
+  PASS  mutants      2 of 2 items passed, 1940 s
+  SIGNOFF PASS brubru_lane: 26 passed; not applicable: frozen, macros, antenna, rebuilt,
+  levels, goals, faults, record
+
+===================  ===========  ==================================
+Figure               Third run    Limit
+===================  ===========  ==================================
+Setup slack, SS      +83.9 ps     0
+Hold slack           +11.6 ps     0
+Clock latency        134.6 ps     350 ps (lane), 250 ps (core share)
+Clock skew           68.6 ps      80 ps
+Static IR drop       0.19%        1.0%
+Power                3.70 mW
+Placed cells         15,723
+Utilization          73.7%
+Router violations    0            0
+===================  ===========  ==================================
+
+Mutants that survive, all below the bars: the reset value of the lane enable, a stuck seed
+disagreement flag that only two corrupted seeds in a row would show, the core reset's
+share of the receive reset (every flop it would clear is also cleared by the receive
+enable), a transmit underrun toggle that no run starves, and two redundant terms.

@@ -11,7 +11,7 @@ brubru_lane,exceptions,18
 brubru_lane,hold_slack_ns,0.011563
 brubru_lane,max_delays_ns,3.241
 brubru_lane,period_ns,0.941
-brubru_lane,power_mw,3.57093
+brubru_lane,power_mw,3.70409
 brubru_lane,setup_slack_ns,0.083945
 brubru_lane,synth_cells,12848
 brubru_lane,timed_endpoints,18792
