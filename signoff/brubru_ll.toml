@@ -118,3 +118,9 @@ reason = "the state register is reset to IDLE and loaded only with the nine code
 module = "lane_rx_aligner"
 text = ["default: begin"]
 reason = "the lock state is reset to SEARCH and loaded only with SEARCH, HEADER_LOCK or LOCKED, so its fourth code never occurs"
+
+# Register port bits that no register uses
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the register port takes word addresses, so byte address bits 1:0 are ignored, and no register field lies above bit 19, so write data bits 31:20 are ignored, as the interface specifies"
