@@ -9,7 +9,7 @@ STAGES    := synth floorplan power scan global place cts groute route eco final
 
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: all flow images handoff ci-flow ci-eqcheck FORCE
+.PHONY: all flow images handoff ci-flow ci-equivalence FORCE
 
 all: flow
 
@@ -223,7 +223,7 @@ ci-flow:
 	@$(call level_env,brubru_lane,$(CI_BUILD)) $(call run_pnr,flow/check_global.tcl,$(CI_LANE)/check.log); \
 	status=$$?; grep -h '^check:\|^  ' $(CI_LANE)/check.log; exit $$status
 
-ci-eqcheck:
+ci-equivalence:
 	$(MAKE) --no-print-directory BUILD=$(CI_BUILD) $(CI_LANE)/global.odb
 	@echo "netlist: brubru_lane global placement"
 	@STAGE=global $(call level_env,brubru_lane,$(CI_BUILD)) $(call run_pnr,flow/write_netlist.tcl,$(CI_LANE)/netlist.log)

@@ -27,7 +27,7 @@ ci-function-top:
 # The partition through global placement and its equivalence, then constraints and floorplan on that layout
 ci-layout:
 	$(MAKE) --no-print-directory ci-flow
-	$(MAKE) --no-print-directory ci-eqcheck
+	$(MAKE) --no-print-directory ci-equivalence
 	$(MAKE) --no-print-directory ci-early
 	$(MAKE) --no-print-directory ci-floorplan
 

@@ -21,7 +21,7 @@ flops and the rest its share of the read multiplexer and clock gating.
 
 The partition comes out well below its 20,000-cell estimate at every allowed depth.
 Depth 24 is the nearest, and 20,000 cells would need a depth of about 57, outside the
-range of 8 to 24. The choice of depth is left to the lead, so the RTL keeps 16.
+range of 8 to 24. The depth was then set to 24 (477674b).
 
 Synthesis reports, from ``build/brubru_lane/synth.log`` at depth 16::
 

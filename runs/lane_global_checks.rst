@@ -27,7 +27,7 @@ and a hold bound on the asynchronous inputs.
 
 Each check was also seen to fail once on a faulty input: an SDC with a query for a port
 that does not exist, a supply pin of one cell disconnected, and an SRAM of the top moved
-off the row grid by one database unit. ``make ci-eqcheck`` proves the partition's netlist
+off the row grid by one database unit. ``make ci-equivalence`` proves the partition's netlist
 after global placement equal to the RTL in about 20 seconds. With one AND2 of that
 netlist changed to an OR2 it ended INCONCLUSIVE (exit 2) when its budget ran out after
 11 minutes, which fails the target too, since only exit 0 passes.
