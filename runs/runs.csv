@@ -20,3 +20,4 @@ top_route_strap_spacing,brubru_ll,fill,c340cd2,,,,0.6,510.0,0.0,-74.0,0,17,top_r
 top_routed_first,brubru_ll,fill,e79aae2,31424,4389,0.34,49.7,449.1,0.0,12.5,0,0,top_routing.rst
 top_routed_16_chains,brubru_ll,fill,b62083c,34719,4918,0.36,41.0,462.6,0.0,12.4,0,0,top_routing.rst
 lane_signoff_third,brubru_lane,sign-off (whole; SIGNOFF PASS),b62083c,15723,2910,0.74,83.9,174.9,0.0,11.6,0,0,lane_signoff.rst
+top_signoff_16_chains,brubru_ll,sign-off (whole),b62083c,34719,4918,0.36,50.6,462.6,0.0,12.2,0,0,top_signoff.rst

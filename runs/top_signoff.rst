@@ -23,25 +23,56 @@ Its static drop was 1.41% on VDD and 1.83% on VSS, against 2.0%.
 Second run, top of b62083c
 --------------------------
 
-The rebuilt top has the idle-pair merge and 16 scan chains of its own. Its layout and
-timing checks, and ``rtl``, ``equiv`` and ``gatesim``, failed only on their stale pending
-rows, as in this excerpt::
+The rebuilt top has the idle-pair merge and 16 scan chains of its own. The run took
+3,982 s and ended::
 
-  FAIL  rtl          7 of 8 items passed, 1364 s
-          fail pending/*: nothing fails under the pending row brubru_ll:rtl: remove the row
+  SIGNOFF FAIL brubru_ll (not signed off): 10 passed; failed: gatesim, equiv, rtl,
+  placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics,
+  slack, clocks, electrical, record; open: mutants, structure, levels
 
-The check that fails on its own is ``structure``::
+Every failed check failed only on its stale pending row, as in this excerpt, and those
+rows have since been removed::
 
-  fail unread_input: 14 unread inputs not listed under [[allow]] what = "unread_input":
-  reg_addr[0], reg_addr[1], reg_wdata[20], reg_wdata[21], reg_wdata[22] and 9 more
+  FAIL  drc          3 of 4 items passed, 3728 s
+          fail pending/*: nothing fails under the pending row brubru_ll:drc: remove the row
+          note: the deck ran on 71 of the die's 352 windows; --seed draws others
+          note: 40716 markers lie in 15 rules that stock blocks break too, and are not judged
+
+The open checks are not the layout's:
+
+=========  ==========================================================================
+Check      Figure
+=========  ==========================================================================
+mutants    25 of 30 caught (83.3%, at least 85)
+structure  14 unread inputs not listed under ``[[allow]]`` (``reg_addr[0]``,
+           ``reg_addr[1]``, ``reg_wdata[20]`` to ``reg_wdata[31]``), listed since
+levels     no run of the partition had judged its GDS when the top read it, because
+           another whole run of the partition was going at the time
+=========  ==========================================================================
 
 ===================  ==========  ==========
 Figure               First run   Second run
 ===================  ==========  ==========
+Setup slack, SS                  +50.6 ps
+Hold slack, FF                   +12.2 ps
 Static IR drop VDD   1.41%       1.36%
 Static IR drop VSS   1.83%       1.78%
+Power                            23.7 mW
+DRC markers judged   not run     0
+Router violations    0           0
+Own cells                        34,719 (4,918 um2)
 ===================  ==========  ==========
 
-VSS drops more than VDD because it has 12 bumps to VDD's 20 in this checkerboard. Both
-are within the top's 2.0%, and 0.18% inside the partition brings the total to under 2.0%
-of the 3% allowed.
+VSS drops more than VDD because it has 12 bumps to VDD's 20 in this checkerboard. The
+second run found no report of the partition's own run, which was being rewritten, so it
+counted each partition with its Liberty's power alone. The first run counted each with
+the 3.571 mW of its own run, so its drop of 1.83% is the one to hold to the top's 2.0%.
+With 0.18% inside the partition, the two levels stay within the 3% shared between them.
+
+Sign-off's ``clock_skew_ns`` at the top reads 107 ps, because it counts the early and
+late derates of both ends over the top's own registers. The flat spread of late arrivals
+over every flop and SRAM pin is 29.9 ps (``top_routing.rst``).
+
+The top's timing at sign-off rests on the partition's Liberty views and on the SRAM's
+typical-only view, so its slacks are estimates. Flat timing is the project's own
+``make check-flat-timing``.
