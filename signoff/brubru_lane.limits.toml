@@ -32,3 +32,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.300]
+
+# Outline at RTL freeze: the 2:1 partition at 58% starting utilization, about 4,265 um2
+[[goal]]
+figure = "die_area_um2"
+max = 4300

@@ -83,3 +83,9 @@ max = 20.328
 [[goal]]
 figure = "bench_rx_latency_spread_ns"
 max = 1.882
+
+# Outline at RTL freeze: four partitions stacked with their channels, the SRAM column and the
+# top's logic column, about 32,440 um2
+[[goal]]
+figure = "die_area_um2"
+max = 32700
