@@ -6,6 +6,14 @@ create_clock -name scan_clk -period 10000 [get_ports {core_clk rx_clk tx_clk}]
 set_clock_uncertainty -setup 300 [get_clocks scan_clk]
 set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 
+# Give each clock pin the arrival window that the top's trees give it, so that hold repair here covers
+# the paths between domains. In shift they share one clock, and the top's core_clk tree reaches these
+# pins up to 95 ps after the lane clocks, which arrive through one strip buffer.
+set_clock_latency -source -clock scan_clk -min 45 [get_ports core_clk]
+set_clock_latency -source -clock scan_clk -max 95 [get_ports core_clk]
+set_clock_latency -source -clock scan_clk -min 0 [get_ports {rx_clk tx_clk}]
+set_clock_latency -source -clock scan_clk -max 30 [get_ports {rx_clk tx_clk}]
+
 # Hold the chains in shift and the reset synchronizers bypassed for the whole mode
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]

@@ -49,8 +49,6 @@ BENCHES = [
 # Benches that fail for a known reason. They run and are reported, but do not fail the
 # suite, and a pass is reported so that the entry can be removed.
 MISSES = {
-    "lane_rx_aligner_payload_sync": "payload with a SYNC in every fourth block can lock at a "
-                                    "one-byte offset under the 6-of-8 SYNC rule",
 }
 
 VERILATOR_OPTIONS = ["--binary", "--timing", "-Wno-fatal", "-Wno-WIDTHTRUNC", "-Wno-WIDTHEXPAND",
