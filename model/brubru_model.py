@@ -315,6 +315,65 @@ def ordered_set_block(name, rate, lane=0, seed=0):
     return [(TAG_CONTROL, data)] * entries_per_block(rate)
 
 
+# Block lock
+
+HEADER_LOCK_BLOCKS = 8
+SYNC_SEARCH_BLOCKS = 16
+SYNC_LOCK_MATCHES = 6
+
+
+def block_bits(rate):
+    return 66 * entries_per_block(rate)
+
+
+def sync_block(bits, rate):
+    """Return the polarity (True when inverted) of a SYNC that gives block lock, else None."""
+    if len(bits) != block_bits(rate):
+        raise ValueError(f"a Gen {rate} block is {block_bits(rate)} bits, got {len(bits)}")
+    entries = deframe(bits, rate)
+    first = entries[0][1]
+    last = entries[-1][1]
+    code = OS_CODES["SYNC"]
+    for inverted, tag, value in ((False, TAG_CONTROL, code), (True, TAG_DATA, code ^ 0xFF)):
+        if any(entry_tag != tag for entry_tag, _ in entries):
+            continue
+        if data_byte(first, 0) != value or data_byte(first, 1) != value:
+            continue
+        if sum(data_byte(last, index) == value for index in range(8)) >= SYNC_LOCK_MATCHES:
+            return inverted
+    return None
+
+
+def align(bits, rate):
+    """Return (offset, inverted, bits used) at block lock, or None if the bits run out first."""
+    size = block_bits(rate)
+    start = 0
+    valid = 0
+    searched = 0
+    while start + size <= len(bits):
+        block = bits[start:start + size]
+        start += size
+
+        # Slip on an invalid header or a search without a SYNC
+        if not header_valid(block, rate):
+            start += 1
+            valid = 0
+            searched = 0
+            continue
+        if valid < HEADER_LOCK_BLOCKS:
+            valid += 1
+            continue
+        inverted = sync_block(block, rate)
+        if inverted is not None:
+            return (start - size) % size, inverted, start
+        searched += 1
+        if searched == SYNC_SEARCH_BLOCKS:
+            start += 1
+            valid = 0
+            searched = 0
+    return None
+
+
 # Lane transmit and receive in the data state
 
 def lane_transmit(fec_blocks, rate, skip_blocks=SKIP_BLOCKS_SENT):
