@@ -59,18 +59,40 @@ foreach pin $sinks {
 }
 
 set out [open $::env(OUT) w]
-puts $out [join {clock group sinks late_min late_min_pin late_max late_max_pin early_min} \t]
+puts $out [join {clock source group sinks late_min late_min_pin late_max late_max_pin early_min} \t]
+set sources [dict create]
+foreach clock [all_clocks] {
+  dict set sources [get_name $clock] [join [lsort [lmap pin [get_property $clock sources] {get_full_name $pin}]] ,]
+}
 dict for {key values} $figures {
   lassign $values count low low_pin high high_pin earliest
-  puts $out [join [list {*}$key $count [format %.2f $low] $low_pin [format %.2f $high] $high_pin [format %.2f $earliest]] \t]
+  set clock [lindex $key 0]
+  puts $out [join [list $clock [dict get $sources $clock] [lindex $key 1] $count [format %.2f $low] $low_pin \
+    [format %.2f $high] $high_pin [format %.2f $earliest]] \t]
 }
 
-# Add the core clock's arrival at each partition's pin, where the top's share ends
-foreach partition $partitions {
-  set pin [sta::find_pin $partition/core_clk]
+# Add each clock's arrival at its source pin, from which insertion counts
+proc pin_row {out clock source group pin} {
   set late [format %.2f [get_property $pin arrival_max_rise]]
-  puts $out [join [list core_clk $partition:pin 1 $late $partition/core_clk $late $partition/core_clk \
-    [format %.2f [get_property $pin arrival_min_rise]]] \t]
+  set name [get_full_name $pin]
+  puts $out [join [list $clock $source $group 1 $late $name $late $name [format %.2f [get_property $pin arrival_min_rise]]] \t]
+}
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  foreach pin [get_property $clock sources] {
+    pin_row $out $name [dict get $sources $name] source $pin
+  }
+}
+
+# Add every clock's arrival at each partition's clock pins, where the top's share ends
+foreach partition $partitions {
+  foreach port [lsort -unique [concat {*}[dict values $lane_clock_ports]]] {
+    set pin [sta::find_pin $partition/$port]
+    foreach clock [get_property $pin clocks] {
+      set name [get_name $clock]
+      pin_row $out $name [dict get $sources $name] $partition:pin $pin
+    }
+  }
 }
 puts $out "# end"
 close $out
