@@ -25,12 +25,13 @@ checks-snapshot:
 	$(foreach level,$(LEVELS),$(call level_env,$(level)) ROUTER='$(ROUTER)' \
 	  python3 scripts/checks_snapshot.py --build $(BUILD) --out $(CHECKS_OUT) --threads $(CHECKS_THREADS) &&) true
 
-# Launch delay and bit-to-bit spread of every Gray bus, in the partition's own layout
+# Launch delay and bit-to-bit spread of every Gray bus, in the partition's own layout and in each copy flat,
+# and the bound of every other crossing
 self-test-gray-buses:
 	python3 scripts/gray_bus_report.py --self-test --out $(CHECKS_OUT)
 
-check-gray-buses: self-test-gray-buses
-	$(call level_env,brubru_lane) ROUTER='$(ROUTER)' $(CORNER_LIBS) \
+check-gray-buses: self-test-gray-buses checks-snapshot
+	$(call level_env,brubru_lane) ROUTER='$(ROUTER)' $(FLAT_VIEWS) \
 	  python3 scripts/gray_bus_report.py --build $(BUILD) --out $(CHECKS_OUT) --threads $(CHECKS_THREADS)
 
 # Clock insertion from the top pins and skew, flat across the hierarchy

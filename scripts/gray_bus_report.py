@@ -6,8 +6,8 @@ import re
 import sys
 from pathlib import Path
 
-from checks_common import (CASES, ROOT, ROUTED_STAGES, TREE_STAGES, CheckError, Report, latest_stage, main_guard, need_env,
-                           read_table, rtl_instances, run_router, say)
+from checks_common import (CASES, ROOT, ROUTED_STAGES, TREE_STAGES, CheckError, Report, latest_stage, level_views, main_guard,
+                           need_env, read_table, rtl_instances, run_router, say)
 
 NAME = "gray_buses"
 COLUMNS = ["bus", "bit", "launch", "launch_clock", "capture_clock", "launch_clk_late", "launch_clk_early",
@@ -18,6 +18,18 @@ CORNERS = ["slow", "fast"]
 # Limits of the specification for every Gray bus, in ps
 MAX_DELAY_PS = 700.0
 MAX_SPREAD_PS = 150.0
+
+# Rows of the flat run, one for each endpoint of a crossing
+FLAT_COLUMNS = ["kind", "copy", "crossing", "endpoint", "launch", "launch_clock", "capture_clock", "launch_clk_late",
+                "launch_clk_early", "arrival_late", "arrival_early", "capture_clk_late", "delay", "bound"]
+FLAT_NUMBERS = FLAT_COLUMNS[7:13]
+KINDS = ["gray", "level", "handshake", "storage", "held"]
+
+# Data held stable across a crossing, by the constraints' variable that names its cells
+HELD_DATA = [("storage", "rx_storage", "u_rx_buffer.g_entry"), ("storage", "tx_storage", "u_tx_fifo.g_entry"),
+             ("held", "request_fields", "u_reg_port.request_fields"), ("held", "response_fields", "u_reg_file.response_fields")]
+CROSSING_TABLE = ["kind", "copy", "crossing", "launch_clock", "capture_clock", "endpoints", "corner", "bound_ps", "delay_ps",
+                  "limit_ps", "spread_ps", "spread_limit_ps", "result"]
 
 
 def partition_copies(build):
@@ -66,10 +78,9 @@ def judge_bus(bus, rows_by_corner):
     return figures, misses
 
 
-def judge(tables, buses, source, copies, out_dir):
-    """Write one report for each bus and a summary, and return the exit code."""
-    summary = Report(NAME, out_dir / f"{NAME}.rpt")
-    summary.add("Gray buses of the lane partition")
+def partition_section(summary, tables, buses, source, copies, out_dir):
+    """Add the partition's own table to the summary, write one report for each bus, and return the table."""
+    summary.add("Gray buses in the partition's own database")
     summary.add(source)
     summary.add()
     rows = []
@@ -112,8 +123,175 @@ def judge(tables, buses, source, copies, out_dir):
     summary.table(["bus", "corner", "crossing", "bits", "delay ps", "limit", "spread ps", "limit", "capture skew ps"], rows)
     summary.add()
     summary.add(copies)
+    return rows
+
+
+def judge(tables, buses, source, copies, out_dir):
+    """The partition's own table alone, as the self-test's partition cases give it."""
+    summary = Report(NAME, out_dir / f"{NAME}.rpt")
+    rows = partition_section(summary, tables, buses, source, copies, out_dir)
     summary.excerpt = [source, copies] + ["  " + "  ".join(str(cell) for cell in row) for row in rows]
     return summary.finish(f"{len(buses)} Gray buses, delay at most {MAX_DELAY_PS:.0f} ps and spread at most {MAX_SPREAD_PS:.0f} ps")
+
+
+def head_bit(endpoint):
+    """The bit of a first stage flop's D pin, 0 for a one-bit synchronizer."""
+    found = re.search(r"\.meta(?:\[(\d+)\])?[^/]*/D$", endpoint)
+    if not found:
+        raise CheckError(f"{endpoint} is not the D pin of a synchronizer's first stage")
+    return found[1] or "0"
+
+
+def judge_group(kind, copy, crossing, by_corner, summary):
+    """Figures of one flat crossing at each corner, as rows of the crossing table."""
+    lines = []
+    for corner, rows in by_corner.items():
+        unbounded = [row["endpoint"] for row in rows if row["bound"] == "-"]
+        if unbounded:
+            summary.miss(f"{copy} {crossing} {corner}: no set_max_delay bounds {len(unbounded)} endpoints, such as {unbounded[0]}")
+        bounds = sorted({float(row["bound"]) for row in rows if row["bound"] != "-"})
+        launch = "/".join(sorted({row["launch_clock"] for row in rows}))
+        capture = "/".join(sorted({row["capture_clock"] for row in rows}))
+        worst = max(rows, key=lambda row: row["delay"])
+        if kind == "gray":
+            figures, misses = judge_bus(f"{copy}/{crossing}", {corner: [{**row, "bus": crossing, "bit": head_bit(row["endpoint"])}
+                                                                        for row in rows]})
+            for text in misses:
+                summary.miss(text)
+            if corner not in figures:
+                continue
+            found = figures[corner]
+            lines.append([kind, copy, crossing, launch, capture, found["bits"], corner, "/".join(f"{value:.0f}" for value in bounds) or "-",
+                          f"{found['delay']:.1f}", f"{MAX_DELAY_PS:.0f}", f"{found['spread']:.1f}", f"{MAX_SPREAD_PS:.0f}",
+                          "miss" if misses or unbounded else "pass"])
+            continue
+        over = [row for row in rows if row["bound"] != "-" and row["delay"] > float(row["bound"])]
+        if over:
+            row = max(over, key=lambda row: row["delay"] - float(row["bound"]))
+            summary.miss(f"{copy} {crossing} {corner}: {row['delay']:.1f} ps from {row['launch']} to {row['endpoint']} "
+                         f"(bound {float(row['bound']):.0f}), {len(over)} endpoints over their bound")
+        limit = worst["bound"] if worst["bound"] == "-" else f"{float(worst['bound']):.0f}"
+        lines.append([kind, copy, crossing, launch, capture, len(rows), corner, "/".join(f"{value:.0f}" for value in bounds) or "-",
+                      f"{worst['delay']:.1f}", limit, "-", "-", "miss" if over or unbounded else "pass"])
+    return lines
+
+
+def flat_section(summary, rows_by_corner, expected, source, out_dir):
+    """Add the flat tables to the summary, write the crossing table, and return the excerpt's lines."""
+    summary.add()
+    summary.add("Crossings of the top and every partition copy, flat")
+    summary.add(source)
+    summary.add("Delays run from the launch clock pin to the first stage or the capturing flop. A Gray bus is held to the "
+                f"specification's {MAX_DELAY_PS:.0f} ps and {MAX_SPREAD_PS:.0f} ps, every other crossing to the bound of its set_max_delay.")
+    summary.add()
+    found = {(row["kind"], row["copy"], row["crossing"]) for rows in rows_by_corner.values() for row in rows}
+    stray = sorted(found - set(expected))
+    if stray:
+        summary.miss(f"crossings that no synchronizer or constraint of the design names: {', '.join(' '.join(key) for key in stray)}")
+    lines = []
+    for kind, copy, crossing in expected:
+        by_corner = {corner: [row for row in rows_by_corner.get(corner, [])
+                              if (row["kind"], row["copy"], row["crossing"]) == (kind, copy, crossing)] for corner in CORNERS}
+        missing = [corner for corner, rows in by_corner.items() if not rows]
+        if missing:
+            what = "first stage flop" if kind in ("gray", "level", "handshake") else "bounded path"
+            summary.miss(f"{copy} {crossing}: no {what} found at the {' and '.join(missing)} corner")
+        lines += judge_group(kind, copy, crossing, {corner: rows for corner, rows in by_corner.items() if rows}, summary)
+
+    gray = [line for line in lines if line[0] == "gray"]
+    summary.add("Gray buses of every copy (ps)")
+    summary.table(["copy", "bus", "corner", "crossing", "bits", "delay", "limit", "spread", "limit", "result"],
+                  [[line[1], line[2], line[6], f"{line[3]} to {line[4]}", line[5], line[8], line[9], line[10], line[11], line[12]]
+                   for line in gray])
+    summary.add()
+    summary.add("Synchronized levels, the register handshake and the data held across a crossing (ps)")
+    summary.table(["kind", "copy", "crossing", "corner", "clocks", "endpoints", "worst delay", "bound", "result"],
+                  [[line[0], line[1], line[2], line[6], f"{line[3]} to {line[4]}", line[5], line[8], line[7], line[12]]
+                   for line in lines if line[0] != "gray"])
+
+    table = out_dir / NAME / "crossings.tsv"
+    table.parent.mkdir(parents=True, exist_ok=True)
+    table.write_text("\n".join("\t".join(str(cell) for cell in line) for line in [CROSSING_TABLE] + lines) + "\n# end\n")
+    summary.add()
+    summary.add(f"Crossing table, one row for each crossing and corner: {table}")
+
+    excerpt = [source]
+    for corner in CORNERS:
+        for kind in KINDS:
+            chosen = [line for line in lines if line[0] == kind and line[6] == corner]
+            if not chosen:
+                continue
+            worst = max(chosen, key=lambda line: float(line[8]) / float(line[9]) if line[9] != "-" else float("inf"))
+            text = (f"  {corner}  {kind}  {len(chosen)} crossings  worst {worst[1]} {worst[2]} {worst[8]} of {worst[9]} ps")
+            if kind == "gray":
+                spread = max(chosen, key=lambda line: float(line[10]))
+                text += f", spread {spread[10]} ps ({spread[1]} {spread[2]})"
+            excerpt.append(text)
+    return excerpt
+
+
+def expected_crossings(copies):
+    """Each crossing that the flat run must find, from the RTL's synchronizers and the constraints' held data."""
+    expected = []
+    for kind, module in (("gray", "sync_gray"), ("level", "sync_level")):
+        for path in rtl_instances("brubru_ll", module):
+            copy, _, inside = path.partition(".")
+            if copy in copies:
+                expected.append((kind, copy, inside))
+            else:
+                expected.append(("handshake" if kind == "level" else kind, "top", path))
+    for kind, _, crossing in HELD_DATA:
+        expected += [(kind, copy, crossing) for copy in (copies if kind == "storage" else ["top"])]
+    return sorted(expected, key=lambda key: (KINDS.index(key[0]), key[1], key[2]))
+
+
+def measure_partition(args, out_dir, buses, copies_text):
+    """Time the Gray buses in the partition's own database at each corner."""
+    build = Path(args.build)
+    stage, database = latest_stage(build, "brubru_lane")
+    tree = stage in TREE_STAGES
+    source = (f"Database: {database}, {'extracted parasitics' if stage in ROUTED_STAGES else 'parasitics estimated from placement'}, "
+              f"{'propagated clocks' if tree else 'ideal clocks (no clock tree yet)'}")
+    tables = {}
+    for corner in CORNERS:
+        tsv = out_dir / NAME / f"brubru_lane_{corner}.tsv"
+        tsv.parent.mkdir(parents=True, exist_ok=True)
+        tsv.unlink(missing_ok=True)
+        say(NAME, f"timing {database} at the {corner} corner")
+        env = {"STAGE": stage, "CORNER": corner, "TREE": "1" if tree else "0", "OUT": str(tsv),
+               "GRAY_BUSES": " ".join(buses), "PNR_LIBS": need_env(f"LIBS_{corner}"), "FAST_LIBS": "", "THREADS": str(args.threads)}
+        run_router(NAME, ROOT / "scripts" / "gray_bus_report.tcl", env, out_dir / NAME / f"brubru_lane_{corner}.log", args.threads)
+        tables[corner] = read_table(tsv, COLUMNS, NUMBERS)
+    return tables, source
+
+
+def measure_flat(args, out_dir, expected):
+    """Time every crossing with both netlists linked and each copy's parasitics, at each corner."""
+    build = Path(args.build)
+    views = {level: level_views(build, out_dir, level, CORNERS) for level in ("brubru_ll", "brubru_lane")}
+    tree = views["brubru_ll"]["tree"] and views["brubru_lane"]["tree"]
+    source = (f"Top: {views['brubru_ll']['source']}. Partition: {views['brubru_lane']['source']}. "
+              f"Clocks {'propagated' if tree else 'ideal, since a level has no clock tree yet'}.")
+    synchronizers = [key for key in expected if key[0] in ("gray", "level", "handshake")]
+    rows = {}
+    for corner in CORNERS:
+        tsv = out_dir / NAME / f"flat_{corner}.tsv"
+        tsv.unlink(missing_ok=True)
+        say(NAME, f"timing the crossings flat at the {corner} corner")
+        env = {"MODE": "func", "CORNER": corner, "TREE": "1" if tree else "0", "OUT": str(tsv),
+               "SYNCHRONIZERS": " ".join(" ".join(key) for key in synchronizers),
+               "HELD_DATA": " ".join(" ".join(entry) for entry in HELD_DATA),
+               "PNR_LIBS": need_env(f"LIBS_{corner}"), "RAM_LIBS": need_env("RAM_LIBS"), "FLAT_LEFS": need_env("FLAT_LEFS"),
+               "TOP_NETLIST": str(views["brubru_ll"]["netlist"]), "LANE_NETLIST": str(views["brubru_lane"]["netlist"]),
+               "TOP_SPEF": str(views["brubru_ll"]["parasitics"][corner]),
+               "LANE_SPEF": str(views["brubru_lane"]["parasitics"][corner]),
+               "TOP_SDC": str(ROOT / "constraints" / "brubru_ll.func.sdc"),
+               "LANE_SDC": str(ROOT / "constraints" / "brubru_lane.func.sdc"),
+               "THREADS": str(args.threads)}
+        run_router(NAME, ROOT / "scripts" / "crossings_flat.tcl", env, out_dir / NAME / f"flat_{corner}.log", args.threads,
+                   ("flat", "crossings"))
+        rows[corner] = read_table(tsv, FLAT_COLUMNS, FLAT_NUMBERS)
+    return rows, source, tree
 
 
 def measure(args, out_dir):
@@ -128,50 +306,58 @@ def measure(args, out_dir):
         raise CheckError("the RTL holds no sync_gray instance under the partition")
     unplaced = [copy for copy in copies if copy not in placed]
     say(NAME, f"{len(buses)} Gray buses in each of {len(copies)} partition copies: {', '.join(buses)}")
-
-    # The partition is one hardened layout, so its own database times every copy
-    stage, database = latest_stage(build, "brubru_lane")
-    tree = stage in TREE_STAGES
-    source = (f"Database: {database}, {'extracted parasitics' if stage in ROUTED_STAGES else 'parasitics estimated from placement'}, "
-              f"{'propagated clocks' if tree else 'ideal clocks (no clock tree yet)'}")
-    copies_text = (f"The partition is one hardened block, so its own database gives the figures of every copy "
-                   f"({', '.join(copies)}). The top only shifts the clock at each copy's pins, which moves all bits of a bus alike.")
+    copies_text = (f"The partition's own database gives the figures that its sign-off sees. The flat run below times each copy "
+                   f"({', '.join(copies)}) where the top places it.")
     if unplaced:
         copies_text += f" Not placed in the top's {top_layout}: {', '.join(unplaced)}."
-    tables = {}
-    for corner in CORNERS:
-        tsv = out_dir / NAME / f"brubru_lane_{corner}.tsv"
-        tsv.parent.mkdir(parents=True, exist_ok=True)
-        tsv.unlink(missing_ok=True)
-        say(NAME, f"timing {database} at the {corner} corner")
-        env = {"STAGE": stage, "CORNER": corner, "TREE": "1" if tree else "0", "OUT": str(tsv),
-               "GRAY_BUSES": " ".join(buses), "PNR_LIBS": need_env(f"LIBS_{corner}"), "FAST_LIBS": "", "THREADS": str(args.threads)}
-        run_router(NAME, ROOT / "scripts" / "gray_bus_report.tcl", env, out_dir / NAME / f"brubru_lane_{corner}.log", args.threads)
-        tables[corner] = read_table(tsv, COLUMNS, NUMBERS)
-    status = judge(tables, buses, source, copies_text, out_dir)
-    if unplaced:
-        say(NAME, f"FAIL, partition copies not placed in the top: {', '.join(unplaced)}")
-        return 1
-    return status
+
+    tables, source = measure_partition(args, out_dir, buses, copies_text)
+    expected = expected_crossings(copies)
+    rows, flat_source, tree = measure_flat(args, out_dir, expected)
+
+    summary = Report(NAME, out_dir / f"{NAME}.rpt")
+    partition_rows = partition_section(summary, tables, buses, source, copies_text, out_dir)
+    excerpt = flat_section(summary, rows, expected, flat_source, out_dir)
+    if not tree:
+        summary.miss("a level has no clock tree yet, so the flat figures are not the trees'")
+    for copy in unplaced:
+        summary.miss(f"{copy} is not placed in the top's {top_layout}")
+    summary.excerpt = ([source] + ["  " + "  ".join(str(cell) for cell in row) for row in partition_rows] + excerpt)
+    gray = sum(1 for key in expected if key[0] == "gray")
+    return summary.finish(f"{len(buses)} Gray buses in the partition and {gray} in its copies at the top, delay at most "
+                          f"{MAX_DELAY_PS:.0f} ps and spread at most {MAX_SPREAD_PS:.0f} ps, {len(expected) - gray} other "
+                          f"crossings within their bounds")
 
 
-# Each case holds a slow and a fast table; the slow one names, in a line '# expect: TEXT', a miss that must be reported
+# Each case holds a slow and a fast table; the slow one names, in a line '# expect: TEXT', a miss that must be reported.
+# A flat case (crossings_*) expects the crossings that its tables hold, and those that its lines '# expected: KIND COPY
+# CROSSING' add.
 def self_test(out_dir):
-    cases = sorted(path.parent for path in CASES.glob("gray_*/slow.tsv"))
+    cases = sorted(path.parent for path in CASES.glob("gray_*/slow.tsv")) + sorted(path.parent for path in CASES.glob("crossings_*/slow.tsv"))
     if not cases:
         say(NAME, f"self-test: no cases under {CASES}")
         return 1
     wrong = 0
     for case in cases:
-        expected = re.search(r"^# expect: (.+)$", (case / "slow.tsv").read_text(), flags=re.M)
+        text = (case / "slow.tsv").read_text()
+        expected = re.search(r"^# expect: (.+)$", text, flags=re.M)
+        case_out = out_dir / "self_test" / case.name
         try:
-            tables = {corner: read_table(case / f"{corner}.tsv", COLUMNS, NUMBERS) for corner in CORNERS}
-            buses = sorted({row["bus"] for row in tables["slow"]})
-            judge(tables, buses, f"Case {case.name}", "", out_dir / "self_test" / case.name)
-            text = (out_dir / "self_test" / case.name / f"{NAME}.rpt").read_text()
+            if case.name.startswith("crossings_"):
+                rows = {corner: read_table(case / f"{corner}.tsv", FLAT_COLUMNS, FLAT_NUMBERS) for corner in CORNERS}
+                named = {(row["kind"], row["copy"], row["crossing"]) for table in rows.values() for row in table}
+                named |= {tuple(line.split()) for line in re.findall(r"^# expected: (.+)$", text, flags=re.M)}
+                summary = Report(NAME, case_out / f"{NAME}.rpt")
+                flat_section(summary, rows, sorted(named), f"Case {case.name}", case_out)
+                summary.finish("crossings of the case")
+            else:
+                tables = {corner: read_table(case / f"{corner}.tsv", COLUMNS, NUMBERS) for corner in CORNERS}
+                buses = sorted({row["bus"] for row in tables["slow"]})
+                judge(tables, buses, f"Case {case.name}", "", case_out)
+            result = (case_out / f"{NAME}.rpt").read_text()
         except CheckError as error:
-            text = f"cannot run: {error}"
-        right = expected is not None and expected[1] in text and ("FAIL" in text or "cannot run" in text)
+            result = f"cannot run: {error}"
+        right = expected is not None and expected[1] in result and ("FAIL" in result or "cannot run" in result)
         say(NAME, f"self-test: {case.name} {'failed as expected' if right else 'did NOT fail as expected'}")
         wrong += not right
     say(NAME, f"self-test: {len(cases) - wrong} passed, {wrong} failed")
