@@ -175,21 +175,76 @@ $(BUILD)/%/abstract/views.done: $(BUILD)/%/final.odb FORCE
 	    MACRO_LIBS='$(call view_macro_libs,$*,$(corner))' \
 	    $(call run_pnr,flow/abstract.tcl,$(BUILD)/$*/abstract_$(corner).log) &&) touch $@)
 
-# Hand-off views of both levels: GDS, LEF, Liberty of each corner, netlist, SPEF and an SDC for each mode
-HANDOFF := $(BUILD)/handoff
-MODES   := func shift
+# Hand-off of both levels from their routed builds: GDS, LEF, Liberty of each corner, netlist, SPEF of
+# each corner, an SDC of each mode and the scan chains. It reruns no stage of the flow, which must have
+# reached GDS. The kit has one set of extraction rules, so every corner's SPEF is the same extraction.
+HANDOFF         := $(BUILD)/handoff
+HANDOFF_WORK    := $(HANDOFF)/work
+HANDOFF_THREADS := 4
+HANDOFF_COMMIT  ?= $(shell git rev-parse --short HEAD)
+MODES           := func shift
+CORNERS         := slow typical fast
+
+.PHONY: views
 
 handoff: $(foreach level,$(LEVELS),handoff-$(level))
 
-handoff-%: $(BUILD)/%/final.gds $(BUILD)/%/abstract/views.done
-	@mkdir -p $(HANDOFF)/$*
+handoff-% $(HANDOFF_WORK)/%/abstract/views.done: THREADS = $(HANDOFF_THREADS)
+
+# Stop unless a level's routed build is complete
+handoff_inputs = for file in final.odb final.spef final.v final.gds scan_chains.rpt; do \
+	  [ -s $(BUILD)/$(1)/$$file ] || { echo "handoff: $(BUILD)/$(1)/$$file is missing; run make flow first"; exit 1; }; \
+	done
+
+# Copy a text view with a first line that names its generator and commit, in place of the router's own stamp
+stamp = { echo '$(1)'; sed '1{/generated-by:/d}' $(2); } > $(3).part && mv $(3).part $(3)
+
+# Abstract and timing views of a level, one session a corner, written here to leave its build untouched.
+# The top's are timed with the partition's views that the flow wrote and the top was built against.
+$(HANDOFF_WORK)/%/abstract/views.done: FORCE
+	@$(call handoff_inputs,$*)
+	@mkdir -p $(HANDOFF_WORK)/$* $(HANDOFF)/logs
+	@ln -sfn $(abspath $(BUILD)/$*/final.odb) $(HANDOFF_WORK)/$*/final.odb
+	@ln -sfn $(abspath $(BUILD)/$*/final.spef) $(HANDOFF_WORK)/$*/final.spef
+	$(call run_stage,$(BUILD)/$*/final.odb $(BUILD)/$*/final.spef flow/abstract.tcl flow/common.tcl $(SDC_$*) \
+	  $(foreach corner,$(CORNERS),$(call view_macro_libs,$*,$(corner))),$(foreach corner,$(CORNERS),$(VIEW_LIBS_$(corner))),hand-off views,$*, \
+	  $(foreach corner,$(CORNERS),$(call level_env,$*,$(HANDOFF_WORK)) CORNER=$(corner) PNR_LIBS='$(VIEW_LIBS_$(corner))' \
+	    MACRO_LIBS='$(call view_macro_libs,$*,$(corner))' \
+	    $(call run_pnr,flow/abstract.tcl,$(HANDOFF)/logs/$*_abstract_$(corner).log) &&) touch $@)
+
+handoff-%: $(HANDOFF_WORK)/%/abstract/views.done FORCE
+	@mkdir -p $(HANDOFF)/$* $(HANDOFF_WORK)/$* $(HANDOFF)/logs
+	@echo "handoff: $* from $(BUILD)/$*, commit $(HANDOFF_COMMIT)"
 	cp $(BUILD)/$*/final.gds $(HANDOFF)/$*/$*.gds
-	cp $(BUILD)/$*/abstract/$*.lef $(BUILD)/$*/abstract/$*_*.lib $(HANDOFF)/$*/
-	cp $(BUILD)/$*/final.v $(HANDOFF)/$*/$*.v
-	cp $(BUILD)/$*/final.spef $(HANDOFF)/$*/$*.spef
-	$(foreach mode,$(MODES),$(call level_env,$*) SDC=constraints/$*.$(mode).sdc SDC_OUT=$(HANDOFF)/$*/$*.$(mode).sdc \
-	  $(call run_pnr,flow/write_sdc.tcl,$(BUILD)/$*/handoff_$(mode).log) &&) true
+	$(foreach corner,$(CORNERS),cp $(BUILD)/$*/final.spef $(HANDOFF)/$*/$*_$(corner).spef &&) true
+	cp $(BUILD)/$*/scan_chains.rpt $(HANDOFF)/$*/$*_scan_chains.rpt
+	@$(call stamp,// $* netlist written by flow/final.tcl on the routed layout of commit $(HANDOFF_COMMIT),$(BUILD)/$*/final.v,$(HANDOFF)/$*/$*.v)
+	@$(call stamp,# $* abstract written by flow/abstract.tcl from the routed layout of commit $(HANDOFF_COMMIT),$(HANDOFF_WORK)/$*/abstract/$*.lef,$(HANDOFF)/$*/$*.lef)
+	@$(foreach corner,$(CORNERS),$(call stamp,/* $* timing model at the $(corner) corner written by flow/abstract.tcl from the routed layout of commit $(HANDOFF_COMMIT) */, \
+	  $(HANDOFF_WORK)/$*/abstract/$*_$(corner).lib,$(HANDOFF)/$*/$*_$(corner).lib) &&) true
+	$(foreach mode,$(MODES),$(call level_env,$*) SDC=constraints/$*.$(mode).sdc SDC_OUT=$(HANDOFF_WORK)/$*/$*.$(mode).sdc \
+	  $(call run_pnr,flow/write_sdc.tcl,$(HANDOFF)/logs/$*_sdc_$(mode).log) &&) true
+	@$(foreach mode,$(MODES),$(call stamp,# $* $(mode) constraints written by flow/write_sdc.tcl from constraints/$*.$(mode).sdc on the routed layout of commit $(HANDOFF_COMMIT), \
+	  $(HANDOFF_WORK)/$*/$*.$(mode).sdc,$(HANDOFF)/$*/$*.$(mode).sdc) &&) true
 	@ls -l $(HANDOFF)/$*
+
+# Copy each level's LEF, Liberty and SDC from the hand-off into views/, where they are committed. Netlists
+# stay out, since none is committed.
+VIEWS_DIR       ?= views
+VIEWS_MAX_BYTES ?= 5000000
+view_files = $(1).lef $(foreach corner,$(CORNERS),$(1)_$(corner).lib) $(foreach mode,$(MODES),$(1).$(mode).sdc)
+
+views: $(foreach level,$(LEVELS),views-$(level))
+
+views-%: FORCE
+	@for file in $(addprefix $(HANDOFF)/$*/,$(call view_files,$*)); do \
+	  [ -s $$file ] || { echo "views: $$file is missing; run make handoff first"; exit 1; }; \
+	  size=$$(stat -c %s $$file); \
+	  [ $$size -le $(VIEWS_MAX_BYTES) ] || { echo "views: $$file has $$size bytes, over $(VIEWS_MAX_BYTES)"; exit 1; }; \
+	  head -1 $$file | sed "s|^|views: |"; \
+	done
+	mkdir -p $(VIEWS_DIR)/$*
+	cp $(addprefix $(HANDOFF)/$*/,$(call view_files,$*)) $(VIEWS_DIR)/$*/
 
 # Named targets
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES), \
