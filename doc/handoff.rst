@@ -1,0 +1,397 @@
+Brubru-LL hand-off notes
+========================
+
+Brubru-LL reaches you as one hardened block, ``brubru_ll``, built in the ASAP7 kit. It
+holds four copies of the hardened lane partition ``brubru_lane`` (``u_lane0`` to
+``u_lane3``, lane 0 north) and four places for the 64x64 deskew SRAM
+``fakeregfile_64x64``. You place and time ``brubru_ll`` alone. The partition's views are
+handed over as well, for flat timing, gate-level simulation and review.
+
+Each figure below names the run that gave it. A figure that the closing runs of this
+release give is marked ``(figure from the closing run)``, and the runs are recorded under
+``runs/``.
+
+Hand-off files
+--------------
+
+``make flow`` builds both levels to GDS, and ``make handoff`` then writes the views of
+each level from its routed build into ``build/handoff/<level>/``. The hand-off reruns no
+stage of the flow, and it stops if a level's build is incomplete. ``make views`` copies
+the small text views into ``views/<level>/``, where they are committed, so that sign-off
+can compare the committed copy with each new build.
+
+=============================  =========================================================
+File                           Contents
+=============================  =========================================================
+``<level>.gds``                the layout, the partition's merged into the top's
+``<level>.lef``                the abstract: outline, pins and blocked layers
+``<level>_slow.lib``           timing model at SS, 0.63 V, 100 C
+``<level>_typical.lib``        timing model at TT, 0.7 V, 25 C
+``<level>_fast.lib``           timing model at FF, 0.77 V, 0 C
+``<level>.v``                  the final netlist, fillers and taps included
+``<level>_<corner>.spef``      parasitics of the routed wires for each corner
+``<level>.func.sdc``           constraints of the functional mode
+``<level>.shift.sdc``          constraints of scan shift
+``<level>_scan_chains.rpt``    each scan chain: port bit, clock, length, first and last
+                               flop
+=============================  =========================================================
+
+Every text view begins with a line that names the script that wrote it and the commit of
+the routed layout. That commit is the checked-out commit when ``make handoff`` runs.
+Give ``make handoff HANDOFF_COMMIT=<commit>`` when the build was made from an earlier
+commit.
+
+Each timing model is written in a session with only its own corner loaded, from the
+functional constraints without their driving cells, because a second corner's
+clock-to-output leaks into the first and the driving cell would be counted into every
+arc. The models hold the functional mode only. Time scan shift with the shift SDC on the
+netlist.
+
+The kit has one set of extraction rules, so the three SPEF files of a level hold the same
+parasitics. They are given once for each corner so that a flow that reads one file a
+corner finds them.
+
+The SDC files are the project's constraints as read on the final layout, with the
+extracted wires and propagated clocks. Each port budget is written against the register
+nearest the mean clock arrival (``-reference_pin``), and every pattern is expanded into the
+pins that it matched. The reason for each exception stands in the commented source under
+``constraints/``.
+
+The top's netlist instantiates ``brubru_lane`` and ``fakeregfile_64x64``. For gate-level
+simulation read the partition's netlist beside it, and the SRAM model
+``macros/fakeregfile_64x64.sv``.
+
+Outline and pins
+----------------
+
+The top is ``(figure from the closing run)`` um and the partition 91.31 by 46.71 um
+(``lane_signoff_third``, b62083c). The exact place and layer of each pin stand in the LEF.
+Pins are spread within their region, buses are kept together in bit order, and no signal
+pin lies above M7.
+
+=====  =================================================  =======  ==========================
+Edge   Pins of ``brubru_ll``                              Layers   Place along the edge
+=====  =================================================  =======  ==========================
+west   lane N: ``rx_clkN``, ``rx_rst_nN``,                M4, M6   north half of lane N's
+       ``phy_rx_dataN``, ``phy_rx_validN``,                        band, lane 0 north
+       ``phy_rx_signalN``
+west   lane N: ``tx_clkN``, ``tx_rst_nN``,                M4, M6   south half of lane N's
+       ``phy_tx_dataN``, ``phy_tx_idleN``, ``phy_rateN``           band
+east   ``port0_*``                                        M4, M6   north of the middle
+east   ``core_clk``, ``core_rst_n``                       M4, M6   within 3 um of the middle
+east   ``port1_*``                                        M4, M6   south of the middle
+north  ``cfg_clk``, ``cfg_rst_n``, ``reg_*``              M5, M7   over the logic column
+south  ``scan_en``, ``test_mode``, ``scan_in``,           M5, M7   east of the partitions
+       ``scan_out``
+=====  =================================================  =======  ==========================
+
+The supply pins are the M9 straps of ``VDD`` and ``VSS``, 1.6 um wide at a pitch of
+21.6 um.
+
+The partition has pins on its west and east edges only, all on M4 and M6, and its M6
+straps are its supply pins.
+
+=====  =================================================  ============================
+Edge   Pins of ``brubru_lane``                            Place along the edge
+=====  =================================================  ============================
+west   ``rx_clk``, ``rx_rst_n``, ``phy_rx_*``             north 45%
+west   ``tx_clk``, ``tx_rst_n``, ``phy_tx_*``,            south 45%
+       ``phy_rate``
+east   ``core_rx_*``                                      north 45%
+east   ``core_clk``, ``core_rst_n``, ``core_ctl_*``,      middle 10%
+       ``core_sts_*``, ``scan_en``, ``test_mode``,
+       ``scan_in``, ``scan_out``
+east   ``core_tx_*``                                      south 45%
+=====  =================================================  ============================
+
+Clocks
+------
+
+All functional clocks are asynchronous to one another. Insertion is the late arrival at
+the slow corner with the 5% derate at every flop and SRAM clock pin, measured flat across
+both levels from the top's pin for ``core_clk`` and ``cfg_clk`` and from the partition's
+pin for a lane clock. Skew is the spread of those arrivals, within one partition for a
+lane clock.
+
+============  ========  ===========  ===============  ======================
+Clock         Period    Uncertainty  Insertion limit  Skew limit
+============  ========  ===========  ===============  ======================
+``core_clk``  0.941 ns  30 / 10 ps   595 ps           100 ps
+``rx_clkN``   1.6 ns    50 / 10 ps   350 ps           80 ps in its partition
+``tx_clkN``   1.6 ns    50 / 10 ps   350 ps           80 ps in its partition
+``cfg_clk``   10 ns     300 / 10 ps  none             none
+``scan_clk``  10 ns     300 / 10 ps  none             none
+============  ========  ===========  ===============  ======================
+
+As built, flat across both levels:
+
+==========================  =================================  =================================
+Clock                       Insertion as built                 Skew as built
+==========================  =================================  =================================
+``core_clk``                ``(figure from the closing run)``  ``(figure from the closing run)``
+``rx_clk0`` to ``rx_clk3``  ``(figure from the closing run)``  ``(figure from the closing run)``
+``tx_clk0`` to ``tx_clk3``  ``(figure from the closing run)``  ``(figure from the closing run)``
+``cfg_clk``                 ``(figure from the closing run)``  ``(figure from the closing run)``
+==========================  =================================  =================================
+
+The periods are those of Gen 3. At Gen 2 the lane clocks run at 3.2 ns. Uncertainty is
+given as setup and hold. In shift, ``scan_clk`` is created on every clock port, because the
+tester drives all of them from one source.
+
+The timing models carry each clock's insertion from the block's pin in their arcs.
+Balance the block's ``core_clk`` pin in your tree by that insertion, as you would a macro's
+clock pin, because the block's port budgets count from its registers' mean clock arrival
+and take the transport layer to be clocked by the same balanced tree.
+
+What the block assumes at its pins
+----------------------------------
+
+Every budget is the delay outside the block, counted from the mean clock arrival at the
+block's own port registers, with a minimum of zero.
+
+=================================================  ============  ===========  ===========
+Pins                                               Clock         Max outside  Min outside
+=================================================  ============  ===========  ===========
+``phy_rx_dataN``, ``phy_rx_validN``                ``rx_clkN``   640 ps       0
+``phy_tx_dataN``, ``phy_tx_idleN``, ``phy_rateN``  ``tx_clkN``   640 ps       0
+``portP_*``                                        ``core_clk``  470 ps       0
+``reg_*``                                          ``cfg_clk``   4 ns         0
+every input and output in shift                    ``scan_clk``  4 ns         0
+=================================================  ============  ===========  ===========
+
+Every input, clocks included, is taken as driven by a ``BUFx4_ASAP7_75t_R``, and every
+output as loaded with 10 fF, which is about 55 um of wire to your first repeater. The
+PHY sits next to the block, and the transport layer is across the die.
+
+The asynchronous pins have no budget. ``core_rst_n``, ``rx_rst_nN``, ``tx_rst_nN`` and
+``phy_rx_signalN`` are bounded inside the block to 941 ps from the pin to their
+synchronizers, and ``cfg_rst_n`` to 10 ns. In the functional mode ``scan_in`` is held and
+bounded the same way, and ``scan_out`` is read by nothing.
+
+The partition's own budgets (700 ps on the PHY pins, 470 ps on the core pins, 5 ns in
+shift, a ``BUFx4_ASAP7_75t_R`` driver and 5 fF of load) are shares of these, derived in
+the budgets section of the Brubru-LL specification. In shift the partition also assumes
+that the top's trees bring ``core_clk`` to its pin 45 to 95 ps after the scan clock's
+source, and each lane clock 0 to 30 ps after it, so that hold between its domains is met
+there.
+
+Gen 2 under the Gen 3 constraints
+---------------------------------
+
+Only the Gen 3 rates are timed. Gen 2 halves the lane clocks and leaves ``core_clk`` and
+``cfg_clk`` as they are, and every bound between clocks is an absolute delay. Each path
+class is therefore covered as follows.
+
+============================  =====================  ==================================================
+Path class                    Gen 3 constraint       At Gen 2
+============================  =====================  ==================================================
+``core_clk`` and ``cfg_clk``  0.941 ns and 10 ns     the same clocks and the same paths, the port buses
+                                                     and the register port among them
+within one lane clock         1.6 ns period          3.2 ns, so setup gains 1.6 ns. Hold depends on no
+                                                     period.
+PHY pins                      640 ps outside, min 0  the PHY's launch and capture times do not grow
+                                                     with the period, so the 640 ps still holds and the
+                                                     block's share grows by 1.6 ns. The minimum of zero
+                                                     is unchanged.
+Gray buses                    700 ps, hold cut       the bound is absolute, and a lane-side pointer
+                                                     steps half as often. The 150 ps spread stays far
+                                                     below the shortest destination period.
+storage read by core          941 ps                 unchanged
+storage read by ``tx_clk``    1.6 ns                 half the reading period, tighter than needed
+levels into core              941 ps                 unchanged
+levels into a lane clock      1.6 ns                 half the destination period, tighter than needed
+resets, ``phy_rx_signal``     941 ps                 unchanged
+synchronizers                 two flops              twice the settling time in the lane domains
+============================  =====================  ==================================================
+
+The latency bounds are counted in cycles and differ by rate. The bench's Gen 2 run checks
+them at Gen 2.
+
+Clock-domain crossings
+----------------------
+
+Nothing crosses between domains but Gray-coded pointers, synchronized levels, storage read
+at an address that a synchronized pointer qualifies, and the register handshake. Every
+crossing is bounded with ``set_max_delay -ignore_clock_latency`` and freed from hold. No
+clock groups are declared, since they would remove the bound. Each synchronizer is two
+flops.
+
+Inside each partition:
+
+======================  ====  ==================  ==================  ===========  =================================
+Crossing                Bits  From, to            Scheme              Bound        Figure
+======================  ====  ==================  ==================  ===========  =================================
+receive write pointer   6     rx, core            Gray bus            700, 150 ps  ``(figure from the closing run)``
+receive read pointer    6     core, rx            Gray bus            700, 150 ps  ``(figure from the closing run)``
+transmit write pointer  6     core, tx            Gray bus            700, 150 ps  ``(figure from the closing run)``
+transmit read pointer   6     tx, core            Gray bus            700, 150 ps  ``(figure from the closing run)``
+lane state              3     core, tx            Gray bus            700, 150 ps  ``(figure from the closing run)``
+receive status          8     rx, core            level               941 ps       bounded-path slack
+event toggles           3     rx or tx, core      level               941 ps       bounded-path slack
+receive control         3     core, rx            level               1.6 ns       bounded-path slack
+transmit control        2     core, tx            level               1.6 ns       bounded-path slack
+data state              1     core, rx            level               1.6 ns       bounded-path slack
+``phy_rx_signal``       1     pin, core           level               941 ps       bounded-path slack
+receive buffer entries  66    rx, core            qualified storage   941 ps       bounded-path slack
+transmit FIFO entries   66    core, tx            qualified storage   1.6 ns       bounded-path slack
+lane and core resets    3     pins, every domain  reset synchronizer  941 ps       bounded-path slack
+======================  ====  ==================  ==================  ===========  =================================
+
+At the top:
+
+====================  ====  ==================  ==================  ======  ==================
+Crossing              Bits  From, to            Scheme              Bound   Figure
+====================  ====  ==================  ==================  ======  ==================
+register request      1     cfg, core           level               941 ps  bounded-path slack
+register acknowledge  1     core, cfg           level               10 ns   bounded-path slack
+request fields        31    cfg, core           held field          941 ps  bounded-path slack
+response fields       33    core, cfg           held field          10 ns   bounded-path slack
+``cfg_rst_n``         1     pin, cfg            reset synchronizer  10 ns   bounded-path slack
+core and lane resets  9     pins, core and cfg  reset synchronizer  941 ps  bounded-path slack
+``scan_in``           72    pins, every domain  static              941 ps  bounded-path slack
+====================  ====  ==================  ==================  ======  ==================
+
+The Gray-bus figures are the worst delay from launch flop to first stage and the worst
+bit-to-bit spread at the slow corner, measured in the partition's own layout, which serves
+all four copies. A Gray bus is bounded to 700 ps of delay and 150 ps of spread. The worst
+slack of the other bounded crossings at the slow corner is
+``(figure from the closing run)`` in the partition and
+``(figure from the closing run)`` at the top.
+
+A Gray bus steps at most once in a source cycle, never shorter than 941 ps, so 700 ps
+lands each step before the next leaves, and a spread within 150 ps lets a sampling edge
+see at most one bit in flight. A FIFO entry is written one source cycle before the pointer
+step that shows it, and is read two destination cycles after that step arrives, so a bound
+of one reading period leaves a period of margin. A level holds for many cycles of either
+clock. The register fields are held from before their level rises until the handshake
+ends.
+
+Resets
+------
+
+Every domain has its own active-low reset. Each is synchronized into every domain that it
+resets by two flops, which synchronize the assertion as well as the release, and every
+functional flop takes the synchronized reset on its D input.
+
+==================  ======================================  =============================================
+Reset               Synchronized into                       Effect
+==================  ======================================  =============================================
+``core_rst_n``      ``core_clk``, ``cfg_clk``, every lane   all core logic. Every lane goes to IDLE, and
+                    clock                                   the register port answers every request within
+                                                            4 ``cfg_clk`` cycles with ``reg_error`` set.
+``rx_rst_nN``       ``rx_clkN``, ``core_clk``               lane N's receive side and the read side of its
+                                                            elastic buffer. The lane retrains, its port's
+                                                            link goes down and its receive bus stops.
+``tx_rst_nN``       ``tx_clkN``, ``core_clk``               lane N's transmit side. The lane retrains, its
+                                                            port's link goes down and ``portP_tx_ready``
+                                                            stays low.
+``cfg_rst_n``       ``cfg_clk``                             the register port's ``cfg_clk`` side. The
+                                                            registers keep their values.
+==================  ======================================  =============================================
+
+Resets follow these rules:
+
+* Hold each reset for at least 16 cycles of the slowest clock that it resets, with every
+  one of those clocks running, because the assertion is synchronized too. For
+  ``core_rst_n`` that is 160 ns, set by ``cfg_clk``.
+* The resets may be released in any order. A lane waits in IDLE until it is enabled in
+  ``LANE_CONTROL``, so the order of release reaches neither the line nor the ports. The
+  testbench releases ``cfg_rst_n``, then each lane's receive and transmit resets, then
+  ``core_rst_n``.
+* One lane's receive or transmit side may be reset alone at any time, also in
+  mid-traffic. Its copy in the core domain closes the port and retrains the lane, and the
+  crossing FIFOs are emptied whenever the lane leaves the data state, so neither side
+  misreads a pointer. No port accepts a transfer while the logic behind it is in reset.
+* Hold ``test_mode`` low in the functional mode. High, it takes every reset straight from
+  its pin, past the synchronizers.
+
+Scan
+----
+
+The block has full scan. Every functional flop is a scan flop, and only the reset
+synchronizer flops are not. There are 72 chains, each with its own ``scan_in`` and
+``scan_out`` bit on the south edge. Lane N's partition holds chains 14N to 14N+13, and the
+top's own logic holds chains 56 to 71.
+
+Each chain stays in one clock domain, holds at most 400 flops, and never ends on a
+synchronizer's first stage. Each domain gets as many chains as 400 flops a chain require,
+and the spare chains go to the domain whose chains are longest. The chains are stitched by
+placement after global placement, so the RTL ties ``scan_out`` low, and the order of each
+chain stands in ``<level>_scan_chains.rpt``. Each scan flop drives the next one from its
+inverted output, so a chain of odd length delivers its input inverted.
+
+===========  ======  =============  =================================
+Level        Chains  Ports          Split by domain and lengths
+===========  ======  =============  =================================
+partition N  14      14N to 14N+13  ``(figure from the closing run)``
+top          16      56 to 71       ``(figure from the closing run)``
+===========  ======  =============  =================================
+
+``scan_en`` selects the scan input of every scan flop and enables every clock gate, so
+that gated clocks run in shift. ``test_mode`` bypasses the reset synchronizers. Both are
+high for the whole of scan shift and low in the functional mode. Only shift is
+constrained. In shift the scan clock drives every clock port at 100 MHz, and the tester
+has 4 ns outside the block on each input and output.
+
+Power
+-----
+
+The partition has M1 and M2 rails, M5 vertical straps 0.12 um wide and M6 horizontal
+straps 0.288 um wide, both at a pitch of 4.32 um. Its M6 straps are its supply pins. The
+top adds the same M5 and M6 straps in its own rows, M7 vertical straps 0.544 um wide at
+10.8 um across the die, which join the partitions' M6 pins, and M8 horizontal and M9
+vertical straps 1.6 um wide at 21.6 um, 1.0 um apart. Each SRAM gets M5 stripes over its
+M4 supply pins.
+
+The static drop was judged with the supply fed at modelled bumps on M9. Each bump is a
+16 um pad on every other M9 strap of its rail, 43.2 um from the next, set in a
+checkerboard with the other rail and fed at three points along the strap under the pad.
+That gives 20 bumps of ``VDD`` and 12 of ``VSS``, whose feed points are listed in the
+``[power]`` table of the top's sign-off configuration. Give your own bumps at least this
+density.
+
+The 3% drop per rail that the specification allows is shared as 1.0% in the partition and
+2.0% at the top, which is 7 mV and 14 mV at 0.7 V. Each SRAM is taken at 2 mW.
+
+=========  =================================  =================================  =================================  ===========
+Level      Power                              Drop on ``VDD``                    Drop on ``VSS``                    Limit
+=========  =================================  =================================  =================================  ===========
+partition  ``(figure from the closing run)``  ``(figure from the closing run)``  ``(figure from the closing run)``  1.0%, 7 mV
+top        ``(figure from the closing run)``  ``(figure from the closing run)``  ``(figure from the closing run)``  2.0%, 14 mV
+=========  =================================  =================================  =================================  ===========
+
+The deskew SRAM
+---------------
+
+The kit's ``fakeregfile_64x64`` has a Liberty view at the typical corner (TT, 0.7 V, 25 C)
+only, and no layout. Its typical view stands in at every corner, with a derate of 10% on
+its cell delays, early and late, against 5% on every other cell. Its read data is valid
+218 ps after ``rclk`` in that view. Every figure that rests on it is an estimate, the top's
+slack among them. The top's GDS holds an empty cell of that name at each of the four
+places, and the decks treat it as a black box. Each SRAM clock pin has its own clock gate,
+enabled by a write or a read.
+
+Open items
+----------
+
+The items below were listed in ``signoff/pending`` or as misses when this release was
+made. The closing runs give their figures.
+
+=======================  =================================  =============================================
+Item                     Figure                             Reason
+=======================  =================================  =============================================
+top mutants              ``(figure from the closing run)``  of the drawn survivors, three were traced to
+                                                            logic that no legal input shows at the pins,
+                                                            and the others were not analysed
+levels check at the top  ``(figure from the closing run)``  the top's last whole run read the partition's
+                                                            report while the partition's passing run was
+                                                            rewriting it
+flat timing in shift     ``(figure from the closing run)``  in shift every clock pin carries the scan
+                                                            clock, and core_clk reaches the partition
+                                                            pins after the lane clocks. The partition's
+                                                            shift constraints now carry that window.
+CI time with mutants     ``(figure from the closing run)``  the top's function checks with mutants run
+                                                            over the aim of 20 minutes
+top cell count           ``(figure from the closing run)``  the top's own logic exceeds its 18,000-cell
+                                                            estimate, within its 36,000-cell ceiling
+=======================  =================================  =============================================
