@@ -93,6 +93,45 @@ four partition pins and the balance of its own sinks against the partitions'. A 
 clock has exactly one sink at the top (the partition's pin), so the top adds no skew
 to it, only the strip buffer and its wire.
 
+Clock arrival at the partition's pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In shift mode every clock pin of a partition carries the scan clock, so paths between its
+domains are timed for hold. There the offset between the top's trees matters. The
+partition's shift constraints put a clock of its own on each clock pin, on the same edges
+(``scan_clk``, ``scan_rx_clk`` and ``scan_tx_clk``), and give each a source latency equal
+to the arrival that the top's trees give it. Each pin group's budget counts from the
+registers of its own domain, as in functional mode, so that the offset between domains
+pads no port. Scan data, resets and the signal detect count in from ``core_clk``, the
+latest, and scan data counts out to ``tx_clk``, the earliest, because their chains and
+synchronizers lie in every domain.
+
+The top's routed tree of b62083c brought ``core_clk`` to the partition pins at 91.4 to
+92.4 ps (late, slow corner, ``top_routing.rst``). Each lane clock reaches its pin through
+one strip buffer. The constraints take 95 ps for ``core_clk`` and none for the lane
+clocks, at both corners. That is the larger offset between the domains, which is the
+side that hold repair must cover for the paths from a lane clock into ``core_clk``. The
+paths the other way gain from any offset, and flat timing judges them with the real
+arrivals. Each clock gets one value and not an early and late pair, because a pair
+would also part the launch and capture edges of paths within one clock and pad every
+scan chain.
+
+==========================  ===================  ===================================
+Partition pin, shift mode   Source latency       Top's arrival, closing run
+==========================  ===================  ===================================
+``core_clk``                95 ps                see ``top_signoff.rst``
+``rx_clk``, ``tx_clk``      0 ps                 see ``top_signoff.rst``
+==========================  ===================  ===================================
+
+The top's tree must keep the offset between ``core_clk`` and the lane clocks at these
+pins at 95 ps or less, and flat timing checks the result.
+
+In functional mode the clocks are asynchronous, so their arrival enters no check of the
+partition: every crossing ignores clock latency, and each clock's ports count from the
+mean arrival at its own registers. The functional constraints therefore carry no
+source latency, and neither do the partition's timing views, because the top's tree adds
+its own.
+
 Clock-domain crossings
 ----------------------
 

@@ -254,20 +254,21 @@ An invalid header slips the offset by one bit. Eight valid headers in a row give
 lock, and a SYNC block (or an inverted one, which sets the polarity flag) within the next
 16 blocks gives block lock. Otherwise it slips.
 
-For block lock, a SYNC block must have a SYNC tag (``10``, or ``01`` when inverted), at least
-6 of the 8 bytes of its last entry equal to 0xE1 (0x1E when inverted), and both data bytes
-next to the header equal to the code as well: bytes 0 and 1 of the entry at Gen 2, and of
-entry 0 at Gen 3. The byte count alone would lock one or two bytes early on a SYNC whose
-block follows any payload, because a repeated code still fills 6 or 7 bytes there, and
-0x1E is 0xE1 turned by half a byte. At any such offset the block's real header falls into
+For block lock, a SYNC block must have the SYNC tag on every entry (``10``, or ``01`` when
+inverted), at least 6 of the 8 bytes of its last entry equal to 0xE1 (0x1E when inverted),
+and both data bytes next to the header equal to the code as well: bytes 0 and 1 of the
+entry at Gen 2, and of entry 0 at Gen 3. The byte count alone would lock early, by a
+whole number of half bytes, on a SYNC whose block follows any payload, because a repeated
+code still fills 6 or more bytes there, and 0x1E is 0xE1 turned by half a byte. At any such offset the block's real header falls into
 one of the two bytes next to the candidate header, and a valid header (``10`` or ``01``)
 never reads as the code at that place. An offset that is late puts two bits of the code
 into the candidate header, and those read as an invalid ``11`` or ``00`` there. An early
 offset of two and a half bytes or more moves the candidate's first two data bytes into the
 block before the SYNC, so it locks only when that block carries 16 bits of the code's
 pattern just there. Training never sends that, since the block before each SYNC is another
-ordered set, and random payload does it once in 65,536 blocks. Once polarity is set, all received bits
-are inverted before use. Block lock is lost when 16 of any 64 consecutive blocks have an
+ordered set, and random payload does it once in 65,536 blocks.
+
+Once polarity is set, all received bits are inverted before use. Block lock is lost when 16 of any 64 consecutive blocks have an
 invalid header, and the lane then retrains. Block lock, polarity and the counts of
 received training blocks cross to ``core_clk`` as synchronized levels, each one monotonic
 until lock is lost.
@@ -639,7 +640,8 @@ standard library alone. It covers GF(2^8) and the RS(99,97) encoder and decoder 
 interleaved codewords of an FEC block, the scrambler, block framing and PHY words at both
 rates, the ordered sets, a lane's stream in the data state with its SKIP ordered sets and
 seeds, and striping and merging across a port, bonded (with lane reversal) and single-lane.
-It leaves out the aligner (bit slips, polarity and lock) and checks no SKIP schedule on
+It also has the aligner's block-lock rule and a bit-serial header search that returns the
+lock offset and polarity. It leaves out the loss of lock and checks no SKIP schedule on
 receive.
 
 ``make reference`` runs its tests in tests/model/, and ``make cases`` rewrites the case

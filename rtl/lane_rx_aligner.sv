@@ -126,14 +126,19 @@ module lane_rx_aligner
   // reads as TS1 bytes, so the tag tells the two apart.
   assign sync_tag = rate ? first_chunk[3:2] : chunk[1:0];
 
+  // At Gen 3 both entries of an ordered set block carry the tag
+  logic [1:0] first_tag;
+
+  assign first_tag = rate ? first_chunk[1:0] : chunk[1:0];
+
   // The first two data bytes after the header must hold the code as well. An offset one or two
   // bytes early (or half a byte, against the inverted code) puts the block's real header into
   // one of them, where it never reads as the code.
   logic [15:0] head_bytes;
 
   assign head_bytes = rate ? first_chunk[19:4] : chunk[17:2];
-  assign sync_found = six_of_eight(chunk[65:2], OS_SYNC) & (head_bytes == {2{OS_SYNC}}) & (sync_tag == TAG_CONTROL);
-  assign sync_inverted_found = six_of_eight(chunk[65:2], ~OS_SYNC) & (head_bytes == {2{~OS_SYNC}}) & (sync_tag == TAG_DATA);
+  assign sync_found = six_of_eight(chunk[65:2], OS_SYNC) & (head_bytes == {2{OS_SYNC}}) & (sync_tag == TAG_CONTROL) & (first_tag == TAG_CONTROL);
+  assign sync_inverted_found = six_of_eight(chunk[65:2], ~OS_SYNC) & (head_bytes == {2{~OS_SYNC}}) & (sync_tag == TAG_DATA) & (first_tag == TAG_DATA);
 
   lock_state_t state;
   lock_state_t state_next;
