@@ -14,7 +14,7 @@ from checks_common import (CASES, ROOT, CheckError, Report, latest_stage, level_
 from liberty_cells import LibertyError, write_models
 
 NAME = "four_state"
-COLUMNS = ["output", "samples", "unknown", "first_ps"]
+COLUMNS = ["output", "kind", "qualifier", "samples", "unknown", "first_ps", "bits"]
 NUMBERS = ["samples", "unknown", "first_ps"]
 
 
@@ -30,28 +30,47 @@ def netlist_of(build, out_dir, level):
 def judge(table, source, report):
     rows = read_table(table, COLUMNS, NUMBERS)
     text = Path(table).read_text()
-    acknowledged = re.search(r"^# register read acknowledged: (\d)$", text, flags=re.M)
-    data = re.search(r"^# data bits unknown at the end: (\d+) of (\d+)$", text, flags=re.M)
-    if not acknowledged or not data:
-        raise CheckError(f"{table} lacks its register read or data lines")
-    report.add("Four-state simulation of the top from unknown flops, every reset held for 200 ns and then released")
+    accesses = re.search(r"^# register accesses acknowledged: (\d+) of (\d+)$", text, flags=re.M)
+    links = re.search(r"^# links up: (\d) at (\d+) ps$", text, flags=re.M)
+    words = re.search(r"^# words received: (\d+) (\d+)$", text, flags=re.M)
+    if not accesses or not links or not words:
+        raise CheckError(f"{table} lacks its register, link or word lines")
+    report.add("Four-state simulation of the top from unknown flops, every reset held for 200 ns and then released,")
+    report.add("the ID read, every lane looped back to itself and trained, and an incrementing word sent on each port")
     report.add(source)
     report.add()
-    if not rows:
+    controls = [row for row in rows if row["kind"] == "control"]
+    data = [row for row in rows if row["kind"] == "data"]
+    if not controls:
         report.miss("no control output was sampled")
-    for row in rows:
+    if not data:
+        report.miss("no data output was sampled")
+    for row in controls:
         if row["samples"] == 0:
             report.miss(f"{row['output']} was never sampled")
         elif row["unknown"] > 0:
             report.miss(f"{row['output']} unknown in {int(row['unknown'])} of {int(row['samples'])} samples, first at {row['first_ps'] / 1000:.1f} ns")
-    if acknowledged[1] != "1":
-        report.miss("the ID register read after reset got no acknowledge")
-    report.table(["control output", "samples", "unknown"], [[row["output"], int(row["samples"]), int(row["unknown"])] for row in rows])
+    for row in data:
+        if row["samples"] == 0:
+            report.miss(f"{row['output']} was never sampled, because {row['qualifier']} never rose")
+        elif row["unknown"] > 0:
+            report.miss(f"{row['output']} bits {row['bits']} unknown while {row['qualifier']}, in {int(row['unknown'])} of "
+                        f"{int(row['samples'])} samples, first at {row['first_ps'] / 1000:.1f} ns")
+    if accesses[1] != accesses[2] or accesses[2] == "0":
+        report.miss(f"{accesses[1]} of {accesses[2]} register accesses were acknowledged")
+    if links[1] != "1":
+        report.miss("the looped-back links never came up")
+    report.table(["control output", "samples", "unknown"], [[row["output"], int(row["samples"]), int(row["unknown"])] for row in controls])
     report.add()
-    report.add(f"Data outputs: {data[1]} of {data[2]} bits unknown at the end, which the check allows.")
-    report.excerpt = [source, f"  {len(rows)} control outputs, {sum(1 for row in rows if row['unknown'] > 0)} ever unknown after reset; "
-                              f"{data[1]} of {data[2]} data bits unknown at the end"]
-    return report.finish("no control output unknown after reset")
+    report.table(["data output", "sampled while", "samples", "unknown", "unknown bits"],
+                 [[row["output"], row["qualifier"], int(row["samples"]), int(row["unknown"]), row["bits"]] for row in data])
+    report.add()
+    report.add(f"Links up at {int(links[2]) / 1000:.1f} ns, {words[1]} and {words[2]} words received on ports 0 and 1.")
+    report.excerpt = [source,
+                      f"  {len(controls)} control outputs, {sum(1 for row in controls if row['unknown'] > 0)} ever unknown after reset",
+                      f"  {len(data)} data outputs, {sum(1 for row in data if row['unknown'] > 0)} with a bit unknown while valid, over "
+                      + ", ".join(f"{row['output']} {int(row['samples'])}" for row in data) + " samples"]
+    return report.finish("no control output unknown after reset, and no data bit unknown while its valid is high")
 
 
 def measure(args, out_dir):
@@ -109,7 +128,7 @@ def self_test(out_dir):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Simulate the top's netlist in four states and look for unknown control outputs.")
+    parser = argparse.ArgumentParser(description="Simulate the top's netlist in four states and look for unknown outputs.")
     parser.add_argument("--build", default="build")
     parser.add_argument("--out", default="build/checks")
     parser.add_argument("--threads", type=int, default=3)
