@@ -65,7 +65,8 @@ self-test-scan-shift:
 check-scan-shift: self-test-scan-shift checks-snapshot
 	VERILATE='$(VERILATE)' $(CORNER_LIBS) python3 scripts/scan_shift.py --build $(BUILD) --out $(CHECKS_OUT) --threads $(CHECKS_THREADS)
 
-# Four-state simulation of the top's netlist, with no control output unknown after reset
+# Four-state simulation of the top's netlist, with no control output unknown after reset and no data bit
+# unknown while its valid is high
 self-test-four-state:
 	python3 scripts/four_state.py --self-test --out $(CHECKS_OUT)
 

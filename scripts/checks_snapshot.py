@@ -6,7 +6,7 @@ import json
 import sys
 from pathlib import Path
 
-from checks_common import ROOT, TREE_STAGES, latest_stage, main_guard, need_env, need_file, run_router, say
+from checks_common import ROOT, TREE_STAGES, latest_stage, main_guard, need_env, need_file, run_router, say, signoff_views
 
 NAME = "snapshot"
 
@@ -14,6 +14,13 @@ NAME = "snapshot"
 def snapshot(args):
     level = need_env("LEVEL")
     stage, database = latest_stage(Path(args.build), level)
+
+    # Skip a level whose sign-off views are as new as its latest stage, because the checks read those
+    views = signoff_views(Path(args.build), level, ["slow", "fast"])
+    if views and views["netlist"].stat().st_mtime >= database.stat().st_mtime:
+        say(NAME, f"{level}: the {views['source']} is as new as {database}, so the checks read its views")
+        return 0
+
     out_dir = Path(args.out) / "snapshot" / level
     out_dir.mkdir(parents=True, exist_ok=True)
     manifest = out_dir / "manifest.json"
