@@ -101,7 +101,7 @@ module four_state_tb;
   int     data_samples [DATA];
   int     data_unknown [DATA];
   time    data_first [DATA];
-  logic [63:0] unknown_bits [DATA];
+  logic [63:0] unknown_bits [DATA] = '{default: '0};
   int     accesses;
   int     acknowledged;
   logic   links_up = 1'b0;
@@ -214,8 +214,9 @@ module four_state_tb;
   function automatic string bit_ranges(int index);
     string text = "";
     int start = -1;
+    logic bad;
     for (int bit_index = 0; bit_index <= data_widths[index]; bit_index++) begin
-      logic bad = bit_index < data_widths[index] && unknown_bits[index][bit_index];
+      bad = bit_index < data_widths[index] && unknown_bits[index][bit_index];
       if (bad && start < 0) begin
         start = bit_index;
       end else if (!bad && start >= 0) begin
