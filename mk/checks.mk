@@ -4,6 +4,8 @@ CHECKS_OUT     ?= $(BUILD)/checks
 CHECKS_THREADS ?= 3
 CHECKS         := gray-buses clocks slvt flat-timing scan-shift four-state latency
 CHECKS_STAGES  := final eco route groute cts place
+FLAT_MODES     ?= func shift
+CHECK_LEVELS   ?= $(LEVELS)
 CORNER_LIBS    = LIBS_slow='$(VIEW_LIBS_slow)' LIBS_fast='$(VIEW_LIBS_fast)'
 FLAT_VIEWS     = FLAT_LEFS='$(KIT_LEFS)' RAM_LIBS='$(RAM_LIB)' $(CORNER_LIBS)
 
@@ -46,17 +48,18 @@ self-test-slvt:
 	python3 scripts/check_slvt.py --self-test --out $(CHECKS_OUT)
 
 check-slvt: self-test-slvt
-	python3 scripts/check_slvt.py --build $(BUILD) --out $(CHECKS_OUT)
-	@layout=$$(for stage in $(CHECKS_STAGES); do [ -f $(BUILD)/brubru_ll/$$stage.def ] && echo $(BUILD)/brubru_ll/$$stage.def && break; done); \
+	python3 scripts/check_slvt.py --build $(BUILD) --out $(CHECKS_OUT) --levels $(CHECK_LEVELS)
+	$(if $(filter brubru_ll,$(CHECK_LEVELS)),@layout=$$(for stage in $(CHECKS_STAGES); do [ -f $(BUILD)/brubru_ll/$$stage.def ] && echo $(BUILD)/brubru_ll/$$stage.def && break; done); \
 	  echo "channels: the floorplan check on $$layout"; \
-	  python3 scripts/check_floorplan.py --level brubru_ll --lef $(LEFS_brubru_ll) --def $$layout
+	  python3 scripts/check_floorplan.py --level brubru_ll --lef $(LEFS_brubru_ll) --def $$layout)
 
 # Setup and hold of the top and its partitions flat, in both modes at both corners
 self-test-flat-timing:
 	python3 scripts/flat_timing.py --self-test --out $(CHECKS_OUT)
 
 check-flat-timing: self-test-flat-timing checks-snapshot
-	ROUTER='$(ROUTER)' $(FLAT_VIEWS) python3 scripts/flat_timing.py --build $(BUILD) --out $(CHECKS_OUT) --threads $(CHECKS_THREADS)
+	ROUTER='$(ROUTER)' $(FLAT_VIEWS) python3 scripts/flat_timing.py --build $(BUILD) --out $(CHECKS_OUT) --threads $(CHECKS_THREADS) \
+	  --modes $(FLAT_MODES)
 
 # A pattern shifted through every scan chain of both levels' netlists
 self-test-scan-shift:

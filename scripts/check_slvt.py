@@ -75,7 +75,7 @@ def judge(layouts, report):
 
 def measure(args, out_dir):
     layouts = {}
-    for level in LEVELS:
+    for level in args.levels:
         stage, database = latest_stage(Path(args.build), level)
         layouts[level] = need_file(database.with_suffix(".def"))
     report = Report(NAME, out_dir / f"{NAME}.rpt")
@@ -110,6 +110,7 @@ def main():
     parser = argparse.ArgumentParser(description="Hold each level's SLVT share of cells to the specification's limit.")
     parser.add_argument("--build", default="build")
     parser.add_argument("--out", default="build/checks")
+    parser.add_argument("--levels", nargs="+", choices=LEVELS, default=LEVELS)
     parser.add_argument("--self-test", action="store_true")
     args = parser.parse_args()
     out_dir = Path(args.out)

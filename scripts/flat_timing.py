@@ -16,12 +16,12 @@ MODES = ["func", "shift"]
 CORNERS = ["slow", "fast"]
 
 
-def judge(rows, source, report):
+def judge(rows, source, report, modes=MODES):
     report.add("Flat timing of brubru_ll with every partition copy, by mode and corner (ps)")
     report.add(source)
     report.add()
     seen = {(row["mode"], row["corner"], row["check"]) for row in rows}
-    for mode in MODES:
+    for mode in modes:
         for corner in CORNERS:
             for check in ("setup", "hold"):
                 if (mode, corner, check) not in seen:
@@ -37,7 +37,7 @@ def judge(rows, source, report):
                         f"over {int(row['failing'])} endpoints, worst from {row['start']} to {row['end']}")
     report.table(["mode", "corner", "check", "endpoints", "WNS", "TNS", "failing"], table)
     report.excerpt = [source] + ["  " + "  ".join(str(cell) for cell in row) for row in table]
-    return report.finish("setup and hold in both modes at the slow and fast corners")
+    return report.finish(f"setup and hold in {' and '.join(modes)} mode{'s' if len(modes) > 1 else ''} at the slow and fast corners")
 
 
 def measure(args, out_dir):
@@ -48,7 +48,7 @@ def measure(args, out_dir):
               f"Clocks {'propagated' if tree else 'ideal, since a level has no clock tree yet'}.")
     say(NAME, source)
     rows = []
-    for mode in MODES:
+    for mode in args.modes:
         for corner in CORNERS:
             tsv = out_dir / NAME / f"{mode}_{corner}.tsv"
             tsv.parent.mkdir(parents=True, exist_ok=True)
@@ -65,7 +65,7 @@ def measure(args, out_dir):
                    "THREADS": str(args.threads)}
             run_router(NAME, ROOT / "scripts" / "flat_timing.tcl", env, out_dir / NAME / f"{mode}_{corner}.log", args.threads, ("flat",))
             rows += read_table(tsv, COLUMNS, NUMBERS)
-    return judge(rows, source, Report(NAME, out_dir / f"{NAME}.rpt"))
+    return judge(rows, source, Report(NAME, out_dir / f"{NAME}.rpt"), args.modes)
 
 
 # Each case is a table whose line '# expect: TEXT' names a miss that its report must show
@@ -95,6 +95,7 @@ def main():
     parser.add_argument("--build", default="build")
     parser.add_argument("--out", default="build/checks")
     parser.add_argument("--threads", type=int, default=3)
+    parser.add_argument("--modes", nargs="+", choices=MODES, default=MODES)
     parser.add_argument("--self-test", action="store_true")
     args = parser.parse_args()
     out_dir = Path(args.out)
