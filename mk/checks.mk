@@ -32,9 +32,9 @@ checks-snapshot:
 self-test-gray-buses:
 	python3 scripts/gray_bus_report.py --self-test --out $(CHECKS_OUT)
 
-check-gray-buses: self-test-gray-buses checks-snapshot
+check-gray-buses: self-test-gray-buses $(if $(filter brubru_ll,$(CHECK_LEVELS)),checks-snapshot)
 	$(call level_env,brubru_lane) ROUTER='$(ROUTER)' $(FLAT_VIEWS) \
-	  python3 scripts/gray_bus_report.py --build $(BUILD) --out $(CHECKS_OUT) --threads $(CHECKS_THREADS)
+	  python3 scripts/gray_bus_report.py --build $(BUILD) --out $(CHECKS_OUT) --threads $(CHECKS_THREADS) --levels $(CHECK_LEVELS)
 
 # Clock insertion from the top pins and skew, flat across the hierarchy
 self-test-clocks:

@@ -296,8 +296,13 @@ def measure_flat(args, out_dir, expected):
 
 def measure(args, out_dir):
     build = Path(args.build)
+    flat = "brubru_ll" in args.levels
     buses_at_top = rtl_instances("brubru_ll", "sync_gray")
-    copies, placed, top_layout = partition_copies(build)
+    if flat:
+        copies, placed, top_layout = partition_copies(build)
+    else:
+        copies = rtl_instances("brubru_ll", "brubru_lane")
+        placed, top_layout = set(copies), None
     buses = sorted({re.sub(r"^[^.]+\.", "", bus) for bus in buses_at_top if bus.split(".")[0] in copies})
     own = [bus for bus in buses_at_top if bus.split(".")[0] not in copies]
     if own:
@@ -306,23 +311,29 @@ def measure(args, out_dir):
         raise CheckError("the RTL holds no sync_gray instance under the partition")
     unplaced = [copy for copy in copies if copy not in placed]
     say(NAME, f"{len(buses)} Gray buses in each of {len(copies)} partition copies: {', '.join(buses)}")
-    copies_text = (f"The partition's own database gives the figures that its sign-off sees. The flat run below times each copy "
-                   f"({', '.join(copies)}) where the top places it.")
+    copies_text = "The partition's own database gives the figures that its sign-off sees."
+    if flat:
+        copies_text += f" The flat run below times each copy ({', '.join(copies)}) where the top places it."
+    else:
+        copies_text += " The copies at the top were not timed, because the run was limited to the partition."
     if unplaced:
         copies_text += f" Not placed in the top's {top_layout}: {', '.join(unplaced)}."
 
     tables, source = measure_partition(args, out_dir, buses, copies_text)
-    expected = expected_crossings(copies)
-    rows, flat_source, tree = measure_flat(args, out_dir, expected)
-
     summary = Report(NAME, out_dir / f"{NAME}.rpt")
     partition_rows = partition_section(summary, tables, buses, source, copies_text, out_dir)
-    excerpt = flat_section(summary, rows, expected, flat_source, out_dir)
+    summary.excerpt = [source] + ["  " + "  ".join(str(cell) for cell in row) for row in partition_rows]
+    if not flat:
+        return summary.finish(f"{len(buses)} Gray buses in the partition's own database, delay at most {MAX_DELAY_PS:.0f} ps "
+                              f"and spread at most {MAX_SPREAD_PS:.0f} ps")
+
+    expected = expected_crossings(copies)
+    rows, flat_source, tree = measure_flat(args, out_dir, expected)
+    summary.excerpt += flat_section(summary, rows, expected, flat_source, out_dir)
     if not tree:
         summary.miss("a level has no clock tree yet, so the flat figures are not the trees'")
     for copy in unplaced:
         summary.miss(f"{copy} is not placed in the top's {top_layout}")
-    summary.excerpt = ([source] + ["  " + "  ".join(str(cell) for cell in row) for row in partition_rows] + excerpt)
     gray = sum(1 for key in expected if key[0] == "gray")
     return summary.finish(f"{len(buses)} Gray buses in the partition and {gray} in its copies at the top, delay at most "
                           f"{MAX_DELAY_PS:.0f} ps and spread at most {MAX_SPREAD_PS:.0f} ps, {len(expected) - gray} other "
@@ -369,6 +380,7 @@ def main():
     parser.add_argument("--build", default="build")
     parser.add_argument("--out", default="build/checks")
     parser.add_argument("--threads", type=int, default=3)
+    parser.add_argument("--levels", nargs="+", choices=["brubru_lane", "brubru_ll"], default=["brubru_lane", "brubru_ll"])
     parser.add_argument("--self-test", action="store_true")
     args = parser.parse_args()
     out_dir = Path(args.out)
