@@ -945,9 +945,10 @@ module brubru_tb;
     line[1].header_one_kind = 1;
     line[1].header_kind = LINE_TRAIN;
 
-    // Two bad bytes in every SYNC, a different pair on each lane, and SLOS2 lost on lane 0, which must then count TS1
-    line[0].set_damage[SET_SYNC] = 8'b0100_0010;
-    line[1].set_damage[SET_SYNC] = 8'b0000_1001;
+    // Two bad bytes in every SYNC, a different pair on each lane, and SLOS2 lost on lane 0, which must then count TS1.
+    // Bytes 0 and 1 stay whole, because block lock needs the code in both.
+    line[0].set_damage[SET_SYNC] = 8'b0100_0100;
+    line[1].set_damage[SET_SYNC] = 8'b0000_1100;
     line[2].set_damage[SET_SYNC] = 8'b1001_0000;
     line[3].set_damage[SET_SYNC] = 8'b0010_0100;
     line[0].set_damage[SET_SLOS2] = 8'b0010_1001;
