@@ -315,6 +315,7 @@ module brubru_tb;
   int      dropped_blocks [2];
   int      lost_to_retrain [2];
   int      tx_lost [2];
+  bit      tx_dry_ok [2];
 
   // Link state
   bit      link_was_up [2];
@@ -446,7 +447,7 @@ module brubru_tb;
       return;
     end
     for (longint m = tx_expect[p]; m < seq; m++) begin
-      if (tx_accept_epoch[p][m - tx_base[p]] >= tx_accept_epoch[p][seq - tx_base[p]]) begin
+      if (tx_accept_epoch[p][m - tx_base[p]] >= tx_accept_epoch[p][seq - tx_base[p]] && !tx_dry_ok[p]) begin
         fail($sformatf("port %0d lost word %0d on the way out, next came %0d", p, m, seq));
         break;
       end
@@ -454,9 +455,11 @@ module brubru_tb;
     end
 
     latency = first_bit - tx_accept_time[p][seq - tx_base[p]];
-    tx_latency_count++;
-    if (latency > tx_latency_max) tx_latency_max = latency;
-    if (latency > tx_bound(p)) begin
+    if (!tx_dry_ok[p]) begin
+      tx_latency_count++;
+      if (latency > tx_latency_max) tx_latency_max = latency;
+    end
+    if (latency > tx_bound(p) && !tx_dry_ok[p]) begin
       fail($sformatf("port %0d word %0d transmit latency %0.3f ns, bound %0.3f ns", p, seq, latency, tx_bound(p)));
     end
     tx_expect[p] = seq + 1;
@@ -936,6 +939,8 @@ module brubru_tb;
     real skew [2] = '{30.0, 60.0};
     bit [31:0] value;
     bit [31:0] retrains;
+    bit [31:0] dropped_before;
+    bit [31:0] dropped_after;
 
     // Inverted lanes, and scattered header errors while lane 1 trains
     line[0].invert = 1;
@@ -989,6 +994,27 @@ module brubru_tb;
     for (int n = 0; n < 2; n++) expect_reg(REG_CORRECTED + 4 * n, 32'hFFFF_FFFF, 0, "no corrections on port 0");
     reg_write_value(REG_ERROR_STATUS, 32'hFFFF);
     expect_reg(REG_ERROR_STATUS, 32'hFFFF, 0, "ERROR_STATUS clears on write");
+
+    // Two broken seeds in a row reload the descrambler with the second, so lane 0 loses the two
+    // SKIP intervals that follow, until two good seeds in a row disagree with it and reload it
+    note("two seed errors in a row on lane 0");
+    reg_read(REG_UNCORRECTABLE, dropped_before);
+    garble_ok[0] = 1;
+    line[0].seeds_corrupted = 0;
+    line[0].seed_faults = 2;
+    line[0].seed_bit = random_below(23);
+    while (line[0].seeds_corrupted < 2) @(posedge core_clk);
+    wait_ns(2 * (SKIP_INTERVAL * 12 + 3) * 6.6 + 1200);
+    garble_ok[0] = 0;
+    reg_read(REG_UNCORRECTABLE, dropped_after);
+    note($sformatf("UNCORRECTABLE0 rose by %0d, %0d words garbled", dropped_after - dropped_before, garbled[0]));
+    if (dropped_after - dropped_before < 8 || dropped_after - dropped_before > 2 * SKIP_INTERVAL) begin
+      fail($sformatf("two seed errors in a row cost %0d blocks, expected 8 to %0d", dropped_after - dropped_before, 2 * SKIP_INTERVAL));
+    end
+    expect_reg(REG_ERROR_STATUS, 32'hF000, 32'h1000, "seed errors flagged on lane 0 alone");
+    wait_ns(1500);
+    expect_reg(REG_UNCORRECTABLE, 32'hFFFF_FFFF, dropped_after, "no loss once two good seeds have reloaded the descrambler");
+    reg_write_value(REG_ERROR_STATUS, 32'hFFFF);
 
     // A bit slip loses block lock, and the lane retrains
     note("bit slip on lane 0");
@@ -1506,6 +1532,49 @@ module brubru_tb;
     wait_ns(3000);
     drain(3000);
     for (int n = 0; n < 4; n++) expect_reg(REG_LANE_STATUS + 4 * n, 32'h7, CODE_DATA, "lane back in data at Gen 2");
+    starve_transmit(2.0);
+  endtask
+
+  // Slow core_clk until credits come back too late for the line, so that every transmit FIFO runs
+  // dry in the data state. Each dry read sends an idle entry, which breaks the FEC block around it.
+  // The far end must still see only valid payload or idle entries, and seeds in step.
+  task automatic starve_transmit(real slow_period);
+    real nominal = core_period;
+    bit [31:0] status;
+
+    reg_write_value(REG_ERROR_STATUS, 32'hFFFF);
+    for (int p = 0; p < 2; p++) begin
+      partner[p].damage_allowed = 1;
+      tx_dry_ok[p] = 1;
+      garble_ok[p] = 1;
+    end
+    sources(SOURCE_FULL, 100);
+    wait_ns(500);
+    note($sformatf("core_clk slowed to %0.3f ns", slow_period));
+    core_period = slow_period;
+    wait_ns(3000);
+    core_period = nominal;
+    note("core_clk back at its period");
+    wait_ns(300);
+    reg_read(REG_ERROR_STATUS, status);
+    note($sformatf("ERROR_STATUS %h; broken blocks at the far end %0d %0d %0d %0d, %0d words lost", status, partner[0].damaged_blocks[0],
+                   partner[0].damaged_blocks[1], partner[1].damaged_blocks[0], partner[1].damaged_blocks[1], tx_lost[0] + tx_lost[1]));
+    if (status[7:4] != 4'hF) fail($sformatf("ERROR_STATUS %h does not flag a transmit underrun on every lane", status));
+    for (int n = 0; n < 4; n++) begin
+      if (partner[n/2].damaged_blocks[n%2] == 0) fail($sformatf("lane %0d ran dry, yet the far end saw no broken block", n));
+    end
+
+    // Framing at the far end returns at the next SKIP ordered set, and nothing runs dry at the core clock's own period
+    wait_ns(6000);
+    for (int p = 0; p < 2; p++) begin
+      partner[p].damage_allowed = 0;
+      tx_dry_ok[p] = 0;
+      garble_ok[p] = 0;
+    end
+    reg_write_value(REG_ERROR_STATUS, 32'hFFFF);
+    wait_ns(3000);
+    drain(3000);
+    expect_reg(REG_ERROR_STATUS, 32'hFFFF, 0, "no underrun once core_clk is back");
   endtask
 
   task automatic run_lanes();

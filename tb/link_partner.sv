@@ -10,6 +10,7 @@ package link_partner_model;
   // One FEC block taken from a lane, descrambled
   class received_block;
     longint  number;
+    bit      damaged;
     entry_t  entries[BLOCK_ENTRIES];
     realtime first_bit[BLOCK_ENTRIES];
   endclass
@@ -108,6 +109,11 @@ package link_partner_model;
     // Faults seen in the DUT's stream
     int      errors;
     string   first_error;
+
+    // Blocks that the DUT's transmitter may break while it runs dry, counted instead of failed
+    bit      damage_allowed;
+    int      damaged_blocks[2];
+    int      damaged_pairs;
 
     function new(int port_number, longint seed);
       port = port_number;
@@ -448,11 +454,17 @@ package link_partner_model;
     function void finish_block(int phys);
       received_block done = rx_current[phys];
 
-      if (!fec_clean(done.entries)) fail($sformatf("lane %0d block %0d has a nonzero FEC syndrome", phys, rx_number[phys]));
+      done.damaged = !fec_clean(done.entries);
+      if (done.damaged && !damage_allowed) fail($sformatf("lane %0d block %0d has a nonzero FEC syndrome", phys, rx_number[phys]));
+      if (done.damaged) damaged_blocks[phys]++;
       for (int e = 0; e < BLOCK_ENTRIES; e++) begin
         bit [63:0] data = done.entries[e].data;
-        if (e == BLOCK_ENTRIES - 1) data[63:32] = 0;
-        if (done.entries[e].tag != TAG_DATA && done.entries[e].tag != TAG_CONTROL) begin
+        if (e == BLOCK_ENTRIES - 1 || done.damaged) data[63:32] = 0;
+        if (done.damaged && done.entries[e].tag == TAG_CONTROL && data != 0) begin
+          fail($sformatf("lane %0d damaged block %0d entry %0d is a control entry that is not idle", phys, rx_number[phys], e));
+        end else if (done.damaged) begin
+          continue;
+        end else if (done.entries[e].tag != TAG_DATA && done.entries[e].tag != TAG_CONTROL) begin
           fail($sformatf("lane %0d block %0d entry %0d has tag %b", phys, rx_number[phys], e, done.entries[e].tag));
         end else if (done.entries[e].tag == TAG_CONTROL && data != 0) begin
           fail($sformatf("lane %0d block %0d entry %0d is a control entry that is not idle", phys, rx_number[phys], e));
@@ -485,20 +497,31 @@ package link_partner_model;
         return;
       end
 
+      // A SKIP inside an FEC block ends it short, as the DUT's own receiver does
+      if (rx_entry[phys] != 0 && (kind == SET_SKIP || kind == SET_SKIP_END)) begin
+        if (!damage_allowed) fail($sformatf("lane %0d SKIP ordered set after %0d entries of an FEC block", phys, rx_entry[phys]));
+        damaged_blocks[phys]++;
+        rx_current[phys] = new();
+        rx_entry[phys] = 0;
+      end
+
       if (rx_entry[phys] == 0 && (kind == SET_SKIP || kind == SET_SKIP_END)) begin
         if (kind == SET_SKIP) begin
           rx_skips[phys]++;
           return;
         end
         if (entry.data[38:16] != rx_lfsr[phys]) fail($sformatf("lane %0d SKIP_END seed %h, expected %h", phys, entry.data[38:16], rx_lfsr[phys]));
-        if (rx_skips[phys] != 2) fail($sformatf("lane %0d SKIP ordered set with %0d SKIP blocks", phys, rx_skips[phys]));
-        if (rx_blocks_since_skip[phys] != SKIP_INTERVAL) fail($sformatf("lane %0d SKIP ordered set after %0d FEC blocks", phys, rx_blocks_since_skip[phys]));
+        if (rx_skips[phys] != 2 && !damage_allowed) fail($sformatf("lane %0d SKIP ordered set with %0d SKIP blocks", phys, rx_skips[phys]));
+        if (rx_blocks_since_skip[phys] != SKIP_INTERVAL && !damage_allowed) fail($sformatf("lane %0d SKIP ordered set after %0d FEC blocks", phys, rx_blocks_since_skip[phys]));
+
+        // Number blocks by SKIP interval, so that a lane that lost a short block pairs up again
+        rx_number[phys] = (rx_number[phys] + SKIP_INTERVAL - 1) / SKIP_INTERVAL * SKIP_INTERVAL;
         rx_skips[phys] = 0;
         rx_blocks_since_skip[phys] = 0;
         return;
       end
       if (rx_entry[phys] == 0 && rx_skips[phys] != 0) begin
-        fail($sformatf("lane %0d SKIP blocks without a SKIP_END", phys));
+        if (!damage_allowed) fail($sformatf("lane %0d SKIP blocks without a SKIP_END", phys));
         rx_skips[phys] = 0;
       end
 
@@ -513,7 +536,7 @@ package link_partner_model;
       if (rx_entry[phys] == BLOCK_ENTRIES) begin
         rx_entry[phys] = 0;
         rx_blocks_since_skip[phys]++;
-        if (rx_blocks_since_skip[phys] > SKIP_INTERVAL) fail($sformatf("lane %0d sent no SKIP ordered set after %0d FEC blocks", phys, SKIP_INTERVAL));
+        if (rx_blocks_since_skip[phys] > SKIP_INTERVAL && !damage_allowed) fail($sformatf("lane %0d sent no SKIP ordered set after %0d FEC blocks", phys, SKIP_INTERVAL));
         finish_block(phys);
       end
     endfunction
@@ -629,9 +652,19 @@ package link_partner_model;
         for (int lane = 0; lane < lanes; lane++) begin
           if (rx_done[order[lane]].size() == 0) return;
         end
+        // Pair the lanes again after a short block by dropping the older head
+        if (lanes == 2 && damage_allowed && rx_done[order[0]][0].number != rx_done[order[1]][0].number) begin
+          damaged_pairs++;
+          void'(rx_done[order[rx_done[order[0]][0].number < rx_done[order[1]][0].number ? 0 : 1]].pop_front());
+          continue;
+        end
         for (int lane = 0; lane < lanes; lane++) lane_block[lane] = rx_done[order[lane]].pop_front();
         if (lanes == 2 && lane_block[0].number != lane_block[1].number) begin
           fail($sformatf("lanes out of step: blocks %0d and %0d", lane_block[0].number, lane_block[1].number));
+        end
+        if (lane_block[0].damaged || (lanes == 2 && lane_block[1].damaged)) begin
+          damaged_pairs++;
+          continue;
         end
         dut_blocks++;
         for (int e = 0; e < BLOCK_ENTRIES - 1; e++) begin
