@@ -54,7 +54,7 @@
   ],
   "bench": {
     "top": "brubru_tb",
-    "files": ["tb/line_format.sv", "tb/channel.sv", "tb/link_partner.sv", "tb/brubru_tb.sv"],
+    "files": ["tb/line_format.sv", "tb/channel.sv", "tb/link_partner.sv", "tb/occupancy_record.sv", "tb/brubru_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 30,

@@ -45,6 +45,7 @@
       "tb/line_format.sv",
       "tb/channel.sv",
       "tb/link_partner.sv",
+      "tb/occupancy_record.sv",
       "tb/brubru_tb.sv"
     ],
     "inc": [],

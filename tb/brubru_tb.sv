@@ -743,6 +743,19 @@ module brubru_tb;
     for (int p = 0; p < 2; p++) expect_reg(REG_UNCORRECTABLE + 4 * p, 32'hFFFF_FFFF, 0, what);
   endtask
 
+  // Worst buffer occupancy since the probes restarted, from the RTL's own pointers
+  function automatic void report_occupancy(bit with_deskew);
+    if (!occupancy_record::present) begin
+      note("no buffer probes in this build, so no occupancy figures");
+      return;
+    end
+    for (int n = 0; n < 4; n++) begin
+      $display("FIGURE rx_buffer_peak_lane%0d %0d", n, occupancy_record::peak[occupancy_record::RX_BUFFER][n]);
+      $display("FIGURE tx_fifo_peak_lane%0d %0d", n, occupancy_record::peak[occupancy_record::TX_FIFO][n]);
+      if (with_deskew) $display("FIGURE deskew_peak_lane%0d %0d", n, occupancy_record::peak[occupancy_record::DESKEW][n]);
+    end
+  endfunction
+
   // Rate window: payload moved against lane capacity over whole lane cycles
   real rate_pct [2][2];
 
@@ -791,6 +804,7 @@ module brubru_tb;
     setup_lanes(skew, lower_late, 0);
     reset_all();
     bring_up(4'hF, 0, 2'b11);
+    occupancy_record::restart();
     sources(SOURCE_FULL, 100);
     for (int p = 0; p < 2; p++) port_rx_ready[p] <= 1;
     wait_ns(1500);
@@ -803,6 +817,7 @@ module brubru_tb;
     drain(3000);
     check_clean_status("after the workload");
     $display("FIGURE line_rate_pct %0.2f", lowest);
+    report_occupancy(0);
   endtask
 
   task automatic run_latency(bit fast);
@@ -814,6 +829,7 @@ module brubru_tb;
     setup_lanes(no_skew, lower_late, 1);
     reset_all();
     bring_up(4'hF, 0, 2'b11);
+    occupancy_record::restart();
     for (int p = 0; p < 2; p++) port_rx_ready[p] <= 1;
 
     // Full load, then a light random load
@@ -852,7 +868,9 @@ module brubru_tb;
       $display("FIGURE rx_latency_ns %0.3f", rx_latency_max);
       $display("FIGURE tx_latency_ns %0.3f", tx_latency_max);
     end else begin
-      note($sformatf("Gen 2 latency: receive %0.3f ns, transmit %0.3f ns", rx_latency_max, tx_latency_max));
+      $display("FIGURE rx_latency_gen2_ns %0.3f", rx_latency_max);
+      $display("FIGURE tx_latency_gen2_ns %0.3f", tx_latency_max);
+      report_occupancy(0);
     end
   endtask
 
@@ -865,6 +883,7 @@ module brubru_tb;
     reset_all();
     bring_up(4'hF, 0, 2'b11);
     for (int p = 0; p < 2; p++) port_rx_ready[p] <= 1;
+    occupancy_record::restart();
     sources(SOURCE_FULL, 100);
     wait_ns(500);
     for (int p = 0; p < 2; p++) first_latency[p].delete();
@@ -890,6 +909,8 @@ module brubru_tb;
       end
       note($sformatf("retrain %0d: skew %0.1f/%0.1f ns, first block latency %0.3f/%0.3f ns", round + 1, skew[0], skew[1],
                      first_latency[0][round], first_latency[1][round]));
+      $display("FIGURE rx_latency_retrain%0d_ns %0.3f", round + 1,
+               first_latency[0][round] > first_latency[1][round] ? first_latency[0][round] : first_latency[1][round]);
     end
 
     for (int p = 0; p < 2; p++) begin
@@ -908,6 +929,7 @@ module brubru_tb;
       if (count < 10) fail($sformatf("RETRAINS%0d reads %0d after ten retrains", n, count));
     end
     $display("FIGURE rx_latency_spread_ns %0.3f", spread);
+    report_occupancy(0);
   endtask
 
   // Lanes that carry an FEC block of a port, in the far end's lane order
@@ -1161,6 +1183,7 @@ module brubru_tb;
     setup_lanes(skew, late, 1);
     reset_all();
     bring_up(4'hF, 0, 2'b11);
+    occupancy_record::restart();
     for (int p = 0; p < 2; p++) port_rx_ready[p] <= 1;
     sources(SOURCE_FULL, 100);
     wait_ns(1500);
@@ -1194,6 +1217,7 @@ module brubru_tb;
     end
     expect_reg(REG_ERROR_STATUS, 32'hFFFF, 0, "no errors flagged");
     for (int p = 0; p < 2; p++) expect_reg(REG_UNCORRECTABLE + 4 * p, 32'hFFFF_FFFF, 0, "nothing dropped");
+    report_occupancy(1);
   endtask
 
   // Reset one lane domain in mid-traffic and access the block in the first cycle after
@@ -1323,6 +1347,7 @@ module brubru_tb;
     setup_lanes(skew, late, 1);
     reset_all();
     bring_up(4'hF, 0, 2'b11);
+    occupancy_record::restart();
     for (int p = 0; p < 2; p++) port_rx_ready[p] <= 1;
     sources(SOURCE_FULL, 100);
     wait_ns(1500);
@@ -1339,6 +1364,9 @@ module brubru_tb;
     end
     wait_ns(500);
     expect_reg(REG_ERROR_STATUS, 32'hFFFF, 0, "stalls within the limit");
+
+    // Occupancy up to here, since a longer stall fills the buffers by design
+    report_occupancy(1);
 
     // A long stall may overflow: whole blocks lost, counted and flagged, then order again
     for (int p = 0; p < 2; p++) begin
@@ -1590,6 +1618,7 @@ module brubru_tb;
     setup_lanes(no_skew, lower_late, 0);
     reset_all();
     bring_up(4'b1001, 32'h0000_0023, 2'b11);
+    occupancy_record::restart();
     for (int p = 0; p < 2; p++) port_rx_ready[p] <= 1;
     sources(SOURCE_FULL, 100);
     wait_ns(3000);
@@ -1659,6 +1688,7 @@ module brubru_tb;
     sources(SOURCE_FULL, 100);
     wait_ns(1000);
     drain(3000);
+    report_occupancy(0);
   endtask
 
   initial begin
