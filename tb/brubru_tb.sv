@@ -233,6 +233,9 @@ module brubru_tb;
   realtime send_start [4];
   realtime send_stop [4];
 
+  // Last time the far end's signal went away at each lane's pins
+  realtime signal_lost [4];
+
   for (genvar n = 0; n < 4; n++) begin : g_lane
     always @(posedge rx_line_clk[n]) begin
       bit [131:0] bits;
@@ -251,6 +254,7 @@ module brubru_tb;
         end
         phy_rx_data[n] <= word;
         phy_rx_valid[n] <= !idle;
+        if (idle && phy_rx_signal[n] === 1'b1) signal_lost[n] = $realtime;
         phy_rx_signal[n] <= !idle;
       end
       rx_cycles[n]++;
@@ -1688,7 +1692,68 @@ module brubru_tb;
     sources(SOURCE_FULL, 100);
     wait_ns(1000);
     drain(3000);
+    check_quiet_steps();
     report_occupancy(0);
+  endtask
+
+  // Time from the far end's signal loss on lane n to the lane's first word after its own electrical idle
+  task automatic time_quiet(int n, realtime since, output realtime gap);
+    realtime limit = $realtime + 3000;
+    gap = -1;
+    while (!(signal_lost[n] > since) && $realtime < limit) @(posedge tx_clk[n]);
+    while (phy_tx_idle[n] !== 1'b1 && $realtime < limit) @(posedge tx_clk[n]);
+    while (phy_tx_idle[n] !== 1'b0 && $realtime < limit) @(posedge tx_clk[n]);
+    if ($realtime >= limit) fail($sformatf("lane %0d did not go quiet and send again after the far end's signal loss", n));
+    else gap = $realtime - signal_lost[n];
+  endtask
+
+  // A lane that leaves the data state holds QUIET_A and QUIET_B for 4 cycles each before IDLE, and one
+  // that leaves TS1 goes straight to IDLE, so on the same cause its quiet is 8 core cycles longer.
+  // Synchronizers add up to one core and one lane cycle to either time.
+  task automatic check_quiet_steps();
+    realtime from_data [2];
+    realtime from_ts1 [2];
+    realtime lost [2];
+    realtime start;
+    realtime limit;
+    int first;
+
+    note("signal loss on port 1 in the data state");
+    start = $realtime;
+    partner[1].retrain();
+    fork
+      time_quiet(2, start, from_data[0]);
+      time_quiet(3, start, from_data[1]);
+    join
+    lost[0] = signal_lost[2];
+    lost[1] = signal_lost[3];
+    wait_links(2'b11, 20000);
+
+    // Hold the far end in SLOS2, so that the lanes wait in TS1, then take its signal away
+    note("signal loss on port 1 in TS1");
+    partner[1].freeze = 1;
+    partner[1].freeze_state = STATE_SLOS2;
+    partner[1].retrain();
+    wait_link_down(1, 2000);
+    limit = $realtime + 3000;
+    while (!(partner[1].count_ts[0] > 0 && partner[1].count_ts[1] > 0) && $realtime < limit) @(posedge core_clk);
+    if ($realtime >= limit) fail("port 1 never reached TS1 with its far end held in SLOS2");
+    start = $realtime;
+    partner[1].enabled = 0;
+    fork
+      time_quiet(2, start, from_ts1[0]);
+      time_quiet(3, start, from_ts1[1]);
+    join
+    partner[1].freeze = 0;
+    partner[1].enabled = 1;
+    wait_links(2'b11, 20000);
+
+    // The port retrains the later lane from the data state, so judge the lane that lost the signal first
+    first = lost[0] <= lost[1] ? 0 : 1;
+    note($sformatf("lane %0d quiet after signal loss: %0.3f ns from the data state, %0.3f ns from TS1", 2 + first, from_data[first], from_ts1[first]));
+    if (from_data[first] - from_ts1[first] < 7 * core_period - tx_period[2 + first]) begin
+      fail($sformatf("lane %0d left the data state for IDLE only %0.3f ns later than TS1, not 8 core cycles", 2 + first, from_data[first] - from_ts1[first]));
+    end
   endtask
 
   initial begin
