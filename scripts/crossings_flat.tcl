@@ -72,7 +72,8 @@ foreach {kind copy crossing} $::env(SYNCHRONIZERS) {
   }
 }
 
-# Take every bounded path out of the held data that the constraints name, each copy apart
+# Take every bounded path out of the held data that the constraints name, each copy apart. A chain's last
+# flop also reaches its scan_out port, whose bound has no capturing clock, so those paths are left out.
 foreach {kind variable crossing} $::env(HELD_DATA) {
   if {![info exists ::$variable]} {
     error "crossings: the constraints set no $variable"
@@ -89,7 +90,7 @@ foreach {kind variable crossing} $::env(HELD_DATA) {
     set ends [find_timing_paths -from $cells -path_delay max -group_path_count 100000 -endpoint_path_count 1]
     set bounded 0
     foreach end $ends {
-      if {[$end is_path_delay]} {
+      if {[$end is_path_delay] && [get_property $end endpoint_clock] ne ""} {
         crossing_row $out $kind $copy $crossing $end
         incr bounded
       }

@@ -15,6 +15,11 @@ foreach net [$block getNets] {
 }
 if {$routed > 0} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+
+  # Read the extracted parasitics back, because timing uses none of them until a SPEF is read
+  set spef [file rootname $::env(OUT)].spef
+  write_spef $spef
+  read_spef $spef
   puts "gray_buses: $level $stage $corner, parasitics extracted from $routed routed nets"
 } else {
   estimate_parasitics -placement
