@@ -64,9 +64,10 @@ dict for {name ports} $lane_clock_ports {
 }
 puts "flat: partition clocks $clock_map"
 
-# Carry over the partition's internal exceptions. Its clocks, port delays, drivers, loads, derates and
-# exceptions on its own ports are the top's to set, so they stay behind. A line that fits neither kind
-# stops the run, because a flat run that silently drops an exception is wrong.
+# Carry over the partition's internal exceptions. Its clocks, their source latencies, port delays,
+# drivers, loads, derates and exceptions on its own ports are the top's to set, so they stay behind. The
+# source latencies stand in for the top's trees, which the flat run times itself. A line that fits neither
+# kind stops the run, because a flat run that silently drops an exception is wrong.
 rename get_clocks partition_get_clocks
 proc get_clocks {args} {
   set names {}
@@ -124,7 +125,7 @@ foreach line [split $lane_sdc \n] {
         incr carried
       }
     }
-    create_clock - set_clock_uncertainty - set_case_analysis - set_driving_cell - set_load -
+    create_clock - set_clock_uncertainty - set_clock_latency - set_case_analysis - set_driving_cell - set_load -
     set_timing_derate - source - set_input_delay - set_output_delay {
       incr left
     }
