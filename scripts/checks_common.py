@@ -68,15 +68,31 @@ def signoff_views(build, level, corners):
     return {"netlist": netlist, "parasitics": parasitics, "source": f"sign-off run in {out}"}
 
 
+def flow_views(build, level):
+    """The netlist and parasitics that the flow's final stage writes, or None before that stage or when they are
+    older than its database."""
+    stage, database = latest_stage(build, level)
+    netlist, parasitics = Path(build) / level / "final.v", Path(build) / level / "final.spef"
+    if stage != "final" or not netlist.is_file() or not parasitics.is_file():
+        return None
+    if min(netlist.stat().st_mtime, parasitics.stat().st_mtime) < database.stat().st_mtime:
+        return None
+    return {"netlist": netlist, "parasitics": parasitics, "source": f"final stage of {level}, parasitics extracted"}
+
+
 def level_views(build, out, level, corners):
     """The netlist and parasitics to time a level by: a sign-off run's when it is as new as the flow's latest
-    stage, else the snapshot of that stage."""
+    stage, else the flow's final views, else the snapshot of the latest stage."""
     stage, database = latest_stage(build, level)
     views = signoff_views(build, level, corners)
     if views and views["netlist"].stat().st_mtime >= database.stat().st_mtime:
         views["tree"] = True
         views["stage"] = "final"
         return views
+    views = flow_views(build, level)
+    if views:
+        return {"netlist": views["netlist"], "parasitics": {corner: views["parasitics"] for corner in corners},
+                "tree": True, "stage": "final", "source": views["source"]}
     manifest = Path(out) / "snapshot" / level / "manifest.json"
     if not manifest.is_file():
         raise CheckError(f"no snapshot of {level} in {manifest.parent}")

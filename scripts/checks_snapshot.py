@@ -6,7 +6,8 @@ import json
 import sys
 from pathlib import Path
 
-from checks_common import ROOT, TREE_STAGES, latest_stage, main_guard, need_env, need_file, run_router, say, signoff_views
+from checks_common import (ROOT, TREE_STAGES, flow_views, latest_stage, main_guard, need_env, need_file, run_router, say,
+                           signoff_views)
 
 NAME = "snapshot"
 
@@ -15,10 +16,13 @@ def snapshot(args):
     level = need_env("LEVEL")
     stage, database = latest_stage(Path(args.build), level)
 
-    # Skip a level whose sign-off views are as new as its latest stage, because the checks read those
+    # Skip a level whose sign-off or final views are as new as its latest stage, because the checks read those
     views = signoff_views(Path(args.build), level, ["slow", "fast"])
     if views and views["netlist"].stat().st_mtime >= database.stat().st_mtime:
         say(NAME, f"{level}: the {views['source']} is as new as {database}, so the checks read its views")
+        return 0
+    if flow_views(Path(args.build), level):
+        say(NAME, f"{level}: the flow's final netlist and parasitics are as new as {database}, so the checks read those")
         return 0
 
     out_dir = Path(args.out) / "snapshot" / level

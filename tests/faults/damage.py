@@ -7,6 +7,8 @@ import re
 import sys
 from pathlib import Path
 
+ROOT = Path(__file__).resolve().parents[2]
+LEVELS = ["brubru_lane", "brubru_ll"]
 OUTPUT_PINS = {"Y", "Q", "QN", "CON", "SN", "GCLK"}
 DELAY_CELL = "BUFx2_ASAP7_75t_R"
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|FILLCELL|DECAP)")
@@ -102,8 +104,21 @@ class Module:
         return self.head + body[:header_end] + declarations + body[header_end:] + "".join(self.added) + self.tail
 
 
-def edit_netlist(path, module_name, change):
-    path = Path(path)
+def checked_netlist(name):
+    """A netlist path as given, or for a level's name the netlist that the project's checks read for it."""
+    if name not in LEVELS:
+        return Path(name)
+    sys.path.insert(0, str(ROOT / "scripts"))
+    from checks_common import CheckError, level_views
+    try:
+        return Path(level_views(Path("build"), Path("build/checks"), name, [])["netlist"])
+    except CheckError as error:
+        raise DamageError(f"no netlist of {name} to damage: {error}")
+
+
+def edit_netlist(name, module_name, change):
+    path = checked_netlist(name)
+    say(f"damaging {path}")
     text = path.read_text()
     module = Module(text, module_name)
     change(module)
@@ -192,25 +207,25 @@ def main():
     parser = argparse.ArgumentParser(description="Damage a copy of a built netlist or layout, for a planted fault.")
     commands = parser.add_subparsers(dest="command", required=True)
     command = commands.add_parser("delay", help="insert a chain of buffers in front of an instance's pin")
-    command.add_argument("netlist")
+    command.add_argument("netlist", help="a netlist, or a level whose checked netlist is damaged")
     command.add_argument("module")
     command.add_argument("instance", help="instance name, or a pattern whose first match is taken")
     command.add_argument("pin")
     command.add_argument("count", type=int)
     command.set_defaults(run=delay)
     command = commands.add_parser("cut", help="disconnect the cell output that drives a net")
-    command.add_argument("netlist")
+    command.add_argument("netlist", help="a netlist, or a level whose checked netlist is damaged")
     command.add_argument("module")
     command.add_argument("net")
     command.set_defaults(run=cut)
     command = commands.add_parser("swap", help="exchange the drivers of two nets")
-    command.add_argument("netlist")
+    command.add_argument("netlist", help="a netlist, or a level whose checked netlist is damaged")
     command.add_argument("module")
     command.add_argument("net")
     command.add_argument("other")
     command.set_defaults(run=swap)
     command = commands.add_parser("tie", help="tie an instance's pin to a value")
-    command.add_argument("netlist")
+    command.add_argument("netlist", help="a netlist, or a level whose checked netlist is damaged")
     command.add_argument("module")
     command.add_argument("instance", help="instance name, or a pattern whose first match is taken")
     command.add_argument("pin")
