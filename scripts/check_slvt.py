@@ -86,6 +86,7 @@ def measure(args, out_dir):
 
 # Each case is a DEF whose first line names, after 'expect:', a text that its failure must show
 def self_test(out_dir):
+    Report.quiet = True
     cases = sorted(CASES.glob("slvt_*.def"))
     if not cases:
         say(NAME, f"self-test: no cases under {CASES}")

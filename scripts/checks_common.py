@@ -152,6 +152,9 @@ def read_table(path, columns, numeric=()):
 class Report:
     """A report under build/ and a short excerpt of it that the run records can quote."""
 
+    # A self-test prints one line for each case, so that a check's own misses alone show its text
+    quiet = False
+
     def __init__(self, name, path):
         self.name = name
         self.path = Path(path)
@@ -169,7 +172,7 @@ class Report:
 
     def miss(self, text, quiet=False):
         self.misses.append(text)
-        if not quiet:
+        if not quiet and not self.quiet:
             say(self.name, f"MISS {text}")
 
     def finish(self, summary):
@@ -182,7 +185,8 @@ class Report:
         self.path.write_text("\n".join(self.lines) + "\n")
         excerpt = self.excerpt + [f"{self.name}: {verdict}, {summary}"] + [f"  miss: {text}" for text in self.misses[:10]]
         self.path.with_suffix(".excerpt").write_text("\n".join(excerpt) + "\n")
-        say(self.name, f"{verdict}, {summary}; report in {self.path}")
+        if not self.quiet:
+            say(self.name, f"{verdict}, {summary}; report in {self.path}")
         return 1 if self.misses else 0
 
 

@@ -132,6 +132,7 @@ def measure(args, out_dir):
 
 # Each case holds a slow and a fast table; the slow one names, in a line '# expect: TEXT', a miss that must be reported
 def self_test(out_dir):
+    Report.quiet = True
     cases = sorted(path.parent for path in CASES.glob("clock_*/slow.tsv"))
     if not cases:
         say(NAME, f"self-test: no cases under {CASES}")

@@ -70,6 +70,7 @@ def measure(args, out_dir):
 
 # Each case is a table whose line '# expect: TEXT' names a miss that its report must show
 def self_test(out_dir):
+    Report.quiet = True
     cases = sorted(CASES.glob("flat_*.tsv"))
     if not cases:
         say(NAME, f"self-test: no cases under {CASES}")

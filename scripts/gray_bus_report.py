@@ -344,6 +344,7 @@ def measure(args, out_dir):
 # A flat case (crossings_*) expects the crossings that its tables hold, and those that its lines '# expected: KIND COPY
 # CROSSING' add.
 def self_test(out_dir):
+    Report.quiet = True
     cases = sorted(path.parent for path in CASES.glob("gray_*/slow.tsv")) + sorted(path.parent for path in CASES.glob("crossings_*/slow.tsv"))
     if not cases:
         say(NAME, f"self-test: no cases under {CASES}")

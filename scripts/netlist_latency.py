@@ -137,6 +137,7 @@ def measure(args, out_dir):
 
 # Each case is a bench log whose line '# expect: TEXT' names a miss that its report must show
 def self_test(out_dir):
+    Report.quiet = True
     cases = sorted(CASES.glob("latency_*.log"))
     if not cases:
         say(NAME, f"self-test: no cases under {CASES}")

@@ -161,6 +161,7 @@ def case_patterns(text, cycles=300):
 
 # Each case describes its chains, and its lines '# expect: TEXT', '# stitched: LENGTHS' and '# flops: N' set the outcome
 def self_test(out_dir):
+    Report.quiet = True
     cases = sorted(CASES.glob("scan_*.txt"))
     if not cases:
         say(NAME, f"self-test: no cases under {CASES}")
