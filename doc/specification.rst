@@ -266,7 +266,9 @@ into the candidate header, and those read as an invalid ``11`` or ``00`` there. 
 offset of two and a half bytes or more moves the candidate's first two data bytes into the
 block before the SYNC, so it locks only when that block carries 16 bits of the code's
 pattern just there. Training never sends that, since the block before each SYNC is another
-ordered set, and random payload does it once in 65,536 blocks.
+ordered set, and random payload does it once in 65,536 blocks. The price is that a bit
+error in either byte next to the header costs that SYNC, and lock waits for the next one,
+four blocks later in training.
 
 Once polarity is set, all received bits are inverted before use. Block lock is lost when 16 of any 64 consecutive blocks have an
 invalid header, and the lane then retrains. Block lock, polarity and the counts of
