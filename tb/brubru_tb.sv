@@ -1711,48 +1711,65 @@ module brubru_tb;
   // that leaves TS1 goes straight to IDLE, so on the same cause its quiet is 8 core cycles longer.
   // Synchronizers add up to one core and one lane cycle to either time.
   task automatic check_quiet_steps();
-    realtime from_data [2];
-    realtime from_ts1 [2];
-    realtime lost [2];
+    realtime from_data [4];
+    realtime from_ts1 [4];
     realtime start;
     realtime limit;
-    int first;
 
-    note("signal loss on port 1 in the data state");
+    // Give both lanes of a port the same delay, so that each loses the signal before its port would retrain it
+    note("lanes of each port aligned for the signal loss");
+    setup_lanes(no_skew, lower_late, 1);
+    for (int p = 0; p < 2; p++) partner[p].retrain();
+    for (int p = 0; p < 2; p++) wait_link_down(p, 2000);
+    wait_links(2'b11, 20000);
+    wait_ns(300);
+
+    note("signal loss in the data state");
     start = $realtime;
-    partner[1].retrain();
+    for (int p = 0; p < 2; p++) partner[p].retrain();
     fork
-      time_quiet(2, start, from_data[0]);
-      time_quiet(3, start, from_data[1]);
+      time_quiet(0, start, from_data[0]);
+      time_quiet(1, start, from_data[1]);
+      time_quiet(2, start, from_data[2]);
+      time_quiet(3, start, from_data[3]);
     join
-    lost[0] = signal_lost[2];
-    lost[1] = signal_lost[3];
     wait_links(2'b11, 20000);
 
-    // Hold the far end in SLOS2, so that the lanes wait in TS1, then take its signal away
-    note("signal loss on port 1 in TS1");
-    partner[1].freeze = 1;
-    partner[1].freeze_state = STATE_SLOS2;
-    partner[1].retrain();
-    wait_link_down(1, 2000);
+    // Hold the far ends in SLOS2, so that the lanes wait in TS1, then take their signal away
+    note("signal loss in TS1");
+    for (int p = 0; p < 2; p++) begin
+      partner[p].freeze = 1;
+      partner[p].freeze_state = STATE_SLOS2;
+      partner[p].retrain();
+    end
+    for (int p = 0; p < 2; p++) wait_link_down(p, 2000);
     limit = $realtime + 3000;
-    while (!(partner[1].count_ts[0] > 0 && partner[1].count_ts[1] > 0) && $realtime < limit) @(posedge core_clk);
-    if ($realtime >= limit) fail("port 1 never reached TS1 with its far end held in SLOS2");
+    while ($realtime < limit) begin
+      bit all_ts1 = 1;
+      for (int n = 0; n < 4; n++) if (partner[n/2].count_ts[n%2] == 0) all_ts1 = 0;
+      if (all_ts1) break;
+      @(posedge core_clk);
+    end
+    if ($realtime >= limit) fail("the lanes never reached TS1 with their far ends held in SLOS2");
     start = $realtime;
-    partner[1].enabled = 0;
+    for (int p = 0; p < 2; p++) partner[p].enabled = 0;
     fork
-      time_quiet(2, start, from_ts1[0]);
-      time_quiet(3, start, from_ts1[1]);
+      time_quiet(0, start, from_ts1[0]);
+      time_quiet(1, start, from_ts1[1]);
+      time_quiet(2, start, from_ts1[2]);
+      time_quiet(3, start, from_ts1[3]);
     join
-    partner[1].freeze = 0;
-    partner[1].enabled = 1;
+    for (int p = 0; p < 2; p++) begin
+      partner[p].freeze = 0;
+      partner[p].enabled = 1;
+    end
     wait_links(2'b11, 20000);
 
-    // The port retrains the later lane from the data state, so judge the lane that lost the signal first
-    first = lost[0] <= lost[1] ? 0 : 1;
-    note($sformatf("lane %0d quiet after signal loss: %0.3f ns from the data state, %0.3f ns from TS1", 2 + first, from_data[first], from_ts1[first]));
-    if (from_data[first] - from_ts1[first] < 7 * core_period - tx_period[2 + first]) begin
-      fail($sformatf("lane %0d left the data state for IDLE only %0.3f ns later than TS1, not 8 core cycles", 2 + first, from_data[first] - from_ts1[first]));
+    for (int n = 0; n < 4; n++) begin
+      note($sformatf("lane %0d quiet after signal loss: %0.3f ns from the data state, %0.3f ns from TS1", n, from_data[n], from_ts1[n]));
+      if (from_data[n] - from_ts1[n] < 7 * core_period - tx_period[n]) begin
+        fail($sformatf("lane %0d left the data state for IDLE only %0.3f ns later than TS1, not 8 core cycles", n, from_data[n] - from_ts1[n]));
+      end
     end
   endtask
 
