@@ -44,8 +44,9 @@ commit.
 Each timing model is written in a session with only its own corner loaded, from the
 functional constraints without their driving cells, because a second corner's
 clock-to-output leaks into the first and the driving cell would be counted into every
-arc. The models hold the functional mode only. Time scan shift with the shift SDC on the
-netlist.
+arc. The models hold the functional mode only, and they leave out the exceptions given
+with ``-to`` or ``-through``, so they can only be tighter than the block. Time scan shift
+with the shift SDC on the netlist.
 
 The kit has one set of extraction rules, so the three SPEF files of a level hold the same
 parasitics. They are given once for each corner so that a flow that reads one file a
