@@ -1034,8 +1034,9 @@ module brubru_tb;
     garble_ok[0] = 0;
     reg_read(REG_UNCORRECTABLE, dropped_after);
     note($sformatf("UNCORRECTABLE0 rose by %0d, %0d words garbled", dropped_after - dropped_before, garbled[0]));
-    if (dropped_after - dropped_before < 8 || dropped_after - dropped_before > 2 * SKIP_INTERVAL) begin
-      fail($sformatf("two seed errors in a row cost %0d blocks, expected 8 to %0d", dropped_after - dropped_before, 2 * SKIP_INTERVAL));
+    // A reload at the first good seed would lose one interval alone, so more than 16 blocks must drop
+    if (dropped_after - dropped_before <= SKIP_INTERVAL || dropped_after - dropped_before > 2 * SKIP_INTERVAL) begin
+      fail($sformatf("two seed errors in a row cost %0d blocks, expected %0d to %0d", dropped_after - dropped_before, SKIP_INTERVAL + 1, 2 * SKIP_INTERVAL));
     end
     expect_reg(REG_ERROR_STATUS, 32'hF000, 32'h1000, "seed errors flagged on lane 0 alone");
     wait_ns(1500);
@@ -1582,18 +1583,27 @@ module brubru_tb;
     end
     sources(SOURCE_FULL, 100);
     wait_ns(500);
-    note($sformatf("core_clk slowed to %0.3f ns", slow_period));
-    core_period = slow_period;
-    wait_ns(3000);
-    core_period = nominal;
-    note("core_clk back at its period");
-    wait_ns(300);
-    reg_read(REG_ERROR_STATUS, status);
-    note($sformatf("ERROR_STATUS %h; broken blocks at the far end %0d %0d %0d %0d, %0d words lost", status, partner[0].damaged_blocks[0],
-                   partner[0].damaged_blocks[1], partner[1].damaged_blocks[0], partner[1].damaged_blocks[1], tx_lost[0] + tx_lost[1]));
-    if (status[7:4] != 4'hF) fail($sformatf("ERROR_STATUS %h does not flag a transmit underrun on every lane", status));
-    for (int n = 0; n < 4; n++) begin
-      if (partner[n/2].damaged_blocks[n%2] == 0) fail($sformatf("lane %0d ran dry, yet the far end saw no broken block", n));
+
+    // Spells of different lengths leave each lane with an odd or an even count of underruns. Each
+    // underrun must set its bit once, so the bit clears for good once the FIFO has refilled.
+    for (int spell = 0; spell < 6; spell++) begin
+      note($sformatf("core_clk slowed to %0.3f ns", slow_period));
+      core_period = slow_period;
+      wait_ns(spell == 0 ? 3000 : 300 + 170 * spell);
+      core_period = nominal;
+      wait_ns(300);
+      reg_read(REG_ERROR_STATUS, status);
+      if (spell == 0) begin
+        note($sformatf("ERROR_STATUS %h; broken blocks at the far end %0d %0d %0d %0d, %0d words lost", status, partner[0].damaged_blocks[0],
+                       partner[0].damaged_blocks[1], partner[1].damaged_blocks[0], partner[1].damaged_blocks[1], tx_lost[0] + tx_lost[1]));
+        if (status[7:4] != 4'hF) fail($sformatf("ERROR_STATUS %h does not flag a transmit underrun on every lane", status));
+        for (int n = 0; n < 4; n++) begin
+          if (partner[n/2].damaged_blocks[n%2] == 0) fail($sformatf("lane %0d ran dry, yet the far end saw no broken block", n));
+        end
+      end
+      reg_write_value(REG_ERROR_STATUS, 32'h0000_00F0);
+      wait_ns(300);
+      expect_reg(REG_ERROR_STATUS, 32'h0000_00F0, 0, $sformatf("underrun bits once the FIFOs refilled after spell %0d", spell));
     end
 
     // Framing at the far end returns at the next SKIP ordered set, and nothing runs dry at the core clock's own period
