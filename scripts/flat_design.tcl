@@ -30,7 +30,32 @@ puts "flat: $mode, [llength $partitions] partitions linked: $partitions"
 if {$::env(TREE) == 1} {
   set ::clock_tree_built 1
 }
+# Count the top's port budgets from its own registers, as the top's sign-off does, where the partitions
+# are blocks whose registers are no sinks. Flat, their registers would move the mean arrival.
+rename all_registers flat_all_registers
+proc all_registers {args} {
+  set pins [flat_all_registers {*}$args]
+  if {"-clock_pins" ni $args} {
+    return $pins
+  }
+  set own {}
+  foreach pin $pins {
+    set name [get_full_name $pin]
+    set inside 0
+    foreach partition $::partitions {
+      if {[string match $partition/* $name]} {
+        set inside 1
+      }
+    }
+    if {!$inside} {
+      lappend own $pin
+    }
+  }
+  return $own
+}
 read_sdc $::env(TOP_SDC)
+rename all_registers ""
+rename flat_all_registers all_registers
 if {$::env(TREE) == 1} {
   set_propagated_clock [all_clocks]
 }
