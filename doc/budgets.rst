@@ -106,25 +106,29 @@ pads no port. Scan data, resets and the signal detect count in from ``core_clk``
 latest, and scan data counts out to ``tx_clk``, the earliest, because their chains and
 synchronizers lie in every domain.
 
-The top's routed tree of b62083c brought ``core_clk`` to the partition pins at 91.4 to
-92.4 ps (late, slow corner, ``top_routing.rst``). Each lane clock reaches its pin through
-one strip buffer. The constraints take 95 ps for ``core_clk`` and none for the lane
-clocks, at both corners. That is the larger offset between the domains, which is the
-side that hold repair must cover for the paths from a lane clock into ``core_clk``. The
-paths the other way gain from any offset, and flat timing judges them with the real
+The top's clock tree report (``final_clocks.rpt`` of the top's flow, and the project's
+clock check) gives each clock's arrival at the partition pins. The constraints take one
+value for each clock at both corners: the slow corner's latest ``core_clk`` arrival and
+its earliest lane clock arrival. That is the larger offset between the domains, which is
+the side that hold repair must cover for the paths from a lane clock into ``core_clk``.
+The paths the other way gain from the offset, and flat timing judges them with the real
 arrivals. Each clock gets one value and not an early and late pair, because a pair
 would also part the launch and capture edges of paths within one clock and pad every
 scan chain.
 
-==========================  ===================  ===================================
-Partition pin, shift mode   Source latency       Top's arrival, closing run
-==========================  ===================  ===================================
-``core_clk``                95 ps                see ``top_signoff.rst``
-``rx_clk``, ``tx_clk``      0 ps                 see ``top_signoff.rst``
-==========================  ===================  ===================================
+==========================  ==============  ==========================================
+Partition pin, shift mode   Source latency  Top's arrival, slow and fast corner
+==========================  ==============  ==========================================
+``core_clk``                93 ps           92.1 to 92.8 ps, 59.4 to 60.0 ps
+``rx_clk``                  28 ps           29.1 to 29.2 ps, 16.1 ps
+``tx_clk``                  28 ps           28.4 to 28.5 ps, 16.0 ps
+==========================  ==============  ==========================================
+
+The arrivals are the late ones with the 5% derate, from the top's routed tree of
+323d56f (the project's clock check, ``checks.rst``).
 
 The top's tree must keep the offset between ``core_clk`` and the lane clocks at these
-pins at 95 ps or less, and flat timing checks the result.
+pins at 65 ps or less, and flat timing checks the result.
 
 In functional mode the clocks are asynchronous, so their arrival enters no check of the
 partition: every crossing ignores clock latency, and each clock's ports count from the
