@@ -181,7 +181,10 @@ $(BUILD)/%/abstract/views.done: $(BUILD)/%/final.odb FORCE
 HANDOFF         := $(BUILD)/handoff
 HANDOFF_WORK    := $(HANDOFF)/work
 HANDOFF_THREADS := 4
-HANDOFF_COMMIT  ?= $(shell git rev-parse --short HEAD)
+# The views name the last commit that changed what the layout is built from, so that a later commit of
+# documents or of the views themselves leaves them equal
+LAYOUT_INPUTS   := rtl macros constraints flow tools Makefile
+HANDOFF_COMMIT  ?= $(shell git log -1 --format=%h -- $(LAYOUT_INPUTS))
 MODES           := func shift
 CORNERS         := slow typical fast
 
