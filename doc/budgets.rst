@@ -119,13 +119,15 @@ scan chain.
 ==========================  ==============  ==========================================
 Partition pin, shift mode   Source latency  Top's arrival, slow and fast corner
 ==========================  ==============  ==========================================
-``core_clk``                93 ps           92.1 to 92.8 ps, 59.4 to 60.0 ps
-``rx_clk``                  28 ps           29.1 to 29.2 ps, 16.1 ps
-``tx_clk``                  28 ps           28.4 to 28.5 ps, 16.0 ps
+``core_clk``                93 ps           76.5 to 93.2 ps, 47.3 to 61.2 ps
+``rx_clk``                  28 ps           29.0 ps, 16.1 ps
+``tx_clk``                  28 ps           28.4 to 28.5 ps, 15.9 to 16.0 ps
 ==========================  ==============  ==========================================
 
-The arrivals are the late ones with the 5% derate, from the top's routed tree of
-323d56f (the project's clock check, ``checks.rst``).
+The values were taken from the top routed on 323d56f, whose tree brought ``core_clk`` to
+the four pins at 92.1 to 92.8 ps. The arrivals in the table are those of the top rebuilt
+on them (f5d9b4e), late with the 5% derate, from the project's clock check
+(``checks.rst``). The largest offset there is 64.8 ps at the slow corner.
 
 The top's tree must keep the offset between ``core_clk`` and the lane clocks at these
 pins at 65 ps or less, and flat timing checks the result.
