@@ -107,3 +107,16 @@ reason = "the state register is reset to IDLE and loaded only with the nine code
 module = "lane_rx_aligner"
 text = ["default: begin"]
 reason = "the lock state is reset to SEARCH and loaded only with SEARCH, HEADER_LOCK or LOCKED, so its fourth code never occurs"
+
+# Hand-off views: each committed copy in views/ equals the one that make handoff last wrote from the routed build
+[[rebuilt]]
+committed = "views/brubru_lane/brubru_lane.lef"
+built = "build/handoff/brubru_lane/brubru_lane.lef"
+
+[[rebuilt]]
+committed = "views/brubru_lane/brubru_lane_*.lib"
+built = "build/handoff/brubru_lane/brubru_lane_*.lib"
+
+[[rebuilt]]
+committed = "views/brubru_lane/brubru_lane.*.sdc"
+built = "build/handoff/brubru_lane/brubru_lane.*.sdc"
