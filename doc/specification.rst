@@ -300,7 +300,7 @@ When an entry arrives and the buffer is full, the write side counts an overflow,
 ordered set. Its marker then restarts the count, so the top sees a short block, which it
 drops whole, followed by a block that starts on a marker.
 
-The buffer's depth is ``FIFO_DEPTH`` entries, 16 by default, and must be even. Its pointers
+The buffer's depth is ``FIFO_DEPTH`` entries, 24 in this design, and must be even. Its pointers
 count modulo 2 x ``FIFO_DEPTH`` in a cyclic code in which every step changes one bit.
 
 Deskew, FEC and merge in the top
