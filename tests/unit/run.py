@@ -44,11 +44,18 @@ BENCHES = [
     ("brubru_ll", "brubru_ll_tb", TOP + ["tests/unit/brubru_ll_tb.sv"], [], []),
     ("brubru_ll_gen2", "brubru_ll_tb", TOP + ["tests/unit/brubru_ll_tb.sv"], [], ["+gen2"]),
     ("lane_rx_aligner_payload_sync", "lane_rx_aligner_tb", PKG + ["rtl/lane_rx_aligner.sv", "tests/unit/lane_rx_aligner_tb.sv"], [], ["+payload_sync", "+passes=10"]),
+    ("lane_events_receive_reset", "brubru_lane_events_tb", LANE + ["tests/unit/brubru_lane_events_tb.sv"], [], ["+test=receive"]),
+    ("lane_events_retrain", "brubru_lane_events_tb", LANE + ["tests/unit/brubru_lane_events_tb.sv"], [], ["+test=retrain"]),
+    ("lane_events_transmit_reset", "brubru_lane_events_tb", LANE + ["tests/unit/brubru_lane_events_tb.sv"], [], ["+test=transmit"]),
+    ("lane_events_core_reset", "brubru_lane_events_tb", LANE + ["tests/unit/brubru_lane_events_tb.sv"], [], ["+test=core"]),
 ]
 
 # Benches that fail for a known reason. They run and are reported, but do not fail the
 # suite, and a pass is reported so that the entry can be removed.
 MISSES = {
+    "lane_events_receive_reset": "the receive reset clears the descrambler's seed-mismatch toggle, and the core side reports the change as a seed mismatch",
+    "lane_events_retrain": "a retrain holds the descrambler in reset, which clears its seed-mismatch toggle, and the core side reports the change as a seed mismatch",
+    "lane_events_transmit_reset": "the transmit reset clears the FIFO's underrun toggle and the retrain clears the seed-mismatch toggle, so both status pulses report events that never happened",
 }
 
 VERILATOR_OPTIONS = ["--binary", "--timing", "-Wno-fatal", "-Wno-WIDTHTRUNC", "-Wno-WIDTHEXPAND",
