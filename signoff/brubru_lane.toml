@@ -120,3 +120,14 @@ built = "build/handoff/brubru_lane/brubru_lane_*.lib"
 [[rebuilt]]
 committed = "views/brubru_lane/brubru_lane.*.sdc"
 built = "build/handoff/brubru_lane/brubru_lane.*.sdc"
+
+# Faults planted for the project's own checks of the partition, which run before the top is built.
+# Each damages a copy of a built layout, and the check's make target must fail on it and print the
+# text in says.
+
+[[fault]]
+patch = "tests/faults/slvt_swap.patch"
+build = "bash tests/faults/slvt_swap.sh"
+command = "make --no-print-directory check-slvt CHECK_LEVELS=brubru_lane"
+says = "slvt_share: MISS brubru_lane: SLVT"
+needs = ["build/brubru_lane/final.odb", "build/brubru_lane/final.def"]

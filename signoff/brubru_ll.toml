@@ -137,3 +137,56 @@ built = "build/handoff/brubru_ll/brubru_ll_*.lib"
 [[rebuilt]]
 committed = "views/brubru_ll/brubru_ll.*.sdc"
 built = "build/handoff/brubru_ll/brubru_ll.*.sdc"
+
+# Faults planted for the project's own checks at the top. Each damages a copy of a built netlist or
+# layout, the one that the checks read in the copy (the flow's final views, since a copy holds no
+# sign-off run's folder), and the check's make target must fail on it and print the text in says.
+
+[[fault]]
+patch = "tests/faults/gray_bit_detour.patch"
+build = "bash tests/faults/gray_bit_detour.sh"
+command = "make --no-print-directory check-gray-buses"
+says = "u_tx_fifo.u_read_sync slow: bit-to-bit arrival spread"
+needs = ["build/brubru_l*/final.odb", "build/brubru_l*/final.def", "build/brubru_l*/final.v", "build/brubru_l*/final.spef", "build/brubru_l*/scan_chains.rpt"]
+
+[[fault]]
+patch = "tests/faults/lane_clock_detour.patch"
+build = "bash tests/faults/lane_clock_detour.sh"
+command = "make --no-print-directory check-clocks"
+says = "slow: rx_clk2 insertion"
+needs = ["build/brubru_l*/final.odb", "build/brubru_l*/final.def", "build/brubru_l*/final.v", "build/brubru_l*/final.spef", "build/brubru_l*/scan_chains.rpt"]
+
+[[fault]]
+patch = "tests/faults/core_clock_skew.patch"
+build = "bash tests/faults/core_clock_skew.sh"
+command = "make --no-print-directory check-flat-timing"
+says = "flat_timing: MISS func"
+needs = ["build/brubru_l*/final.odb", "build/brubru_l*/final.def", "build/brubru_l*/final.v", "build/brubru_l*/final.spef", "build/brubru_l*/scan_chains.rpt"]
+
+[[fault]]
+patch = "tests/faults/wide_channel.patch"
+build = "bash tests/faults/wide_channel.sh"
+command = "make --no-print-directory check-slvt"
+says = "FAIL  keepouts/channels"
+needs = ["build/brubru_l*/final.odb", "build/brubru_l*/final.def", "build/brubru_lane/abstract/brubru_lane.lef"]
+
+[[fault]]
+patch = "tests/faults/scan_input_tied.patch"
+build = "bash tests/faults/scan_input_tied.sh"
+command = "make --no-print-directory check-scan-shift"
+says = "the shifted pattern never leaves scan_out"
+needs = ["build/brubru_l*/final.odb", "build/brubru_l*/final.def", "build/brubru_l*/final.v", "build/brubru_l*/final.spef", "build/brubru_l*/scan_chains.rpt"]
+
+[[fault]]
+patch = "tests/faults/port_bit_open.patch"
+build = "bash tests/faults/port_bit_open.sh"
+command = "make --no-print-directory check-four-state"
+says = "port0_rx_data bits 5 unknown while port0_rx_valid"
+needs = ["build/brubru_l*/final.odb", "build/brubru_l*/final.def", "build/brubru_l*/final.v", "build/brubru_l*/final.spef", "build/brubru_l*/scan_chains.rpt"]
+
+[[fault]]
+patch = "tests/faults/port_bits_swapped.patch"
+build = "bash tests/faults/port_bits_swapped.sh"
+command = "make --no-print-directory check-latency"
+says = "the bench failed"
+needs = ["build/brubru_l*/final.odb", "build/brubru_l*/final.def", "build/brubru_l*/final.v", "build/brubru_l*/final.spef", "build/brubru_l*/scan_chains.rpt"]
