@@ -21,3 +21,9 @@ top_routed_first,brubru_ll,fill,e79aae2,31424,4389,0.34,49.7,449.1,0.0,12.5,0,0,
 top_routed_16_chains,brubru_ll,fill,b62083c,34719,4918,0.36,41.0,462.6,0.0,12.4,0,0,top_routing.rst
 lane_signoff_third,brubru_lane,sign-off (whole; SIGNOFF PASS),b62083c,15723,2910,0.74,83.9,174.9,0.0,11.6,0,0,lane_signoff.rst
 top_signoff_16_chains,brubru_ll,sign-off (whole),b62083c,34719,4918,0.36,50.6,462.6,0.0,12.2,0,0,top_signoff.rst
+lane_shift_window,brubru_lane,fill (shift window 45-95 / 0-30 ps),6f1a9bb,,3075,0.77,14.9,98.9,0.0,12.1,0,0,shift_hold.rst
+lane_shift_95,brubru_lane,fill (shift latency 95 / 0 ps),323d56f,,3001,0.76,41.8,118.3,0.0,12.4,0,0,shift_hold.rst
+top_shift_95,brubru_ll,fill,323d56f,,23087,0.73,15.8,435.6,0.0,13.2,0,0,shift_hold.rst
+lane_shift_93_28,brubru_lane,fill (shift latency 93 / 28 ps),f5d9b4e,15954,2943,0.74,33.2,140.8,0.0,13.5,0,0,shift_hold.rst
+top_shift_93_28,brubru_ll,fill,f5d9b4e,35131,23078,0.73,24.0,427.9,0.0,13.6,0,0,shift_hold.rst
+lane_signoff_fourth,brubru_lane,sign-off (whole; SIGNOFF PASS),c7984c3,15954,2926,0.74,42.1,,0.0,13.0,0,0,closing.rst

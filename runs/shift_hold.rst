@@ -50,8 +50,9 @@ latency each, and budgets each pin group from its own domain. Its final layout h
 entries, whose gated clocks need one buffer a link for the 15 ps margin, as before. The
 core-side and PHY inputs hold 188, and the paths from a lane clock into ``core_clk``
 (Gray pointers, status levels and the receive buffer's storage read) about 200. The
-transmit FIFO's read pointer, for example, went from 218.3 to 402.9 ps of its 700 ps
-Gray-bus bound at the slow corner.
+transmit FIFO's read pointer, for example, takes 402.9 ps of its 700 ps Gray-bus bound at
+the slow corner. The 218.3 ps that ``checks.rst`` gave for b62083c was measured without
+the wires' parasitics and is not comparable.
 
 The values came from the top routed on 323d56f (92.1 to 92.8 ps for ``core_clk`` and
 28.4 to 29.2 ps for the lane clocks, late, slow corner). Rebuilt on them, the top's tree

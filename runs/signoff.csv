@@ -1,21 +1,33 @@
 name,figure,value
 brubru_lane,bench_line_rate_pct,99.98
+brubru_lane,bench_rx_latency_gen2_ns,27.289
 brubru_lane,bench_rx_latency_ns,20.887
+brubru_lane,bench_rx_latency_retrain10_ns,20.841
+brubru_lane,bench_rx_latency_retrain1_ns,20.643
+brubru_lane,bench_rx_latency_retrain2_ns,20.57
+brubru_lane,bench_rx_latency_retrain3_ns,20.766
+brubru_lane,bench_rx_latency_retrain4_ns,20.564
+brubru_lane,bench_rx_latency_retrain5_ns,20.244
+brubru_lane,bench_rx_latency_retrain6_ns,20.834
+brubru_lane,bench_rx_latency_retrain7_ns,20.805
+brubru_lane,bench_rx_latency_retrain8_ns,20.73
+brubru_lane,bench_rx_latency_retrain9_ns,20.402
 brubru_lane,bench_rx_latency_spread_ns,0.842
+brubru_lane,bench_tx_latency_gen2_ns,21.671
 brubru_lane,bench_tx_latency_ns,19.952
-brubru_lane,cell_area_um2,2909.86
+brubru_lane,cell_area_um2,2925.83
 brubru_lane,core_area_um2,3971.81
 brubru_lane,die_area_um2,4265.28
-brubru_lane,excepted_endpoints,650
+brubru_lane,excepted_endpoints,652
 brubru_lane,exceptions,18
-brubru_lane,hold_slack_ns,0.011563
+brubru_lane,hold_slack_ns,0.013016
 brubru_lane,max_delays_ns,3.241
 brubru_lane,period_ns,0.941
-brubru_lane,power_mw,3.70409
-brubru_lane,setup_slack_ns,0.083945
-brubru_lane,synth_cells,12848
-brubru_lane,timed_endpoints,18792
-brubru_lane,wire_length_um,83359.3
+brubru_lane,power_mw,3.67264
+brubru_lane,setup_slack_ns,0.042056
+brubru_lane,synth_cells,12849
+brubru_lane,timed_endpoints,18793
+brubru_lane,wire_length_um,83841.6
 brubru_ll,bench_line_rate_pct,99.98
 brubru_ll,bench_rx_latency_ns,20.887
 brubru_ll,bench_rx_latency_spread_ns,0.842
