@@ -29,19 +29,31 @@ brubru_lane,synth_cells,12849
 brubru_lane,timed_endpoints,18793
 brubru_lane,wire_length_um,83841.6
 brubru_ll,bench_line_rate_pct,99.98
+brubru_ll,bench_rx_latency_gen2_ns,27.289
 brubru_ll,bench_rx_latency_ns,20.887
+brubru_ll,bench_rx_latency_retrain10_ns,20.841
+brubru_ll,bench_rx_latency_retrain1_ns,20.643
+brubru_ll,bench_rx_latency_retrain2_ns,20.57
+brubru_ll,bench_rx_latency_retrain3_ns,20.766
+brubru_ll,bench_rx_latency_retrain4_ns,20.564
+brubru_ll,bench_rx_latency_retrain5_ns,20.244
+brubru_ll,bench_rx_latency_retrain6_ns,20.834
+brubru_ll,bench_rx_latency_retrain7_ns,20.805
+brubru_ll,bench_rx_latency_retrain8_ns,20.73
+brubru_ll,bench_rx_latency_retrain9_ns,20.402
 brubru_ll,bench_rx_latency_spread_ns,0.842
+brubru_ll,bench_tx_latency_gen2_ns,21.671
 brubru_ll,bench_tx_latency_ns,19.952
-brubru_ll,cell_area_um2,4918.33
+brubru_ll,cell_area_um2,4947.43
 brubru_ll,core_area_um2,31652.3
 brubru_ll,die_area_um2,32437.9
 brubru_ll,excepted_endpoints,492
 brubru_ll,exceptions,18
-brubru_ll,hold_slack_ns,0.012211
+brubru_ll,hold_slack_ns,0.0128
 brubru_ll,max_delays_ns,10.941
 brubru_ll,period_ns,0.941
-brubru_ll,power_mw,23.6693
-brubru_ll,setup_slack_ns,0.050569
+brubru_ll,power_mw,38.4319
+brubru_ll,setup_slack_ns,0.026118
 brubru_ll,synth_cells,26316
 brubru_ll,timed_endpoints,24255
-brubru_ll,wire_length_um,189077
+brubru_ll,wire_length_um,190028
