@@ -119,18 +119,18 @@ scan chain.
 ==========================  ==============  ==========================================
 Partition pin, shift mode   Source latency  Top's arrival, slow and fast corner
 ==========================  ==============  ==========================================
-``core_clk``                93 ps           76.5 to 93.2 ps, 47.3 to 61.2 ps
-``rx_clk``                  28 ps           29.0 ps, 16.1 ps
-``tx_clk``                  28 ps           28.4 to 28.5 ps, 15.9 to 16.0 ps
+``core_clk``                93 ps           76.6 to 94.3 ps, 47.5 to 62.1 ps
+``rx_clk``                  28 ps           29.1 ps, 16.1 ps
+``tx_clk``                  28 ps           28.4 to 28.5 ps, 16.0 ps
 ==========================  ==============  ==========================================
 
 The values were taken from the top routed on 323d56f, whose tree brought ``core_clk`` to
-the four pins at 92.1 to 92.8 ps. The arrivals in the table are those of the top rebuilt
-on them (f5d9b4e), late with the 5% derate, from the project's clock check
-(``checks.rst``). The largest offset there is 64.8 ps at the slow corner.
-
-The top's tree must keep the offset between ``core_clk`` and the lane clocks at these
-pins at 65 ps or less, and flat timing checks the result.
+the four pins at 92.1 to 92.8 ps. The arrivals in the table are those of the closing
+layouts (c7984c3), late with the 5% derate and sign-off's parasitics, from the project's
+clock check (``checks.rst``). The largest offset there is 65.9 ps at the slow corner,
+0.9 ps more than the constraints take, and flat timing passes shift-mode hold with
+41.0 ps to spare at the slow corner and 11.6 ps at the fast one. A top that moves the
+offset further must be judged again in flat timing, and the values here moved with it.
 
 In functional mode the clocks are asynchronous, so their arrival enters no check of the
 partition: every crossing ignores clock latency, and each clock's ports count from the

@@ -55,8 +55,9 @@ the slow corner. The 218.3 ps that ``checks.rst`` gave for b62083c was measured 
 the wires' parasitics and is not comparable.
 
 The values came from the top routed on 323d56f (92.1 to 92.8 ps for ``core_clk`` and
-28.4 to 29.2 ps for the lane clocks, late, slow corner). Rebuilt on them, the top's tree
-gives 76.5 to 93.2 ps and 28.4 to 29.0 ps (``doc/budgets.rst``).
+28.4 to 29.2 ps for the lane clocks, late, slow corner). Rebuilt on them, the closing
+layouts bring ``core_clk`` to the pins at 76.6 to 94.3 ps and the lane clocks at 28.4 to
+29.1 ps (sign-off's parasitics, ``doc/budgets.rst``).
 
 A second cause showed in flat timing once the first was fixed. The flat run read the top's
 constraints with every register of the partitions among the sinks of the scan clock's
