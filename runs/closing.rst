@@ -82,3 +82,22 @@ the specification asks, which is why the figure rose. The static drops are judge
 same way. Slack at the top rests on the partition's timing views and on the SRAM's
 typical-only view, so it is an estimate; flat timing (``checks.rst``) times both levels
 together.
+
+Static drop on VSS
+------------------
+
+The top's drop on ``VSS`` rose from 1.83% to 1.88% of its 2.0%, at the SRAM of port 1's
+upper lane near the south edge (109.6, 28.5 um). The modelled bumps give ``VDD`` 20 and
+``VSS`` 12, because the two rails' lattices are offset by half a pitch and ``VSS`` loses
+a row and a column at the die's edges. A trial on the closing layout with the rows
+swapped, so that ``VSS`` takes the outer rows (16 ``VDD`` and 15 ``VSS`` bumps), was run
+with ``signoff run ... --only ir`` on a copy of the configuration::
+
+  drop/VDD 1.8419 % (at most 2), 12.9 mV at g_port[1].g_side[1].u_deskew.u_ram.u_ram (109.588, 28.512)
+  drop/VSS 1.334 % (at most 2), 9.34 mV at g_port[0].g_side[1].u_deskew.u_ram.u_ram (109.588, 133.824)
+
+The worst drop only moved to ``VDD`` at the same SRAM, so the bump count of ``VSS`` is not
+what sets it. The SRAMs near the south edge sit 16 um from the nearest row of the rail
+whose lattice starts further in, and each draws 2 mW through its M5 stripes. The trial
+pattern was not kept. Wider M8 and M9 straps over the SRAM column, or a bump row nearer
+each edge for both rails, are the fixes left open, and both need a new top layout and run.
