@@ -7,9 +7,12 @@ holds four copies of the hardened lane partition ``brubru_lane`` (``u_lane0`` to
 ``fakeregfile_64x64``. You place and time ``brubru_ll`` alone. The partition's views are
 handed over as well, for flat timing, gate-level simulation and review.
 
-Each figure below names the run that gave it. A figure that the closing runs of this
-release give is marked ``(figure from the closing run)``, and the runs are recorded under
-``runs/``.
+The figures below come from the closing runs on commit c7984c3, whose records stand
+under ``runs/``. Both levels' whole sign-off runs ended in SIGNOFF PASS there, the
+partition's first (``lane_signoff_fourth``) and the top's after it
+(``top_signoff_closing``), and the project's own checks passed on the same layouts
+(``checks, c7984c3``). This release is built from 789d479, which has the same layout
+inputs.
 
 Hand-off files
 --------------
@@ -37,9 +40,10 @@ File                           Contents
 =============================  =========================================================
 
 Every text view begins with a line that names the script that wrote it and the commit of
-the routed layout. That commit is the checked-out commit when ``make handoff`` runs.
-Give ``make handoff HANDOFF_COMMIT=<commit>`` when the build was made from an earlier
-commit.
+the routed layout. That commit is the last one that changed what the layout is built from
+(``rtl/``, ``macros/``, ``constraints/``, ``flow/``, ``tools/`` and the Makefile), so a
+later commit of documents leaves the views equal. The views of this release name 5a55a6e.
+Give ``make handoff HANDOFF_COMMIT=<commit>`` to name another commit.
 
 Each timing model is written in a session with only its own corner loaded, from the
 functional constraints without their driving cells, because a second corner's
@@ -65,8 +69,8 @@ simulation read the partition's netlist beside it, and the SRAM model
 Outline and pins
 ----------------
 
-The top is ``(figure from the closing run)`` um and the partition 91.31 by 46.71 um
-(``lane_signoff_third``, b62083c). The exact place and layer of each pin stand in the LEF.
+The top is 150.93 by 214.92 um (32,438 um2) and the partition 91.31 by 46.71 um
+(4,265.3 um2). The exact place and layer of each pin stand in the LEF.
 Pins are spread within their region, buses are kept together in bit order, and no signal
 pin lies above M7.
 
@@ -110,9 +114,8 @@ Clocks
 
 All functional clocks are asynchronous to one another. Insertion is the late arrival at
 the slow corner with the 5% derate at every flop and SRAM clock pin, measured flat across
-both levels from the top's pin for ``core_clk`` and ``cfg_clk`` and from the partition's
-pin for a lane clock. Skew is the spread of those arrivals, within one partition for a
-lane clock.
+both levels from the block's pin for every clock. Skew is the spread of those arrivals,
+within one partition for a lane clock.
 
 ============  ========  ===========  ===============  ======================
 Clock         Period    Uncertainty  Insertion limit  Skew limit
@@ -124,16 +127,18 @@ Clock         Period    Uncertainty  Insertion limit  Skew limit
 ``scan_clk``  10 ns     300 / 10 ps  none             none
 ============  ========  ===========  ===============  ======================
 
-As built, flat across both levels:
+As built, flat across both levels at the slow corner. The arrival at the partition pins
+is the top's share of the insertion.
 
-==========================  =================================  =================================
-Clock                       Insertion as built                 Skew as built
-==========================  =================================  =================================
-``core_clk``                ``(figure from the closing run)``  ``(figure from the closing run)``
-``rx_clk0`` to ``rx_clk3``  ``(figure from the closing run)``  ``(figure from the closing run)``
-``tx_clk0`` to ``tx_clk3``  ``(figure from the closing run)``  ``(figure from the closing run)``
-``cfg_clk``                 ``(figure from the closing run)``  ``(figure from the closing run)``
-==========================  =================================  =================================
+==========================  ===================  ==============  ========================
+Clock                       Insertion            Skew            Arrival at the partition
+                                                                 pins
+==========================  ===================  ==============  ========================
+``core_clk``                236.5 ps             39.6 ps         76.6 to 94.3 ps
+``rx_clk0`` to ``rx_clk3``  159.5 to 159.6 ps    11.7 ps         29.1 ps
+``tx_clk0`` to ``tx_clk3``  97.5 to 97.6 ps      2.8 ps          28.4 to 28.5 ps
+``cfg_clk``                 103.2 ps             3.6 ps          none
+==========================  ===================  ==============  ========================
 
 The periods are those of Gen 3. At Gen 2 the lane clocks run at 3.2 ns. Uncertainty is
 given as setup and hold. In shift, ``scan_clk`` is created on every clock port, because the
@@ -171,10 +176,11 @@ bounded the same way, and ``scan_out`` is read by nothing.
 
 The partition's own budgets (700 ps on the PHY pins, 470 ps on the core pins, 5 ns in
 shift, a ``BUFx4_ASAP7_75t_R`` driver and 5 fF of load) are shares of these, derived in
-the budgets section of the Brubru-LL specification. In shift the partition also assumes
-that the top's trees bring ``core_clk`` to its pin 45 to 95 ps after the scan clock's
-source, and each lane clock 0 to 30 ps after it, so that hold between its domains is met
-there.
+the budgets section of the Brubru-LL specification. In shift the partition puts a clock
+of its own on each clock pin and takes the top's trees to bring ``core_clk`` to its pin
+93 ps after the scan clock's source and each lane clock 28 ps after it, so that hold
+between its domains is repaired for that offset. The top brings them at 76.6 to 94.3 ps
+and 28.4 to 29.1 ps, and flat timing meets shift-mode hold there with 11.6 ps to spare.
 
 Gen 2 under the Gen 3 constraints
 ---------------------------------
@@ -219,24 +225,25 @@ flops.
 
 Inside each partition:
 
-======================  ====  ==================  ==================  ===========  =================================
-Crossing                Bits  From, to            Scheme              Bound        Figure
-======================  ====  ==================  ==================  ===========  =================================
-receive write pointer   6     rx, core            Gray bus            700, 150 ps  ``(figure from the closing run)``
-receive read pointer    6     core, rx            Gray bus            700, 150 ps  ``(figure from the closing run)``
-transmit write pointer  6     core, tx            Gray bus            700, 150 ps  ``(figure from the closing run)``
-transmit read pointer   6     tx, core            Gray bus            700, 150 ps  ``(figure from the closing run)``
-lane state              3     core, tx            Gray bus            700, 150 ps  ``(figure from the closing run)``
-receive status          8     rx, core            level               941 ps       bounded-path slack
-event toggles           3     rx or tx, core      level               941 ps       bounded-path slack
-receive control         3     core, rx            level               1.6 ns       bounded-path slack
-transmit control        2     core, tx            level               1.6 ns       bounded-path slack
-data state              1     core, rx            level               1.6 ns       bounded-path slack
-``phy_rx_signal``       1     pin, core           level               941 ps       bounded-path slack
-receive buffer entries  66    rx, core            qualified storage   941 ps       bounded-path slack
-transmit FIFO entries   66    core, tx            qualified storage   1.6 ns       bounded-path slack
-lane and core resets    3     pins, every domain  reset synchronizer  941 ps       bounded-path slack
-======================  ====  ==================  ==================  ===========  =================================
+==============================  ====  ==================  ==================  ===========  ==================
+Crossing                        Bits  From, to            Scheme              Bound        Figure
+==============================  ====  ==================  ==================  ===========  ==================
+receive write pointer           6     rx, core            Gray bus            700, 150 ps  289.5 ps, 12.7 ps
+receive read pointer            6     core, rx            Gray bus            700, 150 ps  145.5 ps, 15.2 ps
+transmit write pointer          6     core, tx            Gray bus            700, 150 ps  146.3 ps, 7.6 ps
+transmit read pointer           6     tx, core            Gray bus            700, 150 ps  397.5 ps, 12.2 ps
+lane state                      3     core, tx            Gray bus            700, 150 ps  253.3 ps, 56.8 ps
+receive status, with the        8     rx, core            level               941 ps       bounded-path slack
+seed-mismatch toggle
+overflow and underrun toggles   2     rx or tx, core      level               941 ps       bounded-path slack
+receive control                 3     core, rx            level               1.6 ns       bounded-path slack
+transmit control                2     core, tx            level               1.6 ns       bounded-path slack
+data state                      1     core, rx            level               1.6 ns       bounded-path slack
+``phy_rx_signal``               1     pin, core           level               941 ps       bounded-path slack
+receive buffer entries          66    rx, core            qualified storage   941 ps       bounded-path slack
+transmit FIFO entries           66    core, tx            qualified storage   1.6 ns       bounded-path slack
+lane and core resets            3     pins, every domain  reset synchronizer  941 ps       bounded-path slack
+==============================  ====  ==================  ==================  ===========  ==================
 
 At the top:
 
@@ -252,12 +259,18 @@ core and lane resets  9     pins, core and cfg  reset synchronizer  941 ps  boun
 ``scan_in``           72    pins, every domain  static              941 ps  bounded-path slack
 ====================  ====  ==================  ==================  ======  ==================
 
-The Gray-bus figures are the worst delay from launch flop to first stage and the worst
-bit-to-bit spread at the slow corner, measured in the partition's own layout, which serves
-all four copies. A Gray bus is bounded to 700 ps of delay and 150 ps of spread. The worst
-slack of the other bounded crossings at the slow corner is
-``(figure from the closing run)`` in the partition and
-``(figure from the closing run)`` at the top.
+The Gray-bus figures are the worst delay from the launching flop's clock pin to the first
+stage and the worst bit-to-bit spread at the slow corner, measured flat with each copy
+where the top places it, the worst of the four copies. The partition's own layout gives
+figures within 5.4 ps of these, at most 402.9 ps of delay (transmit read pointer). A Gray
+bus is bounded to 700 ps of delay and 150 ps of spread.
+
+The other bounded crossings were measured the same way against the bound of each. The
+least margin at the slow corner is 282.9 ps in the partition, where the receive buffer's
+storage read takes 658.1 ps of its 941 ps, and 150.8 ps at the top, where the request
+fields take 790.2 ps of their 941 ps. The resets, ``phy_rx_signal`` and ``scan_in`` are
+timed by each level's sign-off, from the pin to the first flop or partition pin, with at
+least 779.3 ps of slack in the partition and 592.8 ps at the top.
 
 A Gray bus steps at most once in a source cycle, never shorter than 941 ps, so 700 ps
 lands each step before the next leaves, and a spread within 150 ps lets a sampling edge
@@ -321,12 +334,14 @@ placement after global placement, so the RTL ties ``scan_out`` low, and the orde
 chain stands in ``<level>_scan_chains.rpt``. Each scan flop drives the next one from its
 inverted output, so a chain of odd length delivers its input inverted.
 
-===========  ======  =============  =================================
+===========  ======  =============  ==================================================
 Level        Chains  Ports          Split by domain and lengths
-===========  ======  =============  =================================
-partition N  14      14N to 14N+13  ``(figure from the closing run)``
-top          16      56 to 71       ``(figure from the closing run)``
-===========  ======  =============  =================================
+===========  ======  =============  ==================================================
+partition N  14      14N to 14N+13  6 on ``rx_clkN`` of 366 flops, 6 on ``core_clk`` of
+                                    338 or 339, 2 on ``tx_clkN`` of 187, in that order
+top          16      56 to 71       15 on ``core_clk`` of 357 or 358 flops (56 to 70),
+                                    1 on ``cfg_clk`` of 71 (71)
+===========  ======  =============  ==================================================
 
 ``scan_en`` selects the scan input of every scan flop and enables every clock gate, so
 that gated clocks run in shift. ``test_mode`` bypasses the reset synchronizers. Both are
@@ -352,14 +367,19 @@ That gives 20 bumps of ``VDD`` and 12 of ``VSS``, whose feed points are listed i
 density.
 
 The 3% drop per rail that the specification allows is shared as 1.0% in the partition and
-2.0% at the top, which is 7 mV and 14 mV at 0.7 V. Each SRAM is taken at 2 mW.
+2.0% at the top, which is 7 mV and 14 mV at 0.7 V. Power is that of the bench's workload
+run at the typical corner. The top counts each partition at the 3.673 mW of the
+partition's own run and each SRAM at 2 mW.
 
-=========  =================================  =================================  =================================  ===========
-Level      Power                              Drop on ``VDD``                    Drop on ``VSS``                    Limit
-=========  =================================  =================================  =================================  ===========
-partition  ``(figure from the closing run)``  ``(figure from the closing run)``  ``(figure from the closing run)``  1.0%, 7 mV
-top        ``(figure from the closing run)``  ``(figure from the closing run)``  ``(figure from the closing run)``  2.0%, 14 mV
-=========  =================================  =================================  =================================  ===========
+=========  ========  ===============  ===============  ===========
+Level      Power     Drop on ``VDD``  Drop on ``VSS``  Limit
+=========  ========  ===============  ===============  ===========
+partition  3.673 mW  0.18%, 1.26 mV   0.17%, 1.16 mV   1.0%, 7 mV
+top        38.43 mW  1.39%, 9.71 mV   1.88%, 13.2 mV   2.0%, 14 mV
+=========  ========  ===============  ===============  ===========
+
+The top's worst drop on each rail lies at a deskew SRAM, and on ``VSS`` it is within
+0.12% of the limit, at the SRAM of port 1's upper lane near the south edge.
 
 The deskew SRAM
 ---------------
@@ -375,24 +395,34 @@ enabled by a write or a read.
 Open items
 ----------
 
-The items below were listed in ``signoff/pending`` or as misses when this release was
-made. The closing runs give their figures.
+``signoff/pending`` is empty, because both levels' whole sign-off runs passed. The items
+below stay open as listed misses or limits of this release.
 
-=======================  =================================  =============================================
-Item                     Figure                             Reason
-=======================  =================================  =============================================
-top mutants              ``(figure from the closing run)``  of the drawn survivors, three were traced to
-                                                            logic that no legal input shows at the pins,
-                                                            and the others were not analysed
-levels check at the top  ``(figure from the closing run)``  the top's last whole run read the partition's
-                                                            report while the partition's passing run was
-                                                            rewriting it
-flat timing in shift     ``(figure from the closing run)``  in shift every clock pin carries the scan
-                                                            clock, and core_clk reaches the partition
-                                                            pins after the lane clocks. The partition's
-                                                            shift constraints now carry that window.
-CI time with mutants     ``(figure from the closing run)``  the top's function checks with mutants run
-                                                            over the aim of 20 minutes
-top cell count           ``(figure from the closing run)``  the top's own logic exceeds its 18,000-cell
-                                                            estimate, within its 36,000-cell ceiling
-=======================  =================================  =============================================
+==========================  ================================  =============================================
+Item                        Figure                            Reason
+==========================  ================================  =============================================
+event bits after a lane     3 unit benches fail               a lane's seed-mismatch or underrun event bit
+reset or a retrain          (``lane_events_receive_reset``,   is set with no event after a receive reset,
+                            ``lane_events_retrain``,          a retrain or a transmit reset, when an odd
+                            ``lane_events_transmit_reset``)   number of those events came before. The
+                                                              core reset passes. The RTL is unchanged.
+transmit underrun           tested with ``core_clk`` at       at the specified clocks no legal input
+                            2.0 ns only                       starves a transmit FIFO
+top cell count              26,316 synthesized cells          the top's own logic exceeds its 18,000-cell
+                                                              estimate, within its 36,000-cell ceiling
+==========================  ================================  =============================================
+
+The items that were open before the closing runs are closed:
+
+=======================  =======================================  ===========================================
+Item                     Figure                                   Closed by
+=======================  =======================================  ===========================================
+top mutants              26 of 30 caught (bar 85%), control       new tests of the bench. The four survivors
+                         17 of 20 (bar 70%)                       were traced to logic that no legal input
+                                                                  shows at the pins.
+levels check at the top  PASS                                     the top's run began once the partition's
+                                                                  had passed, and read its finished report
+flat timing in shift     hold +41.0 ps slow, +11.6 ps fast        the partition's shift constraints carry
+                                                                  the arrival of each clock at its pins
+CI time with mutants     12 min 45 s in a clean clone             within the aim of 20 minutes
+=======================  =======================================  ===========================================
