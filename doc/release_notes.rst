@@ -8,8 +8,10 @@ hand-off notes tell you how to integrate it.
 Version 1.0
 -----------
 
-Version 1.0 is the first release. It is built from commit ``(commit of the closing run)``,
-and ``make handoff`` on that commit gives the files that the hand-off notes list.
+Version 1.0 is the first release. It is built from commit 789d479, and ``make handoff`` on
+that commit gives the files that the hand-off notes list. Its layout inputs are those of
+c7984c3, on which the closing runs were made, and its views name 5a55a6e, the last commit
+that changed those inputs.
 
 Contents
 ~~~~~~~~
@@ -24,8 +26,10 @@ Folder                           Contents
 ``flow/``, ``tools/``            synthesis, floorplan, power grid, scan, placement, clock
                                  tree, routing and views, driven by the Makefile
 ``signoff/``                     sign-off configuration of each level and the open items
+``scripts/``                     the project's own checks (``make checks``)
 ``views/``                       LEF, Liberty and SDC of both levels, as built
-``doc/``                         specification, interface, design review and hand-off notes
+``doc/``                         specification, interface, design review, hand-off notes
+                                 and these release notes
 ``runs/``                        the table of runs and a record of each run that decided
                                  something
 ===============================  ===========================================================
@@ -33,10 +37,12 @@ Folder                           Contents
 Status
 ~~~~~~
 
-The partition's whole sign-off run ended in ``(figure from the closing run)``, and the
-top's in ``(figure from the closing run)``. The project's own checks (``make checks``)
-gave ``(figure from the closing run)``. Where a level is not signed off, its open items
-stand in ``signoff/pending`` and in the open items of the hand-off notes.
+Both levels are signed off. On c7984c3 the partition's whole sign-off run
+(``lane_signoff_fourth``) ended in SIGNOFF PASS, and then the top's
+(``top_signoff_closing``), which read that partition's report. The project's own checks
+(``make checks``) passed all seven on the same layouts (``checks, c7984c3``).
+``signoff/pending`` is empty. The release runs of both levels, with the release bars
+(``signoff run ... --release``), ended in ``(release run verdict)``.
 
 Main figures
 ~~~~~~~~~~~~
@@ -44,25 +50,29 @@ Main figures
 Figures that rest on the SRAM's typical-only view or on the partition's timing views are
 estimates.
 
-=================================  ==============  =================================  ======================
-Figure                             Limit           Measured                           Run
-=================================  ==============  =================================  ======================
-partition setup slack, SS          0 or more       ``(figure from the closing run)``  ``(closing run name)``
-partition hold slack, SS and FF    0 or more       ``(figure from the closing run)``  ``(closing run name)``
-top setup slack, SS                0 or more       ``(figure from the closing run)``  ``(closing run name)``
-top hold slack, SS and FF          0 or more       ``(figure from the closing run)``  ``(closing run name)``
-flat timing, both modes            0 or more       ``(figure from the closing run)``  ``(closing run name)``
-core_clk insertion and skew, flat  595 ps, 100 ps  ``(figure from the closing run)``  ``(closing run name)``
-lane clock insertion and skew      350 ps, 80 ps   ``(figure from the closing run)``  ``(closing run name)``
-Gray bus delay and spread          700 ps, 150 ps  ``(figure from the closing run)``  ``(closing run name)``
-static drop, partition             1.0%            ``(figure from the closing run)``  ``(closing run name)``
-static drop, top                   2.0%            ``(figure from the closing run)``  ``(closing run name)``
-receive latency, Gen 3             24.656 ns       ``(figure from the closing run)``  ``(closing run name)``
-transmit latency, Gen 3            20.328 ns       ``(figure from the closing run)``  ``(closing run name)``
-receive latency spread             1.882 ns        ``(figure from the closing run)``  ``(closing run name)``
-line rate, full duplex             99%             ``(figure from the closing run)``  ``(closing run name)``
-SLVT share                         32%             ``(figure from the closing run)``  ``(closing run name)``
-=================================  ==============  =================================  ======================
+=================================  ==============  ===================  =======================
+Figure                             Limit           Measured             Run
+=================================  ==============  ===================  =======================
+partition setup slack, SS          0 or more       +42.1 ps             ``lane_signoff_fourth``
+partition hold slack, SS and FF    0 or more       +13.0 ps             ``lane_signoff_fourth``
+top setup slack, SS                0 or more       +26.1 ps             ``top_signoff_closing``
+top hold slack, SS and FF          0 or more       +12.8 ps             ``top_signoff_closing``
+flat timing, both modes            0 or more       setup +26.6 ps,      ``checks, c7984c3``
+                                                   hold +11.6 ps
+core_clk insertion and skew, flat  595 ps, 100 ps  236.5 ps, 39.6 ps    ``checks, c7984c3``
+lane clock insertion and skew      350 ps, 80 ps   159.6 ps, 11.7 ps    ``checks, c7984c3``
+Gray bus delay and spread          700 ps, 150 ps  397.5 ps, 56.8 ps    ``checks, c7984c3``
+static drop, partition             1.0%            0.18% VDD,           ``lane_signoff_fourth``
+                                                   0.17% VSS
+static drop, top                   2.0%            1.39% VDD,           ``top_signoff_closing``
+                                                   1.88% VSS
+receive latency, Gen 3             24.656 ns       20.887 ns            ``top_signoff_closing``
+transmit latency, Gen 3            20.328 ns       19.952 ns            ``top_signoff_closing``
+receive latency spread             1.882 ns        0.842 ns             ``top_signoff_closing``
+line rate, full duplex             99%             99.98%               ``top_signoff_closing``
+SLVT share                         32%             1.3% partition,      ``checks, c7984c3``
+                                                   1.8% top
+=================================  ==============  ===================  =======================
 
 Known limits
 ~~~~~~~~~~~~
@@ -85,4 +95,13 @@ Known limits
 * Change the rate only with the lanes disabled.
 * Hold each reset for 16 cycles of the slowest clock that it resets, with those clocks
   running.
-* Open items at release: ``(figure from the closing run)``.
+* Three unit benches stay in as listed misses (``lane_events_receive_reset``,
+  ``lane_events_retrain`` and ``lane_events_transmit_reset``). After a lane's receive
+  reset, retrain or transmit reset, its seed-mismatch or underrun event bit can be set
+  with no event.
+* The transmit FIFO's underrun is tested only with ``core_clk`` slowed to 2.0 ns, because
+  at the specified clocks no legal input starves it.
+* The top's own logic is 26,316 synthesized cells against its 18,000-cell estimate, within
+  its 36,000-cell ceiling.
+* The top's static drop on ``VSS`` is 1.88% of its 2.0%, at a deskew SRAM near the south
+  edge.
