@@ -42,7 +42,8 @@ Both levels are signed off. On c7984c3 the partition's whole sign-off run
 (``top_signoff_closing``), which read that partition's report. The project's own checks
 (``make checks``) passed all seven on the same layouts (``checks, c7984c3``).
 ``signoff/pending`` is empty. The release runs of both levels, with the release bars
-(``signoff run ... --release``), ended in ``(release run verdict)``.
+(``signoff run ... --release``), ended in SIGNOFF PASS: the partition's on 2626d26 and the top's
+on 789d479, on the layouts rebuilt from a clean clone (``runs/release.rst``).
 
 Main figures
 ~~~~~~~~~~~~

@@ -1,5 +1,5 @@
 Own checks on the closing layouts
-================================
+=================================
 
 ``make checks CHECKS_OUT=build/checks/closing`` ran on the closing layouts of c7984c3,
 reading each level's netlist and parasitics from its closing sign-off run

@@ -28,3 +28,5 @@ lane_shift_93_28,brubru_lane,fill (shift latency 93 / 28 ps),f5d9b4e,15954,2943,
 top_shift_93_28,brubru_ll,fill,f5d9b4e,35131,23078,0.73,24.0,427.9,0.0,13.6,0,0,shift_hold.rst
 lane_signoff_fourth,brubru_lane,sign-off (whole; SIGNOFF PASS),c7984c3,15954,2926,0.74,42.1,,0.0,13.0,0,0,closing.rst
 top_signoff_closing,brubru_ll,sign-off (whole; SIGNOFF PASS),c7984c3,35123,4947,0.73,26.1,,0.0,12.8,0,0,closing.rst
+lane_release,brubru_lane,sign-off (whole; --release; SIGNOFF PASS),2626d26,15954,2926,0.74,42.1,,0.0,13.0,0,0,release.rst
+top_release,brubru_ll,sign-off (whole; --release; SIGNOFF PASS),789d479,35123,4947,0.73,26.1,,0.0,12.8,0,0,release.rst

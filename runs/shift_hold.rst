@@ -71,16 +71,16 @@ Result
 Flat timing, both netlists linked with each copy's own extracted parasitics, from
 ``make check-flat-timing`` on the flow's final views of f5d9b4e:
 
-===========  ==========  ==========  ===========  ===========
-Check        b62083c     f5d9b4e     f5d9b4e      Limit
-                         before the  after the
-                         script fix  script fix
-===========  ==========  ==========  ===========  ===========
-func setup   +46.6 ps    +24.0 ps    +24.0 ps     0
-func hold    +12.2 ps    +13.5 ps    +13.5 ps     0
-shift hold   -22.0 ps    -15.6 ps    +12.0 ps     0
-(fast)       68 failing  202 failing 0 failing
-===========  ==========  ==========  ===========  ===========
+============  ==========  ===========  ===========  =====
+Check         b62083c     f5d9b4e,     f5d9b4e,     Limit
+                          before the   after the
+                          script fix   script fix
+============  ==========  ===========  ===========  =====
+func setup    +46.6 ps    +24.0 ps     +24.0 ps     0
+func hold     +12.2 ps    +13.5 ps     +13.5 ps     0
+shift hold,   -22.0 ps,   -15.6 ps,    +12.0 ps,    0
+fast          68 failing  202 failing  0 failing
+============  ==========  ===========  ===========  =====
 
 The cost is 33.2 ps of the partition's ``core_clk`` setup slack in the flow, 50.7 ps
 less than on b62083c, from the hold buffers on the core-side inputs and the storage read.
