@@ -62,3 +62,6 @@ passed in 12 min 45 s (14:11:20 to 14:24:05)::
 
   ci: passed
   ci: end 14:24:05
+
+Run again in a clean clone of cf1a3dc, which holds the release records, with the default
+``CI_PARALLEL=3``, it passed in 11 min 50 s (16:34:00 to 16:45:50).
