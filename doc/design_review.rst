@@ -65,3 +65,40 @@ S6     In single-lane operation a lost block        medium    In single-lane ope
        shifts every later port word by four bytes             payload, so each block starts on a word
                                                               boundary
 =====  ===========================================  ========  ===========================================  ===================================
+
+Event toggles in release 1.1
+----------------------------
+
+The rule that resets each event toggle only by the core reset synchronized into its
+domain was reviewed on its own, from the requirements, the specification and the patch
+alone. The resets were worked through it case by case: each reset alone in mid-traffic,
+a retrain, a reset that ends in the cycle in which an event toggles, and a register read
+in the first cycle after each reset.
+
+=====  ===========================================  ========  ===========================================  ===================================
+Case   Failing case                                 Severity  Fix, or reason for none                      Covered by
+=====  ===========================================  ========  ===========================================  ===================================
+E1     The patch connects ``rx_core_reset_n`` and   none      None: both nets exist in 1.0, the core       sign-off structure (no undriven
+       ``tx_core_reset_n`` without declaring them,            reset synchronized into each lane clock by   net) and equivalence of the ECO
+       so the toggles could read an undriven reset            ``reset_sync``, which already resets the     layout with the patched RTL
+                                                              lane sides
+E2     A lane clock stops in the two or three       low       None in the RTL: the lane clocks must run    not tested; listed in the
+       cycles in which the core reset reaches its             through a core reset, as the specification   specification's event toggles
+       synchronizer and runs again after it ends:             now says. If the clock stops for the whole
+       the late clear raises one false event                  reset, the core side's last value follows
+                                                              the toggle and no event is raised
+E3     The core reset's minimum of 16 cycles read   low       The reset table gives 51.2 ns, 16 cycles of  bench event-reset run
+       as core cycles (15 ns) lets the cleared                the slowest lane clock, with the lane
+       toggle reach the core side after it is                 clocks running
+       released at Gen 2
+E4     The module benches tie the new toggle        low       The lane benches drive each reset alone,     unit benches lane_events_receive_
+       reset to the lane reset, so they cannot                and the top-level bench checks every event   reset, _retrain, _transmit_reset,
+       show the rule                                          bit across each reset                        _core_reset; bench event-reset run
+E5     An event in the two or three lane cycles in  low       None: the specification says such an event   not tested
+       which a lane reset begins may or may not               may or may not be reported
+       be reported (overflow races its data-state
+       mask)
+E6     Each reset alone in mid-traffic, a retrain,  none      None: a lane reset or a retrain leaves the   bench event-reset run; unit
+       and a read of ``ERROR_STATUS`` in the first            toggles as they are, and the core reset      benches lane_events_*
+       cycle after each reset                                 clears toggle, pulse and register together
+=====  ===========================================  ========  ===========================================  ===================================

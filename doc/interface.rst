@@ -143,6 +143,13 @@ meets an event inside the block on one register:
 
 * A write of 1 to an ``ERROR_STATUS`` bit in the cycle in which the event sets that bit
   leaves the bit set: the event wins.
+* From version 1.1, the per-lane bits of ``ERROR_STATUS`` (receive overflow, transmit
+  underrun, seed mismatch) are set only by real events. A lane's receive reset, transmit
+  reset or retrain sets none of them, whatever number of events came before, and an event
+  in the first cycle after such a reset ends is still set. ``core_rst_n`` clears the
+  register. Version 1.0 could set the seed-mismatch bit after a receive reset or a
+  retrain, and the underrun bit after a transmit reset, when an odd number of those
+  events had come before (the specification's event toggles).
 * A counter read in the cycle of an increment returns the value before or after it; the
   order is free.
 * A retrain request to a lane that is already retraining has no further effect.
@@ -179,9 +186,12 @@ Port                        Dir  Width  Use
 ``core_sts_polarity``       out  1      received polarity inverted
 ``core_sts_partner_lane``   out  1      lane number received in TS1 and TS2
 ``core_sts_train_done``     out  1      ready to enter the data state
-``core_sts_rx_overflow``    out  1      one cycle for each elastic-buffer overflow
-``core_sts_tx_underrun``    out  1      one cycle for each transmit FIFO underrun
-``core_sts_seed_mismatch``  out  1      one cycle for each SKIP_END seed that disagrees
+``core_sts_rx_overflow``    out  1      one cycle for each elastic-buffer overflow in the
+                                        data state; none for a reset or a retrain (1.1)
+``core_sts_tx_underrun``    out  1      one cycle for each transmit FIFO underrun; none
+                                        for a reset or a retrain (1.1)
+``core_sts_seed_mismatch``  out  1      one cycle for each SKIP_END seed that disagrees;
+                                        none for a reset or a retrain (1.1)
 ``core_sts_retrain``        out  1      one cycle when a retrain starts
 ``scan_en``, ``test_mode``  in   1      as at the top
 ``scan_in``, ``scan_out``   in,  14     one bit per chain

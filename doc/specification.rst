@@ -414,14 +414,66 @@ alone never leaves a pointer that the other side misreads.
 Reset            What it resets
 ===============  ====================================================================
 ``core_rst_n``   all core-domain logic of the top and the partitions, and through it
-                 every lane's receive and transmit side. Every lane goes to IDLE. The
-                 register port answers every request at once with ``reg_error`` set.
+                 every lane's receive and transmit side and its event toggles. Every lane
+                 goes to IDLE. The register port answers every request at once with
+                 ``reg_error`` set. Held for at least 51.2 ns, with the lane clocks
+                 running.
 ``rx_rst_nN``    lane N's receive side. The lane retrains, its port's link goes down and
                  the port's receive bus stops.
 ``tx_rst_nN``    lane N's transmit side. The lane retrains, its port's link goes down and
                  the port's transmit bus stops accepting words.
 ``cfg_rst_n``    the ``cfg_clk`` side of the register port. Registers keep their values.
 ===============  ====================================================================
+
+Event toggles
+~~~~~~~~~~~~~
+
+Three events of a lane arise on a lane clock and are reported in the core domain: a seed
+mismatch in the descrambler and an elastic-buffer overflow on ``rx_clk``, and a transmit
+FIFO underrun on ``tx_clk``. Each flips a toggle in its lane domain, the toggle crosses
+into ``core_clk`` through ``sync_level``, and the core side raises the event's one-cycle
+status pulse when the synchronized toggle differs from its value one cycle before.
+
+From version 1.1 one rule holds for all three: **a toggle is reset only by the core reset,
+synchronized into the toggle's own domain** (``core_rst_n`` through ``reset_sync`` on
+``rx_clk`` or ``tx_clk``). The core reset also resets the core side's pulse, while the
+core side's last value follows the synchronized toggle in every cycle. Because the core
+reset resets lane-clock flops, its minimum length is 16 cycles of the slowest lane clock
+(51.2 ns at Gen 2), and the lane clocks must run while it is held. The cleared toggle then
+reaches the core side's last value about 8 ns after the reset begins, while both are still
+held. A receive reset, a retrain and a transmit reset leave the toggles as they are, so
+none of them raises an event, and an event in the first cycle after any reset ends flips
+the toggle and is reported. Each reset alone does this to each event:
+
+===============  ===============  ===============  ================  ===================
+Reset            seed mismatch    overflow         underrun          ``ERROR_STATUS``
+===============  ===============  ===============  ================  ===================
+``core_rst_n``   toggle and       toggle and       toggle and        cleared with the
+                 pulse cleared    pulse cleared    pulse cleared     core domain
+``rx_rst_nN``    toggle kept; no  toggle kept; no  unchanged         kept; no bit set
+                 events while     events while
+                 held             held
+retrain          toggle kept; no  toggle kept      unchanged         kept; no bit set
+                 events while
+                 the search is
+                 held
+``tx_rst_nN``    unchanged        unchanged        toggle kept; no   kept; no bit set
+                                                   events while held
+``cfg_rst_n``    unchanged        unchanged        unchanged         kept
+===============  ===============  ===============  ================  ===================
+
+A lane clock that stops during a core reset leaves its toggles as they were. If it stops
+for the whole reset, the core side's last value still equals the toggle and no event is
+raised. If it stops in the two or three cycles in which the reset reaches its
+synchronizer and runs again after the reset ends, the late clear raises one false event.
+An event in the two or three lane cycles in which a lane reset begins may or may not be
+reported.
+
+In version 1.0 each toggle was reset by its own lane-domain reset (the seed-mismatch toggle
+by the receive search reset, which a retrain also asserts). After an odd number of events, a
+receive reset or a retrain then raised a seed mismatch, and a transmit reset an underrun,
+that never happened. The overflow pulse was masked in the same case by the read side's
+reset and the data state, but by the order of two synchronizers rather than by a rule.
 
 Floorplan
 ---------
