@@ -2,17 +2,18 @@
 
 CI_OUT  ?= $(BUILD)/ci
 CI_JOBS ?= 4
-CI_PARALLEL ?= 3
+CI_PARALLEL ?= 5
 
 # Mutants joined once the bench passed every run; coverage joins at RTL freeze
 CI_FUNCTION ?= lock,design,bench,mutants
 
-.PHONY: ci ci-function-lane ci-function-top ci-layout ci-early ci-floorplan ci-floorplan-cases
+.PHONY: ci ci-function-lane ci-function-top ci-function-lane-eco ci-function-top-eco ci-layout ci-early ci-floorplan ci-floorplan-cases
 
 # Run the RTL checks beside the layout steps, keep each step's output together, and go on past a failure
 ci:
 	@echo "ci: function and layout checks"
-	$(MAKE) --no-print-directory -k -j $(CI_PARALLEL) --output-sync=recurse ci-function-lane ci-function-top ci-layout ci-floorplan-cases
+	$(MAKE) --no-print-directory -k -j $(CI_PARALLEL) --output-sync=recurse ci-function-lane ci-function-top \
+	  ci-function-lane-eco ci-function-top-eco ci-layout ci-floorplan-cases
 	@echo "ci: passed"
 
 # Lock, design description, bench and mutants at each level
@@ -23,6 +24,15 @@ ci-function-lane:
 ci-function-top:
 	@echo "ci: $(CI_FUNCTION) of the top"
 	signoff run signoff/brubru_ll.toml --only $(CI_FUNCTION) -j $(CI_JOBS) --out $(CI_OUT)/brubru_ll.function
+
+# The same checks of release 1.1, on the patched copy of the sources
+ci-function-lane-eco: eco-src
+	@echo "ci: $(CI_FUNCTION) of the ECO partition"
+	signoff run signoff/brubru_lane_eco.toml --only $(CI_FUNCTION) -j $(CI_JOBS) --out $(CI_OUT)/brubru_lane_eco.function
+
+ci-function-top-eco: eco-src
+	@echo "ci: $(CI_FUNCTION) of the ECO top"
+	signoff run signoff/brubru_ll_eco.toml --only $(CI_FUNCTION) -j $(CI_JOBS) --out $(CI_OUT)/brubru_ll_eco.function
 
 # The partition through global placement and its equivalence, then constraints and floorplan on that layout
 ci-layout:

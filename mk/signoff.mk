@@ -3,7 +3,7 @@
 SIGNOFF_JOBS  ?= 4
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-levels
+.PHONY: signoff signoff-levels signoff-eco signoff-eco-levels checks-eco
 
 # Rebuild both levels and their hand-off views, sign off the partition before the top that reads its
 # views, then run the own checks
@@ -17,3 +17,20 @@ signoff-levels:
 	signoff run signoff/brubru_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	@echo "signoff: brubru_ll"
 	signoff run signoff/brubru_ll.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+# Release 1.1: rebuild 1.0, apply the ECO to its databases, write the ECO's hand-off, sign off the ECO
+# partition before the top that reads its report, then run the own checks on the ECO layouts
+signoff-eco:
+	$(MAKE) --no-print-directory flow
+	$(MAKE) --no-print-directory eco-handoff
+	$(MAKE) --no-print-directory -k signoff-eco-levels checks-eco
+
+signoff-eco-levels:
+	@echo "signoff: brubru_lane_eco"
+	signoff run signoff/brubru_lane_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	@echo "signoff: brubru_ll_eco"
+	signoff run signoff/brubru_ll_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+# The own checks on the ECO build, whose top is 1.0's with the four ECO partitions
+checks-eco:
+	$(MAKE) --no-print-directory checks BUILD=$(ECO_DIR) CHECKS_OUT=$(ECO_DIR)/checks

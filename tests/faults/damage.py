@@ -3,6 +3,7 @@
 
 import argparse
 import fnmatch
+import os
 import re
 import sys
 from pathlib import Path
@@ -111,7 +112,8 @@ def checked_netlist(name):
     sys.path.insert(0, str(ROOT / "scripts"))
     from checks_common import CheckError, level_views
     try:
-        return Path(level_views(Path("build"), Path("build/checks"), name, [])["netlist"])
+        build = Path(os.environ.get("DAMAGE_BUILD", "build"))
+        return Path(level_views(build, build / "checks", name, [])["netlist"])
     except CheckError as error:
         raise DamageError(f"no netlist of {name} to damage: {error}")
 

@@ -1,0 +1,173 @@
+{
+  "top": "brubru_ll",
+  "files": [
+    "build/eco/src/rtl/brubru_pkg.sv",
+    "build/eco/src/rtl/fifo_pointer_pkg.sv",
+    "build/eco/src/rtl/gf256_pkg.sv",
+    "build/eco/src/rtl/clock_gate.sv",
+    "build/eco/src/rtl/reset_sync.sv",
+    "build/eco/src/rtl/sync_level.sv",
+    "build/eco/src/rtl/sync_gray.sv",
+    "build/eco/src/rtl/lane_init_fsm.sv",
+    "build/eco/src/rtl/lane_rx_aligner.sv",
+    "build/eco/src/rtl/lane_descrambler.sv",
+    "build/eco/src/rtl/lane_rx_monitor.sv",
+    "build/eco/src/rtl/lane_rx_elastic_buffer.sv",
+    "build/eco/src/rtl/lane_fec_encoder.sv",
+    "build/eco/src/rtl/lane_tx_fifo.sv",
+    "build/eco/src/rtl/lane_scrambler.sv",
+    "build/eco/src/rtl/lane_tx_gearbox.sv",
+    "build/eco/src/rtl/brubru_lane.sv",
+    "build/eco/src/rtl/deskew_ram.sv",
+    "build/eco/src/rtl/deskew_buffer.sv",
+    "build/eco/src/rtl/fec_decoder.sv",
+    "build/eco/src/rtl/port_merge.sv",
+    "build/eco/src/rtl/port_stripe.sv",
+    "build/eco/src/rtl/reg_port.sv",
+    "build/eco/src/rtl/reg_file.sv",
+    "build/eco/src/rtl/brubru_ll.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "rx_clk0",
+      "period_ns": 1.6,
+      "target_ns": 1.6
+    },
+    {
+      "port": "rx_clk1",
+      "period_ns": 1.6,
+      "target_ns": 1.6
+    },
+    {
+      "port": "rx_clk2",
+      "period_ns": 1.6,
+      "target_ns": 1.6
+    },
+    {
+      "port": "rx_clk3",
+      "period_ns": 1.6,
+      "target_ns": 1.6
+    },
+    {
+      "port": "tx_clk0",
+      "period_ns": 1.6,
+      "target_ns": 1.6
+    },
+    {
+      "port": "tx_clk1",
+      "period_ns": 1.6,
+      "target_ns": 1.6
+    },
+    {
+      "port": "tx_clk2",
+      "period_ns": 1.6,
+      "target_ns": 1.6
+    },
+    {
+      "port": "tx_clk3",
+      "period_ns": 1.6,
+      "target_ns": 1.6
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low"
+    },
+    {
+      "port": "rx_rst_n0",
+      "active": "low"
+    },
+    {
+      "port": "rx_rst_n1",
+      "active": "low"
+    },
+    {
+      "port": "rx_rst_n2",
+      "active": "low"
+    },
+    {
+      "port": "rx_rst_n3",
+      "active": "low"
+    },
+    {
+      "port": "tx_rst_n0",
+      "active": "low"
+    },
+    {
+      "port": "tx_rst_n1",
+      "active": "low"
+    },
+    {
+      "port": "tx_rst_n2",
+      "active": "low"
+    },
+    {
+      "port": "tx_rst_n3",
+      "active": "low"
+    }
+  ],
+  "bench": {
+    "top": "brubru_tb",
+    "files": [
+      "build/eco/src/tb/line_format.sv",
+      "build/eco/src/tb/channel.sv",
+      "build/eco/src/tb/link_partner.sv",
+      "build/eco/src/tb/occupancy_record.sv",
+      "build/eco/src/tb/brubru_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 30,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=latency +seed=2",
+      "+test=gen2 +seed=3",
+      "+test=retrain +seed=4",
+      "+test=channel +seed=5",
+      "+test=fec +seed=6",
+      "+test=skew_fec +seed=7",
+      "+test=lane_resets +seed=8",
+      "+test=core_resets +seed=9",
+      "+test=stall +seed=10",
+      "+test=registers +seed=11",
+      "+test=lanes +seed=12"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/brubru_model.py",
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/brubru_ll.func.sdc"
+    ]
+  },
+  "macros": [
+    "fakeregfile_64x64",
+    "brubru_lane"
+  ],
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "USB3-PIPE at 10Gbps: SuperSpeedPlus on a second-hand Kintex UltraScale+ card (Enjoy-Digital), for the 128b/132b receiver practice of the aligner"
+    ]
+  }
+}
