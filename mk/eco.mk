@@ -43,12 +43,13 @@ $(ECO_LANE)/synth.v: $(ECO_SRC)/patched FORCE
 	  SDC_READ_DIR=$(SDC_READ_DIR) SYNTH_LIBS='$(SYNTH_LIBS)' MACRO_LIBS='$(RAM_LIB)' BLACKBOXES='$(BOXES_brubru_lane)' \
 	  $(call run_synth,$(@D)/synth.log) && grep -h FLOW-040 $(@D)/synth.log)
 
-# The changed registers' fan-in cones, from the 1.0 and the patched netlists, as edits of the database
+# The changed registers' fan-in cones, from the 1.0 and the patched netlists, as edits of the database,
+# and the 1.0 netlist with the same edits, which the ECO's layout is proved equal to
 $(ECO_LANE)/cones.tcl: $(ECO_LANE)/synth.v FORCE
 	$(call run_stage,$<.key $(BUILD)/brubru_lane/synth.v.key scripts/eco_cones.py $(ECO_REGISTERS),,cones,eco brubru_lane, \
 	  python3 scripts/eco_cones.py --old $(BUILD)/brubru_lane/synth.v --new $(ECO_LANE)/synth.v \
 	    --top brubru_lane --liberty $(PNR_LIBS) \
-	    --registers $(ECO_REGISTERS) --out $@ --report $(ECO_LANE)/cones.rpt)
+	    --registers $(ECO_REGISTERS) --out $@ --report $(ECO_LANE)/cones.rpt --netlist-out $(ECO_LANE)/eco_netlist.v)
 
 # Edit the routed 1.0 database, place and repair the new cells, and route what changed
 $(ECO_LANE)/route.odb: $(ECO_LANE)/cones.tcl $(ECO_START_LANE) FORCE

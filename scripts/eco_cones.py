@@ -70,6 +70,7 @@ def read_netlist(path, top):
         fail(f"{path}: no module {top}")
     body = text[found.start():text.index("endmodule", found.start())]
     inputs, outputs, cells, assigns = set(), set(), {}, []
+    raw = {}
     for statement in body.split(";"):
         statement = statement.strip()
         declared = re.match(r"(input|output|inout)\s*(\[(\d+):(\d+)\])?\s*(.*)", statement, flags=re.S)
@@ -94,16 +95,17 @@ def read_netlist(path, top):
         for pin, net in re.findall(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]*)\s*\)", instance[3]):
             if net.strip():
                 pins[pin] = unescape(net)
+                raw[unescape(net)] = net.strip() + (" " if net.startswith("\\") else "")
         cells[unescape(instance[2])] = (instance[1], pins)
     if assigns:
         fail(f"{path}: {len(assigns)} assign statements, which this script does not resolve")
-    return inputs, outputs, cells
+    return inputs, outputs, cells, raw
 
 
 class Netlist:
     def __init__(self, path, top, outputs_of, sequential):
         self.path = path
-        self.inputs, self.outputs, self.cells = read_netlist(path, top)
+        self.inputs, self.outputs, self.cells, self.raw = read_netlist(path, top)
         self.outputs_of, self.sequential = outputs_of, sequential
         self.driver = {}
         for name, (master, pins) in self.cells.items():
@@ -178,6 +180,7 @@ def main():
     parser.add_argument("--registers", required=True, help="file naming the changed registers, one a line")
     parser.add_argument("--out", required=True, help="Tcl of the edits")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--netlist-out", required=True, help="the released netlist with the same edits")
     args = parser.parse_args()
 
     say(f"reading {len(args.liberty)} Liberty files")
@@ -291,9 +294,105 @@ def main():
         report.write(f"released nets taken at the cut: {len(taken)}\n")
         for net in sorted(taken):
             report.write(f"  {net}: {reference(net)}\n")
-    say(f"{len(changed)} endpoints, {len(copied_cells)} cells copied, {len(taken)} released nets at the cut")
+    removed = write_netlist(args.old, args.netlist_out, old, new, copied_cells, copied_nets, taken, changed,
+                            new_endpoints, outputs_of)
+    with open(args.report, "a") as report:
+        report.write(f"cells removed from the released netlist as dead: {len(removed)}\n")
+        for name in removed:
+            report.write(f"  {name} {old.cells[name][0]}\n")
+    say(f"{len(changed)} endpoints, {len(copied_cells)} cells copied, {len(taken)} released nets at the cut, "
+        f"{len(removed)} dead cells removed from the released netlist")
     for endpoint in changed:
         say(f"  changed {endpoint}")
+
+
+def write_netlist(old_path, out_path, old, new, copied_cells, copied_nets, taken, changed, new_endpoints, outputs_of):
+    """The released netlist with the cones added, the changed inputs moved onto them and the dead gates swept,
+    as the database edits do it. The ECO's layout is proved equal to this netlist."""
+
+    def text(kind_net):
+        kind = taken[kind_net] if kind_net in taken else None
+        if kind_net in copied_nets:
+            return copied_nets[kind_net]
+        if kind.startswith("reg:"):
+            _, register, pin = kind.split(":")
+            return old.raw[old.cells[register][1][pin]]
+        if kind.startswith("port:"):
+            return old.raw.get(kind[5:], kind[5:])
+        if kind.startswith("const"):
+            return "1'b0" if kind == "const0" else "1'b1"
+        instance, pin = kind[4:].rsplit("/", 1)
+        return old.raw[old.cells[instance][1][pin]]
+
+    # Loads of each released net, to sweep the gates that the moved inputs leave dead
+    loads = defaultdict(set)
+    for name, (master, pins) in old.cells.items():
+        for pin, net in pins.items():
+            if pin not in outputs_of[master]:
+                loads[net].add((name, pin))
+    moved = {}
+    for endpoint in changed:
+        register, pin = endpoint.rsplit("/", 1)
+        old_net = old.cells[register][1][pin]
+        loads[old_net].discard((register, pin))
+        moved[register] = (pin, old_net, text(new_endpoints[endpoint]))
+    for name, _ in copied_cells:
+        master, pins = new.cells[name]
+        for pin, net in pins.items():
+            if pin not in outputs_of[master] and net in taken and taken[net].startswith(("reg:", "old:")):
+                kind = taken[net]
+                if kind.startswith("reg:"):
+                    _, register, rpin = kind.split(":")
+                    loads[old.cells[register][1][rpin]].add((name, pin))
+                else:
+                    instance, rpin = kind[4:].rsplit("/", 1)
+                    loads[old.cells[instance][1][rpin]].add((name, pin))
+    removed = []
+    pending = [old_net for _, old_net, _ in moved.values()]
+    while pending:
+        net = pending.pop()
+        if loads[net] or net in old.outputs or net not in old.driver:
+            continue
+        name, _ = old.driver[net]
+        master, pins = old.cells[name]
+        if old.is_register(name) or name in removed:
+            continue
+        if any(loads[pins[pin]] or pins[pin] in old.outputs for pin in pins if pin in outputs_of[master]):
+            continue
+        removed.append(name)
+        for pin, input_net in pins.items():
+            if pin not in outputs_of[master]:
+                loads[input_net].discard((name, pin))
+                pending.append(input_net)
+
+    # Edit the released text: drop the dead instances, move the inputs, add the nets and cells
+    source = Path(old_path).read_text()
+    statements = source.split(";")
+    kept = []
+    for statement in statements:
+        found = re.match(r"\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$.\[\]]*)\s*\(", statement)
+        name = unescape(found[2]) if found else None
+        if name in removed:
+            continue
+        if name in moved:
+            pin, old_net, new_net = moved[name]
+            statement, count = re.subn(rf"\.{pin}\s*\(\s*{re.escape(old.raw[old_net].strip())}\s*\)",
+                                       f".{pin}({new_net})", statement)
+            if count != 1:
+                fail(f"cannot move {name}/{pin} in the released netlist")
+        kept.append(statement)
+    body = ";".join(kept)
+    end = body.rindex("endmodule")
+    added = [f"\n  // ECO: the changed registers' cones, written by scripts/eco_cones.py"]
+    added += [f"  wire {net};" for net in sorted(copied_nets.values(), key=lambda net: int(net.split("_")[-1]))]
+    for name, new_name in copied_cells:
+        master, pins = new.cells[name]
+        connections = ", ".join(f".{pin}({text(pins[pin])})" for pin in sorted(pins))
+        added.append(f"  {master} {new_name} ({connections});")
+    body = body[:end] + "\n".join(added) + "\n" + body[end:]
+    Path(out_path).write_text(f"/* ECO netlist: {old_path} with the cones of {len(changed)} changed inputs from the patched "
+                              f"netlist, written by scripts/eco_cones.py */\n" + body)
+    return removed
 
 
 if __name__ == "__main__":

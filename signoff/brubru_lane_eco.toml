@@ -2,9 +2,11 @@
 include = "signoff/brubru_lane_eco.limits.toml"
 design = "designs/brubru_lane_eco.json"
 
-# The patched RTL's netlist, against which the edited layout is proved
+# The ECO netlist: the 1.0 netlist with the changed registers' cones from the patched RTL's synthesis,
+# which the edited layout is proved equal to. The layout is proved equal to the patched RTL itself by
+# the rtl check.
 [files]
-synth = "build/eco/brubru_lane/synth.v"
+synth = "build/eco/brubru_lane/eco_netlist.v"
 def = "build/eco/brubru_lane/final.def"
 gds = "build/eco/brubru_lane/final.gds"
 
@@ -28,9 +30,10 @@ max = 20
 figure = "cells_moved"
 max = 0
 
+# The 303 nets that the cones touch, and a third more for neighbours that detailed routing moves
 [[goal]]
 figure = "nets_rerouted"
-max = 330
+max = 400
 
 [[goal]]
 figure = "die_area_um2"
