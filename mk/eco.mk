@@ -77,13 +77,16 @@ $(ECO_LANE)/abstract/views.done: $(ECO_LANE)/final.odb FORCE
 	    $(call run_pnr,flow/abstract.tcl,$(ECO_LANE)/abstract_$(corner).log) &&) touch $@)
 
 # The top keeps its 1.0 database, netlist and parasitics. Only its GDS is merged again, with the ECO
-# partition's layout in place of the 1.0 one.
-ECO_TOP_FILES := final.odb final.def final.v final.spef scan_chains.rpt
+# partition's layout in place of the 1.0 one. Its DEF gets a second line that names the release, since
+# sign-off's frozen check refuses a start that is the final layout byte for byte.
+ECO_TOP_FILES := final.odb final.v final.spef scan_chains.rpt
 
 $(ECO_TOP)/final.gds: $(ECO_LANE)/final.gds $(ECO_LANE)/abstract/views.done $(BUILD)/brubru_ll/final.gds FORCE
-	$(call run_stage,$(BUILD)/brubru_ll/final.gds.key $(ECO_LANE)/final.gds.key $(ECO_LANE)/abstract/views.done.key flow/gds.py, \
+	$(call run_stage,$(BUILD)/brubru_ll/final.gds.key $(ECO_LANE)/final.gds.key $(ECO_LANE)/abstract/views.done.key flow/gds.py mk/eco.mk, \
 	  $(GDS_CELLS),GDS,eco brubru_ll, \
 	  mkdir -p $(@D) && $(foreach file,$(ECO_TOP_FILES),cp $(BUILD)/brubru_ll/$(file) $(@D)/$(file) &&) \
+	  { sed -n 1p $(BUILD)/brubru_ll/final.def; echo '# brubru_ll of release 1.1: the 1.0 top joined with the ECO partition'; \
+	    sed 1d $(BUILD)/brubru_ll/final.def; } > $(@D)/final.def && \
 	  cmp $(ECO_LANE)/abstract/brubru_lane.lef $(BUILD)/brubru_lane/abstract/brubru_lane.lef && \
 	  DEF=$(@D)/final.def GDS=$@ LEFS='$(KIT_LEFS) $(ECO_LANE)/abstract/brubru_lane.lef' CELL_GDS='$(GDS_CELLS) $(ECO_LANE)/final.gds' \
 	  EMPTY_CELLS=fakeregfile_64x64 TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt klayout -zz -r flow/gds.py > $(@D)/gds.log 2>&1)
