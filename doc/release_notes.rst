@@ -5,6 +5,46 @@ Brubru-LL is the logical layer of a two-port USB4 Gen 2/Gen 3 host controller, b
 the ASAP7 kit as one hardened block with four lane partitions and four deskew SRAMs. The
 hand-off notes tell you how to integrate it.
 
+Version 1.1
+-----------
+
+Version 1.1 mends the lane event bits. In 1.0 a lane's seed-mismatch bit in
+``ERROR_STATUS`` was set with no event after a receive reset or a retrain that followed an
+odd number of seed mismatches, and the underrun bit after a transmit reset, so status
+software would read link errors after every retrain. In 1.1 every event toggle of a lane
+(seed mismatch, overflow, underrun) is reset only by the core reset synchronized into its
+domain. A receive reset, a transmit reset or a retrain sets no event bit, whatever came
+before, and an event in the first cycle after such a reset is still reported
+(specification, event toggles).
+
+The change is a functional ECO on the signed-off 1.0 layouts. The partition's RTL change
+stands as ``eco/event_toggles.patch``, and ``make eco`` applies it to a copy, synthesizes
+it, copies the three changed registers' cones into the routed 1.0 partition and routes
+them. The top's own database is 1.0's. ``make flow`` and ``make signoff`` still build and
+sign off 1.0.
+
+What changed for an integrator
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============================  ================================================================
+Item                           1.1 against 1.0
+=============================  ================================================================
+event bits                     set only by real events (above); the core reset must be held
+                               for 51.2 ns with the lane clocks running, as before
+pins, outline, LEF             unchanged; both levels' LEF equal 1.0's but for their first line
+partition GDS, netlist, SPEF   new: 116 cells added, 7 removed, no 1.0 cell moved or resized
+partition Liberty              new, at every corner, since the toggles' reset arcs changed
+partition SDC                  written again: the same constraints, whose patterns now also
+                               expand to the ECO's pins
+top GDS                        new: the 1.0 top with the ECO partition merged in
+top Liberty                    written again around the ECO partition's views
+top netlist, SPEF, SDC         unchanged
+=============================  ================================================================
+
+Replace the partition's GDS, netlist, SPEF and Liberty, and the top's GDS and Liberty, with
+those that ``make eco-handoff`` writes into ``build/eco/handoff/``. The LEF, Liberty and
+SDC of 1.1 stand in ``views/eco/``.
+
 Version 1.0
 -----------
 

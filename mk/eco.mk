@@ -17,7 +17,7 @@ ECO_START_TOP  := $(BUILD)/brubru_ll/final.odb
 
 ECO_RTL_FILES = $(patsubst %,$(ECO_SRC)/%,$(RTL_FILES))
 
-.PHONY: eco eco-src eco-synth eco-lane eco-top eco-views eco-handoff images-eco
+.PHONY: eco eco-src eco-synth eco-lane eco-top eco-views eco-handoff images-eco eco-unit
 
 eco: $(ECO_TOP)/final.gds $(ECO_LANE)/abstract/views.done
 
@@ -120,3 +120,7 @@ images-eco: eco-lane
 	  IMAGE_PNG=$(IMAGE_DIR)/brubru_lane_eco_final.png openroad -no_init -no_splash -exit flow/image.tcl > $(ECO_LANE)/image_final.log 2>&1
 	QT_QPA_PLATFORM=offscreen LEFS='$(LEFS_brubru_lane)' IMAGE_DEF=$(ECO_LANE)/final.def IMAGE_RESOLUTION=0.08 \
 	  IMAGE_PNG=$(IMAGE_DIR)/brubru_lane_eco_cells.png openroad -no_init -no_splash -exit eco/image_eco.tcl > $(ECO_LANE)/image_cells.log 2>&1
+
+# The unit benches on the patched copy, where the event benches are no longer listed misses
+eco-unit: eco-src
+	python3 $(ECO_SRC)/tests/unit/run.py --build-dir $(ECO_DIR)/unit --seed $(UNIT_SEED) $(UNIT_BENCHES)
