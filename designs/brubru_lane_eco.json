@@ -85,7 +85,8 @@
       "+test=core_resets +seed=9",
       "+test=stall +seed=10",
       "+test=registers +seed=11",
-      "+test=lanes +seed=12"
+      "+test=lanes +seed=12",
+      "+test=event_resets +seed=13"
     ]
   },
   "spec": "doc/specification.rst",
