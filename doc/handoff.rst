@@ -14,6 +14,39 @@ partition's first (``lane_signoff_fourth``) and the top's after it
 (``checks, c7984c3``). This release is built from 789d479, which has the same layout
 inputs.
 
+Release 1.1
+-----------
+
+Version 1.1 changes one behaviour. Each lane's overflow, underrun and seed-mismatch bits
+in ``ERROR_STATUS`` are set only by real events: a lane's receive reset, transmit reset or
+retrain no longer sets them, whatever number of events came before. In 1.0 the
+seed-mismatch bit could be set after a receive reset or a retrain, and the underrun bit
+after a transmit reset, with no event. Hold ``core_rst_n`` for at least 51.2 ns with the
+lane clocks running, as before.
+
+The change is a functional ECO of the partition on the 1.0 layout. Its pins, outline and
+abstract are 1.0's, no 1.0 cell moved, and 116 cells were added and 7 removed. The top's
+own database, netlist, SPEF and SDC are 1.0's. Replace these files with those that
+``make eco-handoff`` writes into ``build/eco/handoff/``:
+
+=============================  =========================================================
+File                           In 1.1
+=============================  =========================================================
+``brubru_lane.gds``            new
+``brubru_lane.v``              new
+``brubru_lane_<corner>.spef``  new
+``brubru_lane_<corner>.lib``   new, since the toggles' reset arcs changed
+``brubru_lane.<mode>.sdc``     written again, its patterns expanded to the new pins too
+``brubru_ll.gds``              new: the 1.0 top with the ECO partition merged in
+``brubru_ll_<corner>.lib``     written again around the ECO partition's views
+others                         unchanged; both LEF files equal 1.0's but for their first
+                               line
+=============================  =========================================================
+
+The LEF, Liberty and SDC of 1.1 stand in ``views/eco/``. The figures of 1.1 are in the
+README and in ``runs/eco_1_1.rst``. The rest of these notes describe 1.0 and hold for 1.1
+unless this section says otherwise.
+
 Hand-off files
 --------------
 
@@ -401,11 +434,11 @@ below stay open as listed misses or limits of this release.
 ==========================  ================================  =============================================
 Item                        Figure                            Reason
 ==========================  ================================  =============================================
-event bits after a lane     3 unit benches fail               a lane's seed-mismatch or underrun event bit
+event bits after a lane     3 unit benches fail on 1.0        a lane's seed-mismatch or underrun event bit
 reset or a retrain          (``lane_events_receive_reset``,   is set with no event after a receive reset,
-                            ``lane_events_retrain``,          a retrain or a transmit reset, when an odd
-                            ``lane_events_transmit_reset``)   number of those events came before. The
-                                                              core reset passes. The RTL is unchanged.
+(1.0 only)                  ``lane_events_retrain``,          a retrain or a transmit reset, when an odd
+                            ``lane_events_transmit_reset``)   number of those events came before. Mended
+                                                              in 1.1, where all four pass.
 transmit underrun           tested with ``core_clk`` at       at the specified clocks no legal input
                             2.0 ns only                       starves a transmit FIFO
 top cell count              26,316 synthesized cells          the top's own logic exceeds its 18,000-cell
