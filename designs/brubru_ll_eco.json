@@ -147,8 +147,7 @@
       "+test=core_resets +seed=9",
       "+test=stall +seed=10",
       "+test=registers +seed=11",
-      "+test=lanes +seed=12",
-      "+test=event_resets +seed=13"
+      "+test=lanes +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -6,9 +6,10 @@ reports. In 1.0 the toggles were cleared by their own domain's reset, so a recei
 or a transmit reset after an odd number of events raised an event that never happened. Each toggle
 is now reset only by the core reset synchronized into its domain. The unit benches tie the new
 reset inputs to the old ones, and the three event benches are no longer listed misses. The
-top-level bench gains the run event_resets, which checks every lane's event bits across each reset
-alone and a retrain, after odd and even numbers of events, with an event in the first cycle after
-each reset ends; it fails on the 1.0 RTL.
+top-level bench's lane_resets run goes on to check every lane's event bits across a receive reset,
+a retrain, a transmit reset and a core reset of all four lanes, after odd and even numbers of real
+events made at the pins, with a read of ERROR_STATUS in the first cfg_clk cycle after each reset
+and the first events after each reset as early as the protocol allows; it fails on the 1.0 RTL.
 
 Applied by make (mk/eco.mk) to a copy of the sources under the build folder, with patch -p1.
 
@@ -114,370 +115,332 @@ index d392aea..df97365 100644
      end else if (underrun) begin
        underrun_toggle <= !underrun_toggle;
 diff --git a/tb/brubru_tb.sv b/tb/brubru_tb.sv
-index d4160bb..7c8a3fa 100644
+index d4160bb..6c2b999 100644
 --- a/tb/brubru_tb.sv
 +++ b/tb/brubru_tb.sv
-@@ -98,6 +98,99 @@ module brubru_tb;
-   link_partner partner [2];
-   channel      line [4];
+@@ -166,6 +166,9 @@ module brubru_tb;
+   logic [3:0] rx_line_clk = 0;
+   real  cfg_period = 10.0;
  
-+  // Per-lane event kinds of ERROR_STATUS, with the bit of lane 0
-+  localparam int EVENT_OVERFLOW = 0;
-+  localparam int EVENT_UNDERRUN = 1;
-+  localparam int EVENT_SEED     = 2;
-+  localparam int EVENT_KINDS    = 3;
-+  localparam int EVENT_BIT [EVENT_KINDS] = '{0, 4, 12};
++  // The event check stops some tx_clk pins for a while, outside the clocking table
++  logic [3:0] tx_hold = 0;
 +
-+  // Events seen at each lane's toggle: since the core reset, since the last W1C, and since the lane's last reset
-+  int event_total [EVENT_KINDS][4];
-+  int event_pending [EVENT_KINDS][4];
-+  int event_recent [EVENT_KINDS][4];
-+  int force_request [EVENT_KINDS][4];
-+  int first_watch [EVENT_KINDS][4];
-+  bit search_running [4];
-+  realtime first_forced [EVENT_KINDS][4];
+   // Edges come from a running sum, so that a period with a ppm offset keeps its mean at 1 ps resolution
+   initial begin
+     realtime next_edge;
+@@ -212,7 +215,7 @@ module brubru_tb;
+       forever begin
+         next_edge += tx_period[n] / 2;
+         #(next_edge - $realtime);
+-        tx_clk[n] = ~tx_clk[n];
++        if (!tx_hold[n] || tx_clk[n]) tx_clk[n] = ~tx_clk[n];
+       end
+     end
+   end
+@@ -236,6 +239,31 @@ module brubru_tb;
+   // Last time the far end's signal went away at each lane's pins
+   realtime signal_lost [4];
+ 
++  // Entries that the far end received beyond the SKIP schedule, one pair for each dry read at Gen 3
++  int extra_entries [4];
++  int intervals_closed [4];
++  int interval_entries [4];
++  int far_skips [4];
 +
-+  function automatic string event_name(int kind);
-+    return kind == EVENT_OVERFLOW ? "overflow" : (kind == EVENT_UNDERRUN ? "underrun" : "seed mismatch");
-+  endfunction
++  // Close a SKIP interval at the far end's SKIP_END and keep its excess
++  function automatic void count_interval(int n);
++    link_partner far_end = partner[n/2];
++    int i = n % 2;
 +
-+  function automatic void count_event(int kind, int n);
-+    event_total[kind][n]++;
-+    event_pending[kind][n]++;
-+    event_recent[kind][n]++;
-+  endfunction
-+
-+  // Count each lane's events where they flip the toggle, sampled mid-cycle. A forced event is held from
-+  // just after one falling edge to just after the next, so it is counted once and caught by one rising edge.
-+  // The seed-mismatch condition has three terms, so all three are forced. Underruns are forced only
-+  // in cycles without a read, so that nothing reaches the line.
-+  `define LANE_EVENT_HOOKS(N) \
-+    always @(negedge rx_clk[N]) begin \
-+      search_running[N] = dut.u_lane``N.u_descrambler.rx_rst_n === 1'b1; \
-+      if (dut.u_lane``N.u_descrambler.framing_enable === 1'b1 && dut.u_lane``N.u_descrambler.skip_end_seen === 1'b1 \
-+          && dut.u_lane``N.u_descrambler.seed_differs === 1'b1) count_event(EVENT_SEED, N); \
-+      if (dut.u_lane``N.u_rx_buffer.overflow === 1'b1) count_event(EVENT_OVERFLOW, N); \
-+    end \
-+    always @(negedge tx_clk[N]) begin \
-+      if (dut.u_lane``N.u_tx_fifo.underrun === 1'b1) count_event(EVENT_UNDERRUN, N); \
-+    end \
-+    initial forever begin \
-+      bit now_seed; \
-+      bit now_overflow; \
-+      @(negedge rx_clk[N]); \
-+      now_seed = first_step(EVENT_SEED, N, dut.u_lane``N.u_descrambler.rx_rst_n === 1'b1); \
-+      now_overflow = first_step(EVENT_OVERFLOW, N, dut.u_lane``N.u_rx_buffer.data_state_rx === 1'b1); \
-+      if (now_seed || now_overflow) begin \
-+        #0.2; \
-+        if (now_seed) begin \
-+          force dut.u_lane``N.u_descrambler.framing_enable = 1'b1; \
-+          force dut.u_lane``N.u_descrambler.skip_end_seen = 1'b1; \
-+          force dut.u_lane``N.u_descrambler.seed_differs = 1'b1; \
-+        end \
-+        if (now_overflow) force dut.u_lane``N.u_rx_buffer.overflow = 1'b1; \
-+        @(negedge rx_clk[N]); \
-+        #0.2; \
-+        release dut.u_lane``N.u_descrambler.framing_enable; \
-+        release dut.u_lane``N.u_descrambler.skip_end_seen; \
-+        release dut.u_lane``N.u_descrambler.seed_differs; \
-+        release dut.u_lane``N.u_rx_buffer.overflow; \
-+      end \
-+    end \
-+    initial forever begin \
-+      bit now_underrun; \
-+      @(negedge tx_clk[N]); \
-+      now_underrun = first_step(EVENT_UNDERRUN, N, dut.u_lane``N.u_tx_fifo.tx_rst_n === 1'b1); \
-+      if (!now_underrun && force_request[EVENT_UNDERRUN][N] > 0 && dut.u_lane``N.u_tx_fifo.read_take === 1'b0) begin \
-+        force_request[EVENT_UNDERRUN][N]--; \
-+        now_underrun = 1; \
-+      end \
-+      if (now_underrun) begin \
-+        #0.2 force dut.u_lane``N.u_tx_fifo.underrun = 1'b1; \
-+        @(negedge tx_clk[N]); \
-+        #0.2 release dut.u_lane``N.u_tx_fifo.underrun; \
-+      end \
++    if (!far_end.framed[i]) begin
++      far_skips[n] = 0;
++      return;
 +    end
-+
-+  // Step the watch for the first cycle after a reset: armed (1), reset seen (2), then force at its end
-+  function automatic bit first_step(int kind, int n, bit running);
-+    if (first_watch[kind][n] == 1 && !running) first_watch[kind][n] = 2;
-+    if (first_watch[kind][n] == 2 && running) begin
-+      first_watch[kind][n] = 0;
-+      first_forced[kind][n] = $realtime;
-+      return 1;
++    if (far_end.rx_skips[i] == 0) begin
++      if (far_skips[n] > 0 && far_end.rx_blocks_since_skip[i] == 0 && far_end.rx_entry[i] == 0) begin
++        extra_entries[n] += interval_entries[n] - SKIP_INTERVAL * BLOCK_ENTRIES;
++        intervals_closed[n]++;
++      end
++      interval_entries[n] = far_end.rx_blocks_since_skip[i] * BLOCK_ENTRIES + far_end.rx_entry[i];
 +    end
-+    return 0;
++    far_skips[n] = far_end.rx_skips[i];
 +  endfunction
 +
-+  `LANE_EVENT_HOOKS(0)
-+  `LANE_EVENT_HOOKS(1)
-+  `LANE_EVENT_HOOKS(2)
-+  `LANE_EVENT_HOOKS(3)
-+
-   // Bench state shared by the processes
-   int      errors;
-   string   first_error;
-@@ -1333,6 +1426,252 @@ module brubru_tb;
+   for (genvar n = 0; n < 4; n++) begin : g_lane
+     always @(posedge rx_line_clk[n]) begin
+       bit [131:0] bits;
+@@ -271,6 +299,7 @@ module brubru_tb;
+       if (partner[n/2] != null) begin
+         saw_ts = partner[n/2].count_ts[n % 2] > 0;
+         partner[n/2].receive_word(n % 2, phy_tx_data[n], phy_tx_idle[n] !== 1'b0, tx_last_edge[n]);
++        count_interval(n);
+         if (!saw_ts && partner[n/2].count_ts[n % 2] > 0 && line[n].train_delivered < 8) begin
+           fail($sformatf("lane %0d sent TS1 after receiving only %0d SLOS2, TS1 or TS2 blocks", n, line[n].train_delivered));
+         end
+@@ -1266,6 +1295,263 @@ module brubru_tb;
+     for (int n = 0; n < 4; n++) reset_lane(n, 1);
+     for (int n = 0; n < 4; n++) reset_lane(n, 0);
      drain(3000);
-   endtask
- 
-+  // Lane bits that the events since the last W1C must have set, and the port bits that an overflow may set
-+  function automatic bit [15:0] event_bits();
-+    bit [15:0] bits = 0;
-+    for (int kind = 0; kind < EVENT_KINDS; kind++) begin
-+      for (int n = 0; n < 4; n++) if (event_pending[kind][n] > 0) bits[EVENT_BIT[kind] + n] = 1;
-+    end
-+    return bits;
-+  endfunction
-+
-+  function automatic bit [15:0] event_free_bits();
-+    bit [15:0] free = 0;
-+    for (int p = 0; p < 2; p++) begin
-+      if (event_pending[EVENT_OVERFLOW][2*p] > 0 || event_pending[EVENT_OVERFLOW][2*p+1] > 0) begin
-+        free[8 + p] = 1;
-+        free[10 + p] = 1;
-+      end
-+    end
-+    return free;
-+  endfunction
-+
-+  // Compare ERROR_STATUS with the events counted, then clear it
-+  task automatic check_events(string what, bit clear = 1);
-+    bit [31:0] status;
-+    bit [15:0] expected = event_bits();
-+    bit [15:0] mask = 16'hFFFF & ~event_free_bits();
-+
-+    reg_read(REG_ERROR_STATUS, status);
-+    note($sformatf("%s: ERROR_STATUS %h, expected %h under mask %h", what, status[15:0], expected, mask));
-+    if ((status[15:0] & mask) !== (expected & mask)) begin
-+      fail($sformatf("%s: ERROR_STATUS reads %h, expected %h under mask %h", what, status[15:0], expected, mask));
-+    end
-+    if (clear) begin
-+      reg_write_value(REG_ERROR_STATUS, 32'hFFFF);
-+      for (int kind = 0; kind < EVENT_KINDS; kind++) for (int n = 0; n < 4; n++) event_pending[kind][n] = 0;
-+      expect_reg(REG_ERROR_STATUS, 32'hFFFF, 0, $sformatf("%s, after the W1C", what));
-+    end
++    check_event_resets();
 +  endtask
 +
-+  function automatic string parity_name(bit odd);
-+    string name;
-+    if (odd) name = "odd";
-+    else name = "even";
-+    return name;
-+  endfunction
++  // Event check across lane and core resets
 +
-+  function automatic string event_counts(int n);
-+    return $sformatf("lane %0d has seen %0d/%0d/%0d overflow/underrun/seed events since the core reset, %0d/%0d/%0d since its last reset",
-+                     n, event_total[EVENT_OVERFLOW][n], event_total[EVENT_UNDERRUN][n], event_total[EVENT_SEED][n],
-+                     event_recent[EVENT_OVERFLOW][n], event_recent[EVENT_UNDERRUN][n], event_recent[EVENT_SEED][n]);
-+  endfunction
++  // Events of each lane since the core reset, known exactly from one injection at a time
++  int        overflows [4];
++  int        underruns [4];
++  int        seed_mismatches [4];
++  realtime   stall_last [2] = '{-1.0e6, -1.0e6};
++  real       spell_ns [4] = '{16.0, 16.0, 16.0, 16.0};
++  realtime   seed_time [4] = '{-1.0e6, -1.0e6, -1.0e6, -1.0e6};
++  int        dry_reads [4];
++  localparam bit [15:0] LANE_BITS = 16'hF0FF;
 +
-+  // Break seeds on one lane, leaving a good seed between two broken ones because two in a row reload the descrambler
-+  task automatic break_seeds(int n, int seeds);
-+    int corrupted = line[n].seeds_corrupted;
-+    for (int k = 0; k < seeds; k++) begin
-+      if (k > 0) wait_ns(1500);
-+      line[n].seed_faults = 1;
++  // Stall one port long enough to overflow both of its lanes once. A buffer that overflowed
++  // discards until the next SKIP ordered set, so one stall is one overflow per lane. Stalls of a
++  // port stay 1600 ns apart, so that the loss of one reaches the scoreboard before the excuse
++  // window moves.
++  task automatic overflow_port(int p);
++    while ($realtime - stall_last[p] < 1600) @(posedge core_clk);
++    stall_last[p] = $realtime;
++    drop_from[p] = partner[p].serial - 8;
++    drop_to[p] = partner[p].serial + 40;
++    stall(p, 400);
++    wait_ns(400);
++  endtask
++
++  // Break the next SKIP_END seed of each lane in the mask. Two broken seeds in a row make the
++  // descrambler reload, so a lane's next break waits until a good SKIP_END has left the channel
++  // (one SKIP interval is about 1290 ns at Gen 3).
++  task automatic break_seeds(bit [3:0] lanes);
++    int corrupted [4];
++    realtime start;
++
++    for (int n = 0; n < 4; n++) while (lanes[n] && $realtime - seed_time[n] < 1400) @(posedge cfg_clk);
++    start = $realtime;
++    for (int n = 0; n < 4; n++) begin
++      corrupted[n] = line[n].seeds_corrupted;
++      if (!lanes[n]) continue;
 +      line[n].seed_bit = random_below(23);
-+      while (line[n].seeds_corrupted == corrupted + k) @(posedge core_clk);
++      line[n].seed_faults = 1;
 +    end
-+  endtask
-+
-+  // Stall one port until both of its lanes have overflowed again and reached the parity
-+  task automatic stall_port(int p, bit odd);
-+    int overflows [2];
-+    for (int i = 0; i < 2; i++) overflows[i] = event_total[EVENT_OVERFLOW][2*p+i];
-+    for (int k = 0; k < 4; k++) begin
-+      bit done = 1;
-+      for (int i = 0; i < 2; i++) begin
-+        int count = event_total[EVENT_OVERFLOW][2*p+i];
-+        if (count == overflows[i] || count % 2 != odd) done = 0;
-+      end
-+      if (done) break;
-+
-+      // Let the loss of the last stall reach the checker before its excuse window moves
-+      if (k > 0) wait_ns(1200);
-+      drop_from[p] = partner[p].serial - 8;
-+      drop_to[p] = partner[p].serial + 40;
-+      stall(p, 400);
-+      wait_ns(400);
-+    end
-+  endtask
-+
-+  // Real events on every lane until each kind's count since the core reset has the lane's parity, and at least one more.
-+  // Seeds are broken by the channel, one per SKIP ordered set, and overflows come from stalls of 400 cycles,
-+  // which overflow both lanes of a port, so both lanes of a port share a parity. No legal input within the
-+  // clocking table starves the transmit FIFO, so each underrun is the FIFO's underrun condition forced for
-+  // one tx_clk cycle.
-+  task automatic make_events(bit [3:0] odd);
-+    int seeds [4];
-+    int seen_before [4];
-+    realtime start = $realtime;
-+
 +    for (int n = 0; n < 4; n++) begin
-+      seeds[n] = (event_total[EVENT_SEED][n] % 2 == odd[n]) ? 2 : 1;
-+      seen_before[n] = event_total[EVENT_SEED][n];
-+      force_request[EVENT_UNDERRUN][n] = (event_total[EVENT_UNDERRUN][n] % 2 == odd[n]) ? 2 : 1;
-+      note($sformatf("lane %0d: %0d seed errors, %0d forced underruns and stalls for an %s count of each", n, seeds[n],
-+                     force_request[EVENT_UNDERRUN][n], parity_name(odd[n])));
++      while (lanes[n] && line[n].seeds_corrupted == corrupted[n] && $realtime - start < 4000) @(posedge cfg_clk);
++      if (lanes[n] && line[n].seeds_corrupted == corrupted[n]) fail($sformatf("lane %0d: the channel sent no SKIP_END to break within 4000 ns", n));
++      if (lanes[n]) seed_time[n] = $realtime;
 +    end
-+    fork
-+      break_seeds(0, seeds[0]);
-+      break_seeds(1, seeds[1]);
-+      break_seeds(2, seeds[2]);
-+      break_seeds(3, seeds[3]);
-+      stall_port(0, odd[0]);
-+      stall_port(1, odd[2]);
-+    join
-+    for (int n = 0; n < 4; n++) while (force_request[EVENT_UNDERRUN][n] > 0 && $realtime - start < 10000) @(posedge core_clk);
-+    wait_ns(200);
-+
-+    for (int n = 0; n < 4; n++) begin
-+      if (event_total[EVENT_SEED][n] - seen_before[n] != seeds[n]) fail($sformatf("lane %0d counted %0d seed mismatches for %0d broken seeds", n, event_total[EVENT_SEED][n] - seen_before[n], seeds[n]));
-+      if (event_total[EVENT_OVERFLOW][n] % 2 != odd[n]) fail($sformatf("lane %0d: four stalls left an overflow count of %0d", n, event_total[EVENT_OVERFLOW][n]));
-+      if (force_request[EVENT_UNDERRUN][n] > 0) fail($sformatf("lane %0d: forced underruns not applied", n));
-+      if (event_total[EVENT_UNDERRUN][n] % 2 != odd[n]) fail($sformatf("lane %0d: underrun count of %0d", n, event_total[EVENT_UNDERRUN][n]));
-+      note(event_counts(n));
-+    end
++    wait_ns(300);
 +  endtask
 +
-+  typedef enum int {RESET_RECEIVE, RESET_TRANSMIT, RESET_RETRAIN, RESET_CORE} event_reset_t;
++  // Run the transmit FIFOs of the lanes in the mask dry by a short spell of slow core_clk, and
++  // count their dry reads at the far end from the entries beyond the SKIP schedule. A period of
++  // 2.5 ns is outside the clocking table, and it is the only pin-level way to starve a FIFO. The
++  // other lanes' tx_clk stops for the spell, so that their FIFOs are not read, and each lane has
++  // its own spell. The stopped partner lane holds the port's striping, so the lane gets no entries
++  // and runs dry after its fill target. The core clock is slowed rather than stopped, because two
++  // dry reads inside a stop would flip the toggle back before the core side sampled it. Each
++  // lane's spell is tuned for one dry read.
++  task automatic starve_lanes(bit [3:0] lanes);
++    real nominal = core_period;
++    int extra_before [4];
++    int closed [4];
++    realtime start;
 +
-+  function automatic string reset_label(event_reset_t kind);
-+    case (kind)
-+      RESET_RECEIVE:  return "rx_rst_nN";
-+      RESET_TRANSMIT: return "tx_rst_nN";
-+      RESET_RETRAIN:  return "a retrain";
-+      default:        return "core_rst_n";
-+    endcase
-+  endfunction
++    for (int p = 0; p < 2; p++) begin
++      partner[p].damage_allowed = 1;
++      tx_dry_ok[p] = 1;
++    end
++    for (int n = 0; n < 4; n++) extra_before[n] = extra_entries[n];
 +
-+  // Apply one reset to the lanes in mask, then read ERROR_STATUS at the first cfg_clk edge after it ends
-+  task automatic apply_reset(event_reset_t kind, bit [3:0] lanes, output bit [31:0] first_status, output bit first_error);
++    // Slow the core clock and stop the other lanes' tx_clk at a low phase
 +    for (int n = 0; n < 4; n++) begin
 +      if (!lanes[n]) continue;
-+      for (int k = 0; k < EVENT_KINDS; k++) event_recent[k][n] = 0;
++      @(posedge core_clk);
++      tx_hold = ~(4'b0001 << n);
++      core_period = 2.5;
++      wait_ns(spell_ns[n]);
++      core_period = nominal;
++      tx_hold = 0;
++      wait_ns(60);
 +    end
-+    case (kind)
-+      RESET_RECEIVE: begin
-+        rx_rst_n = rx_rst_n & ~lanes;
-+        wait_ns(24 * 1.6);
-+        rx_rst_n = rx_rst_n | lanes;
-+      end
-+      RESET_TRANSMIT: begin
-+        tx_rst_n = tx_rst_n & ~lanes;
-+        wait_ns(24 * 1.6);
-+        tx_rst_n = tx_rst_n | lanes;
-+      end
-+      RESET_RETRAIN: begin
-+        realtime start;
-+        reg_write_value(REG_LANE_CONTROL, lane_control | {12'b0, lanes, 16'b0});
++    wait_ns(40);
 +
-+        // Wait for the end of the receive hold, which a retrain keeps until the lane leaves IDLE
-+        start = $realtime;
-+        for (int n = 0; n < 4; n++) if (lanes[n]) while (search_running[n] && $realtime - start < 2000) @(posedge core_clk);
-+        for (int n = 0; n < 4; n++) if (lanes[n]) while (!search_running[n] && $realtime - start < 5000) @(posedge core_clk);
-+        if ($realtime - start >= 5000) fail("the receive hold of the retrain did not end within 5000 ns");
-+      end
-+      default: begin
-+        @(posedge core_clk) core_rst_n <= 0;
-+        repeat (64) @(posedge core_clk);
-+        core_rst_n <= 1;
-+        for (int k = 0; k < EVENT_KINDS; k++) begin
-+          for (int n = 0; n < 4; n++) begin
-+            event_total[k][n] = 0;
-+            event_pending[k][n] = 0;
-+          end
-+        end
-+      end
-+    endcase
-+    @(posedge cfg_clk);
-+    while (reg_ack === 1'b1) @(posedge cfg_clk);
-+    reg_request(0, REG_ERROR_STATUS, 0);
-+    reg_complete(REG_ERROR_STATUS, first_status, first_error);
++    // Wait for the SKIP_END that closes each lane's interval at the far end
++    start = $realtime;
++    for (int n = 0; n < 4; n++) closed[n] = intervals_closed[n];
++    for (int n = 0; n < 4; n++) begin
++      while (intervals_closed[n] == closed[n] && $realtime - start < 4000) @(posedge core_clk);
++      if (intervals_closed[n] == closed[n]) fail($sformatf("lane %0d: the far end saw no SKIP_END within 4000 ns of the slow spell", n));
++    end
++    wait_ns(300);
++    for (int p = 0; p < 2; p++) begin
++      partner[p].damage_allowed = 0;
++      tx_dry_ok[p] = 0;
++    end
++
++    for (int n = 0; n < 4; n++) begin
++      int entries = extra_entries[n] - extra_before[n];
++      int per_read = lane_gen3[n] ? 2 : 1;
++      dry_reads[n] = entries / per_read;
++      if (entries < 0 || entries % per_read != 0) fail($sformatf("lane %0d: the far end counted %0d entries beyond the SKIP schedule", n, entries));
++      if (!lanes[n] && entries != 0) fail($sformatf("lane %0d ran dry with its tx_clk stopped", n));
++    end
++
++    // Aim for one or two dry reads a lane
++    for (int n = 0; n < 4; n++) begin
++      if (lanes[n] && dry_reads[n] == 0) spell_ns[n] += 2.0;
++      else if (lanes[n] && dry_reads[n] > 1 && spell_ns[n] > 4.0) spell_ns[n] -= 2.0;
++    end
++    note($sformatf("core_clk slowed, dry reads on lanes 3 to 0: %0d %0d %0d %0d", dry_reads[3], dry_reads[2], dry_reads[1], dry_reads[0]));
 +  endtask
 +
-+  // One reset of every lane after events of each lane's parity, with the register read in the first cycle after it.
-+  // Lanes in first also get an event forced in the first cycle in which each toggle's logic is out of the reset:
-+  // the descrambler's own reset for a seed mismatch and the FIFO's read-side reset for an underrun. Overflows
-+  // are forced in the first cycle of the data state, because the buffer reports them only there, and on both
-+  // lanes of the ports in first_ports, because stalls can only move both lanes of a port together.
-+  task automatic reset_after_events(event_reset_t kind, bit [3:0] odd, bit [3:0] first, bit [1:0] first_ports);
++  // One event of each chosen kind on each chosen lane, all at once, then ERROR_STATUS must show
++  // exactly those lane bits. Clear it for the next round.
++  task automatic event_round(bit [3:0] seed_lanes, bit [1:0] stall_ports, bit [3:0] dry_lanes, string what);
++    bit [31:0] status;
++    bit [15:0] expected = 0;
++
++    note($sformatf("%s: seeds broken on lanes %b, ports %b stalled, FIFOs starved on lanes %b", what, seed_lanes, stall_ports, dry_lanes));
++    for (int n = 0; n < 4; n++) dry_reads[n] = 0;
++    fork
++      if (seed_lanes != 0) break_seeds(seed_lanes);
++      if (stall_ports[0]) overflow_port(0);
++      if (stall_ports[1]) overflow_port(1);
++      if (dry_lanes != 0) starve_lanes(dry_lanes);
++    join
++
++    for (int n = 0; n < 4; n++) begin
++      seed_mismatches[n] += seed_lanes[n];
++      overflows[n] += stall_ports[n/2];
++      underruns[n] += dry_reads[n];
++      expected[12 + n] = seed_lanes[n];
++      expected[n] = stall_ports[n/2];
++      expected[4 + n] = dry_reads[n] > 0;
++    end
++    reg_read(REG_ERROR_STATUS, status);
++    note($sformatf("%s: ERROR_STATUS %h, expected %h under mask %h", what, status[15:0], expected, LANE_BITS));
++    if ((status[15:0] & LANE_BITS) != expected) fail($sformatf("%s: ERROR_STATUS reads %h, expected %h under mask %h", what, status[15:0], expected, LANE_BITS));
++    reg_write_value(REG_ERROR_STATUS, 32'hFFFF);
++    expect_reg(REG_ERROR_STATUS, LANE_BITS, 0, $sformatf("%s, after the clear", what));
++  endtask
++
++  // Events on every lane until each count since the core reset has the lane's parity, with at
++  // least one new event of each kind. Stalls move both lanes of a port, so the two lanes of a
++  // port share a parity.
++  task automatic make_events(bit [3:0] odd, string what);
++    bit [3:0] seed_new = 0;
++    bit [3:0] dry_new = 0;
++    bit [1:0] stall_new = 0;
++
++    for (int round = 0; round < 8; round++) begin
++      bit [3:0] seed_lanes = 0;
++      bit [3:0] dry_lanes = 0;
++      bit [1:0] stall_ports = 0;
++
++      for (int n = 0; n < 4; n++) begin
++        seed_lanes[n] = !seed_new[n] || seed_mismatches[n] % 2 != odd[n];
++        dry_lanes[n] = !dry_new[n] || underruns[n] % 2 != odd[n];
++        if (!stall_new[n/2] || overflows[n] % 2 != odd[n]) stall_ports[n/2] = 1;
++      end
++      if (seed_lanes == 0 && dry_lanes == 0 && stall_ports == 0) break;
++      event_round(seed_lanes, stall_ports, dry_lanes, $sformatf("%s, round %0d", what, round));
++      seed_new |= seed_lanes;
++      stall_new |= stall_ports;
++      for (int n = 0; n < 4; n++) if (dry_reads[n] > 0) dry_new[n] = 1;
++    end
++
++    for (int n = 0; n < 4; n++) begin
++      note($sformatf("lane %0d: %0d overflows, %0d underruns and %0d seed mismatches since the core reset", n, overflows[n], underruns[n], seed_mismatches[n]));
++      if (overflows[n] % 2 != odd[n] || underruns[n] % 2 != odd[n] || seed_mismatches[n] % 2 != odd[n]) begin
++        fail($sformatf("lane %0d did not reach %s event counts in eight rounds", n, odd[n] ? "odd" : "even"));
++      end
++    end
++  endtask
++
++  // Read ERROR_STATUS and require no lane bit
++  task automatic expect_no_events(string what, bit in_core_reset = 0);
 +    bit [31:0] status;
 +    bit error;
-+    bit [15:0] allowed;
-+    bit seed = kind != RESET_TRANSMIT;
-+    bit overflow = kind != RESET_TRANSMIT;
-+    bit underrun = kind == RESET_TRANSMIT || kind == RESET_CORE;
 +
-+    note($sformatf("---- %s after an odd number of events on lanes %b and an even number on the others, first-cycle events on lanes %b, overflows on ports %b",
-+                   reset_label(kind), odd, first, first_ports));
-+    make_events(odd);
-+    check_events("events before the reset");
-+
-+    // Arm the first-cycle events
-+    for (int n = 0; n < 4; n++) begin
-+      first_watch[EVENT_SEED][n] = seed & first[n];
-+      first_watch[EVENT_OVERFLOW][n] = overflow & first_ports[n/2];
-+      first_watch[EVENT_UNDERRUN][n] = underrun & first[n];
-+      for (int k = 0; k < EVENT_KINDS; k++) first_forced[k][n] = -1;
-+    end
-+
-+    // Read at once, allowing only the bits of events counted by the end of the read
-+    apply_reset(kind, 4'hF, status, error);
-+    allowed = event_bits() | event_free_bits();
-+    note($sformatf("first read after %s: ERROR_STATUS %h, reg_error %0d, bits of events so far %h", reset_label(kind), status[15:0], error, allowed));
-+    if ((status[15:0] & ~allowed) != 0) begin
-+      fail($sformatf("%s: ERROR_STATUS reads %h in the first access after it, events happened only for %h",
-+                     reset_label(kind), status[15:0], allowed));
-+    end
-+
-+    if (kind == RESET_CORE) bring_up(4'hF, 0, 2'b11);
-+    else wait_links(2'b11, 20000);
-+    wait_ns(300);
-+
-+    // Check that every armed event was forced
-+    for (int n = 0; n < 4; n++) begin
-+      for (int k = 0; k < EVENT_KINDS; k++) begin
-+        if (first_watch[k][n] != 0) fail($sformatf("lane %0d: the end of the reset for the %s event was never seen", n, event_name(k)));
-+        first_watch[k][n] = 0;
-+        if (first_forced[k][n] >= 0) note($sformatf("lane %0d: %s forced at %0.1f ns", n, event_name(k), first_forced[k][n]));
-+      end
-+    end
-+    check_events($sformatf("%s, link up again", reset_label(kind)));
++    reg_request(0, REG_ERROR_STATUS, 0);
++    reg_complete(REG_ERROR_STATUS, status, error);
++    note($sformatf("%s: ERROR_STATUS %h, reg_error %0d", what, status[15:0], error));
++    if (error && !(in_core_reset && status == 0)) fail($sformatf("%s: the read of ERROR_STATUS failed", what));
++    if ((status[15:0] & LANE_BITS) != 0) fail($sformatf("%s: ERROR_STATUS reads %h, but no event happened since it was cleared", what, status[15:0]));
 +  endtask
 +
-+  // Apply each reset once to every lane, with the ports on opposite parities that swap from one reset to the
-+  // next. One lane of each port gets the first-cycle seed and underrun events, so that every reset also has a
-+  // lane with an odd count and no event before the first read.
-+  task automatic run_event_resets();
-+    time_limit = 100000;
-+    setup_lanes(no_skew, lower_late, 0);
-+    reset_all();
-+    bring_up(4'hF, 0, 2'b11);
++  // Apply one reset to every lane at once in full traffic, and read ERROR_STATUS in the first
++  // cfg_clk cycle after it ends and again once the links are up
++  task automatic reset_for_events(string kind);
++    realtime start;
++
++    note($sformatf("---- %s on every lane", kind));
++    if (kind == "rx_rst_nN") begin
++      @(posedge rx_clk[0]) rx_rst_n <= 4'h0;
++      repeat (24) @(posedge rx_clk[0]);
++      rx_rst_n <= 4'hF;
++    end else if (kind == "tx_rst_nN") begin
++      @(posedge tx_clk[0]) tx_rst_n <= 4'h0;
++      repeat (24) @(posedge tx_clk[0]);
++      tx_rst_n <= 4'hF;
++    end else if (kind == "core_rst_n") begin
++      @(posedge core_clk) core_rst_n <= 0;
++      repeat (64) @(posedge core_clk);
++      core_rst_n <= 1;
++      for (int n = 0; n < 4; n++) begin
++        overflows[n] = 0;
++        underruns[n] = 0;
++        seed_mismatches[n] = 0;
++      end
++    end else begin
++      // A retrain ends on a lane when the lane leaves IDLE for SLOS1 and sends again
++      reg_write_value(REG_LANE_CONTROL, lane_control | 32'h000F_0000);
++      start = $realtime;
++      while (phy_tx_idle !== 4'hF && $realtime - start < 3000) @(posedge core_clk);
++      while (phy_tx_idle !== 4'h0 && $realtime - start < 8000) @(posedge core_clk);
++      if (phy_tx_idle !== 4'h0) fail($sformatf("the retrain did not take every lane through electrical idle (phy_tx_idle %b)", phy_tx_idle));
++    end
++    @(posedge cfg_clk);
++    while (reg_ack === 1'b1) @(posedge cfg_clk);
++    expect_no_events($sformatf("first read after %s", kind), kind == "core_rst_n");
++
++    if (kind == "core_rst_n") bring_up(4'hF, 0, 2'b11);
++    else wait_links(2'b11, 20000);
++    @(posedge cfg_clk);
++    expect_no_events($sformatf("%s, links up again", kind));
++  endtask
++
++  // Each reset alone, in full traffic, after odd counts on one port's lanes and even counts on the
++  // other's, swapped at every reset. The first round of events after each reset starts as soon as
++  // the links are up, and must be reported. A receive event cannot be timed at the pins for the
++  // first cycle after a lane reset, because every lane reset retrains the lane.
++  task automatic check_event_resets();
++    bit [31:0] status;
++
++    note("---- event bits across resets");
++    time_limit = $realtime + 80000;
++    reg_read(REG_ERROR_STATUS, status);
++    if ((status[15:0] & LANE_BITS) != 0) fail($sformatf("ERROR_STATUS reads %h before any event", status[15:0]));
++    reg_write_value(REG_ERROR_STATUS, 32'hFFFF);
 +    for (int p = 0; p < 2; p++) port_rx_ready[p] <= 1;
 +    sources(SOURCE_FULL, 100);
 +    wait_ns(300);
-+    check_events("traffic before any event");
 +
-+    reset_after_events(RESET_RECEIVE,  4'b0011, 4'b0101, 2'b10);
-+    reset_after_events(RESET_RETRAIN,  4'b1100, 4'b0101, 2'b10);
-+    reset_after_events(RESET_TRANSMIT, 4'b0011, 4'b1010, 2'b00);
-+    reset_after_events(RESET_CORE,     4'b1100, 4'b1010, 2'b01);
++    make_events(4'b0011, "before rx_rst_nN");
++    reset_for_events("rx_rst_nN");
++    make_events(4'b1100, "after rx_rst_nN, before a retrain");
++    reset_for_events("a retrain");
++    make_events(4'b0011, "after a retrain, before tx_rst_nN");
++    reset_for_events("tx_rst_nN");
++    make_events(4'b1100, "after tx_rst_nN, before core_rst_n");
++    reset_for_events("core_rst_n");
++    for (int p = 0; p < 2; p++) port_rx_ready[p] <= 1;
++    sources(SOURCE_FULL, 100);
++    event_round(4'hF, 2'b11, 4'hF, "first events after core_rst_n");
 +    drain(3000);
-+  endtask
-+
-   // Hold portP_rx_ready low for a number of cycles. Ready changes a quarter period after the
-   // edge, because the simulator may let the bus monitor see a change made at the edge while
-   // the DUT still samples the old value.
-@@ -1829,6 +2168,7 @@ module brubru_tb;
-       "stall":        run_stall();
-       "registers":    run_registers();
-       "lanes":        run_lanes();
-+      "event_resets": run_event_resets();
-       default:        fail($sformatf("unknown run %s", test));
-     endcase
-     finish_run();
+   endtask
+ 
+   task automatic run_core_resets();
 diff --git a/tests/unit/lane_descrambler_tb.sv b/tests/unit/lane_descrambler_tb.sv
 index 330edfe..c8e5d2c 100644
 --- a/tests/unit/lane_descrambler_tb.sv
