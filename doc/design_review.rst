@@ -87,18 +87,21 @@ E2     A lane clock stops in the two or three       low       None in the RTL: t
        synchronizer and runs again after it ends:             now says. If the clock stops for the whole
        the late clear raises one false event                  reset, the core side's last value follows
                                                               the toggle and no event is raised
-E3     The core reset's minimum of 16 cycles read   low       The reset table gives 51.2 ns, 16 cycles of  bench event-reset run
-       as core cycles (15 ns) lets the cleared                the slowest lane clock, with the lane
-       toggle reach the core side after it is                 clocks running
+E3     The core reset's minimum of 16 cycles read   low       The reset table gives 51.2 ns, 16 cycles of  bench lane_resets run, core reset
+       as core cycles (15 ns) lets the cleared                the slowest lane clock, with the lane        of all lanes after odd and even
+       toggle reach the core side after it is                 clocks running                               counts
        released at Gen 2
-E4     The module benches tie the new toggle        low       The lane benches drive each reset alone,     unit benches lane_events_receive_
-       reset to the lane reset, so they cannot                and the top-level bench checks every event   reset, _retrain, _transmit_reset,
-       show the rule                                          bit across each reset                        _core_reset; bench event-reset run
+E4     The module benches tie the new toggle        low       The lane benches drive each reset alone,     the four lane_events unit benches;
+       reset to the lane reset, so they cannot                and the top-level bench checks every event   bench lane_resets run
+       show the rule                                          bit across each reset
 E5     An event in the two or three lane cycles in  low       None: the specification says such an event   not tested
        which a lane reset begins may or may not               may or may not be reported
        be reported (overflow races its data-state
        mask)
-E6     Each reset alone in mid-traffic, a retrain,  none      None: a lane reset or a retrain leaves the   bench event-reset run; unit
-       and a read of ``ERROR_STATUS`` in the first            toggles as they are, and the core reset      benches lane_events_*
-       cycle after each reset                                 clears toggle, pulse and register together
+E6     Each reset alone in mid-traffic, a retrain,  none      None: a lane reset or a retrain leaves the   bench lane_resets run (fails on
+       and a read of ``ERROR_STATUS`` in the first            toggles as they are, and the core reset      1.0); the four lane_events unit
+       cycle after each reset                                 clears toggle, pulse and register together   benches. An event in the first cycle
+                                                                                                           after a lane reset is not reachable
+                                                                                                           at the pins, since the lane
+                                                                                                           retrains
 =====  ===========================================  ========  ===========================================  ===================================

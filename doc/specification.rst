@@ -458,7 +458,8 @@ retrain          toggle kept; no  toggle kept      unchanged         kept; no bi
                  the search is
                  held
 ``tx_rst_nN``    unchanged        unchanged        toggle kept; no   kept; no bit set
-                                                   events while held
+                                                   events while
+                                                   held
 ``cfg_rst_n``    unchanged        unchanged        unchanged         kept
 ===============  ===============  ===============  ================  ===================
 
