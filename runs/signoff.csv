@@ -28,6 +28,35 @@ brubru_lane,setup_slack_ns,0.042056
 brubru_lane,synth_cells,12849
 brubru_lane,timed_endpoints,18793
 brubru_lane,wire_length_um,83841.6
+brubru_lane_eco,bench_line_rate_pct,99.98
+brubru_lane_eco,bench_rx_latency_gen2_ns,27.289
+brubru_lane_eco,bench_rx_latency_ns,20.887
+brubru_lane_eco,bench_rx_latency_retrain10_ns,20.841
+brubru_lane_eco,bench_rx_latency_retrain1_ns,20.643
+brubru_lane_eco,bench_rx_latency_retrain2_ns,20.57
+brubru_lane_eco,bench_rx_latency_retrain3_ns,20.766
+brubru_lane_eco,bench_rx_latency_retrain4_ns,20.564
+brubru_lane_eco,bench_rx_latency_retrain5_ns,20.244
+brubru_lane_eco,bench_rx_latency_retrain6_ns,20.834
+brubru_lane_eco,bench_rx_latency_retrain7_ns,20.805
+brubru_lane_eco,bench_rx_latency_retrain8_ns,20.73
+brubru_lane_eco,bench_rx_latency_retrain9_ns,20.402
+brubru_lane_eco,bench_rx_latency_spread_ns,0.842
+brubru_lane_eco,bench_tx_latency_gen2_ns,21.671
+brubru_lane_eco,bench_tx_latency_ns,19.952
+brubru_lane_eco,cell_area_um2,2939.01
+brubru_lane_eco,core_area_um2,3971.81
+brubru_lane_eco,die_area_um2,4265.28
+brubru_lane_eco,excepted_endpoints,654
+brubru_lane_eco,exceptions,18
+brubru_lane_eco,hold_slack_ns,0.01302
+brubru_lane_eco,max_delays_ns,3.241
+brubru_lane_eco,period_ns,0.941
+brubru_lane_eco,power_mw,3.68614
+brubru_lane_eco,setup_slack_ns,0.041884
+brubru_lane_eco,synth_cells,12958
+brubru_lane_eco,timed_endpoints,18794
+brubru_lane_eco,wire_length_um,84846.3
 brubru_ll,bench_line_rate_pct,99.98
 brubru_ll,bench_rx_latency_gen2_ns,27.289
 brubru_ll,bench_rx_latency_ns,20.887
@@ -57,3 +86,32 @@ brubru_ll,setup_slack_ns,0.026118
 brubru_ll,synth_cells,26316
 brubru_ll,timed_endpoints,24255
 brubru_ll,wire_length_um,190028
+brubru_ll_eco,bench_line_rate_pct,99.98
+brubru_ll_eco,bench_rx_latency_gen2_ns,27.289
+brubru_ll_eco,bench_rx_latency_ns,20.887
+brubru_ll_eco,bench_rx_latency_retrain10_ns,20.841
+brubru_ll_eco,bench_rx_latency_retrain1_ns,20.643
+brubru_ll_eco,bench_rx_latency_retrain2_ns,20.57
+brubru_ll_eco,bench_rx_latency_retrain3_ns,20.766
+brubru_ll_eco,bench_rx_latency_retrain4_ns,20.564
+brubru_ll_eco,bench_rx_latency_retrain5_ns,20.244
+brubru_ll_eco,bench_rx_latency_retrain6_ns,20.834
+brubru_ll_eco,bench_rx_latency_retrain7_ns,20.805
+brubru_ll_eco,bench_rx_latency_retrain8_ns,20.73
+brubru_ll_eco,bench_rx_latency_retrain9_ns,20.402
+brubru_ll_eco,bench_rx_latency_spread_ns,0.842
+brubru_ll_eco,bench_tx_latency_gen2_ns,21.671
+brubru_ll_eco,bench_tx_latency_ns,19.952
+brubru_ll_eco,cell_area_um2,4947.43
+brubru_ll_eco,core_area_um2,31652.3
+brubru_ll_eco,die_area_um2,32437.9
+brubru_ll_eco,excepted_endpoints,492
+brubru_ll_eco,exceptions,18
+brubru_ll_eco,hold_slack_ns,0.0128
+brubru_ll_eco,max_delays_ns,10.941
+brubru_ll_eco,period_ns,0.941
+brubru_ll_eco,power_mw,38.486
+brubru_ll_eco,setup_slack_ns,0.026118
+brubru_ll_eco,synth_cells,26316
+brubru_ll_eco,timed_endpoints,24255
+brubru_ll_eco,wire_length_um,190028
