@@ -141,6 +141,19 @@ module = "lane_rx_aligner"
 text = ["default: begin"]
 reason = "the lock state is reset to SEARCH and loaded only with SEARCH, HEADER_LOCK or LOCKED, so its fourth code never occurs"
 
+# Hand-off views of 1.1: each committed copy in views/eco equals the one that make eco-handoff last wrote
+[[rebuilt]]
+committed = "views/eco/brubru_lane/brubru_lane.lef"
+built = "build/eco/handoff/brubru_lane/brubru_lane.lef"
+
+[[rebuilt]]
+committed = "views/eco/brubru_lane/brubru_lane_*.lib"
+built = "build/eco/handoff/brubru_lane/brubru_lane_*.lib"
+
+[[rebuilt]]
+committed = "views/eco/brubru_lane/brubru_lane.*.sdc"
+built = "build/eco/handoff/brubru_lane/brubru_lane.*.sdc"
+
 # Faults planted for the project's own checks of the ECO partition. Each damages a copy of a built layout,
 # and the check's make target must fail on it and print the text in says.
 
