@@ -30,3 +30,9 @@ lane_signoff_fourth,brubru_lane,sign-off (whole; SIGNOFF PASS),c7984c3,15954,292
 top_signoff_closing,brubru_ll,sign-off (whole; SIGNOFF PASS),c7984c3,35123,4947,0.73,26.1,,0.0,12.8,0,0,closing.rst
 lane_release,brubru_lane,sign-off (whole; --release; SIGNOFF PASS),2626d26,15954,2926,0.74,42.1,,0.0,13.0,0,0,release.rst
 top_release,brubru_ll,sign-off (whole; --release; SIGNOFF PASS),789d479,35123,4947,0.73,26.1,,0.0,12.8,0,0,release.rst
+lane_eco_layout,brubru_lane,ECO (cones placed and routed; flow report),8c395fd,16063,2939,0.74,33.1,99.5,0.0,13.4,0,0,eco_1_1.rst
+lane_eco_logic,brubru_lane,sign-off (logic; FAIL: equiv 43 undecided against the patched synthesis; frozen except),8c395fd,16063,2939,0.74,,,,,,,eco_1_1.rst
+lane_eco_rest,brubru_lane,sign-off (all but function; FAIL: goals nets_rerouted 346 over 330; equiv; record),8c395fd,16063,2939,0.74,41.9,,0.0,13.0,0,0,eco_1_1.rst
+lane_eco_equiv,brubru_lane,sign-off (equiv against the ECO netlist; PASS),8c395fd,16063,2939,0.74,,,,,,,eco_1_1.rst
+lane_eco_record,brubru_lane,sign-off (whole; --record; SIGNOFF PASS),8c395fd,16063,2939,0.74,41.9,,0.0,13.0,0,0,eco_1_1.rst
+top_eco_record,brubru_ll,sign-off (figure checks; --record; all 18 pass),8c395fd,35123,4947,0.73,26.1,,0.0,12.8,0,not run,eco_1_1.rst
