@@ -199,3 +199,19 @@ latency on the netlists     20.892 ns,   20.892 ns,
 The ECO added no flop, so the scan chains and their order are 1.0's. The checks read the
 flow's own extraction of the ECO partition, since the build folder holds no sign-off run of
 it under the name that the checks look for.
+
+Equivalence with the patched RTL
+--------------------------------
+
+``make eco-equivalence`` runs the equivalence job that CI runs on 1.0, on the ECO
+partition's final netlist without its scan outputs, against the patched RTL, with the
+patched synthesis's stages as hints. It proved them equivalent in 18 s (4 threads)::
+
+  Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...
+
+On the 1.0 partition's final netlist against the same patched RTL, the job did not pass:
+it ended with exit 2 after its 636 s budget, with 3,506 points that differ when registers
+are paired by name or behaviour and no relation found. Only exit 0 passes. So the ECO
+layout stands proved against the ECO netlist (sign-off's equiv), the patched RTL (sign-off's
+rtl check, with 29 of 13,960 points resting on random cycles as in 1.0, and this job in
+full), but not against the patched RTL's own synthesis (43 registers undecided).
