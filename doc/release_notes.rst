@@ -23,6 +23,35 @@ it, copies the three changed registers' cones into the routed 1.0 partition and 
 them. The top's own database is 1.0's. ``make flow`` and ``make signoff`` still build and
 sign off 1.0.
 
+Status
+~~~~~~
+
+Version 1.1 is built from commit a1fdac5, and ``make eco-handoff`` on that commit gives its
+files. Its views name d3dc187, the last commit that changed what the ECO's layouts are
+built from. From a clean clone of a1fdac5, ``make signoff-eco SIGNOFF_FLAGS=--release``
+rebuilt 1.0, applied the ECO and signed off both ECO configurations with the release
+bars: the partition's run (``lane_eco_release``) and then the top's (``top_eco_release``)
+ended in SIGNOFF PASS, with the locked limits compared, and the own checks passed on the
+ECO layouts (``runs/eco_1_1.rst``).
+
+=================================  ==============  ===================  =======================
+Figure                             Limit           Measured             Run
+=================================  ==============  ===================  =======================
+partition setup slack, SS          0 or more       +41.9 ps             ``lane_eco_release``
+partition hold slack, SS and FF    0 or more       +13.0 ps             ``lane_eco_release``
+partition power                    (figure)        3.686 mW             ``lane_eco_release``
+ECO cells added, removed, moved    128, 20, 0      116, 7, 0            ``lane_eco_release``
+ECO nets rerouted                  400             346                  ``lane_eco_release``
+top setup slack, SS                0 or more       +26.1 ps             ``top_eco_release``
+top hold slack, SS and FF          0 or more       +12.8 ps             ``top_eco_release``
+static drop, top                   2.0%            1.39% VDD,           ``top_eco_release``
+                                                   1.88% VSS
+top cells added, removed, moved    0               0                    ``top_eco_release``
+receive and transmit latency,      24.656 ns,      20.887 ns,           ``top_eco_release``
+Gen 3                              20.328 ns       19.952 ns
+line rate, full duplex             99%             99.98%               ``top_eco_release``
+=================================  ==============  ===================  =======================
+
 What changed for an integrator
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -41,9 +70,22 @@ top Liberty                    written again around the ECO partition's views
 top netlist, SPEF, SDC         unchanged
 =============================  ================================================================
 
-Replace the partition's GDS, netlist, SPEF and Liberty, and the top's GDS and Liberty, with
-those that ``make eco-handoff`` writes into ``build/eco/handoff/``. The LEF, Liberty and
-SDC of 1.1 stand in ``views/eco/``.
+Replace the partition's GDS, netlist, SPEF, Liberty and SDC, and the top's GDS and
+Liberty, with those that ``make eco-handoff`` writes into ``build/eco/handoff/``. The LEF,
+Liberty and SDC of 1.1 stand in ``views/eco/``.
+
+Known limits of 1.1
+~~~~~~~~~~~~~~~~~~~
+
+The limits of 1.0 below hold, but for the event bits, which 1.1 mends. In addition:
+
+* An event in the first two or three lane cycles of a lane reset may or may not be
+  reported, and a lane clock that stops just as a core reset reaches it and restarts after
+  the reset raises one false event. Keep the lane clocks running through a core reset.
+* The bench makes the first events after each reset as early as the protocol allows, not
+  in the first cycle, which the pins cannot time because a lane reset retrains the lane.
+* The ECO layout is proved equal to the ECO netlist and to the patched RTL, but not to the
+  patched RTL's own synthesis, against which 43 registers stayed undecided.
 
 Version 1.0
 -----------

@@ -83,6 +83,10 @@ failed three items:
   10%). The detailed router moved 43 neighbouring nets as well. The bound is now a third
   over the touched nets (400).
 * ``record``: no row yet, as expected before the record run.
+* ``frozen`` (in ``lane_eco_logic``): ``1 frozen.except names that match no change:
+  eco_*``. The check counts a removed or moved cell as a change of the placement and of the
+  clock tree, and an added cell as neither, so the except list names exactly the seven
+  removed gates, and the 116 added cells (all ``eco_*``) stand in the goals instead.
 
 ==========================  ==============  ==============
 Figure                      1.0             ECO
@@ -215,3 +219,63 @@ are paired by name or behaviour and no relation found. Only exit 0 passes. So th
 layout stands proved against the ECO netlist (sign-off's equiv), the patched RTL (sign-off's
 rtl check, with 29 of 13,960 points resting on random cycles as in 1.0, and this job in
 full), but not against the patched RTL's own synthesis (43 registers undecided).
+
+Continuous integration
+----------------------
+
+CI now runs lock, design, bench and mutants of both ECO configurations beside 1.0's, five
+jobs at a time. ``.ci/run`` in a clean clone of d8a0186 with an empty home folder passed in
+899 s (22:13:04 to 22:28:03), with mutants passing at all four configurations (512 to
+895 s each).
+
+Release 1.1
+-----------
+
+Release 1.1 was made on a1fdac5, which holds both levels' records and the views of 1.1. A
+clean clone of it, placed beside the project's checkout so that the locked limits are
+compared, with an empty build folder of its own, ran ``make signoff-eco
+SIGNOFF_FLAGS=--release`` from 21:29:27. It rebuilt 1.0 from synthesis to GDS, applied the
+ECO, wrote both hand-off sets (9 min, to 21:38:39), and signed off both ECO configurations
+with the release bars, the partition first and then the top that reads its report:
+
+================  ========  ==================  =============================================================
+Level             Commit    Time                Verdict
+================  ========  ==================  =============================================================
+brubru_lane_eco   a1fdac5   21:38 to 22:15:53   SIGNOFF PASS, 31 passed; faults 1 of 1, record 31 of 31, lock,
+                            (37 min)            mutants 28 of 30 and 18 of 20
+brubru_ll_eco     a1fdac5   22:15 to 23:29:24   SIGNOFF PASS, 33 passed; faults 7 of 7, record 31 of 31, lock,
+                            (74 min)            levels, mutants 26 of 30 and 17 of 20
+================  ========  ==================  =============================================================
+
+The top's run ended::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  rebuilt      6 of 6 items passed, 6 s
+  PASS  frozen       8 of 8 items passed, 348 s
+  PASS  mutants      2 of 2 items passed, 4149 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        11 of 11 items passed, 0 s
+  PASS  faults       7 of 7 items passed, 256 s
+  PASS  record       31 of 31 items passed, 0 s
+  SIGNOFF PASS brubru_ll_eco: 33 passed; not applicable: antenna
+
+The rebuilt ECO partition's DEF was byte for byte the one that the record runs signed off.
+Then the seven own checks ran on the ECO build (``make checks-eco``, to 23:33:27, 7,440 s
+in all) and passed, on the top of 1.0 with the four ECO partitions:
+
+=================================  ==============  =======================
+Figure (flat, ECO build)           Limit           Measured
+=================================  ==============  =======================
+func setup, slow                   0 or more       +24.0 ps
+func hold, fast                    0 or more       +13.5 ps
+shift hold, fast                   0 or more       +12.0 ps
+core_clk insertion and skew        595 ps, 100 ps  235.6 ps, 38.7 ps
+lane clock insertion and skew      350 ps, 80 ps   159.4 ps, 11.6 ps
+Gray bus delay and spread          700 ps, 150 ps  403.6 ps, 53.1 ps
+scan chains shifted                72              72
+latency on the netlists            24.656 ns,      20.892 ns, 19.952 ns
+                                   20.328 ns
+=================================  ==============  =======================
+
+These read the flow's own extraction of the ECO partition, where 1.0's record read
+sign-off's, which accounts for part of the difference from 1.0's flat figures.

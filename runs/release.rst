@@ -65,3 +65,26 @@ passed in 12 min 45 s (14:11:20 to 14:24:05)::
 
 Run again in a clean clone of cf1a3dc, which holds the release records, with the default
 ``CI_PARALLEL=3``, it passed in 11 min 50 s (16:34:00 to 16:45:50).
+
+Release 1.0 again, beside 1.1
+-----------------------------
+
+With the 1.1 ECO in the repository, a clean clone of 886a8db, placed beside the project's
+checkout with an empty build folder of its own, ran ``make signoff SIGNOFF_FLAGS=--release``
+from 20:13:10 to 22:14:33 (7,283 s). It rebuilt both 1.0 levels and their views (7 min),
+signed off the partition (33 min) and the top (76 min) with the release bars and the
+locked limits compared, and ran the seven own checks::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  faults       1 of 1 items passed, 6 s
+  PASS  record       31 of 31 items passed, 0 s
+  SIGNOFF PASS brubru_lane: 30 passed; not applicable: frozen, macros, antenna, levels
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  faults       7 of 7 items passed, 222 s
+  PASS  record       31 of 31 items passed, 0 s
+  SIGNOFF PASS brubru_ll: 32 passed; not applicable: frozen, antenna
+  netlist_latency: PASS, the latency run passes on every netlist within the latency goals
+
+The commits after 886a8db change no RTL, constraint, flow script, configuration or view of
+1.0. They add the ECO's patch, designs, configurations, views and checks, and change
+documents, the specification's reset section and design review among them.

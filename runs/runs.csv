@@ -36,3 +36,5 @@ lane_eco_rest,brubru_lane,sign-off (all but function; FAIL: goals nets_rerouted 
 lane_eco_equiv,brubru_lane,sign-off (equiv against the ECO netlist; PASS),8c395fd,16063,2939,0.74,,,,,,,eco_1_1.rst
 lane_eco_record,brubru_lane,sign-off (whole; --record; SIGNOFF PASS),8c395fd,16063,2939,0.74,41.9,,0.0,13.0,0,0,eco_1_1.rst
 top_eco_record,brubru_ll,sign-off (figure checks; --record; all 18 pass),8c395fd,35123,4947,0.73,26.1,,0.0,12.8,0,not run,eco_1_1.rst
+lane_eco_release,brubru_lane,sign-off (whole; --release; SIGNOFF PASS),a1fdac5,16063,2939,0.74,41.9,,0.0,13.0,0,0,eco_1_1.rst
+top_eco_release,brubru_ll,sign-off (whole; --release; SIGNOFF PASS),a1fdac5,35123,4947,0.73,26.1,,0.0,12.8,0,0,eco_1_1.rst
