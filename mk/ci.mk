@@ -7,13 +7,13 @@ CI_PARALLEL ?= 5
 # Mutants joined once the bench passed every run; coverage joins at RTL freeze
 CI_FUNCTION ?= lock,design,bench,mutants
 
-.PHONY: ci ci-function-lane ci-function-top ci-function-lane-eco ci-function-top-eco ci-layout ci-early ci-floorplan ci-floorplan-cases
+.PHONY: ci ci-function-lane ci-function-top ci-function-lane-eco ci-function-top-eco ci-function-top-grid ci-layout ci-early ci-floorplan ci-floorplan-cases
 
 # Run the RTL checks beside the layout steps, keep each step's output together, and go on past a failure
 ci:
 	@echo "ci: function and layout checks"
 	$(MAKE) --no-print-directory -k -j $(CI_PARALLEL) --output-sync=recurse ci-function-lane ci-function-top \
-	  ci-function-lane-eco ci-function-top-eco ci-layout ci-floorplan-cases
+	  ci-function-lane-eco ci-function-top-eco ci-function-top-grid ci-layout ci-floorplan-cases
 	@echo "ci: passed"
 
 # Lock, design description, bench and mutants at each level
@@ -33,6 +33,11 @@ ci-function-lane-eco: eco-src
 ci-function-top-eco: eco-src
 	@echo "ci: $(CI_FUNCTION) of the ECO top"
 	signoff run signoff/brubru_ll_eco.toml --only $(CI_FUNCTION) -j $(CI_JOBS) --out $(CI_OUT)/brubru_ll_eco.function
+
+# Lock and design description of release 1.2, whose RTL and bench are 1.1's
+ci-function-top-grid: eco-src
+	@echo "ci: lock,design of the 1.2 top"
+	signoff run signoff/brubru_ll_grid.toml --only lock,design -j $(CI_JOBS) --out $(CI_OUT)/brubru_ll_grid.function
 
 # The partition through global placement and its equivalence, then constraints and floorplan on that layout
 ci-layout:
