@@ -14,6 +14,44 @@ partition's first (``lane_signoff_fourth``) and the top's after it
 (``checks, c7984c3``). This release is built from 789d479, which has the same layout
 inputs.
 
+Release 1.2
+-----------
+
+Version 1.2 adds supply metal to the top and changes nothing else. One more ``VSS`` and
+``VDD`` strap pair stands in the middle of each gap of the 1.0 grid on M8 and on M9, so
+that both layers now carry a strap pair every 10.8 um, the pitch of the M7 straps. The new
+straps are 1.6 um wide, with the 1.0 via arrays wherever they cross a strap of their own
+net on M7, M8 or M9. The worst static drop at the top falls from 1.88% (``VSS``) to 0.96%
+(``VDD``, 6.72 mV at the SRAM of port 0's lower lane), and ``VSS`` to 0.92% (6.41 mV at
+the logic column's south-east corner).
+
+===================================  =====================================================
+Item                                 1.2 against 1.1
+===================================  =====================================================
+masks V7, M8, V8, M9                 new shapes: 20 M8 and 12 M9 straps and 646 via arrays
+masks up to M7                       the same, shape for shape once merged (the new V7
+                                     arrays land inside the 1.0 M7 straps)
+cells, placement, signal wires       unchanged: no cell added, removed, resized or moved,
+                                     no signal net rerouted
+pins, outline, LEF                   unchanged; the LEF equals 1.1's but for its first line
+                                     and still blocks M8 and M9 over the whole outline
+bumps                                as 1.0 modelled them: use the same bump plan
+``brubru_ll.gds``                    new
+``brubru_ll_<corner>.spef``          new extraction, with the straps over the M7 wires
+``brubru_ll_<corner>.lib``           new, timed on that extraction
+``brubru_ll.<mode>.sdc``             written again: the same constraints, with port budgets
+                                     referred to the register nearest the mean clock
+                                     arrival on the new extraction
+``brubru_ll.v``                      the same netlist
+partition files                      1.1's, unchanged
+function                             1.1's
+===================================  =====================================================
+
+Replace the top's GDS, SPEF, Liberty and SDC with those that ``make grid-handoff`` writes
+into ``build/grid/handoff/``. The LEF, Liberty and SDC of 1.2 stand in ``views/grid/``.
+The figures of 1.2 are in the README and in ``runs/grid_1_2.rst``. The rest of these notes
+describe 1.0 and hold for 1.2 unless this section or the one on 1.1 says otherwise.
+
 Release 1.1
 -----------
 
@@ -412,7 +450,9 @@ top        38.43 mW  1.39%, 9.71 mV   1.88%, 13.2 mV   2.0%, 14 mV
 =========  ========  ===============  ===============  ===========
 
 The top's worst drop on each rail lies at a deskew SRAM, and on ``VSS`` it is within
-0.12% of the limit, at the SRAM of port 1's upper lane near the south edge.
+0.12% of the limit, at the SRAM of port 1's upper lane near the south edge. This holds
+for 1.0 and 1.1. In 1.2, with M8 and M9 at half the pitch, the top's drop is 0.96% on
+``VDD`` (6.72 mV) and 0.92% on ``VSS`` (6.41 mV), at the same power.
 
 The deskew SRAM
 ---------------

@@ -5,6 +5,73 @@ Brubru-LL is the logical layer of a two-port USB4 Gen 2/Gen 3 host controller, b
 the ASAP7 kit as one hardened block with four lane partitions and four deskew SRAMs. The
 hand-off notes tell you how to integrate it.
 
+Version 1.2
+-----------
+
+Version 1.2 gives the top's supply grid more metal, and changes nothing else. In 1.1 the
+top's static drop on ``VSS`` was 1.88% of the 2.0% that the top may take, at a deskew
+SRAM near the south edge, and the logic column's south-east corner was close behind. Most
+of that drop lay on M8 and M9, whose straps stood 21.6 um apart, and on the M7 runs to the
+next M8 strap. Version 1.2 adds one ``VSS`` and ``VDD`` strap pair in the middle of each
+gap on M8 and on M9, at the 1.0 straps' width, with the 1.0 via arrays where they cross a
+strap of their own net. The worst drop is now 0.96% on ``VDD`` and 0.92% on ``VSS``.
+
+The change is a scripted stage on the routed top of 1.1 (``make grid``). Cells, signal
+wires, pins, the abstract, the bump plan, the partitions and the function are those of
+1.1. The masks V7, M8, V8 and M9 change, and every mask up to M7 is the same.
+
+Status
+~~~~~~
+
+Version 1.2 is not yet released. The 1.2 top's whole run with ``--record``
+(``top_grid_record``) passed every check but one goal, whose bound of no rerouted net
+cannot hold when the supply nets' wires change, and the own checks passed on the 1.2
+build (``runs/grid_1_2.rst``).
+
+=================================  ==============  ===================  =======================
+Figure                             Limit           Measured             Run
+=================================  ==============  ===================  =======================
+static drop, top                   1.5% (goal)     0.96% VDD,           ``top_grid_record``
+                                                   0.92% VSS
+top setup slack, SS                0 or more       +25.6 ps             ``top_grid_record``
+top hold slack, SS and FF          0 or more       +12.4 ps             ``top_grid_record``
+top cells added, removed, moved    0               0                    ``top_grid_record``
+signal nets rerouted               0               0 (``VDD`` and       ``top_grid_record``
+                                                   ``VSS`` changed)
+flat timing, both modes            0 or more       setup +23.9 ps,      ``checks-grid``
+                                                   hold +11.8 ps
+=================================  ==============  ===================  =======================
+
+What changed for an integrator
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============================  ================================================================
+Item                           1.2 against 1.1
+=============================  ================================================================
+supply metal                   20 M8 and 12 M9 straps, 1.6 um wide, and 646 via arrays (V7 to
+                               the M7 straps, V8 between M8 and M9); M8 and M9 now carry a
+                               strap pair every 10.8 um
+masks                          V7, M8, V8 and M9 change; every mask up to M7 is the same
+top GDS                        new
+top SPEF                       new extraction, with the new straps over the M7 signal wires
+top Liberty                    new, timed on that extraction
+top SDC                        written again: the same constraints, with the port budgets'
+                               reference registers chosen again on the new extraction
+top netlist, LEF, pins         unchanged; the LEF equals 1.1's but for its first line
+bumps                          the 1.0 plan, unchanged
+partitions, function           1.1's
+=============================  ================================================================
+
+Replace the top's GDS, SPEF, Liberty and SDC with those that ``make grid-handoff`` writes
+into ``build/grid/handoff/``. The LEF, Liberty and SDC of 1.2 stand in ``views/grid/``.
+
+Known limits of 1.2
+~~~~~~~~~~~~~~~~~~~
+
+The limits of 1.1 hold, but for the top's drop, which 1.2 mends. The drop is judged with
+the modelled bumps of 1.0 and with each SRAM's power from its Liberty view and the stated
+macro power, so the figures are estimates, as before.
+
 Version 1.1
 -----------
 

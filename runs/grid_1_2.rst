@@ -63,3 +63,169 @@ So the change goes on M8 and M9, which carry no signal, and it should also bring
 strap nearer to each point of the M7 straps. M8 and M9 wires may be at most 2.0 um wide
 (the technology LEF's MAXWIDTH on M8, the deck's M9.W.5), so more straps are needed, not
 wider ones.
+
+The change
+----------
+
+``grid/grid_metal.tcl`` reads the routed 1.1 top (``build/eco/brubru_ll/final.odb``) and
+adds VSS and VDD strap pairs on M8 and M9 between the 1.0 pairs, 1.6 um wide and 2.6 um
+apart within a pair as the 1.0 straps are, over the same extent as the 1.0 straps of each
+layer. Where a new strap crosses a strap of its net over the whole width of both, it
+places 1.0's own via array of that crossing: ``via7_8_544_1600_21_7_78_78`` (21 by 7 V7
+cuts) on the M7 straps and ``via8_9_1600_1600_14_14_114_114`` (14 by 14 V8 cuts, at the
+0.114 um cut pitch that the GDS rules need) on M9 or M8. Every new shape so repeats one that
+the 1.0 grid already has, and nothing below the M7 straps' top face is touched.
+``grid/grid_final.tcl`` writes the final database, the netlist and a new extraction, since
+the straps lie over the M7 signal wires. ``make grid`` builds it in 40 s.
+
+The first version of the script packed the new straps next to the old pair, 2.6 um apart,
+and trials with OpenROAD's solver showed that the drop followed where the straps stood more
+than how many there were: one new ``VSS`` strap on M8 a gap, 5.2 um from the old one, left
+``VSS`` at 1.38%, and a second one 5.2 um further on brought it to 0.80%. The script now
+spreads the pairs evenly over each 21.6 um gap. One pair a gap halves the pitch of both
+layers to 10.8 um, the pitch of the M7 straps, so that no point of an M7 strap is more than
+about 5.4 um from an M8 strap of its net.
+
+==============================  ==============  ==============  ==============
+New pairs a gap (M8, M9)        ``VSS``         ``VDD``         Via arrays
+==============================  ==============  ==============  ==============
+none (1.1)                      1.88%           1.39%           0
+packed, 1 strap each            1.38%           1.39%           350
+packed, 2 straps each           1.38%           1.05%           700
+packed, 4 straps each           0.79%           0.81%           1,616
+packed, 6 straps each           0.73%           0.72%           2,696
+spread, 1 and 1 (chosen)        0.92%           0.96%           646
+spread, 1 and 2                 0.87%           0.93%           886
+spread, 2 and 1                 1.02%           0.80%           1,146
+spread, 2 and 2                 0.96%           0.78%           1,494
+==============================  ==============  ==============  ==============
+
+One spread pair on each layer meets the goal on both rails with a third of the top's share
+to spare, and uses 30% of M8 and of M9 for supply, against 15% in 1.1. More pairs bought
+less than 0.1 point on the worse rail, so the change stops there. The top's abstract
+already blocks M8 and M9 over the whole outline, so none of this changes what may be routed
+over the block. Slack
+of three packed trials (``--only slack``), with 20 to 58 new M8 straps over the M7 wires,
+moved by less than 1 ps: setup +25.5 to +26.1 ps and hold +12.3 to +12.5 ps, against +26.1
+and +12.8 ps in 1.1.
+
+After the change, the split with the 1.1 run's powers (``make ir-split`` with
+``IR_SPLIT_DEF`` on the 1.2 DEF) puts the worst ``VSS`` node at the corner (6.41 mV, M8 1.97 mV, M9 1.18 mV,
+M7 0.54 mV, M1 to M6 and the vias 2.72 mV) and the worst ``VDD`` node at the SRAM
+``g_port[0].g_side[1]`` (6.72 mV, M8 1.63 mV, M6 1.26 mV, M4 1.00 mV, M9 0.67 mV, M7
+0.53 mV). M8 is still the largest share, and the SRAM's own M4 pins and the M5 and M6
+stripes over it now take about half of its drop.
+
+The record run
+--------------
+
+The whole run with ``--record`` (``top_grid_record``, on 63304e3 with the build of
+b05c884's grid inputs, about 4,280 s) passed 31 checks and ended in SIGNOFF FAIL on one goal:
+
+::
+
+    FAIL  goals        12 of 13 items passed, 0 s
+            fail nets_rerouted: 2 (at most 0)
+    SIGNOFF FAIL brubru_ll_grid (not signed off): 31 passed; failed: goals; not applicable: antenna, record
+
+Sign-off counts a supply net whose wires change as rerouted, so the two nets are ``VDD``
+and ``VSS``, the change itself. The DEF's signal nets, wires and vias, are the same as
+1.1's (``make nets-diff``: 36,876 nets), the frozen check shows M1 to M6 and V1 to V6
+unchanged, and the GDS masks up to M7 are the same once merged (``make mask-diff``). A
+goal of no rerouted net cannot be met by any change of supply metal, so the goal is now
+at most 2, with that reason in the configuration. Every other figure of the run was
+written to ``runs/signoff.csv``.
+
+::
+
+    PASS  frozen       20 of 20 items passed, 236 s
+    PASS  slack        36 of 36 items passed, 1033 s
+    PASS  ir           2 of 2 items passed, 2020 s
+    PASS  drc          3 of 3 items passed, 3756 s
+    PASS  faults       7 of 7 items passed, 236 s
+    figures: ... power_mw=38.489 period_ns=0.941 setup_slack_ns=0.025618 hold_slack_ns=0.012406
+
+======================================  ==============  ==============  ========
+Figure                                  1.1             1.2             Change
+======================================  ==============  ==============  ========
+drop on ``VDD``                         1.39%, 9.71 mV  0.96%, 6.72 mV
+drop on ``VSS``                         1.88%, 13.2 mV  0.92%, 6.41 mV
+setup, func, SS                         +26.1 ps        +25.6 ps        -0.5 ps
+setup, func, FF                         +224.3 ps       +224.0 ps       -0.3 ps
+hold, func, SS and TT and FF            +41.0, +24.6,   +41.0, +24.6,   +0.1 ps
+                                        +13.2 ps        +13.3 ps
+setup, shift, SS                        +4,932.6 ps     +4,932.1 ps     -0.5 ps
+hold, shift, FF                         +12.8 ps        +12.4 ps        -0.4 ps
+output setup and hold, any mode and                                     1.3 ps
+corner, largest change                                                  at most
+power                                   38.486 mW       38.489 mW
+DRC markers judged                      0               0
+stock-rule DRC markers (not judged)     40,863          47,534
+======================================  ==============  ==============  ========
+
+The new stock markers are all ``V7.M8.AUX.2``, which the 1.0 V7 arrays of the same kind
+already raise (7,301 in 1.1, 13,972 in 1.2) and which stock blocks break too. The bench,
+coverage, mutants (26 of 30, control 17 of 20), equivalence, rtl and gate-level checks
+gave 1.1's results, since the netlist and RTL are 1.1's.
+
+The own checks on the 1.2 build (``make checks-grid``, the 1.2 top with the four 1.1
+partitions) passed all seven:
+
+=================================  ==================  ==================
+Figure                             1.1 (checks-eco)    1.2 (checks-grid)
+=================================  ==================  ==================
+flat setup, worst mode and corner  +24.0 ps            +23.9 ps
+flat hold, worst mode and corner   +12.0 ps            +11.8 ps
+core_clk insertion and skew, slow  235.6 ps, 38.7 ps   237.0 ps, 39.3 ps
+lane clock insertion and skew      159.4 ps, 11.6 ps   159.4 ps, 11.6 ps
+Gray bus delay and spread          403.6 ps, 53.1 ps   403.6 ps, 53.1 ps
+latency on the netlists            20.892, 19.952 ns   20.892, 19.952 ns
+=================================  ==================  ==================
+
+``core_clk`` gained 1.4 ps of insertion, since its top-level tree has wires on M7 under
+the new M8 straps. The lane clocks and the Gray buses lie inside the partitions, which are
+1.1's.
+
+Masks, nets and pictures
+------------------------
+
+``make mask-diff`` compares the 1.2 top's GDS with 1.1's, mask by mask, after merging:
+
+::
+
+    M7        3600.051     3600.051      0.000      0.000  same
+    V7          42.148       82.188     40.040      0.000  changed
+    M8        4510.208     9020.416   4510.208      0.000  changed
+    V8          43.904      163.072    119.168      0.000  changed
+    M9        4766.227     8851.565   4085.338      0.000  changed
+    mask_diff: PASS, M1, V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6, M7 are the same
+
+It took 9 minutes. Asked to hold M9 the same, it fails (``mask_diff: FAIL, M9 differ``).
+``make nets-diff`` compares the DEFs' signal nets and passes on 1.2 against 1.1; on the
+1.1 partition against 1.0's it fails (``nets-diff: FAIL, signal nets differ: 408 net
+lines``).
+
+The drop maps (``make drop-maps``) share one scale of 0 to 14 mV. The 1.1 map comes from
+the release run of 1.1 (a1fdac5), the 1.2 map from ``top_grid_record``. Crosses mark the
+modelled bumps of the rail.
+
+.. image:: ../doc/layout/brubru_ll_drop_VSS_1_1.png
+   :alt: VSS drop in 1.1, worst 13.16 mV at the SRAM of port 1's upper lane
+
+.. image:: ../doc/layout/brubru_ll_drop_VSS_1_2.png
+   :alt: VSS drop in 1.2, worst 6.41 mV at the logic column's south-east corner
+
+.. image:: ../doc/layout/brubru_ll_drop_VDD_1_1.png
+   :alt: VDD drop in 1.1, worst 9.71 mV at the SRAM of port 0's lower lane
+
+.. image:: ../doc/layout/brubru_ll_drop_VDD_1_2.png
+   :alt: VDD drop in 1.2, worst 6.72 mV at the same SRAM
+
+The top's M8 (horizontal) and M9 (vertical) straps in 1.1 and 1.2
+(``make images-supply``):
+
+.. image:: ../doc/layout/brubru_ll_supply_1_1.png
+   :alt: M8 and M9 straps of the 1.1 top, a pair every 21.6 um
+
+.. image:: ../doc/layout/brubru_ll_supply_1_2.png
+   :alt: M8 and M9 straps of the 1.2 top, a pair every 10.8 um

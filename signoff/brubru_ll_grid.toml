@@ -35,9 +35,11 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+# The two supply nets are the change, and sign-off counts them as rerouted; every signal net keeps
+# its wires, as the frozen layers and the DEF's signal nets show
 [[goal]]
 figure = "nets_rerouted"
-max = 0
+max = 2
 
 [[goal]]
 figure = "die_area_um2"
