@@ -46,7 +46,9 @@ M4         0.88                 0.06                   1.01
 M1 to V3   0.09                 1.40                   0.24
 =========  ===================  =====================  ===================
 
-The corner is the bottom right of the top's logic column (``clkbuf_leaf_61_core_clk``,
+Sign-off feeds each rail at 1.6 um boxes on its M9 straps, one per modelled feed point, so
+no resistance stands between a bump and M9 in its model, and the spreading away from each
+feed point is part of the M9 share. The corner is the bottom right of the top's logic column (``clkbuf_leaf_61_core_clk``,
 142.5, 23.2 um), 12.96 mV, next after the SRAM. The sources sit on every other strap of a
 rail, and ``VSS`` has none right of x = 113 um or below y = 38 um, so both nodes draw
 their current along M9 from the bump at 113.1, 38.3 um and along M8 across the column.
@@ -229,3 +231,16 @@ The top's M8 (horizontal) and M9 (vertical) straps in 1.1 and 1.2
 
 .. image:: ../doc/layout/brubru_ll_supply_1_2.png
    :alt: M8 and M9 straps of the 1.2 top, a pair every 10.8 um
+
+The whole run and the release
+-----------------------------
+
+With the goal corrected, a whole run of ``brubru_ll_grid`` in the project's checkout on
+f6b262a (``top_grid_whole``, 4,349 s, beside the release below) ended in SIGNOFF PASS:
+
+::
+
+    PASS  goals        13 of 13 items passed, 0 s
+    PASS  faults       7 of 7 items passed, 227 s
+    PASS  record       31 of 31 items passed, 0 s
+    SIGNOFF PASS brubru_ll_grid: 33 passed; not applicable: antenna
