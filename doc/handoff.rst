@@ -47,8 +47,9 @@ partition files                      1.1's, unchanged
 function                             1.1's
 ===================================  =====================================================
 
-Replace the top's GDS, SPEF, Liberty and SDC with those that ``make grid-handoff`` writes
-into ``build/grid/handoff/``. The LEF, Liberty and SDC of 1.2 stand in ``views/grid/``.
+Version 1.2 is built from commit f6b262a, and its views name b05c884. Replace the top's
+GDS, SPEF, Liberty and SDC with those that ``make grid-handoff`` writes into
+``build/grid/handoff/``. The LEF, Liberty and SDC of 1.2 stand in ``views/grid/``.
 The figures of 1.2 are in the README and in ``runs/grid_1_2.rst``. The rest of these notes
 describe 1.0 and hold for 1.2 unless this section or the one on 1.1 says otherwise.
 

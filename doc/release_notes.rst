@@ -16,27 +16,31 @@ next M8 strap. Version 1.2 adds one ``VSS`` and ``VDD`` strap pair in the middle
 gap on M8 and on M9, at the 1.0 straps' width, with the 1.0 via arrays where they cross a
 strap of their own net. The worst drop is now 0.96% on ``VDD`` and 0.92% on ``VSS``.
 
-The change is a scripted stage on the routed top of 1.1 (``make grid``). Cells, signal
+The change is a scripted stage on the routed top of 1.1 (``make grid``), whose scripts
+stand in ``grid/`` and whose make targets in ``mk/grid.mk``. Cells, signal
 wires, pins, the abstract, the bump plan, the partitions and the function are those of
 1.1. The masks V7, M8, V8 and M9 change, and every mask up to M7 is the same.
 
 Status
 ~~~~~~
 
-Version 1.2 is not yet released. The 1.2 top's whole run with ``--record``
-(``top_grid_record``) passed every check but one goal, whose bound of no rerouted net
-cannot hold when the supply nets' wires change, and the own checks passed on the 1.2
-build (``runs/grid_1_2.rst``).
+Version 1.2 is built from commit f6b262a, and ``make grid-handoff`` on that commit gives
+its files. Its views name b05c884, the last commit that changed what the 1.2 layout is
+built from. From a clean clone of f6b262a, ``make signoff-grid SIGNOFF_FLAGS=--release``
+rebuilt 1.0, applied the 1.1 ECO and the 1.2 change, and signed off the 1.1 partition
+(``lane_eco_release_1_2``) and then the 1.2 top (``top_grid_release``) with the release
+bars. Both ended in SIGNOFF PASS, with the locked limits compared, and the own checks
+passed on the 1.2 build (``runs/grid_1_2.rst``).
 
 =================================  ==============  ===================  =======================
 Figure                             Limit           Measured             Run
 =================================  ==============  ===================  =======================
-static drop, top                   1.5% (goal)     0.96% VDD,           ``top_grid_record``
+static drop, top                   1.5% (goal)     0.96% VDD,           ``top_grid_release``
                                                    0.92% VSS
-top setup slack, SS                0 or more       +25.6 ps             ``top_grid_record``
-top hold slack, SS and FF          0 or more       +12.4 ps             ``top_grid_record``
-top cells added, removed, moved    0               0                    ``top_grid_record``
-signal nets rerouted               0               0 (``VDD`` and       ``top_grid_record``
+top setup slack, SS                0 or more       +25.6 ps             ``top_grid_release``
+top hold slack, SS and FF          0 or more       +12.4 ps             ``top_grid_release``
+top cells added, removed, moved    0               0                    ``top_grid_release``
+signal nets rerouted               0               0 (``VDD`` and       ``top_grid_release``
                                                    ``VSS`` changed)
 flat timing, both modes            0 or more       setup +23.9 ps,      ``checks-grid``
                                                    hold +11.8 ps

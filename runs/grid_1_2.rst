@@ -244,3 +244,36 @@ f6b262a (``top_grid_whole``, 4,349 s, beside the release below) ended in SIGNOFF
     PASS  faults       7 of 7 items passed, 227 s
     PASS  record       31 of 31 items passed, 0 s
     SIGNOFF PASS brubru_ll_grid: 33 passed; not applicable: antenna
+
+Release 1.2 is made on f6b262a. A clean clone of it, placed beside the project's checkout
+so that the locked limits are compared, with an empty build folder, ran ``make
+signoff-grid SIGNOFF_FLAGS=--release`` in 7,542 s (9.4 GB at most):
+
+=====================================  ========  ===========================================
+Step                                   Wall      Verdict
+=====================================  ========  ===========================================
+1.0 rebuilt, 1.1 ECO and 1.2 metal     639 s     both hand-offs written
+applied
+``brubru_lane_eco --release``          2,081 s   SIGNOFF PASS, 31 passed, record 31 of 31,
+(``lane_eco_release_1_2``)                       mutants 28 of 30 and 18 of 20, faults 1 of 1
+``brubru_ll_grid --release``           4,535 s   SIGNOFF PASS, 33 passed, levels read the
+(``top_grid_release``)                           partition's report, goals 13 of 13, record
+                                                 31 of 31, mutants 26 of 30 and 17 of 20,
+                                                 faults 7 of 7
+own checks on the 1.2 build            284 s     all seven pass, with the figures above
+=====================================  ========  ===========================================
+
+::
+
+    SIGNOFF PASS brubru_lane_eco: 31 passed; not applicable: macros, antenna, levels
+    SIGNOFF PASS brubru_ll_grid: 33 passed; not applicable: antenna
+
+The top's release run gave the record run's figures: setup +25.6 ps, hold +12.4 ps, power
+38.489 mW, drop 0.96%, 0 judged DRC markers. The clone's rebuild of 1.0 and 1.1 gave DEF,
+netlist, SPEF, LEF and Liberty files and 1.1 hand-off views equal byte for byte to those of
+the 1.1 release build of a1fdac5, and GDS files equal to them by KLayout's layout compare
+(only their time stamps differ). The lock and rebuilt checks of ``brubru_lane``,
+``brubru_ll`` and ``brubru_ll_eco`` pass in the clone after ``make handoff``. The whole
+sign-off runs of 1.0 and 1.1 were not repeated. ``.ci/run`` in a clean clone of f6b262a with
+an empty home folder passed in 903 s, the 1.2 configuration's lock and design checks among
+its jobs.

@@ -40,3 +40,5 @@ lane_eco_release,brubru_lane,sign-off (whole; --release; SIGNOFF PASS),a1fdac5,1
 top_eco_release,brubru_ll,sign-off (whole; --release; SIGNOFF PASS),a1fdac5,35123,4947,0.73,26.1,,0.0,12.8,0,0,eco_1_1.rst
 top_grid_record,brubru_ll,sign-off (whole; --record; SIGNOFF FAIL on the goal nets_rerouted 2 of 0),63304e3,35123,4947,0.73,25.6,,0.0,12.4,0,0,grid_1_2.rst
 top_grid_whole,brubru_ll,sign-off (whole; SIGNOFF PASS),f6b262a,35123,4947,0.73,25.6,,0.0,12.4,0,0,grid_1_2.rst
+lane_eco_release_1_2,brubru_lane,sign-off (whole; --release; SIGNOFF PASS),f6b262a,16063,2939,0.74,41.9,,0.0,13.0,0,0,grid_1_2.rst
+top_grid_release,brubru_ll,sign-off (whole; --release; SIGNOFF PASS),f6b262a,35123,4947,0.73,25.6,,0.0,12.4,0,0,grid_1_2.rst
