@@ -21,9 +21,10 @@ Version 1.2 adds supply metal to the top and changes nothing else. One more ``VS
 ``VDD`` strap pair stands in the middle of each gap of the 1.0 grid on M8 and on M9, so
 that both layers now carry a strap pair every 10.8 um, the pitch of the M7 straps. The new
 straps are 1.6 um wide, with the 1.0 via arrays wherever they cross a strap of their own
-net on M7, M8 or M9. The worst static drop at the top falls from 1.88% (``VSS``) to 0.96%
-(``VDD``, 6.72 mV at the SRAM of port 0's lower lane), and ``VSS`` to 0.92% (6.41 mV at
-the logic column's south-east corner).
+net on M7, M8 or M9. The worst static drop at the top falls from 1.88% (``VSS``,
+``top_eco_release``) to 0.96% (``VDD``, 6.72 mV at the SRAM of port 0's lower lane), and
+``VSS`` to 0.92% (6.41 mV at the logic column's south-east corner), in
+``top_grid_release``.
 
 ===================================  =====================================================
 Item                                 1.2 against 1.1
@@ -453,7 +454,8 @@ top        38.43 mW  1.39%, 9.71 mV   1.88%, 13.2 mV   2.0%, 14 mV
 The top's worst drop on each rail lies at a deskew SRAM, and on ``VSS`` it is within
 0.12% of the limit, at the SRAM of port 1's upper lane near the south edge. This holds
 for 1.0 and 1.1. In 1.2, with M8 and M9 at half the pitch, the top's drop is 0.96% on
-``VDD`` (6.72 mV) and 0.92% on ``VSS`` (6.41 mV), at the same power.
+``VDD`` (6.72 mV) and 0.92% on ``VSS`` (6.41 mV), at a top power of 38.49 mW
+(``top_grid_release``).
 
 The deskew SRAM
 ---------------
