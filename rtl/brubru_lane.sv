@@ -226,6 +226,7 @@ module brubru_lane
   lane_descrambler u_descrambler (
     .rx_clk               (rx_clk),
     .rx_rst_n             (rx_search_reset_n),
+    .rx_core_rst_n        (rx_core_reset_n),
     .framing_enable       (framing_enable_rx),
     .align_data           (align_data),
     .align_tag            (align_tag),
@@ -254,6 +255,7 @@ module brubru_lane
   lane_rx_elastic_buffer #(.DEPTH(FIFO_DEPTH)) u_rx_buffer (
     .rx_clk              (rx_clk),
     .rx_rst_n            (rx_reset_n),
+    .rx_core_rst_n       (rx_core_reset_n),
     .desc_data           (desc_data),
     .desc_tag            (desc_tag),
     .desc_valid          (desc_valid),
@@ -329,6 +331,7 @@ module brubru_lane
     .core_tx_ready   (core_tx_ready),
     .tx_clk          (tx_clk),
     .tx_rst_n        (tx_reset_n),
+    .tx_core_rst_n   (tx_core_reset_n),
     .tx_rate         (rate_tx),
     .tx_lane_state   (tx_lane_state),
     .read_request    (block_request),

@@ -5,6 +5,7 @@ module lane_descrambler
 (
   input  logic        rx_clk,
   input  logic        rx_rst_n,
+  input  logic        rx_core_rst_n,
   input  logic        framing_enable,
 
   input  logic [63:0] align_data,
@@ -139,8 +140,11 @@ module lane_descrambler
     end
   end
 
+  // The event toggle is reset only by the core reset, which also resets the core side that
+  // compares it with its last value. A receive reset or a retrain leaves it as it is, so
+  // neither shows the core side a change that no mismatch made.
   always_ff @(posedge rx_clk) begin
-    if (!rx_rst_n) begin
+    if (!rx_core_rst_n) begin
       seed_mismatch_toggle <= 1'b0;
     end else if (framing_enable & skip_end_seen & seed_differs) begin
       seed_mismatch_toggle <= ~seed_mismatch_toggle;

@@ -9,6 +9,7 @@ module lane_rx_elastic_buffer
   // Write side
   input  logic        rx_clk,
   input  logic        rx_rst_n,
+  input  logic        rx_core_rst_n,
   input  logic [63:0] desc_data,
   input  logic [1:0]  desc_tag,
   input  logic        desc_valid,
@@ -101,8 +102,10 @@ module lane_rx_elastic_buffer
     end
   end
 
+  // The event toggle is reset only by the core reset, which also resets the core side that
+  // compares it with its last value, so a receive reset shows the core side no change.
   always_ff @(posedge rx_clk) begin
-    if (!rx_rst_n) begin
+    if (!rx_core_rst_n) begin
       overflow_toggle <= 1'b0;
     end else if (overflow) begin
       overflow_toggle <= ~overflow_toggle;

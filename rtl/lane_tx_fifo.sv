@@ -20,6 +20,7 @@ module lane_tx_fifo
   // Read side
   input  logic        tx_clk,
   input  logic        tx_rst_n,
+  input  logic        tx_core_rst_n,
   input  logic        tx_rate,
   input  logic [2:0]  tx_lane_state,
   input  logic        read_request,
@@ -269,8 +270,10 @@ module lane_tx_fifo
     end
   end
 
+  // The event toggle is reset only by the core reset, which also resets the core side that
+  // compares it with its last value, so a transmit reset shows the core side no change.
   always_ff @(posedge tx_clk) begin
-    if (!tx_rst_n) begin
+    if (!tx_core_rst_n) begin
       underrun_toggle <= 1'b0;
     end else if (underrun) begin
       underrun_toggle <= !underrun_toggle;

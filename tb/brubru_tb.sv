@@ -166,6 +166,9 @@ module brubru_tb;
   logic [3:0] rx_line_clk = 0;
   real  cfg_period = 10.0;
 
+  // The event check stops some tx_clk pins for a while, outside the clocking table
+  logic [3:0] tx_hold = 0;
+
   // Edges come from a running sum, so that a period with a ppm offset keeps its mean at 1 ps resolution
   initial begin
     realtime next_edge;
@@ -212,7 +215,7 @@ module brubru_tb;
       forever begin
         next_edge += tx_period[n] / 2;
         #(next_edge - $realtime);
-        tx_clk[n] = ~tx_clk[n];
+        if (!tx_hold[n] || tx_clk[n]) tx_clk[n] = ~tx_clk[n];
       end
     end
   end
@@ -235,6 +238,31 @@ module brubru_tb;
 
   // Last time the far end's signal went away at each lane's pins
   realtime signal_lost [4];
+
+  // Entries that the far end received beyond the SKIP schedule, one pair for each dry read at Gen 3
+  int extra_entries [4];
+  int intervals_closed [4];
+  int interval_entries [4];
+  int far_skips [4];
+
+  // Close a SKIP interval at the far end's SKIP_END and keep its excess
+  function automatic void count_interval(int n);
+    link_partner far_end = partner[n/2];
+    int i = n % 2;
+
+    if (!far_end.framed[i]) begin
+      far_skips[n] = 0;
+      return;
+    end
+    if (far_end.rx_skips[i] == 0) begin
+      if (far_skips[n] > 0 && far_end.rx_blocks_since_skip[i] == 0 && far_end.rx_entry[i] == 0) begin
+        extra_entries[n] += interval_entries[n] - SKIP_INTERVAL * BLOCK_ENTRIES;
+        intervals_closed[n]++;
+      end
+      interval_entries[n] = far_end.rx_blocks_since_skip[i] * BLOCK_ENTRIES + far_end.rx_entry[i];
+    end
+    far_skips[n] = far_end.rx_skips[i];
+  endfunction
 
   for (genvar n = 0; n < 4; n++) begin : g_lane
     always @(posedge rx_line_clk[n]) begin
@@ -271,6 +299,7 @@ module brubru_tb;
       if (partner[n/2] != null) begin
         saw_ts = partner[n/2].count_ts[n % 2] > 0;
         partner[n/2].receive_word(n % 2, phy_tx_data[n], phy_tx_idle[n] !== 1'b0, tx_last_edge[n]);
+        count_interval(n);
         if (!saw_ts && partner[n/2].count_ts[n % 2] > 0 && line[n].train_delivered < 8) begin
           fail($sformatf("lane %0d sent TS1 after receiving only %0d SLOS2, TS1 or TS2 blocks", n, line[n].train_delivered));
         end
@@ -1265,6 +1294,263 @@ module brubru_tb;
     wait_ns(500);
     for (int n = 0; n < 4; n++) reset_lane(n, 1);
     for (int n = 0; n < 4; n++) reset_lane(n, 0);
+    drain(3000);
+    check_event_resets();
+  endtask
+
+  // Event check across lane and core resets
+
+  // Events of each lane since the core reset, known exactly from one injection at a time
+  int        overflows [4];
+  int        underruns [4];
+  int        seed_mismatches [4];
+  realtime   stall_last [2] = '{-1.0e6, -1.0e6};
+  real       spell_ns [4] = '{16.0, 16.0, 16.0, 16.0};
+  realtime   seed_time [4] = '{-1.0e6, -1.0e6, -1.0e6, -1.0e6};
+  int        dry_reads [4];
+  localparam bit [15:0] LANE_BITS = 16'hF0FF;
+
+  // Stall one port long enough to overflow both of its lanes once. A buffer that overflowed
+  // discards until the next SKIP ordered set, so one stall is one overflow per lane. Stalls of a
+  // port stay 1600 ns apart, so that the loss of one reaches the scoreboard before the excuse
+  // window moves.
+  task automatic overflow_port(int p);
+    while ($realtime - stall_last[p] < 1600) @(posedge core_clk);
+    stall_last[p] = $realtime;
+    drop_from[p] = partner[p].serial - 8;
+    drop_to[p] = partner[p].serial + 40;
+    stall(p, 400);
+    wait_ns(400);
+  endtask
+
+  // Break the next SKIP_END seed of each lane in the mask. Two broken seeds in a row make the
+  // descrambler reload, so a lane's next break waits until a good SKIP_END has left the channel
+  // (one SKIP interval is about 1290 ns at Gen 3).
+  task automatic break_seeds(bit [3:0] lanes);
+    int corrupted [4];
+    realtime start;
+
+    for (int n = 0; n < 4; n++) while (lanes[n] && $realtime - seed_time[n] < 1400) @(posedge cfg_clk);
+    start = $realtime;
+    for (int n = 0; n < 4; n++) begin
+      corrupted[n] = line[n].seeds_corrupted;
+      if (!lanes[n]) continue;
+      line[n].seed_bit = random_below(23);
+      line[n].seed_faults = 1;
+    end
+    for (int n = 0; n < 4; n++) begin
+      while (lanes[n] && line[n].seeds_corrupted == corrupted[n] && $realtime - start < 4000) @(posedge cfg_clk);
+      if (lanes[n] && line[n].seeds_corrupted == corrupted[n]) fail($sformatf("lane %0d: the channel sent no SKIP_END to break within 4000 ns", n));
+      if (lanes[n]) seed_time[n] = $realtime;
+    end
+    wait_ns(300);
+  endtask
+
+  // Run the transmit FIFOs of the lanes in the mask dry by a short spell of slow core_clk, and
+  // count their dry reads at the far end from the entries beyond the SKIP schedule. A period of
+  // 2.5 ns is outside the clocking table, and it is the only pin-level way to starve a FIFO. The
+  // other lanes' tx_clk stops for the spell, so that their FIFOs are not read, and each lane has
+  // its own spell. The stopped partner lane holds the port's striping, so the lane gets no entries
+  // and runs dry after its fill target. The core clock is slowed rather than stopped, because two
+  // dry reads inside a stop would flip the toggle back before the core side sampled it. Each
+  // lane's spell is tuned for one dry read.
+  task automatic starve_lanes(bit [3:0] lanes);
+    real nominal = core_period;
+    int extra_before [4];
+    int closed [4];
+    realtime start;
+
+    for (int p = 0; p < 2; p++) begin
+      partner[p].damage_allowed = 1;
+      tx_dry_ok[p] = 1;
+    end
+    for (int n = 0; n < 4; n++) extra_before[n] = extra_entries[n];
+
+    // Slow the core clock and stop the other lanes' tx_clk at a low phase
+    for (int n = 0; n < 4; n++) begin
+      if (!lanes[n]) continue;
+      @(posedge core_clk);
+      tx_hold = ~(4'b0001 << n);
+      core_period = 2.5;
+      wait_ns(spell_ns[n]);
+      core_period = nominal;
+      tx_hold = 0;
+      wait_ns(60);
+    end
+    wait_ns(40);
+
+    // Wait for the SKIP_END that closes each lane's interval at the far end
+    start = $realtime;
+    for (int n = 0; n < 4; n++) closed[n] = intervals_closed[n];
+    for (int n = 0; n < 4; n++) begin
+      while (intervals_closed[n] == closed[n] && $realtime - start < 4000) @(posedge core_clk);
+      if (intervals_closed[n] == closed[n]) fail($sformatf("lane %0d: the far end saw no SKIP_END within 4000 ns of the slow spell", n));
+    end
+    wait_ns(300);
+    for (int p = 0; p < 2; p++) begin
+      partner[p].damage_allowed = 0;
+      tx_dry_ok[p] = 0;
+    end
+
+    for (int n = 0; n < 4; n++) begin
+      int entries = extra_entries[n] - extra_before[n];
+      int per_read = lane_gen3[n] ? 2 : 1;
+      dry_reads[n] = entries / per_read;
+      if (entries < 0 || entries % per_read != 0) fail($sformatf("lane %0d: the far end counted %0d entries beyond the SKIP schedule", n, entries));
+      if (!lanes[n] && entries != 0) fail($sformatf("lane %0d ran dry with its tx_clk stopped", n));
+    end
+
+    // Aim for one or two dry reads a lane
+    for (int n = 0; n < 4; n++) begin
+      if (lanes[n] && dry_reads[n] == 0) spell_ns[n] += 2.0;
+      else if (lanes[n] && dry_reads[n] > 1 && spell_ns[n] > 4.0) spell_ns[n] -= 2.0;
+    end
+    note($sformatf("core_clk slowed, dry reads on lanes 3 to 0: %0d %0d %0d %0d", dry_reads[3], dry_reads[2], dry_reads[1], dry_reads[0]));
+  endtask
+
+  // One event of each chosen kind on each chosen lane, all at once, then ERROR_STATUS must show
+  // exactly those lane bits. Clear it for the next round.
+  task automatic event_round(bit [3:0] seed_lanes, bit [1:0] stall_ports, bit [3:0] dry_lanes, string what);
+    bit [31:0] status;
+    bit [15:0] expected = 0;
+
+    note($sformatf("%s: seeds broken on lanes %b, ports %b stalled, FIFOs starved on lanes %b", what, seed_lanes, stall_ports, dry_lanes));
+    for (int n = 0; n < 4; n++) dry_reads[n] = 0;
+    fork
+      if (seed_lanes != 0) break_seeds(seed_lanes);
+      if (stall_ports[0]) overflow_port(0);
+      if (stall_ports[1]) overflow_port(1);
+      if (dry_lanes != 0) starve_lanes(dry_lanes);
+    join
+
+    for (int n = 0; n < 4; n++) begin
+      seed_mismatches[n] += seed_lanes[n];
+      overflows[n] += stall_ports[n/2];
+      underruns[n] += dry_reads[n];
+      expected[12 + n] = seed_lanes[n];
+      expected[n] = stall_ports[n/2];
+      expected[4 + n] = dry_reads[n] > 0;
+    end
+    reg_read(REG_ERROR_STATUS, status);
+    note($sformatf("%s: ERROR_STATUS %h, expected %h under mask %h", what, status[15:0], expected, LANE_BITS));
+    if ((status[15:0] & LANE_BITS) != expected) fail($sformatf("%s: ERROR_STATUS reads %h, expected %h under mask %h", what, status[15:0], expected, LANE_BITS));
+    reg_write_value(REG_ERROR_STATUS, 32'hFFFF);
+    expect_reg(REG_ERROR_STATUS, LANE_BITS, 0, $sformatf("%s, after the clear", what));
+  endtask
+
+  // Events on every lane until each count since the core reset has the lane's parity, with at
+  // least one new event of each kind. Stalls move both lanes of a port, so the two lanes of a
+  // port share a parity.
+  task automatic make_events(bit [3:0] odd, string what);
+    bit [3:0] seed_new = 0;
+    bit [3:0] dry_new = 0;
+    bit [1:0] stall_new = 0;
+
+    for (int round = 0; round < 8; round++) begin
+      bit [3:0] seed_lanes = 0;
+      bit [3:0] dry_lanes = 0;
+      bit [1:0] stall_ports = 0;
+
+      for (int n = 0; n < 4; n++) begin
+        seed_lanes[n] = !seed_new[n] || seed_mismatches[n] % 2 != odd[n];
+        dry_lanes[n] = !dry_new[n] || underruns[n] % 2 != odd[n];
+        if (!stall_new[n/2] || overflows[n] % 2 != odd[n]) stall_ports[n/2] = 1;
+      end
+      if (seed_lanes == 0 && dry_lanes == 0 && stall_ports == 0) break;
+      event_round(seed_lanes, stall_ports, dry_lanes, $sformatf("%s, round %0d", what, round));
+      seed_new |= seed_lanes;
+      stall_new |= stall_ports;
+      for (int n = 0; n < 4; n++) if (dry_reads[n] > 0) dry_new[n] = 1;
+    end
+
+    for (int n = 0; n < 4; n++) begin
+      note($sformatf("lane %0d: %0d overflows, %0d underruns and %0d seed mismatches since the core reset", n, overflows[n], underruns[n], seed_mismatches[n]));
+      if (overflows[n] % 2 != odd[n] || underruns[n] % 2 != odd[n] || seed_mismatches[n] % 2 != odd[n]) begin
+        fail($sformatf("lane %0d did not reach %s event counts in eight rounds", n, odd[n] ? "odd" : "even"));
+      end
+    end
+  endtask
+
+  // Read ERROR_STATUS and require no lane bit
+  task automatic expect_no_events(string what, bit in_core_reset = 0);
+    bit [31:0] status;
+    bit error;
+
+    reg_request(0, REG_ERROR_STATUS, 0);
+    reg_complete(REG_ERROR_STATUS, status, error);
+    note($sformatf("%s: ERROR_STATUS %h, reg_error %0d", what, status[15:0], error));
+    if (error && !(in_core_reset && status == 0)) fail($sformatf("%s: the read of ERROR_STATUS failed", what));
+    if ((status[15:0] & LANE_BITS) != 0) fail($sformatf("%s: ERROR_STATUS reads %h, but no event happened since it was cleared", what, status[15:0]));
+  endtask
+
+  // Apply one reset to every lane at once in full traffic, and read ERROR_STATUS in the first
+  // cfg_clk cycle after it ends and again once the links are up
+  task automatic reset_for_events(string kind);
+    realtime start;
+
+    note($sformatf("---- %s on every lane", kind));
+    if (kind == "rx_rst_nN") begin
+      @(posedge rx_clk[0]) rx_rst_n <= 4'h0;
+      repeat (24) @(posedge rx_clk[0]);
+      rx_rst_n <= 4'hF;
+    end else if (kind == "tx_rst_nN") begin
+      @(posedge tx_clk[0]) tx_rst_n <= 4'h0;
+      repeat (24) @(posedge tx_clk[0]);
+      tx_rst_n <= 4'hF;
+    end else if (kind == "core_rst_n") begin
+      @(posedge core_clk) core_rst_n <= 0;
+      repeat (64) @(posedge core_clk);
+      core_rst_n <= 1;
+      for (int n = 0; n < 4; n++) begin
+        overflows[n] = 0;
+        underruns[n] = 0;
+        seed_mismatches[n] = 0;
+      end
+    end else begin
+      // A retrain ends on a lane when the lane leaves IDLE for SLOS1 and sends again
+      reg_write_value(REG_LANE_CONTROL, lane_control | 32'h000F_0000);
+      start = $realtime;
+      while (phy_tx_idle !== 4'hF && $realtime - start < 3000) @(posedge core_clk);
+      while (phy_tx_idle !== 4'h0 && $realtime - start < 8000) @(posedge core_clk);
+      if (phy_tx_idle !== 4'h0) fail($sformatf("the retrain did not take every lane through electrical idle (phy_tx_idle %b)", phy_tx_idle));
+    end
+    @(posedge cfg_clk);
+    while (reg_ack === 1'b1) @(posedge cfg_clk);
+    expect_no_events($sformatf("first read after %s", kind), kind == "core_rst_n");
+
+    if (kind == "core_rst_n") bring_up(4'hF, 0, 2'b11);
+    else wait_links(2'b11, 20000);
+    @(posedge cfg_clk);
+    expect_no_events($sformatf("%s, links up again", kind));
+  endtask
+
+  // Each reset alone, in full traffic, after odd counts on one port's lanes and even counts on the
+  // other's, swapped at every reset. The first round of events after each reset starts as soon as
+  // the links are up, and must be reported. A receive event cannot be timed at the pins for the
+  // first cycle after a lane reset, because every lane reset retrains the lane.
+  task automatic check_event_resets();
+    bit [31:0] status;
+
+    note("---- event bits across resets");
+    time_limit = $realtime + 80000;
+    reg_read(REG_ERROR_STATUS, status);
+    if ((status[15:0] & LANE_BITS) != 0) fail($sformatf("ERROR_STATUS reads %h before any event", status[15:0]));
+    reg_write_value(REG_ERROR_STATUS, 32'hFFFF);
+    for (int p = 0; p < 2; p++) port_rx_ready[p] <= 1;
+    sources(SOURCE_FULL, 100);
+    wait_ns(300);
+
+    make_events(4'b0011, "before rx_rst_nN");
+    reset_for_events("rx_rst_nN");
+    make_events(4'b1100, "after rx_rst_nN, before a retrain");
+    reset_for_events("a retrain");
+    make_events(4'b0011, "after a retrain, before tx_rst_nN");
+    reset_for_events("tx_rst_nN");
+    make_events(4'b1100, "after tx_rst_nN, before core_rst_n");
+    reset_for_events("core_rst_n");
+    for (int p = 0; p < 2; p++) port_rx_ready[p] <= 1;
+    sources(SOURCE_FULL, 100);
+    event_round(4'hF, 2'b11, 4'hF, "first events after core_rst_n");
     drain(3000);
   endtask
 

@@ -9,6 +9,8 @@ module lane_descrambler_tb;
 
   logic        rx_clk = 1'b0;
   logic        rx_rst_n = 1'b0;
+  logic        rx_core_rst_n;
+  assign rx_core_rst_n = rx_rst_n;
   logic        framing_enable = 1'b0;
   logic [63:0] align_data = '0;
   logic [1:0]  align_tag = '0;

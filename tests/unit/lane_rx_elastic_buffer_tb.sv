@@ -11,6 +11,8 @@ module lane_rx_elastic_buffer_tb;
 
   logic        rx_clk = 1'b0;
   logic        rx_rst_n = 1'b0;
+  logic        rx_core_rst_n;
+  assign rx_core_rst_n = rx_rst_n;
   logic [63:0] desc_data = '0;
   logic [1:0]  desc_tag = '0;
   logic        desc_valid = 1'b0;

@@ -27,6 +27,8 @@ module lane_tx_fifo_tb;
   logic        core_tx_ready;
   logic        tx_clk = 1'b0;
   logic        tx_rst_n = 1'b0;
+  logic        tx_core_rst_n;
+  assign tx_core_rst_n = tx_rst_n;
   logic        tx_rate = 1'b1;
   logic [2:0]  tx_lane_state = LANE_IDLE;
   logic        read_request = 1'b0;

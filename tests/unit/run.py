@@ -52,11 +52,7 @@ BENCHES = [
 
 # Benches that fail for a known reason. They run and are reported, but do not fail the
 # suite, and a pass is reported so that the entry can be removed.
-MISSES = {
-    "lane_events_receive_reset": "the receive reset clears the descrambler's seed-mismatch toggle, and the core side reports the change as a seed mismatch",
-    "lane_events_retrain": "a retrain holds the descrambler in reset, which clears its seed-mismatch toggle, and the core side reports the change as a seed mismatch",
-    "lane_events_transmit_reset": "the transmit reset clears the FIFO's underrun toggle and the retrain clears the seed-mismatch toggle, so both status pulses report events that never happened",
-}
+MISSES = {}
 
 VERILATOR_OPTIONS = ["--binary", "--timing", "-Wno-fatal", "-Wno-WIDTHTRUNC", "-Wno-WIDTHEXPAND",
                      "-Wno-TIMESCALEMOD", "--x-assign", "unique", "--x-initial", "unique",
