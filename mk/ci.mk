@@ -25,7 +25,7 @@ ci-function-top:
 	@echo "ci: $(CI_FUNCTION) of the top"
 	signoff run signoff/brubru_ll.toml --only $(CI_FUNCTION) -j $(CI_JOBS) --out $(CI_OUT)/brubru_ll.function
 
-# The same checks of release 1.1, on the patched copy of the sources
+# The same checks of release 1.1, on the patched sources of its release commit
 ci-function-lane-eco: eco-src
 	@echo "ci: $(CI_FUNCTION) of the ECO partition"
 	signoff run signoff/brubru_lane_eco.toml --only $(CI_FUNCTION) -j $(CI_JOBS) --out $(CI_OUT)/brubru_lane_eco.function
@@ -34,7 +34,8 @@ ci-function-top-eco: eco-src
 	@echo "ci: $(CI_FUNCTION) of the ECO top"
 	signoff run signoff/brubru_ll_eco.toml --only $(CI_FUNCTION) -j $(CI_JOBS) --out $(CI_OUT)/brubru_ll_eco.function
 
-# Lock and design description of release 1.2, whose RTL and bench are 1.1's
+# Lock and design description of release 1.2, whose RTL and bench are 1.1's and whose layouts only
+# make release-1.2 builds
 ci-function-top-grid: eco-src
 	@echo "ci: lock,design of the 1.2 top"
 	signoff run signoff/brubru_ll_grid.toml --only lock,design -j $(CI_JOBS) --out $(CI_OUT)/brubru_ll_grid.function

@@ -1,95 +1,53 @@
-# Supply metal change of release 1.2 on the routed top of release 1.1
+# Supply grid reports on the released tops and on this checkout's
 
-# The top's database of 1.1 gets new M8 and M9 straps with their via arrays, and nothing else. The
-# partitions are 1.1's, so the 1.2 build folder holds a copy of the ECO partition's files beside the new
-# top, for the checks and the hand-off that read both levels from one folder.
-GRID_DIR     := $(BUILD)/grid
-GRID_TOP     := $(GRID_DIR)/brubru_ll
-GRID_LANE    := $(GRID_DIR)/brubru_lane
-GRID_THREADS ?= 8
+# The 1.2 layouts are built by make release-1.2 alone, whose build holds the 1.1 top and partition in
+# eco/ and the 1.2 top in grid/. A release's sign-off runs are made in its source tree, so they land in
+# its build folder too. Each top is named by its release, and 2_0 is this checkout's build.
+GRID_RELEASE_BUILD = $(RELEASES_DIR)/1.2/build
+GRID_REPORTS      := $(BUILD)/grid_reports
 
-# New strap pairs in each gap of the 1.0 grid's 21.6 um pitch on M8 and on M9: one pair halves the pitch to
-# 10.8 um, the M7 straps' pitch
-GRID_M8_PAIRS ?= 1
-GRID_M9_PAIRS ?= 1
+TOP_DIR_1_1 = $(GRID_RELEASE_BUILD)/eco/brubru_ll
+TOP_DIR_1_2 = $(GRID_RELEASE_BUILD)/grid/brubru_ll
+TOP_DIR_2_0 = $(BUILD)/brubru_ll
 
-GRID_LANE_FILES := final.odb final.def final.v final.spef final.gds scan_chains.rpt
-GRID_TOP_LIBS    = MACRO_LIBS='$(RAM_LIB) $(ECO_LANE)/abstract/brubru_lane_slow.lib' \
-	FAST_MACRO_LIBS='$(RAM_LIB) $(ECO_LANE)/abstract/brubru_lane_fast.lib'
+LANE_LEF_1_1 = $(GRID_RELEASE_BUILD)/eco/brubru_lane/abstract/brubru_lane.lef
+LANE_LEF_1_2 = $(LANE_LEF_1_1)
+LANE_LEF_2_0 = $(BUILD)/brubru_lane/abstract/brubru_lane.lef
 
-.PHONY: grid grid-top grid-lane grid-handoff grid-views images-grid drop-maps ir-split
+TOP_CONFIG_1_1 := signoff/brubru_ll_eco.toml
+TOP_CONFIG_1_2 := signoff/brubru_ll_grid.toml
+TOP_CONFIG_2_0 := signoff/brubru_ll.toml
 
-grid: $(GRID_TOP)/final.gds $(GRID_LANE)/abstract/views.done
-grid-top: $(GRID_TOP)/final.gds
+TOP_SIGNOFF_1_1 = $(RELEASES_DIR)/1.1/build/signoff/brubru_ll_eco
+TOP_SIGNOFF_1_2 = $(GRID_RELEASE_BUILD)/signoff/brubru_ll_grid
+TOP_SIGNOFF_2_0 = $(BUILD)/signoff/brubru_ll
 
-# The 1.1 partition, copied
-grid-lane: $(GRID_LANE)/abstract/views.done
+# Stop unless each named top's file is there
+grid_needs = for file in $(1); do \
+	  [ -s $$file ] || { echo "$@: $$file is missing; build its release with make release-N or run its sign-off first"; exit 1; }; \
+	done
 
-$(GRID_LANE)/abstract/views.done: $(ECO_LANE)/final.gds $(ECO_LANE)/abstract/views.done FORCE
-	$(call run_stage,$(ECO_LANE)/final.gds.key $(ECO_LANE)/abstract/views.done.key,,copy of the 1.1 partition,grid brubru_lane, \
-	  rm -rf $(GRID_LANE) && mkdir -p $(GRID_LANE) && \
-	  $(foreach file,$(GRID_LANE_FILES),cp $(ECO_LANE)/$(file) $(GRID_LANE)/$(file) &&) \
-	  cp -r $(ECO_LANE)/abstract $(GRID_LANE)/abstract && touch $@)
+.PHONY: ir-split drop-maps
 
-# New straps and via arrays on the 1.1 top's database
-$(GRID_TOP)/grid.odb: $(ECO_TOP)/final.gds FORCE
-	$(call run_stage,$(ECO_TOP)/final.gds.key grid/grid_metal.tcl,$(GRID_M8_PAIRS) $(GRID_M9_PAIRS),supply metal,grid brubru_ll, \
-	  mkdir -p $(@D) && THREADS=$(GRID_THREADS) START_ODB=$(ECO_TOP)/final.odb OUT_ODB=$@ OUT_DEF=$(@D)/grid.def \
-	  M8_PAIRS=$(GRID_M8_PAIRS) M9_PAIRS=$(GRID_M9_PAIRS) $(call run_pnr,grid/grid_metal.tcl,$(@D)/grid.log))
-
-# Final database, netlist and parasitics
-$(GRID_TOP)/final.odb: $(GRID_TOP)/grid.odb $(GRID_LANE)/abstract/views.done FORCE
-	$(call run_stage,$<.key grid/grid_final.tcl flow/common.tcl,$(call route_env,brubru_ll),final views,grid brubru_ll, \
-	  $(call level_env,brubru_ll,$(GRID_DIR)) $(call route_env,brubru_ll) $(GRID_TOP_LIBS) THREADS=$(GRID_THREADS) \
-	  $(call run_pnr,grid/grid_final.tcl,$(@D)/final.log) && cp $(ECO_TOP)/scan_chains.rpt $(@D)/scan_chains.rpt)
-
-# GDS, merged with the 1.1 partition's
-$(GRID_TOP)/final.gds: $(GRID_TOP)/final.odb FORCE
-	$(call run_stage,$<.key flow/gds.py $(ECO_LANE)/final.gds.key,$(GDS_CELLS),GDS,grid brubru_ll, \
-	  DEF=$(@D)/final.def GDS=$@ LEFS='$(KIT_LEFS) $(ECO_LANE)/abstract/brubru_lane.lef' CELL_GDS='$(GDS_CELLS) $(ECO_LANE)/final.gds' \
-	  EMPTY_CELLS=fakeregfile_64x64 TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt klayout -zz -r flow/gds.py > $(@D)/gds.log 2>&1)
-
-# Hand-off of the 1.2 top, in build/grid/handoff. Its views name the last commit that changed what the
-# 1.2 layout is built from.
-GRID_INPUTS := $(ECO_INPUTS) grid mk/grid.mk
-GRID_COMMIT ?= $(shell git log -1 --format=%h -- $(GRID_INPUTS))
-
-grid-handoff: grid
-	$(MAKE) --no-print-directory BUILD=$(GRID_DIR) HANDOFF_COMMIT=$(GRID_COMMIT) handoff-brubru_ll
-
-# Copy the 1.2 top's LEF, Liberty and SDC into views/grid, where they are committed
-grid-views:
-	$(MAKE) --no-print-directory BUILD=$(GRID_DIR) VIEWS_DIR=$(VIEWS_DIR)/grid views-brubru_ll
-
-# Picture of the 1.2 top
-images-grid: grid-top
-	@mkdir -p $(IMAGE_DIR)
-	QT_QPA_PLATFORM=offscreen LEFS='$(KIT_LEFS) $(ECO_LANE)/abstract/brubru_lane.lef' IMAGE_DEF=$(GRID_TOP)/final.def \
-	  IMAGE_RESOLUTION=$(IMAGE_RESOLUTION_brubru_ll) IMAGE_PNG=$(IMAGE_DIR)/brubru_ll_grid_final.png \
-	  openroad -no_init -no_splash -exit flow/image.tcl > $(GRID_TOP)/image_final.log 2>&1
-
-# Split of a top's worst drops by layer, from a sign-off run's drop analysis, on the layout that it read.
-# The default is the 1.1 top, as the 1.2 change was chosen from; IR_SPLIT_DEF and IR_SPLIT_RUN name another.
-IR_SPLIT_DEF    ?= $(ECO_TOP)/final.def
-IR_SPLIT_RUN    ?= $(BUILD)/signoff/brubru_ll_eco
-IR_SPLIT_CONFIG ?= signoff/brubru_ll_eco.toml
-IR_SPLIT_OUT    ?= $(GRID_DIR)/split
-IR_SPLIT_JOBS   ?= 7
+# Split of a top's worst drops by layer, from a sign-off run's drop analysis, on the layout that it read
+IR_SPLIT_TOP  ?= 2_0
+IR_SPLIT_OUT  ?= $(GRID_REPORTS)/split_$(IR_SPLIT_TOP)
+IR_SPLIT_JOBS ?= 4
 
 ir-split:
-	$(foreach net,VSS VDD,python3 scripts/ir_split.py --net $(net) --def $(IR_SPLIT_DEF) \
-	  --lef $(KIT_LEFS) $(ECO_LANE)/abstract/brubru_lane.lef --config $(IR_SPLIT_CONFIG) \
-	  --signoff-ir $(IR_SPLIT_RUN)/ir --out $(IR_SPLIT_OUT)/$(net) --jobs $(IR_SPLIT_JOBS) &&) true
+	@$(call grid_needs,$(TOP_DIR_$(IR_SPLIT_TOP))/final.def $(LANE_LEF_$(IR_SPLIT_TOP)) $(TOP_SIGNOFF_$(IR_SPLIT_TOP))/ir/VSS.voltage.csv)
+	$(foreach net,VSS VDD,python3 scripts/ir_split.py --net $(net) --def $(TOP_DIR_$(IR_SPLIT_TOP))/final.def \
+	  --lef $(KIT_LEFS) $(LANE_LEF_$(IR_SPLIT_TOP)) --config $(TOP_CONFIG_$(IR_SPLIT_TOP)) \
+	  --signoff-ir $(TOP_SIGNOFF_$(IR_SPLIT_TOP))/ir --out $(IR_SPLIT_OUT)/$(net) --jobs $(IR_SPLIT_JOBS) &&) true
 
-# Drop maps of both rails before and after the change, on one scale, from the two sign-off runs
-DROP_BEFORE   ?= $(BUILD)/signoff/brubru_ll_eco
-DROP_AFTER    ?= $(BUILD)/signoff/brubru_ll_grid
+# Drop maps of both rails of each named top, on one scale, from their sign-off runs
+DROP_TOPS     ?= 1_2 2_0
 DROP_SCALE_MV ?= 14
 
 drop-maps:
+	@$(call grid_needs,$(foreach top,$(DROP_TOPS),$(TOP_DIR_$(top))/final.def $(LANE_LEF_$(top)) $(TOP_SIGNOFF_$(top))/ir/VSS.voltage.csv))
 	@mkdir -p $(IMAGE_DIR)
-	$(foreach net,VSS VDD,$(foreach run,1_1:$(DROP_BEFORE):$(ECO_TOP) 1_2:$(DROP_AFTER):$(GRID_TOP), \
-	  python3 scripts/drop_map.py --voltage $(word 2,$(subst :, ,$(run)))/ir/$(net).voltage.csv --net $(net) \
-	    --def $(word 3,$(subst :, ,$(run)))/final.def --lef $(ECO_LANE)/abstract/brubru_lane.lef \
-	    --sources signoff/brubru_ll_grid.toml --scale-mv $(DROP_SCALE_MV) \
-	    --out $(IMAGE_DIR)/brubru_ll_drop_$(net)_$(word 1,$(subst :, ,$(run))).png &&)) true
+	$(foreach net,VSS VDD,$(foreach top,$(DROP_TOPS), \
+	  python3 scripts/drop_map.py --voltage $(TOP_SIGNOFF_$(top))/ir/$(net).voltage.csv --net $(net) \
+	    --def $(TOP_DIR_$(top))/final.def --lef $(LANE_LEF_$(top)) --sources $(TOP_CONFIG_$(top)) --scale-mv $(DROP_SCALE_MV) \
+	    --out $(IMAGE_DIR)/brubru_ll_drop_$(net)_$(top).png &&)) true
