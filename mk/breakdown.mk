@@ -1,0 +1,37 @@
+# Power, cells and area of both levels by cause, from a level's database and its sign-off run
+
+# The defaults are release 1.2: the 1.1 partition and the 1.2 top, and the sign-off runs whose folders hold
+# them. Name a 2.0 build's databases and runs on the command line.
+BREAKDOWN_OUT          ?= $(BUILD)/breakdown
+BREAKDOWN_THREADS      ?= 4
+BREAKDOWN_LANE         ?= build/eco/brubru_lane
+BREAKDOWN_TOP          ?= build/grid/brubru_ll
+BREAKDOWN_LANE_SIGNOFF ?= build/signoff/brubru_lane_eco
+BREAKDOWN_TOP_SIGNOFF  ?= build/signoff/brubru_ll_grid
+BREAKDOWN_LANE_RUN     ?= lane_eco_record
+BREAKDOWN_TOP_RUN      ?= top_grid_whole
+BREAKDOWN_LANE_VIEW    ?= $(BREAKDOWN_LANE)/abstract/brubru_lane_slow.lib
+BREAKDOWN_TOP_CONFIG   ?= signoff/brubru_ll_grid.toml
+BREAKDOWN_SLACK_PS     ?= 100
+
+breakdown_common = ROUTER='$(ROUTER)' python3 scripts/breakdown.py --threads $(BREAKDOWN_THREADS) \
+	--slack-margin $(BREAKDOWN_SLACK_PS)
+
+.PHONY: breakdown breakdown-lane breakdown-top
+
+breakdown: breakdown-lane breakdown-top
+
+breakdown-lane:
+	$(breakdown_common) --level brubru_lane --run $(BREAKDOWN_LANE_RUN) \
+	  --odb $(BREAKDOWN_LANE)/final.odb --spef $(BREAKDOWN_LANE)/final.spef --sdc $(SDC_brubru_lane) \
+	  --libs $(VIEW_LIBS_slow) $(RAM_LIB) --signoff $(BREAKDOWN_LANE_SIGNOFF) \
+	  --scan-chains $(BREAKDOWN_LANE)/scan_chains.rpt --out $(BREAKDOWN_OUT)/brubru_lane
+
+# The top counts each partition at its own run's power, so it reads the partition's report too
+breakdown-top:
+	$(breakdown_common) --level brubru_ll --run $(BREAKDOWN_TOP_RUN) \
+	  --odb $(BREAKDOWN_TOP)/final.odb --spef $(BREAKDOWN_TOP)/final.spef --sdc $(SDC_brubru_ll) \
+	  --libs $(VIEW_LIBS_slow) $(RAM_LIB) $(BREAKDOWN_LANE_VIEW) --signoff $(BREAKDOWN_TOP_SIGNOFF) \
+	  --scan-chains $(BREAKDOWN_TOP)/scan_chains.rpt \
+	  --partition-report $(BREAKDOWN_LANE_SIGNOFF)/report.json --partition-run $(BREAKDOWN_LANE_RUN) \
+	  --ir-net VSS --config $(BREAKDOWN_TOP_CONFIG) --out $(BREAKDOWN_OUT)/brubru_ll
