@@ -26,7 +26,11 @@ set_design_rules -same_polarity
 
 read_sdc -read_dir $::env(SDC_READ_DIR) $::env(SDC)
 
-synthesize -stages $out_dir/stages
+# Turn the registers' enables into clock gates, whose test enable the scan stage joins to scan_en
+set_clock_gating -cells $::env(CLOCK_GATE) -min_bits $::env(CLOCK_GATE_MIN_BITS)
+
+# Build at high effort, which takes the top's own cells about 1.3% smaller for a few times the run time
+synthesize -effort high -stages $out_dir/stages
 
 report_results
 report_cell_usage > $out_dir/cells.rpt
