@@ -70,6 +70,14 @@ POWER_brubru_ll       := flow/power_top.tcl
 CTS_BUFFER      := BUFx12f_ASAP7_75t_L
 CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_L
 RAM_CLOCK_GATE  := ICGx5_ASAP7_75t_L
+RAM_CLOCK_LEAD  := 2
+
+# Registers' enables become clock gates of this cell in synthesis, where enough bits share one
+CLOCK_GATE           := ICGx1_ASAP7_75t_R
+CLOCK_GATE_MIN_BITS  := 8
+
+# Hold repair may use the delay cells, which the kit's dont-use list bars with the other *xp* cells
+HOLD_CELLS      := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 CTS_MAX_SKEW_brubru_lane := 40
 CTS_MAX_SKEW_brubru_ll   := 50
 
@@ -84,8 +92,8 @@ level_env = LEVEL=$(1) BUILD_DIR=$(or $(2),$(BUILD))/$(1) SDC='$(SDC_$(1))' SETT
 
 # Environment of the stages from the clock tree on, which time the shift mode and the fast corner too
 route_env = FAST_LIBS='$(VIEW_LIBS_fast)' FAST_MACRO_LIBS='$(FAST_MACRO_LIBS_$(1))' SHIFT_SDC=constraints/$(1).shift.sdc \
-	HOLD_MARGIN=$(HOLD_MARGIN) \
-	CTS_BUFFER=$(CTS_BUFFER) CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_MAX_SKEW=$(CTS_MAX_SKEW_$(1)) RAM_CLOCK_GATE=$(RAM_CLOCK_GATE)
+	HOLD_MARGIN=$(HOLD_MARGIN) HOLD_CELLS='$(HOLD_CELLS)' \
+	CTS_BUFFER='$(CTS_BUFFER)' CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_MAX_SKEW=$(CTS_MAX_SKEW_$(1)) RAM_CLOCK_GATE=$(RAM_CLOCK_GATE) RAM_CLOCK_LEAD=$(RAM_CLOCK_LEAD)
 
 # A stage runs only when the hash of its inputs, the key of the stage before included, differs from the
 # key that it last ran with. Content decides, not dates, because the build folder outlives checkouts.
@@ -103,9 +111,9 @@ endef
 # Synthesis
 $(BUILD)/%/synth.v: FORCE
 	$(call run_stage,$(RTL_FILES) $(SDC_$*) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk, \
-	  $(SYNTH_LIBS) $(DONT_USE) $(BOXES_$*),synthesis,$*, \
+	  $(SYNTH_LIBS) $(DONT_USE) $(BOXES_$*) $(CLOCK_GATE) $(CLOCK_GATE_MIN_BITS),synthesis,$*, \
 	  rm -rf $(@D)/stages; \
-	  DESIGN=$* OUT_DIR=$(@D) RTL_INCLUDE=rtl RTL_FILES='$(RTL_FILES)' SDC=$(SDC_$*) SDC_READ_DIR=$(SDC_READ_DIR) \
+	  DESIGN=$* OUT_DIR=$(@D) RTL_INCLUDE=rtl RTL_FILES='$(RTL_FILES)' SDC=$(SDC_$*) SDC_READ_DIR=$(SDC_READ_DIR) CLOCK_GATE=$(CLOCK_GATE) CLOCK_GATE_MIN_BITS=$(CLOCK_GATE_MIN_BITS) \
 	  SYNTH_LIBS='$(SYNTH_LIBS)' MACRO_LIBS='$(RAM_LIB)' BLACKBOXES='$(BOXES_$*)' \
 	  $(call run_synth,$(@D)/synth.log) && grep -h FLOW-040 $(@D)/synth.log)
 
@@ -130,7 +138,7 @@ $(BUILD)/%/global.odb: $(BUILD)/%/scan.odb FORCE
 	  $(call level_env,$*) $(call run_pnr,flow/global_place.tcl,$(@D)/global.log))
 
 $(BUILD)/%/place.odb: $(BUILD)/%/global.odb FORCE
-	$(call run_stage,$<.key flow/place.tcl,,detailed placement,$*, \
+	$(call run_stage,$<.key flow/place.tcl flow/spares.tcl,,detailed placement,$*, \
 	  $(call level_env,$*) $(call run_pnr,flow/place.tcl,$(@D)/place.log))
 
 # Clock trees, global routing, detailed routing, repair on the routed wires, fill
@@ -181,10 +189,14 @@ $(BUILD)/%/abstract/views.done: $(BUILD)/%/final.odb FORCE
 HANDOFF         := $(BUILD)/handoff
 HANDOFF_WORK    := $(HANDOFF)/work
 HANDOFF_THREADS := 4
-# The views name the last commit that changed what the layout is built from, so that a later commit of
-# documents or of the views themselves leaves them equal
+# The views name a digest of the files that the layout is built from, documents left out, so that a
+# commit of documents or of the views themselves leaves them equal. It reads the files, not the history,
+# and so gives the same digest in a clone and in an exported tree.
 LAYOUT_INPUTS   := rtl macros constraints flow tools Makefile
-HANDOFF_COMMIT  ?= $(shell git log -1 --format=%h -- $(LAYOUT_INPUTS))
+ifndef LAYOUT_DIGEST
+LAYOUT_DIGEST   := $(shell ls -d $(LAYOUT_INPUTS) > /dev/null && find $(LAYOUT_INPUTS) -name __pycache__ -prune -o \
+	-type f ! -name '*.pyc' ! -name '*.rst' -print0 | LC_ALL=C sort -z | xargs -0 sha256sum | sha256sum | cut -c1-12)
+endif
 MODES           := func shift
 CORNERS         := slow typical fast
 
@@ -217,17 +229,18 @@ $(HANDOFF_WORK)/%/abstract/views.done: FORCE
 
 handoff-%: $(HANDOFF_WORK)/%/abstract/views.done FORCE
 	@mkdir -p $(HANDOFF)/$* $(HANDOFF_WORK)/$* $(HANDOFF)/logs
-	@echo "handoff: $* from $(BUILD)/$*, commit $(HANDOFF_COMMIT)"
+	@[ -n "$(LAYOUT_DIGEST)" ] || { echo "handoff: no layout inputs digest, since one of $(LAYOUT_INPUTS) is missing"; exit 1; }
+	@echo "handoff: $* from $(BUILD)/$*, layout inputs digest $(LAYOUT_DIGEST)"
 	cp $(BUILD)/$*/final.gds $(HANDOFF)/$*/$*.gds
 	$(foreach corner,$(CORNERS),cp $(BUILD)/$*/final.spef $(HANDOFF)/$*/$*_$(corner).spef &&) true
 	cp $(BUILD)/$*/scan_chains.rpt $(HANDOFF)/$*/$*_scan_chains.rpt
-	@$(call stamp,// $* netlist written by flow/final.tcl on the routed layout of commit $(HANDOFF_COMMIT),$(BUILD)/$*/final.v,$(HANDOFF)/$*/$*.v)
-	@$(call stamp,# $* abstract written by flow/abstract.tcl from the routed layout of commit $(HANDOFF_COMMIT),$(HANDOFF_WORK)/$*/abstract/$*.lef,$(HANDOFF)/$*/$*.lef)
-	@$(foreach corner,$(CORNERS),$(call stamp,/* $* timing model at the $(corner) corner written by flow/abstract.tcl from the routed layout of commit $(HANDOFF_COMMIT) */, \
+	@$(call stamp,// $* netlist written by flow/final.tcl on the routed layout with layout inputs digest $(LAYOUT_DIGEST),$(BUILD)/$*/final.v,$(HANDOFF)/$*/$*.v)
+	@$(call stamp,# $* abstract written by flow/abstract.tcl from the routed layout with layout inputs digest $(LAYOUT_DIGEST),$(HANDOFF_WORK)/$*/abstract/$*.lef,$(HANDOFF)/$*/$*.lef)
+	@$(foreach corner,$(CORNERS),$(call stamp,/* $* timing model at the $(corner) corner written by flow/abstract.tcl from the routed layout with layout inputs digest $(LAYOUT_DIGEST) */, \
 	  $(HANDOFF_WORK)/$*/abstract/$*_$(corner).lib,$(HANDOFF)/$*/$*_$(corner).lib) &&) true
 	$(foreach mode,$(MODES),$(call level_env,$*) SDC=constraints/$*.$(mode).sdc SDC_OUT=$(HANDOFF_WORK)/$*/$*.$(mode).sdc \
 	  $(call run_pnr,flow/write_sdc.tcl,$(HANDOFF)/logs/$*_sdc_$(mode).log) &&) true
-	@$(foreach mode,$(MODES),$(call stamp,# $* $(mode) constraints written by flow/write_sdc.tcl from constraints/$*.$(mode).sdc on the routed layout of commit $(HANDOFF_COMMIT), \
+	@$(foreach mode,$(MODES),$(call stamp,# $* $(mode) constraints written by flow/write_sdc.tcl from constraints/$*.$(mode).sdc on the routed layout with layout inputs digest $(LAYOUT_DIGEST), \
 	  $(HANDOFF_WORK)/$*/$*.$(mode).sdc,$(HANDOFF)/$*/$*.$(mode).sdc) &&) true
 	@ls -l $(HANDOFF)/$*
 

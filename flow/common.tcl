@@ -79,6 +79,13 @@ proc read_constraints {} {
   }
 }
 
+# Repair hold with the kit's delay cells too, and bar them again from the other repairs
+proc repair_hold {} {
+  unset_dont_use $::env(HOLD_CELLS)
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  set_dont_use $::env(HOLD_CELLS)
+}
+
 # Apply the level's own settings, which need the tracks
 proc set_layers {} {
   source [file join $::flow_dir $::env(SETTINGS)]

@@ -29,8 +29,11 @@ puts "cts: [expr {[llength $ram_gates] / 2}] SRAM clock gates held off the tree"
 # flat core_clk skew, and leaves the top room to balance its own sinks to the partitions' pins.
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFER) -max_skew $::env(CTS_MAX_SKEW)
 
-# Hang each SRAM clock gate, made strong enough for the SRAM's clock pin, on the net that feeds the leaf
-# buffer of its clock nearest to it. A weak gate on a leaf net clocked the SRAMs 200 ps after the flops.
+# Hang each SRAM clock gate, made strong enough for the SRAM's clock pin, on the tree a few buffers above
+# the leaf buffer of its clock nearest to it. A weak gate on a leaf net clocked the SRAMs 200 ps after the
+# flops. The SRAM's inputs must hold 50 ps after its clock, so its clock comes ahead of the flops that
+# launch them: on the net that feeds the leaf buffer, the SRAMs were clocked 20 ps after those flops and
+# hold repair put about five buffers on each input.
 set gate_master [[ord::get_db] findMaster $::env(RAM_CLOCK_GATE)]
 proc center {inst} {
   set box [$inst getBBox]
@@ -63,6 +66,18 @@ foreach {gate clock} $ram_gates {
     }
   }
   set parent [[$nearest findITerm A] getNet]
+  for {set level 0} {$level < $::env(RAM_CLOCK_LEAD)} {incr level} {
+    set above ""
+    foreach driver [$parent getITerms] {
+      if {[$driver isOutputSignal] && [string match clkbuf* [[$driver getInst] getName]]} {
+        set above [[[$driver getInst] findITerm A] getNet]
+      }
+    }
+    if {$above eq ""} {
+      break
+    }
+    set parent $above
+  }
   $gate swapMaster $gate_master
   [$gate findITerm CLK] connect $parent
   puts "cts: [$gate getName] on [$parent getName], [format %.1f [ord::dbu_to_microns $distance]] um away"
@@ -77,7 +92,7 @@ in_modes {set_propagated_clock [all_clocks]}
 # Repair setup, then hold in both modes and at both corners, with a margin for routing and for flat timing
 estimate_parasitics -placement
 repair_timing -setup
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold
 detailed_placement
 check_placement -verbose
 

@@ -42,7 +42,7 @@ puts "routed repair: [join $found {; }]"
 # Repair on the extracted wires, place the new cells and route what changed
 global_route -start_incremental
 repair_timing -setup
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $build_dir/eco_drc.rpt -or_seed 1 -verbose 1

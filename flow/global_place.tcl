@@ -90,32 +90,113 @@ proc center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Cut each domain into vertical slices of equal count, and snake through each slice in bands of 2 um
+# Find the clock gate whose output reaches an instance's clock pin, or none for a free-running flop
+proc clock_gate_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set next "NULL"
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} {
+        continue
+      }
+      set source [$driver getInst]
+      switch -glob [[$source getMaster] getName] {
+        ICG* { return [$source getName] }
+        BUF* - INV* - HB* - CKINV* { set next [[$source findITerm A] getNet] }
+        default { return "" }
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+# Order instances along a snake in horizontal bands; lsort is stable, so a band keeps its order along x
+proc snake {insts band} {
+  set keyed {}
+  foreach inst $insts {
+    lassign [center $inst] x y
+    set row [expr {$y / $band}]
+    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+  }
+  set keyed [lsort -integer -index 1 $keyed]
+  set keyed [lsort -integer -index 0 $keyed]
+  return [lmap entry $keyed {lindex $entry 2}]
+}
+
+# Cut each domain into vertical slices of equal count. The flops behind one clock gate stay together,
+# since links between gated branches of unequal delay each needed a hold buffer; a gate's flops are
+# split only where a slice ends. Each chain runs through its free-running flops first, then through
+# each gate's flops in turn, every run along a snake in bands of 2 um.
 set band [expr {2 * $dbu}]
 set ordered {}
 dict for {clock flops} $domains {
   set count [dict get $chains $clock]
-  set by_x {}
+  set gated [dict create]
+  set units {}
   foreach inst $flops {
-    lappend by_x [list {*}[center $inst] $inst]
-  }
-  set by_x [lsort -integer -index 0 $by_x]
-  set total [llength $by_x]
-  for {set chain 0} {$chain < $count} {incr chain} {
-    set slice [lrange $by_x [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
-    set keyed {}
-    foreach entry $slice {
-      lassign $entry x y inst
-      set row [expr {$y / $band}]
-      set key [expr {$row % 2 ? -$x : $x}]
-      lappend keyed [list $row $key $inst]
+    set gate [clock_gate_of $inst]
+    if {$gate eq ""} {
+      lappend units [list [lindex [center $inst] 0] "" [list $inst]]
+    } else {
+      dict lappend gated $gate $inst
     }
-    # lsort is stable, so rows keep their order along x
-    set keyed [lsort -integer -index 1 $keyed]
-    set keyed [lsort -integer -index 0 $keyed]
-    set insts {}
-    foreach entry $keyed {
-      lappend insts [lindex $entry 2]
+  }
+  dict for {gate members} $gated {
+    set xs [lmap inst $members {lindex [center $inst] 0}]
+    lappend units [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] $gate [snake $members $band]]
+  }
+  set units [lsort -integer -index 0 $units]
+
+  # Fill the slices in order along x, splitting a gate's flops where a slice is full
+  set total [llength $flops]
+  set slices {}
+  set slice {}
+  set filled 0
+  set chain 0
+  foreach unit $units {
+    lassign $unit x gate members
+    while {[llength $members] > 0} {
+      set room [expr {($chain + 1) * $total / $count - $filled}]
+      if {$room <= 0 && $chain < $count - 1} {
+        lappend slices $slice
+        set slice {}
+        incr chain
+        continue
+      }
+      set take [expr {$chain == $count - 1 ? [llength $members] : min($room, [llength $members])}]
+      lappend slice [list $gate [lrange $members 0 [expr {$take - 1}]]]
+      set members [lrange $members $take end]
+      incr filled $take
+    }
+  }
+  lappend slices $slice
+
+  foreach slice $slices {
+    set free {}
+    set parts {}
+    foreach part $slice {
+      lassign $part gate members
+      if {$gate eq ""} {
+        lappend free {*}$members
+      } else {
+        lappend parts $part
+      }
+    }
+    set insts [snake $free $band]
+
+    # Visit the gates' runs along a snake of their first flops, in bands of 10 um
+    set heads {}
+    foreach part $parts {
+      lappend heads [lindex $part 1 0]
+    }
+    set order [snake $heads [expr {10 * $dbu}]]
+    foreach head $order {
+      foreach part $parts {
+        if {[lindex $part 1 0] eq $head} {
+          lappend insts {*}[lindex $part 1]
+        }
+      }
     }
 
     # End no chain on a synchronizer's first stage
@@ -147,7 +228,13 @@ set chain_report [open $build_dir/scan_chains.rpt w]
 foreach entry $ordered port $free_ports {
   lassign $entry clock insts
   set net [port_net "scan_in\[$port\]"]
+  set runs 0
+  set previous_gate "-"
   foreach inst $insts {
+    set gate [clock_gate_of $inst]
+    if {$gate ne $previous_gate} {
+      incr runs
+    }
     [$inst findITerm SI] connect $net
     set output [$inst findITerm QN]
     set net [$output getNet]
@@ -157,6 +244,7 @@ foreach entry $ordered port $free_ports {
       set net [odb::dbNet_create $block "[$inst getName]_scan"]
       $output connect $net
     }
+    set previous_gate $gate
   }
 
   # Free scan_out from its tie and drive it from the chain
@@ -179,7 +267,7 @@ foreach entry $ordered port $free_ports {
     }
   }
   puts $chain_report "chain $port $clock [llength $insts] [[lindex $insts 0] getName] [[lindex $insts end] getName]"
-  puts "scan: chain $port on $clock, [llength $insts] flops"
+  puts "scan: chain $port on $clock, [llength $insts] flops in $runs runs of one clock gate or none"
 }
 close $chain_report
 

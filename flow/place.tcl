@@ -6,6 +6,9 @@ set block [ord::get_db_block]
 
 run_hook PLACE
 
+# Place the spare cell clusters before any repair, which leaves them alone
+source [file join $flow_dir spares.tcl]
+
 # Buffer the ports, then repair slews, loads and fanout, the scan enable tree among them
 buffer_ports
 estimate_parasitics -placement

@@ -16,7 +16,7 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold
 detailed_placement
 global_route -end_incremental -allow_congestion
 

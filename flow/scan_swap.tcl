@@ -48,5 +48,36 @@ foreach inst [$block getInsts] {
 }
 puts "scan: $swapped flops swapped, $kept reset synchronizer flops kept"
 
+# Open the clock gates that synthesis made from enables while scan shifts, as the RTL's own gates are
+# opened, and drop the tie cells that held their test enables low
+set opened 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_enable [$inst findITerm SE]
+  set tie [$test_enable getNet]
+  if {$tie eq "NULL" || $tie eq $scan_en} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$tie getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match TIELO* [[$driver getMaster] getName]]} {
+    error "scan: the test enable of [$inst getName] is driven neither by scan_en nor by a tie cell"
+  }
+  $test_enable disconnect
+  $test_enable connect $scan_en
+  incr opened
+  if {[llength [$tie getITerms]] == 1} {
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $tie
+  }
+}
+puts "scan: $opened clock gates of synthesis opened by scan_en"
+
 global_connect
 save_stage scan

@@ -2,25 +2,28 @@
 
 CHECKS_OUT     ?= $(BUILD)/checks
 CHECKS_THREADS ?= 3
-CHECKS         := gray-buses clocks slvt flat-timing scan-shift four-state latency
+CHECKS         := gray-buses clocks slvt flat-timing scan-shift four-state latency spares
+
+# The spare-cell check has its fault in the partition's sign-off configuration, and no self-test
+SELF_TESTS     := $(filter-out spares,$(CHECKS))
 CHECKS_STAGES  := final eco route groute cts place
 FLAT_MODES     ?= func shift
 CHECK_LEVELS   ?= $(LEVELS)
 CORNER_LIBS    = LIBS_slow='$(VIEW_LIBS_slow)' LIBS_fast='$(VIEW_LIBS_fast)'
 FLAT_VIEWS     = FLAT_LEFS='$(KIT_LEFS)' RAM_LIBS='$(RAM_LIB)' $(CORNER_LIBS)
 
-.PHONY: checks checks-self-test checks-snapshot $(CHECKS:%=check-%) $(CHECKS:%=self-test-%)
+.PHONY: checks checks-self-test checks-snapshot $(CHECKS:%=check-%) $(SELF_TESTS:%=self-test-%)
 
 # Run every check past a failure, then show each one's verdict
 checks:
 	@$(MAKE) --no-print-directory -k $(CHECKS:%=check-%); status=$$?; \
 	  echo "checks: verdicts"; \
-	  for name in gray_buses clocks slvt_share flat_timing scan_shift four_state netlist_latency; do \
+	  for name in gray_buses clocks slvt_share flat_timing scan_shift four_state netlist_latency spares; do \
 	    cat $(CHECKS_OUT)/$$name.excerpt 2>/dev/null | grep -E "^[a-z_]+: (PASS|FAIL)" || echo "$$name: FAIL, no report"; \
 	  done; \
 	  exit $$status
 
-checks-self-test: $(CHECKS:%=self-test-%)
+checks-self-test: $(SELF_TESTS:%=self-test-%)
 
 # Netlist and parasitics of each level's latest stage, for the flat checks and simulations
 checks-snapshot:

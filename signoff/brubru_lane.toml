@@ -2,6 +2,15 @@
 include = "signoff/brubru_lane.limits.toml"
 design = "designs/brubru_lane.json"
 
+# Release 2.0's bounds: 10% less power and cell area than release 1.1's partition (3.686 mW, 2,939 um2)
+[[goal]]
+figure = "power_mw"
+max = 3.32
+
+[[goal]]
+figure = "cell_area_um2"
+max = 2645
+
 [files]
 synth = "build/brubru_lane/synth.v"
 def = "build/brubru_lane/final.def"
@@ -130,4 +139,11 @@ patch = "tests/faults/slvt_swap.patch"
 build = "bash tests/faults/slvt_swap.sh"
 command = "make --no-print-directory check-slvt CHECK_LEVELS=brubru_lane"
 says = "slvt_share: MISS brubru_lane: SLVT"
+needs = ["build/brubru_lane/final.odb", "build/brubru_lane/final.def"]
+
+[[fault]]
+patch = "tests/faults/spares_untied.patch"
+build = "bash tests/faults/spares_untied.sh"
+command = "make --no-print-directory check-spares CHECK_LEVELS=brubru_lane"
+says = "spare_0_nand2_0/A is not tied"
 needs = ["build/brubru_lane/final.odb", "build/brubru_lane/final.def"]

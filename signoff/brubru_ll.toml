@@ -2,6 +2,21 @@
 include = "signoff/brubru_ll.limits.toml"
 design = "design.json"
 
+# Release 2.0's bounds: 10% less power than release 1.2, from the partitions and from the top's own cells
+# (38.49 mW less 10% of four partitions at 3.686 mW and of the top's own 15.75 mW), 10% less cell area
+# than 1.2's 4,947 um2, and 1.2's static drop of at most 1.5% on each rail
+[[goal]]
+figure = "power_mw"
+max = 35.44
+
+[[goal]]
+figure = "cell_area_um2"
+max = 4450
+
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.5
+
 [files]
 synth = "build/brubru_ll/synth.v"
 def = "build/brubru_ll/final.def"
