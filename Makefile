@@ -63,6 +63,10 @@ SETTINGS_brubru_ll    := flow/settings_top.tcl
 
 FLOORPLAN_brubru_lane := flow/floorplan_lane.tcl
 FLOORPLAN_brubru_ll   := flow/floorplan_top.tcl
+# The outline and pins stay those of release 1.2, whose abstracts the floorplans read
+OUTLINE_LEF_brubru_lane := views/eco/brubru_lane/brubru_lane.lef
+OUTLINE_LEF_brubru_ll   := views/grid/brubru_ll/brubru_ll.lef
+
 POWER_brubru_lane     := flow/power_lane.tcl
 POWER_brubru_ll       := flow/power_top.tcl
 
@@ -119,9 +123,9 @@ $(BUILD)/%/synth.v: FORCE
 
 # Floorplan, power grid, scan flops, global placement with scan stitching, detailed placement
 $(BUILD)/%/floorplan.odb: $(BUILD)/%/synth.v FORCE
-	$(call run_stage,$<.key flow/common.tcl $(SETTINGS_$*) $(FLOORPLAN_$*) $(if $(filter brubru_ll,$*),$(LANE_ABSTRACT).key), \
+	$(call run_stage,$<.key flow/common.tcl $(SETTINGS_$*) $(FLOORPLAN_$*) $(OUTLINE_LEF_$*) $(if $(filter brubru_ll,$*),$(LANE_ABSTRACT).key), \
 	  $(PNR_LIBS) $(DONT_USE),floorplan,$*, \
-	  $(call level_env,$*) $(call run_pnr,$(FLOORPLAN_$*),$(@D)/floorplan.log))
+	  $(call level_env,$*) OUTLINE_LEF=$(OUTLINE_LEF_$*) $(call run_pnr,$(FLOORPLAN_$*),$(@D)/floorplan.log))
 
 $(BUILD)/brubru_ll/floorplan.odb: $(LANE_ABSTRACT)
 

@@ -79,6 +79,61 @@ proc read_constraints {} {
   }
 }
 
+# Read a block's outline and signal pins from its abstract: {width height} and {name {layer x1 y1 x2 y2}}
+proc read_abstract {lef} {
+  set file [open $lef]
+  set lines [split [read $file] \n]
+  close $file
+  set size {}
+  set pins [dict create]
+  set pin ""
+  foreach line $lines {
+    set words [string map {; ""} $line]
+    switch -regexp -- $line {
+      {^\s*SIZE } { set size [list [lindex $words 1] [lindex $words 3]] }
+      {^\s*PIN } { set pin [lindex $words 1]; set layer "" }
+      {^\s*USE (POWER|GROUND)} { set pin "" }
+      {^\s*LAYER } { set layer [lindex $words 1] }
+      {^\s*RECT } {
+        if {$pin ne "" && ![dict exists $pins $pin]} {
+          dict set pins $pin [list $layer {*}[lrange $words 1 4]]
+        }
+      }
+      {^\s*END } { if {[lindex $words 1] eq $pin} { set pin "" } }
+      {^\s*OBS} { break }
+    }
+  }
+  if {[llength $size] != 2 || [dict size $pins] == 0} {
+    error "read_abstract: $lef gives no outline or no pins"
+  }
+  return [list $size $pins]
+}
+
+# Draw every port of the block on its shape in an abstract, to the database unit, and refuse a port that
+# the abstract lacks. place_pin would round a pin's centre, and a pin 1 nm past the edge moved the top's
+# partitions off their tracks.
+proc place_abstract_pins {pins} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {![dict exists $pins $name]} {
+      error "place_abstract_pins: the abstract has no pin $name"
+    }
+    lassign [dict get $pins $name] layer x1 y1 x2 y2
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] {*}[lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]
+    $bpin setPlacementStatus FIRM
+  }
+}
+
 # Repair hold with the kit's delay cells too, and bar them again from the other repairs
 proc repair_hold {} {
   unset_dont_use $::env(HOLD_CELLS)

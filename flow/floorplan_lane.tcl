@@ -4,18 +4,17 @@ source [file join [file dirname [info script]] common.tcl]
 open_netlist
 set block [ord::get_db_block]
 
-# Size the core at 58% utilization, 2:1 with the long side west to east
+# Keep the outline and pins of the abstract that the top is built around. The core was sized at 58%
+# utilization, 2:1 with the long side west to east, when the outline was first drawn.
 set row_height 0.27
 set site_width 0.054
 set margin     1.08
-set core_area [expr {[cell_area [$block getInsts]] / 0.58}]
-set rows  [expr {int(ceil(sqrt($core_area / 2.0) / $row_height))}]
-set sites [expr {int(ceil(2.0 * $rows * $row_height / $site_width))}]
-set core_width  [expr {$sites * $site_width}]
-set core_height [expr {$rows * $row_height}]
-set die_width   [expr {$core_width + 2 * $margin}]
-set die_height  [expr {$core_height + 2 * $margin}]
-puts [format "floorplan: core %.2f x %.2f um, %d rows of %d sites" $core_width $core_height $rows $sites]
+lassign [read_abstract $::env(OUTLINE_LEF)] size abstract_pins
+lassign $size die_width die_height
+set core_width  [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
+puts [format "floorplan: core %.2f x %.2f um, %d rows of %d sites, from %s" $core_width $core_height \
+  [expr {round($core_height / $row_height)}] [expr {round($core_width / $site_width)}] $::env(OUTLINE_LEF)]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area  [list 0 0 $die_width $die_height] \
@@ -23,45 +22,10 @@ initialize_floorplan -site asap7sc7p5t \
 source $platform/openRoad/make_tracks.tcl
 set_layers
 
-# Split the ports by edge and by direction of the data
-set west_rx {}
-set west_tx {}
-set east_rx {}
-set east_tx {}
-set east_middle {}
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  switch -glob $name {
-    rx_clk - rx_rst_n - phy_rx_* { lappend west_rx $name }
-    tx_clk - tx_rst_n - phy_tx_* - phy_rate { lappend west_tx $name }
-    core_rx_* { lappend east_rx $name }
-    core_tx_* { lappend east_tx $name }
-    default { lappend east_middle $name }
-  }
-}
-
-# Put receive in the north half and transmit in the south half, control between them in the east
-set north_low  [expr {$die_height * 0.55}]
-set south_high [expr {$die_height * 0.45}]
-set top_edge   [expr {$die_height - $margin}]
-set_io_pin_constraint -pin_names $west_rx -region left:$north_low-$top_edge
-set_io_pin_constraint -pin_names $west_tx -region left:$margin-$south_high
-set_io_pin_constraint -pin_names $east_rx -region right:$north_low-$top_edge
-set_io_pin_constraint -pin_names $east_tx -region right:$margin-$south_high
-set_io_pin_constraint -pin_names $east_middle -region right:$south_high-$north_low
-
-# Keep each bus together and in bit order
-foreach bus {phy_rx_data phy_tx_data core_rx_data core_tx_data scan_in scan_out} {
-  set bits {}
-  foreach bterm [$block getBTerms] {
-    if {[string match "$bus\\\[*" [$bterm getName]]} {
-      lappend bits [$bterm getName]
-    }
-  }
-  set bits [lsort -dictionary $bits]
-  set_io_pin_constraint -group -order -pin_names $bits
-}
-place_pins -hor_layers {M4 M6} -ver_layers {M5} -exclude top:* -exclude bottom:* -min_distance 2 -min_distance_in_tracks
+# Put each pin where the abstract has it: receive in the north half and transmit in the south half,
+# PHY west and core side east, control between them in the east, each bus in bit order
+place_abstract_pins $abstract_pins
+set top_edge [expr {$die_height - $margin}]
 
 # Gather the synchronizers with the flops that launch their Gray buses, receive crossings to the north
 set launches [dict create]

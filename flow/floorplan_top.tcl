@@ -59,14 +59,17 @@ set lane_x  [snap [expr {$margin + $strip}] $site_width]
 set ram_x   [snap [expr {$lane_x + $lane_width + $pin_gap}] $site_width]
 set logic_x [expr {$ram_x + $ram_width + $ram_gap}]
 
-# Size the logic column so that the top's own cells, 15% larger as scan flops, fill the SRAM and logic
-# columns to 50%, which leaves global placement's 60% density room for its timing buffers
-set core_height [snap [expr {4 * $lane_height + 3 * $channel + 2 * $edge_space}] $row_height]
-set east_area [expr {1.15 * [cell_area $logic] / 0.50 + 4 * $ram_width * $ram_height}]
-set column [expr {max(20.0, $east_area / $core_height - $ram_width - $ram_gap)}]
-set core_width [snap [expr {$logic_x + $column - $margin}] $site_width]
-set die_width  [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
+# Keep the outline and pins of the block's abstract, which integration is built around. The logic
+# column was first sized so that the top's own cells, 15% larger as scan flops, filled the SRAM and
+# logic columns to 50%, leaving global placement's 60% density room for its timing buffers.
+lassign [read_abstract $::env(OUTLINE_LEF)] size abstract_pins
+lassign $size die_width die_height
+set core_width  [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
+set column [expr {$core_width + $margin - $logic_x}]
+if {abs($core_height - [snap [expr {4 * $lane_height + 3 * $channel + 2 * $edge_space}] $row_height]) > 0.001} {
+  error "floorplan: the outline of $::env(OUTLINE_LEF) does not fit the partitions and their channels"
+}
 puts "floorplan: die [format %.2f $die_width] x [format %.2f $die_height] um, logic column [format %.1f $column] um"
 
 initialize_floorplan -site asap7sc7p5t \
@@ -113,49 +116,9 @@ foreach inst $logic {
   $group addInst $inst
 }
 
-# Pins: PHY lanes west in their bands, port buses east with core_clk between them, registers north, scan south
-set mid [expr {$die_height / 2.0}]
-for {set lane 0} {$lane < 4} {incr lane} {
-  lassign [dict get $bands $lane] low high
-  set half [expr {($low + $high) / 2.0}]
-  set rx {}
-  set tx {}
-  foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    if {![regexp {^([a-z_]+?)([0-3])(\[[0-9]+\])?$} $name -> base number] || $number != $lane} {
-      continue
-    }
-    switch -glob $base {
-      rx_clk - rx_rst_n - phy_rx_* { lappend rx $name }
-      tx_clk - tx_rst_n - phy_tx_* - phy_rate { lappend tx $name }
-    }
-  }
-  set_io_pin_constraint -pin_names $rx -region left:$half-$high
-  set_io_pin_constraint -pin_names $tx -region left:$low-$half
-}
-
-set port0 {}
-set port1 {}
-set core {}
-set register {}
-set test {}
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  switch -glob $name {
-    port0_* { lappend port0 $name }
-    port1_* { lappend port1 $name }
-    core_clk - core_rst_n { lappend core $name }
-    cfg_* - reg_* { lappend register $name }
-    scan_* - test_mode { lappend test $name }
-  }
-}
-set right_edge [expr {$die_height - $margin}]
-set_io_pin_constraint -pin_names $port0 -region right:[expr {$mid + 3.0}]-$right_edge
-set_io_pin_constraint -pin_names $port1 -region right:$margin-[expr {$mid - 3.0}]
-set_io_pin_constraint -pin_names $core -region right:[expr {$mid - 3.0}]-[expr {$mid + 3.0}]
-set_io_pin_constraint -pin_names $register -region top:$logic_x-[expr {$die_width - $margin}]
-set_io_pin_constraint -pin_names $test -region bottom:$gap_x1-[expr {$die_width - $margin}]
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
+# Put each pin where the abstract has it: PHY lanes west in their bands, port buses east with core_clk
+# between them, registers north, scan south
+place_abstract_pins $abstract_pins
 
 # Place taps and end caps, then a tap in each short strip row that the tapper left bare
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \

@@ -141,7 +141,7 @@ module = "lane_rx_aligner"
 text = ["default: begin"]
 reason = "the lock state is reset to SEARCH and loaded only with SEARCH, HEADER_LOCK or LOCKED, so its fourth code never occurs"
 
-# Hand-off views of 1.1: each committed copy in views/eco equals the one that make eco-handoff last wrote
+# Hand-off views of 1.1: each committed copy in views/eco equals the one that release 1.1's make eco-handoff wrote
 [[rebuilt]]
 committed = "views/eco/brubru_lane/brubru_lane.lef"
 built = "build/eco/handoff/brubru_lane/brubru_lane.lef"

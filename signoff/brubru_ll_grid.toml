@@ -169,7 +169,7 @@ what = "unread_input"
 names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "the register port takes word addresses, so byte address bits 1:0 are ignored, and no register field lies above bit 19, so write data bits 31:20 are ignored, as the interface specifies"
 
-# Hand-off views of 1.2: each committed copy in views/grid equals the one that make grid-handoff last wrote
+# Hand-off views of 1.2: each committed copy in views/grid equals the one that release 1.2's make grid-handoff wrote
 [[rebuilt]]
 committed = "views/grid/brubru_ll/brubru_ll.lef"
 built = "$grid/handoff/brubru_ll/brubru_ll.lef"
