@@ -1,4 +1,4 @@
-# brubru_lane abstract written by flow/abstract.tcl from the routed layout of commit 5a55a6e
+# brubru_lane abstract written by flow/abstract.tcl from the routed layout with layout inputs digest 57e5e5e5ea05
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;
