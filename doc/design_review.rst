@@ -82,10 +82,10 @@ E1     The patch connects ``rx_core_reset_n`` and   none      None: both nets ex
        ``tx_core_reset_n`` without declaring them,            reset synchronized into each lane clock by   net) and equivalence of the ECO
        so the toggles could read an undriven reset            ``reset_sync``, which already resets the     layout with the patched RTL
                                                               lane sides
-E2     A lane clock stops in the two or three       low       None in the RTL: the lane clocks must run    not tested; listed in the
-       cycles in which the core reset reaches its             through a core reset, as the specification   specification's event toggles
-       synchronizer and runs again after it ends:             now says. If the clock stops for the whole
-       the late clear raises one false event                  reset, the core side's last value follows
+E2     A lane clock stops in the two or three       low       None in the RTL: the lane clocks must run    unit bench lane_events_clock_stop
+       cycles in which the core reset reaches its             through a core reset, as the specification   (stops after 0 to 4 edges: one
+       synchronizer and runs again after it ends:             now says. If the clock stops for the whole   false event of each kind at 1 or
+       the late clear raises one false event                  reset, the core side's last value follows    2 edges, none otherwise)
                                                               the toggle and no event is raised
 E3     The core reset's minimum of 16 cycles read   low       The reset table gives 51.2 ns, 16 cycles of  bench lane_resets run, core reset
        as core cycles (15 ns) lets the cleared                the slowest lane clock, with the lane        of all lanes after odd and even
@@ -94,10 +94,12 @@ E3     The core reset's minimum of 16 cycles read   low       The reset table gi
 E4     The module benches tie the new toggle        low       The lane benches drive each reset alone,     the four lane_events unit benches;
        reset to the lane reset, so they cannot                and the top-level bench checks every event   bench lane_resets run
        show the rule                                          bit across each reset
-E5     An event in the two or three lane cycles in  low       None: the specification says such an event   not tested
-       which a lane reset begins may or may not               may or may not be reported
-       be reported (overflow races its data-state
-       mask)
+E5     An event in the two or three lane cycles in  low       None: the specification says such an event   unit benches lane_events_reset_edge
+       which a lane reset begins may or may not               may or may not be reported. An overflow      (passes) and
+       be reported (overflow races its data-state             less than one core cycle before a receive    lane_events_overflow_edge, a listed
+       mask)                                                  reset begins is lost too, because the        miss
+                                                              synchronized receive reset clears the
+                                                              overflow pulse first; open
 E6     Each reset alone in mid-traffic, a retrain,  none      None: a lane reset or a retrain leaves the   bench lane_resets run (fails on
        and a read of ``ERROR_STATUS`` in the first            toggles as they are, and the core reset      1.0); the four lane_events unit
        cycle after each reset                                 clears toggle, pulse and register together   benches. An event in the first cycle

@@ -48,11 +48,17 @@ BENCHES = [
     ("lane_events_retrain", "brubru_lane_events_tb", LANE + ["tests/unit/brubru_lane_events_tb.sv"], [], ["+test=retrain"]),
     ("lane_events_transmit_reset", "brubru_lane_events_tb", LANE + ["tests/unit/brubru_lane_events_tb.sv"], [], ["+test=transmit"]),
     ("lane_events_core_reset", "brubru_lane_events_tb", LANE + ["tests/unit/brubru_lane_events_tb.sv"], [], ["+test=core"]),
+    ("lane_events_clock_stop", "brubru_lane_events_tb", LANE + ["tests/unit/brubru_lane_events_tb.sv"], [], ["+test=clock_stop"]),
+    ("lane_events_reset_edge", "brubru_lane_events_tb", LANE + ["tests/unit/brubru_lane_events_tb.sv"], [], ["+test=reset_edge"]),
+    ("lane_events_overflow_edge", "brubru_lane_events_tb", LANE + ["tests/unit/brubru_lane_events_tb.sv"], [], ["+test=overflow_edge"]),
 ]
 
 # Benches that fail for a known reason. They run and are reported, but do not fail the
 # suite, and a pass is reported so that the entry can be removed.
-MISSES = {}
+MISSES = {
+    "lane_events_overflow_edge": "an overflow less than a core cycle before a receive reset begins is lost, "
+                                 "because the synchronized receive reset clears the overflow pulse before the toggle's change arrives",
+}
 
 VERILATOR_OPTIONS = ["--binary", "--timing", "-Wno-fatal", "-Wno-WIDTHTRUNC", "-Wno-WIDTHEXPAND",
                      "-Wno-TIMESCALEMOD", "--x-assign", "unique", "--x-initial", "unique",
