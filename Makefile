@@ -38,8 +38,10 @@ KIT_LEFS   := $(LEF_DIR)/asap7_tech_1x_201209.lef \
 	$(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(LEF_DIR)/fakeregfile_64x64.lef
 
-# DFFHQx4 has no scan twin, and scan flops come in after the floorplan
-DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* ICGx*DC*
+# DFFHQx4 has no scan twin, and scan flops come in after the floorplan. The kit's platform also bars the
+# weakest gates (*xp*); they are used here, since they take a tenth off the logic's area and route clean.
+# The delay cells stay barred but in hold repair, or port buffers and slew repair would take them.
+DONT_USE := *x1p*_ASAP7* HB*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* ICGx*DC*
 
 # Design inputs
 RTL_FILES ?= $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)) $(wildcard macros/*.sv)
@@ -80,7 +82,7 @@ RAM_CLOCK_LEAD  := 2
 CLOCK_GATE           := ICGx1_ASAP7_75t_R
 CLOCK_GATE_MIN_BITS  := 8
 
-# Hold repair may use the delay cells, which the kit's dont-use list bars with the other *xp* cells
+# Hold repair alone may use the delay cells
 HOLD_CELLS      := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 CTS_MAX_SKEW_brubru_lane := 40
 CTS_MAX_SKEW_brubru_ll   := 50
