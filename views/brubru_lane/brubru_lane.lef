@@ -1,4 +1,4 @@
-# brubru_lane abstract written by flow/abstract.tcl from the routed layout with layout inputs digest 57e5e5e5ea05
+# brubru_lane abstract written by flow/abstract.tcl from the routed layout with layout inputs digest a73d00ecf873
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;
