@@ -155,8 +155,12 @@ foreach inst [$block getInsts] {
 }
 
 # Fence the lane-clock logic in the west, receive north and transmit south, and each half's synchronizers
-# at its boundary with the core_clk logic to the east. Each fence is sized for its cells as scan flops at 75%.
+# at its boundary with the core_clk logic to the east. Each fence is sized for its cells as scan flops at 75%,
+# with the core at the 58% that sized the outline, and emptier in proportion when the netlist is smaller
+# than the outline. Left at 75%, the lane fences shrank with the netlist, the core_clk logic packed against
+# them, and the middle core_clk flop came to lie west of the synchronizers.
 # The domain fences hold only through global placement, so that repair and clock buffers are never shut out.
+set fence_fill [expr {0.75 * [cell_area [$block getInsts]] / ($core_width * $core_height) / 0.58}]
 set halves [list \
   rx $north_sync [expr {$margin + ceil(($die_height / 2.0 - $margin) / $row_height) * $row_height}] $top_edge \
   tx $south_sync $margin [expr {$margin + floor(($die_height / 2.0 - $margin) / $row_height) * $row_height}]]
@@ -169,7 +173,7 @@ foreach {side syncs low high} $halves {
     }
   }
   set height [expr {$high - $low}]
-  set width [expr {1.2 * [cell_area $insts] / 0.75 / $height}]
+  set width [expr {1.2 * [cell_area $insts] / $fence_fill / $height}]
   if {$width > 0.8 * $core_width} {
     puts "floorplan: warning, the ${side}_clk logic needs [format %.1f $width] um of the [format %.1f $core_width] um width"
     set width [expr {0.8 * $core_width}]

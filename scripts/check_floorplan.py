@@ -317,10 +317,11 @@ def check_utilization(result, design, masters, targets):
     if missing:
         result.check("utilization", False, f"no LEF for {', '.join(sorted(missing)[:3])}")
         return
+    # The outline was sized for this share and is kept since, so a smaller netlist leaves it emptier
     share = start / core_area
-    result.check("utilization", abs(share - targets["start_utilization"]) <= 0.02,
+    result.check("utilization", share <= targets["start_utilization"] + 0.02,
                  f"{100 * share:.1f}% at the floorplan's sizing, {100 * placed / core_area:.1f}% as placed "
-                 f"(target {100 * targets['start_utilization']:.0f}% at the start)")
+                 f"(at most {100 * targets['start_utilization']:.0f}% at the start, which sized the outline)")
 
 
 def lane_pin_place(name):
