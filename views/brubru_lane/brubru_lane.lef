@@ -1,4 +1,4 @@
-# brubru_lane abstract written by flow/abstract.tcl from the routed layout with layout inputs digest a73d00ecf873
+# brubru_lane abstract written by flow/abstract.tcl from the routed layout with layout inputs digest 82dce3deb6dd
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;
