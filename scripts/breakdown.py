@@ -19,7 +19,8 @@ sys.setrecursionlimit(100000)
 
 # Kinds of placed instance, in table order
 KINDS = ["registers", "synthesized logic", "setup repair", "design repair", "port buffers", "hold buffers",
-         "clock tree buffers", "clock gates", "tie cells", "taps", "fill", "decap", "SRAMs", "partitions", "other"]
+         "clock tree buffers", "clock gates", "tie cells", "spare cells", "taps", "fill", "decap", "SRAMs", "partitions",
+         "other"]
 # Kinds that sign-off leaves out of placed_cells and cell_area_um2
 UNCOUNTED = {"taps", "fill", "decap", "SRAMs", "partitions"}
 BUFFER_KINDS = {"setup repair", "design repair", "port buffers"}
@@ -32,6 +33,8 @@ NAME_KINDS = [
     (re.compile(r"^(rebuffer|split|remap|clone|gate_clone)\d+$"), "setup repair"),
     (re.compile(r"^(input|output)\d+$"), "port buffers"),
 ]
+# The spare clusters of flow/spares.tcl, their tie cells and flops included
+SPARE_NAME = re.compile(r"^spare_\d+_")
 LOGIC_NAME = re.compile(r"^(_\d+_|eco_cell_\d+)$")
 ENABLE_REGISTER = re.compile(r"\$_S?DFFC?E_")
 VT = re.compile(r"_ASAP7_75t_(R|L|SL)$")
@@ -284,7 +287,9 @@ def classify(design, groups):
     kinds = {}
     for name, row in design.instances.items():
         master, kind = row["master"], None
-        if row["type"] == "CORE_SPACER" or master.startswith("FILLER"):
+        if SPARE_NAME.match(name):
+            kind = "spare cells"
+        elif row["type"] == "CORE_SPACER" or master.startswith("FILLER"):
             kind = "fill"
         elif master.startswith("DECAP"):
             kind = "decap"
@@ -309,7 +314,7 @@ def classify(design, groups):
             kind = "synthesized logic" if LOGIC_NAME.match(name) or "." in name else "other"
         kinds[name] = kind
     registers = {name for name, kind in kinds.items() if kind == "registers"}
-    sequential = {name for name in groups["sequential"] if kinds.get(name) not in {"SRAMs", "partitions"}}
+    sequential = {name for name in groups["sequential"] if kinds.get(name) not in {"SRAMs", "partitions", "spare cells"}}
     if registers != sequential:
         extra = sorted(sequential ^ registers)[:3]
         raise CheckError(f"sign-off's sequential group and the database's registers differ, for example {extra}")
@@ -752,7 +757,7 @@ def unit_tables(sheet, args, power, kinds, units, source_power):
         cell = table[units[name]][column]
         cell[0] += 1
         cell[1] += mw(power[name]["total"])
-    rest = [("clock tree buffers", ["clock tree buffers"]), ("tie cells", ["tie cells"]),
+    rest = [("clock tree buffers", ["clock tree buffers"]), ("tie cells", ["tie cells"]), ("spare cells", ["spare cells"]),
             ("SRAMs (instances.tsv)", ["SRAMs"])]
     total = mw(sum(value["total"] for value in power.values()))
     rows = []
