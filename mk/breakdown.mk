@@ -35,3 +35,21 @@ breakdown-top:
 	  --scan-chains $(BREAKDOWN_TOP)/scan_chains.rpt \
 	  --partition-report $(BREAKDOWN_LANE_SIGNOFF)/report.json --partition-run $(BREAKDOWN_LANE_RUN) \
 	  --ir-net VSS --config $(BREAKDOWN_TOP_CONFIG) --out $(BREAKDOWN_OUT)/brubru_ll
+
+# Release 2.0: its build and record runs, then its tables set against those of 1.2 in the recovery record
+BREAKDOWN_2_0_OUT ?= $(BUILD)/breakdown_2_0
+
+.PHONY: breakdown-2.0 breakdown-compare
+
+breakdown-2.0:
+	$(MAKE) --no-print-directory breakdown BREAKDOWN_OUT=$(BREAKDOWN_2_0_OUT) \
+	  BREAKDOWN_LANE=$(BUILD)/brubru_lane BREAKDOWN_LANE_SIGNOFF=$(BUILD)/signoff/brubru_lane BREAKDOWN_LANE_RUN=lane_record_2_0 \
+	  BREAKDOWN_TOP=$(BUILD)/brubru_ll BREAKDOWN_TOP_SIGNOFF=$(BUILD)/signoff/brubru_ll BREAKDOWN_TOP_RUN=top_record_2_0 \
+	  BREAKDOWN_TOP_CONFIG=signoff/brubru_ll.toml
+	$(MAKE) --no-print-directory breakdown-compare
+
+breakdown-compare:
+	python3 scripts/compare_breakdown.py --record runs/recovery_2_0.rst --new $(BREAKDOWN_2_0_OUT) \
+	  --figures runs/signoff.csv --old-names brubru_lane_eco brubru_ll_grid --new-names brubru_lane brubru_ll \
+	  --old-runs lane_eco_record top_grid_whole --new-runs lane_record_2_0 top_record_2_0 \
+	  --out $(BREAKDOWN_2_0_OUT)/compare.rst
