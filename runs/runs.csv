@@ -42,3 +42,13 @@ top_grid_record,brubru_ll,sign-off (whole; --record; SIGNOFF FAIL on the goal ne
 top_grid_whole,brubru_ll,sign-off (whole; SIGNOFF PASS),f6b262a,35123,4947,0.73,25.6,,0.0,12.4,0,0,grid_1_2.rst
 lane_eco_release_1_2,brubru_lane,sign-off (whole; --release; SIGNOFF PASS),f6b262a,16063,2939,0.74,41.9,,0.0,13.0,0,0,grid_1_2.rst
 top_grid_release,brubru_ll,sign-off (whole; --release; SIGNOFF PASS),f6b262a,35123,4947,0.73,25.6,,0.0,12.4,0,0,grid_1_2.rst
+lane_trial_2_0_order,brubru_lane,route (trial; chain order by clock gate and 52 lockup latches; area is the router's design area),37ad100+,,2852,,65.1,,0.0,14.2,0,0,recovery_2_0.rst
+lane_trial_2_0_gates,brubru_lane,route (trial; clock gates from enables and delay cells; no lockup latch),37ad100+,13194,2718.7,,48.6,,0.0,14.4,0,0,recovery_2_0.rst
+top_trial_2_0_gates,brubru_ll,route (trial; SRAM clock lead 2 and the changes above),37ad100+,32695,4680.1,,24.2,,0.0,12.9,0,0,recovery_2_0.rst
+lane_record_2_0a,brubru_lane,sign-off (whole; --record; SIGNOFF FAIL on the goal cell_area_um2 2719.6 of 2645),ae302a9,13165,2719.6,,52.2,,0.0,13.9,0,0,recovery_2_0.rst
+lane_trial_2_0_xp,brubru_lane,route (trial; the kit's weakest gates allowed),e21750e+,14282,2623.0,,71.0,,0.0,11.9,0,0,recovery_2_0.rst
+top_trial_2_0_xp,brubru_ll,route (trial; the kit's weakest gates allowed),e21750e+,32439,4397.0,,41.1,,0.0,12.5,0,0,recovery_2_0.rst
+lane_record_2_0b,brubru_lane,sign-off (whole; --record; SIGNOFF PASS; CI's floorplan check then failed on its fences),d031e6d,14279,2622.2,,96.2,,0.0,14.4,0,0,recovery_2_0.rst
+lane_record_2_0,brubru_lane,sign-off (whole; --record; SIGNOFF PASS),9d44d3a,14044,2615.4,0.66,114.9,,0.0,9.6,0,0,recovery_2_0.rst
+lane_whole_2_0a,brubru_lane,sign-off (whole; SIGNOFF PASS; read by the levels check of top_record_2_0),531a64d,14044,2615.4,0.66,114.9,,0.0,9.6,0,0,recovery_2_0.rst
+top_record_2_0,brubru_ll,sign-off (whole; --record; SIGNOFF PASS),531a64d,31986,4366.8,0.71,96.6,,0.0,12.5,0,0,recovery_2_0.rst

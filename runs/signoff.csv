@@ -15,19 +15,19 @@ brubru_lane,bench_rx_latency_retrain9_ns,20.402
 brubru_lane,bench_rx_latency_spread_ns,0.842
 brubru_lane,bench_tx_latency_gen2_ns,21.671
 brubru_lane,bench_tx_latency_ns,19.952
-brubru_lane,cell_area_um2,2925.83
+brubru_lane,cell_area_um2,2615.4
 brubru_lane,core_area_um2,3971.81
 brubru_lane,die_area_um2,4265.28
-brubru_lane,excepted_endpoints,652
+brubru_lane,excepted_endpoints,644
 brubru_lane,exceptions,18
-brubru_lane,hold_slack_ns,0.013016
+brubru_lane,hold_slack_ns,0.009564
 brubru_lane,max_delays_ns,3.241
 brubru_lane,period_ns,0.941
-brubru_lane,power_mw,3.67264
-brubru_lane,setup_slack_ns,0.042056
-brubru_lane,synth_cells,12849
-brubru_lane,timed_endpoints,18793
-brubru_lane,wire_length_um,83841.6
+brubru_lane,power_mw,3.03411
+brubru_lane,setup_slack_ns,0.114903
+brubru_lane,synth_cells,12555
+brubru_lane,timed_endpoints,18955
+brubru_lane,wire_length_um,91694.5
 brubru_lane_eco,bench_line_rate_pct,99.98
 brubru_lane_eco,bench_rx_latency_gen2_ns,27.289
 brubru_lane_eco,bench_rx_latency_ns,20.887
@@ -73,19 +73,19 @@ brubru_ll,bench_rx_latency_retrain9_ns,20.402
 brubru_ll,bench_rx_latency_spread_ns,0.842
 brubru_ll,bench_tx_latency_gen2_ns,21.671
 brubru_ll,bench_tx_latency_ns,19.952
-brubru_ll,cell_area_um2,4947.43
+brubru_ll,cell_area_um2,4366.8
 brubru_ll,core_area_um2,31652.3
 brubru_ll,die_area_um2,32437.9
-brubru_ll,excepted_endpoints,492
+brubru_ll,excepted_endpoints,490
 brubru_ll,exceptions,18
-brubru_ll,hold_slack_ns,0.0128
+brubru_ll,hold_slack_ns,0.012466
 brubru_ll,max_delays_ns,10.941
 brubru_ll,period_ns,0.941
-brubru_ll,power_mw,38.4319
-brubru_ll,setup_slack_ns,0.026118
-brubru_ll,synth_cells,26316
-brubru_ll,timed_endpoints,24255
-brubru_ll,wire_length_um,190028
+brubru_ll,power_mw,33.9366
+brubru_ll,setup_slack_ns,0.096619
+brubru_ll,synth_cells,22825
+brubru_ll,timed_endpoints,24674
+brubru_ll,wire_length_um,176948
 brubru_ll_eco,bench_line_rate_pct,99.98
 brubru_ll_eco,bench_rx_latency_gen2_ns,27.289
 brubru_ll_eco,bench_rx_latency_ns,20.887
