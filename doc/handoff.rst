@@ -14,6 +14,63 @@ partition's first (``lane_signoff_fourth``) and the top's after it
 (``checks, c7984c3``). This release is built from 789d479, which has the same layout
 inputs.
 
+Release 2.0
+-----------
+
+Version 2.0 is a new implementation of both levels, built from the sources that hold the
+1.1 change, with the function, pins, outlines, supply grid, bumps and SRAMs of 1.2 and
+every target kept. It spends less power and area: synthesis turns the registers' enables
+into clock gates and uses the kit's weakest gates, the scan chains run through one clock
+gate's flops at a time, hold repair uses the kit's delay cells, and the SRAMs are clocked
+ahead of the registers that launch into them. Both levels carry spare cells for metal-only
+changes (see Spare cells).
+
+===================================  =====================================================
+Item                                 2.0 against 1.2
+===================================  =====================================================
+netlists of both levels              new: 14,044 placed cells in the partition
+                                     (1.2: 16,063) and 31,986 of the top's own
+                                     (1.2: 35,123)
+layout, GDS of both levels           new, on the outlines of 1.2
+SPEF, Liberty of both levels         new, timed on the new layouts
+SDC of both levels                   written again from the same constraints
+spare cells                          new at both levels (see Spare cells)
+partition LEF                        equal to 1.2's but for its first line
+top LEF                              signal pins, outline and blocked layers equal to
+                                     1.2's; every M9 strap of the 10.8 um grid is now a
+                                     supply pin shape, one pair more at the east edge
+                                     than 1.2 drew, since the power stage now draws the
+                                     grid
+pins, outlines, bumps, SRAMs         1.2's, unchanged
+supply grid                          1.2's M8 and M9 pitch, built by the power stage
+function                             1.1's, as in 1.2
+===================================  =====================================================
+
+The figures of 2.0 come from the record runs, both ended in SIGNOFF PASS: the partition's
+on 9d44d3a (``lane_record_2_0``) and the top's on 531a64d (``top_record_2_0``), with the
+same layout inputs. The own checks ran on the same build.
+
+===================================  ==================  ==================
+Figure                               2.0                 1.2
+===================================  ==================  ==================
+top power, sign-off's workload       33.94 mW            38.49 mW
+partition power, each copy           3.034 mW            3.686 mW
+top cell area, own cells             4,366.8 um2         4,947.4 um2
+partition cell area                  2,615.4 um2         2,939.0 um2
+top setup and hold slack             +96.6 ps, +12.5 ps  +25.6 ps, +12.4 ps
+flat setup and hold slack            +91.7 ps, +13.0 ps  +23.9 ps, +11.8 ps
+core_clk insertion and skew, flat    238.4 ps, 70.5 ps   237.0 ps, 39.3 ps
+top static drop                      0.94% VDD, 0.86%    0.96% VDD, 0.92%
+                                     VSS                 VSS
+===================================  ==================  ==================
+
+The clocks, modes and port budgets are 1.2's: time the new Liberty views against the same
+clocks and budgets.
+
+Version 2.0 is built from the commit that the README names, and ``make handoff`` gives its
+files. Its LEF, Liberty and SDC stand in ``views/brubru_lane/`` and ``views/brubru_ll/``,
+and name the layout inputs digest 82dce3deb6dd. Replace every file of both levels with these.
+
 Release 1.2
 -----------
 
@@ -112,11 +169,13 @@ File                           Contents
                                flop
 =============================  =========================================================
 
-Every text view begins with a line that names the script that wrote it and the commit of
-the routed layout. That commit is the last one that changed what the layout is built from
-(``rtl/``, ``macros/``, ``constraints/``, ``flow/``, ``tools/`` and the Makefile), so a
-later commit of documents leaves the views equal. The views of this release name 5a55a6e.
-Give ``make handoff HANDOFF_COMMIT=<commit>`` to name another commit.
+Every text view begins with a line that names the script that wrote it and the layout
+inputs digest of the routed layout: a hash of the contents of every file that the layout
+is built from (``rtl/``, ``macros/``, ``constraints/``, ``flow/``, ``tools/`` and the
+Makefile, documents left out). A commit of documents or of the views themselves leaves
+the digest, and so the views, as they were, and a clone or an exported tree gives the same
+digest. The views of releases 1.0 to 1.2 name instead the last commit that changed those
+files (5a55a6e, d3dc187 and b05c884).
 
 Each timing model is written in a session with only its own corner loaded, from the
 functional constraints without their driving cells, because a second corner's
@@ -396,7 +455,7 @@ Scan
 ----
 
 The block has full scan. Every functional flop is a scan flop, and only the reset
-synchronizer flops are not. There are 72 chains, each with its own ``scan_in`` and
+synchronizer flops and the spare flops are not. There are 72 chains, each with its own ``scan_in`` and
 ``scan_out`` bit on the south edge. Lane N's partition holds chains 14N to 14N+13, and the
 top's own logic holds chains 56 to 71.
 
@@ -404,7 +463,9 @@ Each chain stays in one clock domain, holds at most 400 flops, and never ends on
 synchronizer's first stage. Each domain gets as many chains as 400 flops a chain require,
 and the spare chains go to the domain whose chains are longest. The chains are stitched by
 placement after global placement, so the RTL ties ``scan_out`` low, and the order of each
-chain stands in ``<level>_scan_chains.rpt``. Each scan flop drives the next one from its
+chain stands in ``<level>_scan_chains.rpt``. From 2.0 on, a chain runs through its
+free-running flops first and then through the flops of one clock gate after another, so
+that few links join two gated branches of the clock tree. Each scan flop drives the next one from its
 inverted output, so a chain of odd length delivers its input inverted.
 
 ===========  ======  =============  ==================================================
@@ -422,6 +483,130 @@ high for the whole of scan shift and low in the functional mode. Only shift is
 constrained. In shift the scan clock drives every clock port at 100 MHz, and the tester
 has 4 ns outside the block on each input and output.
 
+Spare cells
+-----------
+
+Both levels carry clusters of spare cells, so that a functional change can be made in the
+metal and via masks alone. Every cluster holds the same twelve RVT cells, side by side in
+one row, placed and fixed at the start of the placement stage, after global placement
+(``flow/spares.tcl``).
+Every spare input, the flop's clock pin included, is tied to the cluster's own tie-low
+cell, and every spare output is left open.
+
+=======  ========================  =========  ==========  ==================================
+Kind     Cell                      Per        Area (um2)  Use
+                                   cluster
+=======  ========================  =========  ==========  ==================================
+inv      ``INVx1_ASAP7_75t_R``     2          0.044 each  inversion, or a pair as a buffer
+nand2    ``NAND2x1_ASAP7_75t_R``   2          0.087 each
+nor2     ``NOR2x1_ASAP7_75t_R``    2          0.087 each
+aoi22    ``AOI22x1_ASAP7_75t_R``   1          0.146       exclusive OR, 2:1 mux, AOI21
+oai22    ``OAI22x1_ASAP7_75t_R``   1          0.146       OAI21, OR-AND terms
+buf      ``BUFx2_ASAP7_75t_R``     1          0.073       a long net or a hold delay
+dff      ``DFFHQNx1_ASAP7_75t_R``  1          0.292       a new register
+tiehi    ``TIEHIx1_ASAP7_75t_R``   1          0.044       a constant one for the others
+tielo    ``TIELOx1_ASAP7_75t_R``   1          0.044       drives every spare input
+=======  ========================  =========  ==========  ==================================
+
+A cluster is 4.37 um wide and takes 1.18 um2.
+
+The mix is sized on the functional change of release 1.1. That change moved the reset of
+one register in each of three units (``u_descrambler``, ``u_rx_buffer`` and
+``u_tx_fifo``) from the lane reset to the core reset. Cut at its real cone, each unit
+needed the next state of one toggle with an enable and a synchronous reset, which the
+1.0 netlist built from an inverter and one AND-OR gate (the seven gates that the change
+removed), and a flop where a reset term needs a register of its own. In spare gates that
+is about four gates and a flop a unit: an inverter, an AOI22 as the exclusive OR, a NAND2
+or NOR2 with an inverter for the reset. A cluster holds nine gates and a flop, twice that,
+and every register has a cluster within 20 um, so a change of the size of 1.1's finds
+its cells at every unit.
+
+Placement
+~~~~~~~~~
+
+The clusters are spread over the registers, not over the core. The flow covers every
+register's position after global placement with diamonds of 16 um Manhattan radius,
+shifted to need the fewest, and puts a cluster in the middle of the registers of each
+diamond, on the nearest free row span clear of taps, blocks, blockages and fences. The
+4 um between the 16 um of the flow and the 20 um of the spares check allow for the
+registers that legalization and repair move later. At the flow's wire estimate of 0.17 fF
+per um, 20 um of net loads a spare like four ``NAND2x1`` inputs.
+
+===============  ========  ===============  ==========  ===========================  ===========
+Level            Clusters  Cells            Area        Share of the cell area       Farthest
+                                                                                     register
+===============  ========  ===============  ==========  ===========================  ===========
+``brubru_lane``  13        143 spares and   15.35 um2   0.59%, 0.58% of the goal     16.0 um
+                           13 tie cells
+``brubru_ll``    26        286 spares and   30.71 um2   0.70%, 0.69% of the goal     18.9 um
+                           26 tie cells
+===============  ========  ===============  ==========  ===========================  ===========
+
+The figures are those of ``make check-spares`` on the 2.0 build. The partition's clusters,
+with at most the three largest units near each (synchronizers and reset synchronizers left
+out):
+
+=========  ========  ========  ==============================================================
+Cluster    x (um)    y (um)    Registers nearest, by unit
+=========  ========  ========  ==============================================================
+spare_0    21.303    1.485     ``u_tx_fifo``, ``u_tx_gearbox``, ``u_scrambler``
+spare_1    39.501    3.645     ``u_tx_fifo``
+spare_2    66.609    5.265     ``u_tx_fifo``, ``u_fec_encoder``
+spare_3    9.963     6.075     ``u_tx_gearbox``, ``u_scrambler``
+spare_4    83.997    17.145    ``u_fec_encoder``, ``u_init_fsm``, ``u_tx_fifo``
+spare_5    3.375     17.415    ``u_tx_gearbox``, ``u_rx_aligner``
+spare_6    22.005    17.955    ``u_tx_fifo``, ``u_rx_buffer``, ``u_tx_gearbox``
+spare_7    54.027    17.955    ``u_tx_fifo``, ``u_rx_buffer``
+spare_8    69.147    33.075    ``u_rx_buffer``, ``u_init_fsm``, ``u_tx_fifo``
+spare_9    6.615     33.345    ``u_rx_aligner``
+spare_10   38.043    33.885    ``u_rx_buffer``, ``u_tx_fifo``, ``u_descrambler``
+spare_11   54.189    44.415    ``u_rx_buffer``
+spare_12   21.897    44.955    ``u_rx_aligner``, ``u_rx_buffer``, ``u_descrambler``
+=========  ========  ========  ==============================================================
+
+The top's 26 clusters lie in the logic column east of the SRAMs, each near the deskew,
+decoder, merge, striping or register-file registers of its lane's band.
+
+The flow writes each level's clusters, with their centres and the units whose registers
+lie nearest, to ``build/<level>/spares.rpt``. Read the places from that file of the build
+that you change.
+
+Names
+~~~~~
+
+A spare is named ``spare_<cluster>_<kind>_<n>``, the cluster's tie-low cell
+``spare_<cluster>_tielo`` and its net ``spare_<cluster>_low``. Clusters are numbered
+from south to north, and from west to east within a row. The gates and tie cells are
+``dont_touch``, so that no repair resizes, moves or buffers them. The flop is left free,
+because the clock tree builder stops on a ``dont_touch`` flop (ODB-0370). With its clock
+pin tied low it lies on no clock net, and no stage of the trial builds changed it. Spare
+flops are not scan flops and sit on no chain.
+
+Using the spares
+~~~~~~~~~~~~~~~~
+
+A metal-only change starts from the routed database of the level:
+
+#. Pick the cluster nearest the changed registers from ``spares.rpt``, and the cells
+   that the new logic needs from it and from its neighbours.
+#. Clear ``dont_touch`` on those cells and on the cluster's tie-low net, since the
+   database refuses to reconnect them otherwise (ODB-0370 and ODB-0372).
+#. Take each input that the logic uses off ``spare_<cluster>_low`` and connect it,
+   and the output, to the change's nets. Leave unused inputs on the tie-low net, or move
+   them to ``spare_<cluster>_tiehi_0`` where the function needs a one.
+#. For a spare flop, connect its clock pin to the leaf net of its clock nearest the
+   cluster, and check the flop's insertion delay and hold, since the tree was built
+   without it.
+#. Rename each cell that is used (``eco_<name>``), so that the spares check counts only
+   the free ones.
+#. Destroy the wires of every net whose pins changed, and route them again with
+   incremental global routing and detailed routing.
+
+No cell is added, moved or resized, so the base layers stay as they are. Run the spares
+check afterwards (``make check-spares``): it fails if a free spare is not fixed, has an
+input off a tie cell or a connected output, or if a register lies more than 20 um from
+every cluster.
+
 Power
 -----
 
@@ -429,7 +614,8 @@ The partition has M1 and M2 rails, M5 vertical straps 0.12 um wide and M6 horizo
 straps 0.288 um wide, both at a pitch of 4.32 um. Its M6 straps are its supply pins. The
 top adds the same M5 and M6 straps in its own rows, M7 vertical straps 0.544 um wide at
 10.8 um across the die, which join the partitions' M6 pins, and M8 horizontal and M9
-vertical straps 1.6 um wide at 21.6 um, 1.0 um apart. Each SRAM gets M5 stripes over its
+vertical straps 1.6 um wide, 1.0 um apart, at 21.6 um in 1.0 and 1.1 and at 10.8 um from
+1.2 on (in 2.0 from the top's own power stage). Each SRAM gets M5 stripes over its
 M4 supply pins.
 
 The static drop was judged with the supply fed at modelled bumps on M9. Each bump is a

@@ -5,6 +5,74 @@ Brubru-LL is the logical layer of a two-port USB4 Gen 2/Gen 3 host controller, b
 the ASAP7 kit as one hardened block with four lane partitions and four deskew SRAMs. The
 hand-off notes tell you how to integrate it.
 
+Version 2.0
+-----------
+
+Version 2.0 builds both levels anew for less power and area, and changes nothing that an
+integrator builds around: the pins, outlines, bumps, supply grid, SRAMs and function are
+those of 1.2. The 1.1 change now stands in the sources themselves, and the bench is the
+one that 1.1's change left.
+
+The breakdown of 1.2 (``runs/recovery_2_0.rst``) put most of the power into the clocks of
+free-running registers, most of the partition's hold buffers onto scan links between two
+clock gates' branches, and a tenth of the top's hold buffers onto the SRAM inputs. Version
+2.0 answers each: synthesis turns the registers' enables into clock gates, each scan chain
+runs through one clock gate's flops at a time, hold repair uses the kit's delay cells, and
+each SRAM's clock gate hangs higher on the tree, so that the SRAM is clocked ahead of the
+registers that launch into it. Synthesis also uses the kit's weakest gates, which the
+platform bars, and both levels carry clusters of spare cells for metal-only changes.
+
+Status
+~~~~~~
+
+Both levels' record runs ended in SIGNOFF PASS with every goal met: the partition's on
+9d44d3a (``lane_record_2_0``) and the top's on 531a64d (``top_record_2_0``), which holds
+the same layout inputs, and the own checks pass on that build. Release 2.0 is made on
+the commit that the README names, once its whole and release runs have passed on it.
+
+=================================  ==============  ===================  =======================
+Figure                             Goal or limit   Measured             Run
+=================================  ==============  ===================  =======================
+Partition power                    3.32 mW         3.034 mW             lane_record_2_0
+Partition cell area                2,645 um2       2,615.4 um2          lane_record_2_0
+Partition hold buffers             700             317                  lane_record_2_0
+Top power                          35.44 mW        33.94 mW             top_record_2_0
+Top cell area                      4,450 um2       4,366.8 um2          top_record_2_0
+Top static drop                    1.5%            0.94% (VDD)          top_record_2_0
+Top hold buffers                   (figure)        1,689                top_record_2_0
+Setup slack, partition, top        0 or more       +114.9, +96.6 ps     both record runs
+Hold slack, partition, top         0 or more       +9.6, +12.5 ps       both record runs
+Flat setup and hold                0 or more       +91.7, +13.0 ps      checks, 531a64d
+Spare cells, partition, top        (figure)        143, 286             checks, 531a64d
+Line rate, full duplex             99%             99.98%               top_record_2_0
+=================================  ==============  ===================  =======================
+
+What changed for an integrator
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============================  ================================================================
+Item                           2.0 against 1.2
+=============================  ================================================================
+netlists                       new at both levels, with clock gates from enables, the kit's
+                               weakest gates, delay cells for hold and spare cells
+layouts, GDS                   new at both levels, on 1.2's outlines
+SPEF, Liberty                  new, timed on the new layouts
+SDC                            written again from the same constraints
+spare cells                    new: clusters at both levels, listed in the hand-off notes
+partition LEF                  1.2's but for its first line
+top LEF                        1.2's signal pins and outline; every M9 strap of the grid is
+                               a supply pin shape, with one pair more at the east edge
+pins, outlines, bumps, SRAMs   unchanged
+supply grid                    1.2's pitch, drawn by the top's power stage
+function                       1.1's
+=============================  ================================================================
+
+Replace every file of both levels with those that ``make handoff`` writes into
+``build/handoff/``. The LEF, Liberty and SDC of 2.0 stand in ``views/brubru_lane/`` and
+``views/brubru_ll/``. Releases 1.0, 1.1 and 1.2 still build from their own commits
+(``make release-1.0``, ``release-1.1``, ``release-1.2``), each compared with its release
+build.
+
 Version 1.2
 -----------
 
