@@ -11,8 +11,9 @@ The figures below come from the closing runs on commit c7984c3, whose records st
 under ``runs/``. Both levels' whole sign-off runs ended in SIGNOFF PASS there, the
 partition's first (``lane_signoff_fourth``) and the top's after it
 (``top_signoff_closing``), and the project's own checks passed on the same layouts
-(``checks, c7984c3``). This release is built from 789d479, which has the same layout
-inputs.
+(``checks, c7984c3``). Release 1.0 is built from 789d479, which has the same layout
+inputs. The sections after the release notes describe the block as 1.0 measured it; the
+Release 2.0 section gives 2.0's figures where they differ.
 
 Release 2.0
 -----------
@@ -58,8 +59,8 @@ partition power, each copy           3.034 mW            3.686 mW
 top cell area, own cells             4,366.8 um2         4,947.4 um2
 partition cell area                  2,615.4 um2         2,939.0 um2
 top setup and hold slack             +96.6 ps, +12.5 ps  +25.6 ps, +12.4 ps
-flat setup and hold slack            +91.7 ps, +13.0 ps  +23.9 ps, +11.8 ps
-core_clk insertion and skew, flat    238.4 ps, 70.5 ps   237.0 ps, 39.3 ps
+flat setup and hold slack            +96.6 ps, +12.6 ps  +23.9 ps, +11.8 ps
+core_clk insertion and skew, flat    237.6 ps, 69.4 ps   237.0 ps, 39.3 ps
 top static drop                      0.94% VDD, 0.86%    0.96% VDD, 0.92%
                                      VSS                 VSS
 ===================================  ==================  ==================
@@ -67,7 +68,7 @@ top static drop                      0.94% VDD, 0.86%    0.96% VDD, 0.92%
 The clocks, modes and port budgets are 1.2's: time the new Liberty views against the same
 clocks and budgets.
 
-Version 2.0 is built from the commit that the README names, and ``make handoff`` gives its
+Version 2.0 is built from 42e0002, and ``make handoff`` gives its
 files. Its LEF, Liberty and SDC stand in ``views/brubru_lane/`` and ``views/brubru_ll/``,
 and name the layout inputs digest 82dce3deb6dd. Replace every file of both levels with these.
 
@@ -670,8 +671,16 @@ reset or a retrain          (``lane_events_receive_reset``,   is set with no eve
                                                               in 1.1, where all four pass.
 transmit underrun           tested with ``core_clk`` at       at the specified clocks no legal input
                             2.0 ns only                       starves a transmit FIFO
-top cell count              26,316 synthesized cells          the top's own logic exceeds its 18,000-cell
-                                                              estimate, within its 36,000-cell ceiling
+top cell count              26,316 synthesized cells in 1.0   the top's own logic exceeds its 18,000-cell
+                            to 1.2, 22,825 in 2.0             estimate, within its 36,000-cell ceiling
+overflow before a receive   ``lane_events_overflow_edge``     an overflow less than one core cycle before
+reset                       fails on 2.0, a listed miss       a receive reset is cleared before its
+                                                              toggle's change arrives
+compare points on random    30 of 13,960 in the partition,    sign-off's rtl check leaves these to 20,000
+cycles (2.0)                11 of 17,783 at the top           random cycles; the equiv check proves each
+                                                              layout against its own synthesis
+partition hold slack (2.0)  +9.6 ps at sign-off               below the 15 ps that the flow repairs to by
+                                                              its own timing; flat, +12.6 ps
 ==========================  ================================  =============================================
 
 The items that were open before the closing runs are closed:

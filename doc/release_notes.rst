@@ -28,7 +28,9 @@ Status
 Both levels' record runs ended in SIGNOFF PASS with every goal met: the partition's on
 9d44d3a (``lane_record_2_0``) and the top's on 531a64d (``top_record_2_0``), which holds
 the same layout inputs, and the own checks pass on that build. Release 2.0 is made on
-the commit that the README names, once its whole and release runs have passed on it.
+42e0002: there both levels' whole runs and, from a clean clone with an empty build
+folder, their release runs ended in SIGNOFF PASS with the locked limits compared, and
+the own checks passed on the clone's build.
 
 =================================  ==============  ===================  =======================
 Figure                             Goal or limit   Measured             Run
@@ -42,8 +44,8 @@ Top static drop                    1.5%            0.94% (VDD)          top_reco
 Top hold buffers                   (figure)        1,689                top_record_2_0
 Setup slack, partition, top        0 or more       +114.9, +96.6 ps     both record runs
 Hold slack, partition, top         0 or more       +9.6, +12.5 ps       both record runs
-Flat setup and hold                0 or more       +91.7, +13.0 ps      checks, 531a64d
-Spare cells, partition, top        (figure)        143, 286             checks, 531a64d
+Flat setup and hold                0 or more       +96.6, +12.6 ps      checks, 42e0002
+Spare cells, partition, top        (figure)        143, 286             checks, 42e0002
 Line rate, full duplex             99%             99.98%               top_record_2_0
 =================================  ==============  ===================  =======================
 

@@ -52,3 +52,7 @@ lane_record_2_0b,brubru_lane,sign-off (whole; --record; SIGNOFF PASS; CI's floor
 lane_record_2_0,brubru_lane,sign-off (whole; --record; SIGNOFF PASS),9d44d3a,14044,2615.4,0.66,114.9,,0.0,9.6,0,0,recovery_2_0.rst
 lane_whole_2_0a,brubru_lane,sign-off (whole; SIGNOFF PASS; read by the levels check of top_record_2_0),531a64d,14044,2615.4,0.66,114.9,,0.0,9.6,0,0,recovery_2_0.rst
 top_record_2_0,brubru_ll,sign-off (whole; --record; SIGNOFF PASS),531a64d,31986,4366.8,0.71,96.6,,0.0,12.5,0,0,recovery_2_0.rst
+lane_whole_2_0,brubru_lane,sign-off (whole; SIGNOFF PASS),42e0002,14044,2615.4,0.66,114.9,,0.0,9.6,0,0,recovery_2_0.rst
+top_whole_2_0,brubru_ll,sign-off (whole; SIGNOFF PASS),42e0002,31986,4366.8,0.71,96.6,,0.0,12.5,0,0,recovery_2_0.rst
+lane_release_2_0,brubru_lane,sign-off (whole; --release; SIGNOFF PASS),42e0002,14044,2615.4,0.66,114.9,,0.0,9.6,0,0,recovery_2_0.rst
+top_release_2_0,brubru_ll,sign-off (whole; --release; SIGNOFF PASS),42e0002,31986,4366.8,0.71,96.6,,0.0,12.5,0,0,recovery_2_0.rst
