@@ -1,6 +1,6 @@
 # Released versions, rebuilt from their own commits
 
-RELEASES        := 1.0 1.1 1.2
+RELEASES        := 1.0 1.1 1.2 2.0
 RELEASES_DIR    := $(BUILD)/releases
 RELEASE_THREADS ?= $(THREADS)
 RELEASE_PYTHON  ?= $(or $(PYTHON_EXE),python3)
@@ -9,26 +9,32 @@ RELEASE_PYTHON  ?= $(or $(PYTHON_EXE),python3)
 RELEASE_COMMIT_1.0 := 789d479
 RELEASE_COMMIT_1.1 := a1fdac5
 RELEASE_COMMIT_1.2 := f6b262a
+RELEASE_COMMIT_2.0 := 42e0002
 
 # The commits that each release's views name. The release commits' Makefiles find them with git log,
 # which an exported tree has no history for, so they are given on the command line.
 RELEASE_STAMPS_1.0 := HANDOFF_COMMIT=5a55a6e
 RELEASE_STAMPS_1.1 := $(RELEASE_STAMPS_1.0) ECO_COMMIT=d3dc187
 RELEASE_STAMPS_1.2 := $(RELEASE_STAMPS_1.1) GRID_COMMIT=b05c884
+# 2.0's views name a digest of their inputs' contents, which needs no history
+RELEASE_STAMPS_2.0 :=
 
 # Goals of the release's own make, in order
 RELEASE_GOALS_1.0 := flow handoff
 RELEASE_GOALS_1.1 := flow eco-handoff
 RELEASE_GOALS_1.2 := flow eco-handoff grid-handoff
+RELEASE_GOALS_2.0 := flow handoff
 
 # Files of each release build that its list holds, and its committed views beside the hand-off folders
 RELEASE_FILES_1.0 := brubru_lane/final.def brubru_ll/final.def handoff/brubru_lane/* handoff/brubru_ll/*
 RELEASE_FILES_1.1 := eco/brubru_lane/final.def eco/brubru_ll/final.def eco/handoff/brubru_lane/* eco/handoff/brubru_ll/*
 RELEASE_FILES_1.2 := grid/brubru_ll/final.def grid/handoff/brubru_ll/*
+RELEASE_FILES_2.0 := $(RELEASE_FILES_1.0)
 
 RELEASE_VIEWS_1.0 := views/brubru_lane=handoff/brubru_lane views/brubru_ll=handoff/brubru_ll
 RELEASE_VIEWS_1.1 := views/eco/brubru_lane=eco/handoff/brubru_lane views/eco/brubru_ll=eco/handoff/brubru_ll
 RELEASE_VIEWS_1.2 := views/grid/brubru_ll=grid/handoff/brubru_ll
+RELEASE_VIEWS_2.0 := $(RELEASE_VIEWS_1.0)
 
 # The release's make must see none of this checkout's command line or exports
 RELEASE_UNSET := MAKEFLAGS MFLAGS MAKELEVEL MAKEOVERRIDES GNUMAKEFLAGS PLATFORM_DIR THREADS PNR_LIBS DONT_USE \
