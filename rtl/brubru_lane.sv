@@ -252,6 +252,11 @@ module brubru_lane
     .partner_lane (partner_lane)
   );
 
+  // The status register holds the lane state of the cycle before
+  logic data_state_last;
+
+  assign data_state_last = core_sts_state == LANE_DATA;
+
   lane_rx_elastic_buffer #(.DEPTH(FIFO_DEPTH)) u_rx_buffer (
     .rx_clk              (rx_clk),
     .rx_rst_n            (rx_reset_n),
@@ -262,7 +267,9 @@ module brubru_lane
     .desc_marker         (desc_marker),
     .core_clk            (core_clk),
     .core_rst_n          (rx_read_reset_n),
+    .core_event_rst_n    (core_reset_n),
     .core_data_state     (data_state),
+    .core_data_state_last(data_state_last),
     .core_rx_ready       (core_rx_ready),
     .core_rx_data        (core_rx_data),
     .core_rx_tag         (core_rx_tag),

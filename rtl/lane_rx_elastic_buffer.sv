@@ -18,7 +18,9 @@ module lane_rx_elastic_buffer
   // Read side
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        core_event_rst_n,
   input  logic        core_data_state,
+  input  logic        core_data_state_last,
   input  logic        core_rx_ready,
   output logic [63:0] core_rx_data,
   output logic [1:0]  core_rx_tag,
@@ -224,13 +226,16 @@ module lane_rx_elastic_buffer
     overflow_core_last <= overflow_core;
   end
 
-  // Report overflows only in the data state. Leaving it clears the read pointer first,
-  // and the write side can see a false full buffer until its own clear.
+  // Report overflows in the data state and the cycle after it. Leaving the data state clears
+  // the read pointer first, and the write side can see a false full buffer until its own
+  // clear, but that change arrives here six core cycles later at the earliest. An overflow
+  // just ahead of a receive reset arrives as the synchronized reset ends the data state, so
+  // only the core reset clears the pulse.
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!core_event_rst_n) begin
       core_rx_overflow <= 1'b0;
     end else begin
-      core_rx_overflow <= core_data_state & (overflow_core != overflow_core_last);
+      core_rx_overflow <= (core_data_state | core_data_state_last) & (overflow_core != overflow_core_last);
     end
   end
 
