@@ -3,11 +3,15 @@
 SIGNOFF_JOBS  ?= 4
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-levels signoff-eco checks-eco signoff-grid checks-grid
+.PHONY: signoff signoff-flow signoff-levels signoff-2.0 signoff-eco checks-eco signoff-grid checks-grid
 
-# Rebuild both levels and their hand-off views, sign off the partition before the top that reads its
-# views, then run the own checks
-signoff:
+# Release 2.1: rebuild release 2.0 from its commit, make the metal change and the views of both levels,
+# sign off the partition before the top that reads its report, then run the own checks on the 2.1 build
+signoff: signoff-metal
+
+# A layout of this checkout's RTL built from scratch, which is no release: rebuild both levels and their
+# hand-off views, sign off the partition before the top, then run the own checks
+signoff-flow:
 	$(MAKE) --no-print-directory flow
 	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory -k signoff-levels checks
@@ -17,6 +21,12 @@ signoff-levels:
 	signoff run signoff/brubru_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	@echo "signoff: brubru_ll"
 	signoff run signoff/brubru_ll.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+# Release 2.0: rebuild it from its own commit, then sign it off and run the own checks with that commit's
+# configurations and scripts, in its exported tree
+signoff-2.0:
+	$(MAKE) --no-print-directory release-2.0
+	($(call release_make,2.0) -k signoff-levels checks SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)')
 
 # Releases 1.1 and 1.2: rebuild the release from its own commit, then sign it off and run the own checks
 # with that commit's configurations and scripts, in its exported tree. The locked limits are compared only
