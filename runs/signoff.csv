@@ -57,6 +57,35 @@ brubru_lane_eco,setup_slack_ns,0.041884
 brubru_lane_eco,synth_cells,12958
 brubru_lane_eco,timed_endpoints,18794
 brubru_lane_eco,wire_length_um,84846.3
+brubru_lane_metal,bench_line_rate_pct,99.98
+brubru_lane_metal,bench_rx_latency_gen2_ns,27.289
+brubru_lane_metal,bench_rx_latency_ns,20.887
+brubru_lane_metal,bench_rx_latency_retrain10_ns,20.841
+brubru_lane_metal,bench_rx_latency_retrain1_ns,20.643
+brubru_lane_metal,bench_rx_latency_retrain2_ns,20.57
+brubru_lane_metal,bench_rx_latency_retrain3_ns,20.766
+brubru_lane_metal,bench_rx_latency_retrain4_ns,20.564
+brubru_lane_metal,bench_rx_latency_retrain5_ns,20.244
+brubru_lane_metal,bench_rx_latency_retrain6_ns,20.834
+brubru_lane_metal,bench_rx_latency_retrain7_ns,20.805
+brubru_lane_metal,bench_rx_latency_retrain8_ns,20.73
+brubru_lane_metal,bench_rx_latency_retrain9_ns,20.402
+brubru_lane_metal,bench_rx_latency_spread_ns,0.842
+brubru_lane_metal,bench_tx_latency_gen2_ns,21.671
+brubru_lane_metal,bench_tx_latency_ns,19.952
+brubru_lane_metal,cell_area_um2,2615.4
+brubru_lane_metal,core_area_um2,3971.81
+brubru_lane_metal,die_area_um2,4265.28
+brubru_lane_metal,excepted_endpoints,644
+brubru_lane_metal,exceptions,18
+brubru_lane_metal,hold_slack_ns,0.009552
+brubru_lane_metal,max_delays_ns,3.241
+brubru_lane_metal,period_ns,0.941
+brubru_lane_metal,power_mw,3.03458
+brubru_lane_metal,setup_slack_ns,0.114419
+brubru_lane_metal,synth_cells,12563
+brubru_lane_metal,timed_endpoints,18955
+brubru_lane_metal,wire_length_um,91801.7
 brubru_ll,bench_line_rate_pct,99.98
 brubru_ll,bench_rx_latency_gen2_ns,27.289
 brubru_ll,bench_rx_latency_ns,20.887
