@@ -95,15 +95,76 @@ E4     The module benches tie the new toggle        low       The lane benches d
        reset to the lane reset, so they cannot                and the top-level bench checks every event   bench lane_resets run
        show the rule                                          bit across each reset
 E5     An event in the two or three lane cycles in  low       None: the specification says such an event   unit benches lane_events_reset_edge
-       which a lane reset begins may or may not               may or may not be reported. An overflow      (passes) and
-       be reported (overflow races its data-state             less than one core cycle before a receive    lane_events_overflow_edge, a listed
-       mask)                                                  reset begins is lost too, because the        miss
-                                                              synchronized receive reset clears the
-                                                              overflow pulse first; open
+       which a lane reset begins may or may not               may or may not be reported. An overflow      and lane_events_overflow_edge (fails
+       be reported (overflow races its data-state             less than one core cycle before a receive    on 2.0, passes on 2.1)
+       mask)                                                  reset begins was lost too, because the
+                                                              synchronized receive reset cleared the
+                                                              overflow pulse first. Fixed in 2.1, where
+                                                              only the core reset clears the pulse (E7
+                                                              to E13)
 E6     Each reset alone in mid-traffic, a retrain,  none      None: a lane reset or a retrain leaves the   bench lane_resets run (fails on
        and a read of ``ERROR_STATUS`` in the first            toggles as they are, and the core reset      1.0); the four lane_events unit
        cycle after each reset                                 clears toggle, pulse and register together   benches. An event in the first cycle
                                                                                                            after a lane reset is not reachable
                                                                                                            at the pins, since the lane
                                                                                                            retrains
+=====  ===========================================  ========  ===========================================  ===================================
+
+Overflow pulse in release 2.1
+-----------------------------
+
+Release 2.1 clears the elastic buffer's overflow pulse register with the core reset alone,
+and reports a change of the synchronized toggle in the data state and in the cycle after
+it, taken from the status register's copy of the state. The change was worked through
+case by case, from the specification and the RTL change: the resets, a retrain and both
+line rates, through the buffer's synchronizers, with the levels that end the data state
+and the toggle's synchronizer taken at their latest. Below, E is the core edge that ends
+the data state.
+
+=====  ===========================================  ========  ===========================================  ===================================
+Case   Failing case                                 Severity  Fix, or reason for none                      Covered by
+=====  ===========================================  ========  ===========================================  ===================================
+E7     A receive reset in mid-traffic with the      none      None: the toggle is kept, the write side     unit bench
+       buffer full after one or two overflows. The            discards until its reset, and the mask       lane_events_overflow_receive_reset
+       receive reset no longer clears the pulse,              closes one cycle after the data state. Each  (passes on 2.0 and 2.1); bench
+       so an overflow could be reported twice, or             overflow is reported once, no pulse follows  lane_resets run
+       a false one at the reset                               the reset, and traffic and a fresh overflow
+                                                              come back after retraining
+E8     A retrain (or a transmit reset, which takes  none      None: that change reaches the pulse          unit bench
+       the same path) clears the read pointer one             register at E+7 at the earliest, and the     lane_events_overflow_retrain, also
+       cycle after the data state ends. If the                mask closes after E+1. The bench holds the   with a full buffer at the retrain
+       write side's levels arrive later than the              three levels that end the data state two     (passes on 2.0 and 2.1, fails on a
+       pointer and its count is a buffer ahead of             lane cycles late and makes the false full    mask kept to E+8 or E+12); bench
+       zero, it sees a false full buffer and flips            buffer, whose change arrives at E+8 at Gen   retrain run
+       the toggle, which the longer mask could                3 and E+15 at Gen 2
+       report
+E9     A core reset at the same edge as a receive   none      None: the core reset alone clears the        unit bench
+       reset, with the toggle set and the buffer              pulse, the status and the copy of the        lane_events_overflow_core_reset
+       full, or with an overflow on its way. The              state, and the toggle's clear arrives while  (passes on 2.0 and 2.1); bench
+       toggle's clear could be reported, or the               they are held. An overflow on its way is     lane_resets run
+       pulse outlive the reset                                reported before the reset takes hold at the
+                                                              core side, or not at all
+E10    At Gen 2 a lane cycle is 3.4 core cycles,    none      None: an overflow that flips the toggle      unit benches
+       so an overflow one lane cycle before a                 before the receive reset is sampled reaches  lane_events_overflow_edge and
+       receive reset might reach the pulse                    the pulse register by E at either rate,      lane_events_overflow_edge_gen2 (both
+       register after the mask closes                         because the reset crosses its own            fail on 2.0); bench gen2 run
+                                                              synchronizer first
+E11    The core side's toggle synchronizer          none      None: the copy of the state keeps the mask   unit bench
+       resolves a cycle late for an overflow taken            open for exactly that cycle                  lane_events_overflow_edge_late_sync
+       at the same core edge as the receive reset,                                                         (fails on 2.0); bench lane_resets
+       so its change arrives at E+1                                                                        run
+E12    At a retrain, an overflow in the last core   low       None in 2.1, open. 2.1 narrows the window    unit bench
+       cycle of the data state, or at the write               by one core cycle. A mask kept to E+3 would  lane_events_overflow_retrain_edge:
+       side's two edges after it, reaches the                 cover it and still close four cycles before  every overflow more than a core
+       pulse register after the mask closes and is            the change in E8, but needs the data state   cycle before the end is reported,
+       lost. With the toggle synchronizer a cycle             two and three cycles late, which no 2.0      and 3 in the last cycle and 6 after
+       late, one in the cycle before is lost too              register holds. The specification now        it are lost (fails on 2.0, which
+                                                              states this window                           loses 3 of the 10 earlier ones);
+                                                                                                           bench retrain run
+E13    A read of ``ERROR_STATUS`` in the first      none      None: an overflow before a reset is          unit benches
+       cycle after a receive reset or a core reset            reported by E+1, long before a reset of at   lane_events_overflow_receive_reset
+       ends, now that the pulse outlives the start            least 16 lane cycles ends. The pulse is low  and lane_events_overflow_core_reset
+       of a receive reset                                     in the first cycle after each reset, and     check the pulse in that cycle; bench
+                                                              the core reset clears pulse and register     lane_resets run reads the register
+                                                              together                                     in it
 =====  ===========================================  ========  ===========================================  ===================================

@@ -468,7 +468,22 @@ for the whole reset, the core side's last value still equals the toggle and no e
 raised. If it stops in the two or three cycles in which the reset reaches its
 synchronizer and runs again after the reset ends, the late clear raises one false event.
 An event in the two or three lane cycles in which a lane reset begins may or may not be
-reported.
+reported. An event before them is always reported.
+
+The overflow pulse is masked by the data state, because leaving the data state clears the
+read pointer first, and the write side can see a false full buffer until its own clear.
+From version 2.1 the mask is the data state of the current cycle or the one before, and the
+pulse is cleared by the core reset alone. An overflow less than one core cycle before a
+receive reset begins reaches the core side as the synchronized receive reset ends the data
+state, at most one cycle late, so it is reported. A change caused by the false full buffer
+reaches the core side at least six core cycles after the data state ends (the read
+pointer's clear, two ``rx_clk`` stages, the toggle and two ``core_clk`` stages), so it is
+never reported. In version 2.0 the receive reset cleared the pulse, and such an overflow
+was lost.
+
+A retrain ends the data state in the core domain first, and the write side sees the end
+two or three ``rx_clk`` cycles later. An overflow in the last core cycle of the data state,
+or in those write-side cycles after it, may or may not be reported (review case E12).
 
 In version 1.0 each toggle was reset by its own lane-domain reset (the seed-mismatch toggle
 by the receive search reset, which a retrain also asserts). After an odd number of events, a

@@ -62,8 +62,15 @@ module brubru_lane_events_tb;
   logic lane_clock = 1'b0;
   bit   lane_clock_run = 1'b1;
 
+  // Gen 2 lane clocks run at half the rate
+  int lane_period_ps;
+
   initial forever #(CORE_PERIOD_PS / 2) core_clk = ~core_clk;
-  initial forever #(LANE_PERIOD_PS / 2) lane_clock = ~lane_clock;
+
+  initial begin
+    lane_period_ps = $test$plusargs("gen2") ? 2 * LANE_PERIOD_PS : LANE_PERIOD_PS;
+    forever #(lane_period_ps / 2) lane_clock = ~lane_clock;
+  end
 
   assign tx_clk = lane_clock & lane_clock_run;
   assign rx_clk = tx_clk;
@@ -566,9 +573,9 @@ module brubru_lane_events_tb;
     toggles_at_stop = toggles();
     $display("%s: core reset at core edge %0d, toggles %b, lane clock stopped at %0t ps",
              label, disturbance_edge, toggles_before, $time);
-    #(reset_cycles * LANE_PERIOD_PS);
+    #(reset_cycles * lane_period_ps);
     core_rst_n = 1'b1;
-    #(8 * LANE_PERIOD_PS);
+    #(8 * lane_period_ps);
     @(negedge lane_clock);
     lane_clock_run = 1'b1;
     $display("%s: reset ended, lane clock restarted at %0t ps", label, $time);
@@ -791,7 +798,7 @@ module brubru_lane_events_tb;
       offsets_reached[kind] = '0;
       correction = 0;
       for (int target = -3; target <= 2; target++) begin
-        aim_reset_edge(kind, target, latency, LANE_PERIOD_PS / 2, reset_cycles, correction,
+        aim_reset_edge(kind, target, latency, lane_period_ps / 2, reset_cycles, correction,
                        reached);
       end
       foreach (RESET_DELAYS_PS[index]) begin
@@ -808,6 +815,683 @@ module brubru_lane_events_tb;
         $display("FAIL: %s: the sweep missed an offset from -1 to 2", event_names[kind]);
         errors++;
       end
+    end
+  endtask
+
+  // Log the core edge of every overflow pulse, in a reset or not
+  longint overflow_pulse_edges[$];
+
+  always @(posedge core_clk) begin
+    if (core_sts_rx_overflow === 1'b1) overflow_pulse_edges.push_back(core_edge());
+  end
+
+  function automatic int pulses_after(longint edge_number);
+    int count;
+    count = 0;
+    foreach (overflow_pulse_edges[index]) begin
+      if (overflow_pulse_edges[index] > edge_number) count++;
+    end
+    return count;
+  endfunction
+
+  // Log each overflow by lane edge and time, for placing it against the end of the data state
+  typedef struct {
+    longint at_edge;
+    longint at_ps;
+  } overflow_t;
+
+  overflow_t overflow_log[$];
+
+  always @(negedge tx_clk) begin
+    if (dut.u_rx_buffer.overflow && dut.rx_core_reset_n) begin
+      overflow_log.push_back('{lane_edge + 1, longint'($time) + lane_period_ps / 2});
+    end
+  end
+
+  // Log the core edges at which the pulse register samples a change of the synchronized toggle
+  longint overflow_change_edges[$];
+
+  always @(negedge core_clk) begin
+    if (dut.u_rx_buffer.overflow_core !== dut.u_rx_buffer.overflow_core_last) begin
+      overflow_change_edges.push_back(core_edge() + 1);
+    end
+  end
+
+  // Mark the end of each data state: the core edge that ends it, and the lane edge at which
+  // the write side's synchronizer first samples it low
+  longint data_state_end_edge;
+  longint data_state_end_ps;
+  longint data_state_lane_edge;
+  bit     data_state_was;
+  bit     data_state_meta_was;
+
+  always @(negedge core_clk) begin
+    if (data_state_was && !dut.data_state) begin
+      data_state_end_edge = core_edge();
+      data_state_end_ps = longint'($time) - CORE_PERIOD_PS / 2;
+    end
+    data_state_was = dut.data_state;
+  end
+
+  always @(negedge tx_clk) begin
+    if (data_state_meta_was && !dut.u_rx_buffer.u_data_state_sync.meta) begin
+      data_state_lane_edge = lane_edge;
+    end
+    data_state_meta_was = dut.u_rx_buffer.u_data_state_sync.meta;
+  end
+
+  // Follow the read count of the data state, which the read side clears when it leaves, so
+  // that a full buffer seen against the cleared pointer can be told from a real one
+  int shadow_read_count;
+  bit read_side_running;
+
+  always @(negedge core_clk) begin
+    if (read_side_running) shadow_read_count = int'(dut.u_rx_buffer.read_count);
+    read_side_running = dut.u_rx_buffer.core_rst_n && dut.data_state;
+  end
+
+  int false_overflows;
+
+  always @(negedge tx_clk) begin
+    int stored;
+    stored = int'(fifo_pointer_pkg::occupancy(
+        fifo_pointer_pkg::pointer_t'(dut.u_rx_buffer.write_count),
+        fifo_pointer_pkg::pointer_t'(shadow_read_count), FIFO_DEPTH));
+    if (dut.u_rx_buffer.overflow && dut.rx_core_reset_n && !dut.data_state && stored != FIFO_DEPTH) begin
+      false_overflows++;
+      $display("False full buffer at lane edge %0d: write count %0d, read count %0d before the clear",
+               lane_edge + 1, dut.u_rx_buffer.write_count, shadow_read_count);
+    end
+  end
+
+  // The core side takes no entry outside the data state
+  bit valid_watch;
+
+  always @(posedge core_clk) begin
+    if (valid_watch && core_rx_valid === 1'b1 && core_sts_state != LANE_DATA) begin
+      $display("FAIL: core_rx_valid high at core edge %0d in state %b", core_edge(), core_sts_state);
+      errors++;
+    end
+  end
+
+  // Hold the levels that end the data state on the lane side (the data state, receive enable
+  // and framing enable) for extra lane cycles after their synchronizers drop them. A level path
+  // of one lane period and a synchronizer that resolves a cycle late let the cleared read
+  // pointer arrive first by that much, with entries still coming in. Each force changes just
+  // after a rising edge, so that the monitors at the falling edge see what the next rising
+  // edge takes.
+  task automatic delay_data_state_fall(int cycles);
+    @(negedge dut.u_rx_buffer.data_state_rx);
+    #1;
+    force dut.u_rx_buffer.data_state_rx = 1'b1;
+    force dut.receive_enable_rx = 1'b1;
+    force dut.framing_enable_rx = 1'b1;
+    repeat (cycles) @(posedge tx_clk);
+    #1;
+    force dut.u_rx_buffer.data_state_rx = 1'b0;
+    force dut.receive_enable_rx = 1'b0;
+    force dut.framing_enable_rx = 1'b0;
+    @(negedge tx_clk);
+    release dut.u_rx_buffer.data_state_rx;
+    release dut.receive_enable_rx;
+    release dut.framing_enable_rx;
+  endtask
+
+  // Hold back every change of the core side's overflow synchronizer by one core cycle, as a
+  // first stage that resolves to the old value would. It is forced to the old value for one
+  // cycle and to the new one for the next, so that the release finds the flop in step. The
+  // forces change just after a rising edge, away from the monitors at the falling edge.
+  bit   overflow_sync_late;
+  logic overflow_sync_value;
+
+  initial begin
+    overflow_sync_late = $test$plusargs("overflow_sync_late");
+    if (overflow_sync_late) begin
+      @(posedge core_clk);
+      #1;
+      overflow_sync_value = dut.u_rx_buffer.overflow_core;
+      forever begin
+        @(posedge core_clk);
+        #1;
+        if (dut.u_rx_buffer.overflow_core !== overflow_sync_value) begin
+          if (overflow_sync_value) force dut.u_rx_buffer.overflow_core = 1'b1;
+          else force dut.u_rx_buffer.overflow_core = 1'b0;
+          @(posedge core_clk);
+          #1;
+          overflow_sync_value = ~overflow_sync_value;
+          if (overflow_sync_value) force dut.u_rx_buffer.overflow_core = 1'b1;
+          else force dut.u_rx_buffer.overflow_core = 1'b0;
+          @(posedge core_clk);
+          #1;
+          release dut.u_rx_buffer.overflow_core;
+        end
+      end
+    end
+  end
+
+  // Stall the top until the elastic buffer overflows, and leave it stalled
+  task automatic fill_to_overflow(string label);
+    int events_at_start;
+    int waited;
+    events_at_start = lane_events[OVERFLOW];
+    checking = 1'b0;
+    core_rx_ready <= 1'b0;
+    waited = 0;
+    while (lane_events[OVERFLOW] == events_at_start && waited < 5000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (lane_events[OVERFLOW] == events_at_start) begin
+      $display("FAIL: %s: no overflow in %0d cycles of stall", label, waited);
+      errors++;
+    end
+  endtask
+
+  // Leave the stall and let the lane leave DATA
+  task automatic wait_left_data();
+    while (core_sts_state == LANE_DATA) @(posedge core_clk);
+    sending = 1'b0;
+    checking = 1'b0;
+  endtask
+
+  // After retraining, entries must arrive again, each in order
+  task automatic check_traffic(string label);
+    int waited;
+    int errors_before;
+    errors_before = errors;
+    waited = 0;
+    while (received < 4 * BLOCK_ENTRIES && waited < 6000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (received < 4 * BLOCK_ENTRIES) begin
+      $display("FAIL: %s: %0d entries received after retraining", label, received);
+      errors++;
+    end else begin
+      $display("%s: %0d entries received after retraining, %0d of them wrong", label, received,
+               errors - errors_before);
+    end
+  endtask
+
+  // Compare the overflows made and reported since the snapshot. False ones must not be
+  // reported, and every other one must be reported once.
+  task automatic check_overflows(string label, int false_before, int expected_made);
+    int made;
+    int false_made;
+    int reported;
+    made = lane_events[OVERFLOW] - events_before[OVERFLOW];
+    false_made = false_overflows - false_before;
+    reported = pulses[OVERFLOW] - pulses_before[OVERFLOW];
+    $display("%s: %0d overflows made, %0d of them false, %0d reported", label, made, false_made,
+             reported);
+    if (expected_made >= 0 && made - false_made != expected_made) begin
+      $display("FAIL: %s: %0d real overflows made, %0d expected", label, made - false_made,
+               expected_made);
+      errors++;
+    end
+    if (reported != made - false_made) begin
+      $display("FAIL: %s: %0d overflows reported for %0d real ones", label, reported,
+               made - false_made);
+      errors++;
+    end
+  endtask
+
+  // Check the overflow pulse in the first cycle after a reset ends at the core side
+  task automatic check_first_cycle(string label, string reset_name);
+    @(posedge core_clk);
+    $display("%s: first cycle after %s: core_sts_rx_overflow %b", label, reset_name,
+             core_sts_rx_overflow);
+    if (core_sts_rx_overflow !== 1'b0) begin
+      $display("FAIL: %s: overflow pulse in the first cycle after %s", label, reset_name);
+      errors++;
+    end
+  endtask
+
+  // Receive reset in mid-traffic, with the elastic buffer full after its overflows. Nothing
+  // is reported after the reset begins, and traffic and events come back after retraining.
+  task automatic overflow_receive_reset_round(int overflows, int delay_ps, int reset_cycles);
+    string  label;
+    int     false_before;
+    longint reset_core_edge;
+    longint latency;
+    label = $sformatf("receive reset %s, full buffer after %0d overflows", reset_point(delay_ps),
+                      overflows);
+    take_snapshot();
+    false_before = false_overflows;
+
+    // Overflow, then keep the buffer full
+    for (int index = 1; index <= overflows; index++) begin
+      fill_to_overflow(label);
+      if (index < overflows) begin
+        core_rx_ready <= 1'b1;
+        wait_cycles(300);
+      end
+    end
+    wait_cycles(300);
+    $display("%s: toggle %b, %0d reported before the reset", label,
+             dut.u_rx_buffer.overflow_toggle, pulses[OVERFLOW] - pulses_before[OVERFLOW]);
+
+    // Reset the receive side while the buffer is full and the stream runs
+    disturbance = "receive reset";
+    disturbance_edge = core_edge();
+    disturbed = 1'b1;
+    begin_lane_reset(OVERFLOW, lane_edge + 3, delay_ps);
+    reset_core_edge = core_edge();
+    fork
+      begin
+        repeat (reset_cycles) @(negedge tx_clk);
+        rx_rst_n = 1'b1;
+        wait (dut.rx_reset_core_n === 1'b1);
+        check_first_cycle(label, "the receive reset");
+      end
+      wait_left_data();
+    join
+    if (pulses_after(reset_core_edge) != 0) begin
+      $display("FAIL: %s: %0d overflow pulses after the reset began", label,
+               pulses_after(reset_core_edge));
+      errors++;
+    end
+    core_rx_ready <= 1'b1;
+
+    // Traffic comes back, and a fresh overflow is reported once
+    train("retraining");
+    if (pulses_after(reset_core_edge) != 0) begin
+      $display("FAIL: %s: overflow pulse between the reset and the data state", label);
+      errors++;
+    end
+    check_traffic(label);
+    make_event(OVERFLOW, label, latency);
+    wait_cycles(300);
+    disturbed = 1'b0;
+    check_overflows(label, false_before, overflows + 1);
+  endtask
+
+  task automatic overflow_receive_reset_test(int reset_cycles);
+    valid_watch = 1'b1;
+    overflow_receive_reset_round(1, lane_period_ps / 2, reset_cycles);
+    overflow_receive_reset_round(2, 0, reset_cycles);
+  endtask
+
+  // Core reset and receive reset in one step, with the toggle set and the buffer full. The
+  // clear of the toggle must not be reported, and the pulse and status stay low throughout.
+  task automatic overflow_core_reset_round(int delay_ps, int reset_cycles);
+    string  label;
+    int     false_before;
+    longint reset_core_edge;
+    longint latency;
+    label = $sformatf("core and receive reset %s, full buffer, toggle set", reset_point(delay_ps));
+    take_snapshot();
+    false_before = false_overflows;
+
+    // Overflow until the toggle is set, then keep the buffer full
+    for (int attempt = 0; attempt < 2; attempt++) begin
+      fill_to_overflow(label);
+      wait_cycles(10);
+      if (dut.u_rx_buffer.overflow_toggle === 1'b1) break;
+      core_rx_ready <= 1'b1;
+      wait_cycles(300);
+    end
+    wait_cycles(300);
+    if (dut.u_rx_buffer.overflow_toggle !== 1'b1) begin
+      $display("FAIL: %s: toggle not set", label);
+      errors++;
+    end
+    check_overflows({label, ", before the reset"}, false_before, -1);
+    take_snapshot();
+
+    // Both resets in the same time step, held with the lane clock running
+    disturbance = "core and receive reset";
+    disturbance_edge = core_edge();
+    disturbed = 1'b1;
+    begin_lane_reset(OVERFLOW, lane_edge + 3, delay_ps);
+    core_rst_n = 1'b0;
+    reset_core_edge = core_edge();
+    sending = 1'b0;
+    checking = 1'b0;
+    repeat (reset_cycles) @(negedge tx_clk);
+    $display("%s: at the release: toggle %b, pulse %b, core_sts_rx_overflow %b, state %b", label,
+             dut.u_rx_buffer.overflow_toggle, dut.rx_overflow, core_sts_rx_overflow,
+             core_sts_state);
+    if (dut.u_rx_buffer.overflow_toggle !== 1'b0 || dut.rx_overflow !== 1'b0 ||
+        core_sts_rx_overflow !== 1'b0 || core_sts_state !== LANE_IDLE) begin
+      $display("FAIL: %s: toggle, pulse, status or state not cleared by the reset", label);
+      errors++;
+    end
+    core_rst_n = 1'b1;
+    rx_rst_n = 1'b1;
+    check_first_cycle(label, "the core reset pin");
+    wait (dut.core_reset_n === 1'b1);
+    check_first_cycle(label, "the synchronized core reset");
+    core_rx_ready <= 1'b1;
+
+    // Nothing is reported for the clear, and traffic and events come back
+    train("training after the core reset");
+    if (pulses_after(reset_core_edge) != 0) begin
+      $display("FAIL: %s: %0d overflow pulses between the reset and the data state", label,
+               pulses_after(reset_core_edge));
+      errors++;
+    end
+    check_traffic(label);
+    make_event(OVERFLOW, label, latency);
+    wait_cycles(300);
+    disturbed = 1'b0;
+    check_overflows(label, false_before, 1);
+  endtask
+
+  // Core and receive reset in one step, aimed at an overflow whose pulse is on its way. It
+  // may be reported before the core reset takes hold at the core side, and never after.
+  task automatic overflow_core_reset_edge(int aim, longint latency, int delay_ps, int reset_cycles);
+    string  label;
+    longint trigger;
+    longint reset_edge;
+    longint hold_edge;
+    longint fresh_latency;
+    int     first;
+    int     made;
+    int     reported;
+    string  offsets;
+    label = $sformatf("core and receive reset %s, aimed at offset %0d", reset_point(delay_ps), aim);
+    take_snapshot();
+    first = overflow_log.size();
+    @(posedge core_clk);
+    checking = 1'b0;
+    core_rx_ready <= 1'b0;
+    wait_nearly_full(label, trigger);
+    reset_edge = trigger + latency - aim;
+    disturbance = "core and receive reset";
+    disturbance_edge = core_edge();
+    disturbed = 1'b1;
+    begin_lane_reset(OVERFLOW, reset_edge, delay_ps);
+    core_rst_n = 1'b0;
+    sending = 1'b0;
+    while (dut.core_reset_n !== 1'b0) @(negedge core_clk);
+    hold_edge = core_edge() + 1;
+    repeat (reset_cycles) @(negedge tx_clk);
+    core_rst_n = 1'b1;
+    rx_rst_n = 1'b1;
+    core_rx_ready <= 1'b1;
+    wait (dut.core_reset_n === 1'b1);
+    check_first_cycle(label, "the synchronized core reset");
+
+    offsets = "";
+    for (int index = first; index < overflow_log.size(); index++) begin
+      offsets = {offsets, $sformatf(" %0d", overflow_log[index].at_edge - reset_edge)};
+    end
+    if (offsets == "") offsets = " none";
+    made = lane_events[OVERFLOW] - events_before[OVERFLOW];
+    reported = pulses_after(disturbance_edge);
+    $display("%s: reset sampled at lane edge %0d, overflows at offsets%s, %0d reported", label,
+             reset_edge, offsets, reported);
+    if (pulses_after(hold_edge) != 0) begin
+      $display("FAIL: %s: overflow pulse after the core reset took hold at core edge %0d", label,
+               hold_edge);
+      errors++;
+    end
+    if (reported > made) begin
+      $display("FAIL: %s: %0d pulses for %0d overflows", label, reported, made);
+      errors++;
+    end
+
+    // A fresh overflow after training is reported once
+    train("training after the core reset");
+    take_snapshot();
+    make_event(OVERFLOW, label, fresh_latency);
+    wait_cycles(300);
+    disturbed = 1'b0;
+    check_overflows({label, ", after training"}, false_overflows, 1);
+  endtask
+
+  task automatic overflow_core_reset_test(int reset_cycles);
+    longint latency;
+    valid_watch = 1'b1;
+    overflow_core_reset_round(lane_period_ps / 2, reset_cycles);
+    overflow_core_reset_round(0, reset_cycles);
+    make_event(OVERFLOW, "latency", latency);
+    wait_cycles(300);
+    $display("overflow: aimed %0d lane edges after the bench's trigger", latency);
+    for (int aim = -1; aim <= 0; aim++) begin
+      overflow_core_reset_edge(aim, latency, 0, reset_cycles);
+      overflow_core_reset_edge(aim, latency, lane_period_ps / 2, reset_cycles);
+    end
+  endtask
+
+  // Retrain with the elastic buffer full after an overflow: one pulse, no false one
+  task automatic overflow_retrain_full(string label);
+    int     false_before;
+    longint request_edge;
+    longint latency;
+    take_snapshot();
+    false_before = false_overflows;
+    fill_to_overflow(label);
+    wait_cycles(300);
+    request_edge = core_edge();
+    core_ctl_retrain <= 1'b1;
+    @(posedge core_clk);
+    core_ctl_retrain <= 1'b0;
+    wait_left_data();
+    wait_cycles(100);
+    core_rx_ready <= 1'b1;
+    train("retraining");
+    if (pulses_after(request_edge) != 0) begin
+      $display("FAIL: %s: %0d overflow pulses after the retrain request", label,
+               pulses_after(request_edge));
+      errors++;
+    end
+    check_traffic(label);
+    make_event(OVERFLOW, label, latency);
+    wait_cycles(300);
+    check_overflows(label, false_before, 2);
+  endtask
+
+  // Leave the data state with the write count a whole buffer ahead of zero, and the data
+  // state held at the write side after the cleared read pointer arrives there. The write
+  // side then sees a full buffer that is not, and flips the toggle.
+  task automatic false_full_step(int target, int lag, output int write_seen, output bit made);
+    string  label;
+    int     false_before;
+    int     changes_before;
+    int     waited;
+    longint clear_edge;
+    longint latency;
+    label = $sformatf("retrain at write count %0d, data state held %0d lane cycles at the write side",
+                      target, lag);
+    take_snapshot();
+    false_before = false_overflows;
+    changes_before = overflow_change_edges.size();
+    wait_cycles(200);
+
+    // Request the retrain when the write count reaches the target
+    waited = 0;
+    while (int'(dut.u_rx_buffer.write_count) != target && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    fork
+      delay_data_state_fall(lag);
+    join_none
+    core_ctl_retrain <= 1'b1;
+    @(posedge core_clk);
+    core_ctl_retrain <= 1'b0;
+
+    // Find the write count when the cleared read pointer reaches the write side
+    waited = 0;
+    do begin
+      @(negedge tx_clk);
+      waited++;
+    end while (!(!dut.data_state && dut.u_rx_buffer.read_count_rx == '0 && shadow_read_count != 0) &&
+               waited < 100);
+    write_seen = int'(dut.u_rx_buffer.write_count);
+    clear_edge = lane_edge;
+    wait_left_data();
+    wait_cycles(100);
+    made = false_overflows > false_before;
+    $display("%s: data state ended at core edge %0d, cleared read pointer at the write side at lane edge %0d with write count %0d, %0d false overflows",
+             label, data_state_end_edge, clear_edge, write_seen, false_overflows - false_before);
+    for (int index = changes_before; index < overflow_change_edges.size(); index++) begin
+      $display("%s: toggle change at the pulse register at core edge E+%0d, E ending the data state",
+               label, overflow_change_edges[index] - data_state_end_edge);
+    end
+
+    // No pulse for it, then traffic comes back
+    train("retraining");
+    check_traffic(label);
+    check_overflows(label, false_before, 0);
+  endtask
+
+  // Entries arrive in pairs, so when a full count meets a gap in the window, aim one lower
+  // so that the first entry of a pair fills the buffer and the second finds it full
+  task automatic overflow_retrain_test(int lag);
+    int write_seen;
+    bit made;
+    int target;
+    int wanted;
+    valid_watch = 1'b1;
+    overflow_retrain_full("retrain with a full buffer after an overflow");
+    core_rx_ready <= 1'b1;
+    target = FIFO_DEPTH - 2;
+    wanted = FIFO_DEPTH;
+    made = 1'b0;
+    for (int attempt = 0; attempt < 8 && !made; attempt++) begin
+      false_full_step(target, lag, write_seen, made);
+      if (!made) begin
+        if (write_seen == wanted) wanted = wanted == FIFO_DEPTH ? FIFO_DEPTH - 1 : FIFO_DEPTH;
+        target = (target + wanted - write_seen + 2 * FIFO_DEPTH) % (2 * FIFO_DEPTH);
+      end
+    end
+    if (!made) begin
+      $display("FAIL: no false full buffer made in eight retrains");
+      errors++;
+    end
+  endtask
+
+  // Retrain aimed so that an overflow falls a number of lane edges from the lane edge at
+  // which the write side first samples the end of the data state. An overflow whose toggle
+  // flips more than a core cycle before the data state ends is reported once. One in the
+  // last core cycle, or at the write side's last two edges after it, may be lost.
+  localparam int BEFORE_LAST_CYCLE = 0;
+  localparam int IN_LAST_CYCLE     = 1;
+  localparam int AFTER_END         = 2;
+
+  string    timing_names[3] = '{"more than a core cycle before the end", "in the last core cycle",
+                                "after the end"};
+  bit [4:0] retrain_offsets_reached;
+  int       timing_made[3];
+  int       timing_reported[3];
+
+  task automatic retrain_edge_step(int aim, int target, longint latency, int lead, int delay_cycles,
+                                   output int nearest);
+    string  label;
+    longint trigger;
+    longint overflow_edge;
+    longint request_edge;
+    longint fresh_latency;
+    int     first;
+    int     reported;
+    int     false_before;
+    label = $sformatf("overflow, retrain aimed at offset %0d, %0d cycles late", aim, delay_cycles);
+    take_snapshot();
+    false_before = false_overflows;
+    first = overflow_log.size();
+    @(posedge core_clk);
+    checking = 1'b0;
+    core_rx_ready <= 1'b0;
+    wait_nearly_full(label, trigger);
+    overflow_edge = trigger + latency;
+    request_edge = overflow_edge - aim - lead;
+    while (lane_edge < request_edge) @(posedge core_clk);
+    wait_cycles(delay_cycles);
+    disturbance = "retrain request";
+    disturbance_edge = core_edge();
+    disturbed = 1'b1;
+    core_ctl_retrain <= 1'b1;
+    @(posedge core_clk);
+    core_ctl_retrain <= 1'b0;
+    wait_left_data();
+    wait_cycles(100);
+    core_rx_ready <= 1'b1;
+    reported = pulses[OVERFLOW] - pulses_before[OVERFLOW];
+
+    // Place each overflow against the end of the data state
+    nearest = NO_EVENT;
+    for (int index = first; index < overflow_log.size(); index++) begin
+      int     position;
+      longint before_end;
+      int     timing;
+      string  verdict;
+      position = int'(overflow_log[index].at_edge - data_state_lane_edge);
+      before_end = data_state_end_ps - overflow_log[index].at_ps;
+      timing = before_end > CORE_PERIOD_PS ? BEFORE_LAST_CYCLE : (before_end > 0 ? IN_LAST_CYCLE : AFTER_END);
+      timing_made[timing]++;
+      if (reported > 0) timing_reported[timing]++;
+      if (position >= -3 && position <= 1) retrain_offsets_reached[position + 3] = 1'b1;
+      if (nearest == NO_EVENT || distance(position, target) < distance(nearest, target)) begin
+        nearest = position;
+      end
+      verdict = "lost";
+      if (reported > 0) verdict = "reported";
+      $display("%s: overflow at offset %0d, %0d ps before the data state ended at core edge %0d, %s: %s",
+               label, position, before_end, data_state_end_edge, timing_names[timing], verdict);
+      if (timing == BEFORE_LAST_CYCLE && reported == 0) begin
+        $display("FAIL: %s: overflow more than a core cycle before the end of the data state not reported",
+                 label);
+        errors++;
+      end
+    end
+    if (reported > overflow_log.size() - first) begin
+      $display("FAIL: %s: %0d pulses for %0d overflows", label, reported, overflow_log.size() - first);
+      errors++;
+    end
+
+    // A fresh overflow after retraining is reported once
+    train("retraining");
+    take_snapshot();
+    make_event(OVERFLOW, label, fresh_latency);
+    wait_cycles(300);
+    disturbed = 1'b0;
+    check_overflows({label, ", after retraining"}, false_before, 1);
+  endtask
+
+  // Sweep each offset with the request on every core edge of the lane cycle, so that the
+  // overflow also falls in the last core cycle of the data state
+  task automatic overflow_retrain_edge_test();
+    longint latency;
+    int     correction;
+    int     nearest;
+    bit     reached;
+    make_event(OVERFLOW, "latency", latency);
+    wait_cycles(300);
+    $display("overflow: aimed %0d lane edges after the bench's trigger", latency);
+    retrain_offsets_reached = '0;
+    timing_made = '{0, 0, 0};
+    timing_reported = '{0, 0, 0};
+    correction = 0;
+    for (int target = -3; target <= 1; target++) begin
+      for (int delay_cycles = 0; delay_cycles <= (lane_period_ps - 1) / CORE_PERIOD_PS; delay_cycles++) begin
+        reached = 1'b0;
+        for (int attempt = 0; attempt < 4 && !reached; attempt++) begin
+          retrain_edge_step(target + correction, target, latency, 2, delay_cycles, nearest);
+          if (nearest == target) begin
+            reached = 1'b1;
+          end else if (nearest == NO_EVENT) begin
+            correction--;
+          end else begin
+            correction += target - nearest;
+          end
+        end
+      end
+    end
+    $display("overflow at a retrain: offsets 1 to -3 reached: %b", retrain_offsets_reached);
+    for (int timing = 0; timing < 3; timing++) begin
+      $display("overflow at a retrain, %s: %0d made, %0d reported", timing_names[timing],
+               timing_made[timing], timing_reported[timing]);
+      if (timing_made[timing] == 0) begin
+        $display("FAIL: the retrain sweep made no overflow %s", timing_names[timing]);
+        errors++;
+      end
+    end
+    if (retrain_offsets_reached[3:0] != 4'b1111) begin
+      $display("FAIL: the retrain sweep missed an offset from -3 to 0");
+      errors++;
     end
   endtask
 
@@ -845,6 +1529,8 @@ module brubru_lane_events_tb;
     string test;
     string title;
     int    reset_cycles;
+    int    data_state_lag;
+    bit    gen2;
     errors = 0;
     skip_ends_seen = 0;
     skip_end_to_corrupt = 2;
@@ -863,6 +1549,8 @@ module brubru_lane_events_tb;
     if (!$value$plusargs("test=%s", test)) test = "receive";
     // Hold a reset for 20 tx_clk cycles, above the 16-cycle minimum of the slowest clock
     if (!$value$plusargs("reset_cycles=%d", reset_cycles)) reset_cycles = 20;
+    if (!$value$plusargs("data_state_lag=%d", data_state_lag)) data_state_lag = 2;
+    gen2 = $test$plusargs("gen2");
     case (test)
       "core":          title = "core reset";
       "receive":       title = "receive reset";
@@ -871,6 +1559,10 @@ module brubru_lane_events_tb;
       "clock_stop":    title = "lane clock stop in a core reset";
       "reset_edge":    title = "lane reset at a seed mismatch or an underrun";
       "overflow_edge": title = "receive reset at an overflow";
+      "overflow_receive_reset": title = "receive reset with a full elastic buffer";
+      "overflow_retrain":       title = "retrain with a full or a falsely full elastic buffer";
+      "overflow_core_reset":    title = "core and receive reset together at a full elastic buffer";
+      "overflow_retrain_edge":  title = "retrain at an overflow";
       default: begin
         $display("FAIL brubru_lane_events_tb: unknown test %s", test);
         $finish;
@@ -878,8 +1570,18 @@ module brubru_lane_events_tb;
     endcase
     $display("Lane status events across a %s", title);
 
+    // Only the overflow tests run at Gen 2, because the line monitor matches Gen 3 SKIP_ENDs
+    if (gen2) begin
+      if (test.substr(0, 7) != "overflow") begin
+        $display("FAIL brubru_lane_events_tb: test %s does not run at Gen 2", test);
+        $finish;
+      end
+      core_ctl_rate = 1'b0;
+      $display("Lanes at Gen 2, lane clock period %0d ps", 2 * LANE_PERIOD_PS);
+    end
+
     // Corrupt no SKIP_END unless the test asks for one
-    if (test == "clock_stop" || test == "reset_edge" || test == "overflow_edge") begin
+    if (test == "clock_stop" || test == "reset_edge" || test.substr(0, 7) == "overflow") begin
       skip_end_to_corrupt = -1;
     end
 
@@ -894,6 +1596,10 @@ module brubru_lane_events_tb;
       "clock_stop":    clock_stop_test(reset_cycles);
       "reset_edge":    reset_edge_test(3'b101, reset_cycles);
       "overflow_edge": reset_edge_test(3'b010, reset_cycles);
+      "overflow_receive_reset": overflow_receive_reset_test(reset_cycles);
+      "overflow_retrain":       overflow_retrain_test(data_state_lag);
+      "overflow_core_reset":    overflow_core_reset_test(reset_cycles);
+      "overflow_retrain_edge":  overflow_retrain_edge_test();
       default:         disturbance_test(title, reset_cycles);
     endcase
 

@@ -19,7 +19,10 @@ module lane_rx_elastic_buffer_tb;
   logic        desc_marker = 1'b0;
   logic        core_clk = 1'b0;
   logic        core_rst_n = 1'b0;
+  logic        core_event_rst_n;
+  assign core_event_rst_n = core_rst_n;
   logic        core_data_state = 1'b0;
+  logic        core_data_state_last;
   logic        core_rx_ready = 1'b0;
   logic [63:0] core_rx_data;
   logic [1:0]  core_rx_tag;
@@ -30,6 +33,11 @@ module lane_rx_elastic_buffer_tb;
   logic        scan_en = 1'b0;
 
   lane_rx_elastic_buffer #(.DEPTH(DEPTH)) dut (.*);
+
+  // Delay the data state by one core cycle, as the partition's status register does
+  always @(posedge core_clk) begin
+    core_data_state_last <= core_event_rst_n ? core_data_state : 1'b0;
+  end
 
   // Asynchronous clocks, each half period drawn afresh
   initial forever #($urandom_range(700, 900)) rx_clk = ~rx_clk;

@@ -51,14 +51,17 @@ BENCHES = [
     ("lane_events_clock_stop", "brubru_lane_events_tb", LANE + ["tests/unit/brubru_lane_events_tb.sv"], [], ["+test=clock_stop"]),
     ("lane_events_reset_edge", "brubru_lane_events_tb", LANE + ["tests/unit/brubru_lane_events_tb.sv"], [], ["+test=reset_edge"]),
     ("lane_events_overflow_edge", "brubru_lane_events_tb", LANE + ["tests/unit/brubru_lane_events_tb.sv"], [], ["+test=overflow_edge"]),
+    ("lane_events_overflow_edge_gen2", "brubru_lane_events_tb", LANE + ["tests/unit/brubru_lane_events_tb.sv"], [], ["+test=overflow_edge", "+gen2"]),
+    ("lane_events_overflow_edge_late_sync", "brubru_lane_events_tb", LANE + ["tests/unit/brubru_lane_events_tb.sv"], [], ["+test=overflow_edge", "+overflow_sync_late"]),
+    ("lane_events_overflow_receive_reset", "brubru_lane_events_tb", LANE + ["tests/unit/brubru_lane_events_tb.sv"], [], ["+test=overflow_receive_reset"]),
+    ("lane_events_overflow_retrain", "brubru_lane_events_tb", LANE + ["tests/unit/brubru_lane_events_tb.sv"], [], ["+test=overflow_retrain"]),
+    ("lane_events_overflow_core_reset", "brubru_lane_events_tb", LANE + ["tests/unit/brubru_lane_events_tb.sv"], [], ["+test=overflow_core_reset"]),
+    ("lane_events_overflow_retrain_edge", "brubru_lane_events_tb", LANE + ["tests/unit/brubru_lane_events_tb.sv"], [], ["+test=overflow_retrain_edge"]),
 ]
 
 # Benches that fail for a known reason. They run and are reported, but do not fail the
 # suite, and a pass is reported so that the entry can be removed.
-MISSES = {
-    "lane_events_overflow_edge": "an overflow less than a core cycle before a receive reset begins is lost, "
-                                 "because the synchronized receive reset clears the overflow pulse before the toggle's change arrives",
-}
+MISSES = {}
 
 VERILATOR_OPTIONS = ["--binary", "--timing", "-Wno-fatal", "-Wno-WIDTHTRUNC", "-Wno-WIDTHEXPAND",
                      "-Wno-TIMESCALEMOD", "--x-assign", "unique", "--x-initial", "unique",
