@@ -1,4 +1,4 @@
-# brubru_lane abstract written by flow/abstract.tcl from the routed layout with layout inputs digest cad3ae890ea6
+# brubru_lane abstract written by flow/abstract.tcl from the routed layout with layout inputs digest 505af83e0299
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;
