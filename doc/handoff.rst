@@ -13,7 +13,69 @@ partition's first (``lane_signoff_fourth``) and the top's after it
 (``top_signoff_closing``), and the project's own checks passed on the same layouts
 (``checks, c7984c3``). Release 1.0 is built from 789d479, which has the same layout
 inputs. The sections after the release notes describe the block as 1.0 measured it; the
-Release 2.0 section gives 2.0's figures where they differ.
+Release 2.1 and 2.0 sections give the later figures where they differ.
+
+Release 2.1
+-----------
+
+Version 2.1 fixes one fault of 2.0 in the partition's metal and via masks alone: an
+elastic-buffer overflow less than one core cycle before a receive reset begins is now
+reported in ``ERROR_STATUS`` and on ``core_sts_rx_overflow``, as the specification's event
+toggles say. Seven spare gates of one cluster were joined into the overflow pulse
+register's input, and only the 17 nets whose pins changed were routed again, on M1 to M4.
+Every cell keeps its master and place, and the top is 2.0's.
+
+===================================  =====================================================
+Item                                 2.1 against 2.0
+===================================  =====================================================
+function                             an overflow just ahead of a receive reset is
+                                     reported (review case E5); every other behaviour is
+                                     2.0's
+partition masks                      M1, V1, M2, V2, M3, V3 and M4 change, inside
+                                     74.6 to 89.3 um by 17.0 to 33.1 um, by 3.8 um2 of
+                                     shapes in all; every base layer and V4, M5, V5
+                                     and M6 are 2.0's
+partition netlist                    seven spares of cluster 4 joined, seven new nets,
+                                     the old input gate of the pulse register left with
+                                     an open output; no cell added, removed, moved or
+                                     resized, and the scan chains are 2.0's
+partition SPEF, Liberty              new, from the new extraction; timing moves by at
+                                     most 0.1 ps at the flow's extraction
+partition SDC                        written again from the same constraints, with the
+                                     port budgets' reference registers chosen again on
+                                     the new extraction
+partition LEF                        equal to 2.0's but for its first line
+partition GDS, top GDS               new; the top's own shapes are 2.0's
+spares                               7 of the partition's 143 used, 136 left (see Spare
+                                     cells); the top's 286 all left
+pins, outlines, grid, bumps, SRAMs   2.0's, unchanged
+top netlist, layout, LEF, SDC        2.0's, unchanged; the top's Liberty is written again
+                                     with the new partition views
+===================================  =====================================================
+
+The figures of 2.1 come from the record runs, both ended in SIGNOFF PASS: the partition's
+on b6d5af8 (``lane_record_2_1``) and the top's on eecdbe8 (``top_record_2_1``). The own
+checks ran on the same build (``checks-metal``), on the flow's extraction.
+
+===================================  ==================  ==================
+Figure                               2.1                 2.0
+===================================  ==================  ==================
+top power, sign-off's workload       33.94 mW            33.94 mW
+partition power, each copy           3.035 mW            3.034 mW
+partition setup and hold slack       +114.4 ps, +9.6 ps  +114.9 ps, +9.6 ps
+top setup and hold slack             +96.6 ps, +12.5 ps  +96.6 ps, +12.5 ps
+flat setup and hold slack            +91.7 ps, +13.0 ps  +96.6 ps, +12.6 ps
+core_clk insertion and skew, flat    238.4 ps, 70.5 ps   237.6 ps, 69.4 ps
+top static drop                      0.94%               0.94%
+===================================  ==================  ==================
+
+The flat figures of 2.1 read the flow's extraction and those of 2.0 sign-off's, which is
+why they differ by a few picoseconds. The clocks, modes and port budgets are 2.0's.
+
+Version 2.1 is built by ``make metal-handoff``, which first needs release 2.0's build
+(``make release-2.0``). Its LEF, Liberty and SDC stand in ``views/metal/``.
+Replace the partition's GDS, netlist, SPEF, Liberty and SDC and the top's GDS and Liberty
+with those in ``build/metal/handoff/``.
 
 Release 2.0
 -----------
@@ -546,6 +608,13 @@ Level            Clusters  Cells            Area        Share of the cell area  
 The figures are those of ``make check-spares`` on the 2.0 build. The partition's clusters,
 with at most the three largest units near each (synchronizers and reset synchronizers left
 out):
+
+Release 2.1 used seven spares of the partition's cluster 4 (``eco/metal_spares.tsv``): both
+inverters, one NAND2, both NOR2, the AOI22 and the OAI22, whose B2 input stays on the tie-low
+net. Cluster 4 keeps a NAND2, the buffer, the flop and the tie-high cell, and the other
+twelve clusters and all of the top's are whole. No flop was used, so the scan chains and
+the clock tree are 2.0's. ``make checks-metal`` holds every listed spare to its listed net
+and every other spare to being fixed, tied and open.
 
 =========  ========  ========  ==============================================================
 Cluster    x (um)    y (um)    Registers nearest, by unit

@@ -5,6 +5,74 @@ Brubru-LL is the logical layer of a two-port USB4 Gen 2/Gen 3 host controller, b
 the ASAP7 kit as one hardened block with four lane partitions and four deskew SRAMs. The
 hand-off notes tell you how to integrate it.
 
+Version 2.1
+-----------
+
+Version 2.1 fixes the last functional fault that 2.0 left open, in the partition's metal
+and via masks alone, as a fault found after tape-out is fixed. An elastic-buffer overflow
+that came less than one core cycle before a receive reset began was never reported,
+because the receive reset, synchronized into ``core_clk``, cleared the overflow pulse
+before the toggle's change arrived (review case E5). The pulse is now cleared by the core
+reset alone, and its data-state mask also takes the cycle after the data state ends, so
+such an overflow is reported while the false overflow that the mask exists for still is
+not.
+
+The change is a scripted stage on the routed 2.0 partition (``make metal``, scripts in
+``eco/metal_*.tcl``). It joins seven spare gates of the cluster nearest the pulse
+register and routes only the 17 nets whose pins changed, on M1 to M4, with every other
+wire held. No cell is added, removed, moved or resized, and V4, M5, V5 and M6 and every
+base layer are 2.0's. The top is 2.0's, with its GDS merged again.
+
+Status
+~~~~~~
+
+Both levels' record runs ended in SIGNOFF PASS with every goal met: the partition's on
+b6d5af8 (``lane_record_2_1``) and the top's on eecdbe8 (``top_record_2_1``), and the own
+checks pass on that build. The release runs of 2.1 are recorded in
+``runs/metal_2_1.rst``.
+
+=================================  ==============  ===================  =======================
+Figure                             Goal or limit   Measured             Run
+=================================  ==============  ===================  =======================
+Cells added, removed, moved,       0               0                    lane_record_2_1
+resized, partition
+Nets rerouted, partition           17              17                   lane_record_2_1
+Partition power                    3.32 mW         3.035 mW             lane_record_2_1
+Partition cell area                2,645 um2       2,615.4 um2          lane_record_2_1
+Top power                          35.44 mW        33.94 mW             top_record_2_1
+Top cell area                      4,450 um2       4,366.8 um2          top_record_2_1
+Top static drop                    1.5%            0.94%                top_record_2_1
+Setup slack, partition, top        0 or more       +114.4, +96.6 ps     both record runs
+Hold slack, partition, top         0 or more       +9.6, +12.5 ps       both record runs
+Flat setup and hold                0 or more       +91.7, +13.0 ps      checks-metal
+Spares used, partition             (figure)        7 of 143             checks-metal
+=================================  ==============  ===================  =======================
+
+What changed for an integrator
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============================  ================================================================
+Item                           2.1 against 2.0
+=============================  ================================================================
+function                       an overflow just ahead of a receive reset is reported
+partition masks                M1 to M4 and V1 to V3 change around the change; every base
+                               layer and V4 to M6 are 2.0's
+partition netlist              seven spares joined, seven new nets; no cell added, removed,
+                               moved or resized; scan chains unchanged
+partition SPEF, Liberty, SDC   new, from the new extraction
+partition LEF                  2.0's but for its first line
+top GDS, Liberty               new, with the 2.1 partition
+top netlist, layout, LEF, SDC  2.0's
+spares                         7 of the partition's 143 used; the top's 286 unused
+pins, outlines, grid, bumps,   unchanged
+SRAMs
+=============================  ================================================================
+
+Replace the partition's GDS, netlist, SPEF, Liberty and SDC and the top's GDS and Liberty
+with those that ``make metal-handoff`` writes into ``build/metal/handoff/``. The LEF,
+Liberty and SDC of 2.1 stand in ``views/metal/``. Release 2.0 still builds from its
+commit (``make release-2.0``), as 1.0, 1.1 and 1.2 do.
+
 Version 2.0
 -----------
 

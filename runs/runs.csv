@@ -56,3 +56,8 @@ lane_whole_2_0,brubru_lane,sign-off (whole; SIGNOFF PASS),42e0002,14044,2615.4,0
 top_whole_2_0,brubru_ll,sign-off (whole; SIGNOFF PASS),42e0002,31986,4366.8,0.71,96.6,,0.0,12.5,0,0,recovery_2_0.rst
 lane_release_2_0,brubru_lane,sign-off (whole; --release; SIGNOFF PASS),42e0002,14044,2615.4,0.66,114.9,,0.0,9.6,0,0,recovery_2_0.rst
 top_release_2_0,brubru_ll,sign-off (whole; --release; SIGNOFF PASS),42e0002,31986,4366.8,0.71,96.6,,0.0,12.5,0,0,recovery_2_0.rst
+lane_metal_quick,brubru_lane,sign-off (--only lock structure frozen equiv rtl routing slack goals on the first build; goals need the checks left out),041e936,14044,2615.4,0.66,114.4,,0.0,9.6,0,0,metal_2_1.rst
+lane_metal_equiv_2_0,brubru_lane,sign-off (--only equiv on the 2.0 layout; FAIL on u_rx_buffer.core_rx_overflow as it must),b6d5af8,14044,2615.4,,,,,,,,metal_2_1.rst
+lane_record_2_1,brubru_lane,sign-off (whole; --record; SIGNOFF PASS),b6d5af8,14044,2615.4,0.66,114.4,,0.0,9.6,0,0,metal_2_1.rst
+top_record_2_1a,brubru_ll,sign-off (whole; --record; SIGNOFF FAIL: frozen start byte-equal to the final DEF),b6d5af8,31986,4366.8,0.71,96.6,,0.0,12.5,0,0,metal_2_1.rst
+top_record_2_1,brubru_ll,sign-off (whole; --record; SIGNOFF PASS),eecdbe8,31986,4366.8,0.71,96.6,,0.0,12.5,0,0,metal_2_1.rst

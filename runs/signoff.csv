@@ -173,3 +173,32 @@ brubru_ll_grid,setup_slack_ns,0.025618
 brubru_ll_grid,synth_cells,26316
 brubru_ll_grid,timed_endpoints,24255
 brubru_ll_grid,wire_length_um,190028
+brubru_ll_metal,bench_line_rate_pct,99.98
+brubru_ll_metal,bench_rx_latency_gen2_ns,27.289
+brubru_ll_metal,bench_rx_latency_ns,20.887
+brubru_ll_metal,bench_rx_latency_retrain10_ns,20.841
+brubru_ll_metal,bench_rx_latency_retrain1_ns,20.643
+brubru_ll_metal,bench_rx_latency_retrain2_ns,20.57
+brubru_ll_metal,bench_rx_latency_retrain3_ns,20.766
+brubru_ll_metal,bench_rx_latency_retrain4_ns,20.564
+brubru_ll_metal,bench_rx_latency_retrain5_ns,20.244
+brubru_ll_metal,bench_rx_latency_retrain6_ns,20.834
+brubru_ll_metal,bench_rx_latency_retrain7_ns,20.805
+brubru_ll_metal,bench_rx_latency_retrain8_ns,20.73
+brubru_ll_metal,bench_rx_latency_retrain9_ns,20.402
+brubru_ll_metal,bench_rx_latency_spread_ns,0.842
+brubru_ll_metal,bench_tx_latency_gen2_ns,21.671
+brubru_ll_metal,bench_tx_latency_ns,19.952
+brubru_ll_metal,cell_area_um2,4366.8
+brubru_ll_metal,core_area_um2,31652.3
+brubru_ll_metal,die_area_um2,32437.9
+brubru_ll_metal,excepted_endpoints,490
+brubru_ll_metal,exceptions,18
+brubru_ll_metal,hold_slack_ns,0.012466
+brubru_ll_metal,max_delays_ns,10.941
+brubru_ll_metal,period_ns,0.941
+brubru_ll_metal,power_mw,33.9385
+brubru_ll_metal,setup_slack_ns,0.096619
+brubru_ll_metal,synth_cells,22825
+brubru_ll_metal,timed_endpoints,24674
+brubru_ll_metal,wire_length_um,176948
