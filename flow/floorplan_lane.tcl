@@ -160,6 +160,9 @@ foreach inst [$block getInsts] {
 # than the outline. Left at 75%, the lane fences shrank with the netlist, the core_clk logic packed against
 # them, and the middle core_clk flop came to lie west of the synchronizers.
 # The domain fences hold only through global placement, so that repair and clock buffers are never shut out.
+# Each synchronizer fence spans its half's whole height, so that no core_clk logic can lie west of it. At
+# half height the receive side's core_clk flops filled the rows above and below it, and with the 2.1 RTL
+# their middle one came to lie 0.4 um west of its centre.
 set fence_fill [expr {0.75 * [cell_area [$block getInsts]] / ($core_width * $core_height) / 0.58}]
 set halves [list \
   rx $north_sync [expr {$margin + ceil(($die_height / 2.0 - $margin) / $row_height) * $row_height}] $top_edge \
@@ -181,10 +184,8 @@ foreach {side syncs low high} $halves {
   set boundary [expr {$margin + $width}]
   fence ${side}_domain $insts $margin $low $boundary $high
 
-  set sync_height [expr {$height * 0.5}]
-  set sync_width  [expr {max(2.0, 2.0 * 1.6 * [cell_area $syncs] / $sync_height)}]
-  set sync_low [expr {$margin + round(($low + ($height - $sync_height) / 2.0 - $margin) / $row_height) * $row_height}]
-  fence ${side}_sync $syncs [expr {$boundary + 0.5}] $sync_low [expr {$boundary + 0.5 + $sync_width}] [expr {$sync_low + $sync_height}]
+  set sync_width [expr {max(2.0, 2.0 * 1.6 * [cell_area $syncs] / $height)}]
+  fence ${side}_sync $syncs [expr {$boundary + 0.5}] $low [expr {$boundary + 0.5 + $sync_width}] $high
 }
 
 # Place taps and end caps
