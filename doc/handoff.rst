@@ -72,8 +72,9 @@ top static drop                      0.94%               0.94%
 The flat figures of 2.1 read the flow's extraction and those of 2.0 sign-off's, which is
 why they differ by a few picoseconds. The clocks, modes and port budgets are 2.0's.
 
-Version 2.1 is built by ``make metal-handoff``, which first needs release 2.0's build
-(``make release-2.0``). Its LEF, Liberty and SDC stand in ``views/metal/``.
+Version 2.1 is made on 03ed938, and ``make metal-handoff`` on that commit gives its files,
+after release 2.0's build (``make release-2.0``). Its views name the inputs digest
+505af83e0299. Its LEF, Liberty and SDC stand in ``views/metal/``.
 Replace the partition's GDS, netlist, SPEF, Liberty and SDC and the top's GDS and Liberty
 with those in ``build/metal/handoff/``.
 

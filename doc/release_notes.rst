@@ -28,8 +28,11 @@ Status
 
 Both levels' record runs ended in SIGNOFF PASS with every goal met: the partition's on
 b6d5af8 (``lane_record_2_1``) and the top's on eecdbe8 (``top_record_2_1``), and the own
-checks pass on that build. The release runs of 2.1 are recorded in
-``runs/metal_2_1.rst``.
+checks pass on that build. Release 2.1 is made on 03ed938: there both
+levels' whole runs and, from a clean clone with an empty build folder, their release runs
+ended in SIGNOFF PASS with the locked limits compared, the own checks passed on the clone's
+build, and releases 1.0, 1.1, 1.2 and 2.0 rebuilt to their release builds
+(``runs/metal_2_1.rst``).
 
 =================================  ==============  ===================  =======================
 Figure                             Goal or limit   Measured             Run

@@ -254,3 +254,56 @@ tiehi    0     13
 
 All seven are in cluster 4, which keeps a NAND2, a buffer, the flop and the tie-high
 cell; the other twelve clusters are whole. The top's 286 spares are all left.
+
+Release 2.1
+-----------
+
+Release 2.1 is made on 03ed938, which holds both records. Times are UTC, and the runs below
+went side by side on the 15 cores, so their wall times are longer than alone.
+
+* In a clean clone of 03ed938 beside the locked limits, with an empty build folder,
+  ``make THREADS=8 METAL_THREADS=8 SIGNOFF_JOBS=4 signoff SIGNOFF_FLAGS=--release`` ran
+  from 17:32:15 for 6,658 s and ended with status 0:
+
+  - release 2.0 rebuilt from 42e0002 in 380 s, its 26 files equal to
+    ``releases/2.0.sha256`` and its 12 views to 42e0002's;
+  - the metal change and the hand-off views of both levels, to 17:41:25, the views equal
+    to the committed ones;
+  - ``lane_release_2_1`` (``brubru_lane_metal``) from 17:41:26 for 1,626 s: SIGNOFF PASS,
+    lock 3 of 3, frozen 10 of 10, faults 1 of 1, record 31 of 31;
+  - ``top_release_2_1`` (``brubru_ll_metal``) from 18:08:36 for 4,212 s: SIGNOFF PASS,
+    lock 3 of 3, frozen 25 of 25, levels, faults 7 of 7, record 31 of 31;
+  - the eight own checks, to 19:23:13: all eight PASS, with the figures of
+    ``checks-metal`` above. The final DEFs of both levels are byte for byte those of the
+    project's checkout.
+
+* In the same clone, ``make THREADS=4 releases RELEASES_DIR=build/releases_check`` ran
+  from 17:42:15 for 2,035 s and ended with status 0. Release 1.0 from 789d479 was built in
+  440 s, 1.1 from a1fdac5 in 543 s, 1.2 from f6b262a in 581 s and 2.0 from 42e0002 in
+  364 s, each equal to its list in ``releases/`` and to its commit's views.
+
+* In the project's checkout, whole runs on 03ed938 at 4 jobs: ``lane_whole_2_1`` from
+  17:32:40 for 1,692 s, SIGNOFF PASS, record 31 of 31; then ``top_whole_2_1`` for 4,179 s,
+  SIGNOFF PASS, its levels check reading ``lane_whole_2_1``, record 31 of 31.
+
+* CI from a clean clone of 03ed938 with an empty home folder (``ci_2_1a``, 980 s) failed in
+  one step: the floorplan check of the partition that CI places from this checkout's RTL::
+
+    FAIL  fences/rx_sync: 77 cells at x 76.2 um, between the middle rx_clk flop at 40.6 and the middle core_clk flop at 75.8 of the north half
+
+  2.0's RTL gives 76.5 um there, 0.3 um east of the fence's centre, so the half-height
+  synchronizer fence held the rule by chance. The base flow now fences each half's
+  synchronizers over the whole half height (6f2f268), and the check passes with the fence
+  at 74.5 um and the middle ``core_clk`` flop at 77.2 um; CI's equivalence and early checks
+  pass on that placement. No release is built by the base flow.
+
+The release run's log, at its end::
+
+  PASS  record       31 of 31 items passed, 0 s
+  SIGNOFF PASS brubru_ll_metal: 33 passed; not applicable: antenna
+  spares: PASS, listed spares used, every other spare fixed, tied and open, each register within 20 um of a cluster
+  flat_timing: PASS, setup and hold in func and shift modes at the slow and fast corners
+
+What was not run: the base flow with the full-height synchronizer fences beyond global
+placement, and the Gen 2 and late-synchronizer cases at the top level (the unit benches
+cover them at the partition).

@@ -61,3 +61,9 @@ lane_metal_equiv_2_0,brubru_lane,sign-off (--only equiv on the 2.0 layout; FAIL 
 lane_record_2_1,brubru_lane,sign-off (whole; --record; SIGNOFF PASS),b6d5af8,14044,2615.4,0.66,114.4,,0.0,9.6,0,0,metal_2_1.rst
 top_record_2_1a,brubru_ll,sign-off (whole; --record; SIGNOFF FAIL: frozen start byte-equal to the final DEF),b6d5af8,31986,4366.8,0.71,96.6,,0.0,12.5,0,0,metal_2_1.rst
 top_record_2_1,brubru_ll,sign-off (whole; --record; SIGNOFF PASS),eecdbe8,31986,4366.8,0.71,96.6,,0.0,12.5,0,0,metal_2_1.rst
+lane_whole_2_1,brubru_lane,sign-off (whole; SIGNOFF PASS),03ed938,14044,2615.4,0.66,114.4,,0.0,9.6,0,0,metal_2_1.rst
+top_whole_2_1,brubru_ll,sign-off (whole; SIGNOFF PASS),03ed938,31986,4366.8,0.71,96.6,,0.0,12.5,0,0,metal_2_1.rst
+lane_release_2_1,brubru_lane,sign-off (whole; --release; SIGNOFF PASS),03ed938,14044,2615.4,0.66,114.4,,0.0,9.6,0,0,metal_2_1.rst
+top_release_2_1,brubru_ll,sign-off (whole; --release; SIGNOFF PASS),03ed938,31986,4366.8,0.71,96.6,,0.0,12.5,0,0,metal_2_1.rst
+ci_2_1a,brubru_lane,CI (FAIL: floorplan check fences/rx_sync on the base flow's placement of the 2.1 RTL),03ed938,,,,,,,,,,metal_2_1.rst
+ci_try_2_1,brubru_lane,CI layout steps (full-height synchronizer fences; floorplan check PASS),6f2f268,,,,,,,,,,metal_2_1.rst
