@@ -296,6 +296,8 @@ went side by side on the 15 cores, so their wall times are longer than alone.
   synchronizers over the whole half height (6f2f268), and the check passes with the fence
   at 74.5 um and the middle ``core_clk`` flop at 77.2 um; CI's equivalence and early checks
   pass on that placement. No release is built by the base flow.
+  CI then passed from a clean clone of 9b2bca4 with an empty home folder, from 19:25:31
+  for 817 s (``ci_2_1``).
 
 The release run's log, at its end::
 

@@ -67,3 +67,4 @@ lane_release_2_1,brubru_lane,sign-off (whole; --release; SIGNOFF PASS),03ed938,1
 top_release_2_1,brubru_ll,sign-off (whole; --release; SIGNOFF PASS),03ed938,31986,4366.8,0.71,96.6,,0.0,12.5,0,0,metal_2_1.rst
 ci_2_1a,brubru_lane,CI (FAIL: floorplan check fences/rx_sync on the base flow's placement of the 2.1 RTL),03ed938,,,,,,,,,,metal_2_1.rst
 ci_try_2_1,brubru_lane,CI layout steps (full-height synchronizer fences; floorplan check PASS),6f2f268,,,,,,,,,,metal_2_1.rst
+ci_2_1,brubru_lane,CI (clean clone; empty home; passed),9b2bca4,,,,,,,,,,metal_2_1.rst
