@@ -1,6 +1,22 @@
 # Brubru-LL build
 
-BUILD     ?= build
+# Speed grade: core_clk at 800 ps (1.25 GHz, release 3.0) by default, or at 941 ps (1.0625 GHz, the grade of
+# release 2.1) with GRADE=1g0625. Both build in the same folder, and each stage's key holds the period, so a
+# change of grade rebuilds every stage. The scan shift SDC of the partition takes the arrival that the
+# grade's top gives each clock pin.
+GRADE ?= 1g25
+BUILD ?= build
+ifeq ($(GRADE),1g25)
+CORE_PERIOD       := 800
+SCAN_CORE_ARRIVAL := 89
+SCAN_LANE_ARRIVAL := 28
+else ifeq ($(GRADE),1g0625)
+CORE_PERIOD       := 941
+SCAN_CORE_ARRIVAL := 93
+SCAN_LANE_ARRIVAL := 28
+else
+$(error GRADE is 1g25 or 1g0625, not $(GRADE))
+endif
 THREADS   ?= 8
 TOOLS_DIR ?= tools
 FLOW_HOME ?= /opt/orfs/flow
@@ -78,6 +94,10 @@ CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_L
 RAM_CLOCK_GATE  := ICGx5_ASAP7_75t_L
 RAM_CLOCK_LEAD  := 2
 
+# Buffers of the receive clock tree that the PHY capture registers are clocked ahead of their leaf; 0 keeps
+# them on their leaf
+PHY_CAPTURE_LEAD ?= 0
+
 # Registers' enables become clock gates of this cell in synthesis, where enough bits share one
 CLOCK_GATE           := ICGx1_ASAP7_75t_R
 CLOCK_GATE_MIN_BITS  := 8
@@ -90,16 +110,16 @@ CTS_MAX_SKEW_brubru_ll   := 50
 # Hold margin from the tree on, for routing and for flat timing across the partition's edge
 HOLD_MARGIN := 15
 
-export PLATFORM_DIR THREADS PNR_LIBS DONT_USE HOOK_FLOORPLAN HOOK_GLOBAL HOOK_PLACE HOOK_CTS HOOK_GROUTE HOOK_ROUTE HOOK_ECO
+export CORE_PERIOD PLATFORM_DIR THREADS PNR_LIBS DONT_USE HOOK_FLOORPLAN HOOK_GLOBAL HOOK_PLACE HOOK_CTS HOOK_GROUTE HOOK_ROUTE HOOK_ECO
 
 # Environment of one level's steps
 level_env = LEVEL=$(1) BUILD_DIR=$(or $(2),$(BUILD))/$(1) SDC='$(SDC_$(1))' SETTINGS=$(notdir $(SETTINGS_$(1))) \
 	LEFS='$(LEFS_$(1))' MACRO_LIBS='$(MACRO_LIBS_$(1))'
 
 # Environment of the stages from the clock tree on, which time the shift mode and the fast corner too
-route_env = FAST_LIBS='$(VIEW_LIBS_fast)' FAST_MACRO_LIBS='$(FAST_MACRO_LIBS_$(1))' SHIFT_SDC=constraints/$(1).shift.sdc \
+route_env = SCAN_CORE_ARRIVAL=$(SCAN_CORE_ARRIVAL) SCAN_LANE_ARRIVAL=$(SCAN_LANE_ARRIVAL) FAST_LIBS='$(VIEW_LIBS_fast)' FAST_MACRO_LIBS='$(FAST_MACRO_LIBS_$(1))' SHIFT_SDC=constraints/$(1).shift.sdc \
 	HOLD_MARGIN=$(HOLD_MARGIN) HOLD_CELLS='$(HOLD_CELLS)' \
-	CTS_BUFFER='$(CTS_BUFFER)' CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_MAX_SKEW=$(CTS_MAX_SKEW_$(1)) RAM_CLOCK_GATE=$(RAM_CLOCK_GATE) RAM_CLOCK_LEAD=$(RAM_CLOCK_LEAD)
+	PHY_CAPTURE_LEAD=$(PHY_CAPTURE_LEAD) CTS_BUFFER='$(CTS_BUFFER)' CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_MAX_SKEW=$(CTS_MAX_SKEW_$(1)) RAM_CLOCK_GATE=$(RAM_CLOCK_GATE) RAM_CLOCK_LEAD=$(RAM_CLOCK_LEAD)
 
 # A stage runs only when the hash of its inputs, the key of the stage before included, differs from the
 # key that it last ran with. Content decides, not dates, because the build folder outlives checkouts.
@@ -117,7 +137,7 @@ endef
 # Synthesis
 $(BUILD)/%/synth.v: FORCE
 	$(call run_stage,$(RTL_FILES) $(SDC_$*) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk, \
-	  $(SYNTH_LIBS) $(DONT_USE) $(BOXES_$*) $(CLOCK_GATE) $(CLOCK_GATE_MIN_BITS),synthesis,$*, \
+	  $(CORE_PERIOD) $(SYNTH_LIBS) $(DONT_USE) $(BOXES_$*) $(CLOCK_GATE) $(CLOCK_GATE_MIN_BITS),synthesis,$*, \
 	  rm -rf $(@D)/stages; \
 	  DESIGN=$* OUT_DIR=$(@D) RTL_INCLUDE=rtl RTL_FILES='$(RTL_FILES)' SDC=$(SDC_$*) SDC_READ_DIR=$(SDC_READ_DIR) CLOCK_GATE=$(CLOCK_GATE) CLOCK_GATE_MIN_BITS=$(CLOCK_GATE_MIN_BITS) \
 	  SYNTH_LIBS='$(SYNTH_LIBS)' MACRO_LIBS='$(RAM_LIB)' BLACKBOXES='$(BOXES_$*)' \

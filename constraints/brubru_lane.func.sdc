@@ -1,7 +1,11 @@
 # Lane partition, functional mode
 
+# Core clock period of the speed grade, which every core-side bound below follows: 941 ps at
+# 1.0625 GHz unless the build or sign-off sets CORE_PERIOD (800 ps at 1.25 GHz)
+set core_period [expr {[info exists ::env(CORE_PERIOD)] ? $::env(CORE_PERIOD) : 941}]
+
 # Clocks
-create_clock -name core_clk -period 941 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name rx_clk -period 1600 [get_ports rx_clk]
 create_clock -name tx_clk -period 1600 [get_ports tx_clk]
 
@@ -55,17 +59,17 @@ set async_inputs [get_ports {phy_rx_signal rx_rst_n tx_rst_n core_rst_n}]
 # paths as constrained. Bound each to its synchronizers within one core period, the shortest
 # period of any domain it reaches, and cut hold, because no clock outside launches them.
 set_input_delay 0 -clock core_clk $async_inputs
-set_max_delay 941 -ignore_clock_latency -from $async_inputs
+set_max_delay $core_period -ignore_clock_latency -from $async_inputs
 set_false_path -hold -from $async_inputs
 
 # Treat scan_in the same way in mission mode, where the chip holds it.
 set_input_delay 0 -clock core_clk [get_ports {scan_in[*]}]
-set_max_delay 941 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {scan_in[*]}]
 set_false_path -hold -from [get_ports {scan_in[*]}]
 
 # Bound scan_out to one core period in mission mode, where nothing samples it. It gets no
 # clock, because each bit ends a chain of its own domain.
-set_max_delay 941 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set_max_delay $core_period -ignore_clock_latency -to [get_ports {scan_out[*]}]
 
 # Gray buses
 
@@ -90,7 +94,7 @@ set tx_storage [get_cells -hierarchical u_tx_fifo.g_entry*.entry*]
 
 # Bound the entries to one period of the reading clock. The pointer step that makes an entry
 # visible passes two reading stages after it, so the bound leaves a period of margin.
-set_max_delay 941 -ignore_clock_latency -from $rx_storage -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from $rx_storage -to [get_clocks core_clk]
 set_max_delay 1600 -ignore_clock_latency -from $tx_storage -to [get_clocks tx_clk]
 set_false_path -hold -from $rx_storage -to [get_clocks core_clk]
 set_false_path -hold -from $tx_storage -to [get_clocks tx_clk]
@@ -108,6 +112,6 @@ set level_heads [get_pins -hierarchical {
 
 # Bound each level to one period of the clock that samples it, so that a change is seen at the
 # first or second edge after it. Hold has no meaning between asynchronous clocks.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks {rx_clk tx_clk}] -to $level_heads
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks {rx_clk tx_clk}] -to $level_heads
 set_max_delay 1600 -ignore_clock_latency -from [get_clocks core_clk] -to $level_heads
 set_false_path -hold -to $level_heads

@@ -11,11 +11,14 @@ set_clock_uncertainty -setup 300 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
 # Give each clock the arrival that the top's trees give its pin, so that hold repair here covers the
-# paths between domains. The top's core_clk tree reaches this pin at up to 93 ps, and each lane clock
-# comes through one strip buffer in 28 ps or more. Each clock gets one value: a min and max pair would
-# also part the launch and capture edges of paths within one clock.
-set_clock_latency -source 93 [get_clocks scan_clk]
-set_clock_latency -source 28 [get_clocks {scan_rx_clk scan_tx_clk}]
+# paths between domains. The values come from the top's clock report of each speed grade: in the
+# 1.0625 GHz top, core_clk reaches this pin at up to 93 ps, and each lane clock comes through one strip
+# buffer in 28 ps or more. Each clock gets one value: a min and max pair would also part the launch and
+# capture edges of paths within one clock.
+set core_arrival [expr {[info exists ::env(SCAN_CORE_ARRIVAL)] ? $::env(SCAN_CORE_ARRIVAL) : 93}]
+set lane_arrival [expr {[info exists ::env(SCAN_LANE_ARRIVAL)] ? $::env(SCAN_LANE_ARRIVAL) : 28}]
+set_clock_latency -source $core_arrival [get_clocks scan_clk]
+set_clock_latency -source $lane_arrival [get_clocks {scan_rx_clk scan_tx_clk}]
 
 # Hold the chains in shift and the reset synchronizers bypassed for the whole mode
 set_case_analysis 1 [get_ports scan_en]

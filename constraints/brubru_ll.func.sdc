@@ -1,7 +1,11 @@
 # Logical layer top, functional mode
 
+# Core clock period of the speed grade, which every core-side bound below follows: 941 ps at
+# 1.0625 GHz unless the build or sign-off sets CORE_PERIOD (800 ps at 1.25 GHz)
+set core_period [expr {[info exists ::env(CORE_PERIOD)] ? $::env(CORE_PERIOD) : 941}]
+
 # Core clock
-create_clock -name core_clk -period 941 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 
 # Lane clocks
@@ -75,7 +79,7 @@ set async_inputs [get_ports {core_rst_n rx_rst_n* tx_rst_n* phy_rx_signal*}]
 # the shortest period of any domain it reaches, and cut hold, because no clock outside launches
 # them.
 set_input_delay 0 -clock core_clk $async_inputs
-set_max_delay 941 -ignore_clock_latency -from $async_inputs
+set_max_delay $core_period -ignore_clock_latency -from $async_inputs
 set_false_path -hold -from $async_inputs
 
 # Time the register port's reset from cfg_clk in the same way, bounded to one period of the
@@ -86,12 +90,12 @@ set_false_path -hold -from [get_ports cfg_rst_n]
 
 # Treat scan_in the like the resets in mission mode, where the chip holds it.
 set_input_delay 0 -clock core_clk [get_ports {scan_in[*]}]
-set_max_delay 941 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {scan_in[*]}]
 set_false_path -hold -from [get_ports {scan_in[*]}]
 
 # Bound scan_out to one core period in mission mode, where nothing samples it. It gets no
 # clock, because each bit ends a chain of its own domain.
-set_max_delay 941 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set_max_delay $core_period -ignore_clock_latency -to [get_ports {scan_out[*]}]
 
 # Register handshake
 
@@ -101,7 +105,7 @@ set acknowledge_head [get_pins -hierarchical u_reg_port.u_acknowledge_sync.meta*
 # Bound the request and acknowledge levels to one period of the clock that samples them, so that
 # each edge is seen at the first or second sampling edge. Hold has no meaning between asynchronous
 # clocks.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks cfg_clk] -to $request_head
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks cfg_clk] -to $request_head
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -to $acknowledge_head
 set_false_path -hold -to [concat $request_head $acknowledge_head]
 
@@ -111,7 +115,7 @@ set response_fields [get_cells -hierarchical {u_reg_file.response_error* u_reg_f
 # Bound the held request and response fields to one period of the reading clock. Each is stable
 # from before its level is raised until the handshake ends, so the bound leaves more than a period
 # of margin.
-set_max_delay 941 -ignore_clock_latency -from $request_fields -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from $request_fields -to [get_clocks core_clk]
 set_max_delay 10000 -ignore_clock_latency -from $response_fields -to [get_clocks cfg_clk]
 set_false_path -hold -from $request_fields -to [get_clocks core_clk]
 set_false_path -hold -from $response_fields -to [get_clocks cfg_clk]

@@ -5,6 +5,13 @@
 # 2.0's, unchanged, and its GDS is merged again with the new partition. Both start from the build of
 # make release-2.0.
 METAL_START     = $(RELEASES_DIR)/2.0/build
+
+# Release 2.1 is the 1.0625 GHz grade, so its stages and checks run at that grade's core period
+ifneq ($(filter metal metal-% signoff-metal% checks-metal images-metal,$(MAKECMDGOALS)),)
+ifneq ($(GRADE),1g0625)
+$(error release 2.1 is the 1.0625 GHz grade: run make GRADE=1g0625 $(MAKECMDGOALS))
+endif
+endif
 METAL_DIR      := $(BUILD)/metal
 METAL_LANE     := $(METAL_DIR)/brubru_lane
 METAL_TOP      := $(METAL_DIR)/brubru_ll
@@ -94,14 +101,14 @@ $(METAL_TOP)/final.gds: $(METAL_TOP)/final.odb $(METAL_LANE)/abstract/views.done
 
 # Synthesis of the fixed RTL, which the equivalence check compares the 2.1 layouts with
 metal-synth:
-	$(MAKE) --no-print-directory BUILD=$(METAL_DIR)/synth $(METAL_DIR)/synth/brubru_lane/synth.v $(METAL_DIR)/synth/brubru_ll/synth.v
+	$(MAKE) --no-print-directory GRADE=1g0625 BUILD=$(METAL_DIR)/synth $(METAL_DIR)/synth/brubru_lane/synth.v $(METAL_DIR)/synth/brubru_ll/synth.v
 
 # Hand-off of both 2.1 levels in build/metal/handoff, and their committed views in views/metal
 metal-handoff: metal
-	$(MAKE) --no-print-directory BUILD=$(METAL_DIR) LAYOUT_DIGEST=$(METAL_DIGEST) handoff
+	$(MAKE) --no-print-directory GRADE=1g0625 BUILD=$(METAL_DIR) LAYOUT_DIGEST=$(METAL_DIGEST) handoff
 
 metal-views:
-	$(MAKE) --no-print-directory BUILD=$(METAL_DIR) VIEWS_DIR=$(VIEWS_DIR)/metal LAYOUT_DIGEST=$(METAL_DIGEST) views
+	$(MAKE) --no-print-directory GRADE=1g0625 BUILD=$(METAL_DIR) VIEWS_DIR=$(VIEWS_DIR)/metal LAYOUT_DIGEST=$(METAL_DIGEST) views
 
 # Sign-off of release 2.1: rebuild release 2.0 from its commit, make the change and the views, sign off the
 # partition and then the top, which reads the partition's report, and run the own checks on the 2.1 build
@@ -118,7 +125,7 @@ signoff-metal-levels:
 
 # The own checks on the 2.1 build, on the flow's netlists and extraction of both levels
 checks-metal:
-	$(MAKE) --no-print-directory BUILD=$(METAL_DIR) CHECKS_OUT=$(METAL_DIR)/checks SPARES_USED=brubru_lane=$(METAL_SPARES) checks
+	$(MAKE) --no-print-directory GRADE=1g0625 BUILD=$(METAL_DIR) CHECKS_OUT=$(METAL_DIR)/checks SPARES_USED=brubru_lane=$(METAL_SPARES) checks
 
 # Pictures of the 2.1 partition, whole and around the change, with the rerouted nets and the used spares
 # highlighted. Highlights need OpenROAD's GUI, which runs here on a virtual display.

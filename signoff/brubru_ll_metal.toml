@@ -190,48 +190,48 @@ built = "build/metal/handoff/brubru_ll/brubru_ll.*.sdc"
 [[fault]]
 patch = "tests/faults/gray_bit_detour.patch"
 build = "env DAMAGE_BUILD=build/metal bash tests/faults/gray_bit_detour.sh"
-command = "make --no-print-directory check-gray-buses BUILD=build/metal CHECKS_OUT=build/metal/checks"
+command = "make --no-print-directory check-gray-buses GRADE=1g0625 BUILD=build/metal CHECKS_OUT=build/metal/checks"
 says = "u_tx_fifo.u_read_sync slow: bit-to-bit arrival spread"
 needs = ["build/metal/brubru_l*/final.odb", "build/metal/brubru_l*/final.def", "build/metal/brubru_l*/final.v", "build/metal/brubru_l*/final.spef", "build/metal/brubru_l*/scan_chains.rpt"]
 
 [[fault]]
 patch = "tests/faults/lane_clock_detour.patch"
 build = "env DAMAGE_BUILD=build/metal bash tests/faults/lane_clock_detour.sh"
-command = "make --no-print-directory check-clocks BUILD=build/metal CHECKS_OUT=build/metal/checks"
+command = "make --no-print-directory check-clocks GRADE=1g0625 BUILD=build/metal CHECKS_OUT=build/metal/checks"
 says = "slow: rx_clk2 insertion"
 needs = ["build/metal/brubru_l*/final.odb", "build/metal/brubru_l*/final.def", "build/metal/brubru_l*/final.v", "build/metal/brubru_l*/final.spef", "build/metal/brubru_l*/scan_chains.rpt"]
 
 [[fault]]
 patch = "tests/faults/core_clock_skew.patch"
 build = "env DAMAGE_BUILD=build/metal bash tests/faults/core_clock_skew.sh"
-command = "make --no-print-directory check-flat-timing BUILD=build/metal CHECKS_OUT=build/metal/checks"
+command = "make --no-print-directory check-flat-timing GRADE=1g0625 BUILD=build/metal CHECKS_OUT=build/metal/checks"
 says = "flat_timing: MISS func"
 needs = ["build/metal/brubru_l*/final.odb", "build/metal/brubru_l*/final.def", "build/metal/brubru_l*/final.v", "build/metal/brubru_l*/final.spef", "build/metal/brubru_l*/scan_chains.rpt"]
 
 [[fault]]
 patch = "tests/faults/metal_wide_channel.patch"
 build = "bash tests/faults/metal_wide_channel.sh"
-command = "make --no-print-directory check-slvt BUILD=build/metal CHECKS_OUT=build/metal/checks"
+command = "make --no-print-directory check-slvt GRADE=1g0625 BUILD=build/metal CHECKS_OUT=build/metal/checks"
 says = "FAIL  keepouts/channels"
 needs = ["build/metal/brubru_l*/final.odb", "build/metal/brubru_l*/final.def", "build/metal/brubru_lane/abstract/brubru_lane.lef"]
 
 [[fault]]
 patch = "tests/faults/scan_input_tied.patch"
 build = "env DAMAGE_BUILD=build/metal bash tests/faults/scan_input_tied.sh"
-command = "make --no-print-directory check-scan-shift BUILD=build/metal CHECKS_OUT=build/metal/checks"
+command = "make --no-print-directory check-scan-shift GRADE=1g0625 BUILD=build/metal CHECKS_OUT=build/metal/checks"
 says = "the shifted pattern never leaves scan_out"
 needs = ["build/metal/brubru_l*/final.odb", "build/metal/brubru_l*/final.def", "build/metal/brubru_l*/final.v", "build/metal/brubru_l*/final.spef", "build/metal/brubru_l*/scan_chains.rpt"]
 
 [[fault]]
 patch = "tests/faults/port_bit_open.patch"
 build = "env DAMAGE_BUILD=build/metal bash tests/faults/port_bit_open.sh"
-command = "make --no-print-directory check-four-state BUILD=build/metal CHECKS_OUT=build/metal/checks"
+command = "make --no-print-directory check-four-state GRADE=1g0625 BUILD=build/metal CHECKS_OUT=build/metal/checks"
 says = "port0_rx_data bits 5 unknown while port0_rx_valid"
 needs = ["build/metal/brubru_l*/final.odb", "build/metal/brubru_l*/final.def", "build/metal/brubru_l*/final.v", "build/metal/brubru_l*/final.spef", "build/metal/brubru_l*/scan_chains.rpt"]
 
 [[fault]]
 patch = "tests/faults/port_bits_swapped.patch"
 build = "env DAMAGE_BUILD=build/metal bash tests/faults/port_bits_swapped.sh"
-command = "make --no-print-directory check-latency BUILD=build/metal CHECKS_OUT=build/metal/checks"
+command = "make --no-print-directory check-latency GRADE=1g0625 BUILD=build/metal CHECKS_OUT=build/metal/checks"
 says = "the bench failed"
 needs = ["build/metal/brubru_l*/final.odb", "build/metal/brubru_l*/final.def", "build/metal/brubru_l*/final.v", "build/metal/brubru_l*/final.spef", "build/metal/brubru_l*/scan_chains.rpt"]
