@@ -9,10 +9,21 @@ SELF_TESTS     := $(filter-out spares,$(CHECKS))
 CHECKS_STAGES  := final eco route groute cts place
 FLAT_MODES     ?= func shift
 CHECK_LEVELS   ?= $(LEVELS)
+
+# Design description and top limits of the speed grade, from which the latency run takes its core period
+# and goals
+ifeq ($(GRADE),1g25)
+DESIGN_FILE    ?= designs/brubru_ll_1g25.json
+TOP_LIMITS     ?= signoff/brubru_ll_1g25.limits.toml
+else
+DESIGN_FILE    ?= design.json
+TOP_LIMITS     ?= signoff/brubru_ll.limits.toml
+endif
+
 CORNER_LIBS    = LIBS_slow='$(VIEW_LIBS_slow)' LIBS_fast='$(VIEW_LIBS_fast)'
 FLAT_VIEWS     = FLAT_LEFS='$(KIT_LEFS)' RAM_LIBS='$(RAM_LIB)' $(CORNER_LIBS)
 
-.PHONY: checks checks-self-test checks-snapshot $(CHECKS:%=check-%) $(SELF_TESTS:%=self-test-%)
+.PHONY: checks checks-self-test checks-snapshot check-latency-grade-case $(CHECKS:%=check-%) $(SELF_TESTS:%=self-test-%)
 
 # Run every check past a failure, then show each one's verdict
 checks:
@@ -84,4 +95,33 @@ self-test-latency:
 	python3 scripts/netlist_latency.py --self-test --out $(CHECKS_OUT)
 
 check-latency: self-test-latency checks-snapshot
-	VERILATE='$(VERILATE)' $(CORNER_LIBS) python3 scripts/netlist_latency.py --build $(BUILD) --out $(CHECKS_OUT) --threads $(CHECKS_THREADS)
+	VERILATE='$(VERILATE)' $(CORNER_LIBS) python3 scripts/netlist_latency.py --build $(BUILD) --out $(CHECKS_OUT) --threads $(CHECKS_THREADS) \
+	  --design $(DESIGN_FILE) --limits $(TOP_LIMITS)
+
+# The latency run on one build's netlists at both grades. Release 2.1's netlists miss the 1.25 GHz grade's
+# transmit bound and meet the 1.0625 GHz one, so on them this passes only while the check takes the period
+# and goals from the grade. The bench stops at its first word over the bound, so the miss at 800 ps is
+# either its own failure or the figure over the goal.
+GRADE_CASE_OUT ?= $(CHECKS_OUT)/latency_grade_case
+
+# Run the latency check of one grade into a folder of its own
+define grade_case_run
+	@echo "latency grade case: GRADE=$(1) on $(BUILD), log in $(GRADE_CASE_OUT)/$(2).log"
+	@$(MAKE) --no-print-directory GRADE=$(1) BUILD=$(BUILD) CHECKS_OUT=$(GRADE_CASE_OUT)/$(2) check-latency \
+	  > $(GRADE_CASE_OUT)/$(2).log 2>&1; echo $$? > $(GRADE_CASE_OUT)/$(2).status
+	@grep -h "^core_clk at" $(GRADE_CASE_OUT)/$(2)/netlist_latency.rpt || true
+	@cat $(GRADE_CASE_OUT)/$(2)/netlist_latency.excerpt 2>/dev/null || echo "  no report"
+endef
+
+check-latency-grade-case:
+	@mkdir -p $(GRADE_CASE_OUT)
+	$(call grade_case_run,1g25,800)
+	$(call grade_case_run,1g0625,941)
+	@if [ "$$(cat $(GRADE_CASE_OUT)/800.status)" = 0 ]; then \
+	  echo "latency grade case: FAIL, the run at 800 ps passed"; exit 1; \
+	elif ! grep -Eq "^  miss: .*(transmit latency [0-9.]+ ns, bound|tx_latency_ns [0-9.]+ \(at most)" $(GRADE_CASE_OUT)/800/netlist_latency.rpt; then \
+	  echo "latency grade case: FAIL, the run at 800 ps failed, but not on transmit latency"; exit 1; \
+	elif [ "$$(cat $(GRADE_CASE_OUT)/941.status)" != 0 ]; then \
+	  echo "latency grade case: FAIL, the run at 941 ps failed"; exit 1; \
+	fi; \
+	echo "latency grade case: PASS, transmit latency misses its bound at 800 ps and meets it at 941 ps"

@@ -43,6 +43,14 @@ def need_env(name):
     return value
 
 
+def core_period_ps():
+    """The speed grade's core_clk period in ps, which make exports and the constraints read."""
+    value = need_env("CORE_PERIOD")
+    if not value.isdigit() or int(value) < 2:
+        raise CheckError(f"CORE_PERIOD is {value!r}, not a period in whole ps")
+    return int(value)
+
+
 def latest_stage(build, level):
     """The latest saved stage of a level's flow, with its database."""
     for stage in STAGES:

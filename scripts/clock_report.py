@@ -6,8 +6,8 @@ import re
 import sys
 from pathlib import Path
 
-from checks_common import (CASES, ROOT, CheckError, Report, level_views, main_guard, need_env, read_table,
-                           run_router, say)
+from checks_common import (CASES, ROOT, CheckError, Report, core_period_ps, level_views, main_guard, need_env,
+                           read_table, run_router, say)
 
 NAME = "clocks"
 COLUMNS = ["clock", "source", "group", "sinks", "late_min", "late_min_pin", "late_max", "late_max_pin", "early_min"]
@@ -109,7 +109,8 @@ def measure(args, out_dir):
     build = Path(args.build)
     views = {level: level_views(build, out_dir, level, CORNERS) for level in ("brubru_ll", "brubru_lane")}
     missing_trees = [(level, view["stage"]) for level, view in views.items() if not view["tree"]]
-    source = f"Top: {views['brubru_ll']['source']}. Partition: {views['brubru_lane']['source']}."
+    period = core_period_ps()
+    source = f"Top: {views['brubru_ll']['source']}. Partition: {views['brubru_lane']['source']}. core_clk at {period} ps."
     say(NAME, source)
     rows = {}
     for corner in CORNERS:
@@ -117,7 +118,7 @@ def measure(args, out_dir):
         tsv.parent.mkdir(parents=True, exist_ok=True)
         tsv.unlink(missing_ok=True)
         say(NAME, f"clock arrivals at the {corner} corner")
-        env = {"MODE": "func", "CORNER": corner, "TREE": "0" if missing_trees else "1", "OUT": str(tsv),
+        env = {"MODE": "func", "CORNER": corner, "TREE": "0" if missing_trees else "1", "OUT": str(tsv), "CORE_PERIOD": str(period),
                "PNR_LIBS": need_env(f"LIBS_{corner}"), "RAM_LIBS": need_env("RAM_LIBS"), "FLAT_LEFS": need_env("FLAT_LEFS"),
                "TOP_NETLIST": str(views["brubru_ll"]["netlist"]), "LANE_NETLIST": str(views["brubru_lane"]["netlist"]),
                "TOP_SPEF": str(views["brubru_ll"]["parasitics"][corner]),

@@ -6,8 +6,8 @@ import re
 import sys
 from pathlib import Path
 
-from checks_common import (CASES, ROOT, CheckError, Report, level_views, main_guard, need_env, read_table,
-                           run_router, say)
+from checks_common import (CASES, ROOT, CheckError, Report, core_period_ps, level_views, main_guard, need_env,
+                           read_table, run_router, say)
 
 NAME = "flat_timing"
 COLUMNS = ["mode", "corner", "check", "endpoints", "wns", "tns", "failing", "start", "end"]
@@ -44,8 +44,9 @@ def measure(args, out_dir):
     build = Path(args.build)
     views = {level: level_views(build, out_dir, level, CORNERS) for level in ("brubru_ll", "brubru_lane")}
     tree = views["brubru_ll"]["tree"] and views["brubru_lane"]["tree"]
+    period = core_period_ps()
     source = (f"Top: {views['brubru_ll']['source']}. Partition: {views['brubru_lane']['source']}. "
-              f"Clocks {'propagated' if tree else 'ideal, since a level has no clock tree yet'}.")
+              f"Clocks {'propagated' if tree else 'ideal, since a level has no clock tree yet'}, core_clk at {period} ps.")
     say(NAME, source)
     rows = []
     for mode in args.modes:
@@ -54,7 +55,7 @@ def measure(args, out_dir):
             tsv.parent.mkdir(parents=True, exist_ok=True)
             tsv.unlink(missing_ok=True)
             say(NAME, f"timing {mode} mode at the {corner} corner")
-            env = {"MODE": mode, "CORNER": corner, "TREE": "1" if tree else "0", "OUT": str(tsv),
+            env = {"MODE": mode, "CORNER": corner, "TREE": "1" if tree else "0", "OUT": str(tsv), "CORE_PERIOD": str(period),
                    "PATHS": str(out_dir / NAME / f"{mode}_{corner}_paths.rpt"),
                    "PNR_LIBS": need_env(f"LIBS_{corner}"), "RAM_LIBS": need_env("RAM_LIBS"), "FLAT_LEFS": need_env("FLAT_LEFS"),
                    "TOP_NETLIST": str(views["brubru_ll"]["netlist"]), "LANE_NETLIST": str(views["brubru_lane"]["netlist"]),

@@ -9,8 +9,8 @@ import sys
 import time
 from pathlib import Path
 
-from checks_common import (CASES, ROOT, CheckError, Report, latest_stage, level_views, main_guard, need_env,
-                           need_file, read_table, say)
+from checks_common import (CASES, ROOT, CheckError, Report, core_period_ps, latest_stage, level_views, main_guard,
+                           need_env, need_file, read_table, say)
 from liberty_cells import LibertyError, write_models
 
 NAME = "four_state"
@@ -75,6 +75,7 @@ def judge(table, source, report):
 
 def measure(args, out_dir):
     build = Path(args.build)
+    period = core_period_ps()
     (lane, lane_kind), (top, top_kind) = (netlist_of(build, out_dir, level) for level in ("brubru_lane", "brubru_ll"))
     source = f"Netlists: the top's {top_kind} {top} and the partition's {lane_kind} {lane}, cells from Liberty without delays"
     say(NAME, source)
@@ -91,7 +92,7 @@ def measure(args, out_dir):
     command = shlex.split(need_env("SIM")) + [
         str(ROOT / "rtl" / "brubru_pkg.sv"), str(ROOT / "macros" / "fakeregfile_64x64.sv"), str(cells), str(lane), str(top),
         str(ROOT / "scripts" / "four_state_tb.sv"), "--top", "four_state_tb", "--seed", "1", "-nospecify",
-        "--timescale", "1ps/1ps", "--threads", str(args.threads), f"+out={table}"]
+        "--timescale", "1ps/1ps", "--threads", str(args.threads), f"+out={table}", f"+core_period_ps={period}"]
     say(NAME, "simulating")
     started = time.time()
     run = subprocess.run(command, capture_output=True, text=True, cwd=ROOT, timeout=3600)
@@ -102,6 +103,14 @@ def measure(args, out_dir):
     say(NAME, f"simulation ended with exit code {run.returncode} after {time.time() - started:.0f} s")
     if not table.is_file():
         raise CheckError(f"the simulation wrote no results (exit {run.returncode}), see {sim_dir / 'sim.log'}")
+
+    # Check that the bench ran the grade's core clock, whose half cycles it rounds down to whole ps
+    cycle = re.search(r"^# core_clk cycle: (\d+) ps$", table.read_text(), flags=re.M)
+    if not cycle:
+        raise CheckError(f"{table} gives no core_clk cycle")
+    if int(cycle[1]) != period // 2 * 2:
+        raise CheckError(f"the bench ran core_clk at {cycle[1]} ps, not at the CORE_PERIOD of {period} ps")
+    source += f". core_clk cycle {cycle[1]} ps, for a CORE_PERIOD of {period} ps"
     return judge(table, source, Report(NAME, out_dir / f"{NAME}.rpt"))
 
 

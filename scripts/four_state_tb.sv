@@ -47,8 +47,18 @@ module four_state_tb;
 
   brubru_ll dut (.*);
 
-  // Clocks at their functional periods, the lanes at Gen 3
-  always #470ps core_clk = ~core_clk;
+  // Clocks at their functional periods, the lanes at Gen 3. The core period is the speed grade's, in ps.
+  // Each half cycle is rounded down to a whole ps, so 941 ps runs as 940 ps.
+  int unsigned core_period_ps;
+  time         core_rise = 0;
+  time         core_cycle;
+  initial begin
+    if (!$value$plusargs("core_period_ps=%d", core_period_ps) || core_period_ps < 2) begin
+      $fatal(1, "four_state: no +core_period_ps=N");
+    end
+    $display("four_state: core_clk half period %0d ps", core_period_ps / 2);
+    forever #(core_period_ps / 2) core_clk = ~core_clk;
+  end
   always #800ps {rx_clk0, rx_clk1, rx_clk2, rx_clk3, tx_clk0, tx_clk1, tx_clk2, tx_clk3} = {8{~rx_clk0}};
   always #5ns cfg_clk = ~cfg_clk;
 
@@ -127,6 +137,12 @@ module four_state_tb;
       unknown_bits[index] |= bad;
     end
   endtask
+
+  // Measure the core clock's cycle, which the report states
+  always @(posedge core_clk) begin
+    core_cycle = $time - core_rise;
+    core_rise  = $time;
+  end
 
   // Sample the control outputs and the port data between core clock edges once reset has ended
   always @(negedge core_clk) begin
@@ -274,6 +290,7 @@ module four_state_tb;
     $fdisplay(file, "# links up: %0d at %0d ps", links_up, links_up ? links_time : 0);
     $fdisplay(file, "# words sent: %0d %0d", words_sent[0], words_sent[1]);
     $fdisplay(file, "# words received: %0d %0d", words_received[0], words_received[1]);
+    $fdisplay(file, "# core_clk cycle: %0d ps", core_cycle);
     $fdisplay(file, "# end");
     $fclose(file);
     $display("four_state: %0d samples written to %s", samples, path);

@@ -6,8 +6,8 @@ import re
 import sys
 from pathlib import Path
 
-from checks_common import (CASES, ROOT, ROUTED_STAGES, TREE_STAGES, CheckError, Report, latest_stage, level_views, main_guard,
-                           need_env, read_table, rtl_instances, run_router, say)
+from checks_common import (CASES, ROOT, ROUTED_STAGES, TREE_STAGES, CheckError, Report, core_period_ps, latest_stage,
+                           level_views, main_guard, need_env, read_table, rtl_instances, run_router, say)
 
 NAME = "gray_buses"
 COLUMNS = ["bus", "bit", "launch", "launch_clock", "capture_clock", "launch_clk_late", "launch_clk_early",
@@ -250,15 +250,16 @@ def measure_partition(args, out_dir, buses, copies_text):
     build = Path(args.build)
     stage, database = latest_stage(build, "brubru_lane")
     tree = stage in TREE_STAGES
+    period = core_period_ps()
     source = (f"Database: {database}, {'extracted parasitics' if stage in ROUTED_STAGES else 'parasitics estimated from placement'}, "
-              f"{'propagated clocks' if tree else 'ideal clocks (no clock tree yet)'}")
+              f"{'propagated clocks' if tree else 'ideal clocks (no clock tree yet)'}, core_clk at {period} ps")
     tables = {}
     for corner in CORNERS:
         tsv = out_dir / NAME / f"brubru_lane_{corner}.tsv"
         tsv.parent.mkdir(parents=True, exist_ok=True)
         tsv.unlink(missing_ok=True)
         say(NAME, f"timing {database} at the {corner} corner")
-        env = {"STAGE": stage, "CORNER": corner, "TREE": "1" if tree else "0", "OUT": str(tsv),
+        env = {"STAGE": stage, "CORNER": corner, "TREE": "1" if tree else "0", "OUT": str(tsv), "CORE_PERIOD": str(period),
                "GRAY_BUSES": " ".join(buses), "PNR_LIBS": need_env(f"LIBS_{corner}"), "FAST_LIBS": "", "THREADS": str(args.threads)}
         run_router(NAME, ROOT / "scripts" / "gray_bus_report.tcl", env, out_dir / NAME / f"brubru_lane_{corner}.log", args.threads)
         tables[corner] = read_table(tsv, COLUMNS, NUMBERS)
@@ -270,15 +271,16 @@ def measure_flat(args, out_dir, expected):
     build = Path(args.build)
     views = {level: level_views(build, out_dir, level, CORNERS) for level in ("brubru_ll", "brubru_lane")}
     tree = views["brubru_ll"]["tree"] and views["brubru_lane"]["tree"]
+    period = core_period_ps()
     source = (f"Top: {views['brubru_ll']['source']}. Partition: {views['brubru_lane']['source']}. "
-              f"Clocks {'propagated' if tree else 'ideal, since a level has no clock tree yet'}.")
+              f"Clocks {'propagated' if tree else 'ideal, since a level has no clock tree yet'}, core_clk at {period} ps.")
     synchronizers = [key for key in expected if key[0] in ("gray", "level", "handshake")]
     rows = {}
     for corner in CORNERS:
         tsv = out_dir / NAME / f"flat_{corner}.tsv"
         tsv.unlink(missing_ok=True)
         say(NAME, f"timing the crossings flat at the {corner} corner")
-        env = {"MODE": "func", "CORNER": corner, "TREE": "1" if tree else "0", "OUT": str(tsv),
+        env = {"MODE": "func", "CORNER": corner, "TREE": "1" if tree else "0", "OUT": str(tsv), "CORE_PERIOD": str(period),
                "SYNCHRONIZERS": " ".join(" ".join(key) for key in synchronizers),
                "HELD_DATA": " ".join(" ".join(entry) for entry in HELD_DATA),
                "PNR_LIBS": need_env(f"LIBS_{corner}"), "RAM_LIBS": need_env("RAM_LIBS"), "FLAT_LEFS": need_env("FLAT_LEFS"),

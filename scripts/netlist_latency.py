@@ -11,34 +11,43 @@ import time
 import tomllib
 from pathlib import Path
 
-from checks_common import CASES, ROOT, CheckError, Report, level_views, main_guard, need_env, need_file, rtl_instances, say
+from checks_common import (CASES, ROOT, CheckError, Report, core_period_ps, level_views, main_guard, need_env, need_file,
+                           rtl_instances, say)
 from liberty_cells import LibertyError, write_models
 
 NAME = "netlist_latency"
 FIGURES = ["rx_latency_ns", "tx_latency_ns"]
 REFERENCE = "RTL"
+DESIGN = "design.json"
+LIMITS = "signoff/brubru_ll.limits.toml"
 
 
-def limits():
-    """The latency goals of the top's limits, by figure."""
-    goals = tomllib.loads(need_file(ROOT / "signoff" / "brubru_ll.limits.toml").read_text()).get("goal", [])
-    found = {goal["figure"].removeprefix("bench_"): goal["max"] for goal in goals if "max" in goal}
+def limits(path=LIMITS):
+    """The latency goals of the top's limits, by figure, and the core_clk period that they hold for."""
+    table = tomllib.loads(need_file(ROOT / path).read_text())
+    found = {goal["figure"].removeprefix("bench_"): goal["max"] for goal in table.get("goal", []) if "max" in goal}
     missing = [figure for figure in FIGURES if figure not in found]
     if missing:
-        raise CheckError(f"the top's limits give no goal for {', '.join(missing)}")
-    return found
+        raise CheckError(f"{path} gives no goal for {', '.join(missing)}")
+    periods = [clock["period_ns"] for clock in table.get("timing", {}).get("clock", []) if "core_clk" in clock.get("name", [])]
+    if len(periods) != 1:
+        raise CheckError(f"{path} gives no single core_clk period")
+    return found, periods[0]
 
 
-def latency_run():
-    """The plusargs of the bench's latency run, from the design description."""
-    design = json.loads(need_file(ROOT / "design.json").read_text())
+def latency_run(path=DESIGN):
+    """The design description, the plusargs of the bench's latency run and the core_clk period."""
+    design = json.loads(need_file(ROOT / path).read_text())
     runs = [run for run in design["bench"]["plusargs"] if "+test=latency" in run.split()]
     if len(runs) != 1:
-        raise CheckError("design.json names no single latency run of the bench")
-    return design, runs[0].split()
+        raise CheckError(f"{path} names no single latency run of the bench")
+    periods = [clock["period_ns"] for clock in design["clocks"] if clock["port"] == "core_clk"]
+    if len(periods) != 1:
+        raise CheckError(f"{path} gives no single core_clk period")
+    return design, runs[0].split(), periods[0]
 
 
-def judge(outputs, bounds, report):
+def judge(outputs, bounds, report, source=LIMITS):
     rows = []
     for netlist, text in outputs.items():
         figures = {name: float(value) for name, value in re.findall(r"^FIGURE (\w+) ([-\d.]+)$", text, flags=re.M)}
@@ -61,15 +70,22 @@ def judge(outputs, bounds, report):
         report.miss("no netlist was simulated")
     report.table(["design", "bench", "receive ns", "transmit ns"], rows)
     report.add()
-    report.add(f"Limits: receive {bounds['rx_latency_ns']:.3f} ns, transmit {bounds['tx_latency_ns']:.3f} ns, from the top's goals.")
+    report.add(f"Limits: receive {bounds['rx_latency_ns']:.3f} ns, transmit {bounds['tx_latency_ns']:.3f} ns, from {source}.")
     report.excerpt = ["  " + "  ".join(row) for row in rows]
     return report.finish("the latency run passes on every netlist within the latency goals")
 
 
 def measure(args, out_dir):
     build = Path(args.build)
-    bounds = limits()
-    design, plusargs = latency_run()
+
+    # Take the core period from the grade's design description, and refuse limits or a CORE_PERIOD of another grade
+    design, plusargs, period = latency_run(args.design)
+    bounds, goal_period = limits(args.limits)
+    if abs(goal_period - period) > 1e-9:
+        raise CheckError(f"{args.design} has core_clk at {period} ns, but {args.limits} at {goal_period} ns")
+    if core_period_ps() != round(period * 1000):
+        raise CheckError(f"{args.design} has core_clk at {period} ns, but make's CORE_PERIOD is {core_period_ps()} ps")
+    say(NAME, f"core_clk at {period:.3f} ns from {args.design}, goals from {args.limits}")
     views = {level: level_views(build, out_dir, level, []) for level in ("brubru_ll", "brubru_lane")}
     lane, top = Path(views["brubru_lane"]["netlist"]), Path(views["brubru_ll"]["netlist"])
     packages = [path for path in design["files"] if path.endswith("_pkg.sv")]
@@ -107,7 +123,7 @@ def measure(args, out_dir):
         say(NAME, f"built in {time.time() - started:.0f} s, running {' '.join(plusargs)}")
         started = time.time()
         try:
-            run = subprocess.run([str(obj / "bench"), *plusargs, f"+period_ns={design['clocks'][0]['period_ns']}",
+            run = subprocess.run([str(obj / "bench"), *plusargs, f"+period_ns={period}",
                                   "+verilator+rand+reset+2", "+verilator+seed+1"],
                                  capture_output=True, text=True, cwd=ROOT, timeout=args.timeout)
             text = run.stdout + run.stderr
@@ -122,6 +138,7 @@ def measure(args, out_dir):
 
     report = Report(NAME, out_dir / f"{NAME}.rpt")
     report.add(f"The top-level bench's latency run ({' '.join(plusargs)}) on the netlists, cells from Liberty without delays")
+    report.add(f"core_clk at {period:.3f} ns, from {args.design}.")
     report.add(f"Partition: {lane}. Top: {top}.")
 
     # Note RTL files changed since a level was synthesized, since its netlist then lags the RTL run
@@ -132,10 +149,11 @@ def measure(args, out_dir):
         if newer:
             report.add(f"Note: {', '.join(newer)} changed after {level} was synthesized.")
     report.add()
-    return judge(outputs, bounds, report)
+    return judge(outputs, bounds, report, args.limits)
 
 
-# Each case is a bench log whose line '# expect: TEXT' names a miss that its report must show
+# Each case is a bench log whose line '# expect: TEXT' names a miss that its report must show. The cases name
+# the 1.0625 GHz grade's goals, so they are judged against its limits whatever the grade.
 def self_test(out_dir):
     Report.quiet = True
     cases = sorted(CASES.glob("latency_*.log"))
@@ -148,7 +166,7 @@ def self_test(out_dir):
         expected = re.search(r"^# expect: (.+)$", text, flags=re.M)
         report = Report(NAME, out_dir / "self_test" / f"{case.stem}.rpt")
         try:
-            status = judge({case.stem: text}, limits(), report)
+            status = judge({case.stem: text}, limits()[0], report)
             result = report.path.read_text()
         except CheckError as error:
             status, result = 1, f"cannot run: {error}"
@@ -165,6 +183,8 @@ def main():
     parser.add_argument("--out", default="build/checks")
     parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--design", default=DESIGN, help="design description of the speed grade, for the core period")
+    parser.add_argument("--limits", default=LIMITS, help="the top's limits of the same grade, for the latency goals")
     parser.add_argument("--self-test", action="store_true")
     args = parser.parse_args()
     out_dir = Path(args.out)
