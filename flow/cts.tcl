@@ -83,6 +83,56 @@ foreach {gate clock} $ram_gates {
   puts "cts: [$gate getName] on [$parent getName], [format %.1f [ord::dbu_to_microns $distance]] um away"
 }
 
+# Clock the PHY receive capture registers from a branch a few buffers above their leaf, when PHY_CAPTURE_LEAD
+# asks for it. Their early clock lets the top's phy_rx wires meet hold with fewer buffers, and the lead counts
+# in the receive clock's skew.
+set capture_lead [expr {[info exists ::env(PHY_CAPTURE_LEAD)] ? $::env(PHY_CAPTURE_LEAD) : 0}]
+if {$capture_lead > 0} {
+  set captured 0
+  foreach bterm [$block getBTerms] {
+    if {![string match phy_rx_data* [$bterm getName]] && [$bterm getName] ne "phy_rx_valid"} {
+      continue
+    }
+    set nets [list [$bterm getNet]]
+    for {set depth 0} {$depth < 3} {incr depth} {
+      set next {}
+      foreach net $nets {
+        foreach load [$net getITerms] {
+          if {![$load isInputSignal]} {
+            continue
+          }
+          set inst [$load getInst]
+          if {[is_flop $inst] && [[$load getMTerm] getName] eq "D"} {
+            set leaf [[$inst findITerm CLK] getNet]
+            set parent $leaf
+            for {set level 0} {$level < $capture_lead} {incr level} {
+              set above ""
+              foreach driver [$parent getITerms] {
+                if {[$driver isOutputSignal] && [string match clkbuf* [[$driver getInst] getName]]} {
+                  set above [[[$driver getInst] findITerm A] getNet]
+                }
+              }
+              if {$above eq ""} {
+                break
+              }
+              set parent $above
+            }
+            if {$parent ne $leaf} {
+              [$inst findITerm CLK] disconnect
+              [$inst findITerm CLK] connect $parent
+              incr captured
+            }
+          } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+            lappend next [[$inst findITerm Y] getNet]
+          }
+        }
+      }
+      set nets $next
+    }
+  }
+  puts "cts: $captured PHY capture registers clocked $capture_lead buffers above their leaf"
+}
+
 # Read the constraints again, so that the port budgets refer to the built tree
 set ::clock_tree_built 1
 estimate_parasitics -placement
