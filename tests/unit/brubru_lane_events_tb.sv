@@ -50,8 +50,8 @@ module brubru_lane_events_tb;
 
   brubru_lane dut (.*);
 
-  localparam int CORE_PERIOD_PS = 940;
   localparam int LANE_PERIOD_PS = 1600;
+  int core_period_ps = bench_clock_pkg::core_period_ps();
 
   // Times after a lane edge at which a lane reset is driven, none on a core clock edge. Zero
   // stands for just before the next core clock edge, so that the core side first sees the
@@ -65,7 +65,7 @@ module brubru_lane_events_tb;
   // Gen 2 lane clocks run at half the rate
   int lane_period_ps;
 
-  initial forever #(CORE_PERIOD_PS / 2) core_clk = ~core_clk;
+  initial forever #(core_period_ps / 2) core_clk = ~core_clk;
 
   initial begin
     lane_period_ps = $test$plusargs("gen2") ? 2 * LANE_PERIOD_PS : LANE_PERIOD_PS;
@@ -79,7 +79,7 @@ module brubru_lane_events_tb;
 
   // Number the core clock edges from the first one, by time, so that every process agrees
   function automatic longint core_edge();
-    return ($time - CORE_PERIOD_PS / 2) / CORE_PERIOD_PS;
+    return ($time - core_period_ps / 2) / core_period_ps;
   endfunction
 
   // Line from the transmitter back to the receiver, six words long. A Gen 3 SKIP_END block
@@ -519,9 +519,14 @@ module brubru_lane_events_tb;
     end
     @(posedge tx_clk);
     if (delay_ps == 0) begin
-      to_core_edge = CORE_PERIOD_PS - ($time - CORE_PERIOD_PS / 2) % CORE_PERIOD_PS;
+      to_core_edge = core_period_ps - ($time - core_period_ps / 2) % core_period_ps;
       #(to_core_edge > 100 ? to_core_edge - 50 : to_core_edge / 2);
     end else begin
+      // Step a quarter core period back from a core edge, where 1200 ps lands when the core
+      // period divides the lane period (800 ps against 1600 ps)
+      if ((longint'($time) + delay_ps - core_period_ps / 2) % core_period_ps == 0) begin
+        delay_ps -= core_period_ps / 4;
+      end
       #(delay_ps);
     end
     if (kind == UNDERRUN) begin
@@ -868,7 +873,7 @@ module brubru_lane_events_tb;
   always @(negedge core_clk) begin
     if (data_state_was && !dut.data_state) begin
       data_state_end_edge = core_edge();
-      data_state_end_ps = longint'($time) - CORE_PERIOD_PS / 2;
+      data_state_end_ps = longint'($time) - core_period_ps / 2;
     end
     data_state_was = dut.data_state;
   end
@@ -1420,7 +1425,7 @@ module brubru_lane_events_tb;
       string  verdict;
       position = int'(overflow_log[index].at_edge - data_state_lane_edge);
       before_end = data_state_end_ps - overflow_log[index].at_ps;
-      timing = before_end > CORE_PERIOD_PS ? BEFORE_LAST_CYCLE : (before_end > 0 ? IN_LAST_CYCLE : AFTER_END);
+      timing = before_end > core_period_ps ? BEFORE_LAST_CYCLE : (before_end > 0 ? IN_LAST_CYCLE : AFTER_END);
       timing_made[timing]++;
       if (reported > 0) timing_reported[timing]++;
       if (position >= -3 && position <= 1) retrain_offsets_reached[position + 3] = 1'b1;
@@ -1466,7 +1471,7 @@ module brubru_lane_events_tb;
     timing_reported = '{0, 0, 0};
     correction = 0;
     for (int target = -3; target <= 1; target++) begin
-      for (int delay_cycles = 0; delay_cycles <= (lane_period_ps - 1) / CORE_PERIOD_PS; delay_cycles++) begin
+      for (int delay_cycles = 0; delay_cycles <= (lane_period_ps - 1) / core_period_ps; delay_cycles++) begin
         reached = 1'b0;
         for (int attempt = 0; attempt < 4 && !reached; attempt++) begin
           retrain_edge_step(target + correction, target, latency, 2, delay_cycles, nearest);

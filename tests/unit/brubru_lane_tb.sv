@@ -54,8 +54,9 @@ module brubru_lane_tb;
 
   // The transmitter drives the receiver of the same lane, on the same clock
   int tx_half_ps = 800;
+  int core_period_ps = bench_clock_pkg::core_period_ps();
 
-  initial forever #(470) core_clk = ~core_clk;
+  initial forever #(core_period_ps / 2) core_clk = ~core_clk;
   initial forever #(tx_half_ps) tx_clk = ~tx_clk;
 
   assign rx_clk        = tx_clk;

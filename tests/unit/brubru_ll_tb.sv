@@ -5,9 +5,10 @@
 module brubru_ll_tb;
   import brubru_pkg::*;
 
-  localparam int CORE_PERIOD_PS = 941;
   localparam int CFG_PERIOD_PS  = 10000;
   localparam int TRAFFIC_CYCLES = 20000;
+
+  int core_period_ps = bench_clock_pkg::core_period_ps();
 
   logic        core_clk = 1'b0;
   logic        cfg_clk = 1'b0;
@@ -40,7 +41,7 @@ module brubru_ll_tb;
   bit gen2 = $test$plusargs("gen2");
   int lane_period_ps = gen2 ? 3200 : 1600;
 
-  always #(CORE_PERIOD_PS / 2) core_clk = ~core_clk;
+  always #(core_period_ps / 2) core_clk = ~core_clk;
   always #(CFG_PERIOD_PS / 2) cfg_clk = ~cfg_clk;
 
   // Each lane's clock at its own phase
@@ -150,10 +151,14 @@ module brubru_ll_tb;
     while (reg_ack) @(negedge cfg_clk);
   endtask
 
-  // Numbered words on each port, sent at random and checked in order at the far end
+  // Numbered words on each port, sent at random and checked in order at the far end. While a
+  // port is lossy, words may be missing, never repeated or out of order.
   logic [31:0] sent [2];
   logic [31:0] expected [2];
   int          received [2];
+  int          lost [2];
+  bit          lossy [2];
+  bit          stalled [2];
   bit          traffic = 0;
   bit          taken [2];
 
@@ -164,7 +169,10 @@ module brubru_ll_tb;
         sent[port] <= sent[port] + 32'd1;
       end
       if (port_rx_valid[port] && port_rx_ready[port]) begin
-        if (port_rx_data[port] !== {expected[port], ~expected[port] ^ 32'(port)}) begin
+        if (lossy[port] && port_rx_data[port][63:32] > expected[port] &&
+            port_rx_data[port][31:0] === (~port_rx_data[port][63:32] ^ 32'(port))) begin
+          lost[port] <= lost[port] + int'(port_rx_data[port][63:32] - expected[port]);
+        end else if (port_rx_data[port] !== {expected[port], ~expected[port] ^ 32'(port)}) begin
           $display("ERROR: port %0d received %h, expected word %0d", port, port_rx_data[port],
                    expected[port]);
           errors++;
@@ -181,9 +189,58 @@ module brubru_ll_tb;
       if (!port_tx_valid[port] || taken[port] || !port_link_up[port]) begin
         port_tx_valid[port] = traffic && port_link_up[port] && $urandom_range(0, 3) != 0;
       end
-      port_rx_ready[port] = $urandom_range(0, 7) != 0;
+      port_rx_ready[port] = $urandom_range(0, 7) != 0 && !stalled[port];
     end
   end
+
+  // Hold port 0's receive bus for more than two SKIP intervals, so that the stall spans a whole
+  // interval wherever it starts. Whole blocks are lost, port 0 restarts after a SKIP ordered set
+  // with its loss flagged and counted, and port 1 runs on untouched.
+  task automatic stall_receive();
+    longint      interval_ps;
+    int          stall_cycles;
+    logic [31:0] sent_before;
+    logic [31:0] value;
+    interval_ps = longint'(lane_period_ps) * (BLOCK_ENTRIES * SKIP_INTERVAL + (gen2 ? 3 : 6)) * 66 / 32;
+    stall_cycles = int'(interval_ps * 22 / 10 / core_period_ps);
+    repeat (4000) @(negedge core_clk);
+    $display("brubru_ll_tb: port 0 receive bus stalled for %0d core cycles, SKIP interval %0d ps",
+             stall_cycles, interval_ps);
+    lossy[0] = 1'b1;
+    stalled[0] = 1'b1;
+    sent_before = sent[0];
+    repeat (stall_cycles) @(negedge core_clk);
+    stalled[0] = 1'b0;
+    value = sent[0] - sent_before;
+    repeat (int'(2 * interval_ps / core_period_ps)) @(negedge core_clk);
+    lossy[0] = 1'b0;
+    $display("brubru_ll_tb: port 0 sent %0d words during the stall and lost %0d", value, lost[0]);
+
+    // At least the words of the whole SKIP interval inside the stall are lost
+    if (lost[0] * 22 < int'(value) * 10) begin
+      $display("ERROR: a stall over a whole SKIP interval lost only %0d words", lost[0]);
+      errors++;
+    end
+    register_access(1'b0, 12'h030, 32'h0, value);
+    $display("brubru_ll_tb: error status %h after the stall", value);
+    if (value[1:0] == 2'b00 || value[8] !== 1'b1 || value[10] !== 1'b1 ||
+        (value & 32'hFFFF_FAFC) !== 32'h0) begin
+      $display("ERROR: error status %h, expected overflow, uncorrectable and restart on port 0 alone", value);
+      errors++;
+    end
+    register_access(1'b0, 12'h050, 32'h0, value);
+    $display("brubru_ll_tb: UNCORRECTABLE0 %0d", value);
+    if (value == 32'h0) begin
+      $display("ERROR: UNCORRECTABLE0 did not count the restart");
+      errors++;
+    end
+    register_access(1'b0, 12'h054, 32'h0, value);
+    if (value !== 32'h0) begin
+      $display("ERROR: UNCORRECTABLE1 reads %0d", value);
+      errors++;
+    end
+    register_access(1'b1, 12'h030, 32'hFFFF_FFFF, value);
+  endtask
 
   initial begin
     logic [31:0] value;
@@ -191,6 +248,9 @@ module brubru_ll_tb;
     sent = '{0, 0};
     expected = '{0, 0};
     received = '{0, 0};
+    lost = '{0, 0};
+    lossy = '{0, 0};
+    stalled = '{0, 0};
     repeat (20) @(negedge cfg_clk);
     cfg_rst_n = 1'b1;
     core_rst_n = 1'b1;
@@ -209,7 +269,7 @@ module brubru_ll_tb;
     fork
       wait (port_link_up == 2'b11);
       begin
-        #(CORE_PERIOD_PS * 200000);
+        #(core_period_ps * 200000);
         $display("ERROR: links not up, lane states %h", {dut.sts_state[3], dut.sts_state[2],
                                                         dut.sts_state[1], dut.sts_state[0]});
         errors++;
@@ -222,13 +282,14 @@ module brubru_ll_tb;
     // Traffic on both ports
     $display("brubru_ll_tb: traffic for %0d core cycles", TRAFFIC_CYCLES);
     traffic = 1'b1;
+    if ($test$plusargs("rx_stall")) stall_receive();
     repeat (TRAFFIC_CYCLES) @(negedge core_clk);
     traffic = 1'b0;
     repeat (4000) @(negedge core_clk);
     for (int port = 0; port < 2; port++) begin
-      $display("brubru_ll_tb: port %0d sent %0d words, received %0d", port, sent[port],
-               received[port]);
-      if (received[port] != int'(sent[port]) || sent[port] < 32'd1000) begin
+      $display("brubru_ll_tb: port %0d sent %0d words, received %0d, lost %0d", port, sent[port],
+               received[port], lost[port]);
+      if (received[port] + lost[port] != int'(sent[port]) || sent[port] < 32'd1000) begin
         $display("ERROR: port %0d lost words", port);
         errors++;
       end
@@ -249,7 +310,7 @@ module brubru_ll_tb;
   end
 
   initial begin
-    #(CORE_PERIOD_PS * 400000);
+    #(core_period_ps * 400000);
     $display("FAIL: watchdog");
     $finish;
   end

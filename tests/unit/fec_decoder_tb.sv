@@ -5,7 +5,7 @@
 module fec_decoder_tb;
   import gf256_pkg::*;
 
-  localparam int PERIOD_PS = 941;
+  int core_period_ps = bench_clock_pkg::core_period_ps();
   localparam int BLOCKS    = 400;
 
   logic        clk = 1'b0;
@@ -32,7 +32,7 @@ module fec_decoder_tb;
 
   fec_decoder dut (.*);
 
-  always #(PERIOD_PS / 2) clk = ~clk;
+  always #(core_period_ps / 2) clk = ~clk;
 
   // Reference blocks, as sent and as received
   typedef struct {
@@ -411,7 +411,7 @@ module fec_decoder_tb;
   end
 
   initial begin
-    #(PERIOD_PS * 200000);
+    #(core_period_ps * 200000);
     $display("FAIL: watchdog");
     $finish;
   end

@@ -5,7 +5,7 @@
 module lane_fec_encoder_tb;
   import brubru_pkg::*;
 
-  localparam int PERIOD_PS = 941;
+  int core_period_ps = bench_clock_pkg::core_period_ps();
   localparam int BLOCKS    = 400;
 
   logic        core_clk = 1'b0;
@@ -20,7 +20,7 @@ module lane_fec_encoder_tb;
 
   lane_fec_encoder dut (.*);
 
-  always #(PERIOD_PS / 2) core_clk = ~core_clk;
+  always #(core_period_ps / 2) core_clk = ~core_clk;
 
   // Field tables built from the field polynomial, kept apart from the design's arithmetic
   int exp_table[510];
@@ -193,7 +193,7 @@ module lane_fec_encoder_tb;
 
   // Watchdog
   initial begin
-    #(64'(PERIOD_PS) * 64'd200_000);
+    #(64'(core_period_ps) * 64'd200_000);
     $display("FAIL lane_fec_encoder_tb: watchdog expired");
     $finish;
   end

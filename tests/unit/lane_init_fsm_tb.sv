@@ -5,7 +5,7 @@
 module lane_init_fsm_tb;
   import brubru_pkg::*;
 
-  localparam int PERIOD_PS    = 941;
+  int core_period_ps = bench_clock_pkg::core_period_ps();
   localparam int RX_PERIOD_PS = 1600;
 
   logic       core_clk = 1'b0;
@@ -53,7 +53,7 @@ module lane_init_fsm_tb;
   // Model a partner that goes quiet with the lane, unless the bench takes its signal away
   assign phy_rx_signal = partner_signal && receive_enable;
 
-  always #(PERIOD_PS / 2) core_clk = ~core_clk;
+  always #(core_period_ps / 2) core_clk = ~core_clk;
 
   // The receive clock toggles the activity level while it runs
   bit rx_clock_running = 1'b1;
@@ -372,7 +372,7 @@ module lane_init_fsm_tb;
 
   // Watchdog
   initial begin
-    #(64'(PERIOD_PS) * 64'd400_000);
+    #(64'(core_period_ps) * 64'd400_000);
     $display("FAIL lane_init_fsm_tb: watchdog expired");
     $finish;
   end

@@ -40,8 +40,10 @@ module lane_rx_elastic_buffer_tb;
   end
 
   // Asynchronous clocks, each half period drawn afresh
+  int core_half_ps = bench_clock_pkg::core_period_ps() / 2;
+
   initial forever #($urandom_range(700, 900)) rx_clk = ~rx_clk;
-  initial forever #($urandom_range(420, 520)) core_clk = ~core_clk;
+  initial forever #($urandom_range(core_half_ps - 50, core_half_ps + 50)) core_clk = ~core_clk;
 
   typedef struct {
     bit          marker;

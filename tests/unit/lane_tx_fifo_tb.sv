@@ -47,8 +47,9 @@ module lane_tx_fifo_tb;
 
   // Asynchronous clocks with a fresh half period every time
   int tx_half_ps = 800;
+  int core_half_ps = bench_clock_pkg::core_period_ps() / 2;
 
-  initial forever #($urandom_range(440, 500)) core_clk = ~core_clk;
+  initial forever #($urandom_range(core_half_ps - 30, core_half_ps + 30)) core_clk = ~core_clk;
   initial forever #($urandom_range(tx_half_ps * 95 / 100, tx_half_ps * 105 / 100)) tx_clk = ~tx_clk;
 
   int errors;

@@ -6,16 +6,22 @@ module port_path_tb;
   import brubru_pkg::*;
   import gf256_pkg::*;
 
-  localparam int PERIOD_PS    = 941;
   localparam int FILL_TARGET  = 6;
   localparam int ELASTIC      = 16;
-  localparam int SKEW_120_NS  = 128;
   localparam int WARM_UP      = 2000;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
 
-  always #(PERIOD_PS / 2) clk = ~clk;
+  int core_period_ps = bench_clock_pkg::core_period_ps();
+
+  always #(core_period_ps / 2) clk = ~clk;
+
+  // Gen 3 entry time (3.3 ns) in half core cycles, rounded down so that the line model is
+  // never slower than the line
+  function automatic int entry_half_cycles();
+    return 6600 / core_period_ps;
+  endfunction
 
   // Configuration of the run
   logic link_up = 1'b0;
@@ -306,8 +312,8 @@ module port_path_tb;
     bit    full;
     int    first_data;
 
-    // Gen 3 line timing: one entry every 3.5 core cycles
-    slot_phase = (slot_phase + 2) % 7;
+    // Gen 3 line timing: one entry every entry_half_cycles() / 2 core cycles
+    slot_phase = (slot_phase + 2) % entry_half_cycles();
     line_tick = slot_phase < 2;
 
     for (int lane = 0; lane < 2; lane++) begin
@@ -662,6 +668,7 @@ module port_path_tb;
   initial begin
     int rate_capacity;
     int rate_words;
+    int late_cycles;
 
     lane_rx_valid[0] = 1'b0;
     lane_rx_valid[1] = 1'b0;
@@ -683,7 +690,7 @@ module port_path_tb;
     run("bonded, full load", 12000, -1, 0);
     slot_zero_latency = latency_max;
     rate_words = window_words * 1000 / (12000 - WARM_UP);
-    rate_capacity = 47 * 16 * 1000 * 2 / (7 * (16 * 24 + 1));
+    rate_capacity = 47 * 16 * 1000 * 2 / (entry_half_cycles() * (16 * 24 + 1));
     $display("port_path_tb: %0d words in 1000 cycles, capacity %0d", rate_words, rate_capacity);
     if (rate_words * 100 < rate_capacity * 99) begin
       $display("ERROR: throughput below 99%% of the line's payload capacity");
@@ -691,11 +698,12 @@ module port_path_tb;
     end
 
     // Skew of 120 ns either way, random load and ready
-    skew = '{SKEW_120_NS, 0};
+    late_cycles = (120000 + core_period_ps - 1) / core_period_ps;
+    skew = '{late_cycles, 0};
     run_offer = 70;
     run_ready = 80;
     run("bonded, lane 0 late by 120 ns", 10000, -1, 0);
-    skew = '{0, SKEW_120_NS};
+    skew = '{0, late_cycles};
     run_offer = 100;
     run_ready = 100;
     run("bonded, lane 1 late by 120 ns", 10000, -1, 0);
@@ -761,7 +769,7 @@ module port_path_tb;
   end
 
   initial begin
-    #(PERIOD_PS * 200000);
+    #(core_period_ps * 200000);
     $display("FAIL: watchdog");
     $finish;
   end

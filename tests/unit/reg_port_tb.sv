@@ -4,8 +4,8 @@
 
 module reg_port_tb;
 
-  localparam int CORE_PERIOD_PS = 941;
   localparam int CFG_PERIOD_PS  = 10000;
+  int core_period_ps = bench_clock_pkg::core_period_ps();
 
   logic        core_clk = 1'b0;
   logic        cfg_clk = 1'b0;
@@ -41,7 +41,7 @@ module reg_port_tb;
   logic [1:0] port_single_lane;
   logic [1:0] port_upper_lane;
 
-  always #(CORE_PERIOD_PS / 2) core_clk = ~core_clk;
+  always #(core_period_ps / 2) core_clk = ~core_clk;
   always #(CFG_PERIOD_PS / 2) cfg_clk = ~cfg_clk;
 
   // Resets as the top has them

@@ -21,6 +21,12 @@ PORT = PKG + ["rtl/gf256_pkg.sv", "rtl/clock_gate.sv", "tests/unit/ICGx1_ASAP7_7
               "rtl/fec_decoder.sv", "rtl/port_stripe.sv", "rtl/port_merge.sv"]
 REGISTERS = ["rtl/reset_sync.sv", "rtl/sync_level.sv", "rtl/clock_gate.sv",
              "tests/unit/ICGx1_ASAP7_75t_R.sv", "rtl/reg_port.sv", "rtl/reg_file.sv"]
+
+# The transmit path of one lane, its Gray buses behind a set delay
+ROUND_TRIP = PKG + ["rtl/fifo_pointer_pkg.sv", "tests/unit/sync_gray_bus_delay.sv", "rtl/clock_gate.sv",
+                    "tests/unit/ICGx1_ASAP7_75t_R.sv", "rtl/lane_fec_encoder.sv", "rtl/lane_tx_fifo.sv",
+                    "rtl/lane_tx_gearbox.sv"]
+
 TOP = LANE + ["rtl/gf256_pkg.sv", "macros/fakeregfile_64x64.sv", "rtl/deskew_ram.sv",
               "rtl/deskew_buffer.sv", "rtl/fec_decoder.sv", "rtl/port_stripe.sv",
               "rtl/port_merge.sv", "rtl/reg_port.sv", "rtl/reg_file.sv", "rtl/brubru_ll.sv"]
@@ -43,6 +49,7 @@ BENCHES = [
     ("port_path", "port_path_tb", PORT + ["tests/unit/port_path_tb.sv"], [], []),
     ("brubru_ll", "brubru_ll_tb", TOP + ["tests/unit/brubru_ll_tb.sv"], [], []),
     ("brubru_ll_gen2", "brubru_ll_tb", TOP + ["tests/unit/brubru_ll_tb.sv"], [], ["+gen2"]),
+    ("brubru_ll_receive_stall", "brubru_ll_tb", TOP + ["tests/unit/brubru_ll_tb.sv"], [], ["+rx_stall"]),
     ("lane_rx_aligner_payload_sync", "lane_rx_aligner_tb", PKG + ["rtl/lane_rx_aligner.sv", "tests/unit/lane_rx_aligner_tb.sv"], [], ["+payload_sync", "+passes=10"]),
     ("lane_events_receive_reset", "brubru_lane_events_tb", LANE + ["tests/unit/brubru_lane_events_tb.sv"], [], ["+test=receive"]),
     ("lane_events_retrain", "brubru_lane_events_tb", LANE + ["tests/unit/brubru_lane_events_tb.sv"], [], ["+test=retrain"]),
@@ -57,26 +64,42 @@ BENCHES = [
     ("lane_events_overflow_retrain", "brubru_lane_events_tb", LANE + ["tests/unit/brubru_lane_events_tb.sv"], [], ["+test=overflow_retrain"]),
     ("lane_events_overflow_core_reset", "brubru_lane_events_tb", LANE + ["tests/unit/brubru_lane_events_tb.sv"], [], ["+test=overflow_core_reset"]),
     ("lane_events_overflow_retrain_edge", "brubru_lane_events_tb", LANE + ["tests/unit/brubru_lane_events_tb.sv"], [], ["+test=overflow_retrain_edge"]),
+    ("lane_tx_fifo_round_trip", "lane_tx_fifo_round_trip_tb", ROUND_TRIP + ["tests/unit/lane_tx_fifo_round_trip_tb.sv"], [], []),
+    ("lane_tx_fifo_skip_stall", "lane_tx_fifo_skip_stall_tb", ROUND_TRIP + ["rtl/port_stripe.sv", "tests/unit/lane_tx_fifo_skip_stall_tb.sv"], [], []),
 ]
 
-# Benches that fail for a known reason. They run and are reported, but do not fail the
-# suite, and a pass is reported so that the entry can be removed.
-MISSES = {}
+# Benches that fail for a known reason at a core period. They run and are reported, but do
+# not fail the suite, and a pass is reported so that the entry can be removed.
+PARTNER_LATE = ("when lane 1 reads later than lane 0 (its clock up to a period behind, or a gearbox "
+                "request late), lane 0 can run dry at the first FEC entries after the data state "
+                "starts: the striping holds lane 0's entries until lane 1's credit, up to 12 cycles "
+                "after lane 0's ready, where the fill target counts on 4 (review case E16, open)")
+MISSES = {
+    ("lane_tx_fifo_round_trip", 800):
+        "with the Gen 3 fill target of 6 entries, the transmit path takes up to 20.8 ns at "
+        "0.8 ns, over its bound of 19.2 ns, because the residence at the target is line time",
+    ("lane_tx_fifo_skip_stall", 941): PARTNER_LATE,
+    ("lane_tx_fifo_skip_stall", 800): PARTNER_LATE,
+}
+
+# Every bench takes its core clock period from this package
+CLOCK = ["tests/unit/bench_clock_pkg.sv"]
 
 VERILATOR_OPTIONS = ["--binary", "--timing", "-Wno-fatal", "-Wno-WIDTHTRUNC", "-Wno-WIDTHEXPAND",
                      "-Wno-TIMESCALEMOD", "--x-assign", "unique", "--x-initial", "unique",
                      "--threads", "1"]
 
 
-def run_bench(bench, build_dir, seed, jobs, timeout):
+def run_bench(bench, build_dir, seed, jobs, timeout, core_period_ps, replacements):
     name, top, files, options, arguments = bench
+    sources = [replacements.get(path, str(ROOT / path)) for path in CLOCK + files]
     work = build_dir / name
     work.mkdir(parents=True, exist_ok=True)
     log_path = work / "run.log"
     with open(log_path, "w") as log:
         build = ["verilator", *VERILATOR_OPTIONS, "-j", str(jobs), "--top-module", top,
                  "-Mdir", str(work / "obj"), "-o", top, *options,
-                 *[str(ROOT / path) for path in files]]
+                 *sources]
         log.write(" ".join(build) + "\n")
         log.flush()
         try:
@@ -88,7 +111,7 @@ def run_bench(bench, build_dir, seed, jobs, timeout):
             return False, "build failed", log_path
 
         command = [str(work / "obj" / top), f"+verilator+seed+{seed}",
-                   "+verilator+rand+reset+2", *arguments]
+                   "+verilator+rand+reset+2", f"+core_period_ps={core_period_ps}", *arguments]
         log.write(" ".join(command) + "\n")
         log.flush()
         try:
@@ -117,14 +140,29 @@ def main():
     parser.add_argument("--seed", type=int, default=1, help="simulation seed")
     parser.add_argument("--jobs", type=int, default=2, help="compile jobs per bench")
     parser.add_argument("--timeout", type=int, default=900, help="seconds per build or run")
+    parser.add_argument("--core-period-ps", type=int, default=941,
+                        help="core clock period in ps (941 or 800 for the two grades)")
+    parser.add_argument("--replace", action="append", default=[], metavar="FILE=COPY",
+                        help="build with COPY in place of the source FILE, to show a check failing")
     parser.add_argument("--list", action="store_true", help="list the benches and stop")
     args = parser.parse_args()
 
+    period = args.core_period_ps
     if args.list:
         for bench in BENCHES:
-            note = f"  (listed miss: {MISSES[bench[0]]})" if bench[0] in MISSES else ""
+            reason = MISSES.get((bench[0], period))
+            note = f"  (listed miss at {period} ps: {reason})" if reason else ""
             print(f"{bench[0]}{note}")
         return 0
+
+    replacements = {}
+    for item in args.replace:
+        path, _, copy = item.partition("=")
+        if path not in {source for bench in BENCHES for source in CLOCK + bench[2]} or \
+                not pathlib.Path(copy).is_file():
+            print(f"cannot replace {path} with {copy}", file=sys.stderr)
+            return 2
+        replacements[path] = str(pathlib.Path(copy).resolve())
 
     known = {bench[0]: bench for bench in BENCHES}
     unknown = [name for name in args.names if name not in known]
@@ -137,6 +175,10 @@ def main():
     if not build_dir.is_absolute():
         build_dir = ROOT / build_dir
 
+    print(f"core clock period {period} ps", flush=True)
+    for path, copy in replacements.items():
+        print(f"{path} replaced by {copy}", flush=True)
+
     failures = []
     misses = []
     for index, bench in enumerate(selected, 1):
@@ -144,9 +186,9 @@ def main():
         print(f"[{index}/{len(selected)}] {name}: building and running", flush=True)
         start = time.monotonic()
         passed, verdict, log_path = run_bench(bench, build_dir, args.seed, args.jobs,
-                                              args.timeout)
+                                              args.timeout, period, replacements)
         seconds = time.monotonic() - start
-        if name in MISSES:
+        if (name, period) in MISSES:
             state = "listed miss now passes" if passed else "MISS (listed)"
             misses.append(name)
             print(f"[{index}/{len(selected)}] {name}: {state}, {verdict} ({seconds:.1f} s)",
@@ -162,7 +204,7 @@ def main():
     print(f"unit benches: {passed_count} passed, {len(failures)} failed, "
           f"{len(misses)} listed misses", flush=True)
     for name in misses:
-        print(f"listed miss {name}: {MISSES[name]}", flush=True)
+        print(f"listed miss {name} at {period} ps: {MISSES[(name, period)]}", flush=True)
     return 1 if failures else 0
 
 
