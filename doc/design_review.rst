@@ -168,3 +168,89 @@ E13    A read of ``ERROR_STATUS`` in the first      none      None: an overflow 
                                                               the core reset clears pulse and register     lane_resets run reads the register
                                                               together                                     in it
 =====  ===========================================  ========  ===========================================  ===================================
+
+1.25 GHz speed grade
+--------------------
+
+The 1.25 GHz grade runs ``core_clk`` at 0.8 ns and keeps the lane clocks. Its cases were
+worked through at both grades and both line rates, with the runs that cover each. The grade
+is not met: E15 and E16 stay open, and this checkout keeps 2.1's RTL.
+
+=====  ===========================================  ========  ===========================================  ===================================
+Case   Failing case                                 Severity  Fix, or reason for none                      Covered by
+=====  ===========================================  ========  ===========================================  ===================================
+E14    The training time-out counts each training   medium    None in this RTL, open. A time-out counted   bench fec run at 0.8 ns (fails) and
+       state on its own, so a lane with a silent              over the whole of training, from the entry   0.941 ns (passes with seed 6); a
+       or frozen far end sends for its whole lock             into SLOS1, with a 16-cycle exit margin for  40-seed sweep of the fec run at
+       search in SLOS1, which runs on line time,              the synchronizer into tx_clk, passed the     each period
+       and then for a full time-out in a later                fec run at both periods and all 80 seeds
+       state. The locked testbench's fec run wants            (runs record of the 1.25 GHz grade). It
+       lane 0 to stop within 1,000 ns past the                changes 2.1's function, and this checkout
+       time-out, counted from its first word: at              keeps 2.1's RTL so that make signoff still
+       0.8 ns lane 0 sent 1,081.6 ns over, and in             signs off release 2.1
+       40 seeds of that run 18 fail at 0.8 ns and
+       20 at 0.941 ns
+E15    At 0.8 ns the 6-entry Gen 3 fill target      high      None in this RTL, open. The round trip is    bench at 0.8 ns: 11 of 12 runs fail
+       gives transmit latencies of up to 20.8 ns,             now counted register by register in the      on transmit latency, 19.263 to
+       over the grade's bound of 8 core and 8 lane            specification. Five entries at Gen 3 would   20.776 ns; unit bench
+       cycles (19.2 ns), because the residence at             meet the bound at 0.8 ns (17.3 ns) with 1.0  lane_tx_fifo_round_trip at 0.8 ns
+       the target is line time. The specification             ns of margin, but E16 takes that margin;     (listed miss, 20.814 ns) and 0.941
+       also gave the round trip as 16.7 ns, while             the grade is not met                         ns (passes, 20.254 ns)
+       its own terms sum to 14.7 ns at 0.941 ns,
+       and the second entry of a Gen 3 pair,
+       published one tx_clk cycle later, needs
+       16.3 ns
+E16    The targets take the partner lane's credit   high      None, open. With 5 entries at 0.8 ns every   unit bench lane_tx_fifo_skip_stall
+       at most one core cycle late, but the two               lead of 3.7 ns or more ran dry, and 5 of     at 0.8 and 0.941 ns (listed miss at
+       lanes of a bonded port can read the same               the 12 testbench runs failed. Per-lane       both: lane 0 runs dry in some of
+       pair up to one read interval apart: each               entry queues in the striping kept every      its start phases); bench gen2 run
+       gearbox starts its pattern when its lane               lane fed but moved the lead into the later   with seeds 6 and 30 at 0.941 ns
+       leaves IDLE, and each lane starts reading              lane's latency (19.9 to 22.1 ns). A fix
+       at its own first request after its FIFO                needs the two lanes of a port to read in
+       holds the start level. The earlier lane's              step, within about 1.5 ns. With 2.1's RTL
+       entries then wait for the partner's credits            at 0.941 ns the gen2 run fails with seeds 6
+       and it can run dry in block 0                          and 30, at leads of 5.7 ns
+E17    The top-level testbench stalls port 0's      medium    None in the RTL. The testbench stays as it   unit bench brubru_ll_receive_stall
+       receive bus over a whole SKIP interval                 is, and a unit testbench stalls for longer   at 0.8 and 0.941 ns (2.2 intervals;
+       (case M3) for 1,500 core cycles, 1,411.5 ns            than a whole interval at both grades         passes); unit bench
+       at 0.941 ns. At 0.8 ns that is 1,200 ns,                                                            lane_tx_fifo_skip_stall stalls the
+       shorter than the Gen 3 interval of 1,287                                                            transmit bus for 1.25 intervals
+       ns, so the stall no longer spans a whole
+       interval at the grade
+E18    With 5 entries at Gen 3 the start level is   none      Analysed for the 5-entry trial only, which   bench at 0.8 ns with 5 entries (no
+       odd, and the last slot of the first SKIP               this RTL does not take: the write side       run failed on the SKIP ordered set)
+       ordered set is written only after the first            fills that slot from the first read pointer
+       read                                                   step, two read intervals before the
+                                                              SKIP_END pair is read
+E19    The targets of Gen 3 and Gen 2 differ. The   none      None: the lane takes a new rate only in      bench gen2 run at 0.8 and 0.941 ns,
+       write side takes its target from the core-             IDLE, and the FIFO is emptied and held       in which each lane moves from Gen 3
+       side rate and the read side its start level            outside the data state, so both sides use    to Gen 2
+       from the rate synchronized into tx_clk, so             the same rate's target long before the
+       a retrain that changes the rate could run              first entry
+       the FIFO against the other rate's target
+       for a few cycles
+E20    The partition's shift constraints carry the  high      Each arrival is a variable of the shift      flat timing (make GRADE=1g25
+       clock arrivals that the top gives its pins,            SDC, set per grade from the grade's top      check-flat-timing): shift hold at
+       93 ps on core_clk and 28 ps on the lane                clock report: 89 and 28 ps at 1.25 GHz. The  both corners, figures in the
+       clocks from the 2.0 top; a new top tree                partition's hold is repaired again with      grade's runs record
+       moves them, and shift hold across the                  them
+       partition's edge had about +12 ps flat
+E21    2.0's half-height synchronizer fences fail   medium    The base flow fences each half's             floorplan check on every trial
+       the floorplan check of CI with the 2.1 RTL             synchronizers over the whole half height     placement of the grade (make
+                                                              (6f2f268), and the grade keeps them          GRADE=1g25 check-slvt, which runs
+                                                                                                           it on the top, and
+                                                                                                           scripts/check_floorplan.py on the
+                                                                                                           partition); CI's floorplan check
+E22    A grade that misses its target cannot be     high      The grade's misses stand in signoff/pending  signoff run of both grade
+       released with --release, which allows                  with their cause, the limits stay as         configurations (SIGNOFF OPEN or
+       nothing open                                           locked, make signoff stays release 2.1's,    FAIL, as listed in the runs record)
+                                                              no 3.0 is made, and no committed hand-off
+                                                              view is the grade's
+E23    An early branch of the lane clock for the    low       Tried at two buffers ahead of the leaf:      trial exp_lead (runs record); clock
+       PHY capture registers spends lane clock                skew rose from 14.1 to 74.1 ps and the       check of both levels
+       skew, which must stay within 80 ps in the              top's hold buffers from 1,840 to 2,154, so
+       partition                                              the branch stays off (PHY_CAPTURE_LEAD = 0)
+E24    The drop analysis of the top takes each      low       None: the locked limits give 2 mW per SRAM   top signoff ir check of the grade
+       SRAM's power from the limits (2 mW), not               at both grades, and the grade's top takes
+       from a simulation, at either grade                     it from them
+=====  ===========================================  ========  ===========================================  ===================================

@@ -5,7 +5,9 @@ Brubru-LL is the logical layer of a two-port USB4 host controller. It connects f
 lanes, running at Gen 3 (20 Gbit/s, 32-bit words at 625 MHz) or Gen 2 (10 Gbit/s, 32-bit
 words at 312.5 MHz), to the transport layer. Port 0 bonds lanes 0 and 1, and port 1 bonds
 lanes 2 and 3. Each port moves payload to and from the transport layer on a 64-bit
-valid/ready bus clocked by ``core_clk`` (1.0625 GHz).
+valid/ready bus clocked by ``core_clk`` (1.0625 GHz). A faster grade, with ``core_clk`` at
+1.25 GHz, is specified alongside (see Clocking); this RTL does not meet its transmit latency
+bound yet (review cases E15 and E16).
 
 The block is built as one hardened lane partition, ``brubru_lane``, placed four times
 (``u_lane0`` to ``u_lane3``, lane 0 north), and a top level, ``brubru_ll``, that holds the
@@ -342,14 +344,85 @@ inside an FEC block. The write side holds ``core_tx_ready`` low during the slots
 SKIP ordered set, so a SKIP never delays an entry that was already accepted. A FIFO that
 runs dry inside the data state raises ``core_sts_tx_underrun`` and sends idle entries.
 
-The fill target comes from the credit round trip: 1.4 ns of Gray-bus delay on the two
-pointer crossings, 3 ``tx_clk`` cycles of write-pointer synchronization and read, and 9
-core cycles for the read-pointer synchronization, the ready register and the top's
-credit path (3 or 4 cycles from a ready to its entry, when the partner lane's credit is
-late). That is 16.7 ns at Gen 3, which three pair reads of 6.6 ns on average cover, and
-21.5 ns at Gen 2, which three entry reads cover. The targets are therefore 6 entries at
-Gen 3 and 3 at Gen 2. The lane starts reading the FIFO once it holds the target, and keeps
-sending TS2 until then.
+The lane starts reading the FIFO once it holds the target, and keeps sending TS2 until
+then.
+
+Fill target
+~~~~~~~~~~~
+
+The fill target must cover the credit round trip, from the FIFO read that frees a credit
+to the read of the entry that the credit brings in. Counted register by register, the
+round trip is at worst:
+
+=================================  ==================  ==========================================
+Part                               Worst time          What it holds
+=================================  ==================  ==========================================
+read pointer into ``core_clk``     0.7 ns and 1 core   the Gray bus, and the wait for the first
+                                   cycle               synchronizer flop to sample the new code
+core side                          8 core cycles       the second synchronizer flop, the
+                                                       ``core_tx_ready`` register, the pair opened
+                                                       in ``port_stripe``, slot A, slot B with
+                                                       both lanes' entry registers, one cycle when
+                                                       the partner lane's credit is late, the
+                                                       encoder's input register, the FIFO write
+write pointer into ``tx_clk``      0.7 ns and 3        the Gray bus, the wait for the first
+                                   ``tx_clk`` cycles   synchronizer flop, the second flop, the read
+=================================  ==================  ==========================================
+
+That is 1.4 ns, 9 core cycles and 3 ``tx_clk`` cycles, 14.67 ns at Gen 3 at 0.941 ns. At
+Gen 3 a pair is read at once, but its read pointer is published in two steps one
+``tx_clk`` cycle apart, so the credit of the pair's second entry leaves one cycle after
+the read. The worst round trip is therefore:
+
+=====  ============================  ==========  ========
+Rate   Terms                         0.941 ns    0.8 ns
+=====  ============================  ==========  ========
+Gen 3  1.4 ns, 9 core, 4 ``tx_clk``  16.27 ns    15.0 ns
+Gen 2  1.4 ns, 9 core, 3 ``tx_clk``  19.47 ns    18.2 ns
+=====  ============================  ==========  ========
+
+The gearbox reads a Gen 3 pair every 4 or 5 ``tx_clk`` cycles (8 pairs in 33 cycles, 6.6 ns
+on average) and a Gen 2 entry every 2 or 3 cycles (16 entries in 33 cycles). Only one
+interval in 33 cycles is long, so n intervals last at least 4n cycles at Gen 3 and 2n at
+Gen 2, and the target is sized on that spacing rather than on the average. Reads
+fall on ``tx_clk`` edges, so the wait at the write-pointer synchronizer cannot push a
+read past an edge that the rest of the round trip reaches. An entry is therefore in
+time when its read comes at least 1.4 ns, 9 core cycles and 2 ``tx_clk`` cycles after the
+step that freed its credit. That is 13.07 ns at Gen 3 and 16.27 ns at Gen 2 at 0.941 ns,
+and 11.8 ns and 15.0 ns at 0.8 ns.
+
+The targets are 6 entries at Gen 3 and 3 at Gen 2, and the start level equals the target.
+The table gives their margins at both grades, and the margin that 5 entries at Gen 3 would
+leave at each:
+
+===========  =====  ======  ======================================  ===========  =======
+Grade        Rate   Target  Latest entry and the step that freed    Worst time   Margin
+                            its credit                              to its read
+===========  =====  ======  ======================================  ===========  =======
+1.0625 GHz   Gen 3  6       second of pair m, second step of m-3    17.6 ns      4.53 ns
+1.0625 GHz   Gen 2  3       entry n, read of n-3                    19.2 ns      2.93 ns
+1.25 GHz     Gen 3  6       second of pair m, second step of m-3    17.6 ns      5.8 ns
+1.25 GHz     Gen 2  3       entry n, read of n-3                    19.2 ns      4.2 ns
+1.0625 GHz   Gen 3  5       second of pair m, first step of m-2     12.8 ns      -0.27 ns
+1.25 GHz     Gen 3  5       second of pair m, first step of m-2     12.8 ns      1.0 ns
+===========  =====  ======  ======================================  ===========  =======
+
+At 1.25 GHz six entries give a transmit latency of up to 20.8 ns in the top-level
+testbench, over that grade's bound of 19.2 ns, because the residence at the target is line
+time and does not shrink with the core period. Five entries would meet the bound
+(17.3 ns), but leave only 1.0 ns of margin, which the lane lead below takes. Four entries
+at 0.8 ns leave 11.2 ns, 0.6 ns short.
+
+The core side counts the partner lane's credit at most one core cycle late. When one lane
+of a bonded port reads each pair earlier than its partner, its entries wait for the
+partner's credits, and its margin shrinks by the difference. The earlier lane can
+therefore lead by at most the margin and one core cycle: 5.5 ns at Gen 3 and 3.9 ns at
+Gen 2 at 1.0625 GHz, and 6.6 ns at Gen 3 and 5.0 ns at Gen 2 at 1.25 GHz (1.8 ns at Gen 3
+with 5 entries). When one lane
+starts reading one request later than its partner, or the two gearboxes run at different
+points of their 33-cycle pattern, the other lane leads by up to one read interval, which
+can be more than these figures (review case E16). Each gearbox starts its pattern when its
+lane leaves IDLE, so the two lanes of a port keep the phase that their training gave them.
 
 Latency
 -------
@@ -359,11 +432,11 @@ to the block's first payload word on the port bus, wherever that word sits in th
 Transmit latency is measured from a word taken on ``portP_tx_data`` to the PHY word that
 carries its first bit. Both are measured with no lane skew and no backpressure.
 
-=========  =========================================  =====================================
+=========  =========================================  ==========================
 Path       Stages                                     Bound
-=========  =========================================  =====================================
-Receive    5 lane cycles (input, two aligner          6 lane and 16 core cycles, 24.656 ns
-           stages, descrambler, buffer write), 2 or   at Gen 3 and 34.256 ns at Gen 2
+=========  =========================================  ==========================
+Receive    5 lane cycles (input, two aligner          6 lane and 16 core cycles
+           stages, descrambler, buffer write), 2 or
            3 core cycles of pointer synchronization,
            the buffer read, and 9 core cycles in the
            top (input, SRAM write and syndromes,
@@ -372,30 +445,90 @@ Receive    5 lane cycles (input, two aligner          6 lane and 16 core cycles,
            search for the first payload pair, SRAM
            read, correction and packing, port
            register)
-Transmit   4 core cycles (input, striping, encoder,   8 core and 8 lane cycles, 20.328 ns
-           FIFO write), the residence at the fill     at Gen 3 and 33.128 ns at Gen 2
+Transmit   4 core cycles (input, striping, encoder,   8 core and 8 lane cycles
+           FIFO write), the residence at the fill
            target, and 2 lane cycles (read with
            scrambler, gearbox and output register)
-=========  =========================================  =====================================
+=========  =========================================  ==========================
+
+The bounds in ns at both grades:
+
+=========  =====  ===========  ===========
+Path       Rate   1.0625 GHz   1.25 GHz
+=========  =====  ===========  ===========
+Receive    Gen 3  24.656 ns    22.4 ns
+Receive    Gen 2  34.256 ns    32.0 ns
+Transmit   Gen 3  20.328 ns    19.2 ns
+Transmit   Gen 2  33.128 ns    32.0 ns
+=========  =====  ===========  ===========
+
+The stage counts above hold at both grades, and only the core cycles get shorter. The
+residence at the fill target is line time. At Gen 3 the transmit bound leaves 13.36 ns for
+it and for the place of the word's first bit in its block at 1.0625 GHz, but only 12.8 ns
+at 1.25 GHz, which six entries exceed (see Fill target). The receive path uses 12 or 13 of
+its 16 core cycles at either grade.
 
 The first block after each retrain must show a receive latency within two core cycles
-(1.882 ns) of the others.
+(1.882 ns at 1.0625 GHz, 1.6 ns at 1.25 GHz) of the others.
 
 Clocking
 --------
 
-=================  ==========================  ===========  ===============================
-Clock              Source                      Period       Reaches
-=================  ==========================  ===========  ===============================
-``core_clk``       router PLL                  0.941 ns     top and every partition
-``rx_clk0`` to 3   PHY clock recovery          1.6 ns       its partition's receive side
-``tx_clk0`` to 3   PHY transmit PLL            1.6 ns       its partition's transmit side
-``cfg_clk``        always-on domain            10 ns        register port
-=================  ==========================  ===========  ===============================
+The block comes in two speed grades, which differ only in the core clock. Both have the
+same pins, pin order, outlines, supply grid and SRAMs.
 
-The lane clocks run at 3.2 ns at Gen 2. All clocks are asynchronous to one another. Only
-Gray pointers, synchronized levels, FIFO storage qualified by a synchronized pointer and
-the register handshake cross between domains.
+=================  ====================  ==========  ==========  ===========================
+Clock              Source                1.0625 GHz  1.25 GHz    Reaches
+=================  ====================  ==========  ==========  ===========================
+``core_clk``       router PLL            0.941 ns    0.8 ns      top and every partition
+``rx_clk0`` to 3   PHY clock recovery    1.6 ns      1.6 ns      its partition's receive
+                                                                 side
+``tx_clk0`` to 3   PHY transmit PLL      1.6 ns      1.6 ns      its partition's transmit
+                                                                 side
+``cfg_clk``        always-on domain      10 ns       10 ns       register port
+=================  ====================  ==========  ==========  ===========================
+
+The core clock is 17 times the 62.5 MHz reference in the 1.0625 GHz grade and 20 times in
+the 1.25 GHz grade. The lane clocks run at 3.2 ns at Gen 2 in both grades. All clocks are
+asynchronous to one another. Only Gray pointers, synchronized levels, FIFO storage
+qualified by a synchronized pointer and the register handshake cross between domains.
+
+The RTL is the same for both grades. You build the 1.25 GHz grade with ``make GRADE=1g25``,
+which sets the core period of the constraints to 0.8 ns.
+
+Timers
+~~~~~~
+
+Every timer counts core cycles, so it runs shorter in the 1.25 GHz grade. The SKIP
+schedule counts slots instead, which the line paces through the credits, so its interval
+is the same at both grades.
+
+==================================  ===========  ===========  ===========
+Timer                               Core cycles  1.0625 GHz   1.25 GHz
+==================================  ===========  ===========  ===========
+warm-reset time                     16,384       15.42 µs     13.11 µs
+warm-reset time, short timers       256          240.9 ns     204.8 ns
+TS2 hold time                       1,024        963.6 ns     819.2 ns
+training time-out                   262,144      246.7 µs     209.7 µs
+training time-out, short timers     8,192        7.709 µs     6.554 µs
+code hold on the way to IDLE        4            3.764 ns     3.2 ns
+receive clock stopped               64           60.2 ns      51.2 ns
+==================================  ===========  ===========  ===========
+
+==================  ==============================  ==========
+SKIP ordered set    Interval                        Line time
+==================  ==============================  ==========
+Gen 3               16 FEC blocks and the set, 390  1,287 ns
+                    entries
+Gen 2               16 FEC blocks and the set, 387  2,554 ns
+                    entries
+==================  ==============================  ==========
+
+Note that the top-level testbench holds ``port0_rx_ready`` low for 1,500 core cycles to
+stall the port over a whole SKIP interval (case M3). That is 1,411.5 ns at 1.0625 GHz but
+1,200 ns at 1.25 GHz, which is shorter than the 1,287 ns interval at Gen 3, so at 1.25 GHz
+that run no longer stalls across a whole interval. A stall longer than the interval is
+run at both grades by the unit testbench ``brubru_ll_receive_stall`` (review case E17).
 
 Resets
 ------
