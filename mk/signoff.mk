@@ -3,7 +3,7 @@
 SIGNOFF_JOBS  ?= 4
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-flow signoff-levels signoff-2.0 signoff-eco checks-eco signoff-grid checks-grid
+.PHONY: signoff signoff-flow signoff-levels signoff-grade signoff-grade-levels signoff-2.0 signoff-eco checks-eco signoff-grid checks-grid
 
 # Release 2.1: rebuild release 2.0 from its commit, make the metal change and the views of both levels,
 # sign off the partition before the top that reads its report, then run the own checks on the 2.1 build
@@ -21,6 +21,22 @@ signoff-levels:
 	signoff run signoff/brubru_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	@echo "signoff: brubru_ll"
 	signoff run signoff/brubru_ll.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+# The 1.25 GHz grade, which is no release: rebuild release 2.1 (and 2.0, which it starts from) from their
+# commits, since 2.1's layouts are the start that the drop-in checks compare pins and outlines with; then
+# build both levels of this checkout at 0.8 ns with their hand-off views, sign off the partition before the
+# top that reads its report, and run the own checks at the grade's period
+signoff-grade:
+	$(MAKE) --no-print-directory release-2.1
+	$(MAKE) --no-print-directory GRADE=1g25 flow
+	$(MAKE) --no-print-directory GRADE=1g25 handoff
+	$(MAKE) --no-print-directory GRADE=1g25 -k signoff-grade-levels checks
+
+signoff-grade-levels:
+	@echo "signoff: brubru_lane, 1.25 GHz"
+	signoff run signoff/brubru_lane_1g25.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	@echo "signoff: brubru_ll, 1.25 GHz"
+	signoff run signoff/brubru_ll_1g25.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # Release 2.0: rebuild it from its own commit, then sign it off and run the own checks with that commit's
 # configurations and scripts, in its exported tree
