@@ -1,10 +1,10 @@
 # Brubru-LL build
 
-# Speed grade: core_clk at 800 ps (1.25 GHz, release 3.0) by default, or at 941 ps (1.0625 GHz, the grade of
-# release 2.1) with GRADE=1g0625. Both build in the same folder, and each stage's key holds the period, so a
-# change of grade rebuilds every stage. The scan shift SDC of the partition takes the arrival that the
-# grade's top gives each clock pin.
-GRADE ?= 1g25
+# Speed grade: core_clk at 941 ps (1.0625 GHz, the grade of release 2.1) by default, or at 800 ps (1.25 GHz)
+# with GRADE=1g25. Both build in the same folder, and each stage's key holds the period, so a change of grade
+# rebuilds every stage. The scan shift SDC of the partition takes the arrival that the grade's top gives
+# each clock pin.
+GRADE ?= 1g0625
 BUILD ?= build
 ifeq ($(GRADE),1g25)
 CORE_PERIOD       := 800

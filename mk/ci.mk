@@ -7,14 +7,15 @@ CI_PARALLEL ?= 5
 # Mutants joined once the bench passed every run; coverage joins at RTL freeze
 CI_FUNCTION ?= lock,design,bench,mutants
 
-.PHONY: ci ci-function-lane ci-function-top ci-function-lane-eco ci-function-top-eco ci-function-top-grid ci-function-metal \
+.PHONY: ci ci-function-lane ci-function-top ci-function-lane-eco ci-function-top-eco ci-function-top-grid ci-function-metal ci-function-grade \
 	ci-layout ci-early ci-floorplan ci-floorplan-cases
 
 # Run the RTL checks beside the layout steps, keep each step's output together, and go on past a failure
 ci:
 	@echo "ci: function and layout checks"
 	$(MAKE) --no-print-directory -k -j $(CI_PARALLEL) --output-sync=recurse ci-function-lane ci-function-top \
-	  ci-function-lane-eco ci-function-top-eco ci-function-top-grid ci-function-metal ci-layout ci-floorplan-cases
+	  ci-function-lane-eco ci-function-top-eco ci-function-top-grid ci-function-metal ci-function-grade ci-layout \
+	  ci-floorplan-cases
 	@echo "ci: passed"
 
 # Lock, design description, bench and mutants at each level
@@ -47,6 +48,13 @@ ci-function-metal:
 	@echo "ci: lock,design of release 2.1"
 	signoff run signoff/brubru_lane_metal.toml --only lock,design -j $(CI_JOBS) --out $(CI_OUT)/brubru_lane_metal.function
 	signoff run signoff/brubru_ll_metal.toml --only lock,design -j $(CI_JOBS) --out $(CI_OUT)/brubru_ll_metal.function
+
+# Lock and design description of the 1.25 GHz grade's configurations, whose bench misses its transmit
+# latency bound on this RTL (signoff/pending)
+ci-function-grade:
+	@echo "ci: lock,design of the 1.25 GHz grade"
+	signoff run signoff/brubru_lane_1g25.toml --only lock,design -j $(CI_JOBS) --out $(CI_OUT)/brubru_lane_1g25.function
+	signoff run signoff/brubru_ll_1g25.toml --only lock,design -j $(CI_JOBS) --out $(CI_OUT)/brubru_ll_1g25.function
 
 # The partition through global placement and its equivalence, then constraints and floorplan on that layout
 ci-layout:
