@@ -4,6 +4,7 @@
 TIMING_LAYOUT  ?= $(BUILD)
 TIMING_OUT     ?= $(BUILD)/grade_timing
 TIMING_THREADS ?= 4
+TIMING_SLACK   ?= 0
 
 timing_libs = $(VIEW_LIBS_$(2))
 timing_macros = $(RAM_LIB) $(if $(filter brubru_ll,$(1)),$(TIMING_LAYOUT)/brubru_lane/abstract/brubru_lane_$(2).lib)
@@ -15,7 +16,7 @@ define grade_timing_rule
 grade-timing: grade-timing-$(1)-$(2)-$(3)
 grade-timing-$(1)-$(2)-$(3):
 	@mkdir -p $$(TIMING_OUT)
-	@LEVEL=$(1) MODE=$(2) CORNER=$(3) THREADS=$(TIMING_THREADS) OUT=$(TIMING_OUT)/$(1)_$(2)_$(3) \
+	@LEVEL=$(1) MODE=$(2) CORNER=$(3) THREADS=$(TIMING_THREADS) SLACK_MAX=$$(TIMING_SLACK) OUT=$(TIMING_OUT)/$(1)_$(2)_$(3) \
 	  LIBS='$$(call timing_libs,$(1),$(3))' MACRO_LIBS='$$(call timing_macros,$(1),$(3))' \
 	  ODB=$(TIMING_LAYOUT)/$(1)/final.odb SPEF=$(TIMING_LAYOUT)/$(1)/final.spef SDC=constraints/$(1).$(2).sdc \
 	  SCAN_CORE_ARRIVAL=$$(SCAN_CORE_ARRIVAL) SCAN_LANE_ARRIVAL=$$(SCAN_LANE_ARRIVAL) \

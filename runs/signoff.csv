@@ -28,6 +28,20 @@ brubru_lane,setup_slack_ns,0.114903
 brubru_lane,synth_cells,12555
 brubru_lane,timed_endpoints,18955
 brubru_lane,wire_length_um,91694.5
+brubru_lane_1g25,bench_rx_latency_gen2_ns,25.601
+brubru_lane_1g25,bench_tx_latency_gen2_ns,22.235
+brubru_lane_1g25,cell_area_um2,2635.71
+brubru_lane_1g25,core_area_um2,3971.81
+brubru_lane_1g25,die_area_um2,4265.28
+brubru_lane_1g25,excepted_endpoints,644
+brubru_lane_1g25,exceptions,18
+brubru_lane_1g25,hold_slack_ns,0.012367
+brubru_lane_1g25,max_delays_ns,3.1
+brubru_lane_1g25,period_ns,0.8
+brubru_lane_1g25,setup_slack_ns,0.054283
+brubru_lane_1g25,synth_cells,12760
+brubru_lane_1g25,timed_endpoints,18955
+brubru_lane_1g25,wire_length_um,92532.6
 brubru_lane_eco,bench_line_rate_pct,99.98
 brubru_lane_eco,bench_rx_latency_gen2_ns,27.289
 brubru_lane_eco,bench_rx_latency_ns,20.887
@@ -115,6 +129,20 @@ brubru_ll,setup_slack_ns,0.096619
 brubru_ll,synth_cells,22825
 brubru_ll,timed_endpoints,24674
 brubru_ll,wire_length_um,176948
+brubru_ll_1g25,bench_rx_latency_gen2_ns,25.601
+brubru_ll_1g25,bench_tx_latency_gen2_ns,22.235
+brubru_ll_1g25,cell_area_um2,4413.83
+brubru_ll_1g25,core_area_um2,31652.3
+brubru_ll_1g25,die_area_um2,32437.9
+brubru_ll_1g25,excepted_endpoints,492
+brubru_ll_1g25,exceptions,18
+brubru_ll_1g25,hold_slack_ns,0.010435
+brubru_ll_1g25,max_delays_ns,10.8
+brubru_ll_1g25,period_ns,0.8
+brubru_ll_1g25,setup_slack_ns,0.01852
+brubru_ll_1g25,synth_cells,23217
+brubru_ll_1g25,timed_endpoints,24675
+brubru_ll_1g25,wire_length_um,175918
 brubru_ll_eco,bench_line_rate_pct,99.98
 brubru_ll_eco,bench_rx_latency_gen2_ns,27.289
 brubru_ll_eco,bench_rx_latency_ns,20.887

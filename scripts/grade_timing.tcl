@@ -7,6 +7,9 @@ set corner $::env(CORNER)
 set out_dir $::env(OUT)
 file mkdir $out_dir
 
+# Endpoints with less slack than this are sorted into classes: 0 takes the failing ones
+set slack_max [expr {[info exists ::env(SLACK_MAX)] ? $::env(SLACK_MAX) : 0}]
+
 # Read the kit's cells first, since the first library sets the time unit, then the macros
 foreach lib [concat $::env(LIBS) $::env(MACRO_LIBS)] {
   read_liberty $lib
@@ -129,12 +132,12 @@ proc limiter_of {end} {
 
 # Gather every failing endpoint of each check by class, with the worst path of each class
 set table [open [file join $out_dir classes.tsv] w]
-puts $table [join {level mode corner check class failing wns_ps tns_ps stages weak_gates slvt_gates wire_ps launch_clock_ps capture_clock_ps start end} \t]
+puts $table [join {level mode corner check class endpoints wns_ps tns_ps stages weak_gates slvt_gates wire_ps launch_clock_ps capture_clock_ps start end} \t]
 set paths_file [file join $out_dir paths.rpt]
 close [open $paths_file w]
 set worst_paths {}
 foreach {check delay} {setup max hold min} {
-  set ends [find_timing_paths -path_delay $delay -group_path_count 10000000 -endpoint_path_count 1 -sort_by_slack -slack_max 0]
+  set ends [find_timing_paths -path_delay $delay -group_path_count 10000000 -endpoint_path_count 1 -sort_by_slack -slack_max $slack_max]
   set classes [dict create]
   foreach end $ends {
     set class [class_of $end]
@@ -147,9 +150,9 @@ foreach {check delay} {setup max hold min} {
       set worst $slack
       set worst_end $end
     }
-    dict set classes $class [list [expr {$count + 1}] $worst [expr {$total + $slack}] $worst_end]
+    dict set classes $class [list [expr {$count + 1}] $worst [expr {$total + min($slack, 0.0)}] $worst_end]
   }
-  puts "grade timing: $check, [llength $ends] failing endpoints in [dict size $classes] classes"
+  puts "grade timing: $check, [llength $ends] endpoints below $slack_max ps in [dict size $classes] classes"
   foreach class [lsort [dict keys $classes]] {
     lassign [dict get $classes $class] count worst total end
     set start [get_full_name [get_property $end startpoint]]
@@ -165,7 +168,7 @@ close $table
 # Keep the worst path of each class in full, clock tree included
 foreach {check delay class count worst start finish} $worst_paths {
   set paths [open $paths_file a]
-  puts $paths "==== $check: $class, $count failing, worst [format %.1f $worst] ps"
+  puts $paths "==== $check: $class, $count endpoints below $::slack_max ps, worst [format %.1f $worst] ps"
   close $paths
   report_checks -path_delay $delay -from $start -to $finish -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $paths_file
 }
