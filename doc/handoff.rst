@@ -15,6 +15,15 @@ partition's first (``lane_signoff_fourth``) and the top's after it
 inputs. The sections after the release notes describe the block as 1.0 measured it; the
 Release 2.1 and 2.0 sections give the later figures where they differ.
 
+A faster grade
+--------------
+
+A grade with ``core_clk`` at 1.25 GHz in the same pins, pin order, outlines and grid was
+built and is not released, because its RTL misses the transmit latency bound at 0.8 ns (the
+release notes say why). No view here is timed at 0.8 ns: every committed Liberty, SDC and
+LEF is that of release 2.1, or of an earlier release where 2.1 kept it, at ``core_clk``
+0.941 ns.
+
 Release 2.1
 -----------
 

@@ -5,6 +5,18 @@ Brubru-LL is the logical layer of a two-port USB4 Gen 2/Gen 3 host controller, b
 the ASAP7 kit as one hardened block with four lane partitions and four deskew SRAMs. The
 hand-off notes tell you how to integrate it.
 
+The 1.25 GHz grade (not released)
+---------------------------------
+
+A grade with ``core_clk`` at 1.25 GHz, in the pins, pin order, outlines, grid and SRAMs of
+2.1, was built and signed off as far as it goes, and is not released: there is no version
+3.0, and 2.1 stays the block's release. The layouts of both levels close at 0.8 ns, but the
+RTL misses the transmit latency bound of 8 core and 8 lane cycles, 19.2 ns at that period
+(up to 20.776 ns), and a fill target that meets it lets a lane run dry when the two lanes of
+a port read out of step (review cases E15 and E16 of the design review). The testbench
+passes on this RTL down to a core period of 0.935 ns. No hand-off view of the grade is
+committed, and you should integrate 2.1.
+
 Version 2.1
 -----------
 

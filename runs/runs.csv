@@ -68,3 +68,15 @@ top_release_2_1,brubru_ll,sign-off (whole; --release; SIGNOFF PASS),03ed938,3198
 ci_2_1a,brubru_lane,CI (FAIL: floorplan check fences/rx_sync on the base flow's placement of the 2.1 RTL),03ed938,,,,,,,,,,metal_2_1.rst
 ci_try_2_1,brubru_lane,CI layout steps (full-height synchronizer fences; floorplan check PASS),6f2f268,,,,,,,,,,metal_2_1.rst
 ci_2_1,brubru_lane,CI (clean clone; empty home; passed),9b2bca4,,,,,,,,,,metal_2_1.rst
+bench_2_1_800,brubru_ll,sign-off (--only design and bench at 0.8 ns on 2.1's RTL; FAIL: 11 of 12 runs; transmit latency 19.263 to 20.776 ns against 19.2 and the fec run's time-out),ef2f97d+,,,,,,,,,,grade_1g25.rst
+timing_2_1_800_lane,brubru_lane,timing by class of the routed 2.1 partition at 0.8 ns (make grade-timing),ef2f97d+,14044,2615.4,,-35.1,,-937.1,9.6,,,grade_1g25.rst
+timing_2_1_800_top,brubru_ll,timing by class of the routed 2.1 top at 0.8 ns (make grade-timing); flat func slow setup -49.3 ps over 753 endpoints,ef2f97d+,31986,4366.8,,-49.3,,-5145.9,12.5,,,grade_1g25.rst
+lane_trial_1g25_1,brubru_lane,route (trial 1; 2.0's flow synthesized for 0.8 ns; flow report),287cb5d+,14404,,,38.8,,0.0,14.1,0,,grade_1g25.rst
+top_trial_1g25_1,brubru_ll,route (trial 1; flow report; flat setup +18.1 and hold +13.1 ps),287cb5d+,32150,,,26.4,,0.0,13.1,0,,grade_1g25.rst
+lane_trial_1g25_1_signoff,brubru_lane,sign-off (--only layout logic and timing checks of trial 1; all pass but power and ir on the workload's latency),287cb5d+,,,,38.8,,0.0,,0,0,grade_1g25.rst
+top_trial_1g25_1_signoff,brubru_ll,sign-off (--only 17 layout logic and timing checks of trial 1; all 17 pass),287cb5d+,,4358.8,,26.6,,0.0,12.9,0,,grade_1g25.rst
+lane_trial_1g25_lead,brubru_lane,route (trial; PHY capture registers two buffers ahead; rx_clk skew 74.1 ps; not kept),287cb5d+,,,,30.4,,0.0,14.7,0,,grade_1g25.rst
+top_trial_1g25_lead,brubru_ll,route (trial; with the early-branch partition; 2154 hold buffers; not kept),287cb5d+,,,,15.9,,0.0,12.5,0,,grade_1g25.rst
+bench_sweep_period,brubru_ll,locked testbench on 2.1's RTL at 0.941 to 0.8 ns (all 12 runs pass down to 0.935 ns),e0c89c4,,,,,,,,,,grade_1g25.rst
+lane_grade_1g25,brubru_lane,sign-off (whole; --record; SIGNOFF FAIL on bench coverage mutants gatesim power ir rebuilt and the power goal; every layout logic and timing check passes),e0c89c4,14408,2635.7,,54.3,,0.0,12.4,0,0,grade_1g25.rst
+top_grade_1g25,brubru_ll,sign-off (whole; --record; SIGNOFF FAIL on bench coverage mutants gatesim power ir rebuilt levels goals and the port_bits_swapped fault; every layout logic and timing check passes),e0c89c4,,4413.8,,18.5,,0.0,10.4,0,0,grade_1g25.rst
