@@ -83,7 +83,10 @@ why they differ by a few picoseconds. The clocks, modes and port budgets are 2.0
 
 Version 2.1 is made on 03ed938, and ``make metal-handoff`` on that commit gives its files,
 after release 2.0's build (``make release-2.0``). Its views name the inputs digest
-505af83e0299. Its LEF, Liberty and SDC stand in ``views/metal/``.
+505af83e0299. Its LEF, Liberty and SDC stand in ``views/metal/``, where they now name the
+digest 335868c40b77 of this checkout's inputs: the constraints take the core period from a
+variable and the change's make file guards its grade, and the views written from them are
+equal to 2.1's but for that first line (``make release-2.1`` rebuilds 2.1's own).
 Replace the partition's GDS, netlist, SPEF, Liberty and SDC and the top's GDS and Liberty
 with those in ``build/metal/handoff/``.
 

@@ -1,4 +1,4 @@
-# brubru_lane abstract written by flow/abstract.tcl from the routed layout with layout inputs digest 505af83e0299
+# brubru_lane abstract written by flow/abstract.tcl from the routed layout with layout inputs digest 335868c40b77
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;
