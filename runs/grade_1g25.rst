@@ -376,3 +376,35 @@ corner's hold repair put there::
                 11.5    0.0  951.5 v g_port[0].u_stripe.lower_data[33]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)
                              960.1   data required time
                                8.6   slack (MET)
+
+Whole runs with the open items listed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With those rows in place, both levels ran whole again on 71b377a (same layout inputs),
+without ``--record``, the partition first so that the top's levels check could read it:
+
+* ``lane_grade_1g25_open`` (``-j 5``, from 22:15 UTC, about 15 minutes): SIGNOFF OPEN, 23 checks passed,
+  record 16 of 16 (every figure within 2% of the recorded run), and open exactly on the
+  listed items: bench, coverage, mutants, gatesim, power, ir, rebuilt and the power goal.
+* ``top_grade_1g25_open`` (``-j 7``, from 22:31 UTC, 2,206 s): SIGNOFF OPEN, 23 checks
+  passed, record 16 of 16, and open exactly on the listed items: bench, coverage, mutants,
+  gatesim, power, ir, rebuilt, levels (the partition's report says OPEN), the goals on
+  power, drop and the bench's figures, and the ``port_bits_swapped`` fault.
+
+Other runs of this record
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* ``make releases`` in a clean clone of e0c89c4 with an empty build folder (``THREADS=4``,
+  from 21:51 UTC, 2,195 s): releases 1.0 (477 s), 1.1 (537 s), 1.2 (525 s), 2.0 (382 s) and
+  2.1 (142 s) rebuilt from their own commits, each equal to its list in ``releases/`` and to
+  its commit's views.
+* Release 2.1 from this checkout: ``make GRADE=1g0625 metal-handoff`` rebuilt 2.1's layouts
+  with routed DEFs equal to 2.1's release list; its views differ from the committed ones only
+  in the first line, which names the new inputs digest, and were restamped. Sign-off of the
+  2.1 configurations then passed lock, rebuilt, frozen and equivalence of the partition and
+  rebuilt of the top (``--only``). ``make signoff``, which signs off 2.1 whole, was not run on
+  this commit.
+* ``make unit`` at both periods on this RTL: 32 passed and 1 listed miss at 941 ps, 31
+  passed and 2 listed misses at 800 ps (about 15 minutes each, side by side).
+* ``.ci/run`` in a clean clone of d0a3485 with an empty home folder, from 22:31 UTC, 1,027 s:
+  passed.

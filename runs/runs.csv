@@ -80,3 +80,7 @@ top_trial_1g25_lead,brubru_ll,route (trial; with the early-branch partition; 215
 bench_sweep_period,brubru_ll,locked testbench on 2.1's RTL at 0.941 to 0.8 ns (all 12 runs pass down to 0.935 ns),e0c89c4,,,,,,,,,,grade_1g25.rst
 lane_grade_1g25,brubru_lane,sign-off (whole; --record; SIGNOFF FAIL on bench coverage mutants gatesim power ir rebuilt and the power goal; every layout logic and timing check passes),e0c89c4,14408,2635.7,,54.3,,0.0,12.4,0,0,grade_1g25.rst
 top_grade_1g25,brubru_ll,sign-off (whole; --record; SIGNOFF FAIL on bench coverage mutants gatesim power ir rebuilt levels goals and the port_bits_swapped fault; every layout logic and timing check passes),e0c89c4,,4413.8,,18.5,,0.0,10.4,0,0,grade_1g25.rst
+lane_grade_1g25_open,brubru_lane,sign-off (whole; SIGNOFF OPEN on the listed items; record 16 of 16),71b377a,14408,2635.7,,54.3,,0.0,12.4,0,0,grade_1g25.rst
+top_grade_1g25_open,brubru_ll,sign-off (whole; SIGNOFF OPEN on the listed items; record 16 of 16),71b377a,,4413.8,,18.5,,0.0,10.4,0,0,grade_1g25.rst
+releases_check_3,brubru_ll,make releases in a clean clone (1.0 1.1 1.2 2.0 and 2.1 equal to their release builds; 2195 s),e0c89c4,,,,,,,,,,grade_1g25.rst
+ci_grade,brubru_lane,CI (clean clone; empty home; passed in 1027 s),d0a3485,,,,,,,,,,grade_1g25.rst
