@@ -135,6 +135,12 @@ Address  Name                  Access  Reset       Fields
 
 Counters are 32 bits and wrap. A read returns a value that the counter held in one cycle.
 
+Each ``RETRAINSn`` counts the retrains that lane n starts, whatever their cause: the line,
+software, the training time-out, a reset of the lane's domains, or, from 2.2, a retrain of
+the other lane of a bonded port (coupled retrain). So a retrain of one lane of a bonded
+port counts once on each of its two lanes. A lane that is already on its way to IDLE or
+waits in it takes no retrain and counts none.
+
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
@@ -181,11 +187,19 @@ Port                        Dir  Width  Use
 ``core_ctl_lane``           in   1      lane number within the port, sent in TS1 and TS2
 ``core_ctl_retrain``        in   1      retrain request, one cycle
 ``core_ctl_data_go``        in   1      enter the data state from TS2
+``core_ctl_start_go``       in   1      leave IDLE once ready (2.2)
+``core_ctl_start_count``    in   5      block count of the port's start, from the lower
+                                        lane of a bonded port (2.2)
 ``core_sts_state``          out  3      state code
 ``core_sts_block_lock``     out  1      receive block lock
 ``core_sts_polarity``       out  1      received polarity inverted
 ``core_sts_partner_lane``   out  1      lane number received in TS1 and TS2
 ``core_sts_train_done``     out  1      ready to enter the data state
+``core_sts_start_ready``    out  1      ready to leave IDLE (2.2)
+``core_sts_block_count``    out  5      blocks requested since the transmit pattern
+                                        started, modulo 32 (2.2)
+``core_sts_tx_started``     out  1      the transmit side has made its first FIFO read
+                                        in the data state (2.2)
 ``core_sts_rx_overflow``    out  1      one cycle for each elastic-buffer overflow in the
                                         data state; none for a reset or a retrain (1.1)
 ``core_sts_tx_underrun``    out  1      one cycle for each transmit FIFO underrun; none
@@ -199,4 +213,8 @@ Port                        Dir  Width  Use
 ==========================  ===  =====  ==================================================
 
 The top sends E0 of block *k* to both lanes of a bonded port in the same cycle, so both
-partitions count the SKIP schedule from the same block.
+partitions count the SKIP schedule from the same block. It raises ``core_ctl_start_go`` on
+both lanes of a bonded port in the same cycle and gives both the lower lane's
+``core_sts_block_count`` as ``core_ctl_start_count``, so that both lanes start their
+transmit patterns together and make their first read at the same block count. From 2.2 the
+partition has these five ports more than 2.1, on its east edge; its outline is 2.1's.

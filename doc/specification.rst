@@ -194,10 +194,15 @@ Code     State     Transmitter sends
 Normal training:
 
 #. IDLE holds electrical idle for the warm-reset time, then waits for
-   ``core_ctl_enable`` and for the partner to have been seen quiet (``phy_rx_signal``
-   low) since the retrain began, and enters SLOS1. Waiting for the partner's signal
-   instead would deadlock two partners that both start in IDLE. The receive side is held
-   in reset from the start of a retrain until the lane enters SLOS1.
+   ``core_ctl_enable``, for the partner to have been seen quiet (``phy_rx_signal``
+   low) since the retrain began, and for both of the lane's domains to be out of reset.
+   Waiting for the partner's signal instead would deadlock two partners that both start
+   in IDLE. The lane then raises ``core_sts_start_ready`` and enters SLOS1 in the first
+   cycle in which ``core_ctl_start_go`` is high as well. The top raises
+   ``core_ctl_start_go`` on both lanes of a bonded port in the same cycle, once both
+   lanes have raised ``core_sts_start_ready``, and on a lane of a port in single-lane
+   operation on that lane's own ``core_sts_start_ready``. The receive side is held in
+   reset from the start of a retrain until the lane enters SLOS1.
 #. SLOS1 enters SLOS2 once the receiver has block lock.
 #. SLOS2 enters TS1 once the receiver has seen 8 blocks of SLOS2, TS1 or TS2 since lock.
 #. TS1 enters TS2 once the receiver has seen 8 TS1 or TS2 blocks.
@@ -205,7 +210,8 @@ Normal training:
    lane has sent TS2 for at least the TS2 hold time since then. It enters DATA in the
    first cycle in which ``core_ctl_data_go`` is high as well. The top raises
    ``core_ctl_data_go`` on both lanes of a bonded port in the same cycle, once both
-   lanes have raised ``core_sts_train_done``.
+   lanes have raised ``core_sts_train_done``. The lane keeps sending TS2 in DATA until
+   its first FIFO read (see Common start).
 
 Retraining returns to IDLE along the code cycle, through codes that send electrical
 idle or the set of an earlier state, never a later one: SLOS1 and TS1 step straight to
@@ -216,8 +222,26 @@ for one cycle, on any of these:
 * from SLOS2 on, loss of block lock, ``phy_rx_signal`` low, or the receive clock
   stopped (no activity for 64 core cycles),
 * ``core_ctl_retrain`` high, or ``core_ctl_enable`` low,
-* a training state lasting longer than the training time-out,
+* training lasting longer than the training time-out, counted from the entry into SLOS1,
 * a reset of the lane's receive or transmit domain.
+
+The top raises ``core_ctl_retrain`` on the other lane of a bonded port in the cycle after
+either lane raises ``core_sts_retrain``, in any state, so that both lanes pass through
+IDLE and leave it together again (coupled retrain). A retrain that the other lane then
+starts raises its own ``core_sts_retrain`` and counts in its own ``RETRAINSn`` register,
+and reaches the first lane while that lane is already on its way to IDLE or in it, where
+it has no effect. A port in single-lane operation keeps its lanes apart: its spare lane
+trains on its own, never enters DATA, retrains at each time-out, and neither retrains nor
+holds back the lane in use.
+
+The training time-out runs from the entry into SLOS1 until DATA, over every training
+state, so a lane whose far end is silent, or stops in SLOS1, SLOS2 or TS1, stops sending
+training sets within the time-out and a few cycles. The lane leaves training 16 cycles
+after the time-out itself, so that the line carries training sets for the whole time-out
+after the transmit side's synchronizer. A far end that stops in TS2 after sending 8 TS2
+blocks is not caught by it: the lane finishes its TS2 hold, enters DATA with its partner
+and stays there, sending data that the far end does not take, until software requests a
+retrain, disables the lane, or the line fails (signal, lock or receive clock lost).
 
 ======================  ==================  ======================
 Timer (core cycles)     Normal              ``core_ctl_short_timers``
@@ -225,6 +249,7 @@ Timer (core cycles)     Normal              ``core_ctl_short_timers``
 warm-reset time         16,384              256
 TS2 hold time           1,024               1,024
 training time-out       262,144             8,192
+training exit margin    16                  16
 ======================  ==================  ======================
 
 Receive path
@@ -344,8 +369,48 @@ inside an FEC block. The write side holds ``core_tx_ready`` low during the slots
 SKIP ordered set, so a SKIP never delays an entry that was already accepted. A FIFO that
 runs dry inside the data state raises ``core_sts_tx_underrun`` and sends idle entries.
 
-The lane starts reading the FIFO once it holds the target, and keeps sending TS2 until
-then.
+Common start
+~~~~~~~~~~~~
+
+The two lanes of a bonded port read the same block pair within one ``tx_clk`` period and
+a small skew of each other. Each gearbox starts its 33-cycle pattern in the first
+``tx_clk`` cycle in which its synchronized state leaves IDLE, and both lanes leave IDLE in
+one core cycle through ``core_ctl_start_go`` (see Lane initialization), while the line is
+quiet. Both ``tx_clk`` of a port must run at one frequency, as they do from the PHY's one
+transmit PLL, so the two patterns then keep their offset, which is under one ``tx_clk``
+period plus the synchronizer's window and the skew of the state code's arrival between
+the two partitions.
+
+Each gearbox counts the blocks that it requests from the start of its pattern, modulo 32,
+beginning at 0 with the first training block, until its first read from the FIFO, where the
+count stops, since nothing reads it after that. The count crosses into ``core_clk`` in a
+Gray code through a two-flop synchronizer and leaves the partition, registered, on
+``core_sts_block_count``. The top registers the lower lane's count of a bonded port and
+gives it to both lanes on ``core_ctl_start_count``, and to a lane of a port in single-lane
+operation its own count. Each lane loads its start count, ``core_ctl_start_count`` plus 12
+modulo 32, in every core cycle in which its registered ``core_ctl_data_go`` is low and it
+is not in DATA, so the start count holds from one cycle before the lane enters DATA until
+it leaves. It reaches
+``tx_clk`` as a level through a two-flop synchronizer.
+
+In DATA the lane makes its first read at the request whose block count equals the start
+count, once its FIFO holds the start level, and keeps sending TS2 until then. A lane whose
+FIFO is short of the start level at that count waits until the count comes round again.
+The lane then raises ``core_sts_tx_started``, through a two-flop synchronizer into
+``core_clk``, until it leaves DATA. The top raises ``portP_link_up`` and ``portP_tx_ready``
+only once each lane in use has raised it, and fills the FIFOs with idle entries until then,
+so no port word waits in a FIFO for the first read.
+
+The 12 blocks cover the time from the count's sample to the start level at the slower
+lane. The sample is at most 2 blocks old when the start count freezes (the Gray register,
+the synchronizer, the partition's output register, the top's register and the lane's
+input register), the upper lane's count may run one block ahead of the lower lane's, and
+the FIFO reaches its start level about 20 ns after the freeze at either rate (DATA, the
+credits, the round trip of the Fill target section, and the write pointer's synchronizer),
+which is at most 4 blocks, since n blocks take at least 4n ``tx_clk`` cycles at Gen 3 and
+2n at Gen 2. That is 7 of the 12 blocks. The start waits up to 12 blocks (about 80 ns) in
+the data state, which adds to the time from enable to link up, and not to the latency of
+any word.
 
 Fill target
 ~~~~~~~~~~~
@@ -418,11 +483,30 @@ of a bonded port reads each pair earlier than its partner, its entries wait for 
 partner's credits, and its margin shrinks by the difference. The earlier lane can
 therefore lead by at most the margin and one core cycle: 5.5 ns at Gen 3 and 3.9 ns at
 Gen 2 at 1.0625 GHz, and 6.6 ns at Gen 3 and 5.0 ns at Gen 2 at 1.25 GHz (1.8 ns at Gen 3
-with 5 entries). When one lane
-starts reading one request later than its partner, or the two gearboxes run at different
-points of their 33-cycle pattern, the other lane leads by up to one read interval, which
-can be more than these figures (review case E16). Each gearbox starts its pattern when its
-lane leaves IDLE, so the two lanes of a port keep the phase that their training gave them.
+with 5 entries).
+
+With the common start, the lead is under one ``tx_clk`` period plus the synchronizer's
+window and the skew of the state code's arrival between the two partitions of a port.
+That skew must stay under 100 ps on the built layout, and the window is a few ps, so the
+lead bound is:
+
+=====  ===============  ==========  ====================  ====================
+Rate   ``tx_clk``       Lead bound  Margin at 1.0625 GHz  Margin at 1.25 GHz
+=====  ===============  ==========  ====================  ====================
+Gen 3  1.6 ns           1.7 ns      5.5 ns (target 6)     6.6 ns (target 6),
+                                                          1.8 ns (target 5)
+Gen 2  3.2 ns           3.3 ns      3.9 ns (target 3)     5.0 ns (target 3)
+=====  ===============  ==========  ====================  ====================
+
+The targets stay 6 and 3 entries at 1.0625 GHz. A Gen 2 target of 4 would add 6.4 or
+9.6 ns to every Gen 2 word and break the Gen 2 transmit bound of 33.128 ns. The targets
+are parameters of the transmit FIFO.
+
+Up to version 2.1 each lane left IDLE on its own and made its first read at its own next
+request once its FIFO held the start level, so the two lanes of a port could read one
+read interval apart (6.6 ns on average at Gen 3), and the leading lane ran dry (review
+case E16). A common event at DATA alone cannot fix that: the patterns run without a break
+from IDLE, and moving one lane's block boundary would break the far end's block lock.
 
 Latency
 -------
@@ -603,20 +687,29 @@ synchronizer and runs again after the reset ends, the late clear raises one fals
 An event in the two or three lane cycles in which a lane reset begins may or may not be
 reported. An event before them is always reported.
 
-The overflow pulse is masked by the data state, because leaving the data state clears the
-read pointer first, and the write side can see a false full buffer until its own clear.
-From version 2.1 the mask is the data state of the current cycle or the one before, and the
-pulse is cleared by the core reset alone. An overflow less than one core cycle before a
-receive reset begins reaches the core side as the synchronized receive reset ends the data
-state, at most one cycle late, so it is reported. A change caused by the false full buffer
-reaches the core side at least six core cycles after the data state ends (the read
-pointer's clear, two ``rx_clk`` stages, the toggle and two ``core_clk`` stages), so it is
-never reported. In version 2.0 the receive reset cleared the pulse, and such an overflow
-was lost.
+The write side sends its own data state back to the core side through a synchronizer: a
+register in the ``rx_clk`` domain that is high while the synchronized data state is high
+and the receive side is out of reset. From version 2.2 the read side clears its pointers
+only once the core side sees both its own data state and this level low, and the overflow
+pulse is masked by the core data state, the write side's level and that level one cycle
+before. So the write side never sees a cleared read pointer while it can still write, and
+a plain retrain reports no overflow (review case E8). An overflow in the last cycle of the
+write side's data state flips the toggle at least one ``rx_clk`` cycle before the write
+side's level falls, and the two synchronizers differ by at most one core cycle, so the
+extra cycle of the mask lets it through (review case E12). The pulse is cleared by the
+core reset alone. An overflow just before a receive reset flips the toggle before the
+reset drops the write side's level, so it is reported as well.
 
-A retrain ends the data state in the core domain first, and the write side sees the end
-two or three ``rx_clk`` cycles later. An overflow in the last core cycle of the data state,
-or in those write-side cycles after it, may or may not be reported (review case E12).
+If the receive clock stops in the data state, the write side's level stays high until the
+clock runs again, the read side keeps its pointers, and the mask stays open. No overflow
+can happen without the clock, and the lane cannot enter DATA again before the receive side
+has locked, by which time the level has fallen and the pointers are cleared.
+
+Up to version 2.1 the read pointer was cleared when the core data state ended, and the
+mask was the data state of the current cycle or the one before. A retrain ended the data
+state in the core domain first, and the write side saw the end two or three ``rx_clk``
+cycles later, so an overflow in the last core cycle of the data state, or in those
+write-side cycles after it, might not be reported (E12).
 
 In version 1.0 each toggle was reset by its own lane-domain reset (the seed-mismatch toggle
 by the receive search reset, which a retrain also asserts). After an odd number of events, a
@@ -683,7 +776,7 @@ A run passes when the checker reports no error within 300 s.
 Model                   States     Run time   Result
 ======================  =========  =========  ========
 ``deskew``              1,299,471  98 s       no error
-``lane_init``           18,675     2 s        no error
+``lane_init``           122,807    30 s       no error
 ======================  =========  =========  ========
 
 The times are for two checker threads.
@@ -761,11 +854,15 @@ Lane initialization
 ~~~~~~~~~~~~~~~~~~~
 
 The lane initialization model has two link partners that run the same state machine, each
-with the two lanes of one bonded port and the port logic that raises ``core_ctl_data_go``
-and takes the link down. Lock and each count of 8 received blocks are single events, and
-every timer may end at any time after its condition holds. Until a "faults stop" event, a
-lane may also lose lock through a line fault, take a retrain request from software, or lose
-lock in the cycle in which ``core_ctl_data_go`` rises.
+with the two lanes of one port and the port logic that starts both lanes, raises
+``core_ctl_data_go``, retrains the partner lane and takes the link down. Each side is
+either a bonded port or a port in single-lane operation on either lane, chosen in the start
+state, so every combination of the two sides is checked. Lock and each count of 8 received
+blocks are single events, and every timer may end at any time after its condition holds.
+The training time-out is such a timer in every training state, so the model covers a
+time-out over the whole of training as well as one per state. Until a "faults stop" event,
+a lane may also lose lock through a line fault, take a retrain request from software, or
+lose lock in the cycle in which ``core_ctl_data_go`` rises.
 
 These are the checks:
 
@@ -773,7 +870,28 @@ These are the checks:
 * a retraining lane never sends the set of a later state,
 * no lane in a training state receives the set of a partner more than one training step
   ahead (a message that the state does not expect),
-* from every reachable state, once faults stop, all four lanes reach DATA.
+* both lanes of a bonded port leave IDLE in the same step (the count of IDLE exits of a
+  bonded port stays even),
+* while one lane of a bonded port retrains or waits in IDLE, the other does too or has the
+  port's retrain request pending,
+* the port never requests a retrain of a lane of a port in single-lane operation, so a
+  spare lane's retrain never reaches the lane in use,
+* from every reachable state, once faults stop, every lane in use reaches DATA.
+
+Two cover points must be reached in each run: a port retrain pending on a bonded lane, and
+a spare lane that retrains while the lane in use is in DATA. Each new check was seen to fail
+on a model with 2.1's rule in its place: a per-lane IDLE exit, a partner retrain only when
+the link drops from DATA, and a coupled retrain on single-lane ports. A partner retrain
+held as a pending request through IDLE, which blocks the common start, fails the liveness
+check, so the port logic sends it as a one-cycle request that a lane already on its way to
+IDLE ignores.
+
+The model leaves out the timing of the common start (the lead bound, the synchronizer's
+window, the arrival skew and the block count of the first read), which the unit benches
+cover, and it does not bound the time-out: its liveness check shows only that DATA stays
+reachable. Both link partners must use the same port operation and lane. With a bonded
+port facing one in single-lane operation, or two single-lane ports on different lanes, the
+spare lane's time-out drops the link each time.
 
 A lane enters DATA only through ``core_ctl_data_go``, which both lanes of a port take in the
 same cycle.
@@ -790,9 +908,10 @@ The lane state machine must work as follows:
    waits for lock or the training time-out. Otherwise two partners can take turns between
    IDLE and SLOS1 and never overlap. The model cannot show such a cycle, so this rule rests
    on reasoning alone.
-#. When either lane of a bonded port leaves DATA, the port logic retrains the other lane.
-   Otherwise the other lane stays in DATA, never raises ``core_sts_train_done`` again, and
-   the port never returns.
+#. When either lane of a bonded port starts a retrain, in any state, the port logic
+   retrains the other lane, so both pass through IDLE and start together again. Up to 2.1
+   this happened only when a lane left DATA; otherwise the other lane stays in DATA, never
+   raises ``core_sts_train_done`` again, and the port never returns.
 #. Each code on the way back to IDLE is held for 4 cycles. The model relies on this being
    far shorter than the 8 blocks (about 56 core cycles at Gen 3) that lock or a count needs,
    so that a receiver gains nothing from a partner that is retraining.

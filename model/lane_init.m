@@ -21,6 +21,13 @@ var
   lanes: array [side_t] of array [lane_t] of lane_state_t;
   faults_enabled: boolean;
 
+  -- Port operation, fixed from the start
+  single_lane: array [side_t] of boolean;
+  used_lane: array [side_t] of lane_t;
+
+  -- IDLE exits of a bonded port, modulo 2, so that a lane leaving alone shows
+  start_parity: array [side_t] of boolean;
+
 -- Gray value of a state code
 function code_value(code: code_t): 0..7;
 begin
@@ -92,6 +99,22 @@ begin
   return sent_rank(code) = -1;
 end;
 
+-- The used lane is undefined on a bonded port, so test the operation first
+function in_use(side: side_t; lane: lane_t): boolean;
+begin
+  return !single_lane[side] | used_lane[side] = lane;
+end;
+
+function ready_to_start(side: side_t; lane: lane_t): boolean;
+begin
+  return lanes[side][lane].code = IDLE & !lanes[side][lane].retraining & lanes[side][lane].idle_seen;
+end;
+
+function trained(side: side_t; lane: lane_t): boolean;
+begin
+  return lanes[side][lane].code = TS2 & lanes[side][lane].train_done & !lanes[side][lane].retraining;
+end;
+
 -- Step the state code by one Gray step
 procedure set_code(side: side_t; lane: lane_t; code: code_t);
 begin
@@ -107,8 +130,26 @@ begin
     lanes[side][lane].train_done := false;
     lanes[side][lane].idle_seen := false;
     lanes[side][lane].level := NO_LOCK;
+
+    -- Retrain the other lane of a bonded port
+    if !single_lane[side] then
+      for other: lane_t do
+        if other != lane & lanes[side][other].code != IDLE & !lanes[side][other].retraining then
+          lanes[side][other].retrain_request := true;
+        endif;
+      endfor;
+    endif;
   endif;
   lanes[side][lane].retrain_request := false;
+end;
+
+-- Leave IDLE and count the exit on a bonded port
+procedure leave_idle(side: side_t; lane: lane_t);
+begin
+  set_code(side, lane, SLOS1);
+  if !single_lane[side] then
+    start_parity[side] := !start_parity[side];
+  endif;
 end;
 
 -- Apply the levels that follow at once from the partner's line
@@ -134,14 +175,6 @@ begin
                  & (here.code = SLOS2 | here.code = TS1 | here.code = TS2 | here.code = DATA) then
                 start_retrain(side, lane);
               endif;
-
-              -- Take the port link down when its other lane leaves DATA
-              for other: lane_t do
-                if other != lane & here.code = DATA & !here.retraining
-                   & (lanes[side][other].code != DATA | lanes[side][other].retraining) then
-                  here.retrain_request := true;
-                endif;
-              endfor;
             endalias;
           endif;
         endfor;
@@ -150,9 +183,25 @@ begin
   endfor;
 end;
 
-startstate
+ruleset near: side_t; near_single: boolean; near_used: lane_t;
+        far_single: boolean; far_used: lane_t do
+startstate "start in IDLE"
 begin
   for side: side_t do
+
+    -- Choose bonded or single-lane operation on each side
+    if side = near then
+      single_lane[side] := near_single;
+      used_lane[side] := near_used;
+    else
+      single_lane[side] := far_single;
+      used_lane[side] := far_used;
+    endif;
+    if !single_lane[side] then
+      undefine used_lane[side];
+    endif;
+    start_parity[side] := false;
+
     for lane: lane_t do
       lanes[side][lane].code := IDLE;
       lanes[side][lane].retraining := false;
@@ -165,17 +214,10 @@ begin
   faults_enabled := true;
   settle();
 end;
+end;
 
 ruleset side: side_t; lane: lane_t; far: side_t do
   alias here: lanes[side][lane]; partner: lanes[far][lane] do
-
-    rule "leave IDLE after the warm reset"
-      far != side & here.code = IDLE & !here.retraining & here.idle_seen
-    ==>
-    begin
-      set_code(side, lane, SLOS1);
-      settle();
-    end;
 
     -- A retraining partner holds each code for a few cycles only, far less
     -- than the 8 blocks that lock or a count needs, so it moves no level.
@@ -219,6 +261,23 @@ end;
 ruleset side: side_t; lane: lane_t do
   alias here: lanes[side][lane] do
 
+    rule "leave IDLE alone on a single-lane port"
+      single_lane[side] & ready_to_start(side, lane)
+    ==>
+    begin
+      leave_idle(side, lane);
+      settle();
+    end;
+
+    rule "data_go on the used lane"
+      single_lane[side] & used_lane[side] = lane & trained(side, lane)
+    ==>
+    begin
+      set_code(side, lane, DATA);
+      here.train_done := false;
+      settle();
+    end;
+
     rule "training step"
       !here.retraining
       & (here.code = SLOS1 & here.level != NO_LOCK
@@ -243,6 +302,8 @@ ruleset side: side_t; lane: lane_t do
       settle();
     end;
 
+    -- The time-out may end in any training state at any time, which covers a count
+    -- over the whole of training as well as one per state.
     rule "training time-out"
       !here.retraining & in_training(here.code)
     ==>
@@ -286,10 +347,18 @@ ruleset side: side_t; lane: lane_t do
 end;
 
 ruleset side: side_t do
+  rule "common start on both lanes"
+    !single_lane[side] & forall lane: lane_t do ready_to_start(side, lane) endforall
+  ==>
+  begin
+    for lane: lane_t do
+      leave_idle(side, lane);
+    endfor;
+    settle();
+  end;
+
   rule "data_go on both lanes"
-    forall lane: lane_t do
-      lanes[side][lane].code = TS2 & lanes[side][lane].train_done & !lanes[side][lane].retraining
-    endforall
+    !single_lane[side] & forall lane: lane_t do trained(side, lane) endforall
   ==>
   begin
     for lane: lane_t do
@@ -301,10 +370,7 @@ ruleset side: side_t do
 
   ruleset failing: lane_t do
     rule "data_go while one lane loses lock"
-      faults_enabled
-      & forall lane: lane_t do
-          lanes[side][lane].code = TS2 & lanes[side][lane].train_done & !lanes[side][lane].retraining
-        endforall
+      faults_enabled & !single_lane[side] & forall lane: lane_t do trained(side, lane) endforall
     ==>
     begin
       for lane: lane_t do
@@ -338,10 +404,51 @@ invariant "partner more than one step ahead"
     endforall
   endforall;
 
-liveness "every lane reaches DATA once faults stop"
+invariant "lanes of a bonded port leave IDLE apart"
+  forall side: side_t do
+    single_lane[side] | !start_parity[side]
+  endforall;
+
+-- Check that a bonded lane trains on only until it takes the port's retrain request
+invariant "bonded lane trains on while its other lane is down"
+  forall side: side_t do
+    forall lane: lane_t do
+      forall other: lane_t do
+        single_lane[side] | other = lane
+        | !lanes[side][lane].retraining & lanes[side][lane].code != IDLE
+        | lanes[side][other].retraining | lanes[side][other].code = IDLE
+        | lanes[side][other].retrain_request
+      endforall
+    endforall
+  endforall;
+
+invariant "port retrains a lane of a single-lane port"
+  forall side: side_t do
+    forall lane: lane_t do
+      !single_lane[side] | !lanes[side][lane].retrain_request
+    endforall
+  endforall;
+
+-- Reach the cases that the last two invariants guard
+cover "port retrain pending on a bonded lane"
+  exists side: side_t do
+    exists lane: lane_t do
+      !single_lane[side] & lanes[side][lane].retrain_request
+    endexists
+  endexists;
+
+cover "spare lane retrains while the used lane is in DATA"
+  exists side: side_t do
+    exists lane: lane_t do
+      single_lane[side] & used_lane[side] != lane & lanes[side][lane].retraining
+      & lanes[side][used_lane[side]].code = DATA & !lanes[side][used_lane[side]].retraining
+    endexists
+  endexists;
+
+liveness "every lane in use reaches DATA once faults stop"
   !faults_enabled
   & forall side: side_t do
       forall lane: lane_t do
-        lanes[side][lane].code = DATA & !lanes[side][lane].retraining
+        !in_use(side, lane) | lanes[side][lane].code = DATA & !lanes[side][lane].retraining
       endforall
     endforall;
