@@ -37,6 +37,8 @@ module brubru_lane
   input  logic                        core_ctl_lane,
   input  logic                        core_ctl_retrain,
   input  logic                        core_ctl_data_go,
+  input  logic                        core_ctl_start_go,
+  input  logic [BLOCK_COUNT_BITS-1:0] core_ctl_start_count,
 
   // Status
   output logic [2:0]                  core_sts_state,
@@ -44,6 +46,9 @@ module brubru_lane
   output logic                        core_sts_polarity,
   output logic                        core_sts_partner_lane,
   output logic                        core_sts_train_done,
+  output logic                        core_sts_start_ready,
+  output logic [BLOCK_COUNT_BITS-1:0] core_sts_block_count,
+  output logic                        core_sts_tx_started,
   output logic                        core_sts_rx_overflow,
   output logic                        core_sts_tx_underrun,
   output logic                        core_sts_seed_mismatch,
@@ -133,6 +138,7 @@ module brubru_lane
   logic       data_state;
   logic       tx_write_run;
   logic       tx_write_flush;
+  logic [BLOCK_COUNT_BITS-1:0] start_count;
   logic       block_lock;
   logic       polarity;
   logic       activity;
@@ -155,6 +161,8 @@ module brubru_lane
     .core_ctl_lane           (core_ctl_lane),
     .core_ctl_retrain        (core_ctl_retrain),
     .core_ctl_data_go        (core_ctl_data_go),
+    .core_ctl_start_go       (core_ctl_start_go),
+    .core_ctl_start_count    (core_ctl_start_count),
     .phy_rx_signal           (phy_rx_signal),
     .rx_block_lock           (block_lock),
     .rx_polarity             (polarity),
@@ -174,11 +182,13 @@ module brubru_lane
     .data_state              (data_state),
     .tx_write_run            (tx_write_run),
     .tx_write_flush          (tx_write_flush),
+    .start_count             (start_count),
     .core_sts_state          (core_sts_state),
     .core_sts_block_lock     (core_sts_block_lock),
     .core_sts_polarity       (core_sts_polarity),
     .core_sts_partner_lane   (core_sts_partner_lane),
     .core_sts_train_done     (core_sts_train_done),
+    .core_sts_start_ready    (core_sts_start_ready),
     .core_sts_rx_overflow    (core_sts_rx_overflow),
     .core_sts_tx_underrun    (core_sts_tx_underrun),
     .core_sts_seed_mismatch  (core_sts_seed_mismatch),
@@ -252,11 +262,6 @@ module brubru_lane
     .partner_lane (partner_lane)
   );
 
-  // The status register holds the lane state of the cycle before
-  logic data_state_last;
-
-  assign data_state_last = core_sts_state == LANE_DATA;
-
   lane_rx_elastic_buffer #(.DEPTH(FIFO_DEPTH)) u_rx_buffer (
     .rx_clk              (rx_clk),
     .rx_rst_n            (rx_reset_n),
@@ -269,7 +274,6 @@ module brubru_lane
     .core_rst_n          (rx_read_reset_n),
     .core_event_rst_n    (core_reset_n),
     .core_data_state     (data_state),
-    .core_data_state_last(data_state_last),
     .core_rx_ready       (core_rx_ready),
     .core_rx_data        (core_rx_data),
     .core_rx_tag         (core_rx_tag),
@@ -289,7 +293,12 @@ module brubru_lane
   logic [1:0]  encoded_tag;
   logic        encoded_valid;
   logic        block_request;
+  logic [BLOCK_COUNT_BITS-1:0] block_count;
+  logic [BLOCK_COUNT_BITS-1:0] block_code;
+  logic [BLOCK_COUNT_BITS-1:0] block_code_core;
+  logic [BLOCK_COUNT_BITS-1:0] start_count_tx;
   logic        read_started;
+  logic        tx_started;
   logic        read_take;
   logic [63:0] read_data0;
   logic [1:0]  read_tag0;
@@ -313,6 +322,36 @@ module brubru_lane
   );
 
   assign tx_data_state = tx_lane_state == LANE_DATA;
+
+  // Bring the start count to the transmit side; it holds from before the data state
+  sync_level #(.WIDTH(BLOCK_COUNT_BITS)) u_start_count_sync (
+    .clk       (tx_clk),
+    .level_in  (start_count),
+    .level_out (start_count_tx)
+  );
+
+  // Report the block count and the first read to the top
+  sync_gray #(.WIDTH(BLOCK_COUNT_BITS)) u_block_count_sync (
+    .clk      (core_clk),
+    .gray_in  (block_code),
+    .gray_out (block_code_core)
+  );
+
+  logic [BLOCK_COUNT_BITS-1:0] block_count_core;
+
+  for (genvar i = 0; i < BLOCK_COUNT_BITS; i++) begin : g_block_count
+    assign block_count_core[i] = ^(block_code_core >> i);
+  end
+
+  always_ff @(posedge core_clk) begin
+    core_sts_block_count <= block_count_core;
+  end
+
+  sync_level u_tx_started_sync (
+    .clk       (core_clk),
+    .level_in  (tx_started),
+    .level_out (core_sts_tx_started)
+  );
 
   lane_fec_encoder u_fec_encoder (
     .core_clk            (core_clk),
@@ -342,8 +381,11 @@ module brubru_lane
     .tx_rate         (rate_tx),
     .tx_lane_state   (tx_lane_state),
     .read_request    (block_request),
+    .block_count     (block_count),
+    .start_count     (start_count_tx),
     .lfsr_state      (lfsr_state),
     .read_started    (read_started),
+    .tx_started      (tx_started),
     .read_take       (read_take),
     .read_data0      (read_data0),
     .read_tag0       (read_tag0),
@@ -380,6 +422,8 @@ module brubru_lane
     .fifo_data1    (scrambled_data1),
     .fifo_tag1     (read_tag1),
     .block_request (block_request),
+    .block_count   (block_count),
+    .block_code    (block_code),
     .phy_tx_data   (phy_tx_data),
     .phy_tx_idle   (phy_tx_idle),
     .phy_rate      (phy_rate)

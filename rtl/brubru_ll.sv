@@ -161,11 +161,16 @@ module brubru_ll
   logic             ctl_short_timers;
   logic [LANES-1:0] ctl_retrain;
   logic [LANES-1:0] ctl_data_go;
+  logic [LANES-1:0] ctl_start_go;
+  logic [BLOCK_COUNT_BITS-1:0] ctl_start_count [LANES];
   logic [3:0][2:0]  sts_state;
   logic [LANES-1:0] sts_block_lock;
   logic [LANES-1:0] sts_polarity;
   logic [LANES-1:0] sts_partner_lane;
   logic [LANES-1:0] sts_train_done;
+  logic [LANES-1:0] sts_start_ready;
+  logic [BLOCK_COUNT_BITS-1:0] sts_block_count [LANES];
+  logic [LANES-1:0] sts_tx_started;
   logic [LANES-1:0] sts_rx_overflow;
   logic [LANES-1:0] sts_tx_underrun;
   logic [LANES-1:0] sts_seed_mismatch;
@@ -202,11 +207,16 @@ module brubru_ll
     .core_ctl_lane         (1'b0),
     .core_ctl_retrain      (ctl_retrain[0]),
     .core_ctl_data_go      (ctl_data_go[0]),
+    .core_ctl_start_go     (ctl_start_go[0]),
+    .core_ctl_start_count  (ctl_start_count[0]),
     .core_sts_state        (sts_state[0]),
     .core_sts_block_lock   (sts_block_lock[0]),
     .core_sts_polarity     (sts_polarity[0]),
     .core_sts_partner_lane (sts_partner_lane[0]),
     .core_sts_train_done   (sts_train_done[0]),
+    .core_sts_start_ready  (sts_start_ready[0]),
+    .core_sts_block_count  (sts_block_count[0]),
+    .core_sts_tx_started   (sts_tx_started[0]),
     .core_sts_rx_overflow  (sts_rx_overflow[0]),
     .core_sts_tx_underrun  (sts_tx_underrun[0]),
     .core_sts_seed_mismatch(sts_seed_mismatch[0]),
@@ -247,11 +257,16 @@ module brubru_ll
     .core_ctl_lane         (1'b1),
     .core_ctl_retrain      (ctl_retrain[1]),
     .core_ctl_data_go      (ctl_data_go[1]),
+    .core_ctl_start_go     (ctl_start_go[1]),
+    .core_ctl_start_count  (ctl_start_count[1]),
     .core_sts_state        (sts_state[1]),
     .core_sts_block_lock   (sts_block_lock[1]),
     .core_sts_polarity     (sts_polarity[1]),
     .core_sts_partner_lane (sts_partner_lane[1]),
     .core_sts_train_done   (sts_train_done[1]),
+    .core_sts_start_ready  (sts_start_ready[1]),
+    .core_sts_block_count  (sts_block_count[1]),
+    .core_sts_tx_started   (sts_tx_started[1]),
     .core_sts_rx_overflow  (sts_rx_overflow[1]),
     .core_sts_tx_underrun  (sts_tx_underrun[1]),
     .core_sts_seed_mismatch(sts_seed_mismatch[1]),
@@ -292,11 +307,16 @@ module brubru_ll
     .core_ctl_lane         (1'b0),
     .core_ctl_retrain      (ctl_retrain[2]),
     .core_ctl_data_go      (ctl_data_go[2]),
+    .core_ctl_start_go     (ctl_start_go[2]),
+    .core_ctl_start_count  (ctl_start_count[2]),
     .core_sts_state        (sts_state[2]),
     .core_sts_block_lock   (sts_block_lock[2]),
     .core_sts_polarity     (sts_polarity[2]),
     .core_sts_partner_lane (sts_partner_lane[2]),
     .core_sts_train_done   (sts_train_done[2]),
+    .core_sts_start_ready  (sts_start_ready[2]),
+    .core_sts_block_count  (sts_block_count[2]),
+    .core_sts_tx_started   (sts_tx_started[2]),
     .core_sts_rx_overflow  (sts_rx_overflow[2]),
     .core_sts_tx_underrun  (sts_tx_underrun[2]),
     .core_sts_seed_mismatch(sts_seed_mismatch[2]),
@@ -337,11 +357,16 @@ module brubru_ll
     .core_ctl_lane         (1'b1),
     .core_ctl_retrain      (ctl_retrain[3]),
     .core_ctl_data_go      (ctl_data_go[3]),
+    .core_ctl_start_go     (ctl_start_go[3]),
+    .core_ctl_start_count  (ctl_start_count[3]),
     .core_sts_state        (sts_state[3]),
     .core_sts_block_lock   (sts_block_lock[3]),
     .core_sts_polarity     (sts_polarity[3]),
     .core_sts_partner_lane (sts_partner_lane[3]),
     .core_sts_train_done   (sts_train_done[3]),
+    .core_sts_start_ready  (sts_start_ready[3]),
+    .core_sts_block_count  (sts_block_count[3]),
+    .core_sts_tx_started   (sts_tx_started[3]),
     .core_sts_rx_overflow  (sts_rx_overflow[3]),
     .core_sts_tx_underrun  (sts_tx_underrun[3]),
     .core_sts_seed_mismatch(sts_seed_mismatch[3]),
@@ -373,6 +398,8 @@ module brubru_ll
   logic [PORTS-1:0] port_restart;
   logic [LANES-1:0] port_retrain;
   logic [LANES-1:0] data_go;
+  logic [LANES-1:0] start_go;
+  logic [BLOCK_COUNT_BITS-1:0] start_count [LANES];
   logic [3:0][1:0]  codewords_corrected;
 
   assign port0_rx_data    = port_rx_data[0];
@@ -418,6 +445,10 @@ module brubru_ll
         port_reversed[port]  <= 1'b0;
         data_go[LOWER]       <= 1'b0;
         data_go[UPPER]       <= 1'b0;
+        start_go[LOWER]      <= 1'b0;
+        start_go[UPPER]      <= 1'b0;
+        start_count[LOWER]   <= '0;
+        start_count[UPPER]   <= '0;
         port_retrain[LOWER]  <= 1'b0;
         port_retrain[UPPER]  <= 1'b0;
       end else begin
@@ -425,13 +456,41 @@ module brubru_ll
         port_reversed[port]  <= !port_single_lane[port] && sts_partner_lane[LOWER];
         data_go[LOWER]       <= lower_used && all_trained;
         data_go[UPPER]       <= upper_used && all_trained;
-        // Retrain the partner of a bonded lane that left the data state
-        port_retrain[LOWER]  <= link_up && !link_next && lower_used;
-        port_retrain[UPPER]  <= link_up && !link_next && upper_used;
+        // Start both lanes of a bonded port in one cycle, from the lower lane's block count
+        if (port_single_lane[port]) begin
+          start_go[LOWER]    <= sts_start_ready[LOWER];
+          start_go[UPPER]    <= sts_start_ready[UPPER];
+          start_count[LOWER] <= sts_block_count[LOWER];
+          start_count[UPPER] <= sts_block_count[UPPER];
+        end else begin
+          start_go[LOWER]    <= sts_start_ready[LOWER] && sts_start_ready[UPPER];
+          start_go[UPPER]    <= sts_start_ready[LOWER] && sts_start_ready[UPPER];
+          start_count[LOWER] <= sts_block_count[LOWER];
+          start_count[UPPER] <= sts_block_count[LOWER];
+        end
+        // Retrain the partner of a bonded lane that retrains or left the data state
+        port_retrain[LOWER]  <= lower_used && (link_up && !link_next ||
+                                               !port_single_lane[port] && sts_retrain[UPPER]);
+        port_retrain[UPPER]  <= upper_used && (link_up && !link_next ||
+                                               !port_single_lane[port] && sts_retrain[LOWER]);
       end
     end
 
-    assign port_link_up[port] = link_up;
+    // Open the port bus once each lane in use has made its first read, so that no port word waits
+    // for the common start in a FIFO. The striping fills the FIFOs with idle entries until then.
+    logic tx_open;
+    logic stripe_ready;
+
+    always_ff @(posedge core_clk) begin
+      if (!core_reset_n) begin
+        tx_open <= 1'b0;
+      end else begin
+        tx_open <= link_next && (sts_tx_started[LOWER] || !lower_used) && (sts_tx_started[UPPER] || !upper_used);
+      end
+    end
+
+    assign port_link_up[port]  = link_up && tx_open;
+    assign port_tx_ready[port] = stripe_ready && tx_open;
 
     // Transmit striping
     port_stripe u_stripe (
@@ -442,8 +501,8 @@ module brubru_ll
       .single_lane      (port_single_lane[port]),
       .upper_lane       (port_upper_lane[port]),
       .tx_data          (port_tx_data[port]),
-      .tx_valid         (port_tx_valid[port]),
-      .tx_ready         (port_tx_ready[port]),
+      .tx_valid         (port_tx_valid[port] && tx_open),
+      .tx_ready         (stripe_ready),
       .lower_in_data    (sts_state[LOWER] == LANE_DATA),
       .lower_credit     (core_tx_ready[LOWER]),
       .lower_data       (core_tx_data[LOWER]),
@@ -597,12 +656,16 @@ module brubru_ll
       ctl_short_timers <= 1'b0;
       ctl_retrain      <= '0;
       ctl_data_go      <= '0;
+      ctl_start_go     <= '0;
+      ctl_start_count  <= '{default: '0};
     end else begin
       ctl_enable       <= lane_enable;
       ctl_rate         <= lane_rate;
       ctl_short_timers <= short_timers;
       ctl_retrain      <= lane_retrain | port_retrain;
       ctl_data_go      <= data_go;
+      ctl_start_go     <= start_go;
+      ctl_start_count  <= start_count;
     end
   end
 

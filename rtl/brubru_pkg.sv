@@ -25,6 +25,18 @@ package brubru_pkg;
   // Elastic buffer marker written after each SKIP ordered set
   localparam logic [63:0] MARKER_DATA = 64'hA55A_5AA5_C33C_3CC3;
 
+  // Transmit FIFO fill targets and start level, in entries
+`ifdef BRUBRU_FILL_TARGET_GEN3
+  localparam int FIFO_FILL_TARGET_GEN3 = `BRUBRU_FILL_TARGET_GEN3;
+`else
+  localparam int FIFO_FILL_TARGET_GEN3 = 6;
+`endif
+  localparam int FIFO_FILL_TARGET_GEN2 = 3;
+
+  // Common start of a port's transmit lanes: block count width and the start count's lead
+  localparam int BLOCK_COUNT_BITS  = 5;
+  localparam int START_LEAD_BLOCKS = 12;
+
   // FEC block framing
   localparam int BLOCK_ENTRIES      = 24;
   localparam int SKIP_INTERVAL      = 16;

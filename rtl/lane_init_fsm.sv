@@ -15,6 +15,8 @@ module lane_init_fsm
   input  logic       core_ctl_lane,
   input  logic       core_ctl_retrain,
   input  logic       core_ctl_data_go,
+  input  logic       core_ctl_start_go,
+  input  logic [BLOCK_COUNT_BITS-1:0] core_ctl_start_count,
 
   // Receive status, on rx_clk or from the PHY
   input  logic       phy_rx_signal,
@@ -40,6 +42,7 @@ module lane_init_fsm
   output logic       data_state,
   output logic       tx_write_run,
   output logic       tx_write_flush,
+  output logic [BLOCK_COUNT_BITS-1:0] start_count,
 
   // Status to the top
   output logic [2:0] core_sts_state,
@@ -47,6 +50,7 @@ module lane_init_fsm
   output logic       core_sts_polarity,
   output logic       core_sts_partner_lane,
   output logic       core_sts_train_done,
+  output logic       core_sts_start_ready,
   output logic       core_sts_rx_overflow,
   output logic       core_sts_tx_underrun,
   output logic       core_sts_seed_mismatch,
@@ -59,6 +63,7 @@ module lane_init_fsm
   localparam int TS2_HOLD_CYCLES         = 1024;
   localparam int TIMEOUT_CYCLES          = 262144;
   localparam int TIMEOUT_SHORT_CYCLES    = 8192;
+  localparam int TIMEOUT_MARGIN_CYCLES   = 16;
   localparam int CODE_HOLD_CYCLES        = 4;
   localparam int QUIET_CYCLES            = 64;
 
@@ -85,6 +90,7 @@ module lane_init_fsm
   logic short_timers;
   logic retrain_request;
   logic data_go;
+  logic start_go;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -94,6 +100,7 @@ module lane_init_fsm
       lane_number     <= 1'b0;
       retrain_request <= 1'b0;
       data_go         <= 1'b0;
+      start_go        <= 1'b0;
     end else begin
       enable          <= core_ctl_enable;
       rate            <= core_ctl_rate;
@@ -101,6 +108,7 @@ module lane_init_fsm
       lane_number     <= core_ctl_lane;
       retrain_request <= core_ctl_retrain;
       data_go         <= core_ctl_data_go;
+      start_go        <= core_ctl_start_go;
     end
   end
 
@@ -155,35 +163,44 @@ module lane_init_fsm
 
   assign rx_clock_stopped = quiet_count == 7'(QUIET_CYCLES);
 
-  // Time spent in the current state, and in TS2 since 8 TS2 blocks were received
-  logic [18:0] state_time;
+  // Time spent in the current state, and in TS2 since 8 TS2 blocks were received. The state time
+  // stops at the warm-reset time in IDLE and at the code hold time elsewhere, and each count
+  // loads only when it moves, so that the registers are clock-gated in the data state.
+  logic [13:0] state_time;
+  logic [13:0] state_time_limit;
   logic [10:0] ts2_time;
+  logic        ts2_counting;
   logic        hold_done;
   logic        warm_reset_done;
-  logic        timed_out;
   logic        train_ready;
 
+  assign state_time_limit = (state == STATE_IDLE) ? 14'(WARM_RESET_CYCLES - 1) : 14'(CODE_HOLD_CYCLES - 1);
+
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n || next_state != state) begin
+    if (!core_rst_n) begin
       state_time <= '0;
-    end else if (state_time != 19'(TIMEOUT_CYCLES)) begin
-      state_time <= state_time + 19'd1;
+    end else if (next_state != state) begin
+      state_time <= '0;
+    end else if (state_time < state_time_limit) begin
+      state_time <= state_time + 14'd1;
     end
   end
+
+  assign ts2_counting = state == STATE_TS2 && ts2_seen;
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n || state != STATE_TS2 || !ts2_seen) begin
+    if (!core_rst_n) begin
       ts2_time <= '0;
-    end else if (ts2_time != 11'(TS2_HOLD_CYCLES)) begin
+    end else if (ts2_counting && ts2_time != 11'(TS2_HOLD_CYCLES)) begin
       ts2_time <= ts2_time + 11'd1;
+    end else if (!ts2_counting && ts2_time != '0) begin
+      ts2_time <= '0;
     end
   end
 
-  assign hold_done       = state_time >= 19'(CODE_HOLD_CYCLES - 1);
-  assign warm_reset_done = short_timers ? state_time >= 19'(WARM_RESET_SHORT_CYCLES - 1)
-                                        : state_time >= 19'(WARM_RESET_CYCLES - 1);
-  assign timed_out       = short_timers ? state_time >= 19'(TIMEOUT_SHORT_CYCLES)
-                                        : state_time >= 19'(TIMEOUT_CYCLES);
+  assign hold_done       = state_time >= 14'(CODE_HOLD_CYCLES - 1);
+  assign warm_reset_done = short_timers ? state_time >= 14'(WARM_RESET_SHORT_CYCLES - 1)
+                                        : state_time >= 14'(WARM_RESET_CYCLES - 1);
   assign train_ready     = ts2_time == 11'(TS2_HOLD_CYCLES);
 
   // Collect the retrain causes
@@ -200,6 +217,25 @@ module lane_init_fsm
   assign training      = active && state != STATE_DATA;
   assign locked        = active && state != STATE_SLOS1;
   assign lane_in_reset = !rx_reset_n || !tx_reset_n;
+
+  // Time the whole of training from the entry into SLOS1. The exit comes 16 cycles after the
+  // time-out, past the transmit synchronizer, so that the line carries training sets for the
+  // whole time-out. The lane leaves training within a few cycles of it, so the count never wraps.
+  logic [18:0] training_time;
+  logic        timed_out;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      training_time <= '0;
+    end else if (training) begin
+      training_time <= training_time + 19'd1;
+    end else if (training_time != '0) begin
+      training_time <= '0;
+    end
+  end
+
+  assign timed_out = short_timers ? training_time >= 19'(TIMEOUT_SHORT_CYCLES + TIMEOUT_MARGIN_CYCLES)
+                                  : training_time >= 19'(TIMEOUT_CYCLES + TIMEOUT_MARGIN_CYCLES);
   // Take signal and lock losses only from SLOS2 on. In SLOS1 the partner may still be
   // quiet, and the time-out ends the wait.
   assign retrain_cause = active && (lane_in_reset || retrain_request || !enable ||
@@ -229,12 +265,18 @@ module lane_init_fsm
 
   assign leave = active && hold_done && (retrain_pending || retrain_cause);
 
+  // Leave IDLE on the top's start, which both lanes of a bonded port take in one cycle
+  logic start_ready;
+
+  assign start_ready = state == STATE_IDLE && hold_done && warm_reset_done && enable &&
+                       partner_quiet_seen && !lane_in_reset;
+
   // Step along the code cycle, one bit at a time
   always_comb begin
     next_state = state;
     case (state)
       STATE_IDLE: begin
-        if (hold_done && warm_reset_done && enable && partner_quiet_seen && !lane_in_reset) begin
+        if (start_ready && start_go) begin
           next_state = STATE_SLOS1;
         end
       end
@@ -339,6 +381,16 @@ module lane_init_fsm
   assign tx_write_run   = data_state && tx_reset_n;
   assign tx_write_flush = state != STATE_DATA && state != STATE_QUIET_A;
 
+  // Take the start count until the data state begins, so that both lanes of a port freeze one value
+  // in the cycle in which they take core_ctl_data_go
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      start_count <= '0;
+    end else if (!data_go && state != STATE_DATA) begin
+      start_count <= core_ctl_start_count + BLOCK_COUNT_BITS'(START_LEAD_BLOCKS);
+    end
+  end
+
   // Status registers
   logic mismatch_last;
   logic underrun_last;
@@ -355,6 +407,7 @@ module lane_init_fsm
       core_sts_polarity      <= 1'b0;
       core_sts_partner_lane  <= 1'b0;
       core_sts_train_done    <= 1'b0;
+      core_sts_start_ready   <= 1'b0;
       core_sts_rx_overflow   <= 1'b0;
       core_sts_tx_underrun   <= 1'b0;
       core_sts_seed_mismatch <= 1'b0;
@@ -365,6 +418,7 @@ module lane_init_fsm
       core_sts_polarity      <= polarity;
       core_sts_partner_lane  <= partner_lane;
       core_sts_train_done    <= state == STATE_TS2 && train_ready;
+      core_sts_start_ready   <= start_ready;
       core_sts_rx_overflow   <= rx_overflow;
       core_sts_tx_underrun   <= underrun_toggle != underrun_last;
       core_sts_seed_mismatch <= seed_mismatch_toggle != mismatch_last;

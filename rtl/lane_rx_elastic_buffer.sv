@@ -20,7 +20,6 @@ module lane_rx_elastic_buffer
   input  logic        core_rst_n,
   input  logic        core_event_rst_n,
   input  logic        core_data_state,
-  input  logic        core_data_state_last,
   input  logic        core_rx_ready,
   output logic [63:0] core_rx_data,
   output logic [1:0]  core_rx_tag,
@@ -49,6 +48,7 @@ module lane_rx_elastic_buffer
   // Write side, rx_clk
 
   logic                    data_state_rx;
+  logic                    write_running;
   logic [POINTER_BITS-1:0] write_count;
   logic [POINTER_BITS-1:0] write_code;
   logic [ADDRESS_BITS-1:0] write_address;
@@ -104,6 +104,15 @@ module lane_rx_elastic_buffer
     end
   end
 
+  // Tell the read side when the write side has left the data state
+  always_ff @(posedge rx_clk) begin
+    if (!rx_rst_n || !data_state_rx) begin
+      write_running <= 1'b0;
+    end else begin
+      write_running <= 1'b1;
+    end
+  end
+
   // The event toggle is reset only by the core reset, which also resets the core side that
   // compares it with its last value, so a receive reset shows the core side no change.
   always_ff @(posedge rx_clk) begin
@@ -151,6 +160,9 @@ module lane_rx_elastic_buffer
   logic                    send;
   logic [4:0]              block_index;
   logic                    after_marker;
+  logic                    write_running_core;
+  logic                    write_running_last;
+  logic                    read_clear;
 
   sync_gray #(
     .WIDTH(POINTER_BITS)
@@ -175,21 +187,39 @@ module lane_rx_elastic_buffer
     end
   end
 
-  // Markers are taken without ready and only restart the block count
+  sync_level u_write_running_sync (
+    .clk      (core_clk),
+    .level_in (write_running),
+    .level_out(write_running_core)
+  );
+
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n || !core_data_state) begin
+    write_running_last <= write_running_core;
+  end
+
+  // Clear the read pointer only once the write side is seen out of the data state, so that
+  // it never takes a cleared read pointer for a full buffer
+  assign read_clear = !core_data_state && !write_running_core;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n || read_clear) begin
       read_count    <= COUNT_START;
       read_code     <= CODE_START;
       read_address  <= '0;
+    end else if (read) begin
+      read_count    <= POINTER_BITS'(count_next(pointer_t'(read_count), DEPTH));
+      read_code     <= POINTER_BITS'(count_to_code(count_next(pointer_t'(read_count), DEPTH), DEPTH));
+      read_address  <= (read_address == ADDRESS_END) ? '0 : read_address + 1'b1;
+    end
+  end
+
+  // Markers are taken without ready and only restart the block count
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n || !core_data_state) begin
       block_index   <= '0;
       after_marker  <= 1'b0;
       core_rx_valid <= 1'b0;
     end else begin
-      if (read) begin
-        read_count   <= POINTER_BITS'(count_next(pointer_t'(read_count), DEPTH));
-        read_code    <= POINTER_BITS'(count_to_code(count_next(pointer_t'(read_count), DEPTH), DEPTH));
-        read_address <= (read_address == ADDRESS_END) ? '0 : read_address + 1'b1;
-      end
       if (read & top_marker) begin
         block_index  <= '0;
         after_marker <= 1'b1;
@@ -226,16 +256,14 @@ module lane_rx_elastic_buffer
     overflow_core_last <= overflow_core;
   end
 
-  // Report overflows in the data state and the cycle after it. Leaving the data state clears
-  // the read pointer first, and the write side can see a false full buffer until its own
-  // clear, but that change arrives here six core cycles later at the earliest. An overflow
-  // just ahead of a receive reset arrives as the synchronized reset ends the data state, so
-  // only the core reset clears the pulse.
+  // Report overflows until the write side is seen out of the data state, and one cycle more for
+  // the two synchronizers' difference. Only the core reset clears the pulse.
   always_ff @(posedge core_clk) begin
     if (!core_event_rst_n) begin
       core_rx_overflow <= 1'b0;
     end else begin
-      core_rx_overflow <= (core_data_state | core_data_state_last) & (overflow_core != overflow_core_last);
+      core_rx_overflow <= (core_data_state | write_running_core | write_running_last) &
+                          (overflow_core != overflow_core_last);
     end
   end
 

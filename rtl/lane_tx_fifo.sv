@@ -4,7 +4,9 @@ module lane_tx_fifo
   import brubru_pkg::*;
   import fifo_pointer_pkg::*;
 #(
-  parameter int DEPTH = FIFO_DEPTH
+  parameter int DEPTH            = FIFO_DEPTH,
+  parameter int FILL_TARGET_GEN3 = FIFO_FILL_TARGET_GEN3,
+  parameter int FILL_TARGET_GEN2 = FIFO_FILL_TARGET_GEN2
 ) (
   // Write side
   input  logic        core_clk,
@@ -24,8 +26,11 @@ module lane_tx_fifo
   input  logic        tx_rate,
   input  logic [2:0]  tx_lane_state,
   input  logic        read_request,
+  input  logic [BLOCK_COUNT_BITS-1:0] block_count,
+  input  logic [BLOCK_COUNT_BITS-1:0] start_count,
   input  logic [22:0] lfsr_state,
   output logic        read_started,
+  output logic        tx_started,
   output logic        read_take,
   output logic [63:0] read_data0,
   output logic [1:0]  read_tag0,
@@ -46,12 +51,8 @@ module lane_tx_fifo
   localparam int SKIP_SLOTS_GEN3 = 2 * (SKIP_BLOCKS_SENT + 1);
   localparam int SKIP_SLOTS_GEN2 = SKIP_BLOCKS_SENT + 1;
 
-  // Entries kept reserved ahead of the read pointer. The round trip is 1.4 ns of Gray-bus
-  // delay, 3 tx cycles and 9 core cycles once the top's credit path (3 or 4 cycles from a
-  // ready to its entry, with the partner lane's credit late) is counted. That needs three
-  // pair reads at Gen 3 and three entry reads at Gen 2 (19.2 ns).
-  localparam int FILL_TARGET_GEN3 = 6;
-  localparam int FILL_TARGET_GEN2 = 3;
+  // The fill targets cover the worst credit round trip of three pair reads at Gen 3 and three
+  // entry reads at Gen 2, with the lead of one lane over its partner.
 
   // Storage tags of the SKIP slots, which the read side expands into ordered sets
   localparam logic [1:0] MARK_SKIP     = 2'b00;
@@ -128,6 +129,7 @@ module lane_tx_fifo
   logic                    tx_run;
   logic                    tx_flush;
   logic                    available;
+  logic                    start_now;
   logic                    from_fifo;
   logic                    underrun;
   logic [ADDRESS_BITS-1:0] read_address;
@@ -261,12 +263,16 @@ module lane_tx_fifo
     end
   end
 
-  // Start once the FIFO has reached its fill target
+  // Start at the request whose block count is the start count, which both lanes of a port share,
+  // once the FIFO holds its fill target
+  assign start_now    = tx_run && !tx_started && block_count == start_count && visible_entries >= start_level;
+  assign read_started = tx_started || start_now;
+
   always_ff @(posedge tx_clk) begin
     if (!tx_rst_n || !tx_run) begin
-      read_started <= 1'b0;
-    end else if (visible_entries >= start_level) begin
-      read_started <= 1'b1;
+      tx_started <= 1'b0;
+    end else if (start_now && read_request) begin
+      tx_started <= 1'b1;
     end
   end
 

@@ -16,6 +16,8 @@ module lane_tx_gearbox
   input  logic [63:0] fifo_data1,
   input  logic [1:0]  fifo_tag1,
   output logic        block_request,
+  output logic [BLOCK_COUNT_BITS-1:0] block_count,
+  output logic [BLOCK_COUNT_BITS-1:0] block_code,
 
   output logic [31:0] phy_tx_data,
   output logic        phy_tx_idle,
@@ -61,6 +63,18 @@ module lane_tx_gearbox
       training_count <= '0;
     end else if (block_request && training_state) begin
       training_count <= training_count + 2'd1;
+    end
+  end
+
+  // Count the blocks requested since the pattern started, in binary and in Gray code, until the
+  // first read from the FIFO, after which nothing reads the count
+  always_ff @(posedge tx_clk) begin
+    if (!tx_rst_n || idle_state) begin
+      block_count <= '0;
+      block_code  <= '0;
+    end else if (block_request && !fifo_started) begin
+      block_count <= block_count + 1'b1;
+      block_code  <= (block_count + 1'b1) ^ ((block_count + 1'b1) >> 1);
     end
   end
 
