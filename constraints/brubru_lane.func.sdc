@@ -79,11 +79,12 @@ set gray_heads [get_pins -hierarchical {
   u_tx_fifo.u_write_sync.meta*/D
   u_tx_fifo.u_read_sync.meta*/D
   u_state_tx_sync.meta*/D
+  u_block_count_sync.meta*/D
 }]
 
-# Bound each FIFO pointer bit and each bit of the lane state from its launch flop to the first
-# synchronizer stage, so that a step lands well inside one source period. Hold has no meaning
-# between asynchronous clocks.
+# Bound each FIFO pointer bit, each bit of the lane state and each bit of the block count from its
+# launch flop to the first synchronizer stage, so that a step lands well inside one source period.
+# Hold has no meaning between asynchronous clocks.
 set_max_delay 700 -ignore_clock_latency -to $gray_heads
 set_false_path -hold -to $gray_heads
 
@@ -108,6 +109,9 @@ set level_heads [get_pins -hierarchical {
   u_rx_buffer.u_data_state_sync.meta*/D
   u_rx_control_sync.meta*/D
   u_tx_control_sync.meta*/D
+  u_start_count_sync.meta*/D
+  u_tx_started_sync.meta*/D
+  u_rx_buffer.u_write_running_sync.meta*/D
 }]
 
 # Bound each level to one period of the clock that samples it, so that a change is seen at the

@@ -22,6 +22,23 @@ initialize_floorplan -site asap7sc7p5t \
 source $platform/openRoad/make_tracks.tcl
 set_layers
 
+# Add the pins of the common start, which the abstract lacks, on M6 tracks in the gap of the east
+# edge's control group
+set new_pins [list core_ctl_start_go core_sts_start_ready core_sts_tx_started]
+foreach bus {core_ctl_start_count core_sts_block_count} {
+  for {set bit 0} {$bit < 5} {incr bit} {
+    lappend new_pins "$bus\[$bit\]"
+  }
+}
+set pin_y 23.232
+foreach name $new_pins {
+  if {[dict exists $abstract_pins $name]} {
+    error "floorplan: the abstract already has pin $name"
+  }
+  dict set abstract_pins $name [list M6 [expr {$die_width - 0.069}] $pin_y $die_width [expr {$pin_y + 0.032}]]
+  set pin_y [expr {$pin_y + 0.128}]
+}
+
 # Put each pin where the abstract has it: receive in the north half and transmit in the south half,
 # PHY west and core side east, control between them in the east, each bus in bit order
 place_abstract_pins $abstract_pins

@@ -19,8 +19,10 @@ set spare_kinds {
 set tie_master [$db findMaster TIELOx1_ASAP7_75t_R]
 
 # Every register must lie within this Manhattan distance of a cluster centre. It is 4 um short of the
-# 20 um that the spares check allows, for the registers that legalization and repair move later.
-set spare_reach [expr {16 * $dbu}]
+# 20 um that the spares check allows, for the registers that legalization and repair move later. At the
+# top it is 5 um short, because hold repair crowds the SRAM inputs and moved a deskew input register of
+# revision 2.2's first build 4.0 um.
+set spare_reach [expr {($level eq "brubru_ll" ? 15 : 16) * $dbu}]
 
 # Refuse a database that has its spares already
 if {[llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] spare_*]] > 0} {

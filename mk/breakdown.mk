@@ -53,3 +53,22 @@ breakdown-compare:
 	  --figures runs/signoff.csv --old-names brubru_lane_eco brubru_ll_grid --new-names brubru_lane brubru_ll \
 	  --old-runs lane_eco_record top_grid_whole --new-runs lane_record_2_0 top_record_2_0 \
 	  --out $(BREAKDOWN_2_0_OUT)/compare.rst
+
+# Hold buffers of the top by the check that needs each and by the ends of its path. The default is the
+# routed top of release 2.0, which release 2.1 keeps, with the partition views that it was built against.
+# With HOLD_BREAKDOWN_SPEF empty, a stage before routing is timed on parasitics estimated from placement.
+HOLD_BREAKDOWN_OUT   ?= $(BUILD)/hold_breakdown
+HOLD_BREAKDOWN_LABEL ?= release 2.0 top
+HOLD_BREAKDOWN_ODB   ?= build/releases/2.0/build/brubru_ll/final.odb
+HOLD_BREAKDOWN_SPEF  ?= build/releases/2.0/build/brubru_ll/final.spef
+HOLD_BREAKDOWN_LANE  ?= build/releases/2.0/build/brubru_lane/abstract
+
+.PHONY: hold-breakdown
+
+hold-breakdown:
+	ROUTER='$(ROUTER)' python3 scripts/hold_breakdown.py --label '$(HOLD_BREAKDOWN_LABEL)' --threads $(BREAKDOWN_THREADS) \
+	  --odb $(HOLD_BREAKDOWN_ODB) $(if $(HOLD_BREAKDOWN_SPEF),--spef $(HOLD_BREAKDOWN_SPEF)) \
+	  --func-sdc $(SDC_brubru_ll) --shift-sdc constraints/brubru_ll.shift.sdc --margin $(HOLD_MARGIN) \
+	  --slow-libs $(VIEW_LIBS_slow) $(RAM_LIB) $(HOLD_BREAKDOWN_LANE)/brubru_lane_slow.lib \
+	  --fast-libs $(VIEW_LIBS_fast) $(RAM_LIB) $(HOLD_BREAKDOWN_LANE)/brubru_lane_fast.lib \
+	  --out $(HOLD_BREAKDOWN_OUT)
