@@ -2,7 +2,7 @@
 
 CHECKS_OUT     ?= $(BUILD)/checks
 CHECKS_THREADS ?= 3
-CHECKS         := gray-buses clocks slvt flat-timing scan-shift four-state latency spares
+CHECKS         := gray-buses clocks slvt flat-timing scan-shift four-state latency spares gds-cells hold-buffers
 
 # The spare-cell check has its fault in the partition's sign-off configuration, and no self-test
 SELF_TESTS     := $(filter-out spares,$(CHECKS))
@@ -29,7 +29,7 @@ FLAT_VIEWS     = FLAT_LEFS='$(KIT_LEFS)' RAM_LIBS='$(RAM_LIB)' $(CORNER_LIBS)
 checks:
 	@$(MAKE) --no-print-directory -k $(CHECKS:%=check-%); status=$$?; \
 	  echo "checks: verdicts"; \
-	  for name in gray_buses clocks slvt_share flat_timing scan_shift four_state netlist_latency spares; do \
+	  for name in gray_buses clocks slvt_share flat_timing scan_shift four_state netlist_latency spares gds_cells hold_buffers; do \
 	    cat $(CHECKS_OUT)/$$name.excerpt 2>/dev/null | grep -E "^[a-z_]+: (PASS|FAIL)" || echo "$$name: FAIL, no report"; \
 	  done; \
 	  exit $$status
@@ -97,6 +97,29 @@ self-test-latency:
 check-latency: self-test-latency checks-snapshot
 	VERILATE='$(VERILATE)' $(CORNER_LIBS) python3 scripts/netlist_latency.py --build $(BUILD) --out $(CHECKS_OUT) --threads $(CHECKS_THREADS) \
 	  --design $(DESIGN_FILE) --limits $(TOP_LIMITS)
+
+# One layout of each cell in each level's merged GDS, each kit cell equal to the kit's. The SRAM ships no
+# GDS, so it is referenced without one.
+GDS_CHECK_PYTHON ?= $(or $(PYTHON_EXE),python3)
+GDS_CHECK_EMPTY  := fakeregfile_64x64
+
+self-test-gds-cells:
+	$(GDS_CHECK_PYTHON) scripts/check_gds_cells.py --self-test --out $(CHECKS_OUT) --kit $(GDS_CELLS)
+
+check-gds-cells: self-test-gds-cells
+	$(GDS_CHECK_PYTHON) scripts/check_gds_cells.py --gds $(foreach level,$(CHECK_LEVELS),$(BUILD)/$(level)/final.gds) \
+	  --kit $(GDS_CELLS) --empty '$(GDS_CHECK_EMPTY)' --out $(CHECKS_OUT)
+
+# Hold buffers of each level against the goals of revision 2.2, which have no sign-off figure: the flow's
+# own bound of 700 in the partition, and release 2.1's 1,689 at the top
+HOLD_BUFFER_BOUNDS ?= brubru_lane=700 brubru_ll=1689
+
+self-test-hold-buffers:
+	python3 scripts/check_hold_buffers.py --self-test
+
+check-hold-buffers: self-test-hold-buffers
+	python3 scripts/check_hold_buffers.py --def $(foreach level,$(CHECK_LEVELS),$(level)=$(BUILD)/$(level)/final.def) \
+	  --bound $(HOLD_BUFFER_BOUNDS) --out $(CHECKS_OUT)
 
 # The latency run on one build's netlists at both grades. Release 2.1's netlists miss the 1.25 GHz grade's
 # transmit bound and meet the 1.0625 GHz one, so on them this passes only while the check takes the period

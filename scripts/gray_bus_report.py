@@ -2,6 +2,7 @@
 # Gray bus report
 
 import argparse
+import math
 import re
 import sys
 from pathlib import Path
@@ -30,6 +31,15 @@ HELD_DATA = [("storage", "rx_storage", "u_rx_buffer.g_entry"), ("storage", "tx_s
              ("held", "request_fields", "u_reg_port.request_fields"), ("held", "response_fields", "u_reg_file.response_fields")]
 CROSSING_TABLE = ["kind", "copy", "crossing", "launch_clock", "capture_clock", "endpoints", "corner", "bound_ps", "delay_ps",
                   "limit_ps", "spread_ps", "spread_limit_ps", "result"]
+
+# Partition copies of each bonded port, and the state code that starts both lanes' transmit patterns
+PORT_LANES = [("u_lane0", "u_lane1"), ("u_lane2", "u_lane3")]
+START_SYNC = "u_state_tx_sync"
+START_LAUNCH = re.compile(r"/u_init_fsm\.state\[(\d+)\][^/]*$")
+START_CLOCK = "core_clk"
+MAX_START_SKEW_PS = 100.0
+START_TABLE = ["port", "lanes", "corner", "bit", "first_late", "first_early", "second_late", "second_early",
+               "first_late_less_second_early", "second_late_less_first_early", "skew", "limit", "result"]
 
 
 def partition_copies(build):
@@ -230,6 +240,79 @@ def flat_section(summary, rows_by_corner, expected, source, out_dir):
     return excerpt
 
 
+def start_arrivals(port, lane, corner, rows, summary):
+    """Late and early arrival of each state bit at one lane's first synchronizer stage, or None."""
+    if not rows:
+        summary.miss(f"port {port} {corner}: no path from u_init_fsm.state to {lane}/{START_SYNC}.meta*/D")
+        return None
+    arrivals = {}
+    for row in rows:
+        bit = head_bit(row["endpoint"])
+        launch = START_LAUNCH.search(row["launch"])
+        if not launch or launch[1] != bit or not row["launch"].startswith(f"{lane}/") or row["launch_clock"] != START_CLOCK:
+            summary.miss(f"port {port} {corner}: {row['endpoint']} is launched by {row['launch']} on {row['launch_clock']}, "
+                         f"not by {lane}/u_init_fsm.state[{bit}] on {START_CLOCK}")
+            return None
+        late, early = row["arrival_late"], row["arrival_early"]
+        if not (math.isfinite(late) and math.isfinite(early)) or not 0 <= early <= late < 1e5:
+            summary.miss(f"port {port} {corner}: no usable arrival at {row['endpoint']} (late {late}, early {early})")
+            return None
+        if bit in arrivals:
+            summary.miss(f"port {port} {corner}: two rows for {row['endpoint']}")
+            return None
+        arrivals[bit] = (late, early)
+    return arrivals
+
+
+def start_skew_section(summary, rows_by_corner, source):
+    """Add the table of the start's arrival skew between the two lanes of each port, and return the table's rows and
+    the excerpt's lines."""
+    summary.add()
+    summary.add("Start's arrival skew between the two partitions of each port (ps)")
+    summary.add(source)
+    summary.add(f"Arrivals of each bit of u_init_fsm.state at {START_SYNC}.meta*/D, late and early, counted from the "
+                f"{START_CLOCK} port. The skew of a bit is one lane's late arrival less the other's early arrival, the larger "
+                f"of the two ways, and is held to the specification's {MAX_START_SKEW_PS:.0f} ps.")
+    summary.add()
+    lines, excerpt = [], []
+    for corner in CORNERS:
+        for port, (first, second) in enumerate(PORT_LANES):
+            by_lane = {}
+            for lane in (first, second):
+                rows = [row for row in rows_by_corner.get(corner, [])
+                        if row["kind"] == "gray" and row["copy"] == lane and row["crossing"] == START_SYNC]
+                by_lane[lane] = start_arrivals(port, lane, corner, rows, summary)
+            if by_lane[first] is None or by_lane[second] is None:
+                continue
+            bits = sorted(by_lane[first], key=int)
+            if bits != sorted(by_lane[second], key=int) or bits != [str(bit) for bit in range(len(bits))]:
+                summary.miss(f"port {port} {corner}: state bits {bits} in {first} and {sorted(by_lane[second], key=int)} "
+                             f"in {second}, not one whole code")
+                continue
+            port_lines = []
+            for bit in bits:
+                (first_late, first_early), (second_late, second_early) = by_lane[first][bit], by_lane[second][bit]
+                skew = max(first_late - second_early, second_late - first_early)
+                port_lines.append([port, f"{first}/{second}", corner, bit, f"{first_late:.1f}", f"{first_early:.1f}",
+                                   f"{second_late:.1f}", f"{second_early:.1f}", f"{first_late - second_early:.1f}",
+                                   f"{second_late - first_early:.1f}", f"{skew:.1f}", f"{MAX_START_SKEW_PS:.0f}",
+                                   "miss" if skew > MAX_START_SKEW_PS else "pass"])
+            worst = max(port_lines, key=lambda line: float(line[10]))
+            if float(worst[10]) > MAX_START_SKEW_PS:
+                summary.miss(f"port {port} {corner}: start arrival skew {worst[10]} ps between {first} and {second} at "
+                             f"state bit {worst[3]} (at most {MAX_START_SKEW_PS:.0f})")
+            lines += port_lines
+            excerpt.append(f"  {corner}  start skew  port {port} ({first}, {second})  worst {worst[10]} of "
+                           f"{MAX_START_SKEW_PS:.0f} ps at state bit {worst[3]}")
+            if not summary.quiet:
+                say(NAME, f"start skew: port {port} at the {corner} corner, {len(bits)} state bits in {first} and {second}, "
+                          f"worst {worst[10]} ps at bit {worst[3]}")
+
+    summary.table(["port", "lanes", "corner", "bit", "late 1", "early 1", "late 2", "early 2", "late 1 - early 2",
+                   "late 2 - early 1", "skew", "limit", "result"], lines)
+    return lines, excerpt
+
+
 def expected_crossings(copies):
     """Each crossing that the flat run must find, from the RTL's synchronizers and the constraints' held data."""
     expected = []
@@ -327,11 +410,20 @@ def measure(args, out_dir):
     summary.excerpt = [source] + ["  " + "  ".join(str(cell) for cell in row) for row in partition_rows]
     if not flat:
         return summary.finish(f"{len(buses)} Gray buses in the partition's own database, delay at most {MAX_DELAY_PS:.0f} ps "
-                              f"and spread at most {MAX_SPREAD_PS:.0f} ps")
+                              f"and spread at most {MAX_SPREAD_PS:.0f} ps, start arrival skew not measured without the top")
 
     expected = expected_crossings(copies)
     rows, flat_source, tree = measure_flat(args, out_dir, expected)
     summary.excerpt += flat_section(summary, rows, expected, flat_source, out_dir)
+
+    tables = ", ".join(str(out_dir / NAME / f"flat_{corner}.tsv") for corner in CORNERS)
+    say(NAME, f"start skew: reading the {START_SYNC} rows of {tables}")
+    start_lines, start_excerpt = start_skew_section(summary, rows, f"{flat_source} Rows of {START_SYNC} in {tables}.")
+    table = out_dir / NAME / "start_skew.tsv"
+    table.write_text("\n".join("\t".join(str(cell) for cell in line) for line in [START_TABLE] + start_lines) + "\n# end\n")
+    summary.add()
+    summary.add(f"Start skew table, one row for each port, corner and state bit: {table}")
+    summary.excerpt += start_excerpt
     if not tree:
         summary.miss("a level has no clock tree yet, so the flat figures are not the trees'")
     for copy in unplaced:
@@ -339,15 +431,16 @@ def measure(args, out_dir):
     gray = sum(1 for key in expected if key[0] == "gray")
     return summary.finish(f"{len(buses)} Gray buses in the partition and {gray} in its copies at the top, delay at most "
                           f"{MAX_DELAY_PS:.0f} ps and spread at most {MAX_SPREAD_PS:.0f} ps, {len(expected) - gray} other "
-                          f"crossings within their bounds")
+                          f"crossings within their bounds, start arrival skew between the lanes of each port at most "
+                          f"{MAX_START_SKEW_PS:.0f} ps")
 
 
 # Each case holds a slow and a fast table; the slow one names, in a line '# expect: TEXT', a miss that must be reported.
 # A flat case (crossings_*) expects the crossings that its tables hold, and those that its lines '# expected: KIND COPY
-# CROSSING' add.
+# CROSSING' add. A start case (start_skew_*) holds flat rows, which only the start skew judges.
 def self_test(out_dir):
     Report.quiet = True
-    cases = sorted(path.parent for path in CASES.glob("gray_*/slow.tsv")) + sorted(path.parent for path in CASES.glob("crossings_*/slow.tsv"))
+    cases = [path.parent for prefix in ("gray", "crossings", "start_skew") for path in sorted(CASES.glob(f"{prefix}_*/slow.tsv"))]
     if not cases:
         say(NAME, f"self-test: no cases under {CASES}")
         return 1
@@ -364,6 +457,11 @@ def self_test(out_dir):
                 summary = Report(NAME, case_out / f"{NAME}.rpt")
                 flat_section(summary, rows, sorted(named), f"Case {case.name}", case_out)
                 summary.finish("crossings of the case")
+            elif case.name.startswith("start_skew_"):
+                rows = {corner: read_table(case / f"{corner}.tsv", FLAT_COLUMNS, FLAT_NUMBERS) for corner in CORNERS}
+                summary = Report(NAME, case_out / f"{NAME}.rpt")
+                start_skew_section(summary, rows, f"Case {case.name}")
+                summary.finish("start arrival skew of the case")
             else:
                 tables = {corner: read_table(case / f"{corner}.tsv", COLUMNS, NUMBERS) for corner in CORNERS}
                 buses = sorted({row["bus"] for row in tables["slow"]})
