@@ -3,23 +3,28 @@
 SIGNOFF_JOBS  ?= 4
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-flow signoff-levels signoff-grade signoff-grade-levels signoff-2.0 signoff-eco checks-eco signoff-grid checks-grid
+.PHONY: signoff signoff-2.1 signoff-levels signoff-grade signoff-grade-levels signoff-2.0 signoff-eco checks-eco signoff-grid checks-grid
 
-# Release 2.1: rebuild release 2.0 from its commit, make the metal change and the views of both levels,
-# sign off the partition before the top that reads its report, then run the own checks on the 2.1 build
-signoff: signoff-metal
-
-# A layout of this checkout's RTL built from scratch, which is no release: rebuild both levels and their
-# hand-off views, sign off the partition before the top, then run the own checks
-signoff-flow:
+# Release 2.2: rebuild release 2.1 (and 2.0, which it starts from) from their commits, since 2.1's layouts
+# are the start that the drop-in checks compare pins and outlines with; then build both levels of this
+# checkout with their hand-off views, sign off the partition before the top that reads its report, and run
+# the own checks
+signoff:
+	$(MAKE) --no-print-directory release-2.1
 	$(MAKE) --no-print-directory flow
 	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory -k signoff-levels checks
 
+# Release 2.1: rebuild it from its own commit (on release 2.0's build), then sign it off and run the own
+# checks with that commit's configurations and scripts, in its exported tree
+signoff-2.1:
+	$(MAKE) --no-print-directory release-2.1
+	($(call release_make,2.1) -k signoff-metal-levels checks-metal SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)')
+
 signoff-levels:
-	@echo "signoff: brubru_lane"
+	@echo "signoff: brubru_lane, release 2.2"
 	signoff run signoff/brubru_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	@echo "signoff: brubru_ll"
+	@echo "signoff: brubru_ll, release 2.2"
 	signoff run signoff/brubru_ll.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # The 1.25 GHz grade, which is no release: rebuild release 2.1 (and 2.0, which it starts from) from their

@@ -2,19 +2,39 @@
 include = "signoff/brubru_lane.limits.toml"
 design = "designs/brubru_lane.json"
 
-# Release 2.0's bounds: 10% less power and cell area than release 1.1's partition (3.686 mW, 2,939 um2)
+# Revision 2.2's bounds, from release 2.1's partition (brubru_lane_metal): power 3.0346 mW x 1.03 = 3.1256 mW,
+# cell area 2,615.40 um2 x 1.03 = 2,693.87 um2, and the same outline (91.314 x 46.71 um = 4,265.28 um2). The
+# flow's own bound of 700 hold buffers has no sign-off figure; make check-hold-buffers holds the built
+# partition to it.
 [[goal]]
 figure = "power_mw"
-max = 3.32
+max = 3.125
 
 [[goal]]
 figure = "cell_area_um2"
-max = 2645
+max = 2693.8
+
+[[goal]]
+figure = "die_area_um2"
+min = 4265.2
+max = 4265.4
 
 [files]
 synth = "build/brubru_lane/synth.v"
 def = "build/brubru_lane/final.def"
 gds = "build/brubru_lane/final.gds"
+
+# Release 2.1's routed partition, as make release-2.1 builds it. The common start of a port's transmit
+# lanes needs five ports more, which the top drives and reads: core_ctl_start_go (leave IDLE with the
+# partner lane), core_ctl_start_count (the block count of the first read), core_sts_start_ready (ready to
+# leave IDLE), core_sts_block_count (blocks sent since the start) and core_sts_tx_started (first read made).
+# They stand on free M6 tracks of the east edge; every other pin keeps its shape and place. Pin order is
+# not kept, because the new pins stand between 2.1's pins of the east edge, which changes 13 neighbours.
+[frozen]
+start = "build/releases/2.1/build/metal/brubru_lane/final.def"
+keep = ["pins", "outline"]
+except = ["core_ctl_start_go", "core_ctl_start_count*", "core_sts_start_ready", "core_sts_block_count*", "core_sts_tx_started"]
+reason = "revision 2.2 drops into release 2.1's top floorplan: the partition keeps 2.1's outline and every 2.1 pin, and adds only the five ports of the common start listed above"
 
 # Modes
 [[mode]]
@@ -65,9 +85,9 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 # Gray buses: the FIFO pointers and the lane state that the transmit side reads
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_rx_buffer.write_code", "u_rx_buffer.read_code", "u_tx_fifo.write_code", "u_tx_fifo.read_code", "u_init_fsm.state"]
-to = ["u_rx_buffer.u_write_pointer_sync.meta", "u_rx_buffer.u_read_pointer_sync.meta", "u_tx_fifo.u_write_sync.meta", "u_tx_fifo.u_read_sync.meta", "u_state_tx_sync.meta"]
-reason = "Gray-coded pointers and lane state, one bit a step, through sync_gray"
+from = ["u_rx_buffer.write_code", "u_rx_buffer.read_code", "u_tx_fifo.write_code", "u_tx_fifo.read_code", "u_init_fsm.state", "u_tx_gearbox.block_code"]
+to = ["u_rx_buffer.u_write_pointer_sync.meta", "u_rx_buffer.u_read_pointer_sync.meta", "u_tx_fifo.u_write_sync.meta", "u_tx_fifo.u_read_sync.meta", "u_state_tx_sync.meta", "u_block_count_sync.meta"]
+reason = "Gray-coded pointers, lane state and block count, one bit a step, through sync_gray"
 
 # Synchronized levels: receive status and event toggles into core, control levels out to the lane clocks
 [[crossing]]
@@ -77,8 +97,18 @@ from = [
   "u_rx_monitor.slos2_seen", "u_rx_monitor.ts1_seen", "u_rx_monitor.ts2_seen", "u_rx_monitor.partner_lane",
   "u_descrambler.seed_mismatch_toggle", "u_rx_buffer.overflow_toggle", "u_tx_fifo.underrun_toggle",
   "u_init_fsm.lane_rate", "u_init_fsm.lane_number", "u_init_fsm.framing_enable", "u_init_fsm.receive_enable",
+  "u_tx_fifo.tx_started", "u_rx_buffer.write_running",
 ]
 reason = "levels and toggles that hold for many cycles of either clock, through sync_level"
+
+# The start count into the transmit side. It follows the top's count until the lane takes
+# core_ctl_data_go, and holds from then until the lane leaves the data state; the transmit side compares it
+# only once its FIFO holds entries written in the data state, at least eight core cycles later.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_init_fsm.start_count"]
+to = ["u_start_count_sync.meta"]
+reason = "a level that holds before it is read, through sync_level"
 
 # The data state level into the elastic buffer's write side
 [[crossing]]

@@ -2,16 +2,23 @@
 include = "signoff/brubru_ll.limits.toml"
 design = "design.json"
 
-# Release 2.0's bounds: 10% less power than release 1.2, from the partitions and from the top's own cells
-# (38.49 mW less 10% of four partitions at 3.686 mW and of the top's own 15.75 mW), 10% less cell area
-# than 1.2's 4,947 um2, and 1.2's static drop of at most 1.5% on each rail
+# Revision 2.2's bounds, from release 2.1's top (brubru_ll_metal): power 33.9385 mW x 1.03 = 34.956 mW, cell
+# area 4,366.80 um2 x 1.03 = 4,497.80 um2, the same outline (32,437.88 um2), and 1.2's static drop of at most
+# 1.5% on each rail. The top's hold buffers have no sign-off figure: make check-hold-buffers holds them to
+# release 2.1's 1,689, of which the corrected shift constraints no longer need the 833 that shift mode
+# needed (runs/hold_buffers_2_2.rst)
 [[goal]]
 figure = "power_mw"
-max = 35.44
+max = 34.95
 
 [[goal]]
 figure = "cell_area_um2"
-max = 4450
+max = 4497.8
+
+[[goal]]
+figure = "die_area_um2"
+min = 32437.8
+max = 32438.0
 
 [[goal]]
 figure = "ir_drop_pct"
@@ -21,6 +28,12 @@ max = 1.5
 synth = "build/brubru_ll/synth.v"
 def = "build/brubru_ll/final.def"
 gds = "build/brubru_ll/final.gds"
+
+# Release 2.1's routed top, as make release-2.1 builds it
+[frozen]
+start = "build/releases/2.1/build/metal/brubru_ll/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "revision 2.2 drops into the chip in place of release 2.1: the top keeps 2.1's ports, pins, pin order and outline"
 
 # Modes
 [[mode]]
@@ -204,4 +217,11 @@ patch = "tests/faults/port_bits_swapped.patch"
 build = "bash tests/faults/port_bits_swapped.sh"
 command = "make --no-print-directory check-latency"
 says = "the bench failed"
+needs = ["build/brubru_l*/final.odb", "build/brubru_l*/final.def", "build/brubru_l*/final.v", "build/brubru_l*/final.spef", "build/brubru_l*/scan_chains.rpt"]
+
+[[fault]]
+patch = "tests/faults/start_skew.patch"
+build = "bash tests/faults/start_skew.sh"
+command = "make --no-print-directory check-gray-buses"
+says = "port 1 slow: start arrival skew"
 needs = ["build/brubru_l*/final.odb", "build/brubru_l*/final.def", "build/brubru_l*/final.v", "build/brubru_l*/final.spef", "build/brubru_l*/scan_chains.rpt"]
