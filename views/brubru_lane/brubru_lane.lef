@@ -1,4 +1,4 @@
-# brubru_lane abstract written by flow/abstract.tcl from the routed layout with layout inputs digest 82dce3deb6dd
+# brubru_lane abstract written by flow/abstract.tcl from the routed layout with layout inputs digest 9c9dfee5fc3a
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;
@@ -66,6 +66,54 @@ MACRO brubru_lane
         RECT  91.23 21.264 91.314 21.288 ;
     END
   END core_ctl_short_timers
+  PIN core_ctl_start_count[0]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M6 ;
+        RECT  91.245 23.616 91.314 23.648 ;
+    END
+  END core_ctl_start_count[0]
+  PIN core_ctl_start_count[1]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M6 ;
+        RECT  91.245 23.744 91.314 23.776 ;
+    END
+  END core_ctl_start_count[1]
+  PIN core_ctl_start_count[2]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M6 ;
+        RECT  91.245 23.872 91.314 23.904 ;
+    END
+  END core_ctl_start_count[2]
+  PIN core_ctl_start_count[3]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M6 ;
+        RECT  91.245 24 91.314 24.032 ;
+    END
+  END core_ctl_start_count[3]
+  PIN core_ctl_start_count[4]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M6 ;
+        RECT  91.245 24.128 91.314 24.16 ;
+    END
+  END core_ctl_start_count[4]
+  PIN core_ctl_start_go
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M6 ;
+        RECT  91.245 23.232 91.314 23.264 ;
+    END
+  END core_ctl_start_go
   PIN core_rst_n
     DIRECTION INPUT ;
     USE SIGNAL ;
@@ -634,6 +682,46 @@ MACRO brubru_lane
         RECT  91.245 26.176 91.314 26.208 ;
     END
   END core_rx_valid
+  PIN core_sts_block_count[0]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M6 ;
+        RECT  91.245 24.256 91.314 24.288 ;
+    END
+  END core_sts_block_count[0]
+  PIN core_sts_block_count[1]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M6 ;
+        RECT  91.245 24.384 91.314 24.416 ;
+    END
+  END core_sts_block_count[1]
+  PIN core_sts_block_count[2]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M6 ;
+        RECT  91.245 24.512 91.314 24.544 ;
+    END
+  END core_sts_block_count[2]
+  PIN core_sts_block_count[3]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M6 ;
+        RECT  91.245 24.64 91.314 24.672 ;
+    END
+  END core_sts_block_count[3]
+  PIN core_sts_block_count[4]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M6 ;
+        RECT  91.245 24.768 91.314 24.8 ;
+    END
+  END core_sts_block_count[4]
   PIN core_sts_block_lock
     DIRECTION OUTPUT ;
     USE SIGNAL ;
@@ -682,6 +770,14 @@ MACRO brubru_lane
         RECT  91.245 21.824 91.314 21.856 ;
     END
   END core_sts_seed_mismatch
+  PIN core_sts_start_ready
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M6 ;
+        RECT  91.245 23.36 91.314 23.392 ;
+    END
+  END core_sts_start_ready
   PIN core_sts_state[0]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
@@ -714,6 +810,14 @@ MACRO brubru_lane
         RECT  91.23 21.648 91.314 21.672 ;
     END
   END core_sts_train_done
+  PIN core_sts_tx_started
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M6 ;
+        RECT  91.245 23.488 91.314 23.52 ;
+    END
+  END core_sts_tx_started
   PIN core_sts_tx_underrun
     DIRECTION OUTPUT ;
     USE SIGNAL ;
