@@ -63,7 +63,8 @@
       "+test=core_resets +seed=9",
       "+test=stall +seed=10",
       "+test=registers +seed=11",
-      "+test=lanes +seed=12"
+      "+test=lanes +seed=12",
+      "+test=registers +seed=2"
     ]
   },
   "spec": "doc/specification.rst",
