@@ -34,11 +34,16 @@ module brubru_lane_events_tb;
   logic                        core_ctl_lane = 1'b0;
   logic                        core_ctl_retrain = 1'b0;
   logic                        core_ctl_data_go = 1'b0;
+  logic                        core_ctl_start_go = 1'b0;
+  logic [BLOCK_COUNT_BITS-1:0] core_ctl_start_count = '0;
   logic [2:0]                  core_sts_state;
   logic                        core_sts_block_lock;
   logic                        core_sts_polarity;
   logic                        core_sts_partner_lane;
   logic                        core_sts_train_done;
+  logic                        core_sts_start_ready;
+  logic [BLOCK_COUNT_BITS-1:0] core_sts_block_count;
+  logic                        core_sts_tx_started;
   logic                        core_sts_rx_overflow;
   logic                        core_sts_tx_underrun;
   logic                        core_sts_seed_mismatch;
@@ -49,6 +54,13 @@ module brubru_lane_events_tb;
   logic [LANE_SCAN_CHAINS-1:0] scan_out;
 
   brubru_lane dut (.*);
+
+  // Top, as for a port in single-lane operation: start the lane on its own ready, from its own
+  // block count
+  always @(posedge core_clk) begin
+    core_ctl_start_go <= core_sts_start_ready;
+    core_ctl_start_count <= core_sts_block_count;
+  end
 
   localparam int LANE_PERIOD_PS = 1600;
   int core_period_ps = bench_clock_pkg::core_period_ps();
@@ -1288,20 +1300,43 @@ module brubru_lane_events_tb;
     check_overflows(label, false_before, 2);
   endtask
 
-  // Leave the data state with the write count a whole buffer ahead of zero, and the data
-  // state held at the write side after the cleared read pointer arrives there. The write
-  // side then sees a full buffer that is not, and flips the toggle.
+  // Watch the write side between the end of the core data state and its own exit. The read
+  // pointer must not reach it cleared while it can still write, and an entry that arrives with
+  // the write count a whole buffer ahead of zero is the case in which a cleared pointer would
+  // show a full buffer.
+  int early_clears;
+  int exposed_entries;
+  int last_write_count;
+
+  always @(negedge tx_clk) begin
+    if (dut.rx_core_reset_n && dut.u_rx_buffer.data_state_rx && !dut.data_state) begin
+      if (dut.u_rx_buffer.read_count_rx == '0 && shadow_read_count != 0) begin
+        early_clears++;
+        $display("Cleared read pointer at the write side at lane edge %0d, write count %0d, before the write side left the data state",
+                 lane_edge + 1, dut.u_rx_buffer.write_count);
+      end
+      if (dut.u_rx_buffer.desc_valid && int'(dut.u_rx_buffer.write_count) == FIFO_DEPTH) exposed_entries++;
+    end
+    if (dut.rx_core_reset_n && dut.u_rx_buffer.data_state_rx) last_write_count = int'(dut.u_rx_buffer.write_count);
+  end
+
+  // Leave the data state with the write count a whole buffer ahead of zero, and the data state
+  // held at the write side for extra lane cycles. The write side must keep its read pointer
+  // until it leaves, so it sees no full buffer that is not and flips no toggle.
   task automatic false_full_step(int target, int lag, output int write_seen, output bit made);
     string  label;
     int     false_before;
+    int     clears_before;
+    int     exposed_before;
     int     changes_before;
     int     waited;
-    longint clear_edge;
     longint latency;
     label = $sformatf("retrain at write count %0d, data state held %0d lane cycles at the write side",
                       target, lag);
     take_snapshot();
     false_before = false_overflows;
+    clears_before = early_clears;
+    exposed_before = exposed_entries;
     changes_before = overflow_change_edges.size();
     wait_cycles(200);
 
@@ -1317,27 +1352,23 @@ module brubru_lane_events_tb;
     core_ctl_retrain <= 1'b1;
     @(posedge core_clk);
     core_ctl_retrain <= 1'b0;
-
-    // Find the write count when the cleared read pointer reaches the write side
-    waited = 0;
-    do begin
-      @(negedge tx_clk);
-      waited++;
-    end while (!(!dut.data_state && dut.u_rx_buffer.read_count_rx == '0 && shadow_read_count != 0) &&
-               waited < 100);
-    write_seen = int'(dut.u_rx_buffer.write_count);
-    clear_edge = lane_edge;
     wait_left_data();
     wait_cycles(100);
-    made = false_overflows > false_before;
-    $display("%s: data state ended at core edge %0d, cleared read pointer at the write side at lane edge %0d with write count %0d, %0d false overflows",
-             label, data_state_end_edge, clear_edge, write_seen, false_overflows - false_before);
+    write_seen = last_write_count;
+    made = exposed_entries > exposed_before;
+    $display("%s: data state ended at core edge %0d, write side left at lane edge %0d with write count %0d, %0d entries arrived a buffer ahead of zero, %0d early clears, %0d false overflows",
+             label, data_state_end_edge, data_state_lane_edge, write_seen, exposed_entries - exposed_before,
+             early_clears - clears_before, false_overflows - false_before);
     for (int index = changes_before; index < overflow_change_edges.size(); index++) begin
       $display("%s: toggle change at the pulse register at core edge E+%0d, E ending the data state",
                label, overflow_change_edges[index] - data_state_end_edge);
     end
+    if (early_clears != clears_before || false_overflows != false_before) begin
+      $display("FAIL: %s: the write side saw a cleared read pointer while in the data state", label);
+      errors++;
+    end
 
-    // No pulse for it, then traffic comes back
+    // No pulse, then traffic comes back
     train("retraining");
     check_traffic(label);
     check_overflows(label, false_before, 0);
@@ -1359,20 +1390,20 @@ module brubru_lane_events_tb;
     for (int attempt = 0; attempt < 8 && !made; attempt++) begin
       false_full_step(target, lag, write_seen, made);
       if (!made) begin
-        if (write_seen == wanted) wanted = wanted == FIFO_DEPTH ? FIFO_DEPTH - 1 : FIFO_DEPTH;
+        if (write_seen == wanted) wanted = wanted == FIFO_DEPTH ? FIFO_DEPTH + 1 : FIFO_DEPTH;
         target = (target + wanted - write_seen + 2 * FIFO_DEPTH) % (2 * FIFO_DEPTH);
       end
     end
     if (!made) begin
-      $display("FAIL: no false full buffer made in eight retrains");
+      $display("FAIL: no entry arrived a buffer ahead of zero after the data state in eight retrains");
       errors++;
     end
   endtask
 
   // Retrain aimed so that an overflow falls a number of lane edges from the lane edge at
-  // which the write side first samples the end of the data state. An overflow whose toggle
-  // flips more than a core cycle before the data state ends is reported once. One in the
-  // last core cycle, or at the write side's last two edges after it, may be lost.
+  // which the write side first samples the end of the data state. Every overflow is reported
+  // once: before the last core cycle of the data state, in it, and at the write side's last
+  // edges after it.
   localparam int BEFORE_LAST_CYCLE = 0;
   localparam int IN_LAST_CYCLE     = 1;
   localparam int AFTER_END         = 2;
@@ -1436,13 +1467,12 @@ module brubru_lane_events_tb;
       if (reported > 0) verdict = "reported";
       $display("%s: overflow at offset %0d, %0d ps before the data state ended at core edge %0d, %s: %s",
                label, position, before_end, data_state_end_edge, timing_names[timing], verdict);
-      if (timing == BEFORE_LAST_CYCLE && reported == 0) begin
-        $display("FAIL: %s: overflow more than a core cycle before the end of the data state not reported",
-                 label);
+      if (reported == 0) begin
+        $display("FAIL: %s: overflow %s not reported", label, timing_names[timing]);
         errors++;
       end
     end
-    if (reported > overflow_log.size() - first) begin
+    if (reported != overflow_log.size() - first) begin
       $display("FAIL: %s: %0d pulses for %0d overflows", label, reported, overflow_log.size() - first);
       errors++;
     end
@@ -1456,7 +1486,7 @@ module brubru_lane_events_tb;
     check_overflows({label, ", after retraining"}, false_before, 1);
   endtask
 
-  // Sweep each offset with the request on every core edge of the lane cycle, so that the
+  // Sweep each offset with the request on every core edge of two lane cycles, so that the
   // overflow also falls in the last core cycle of the data state
   task automatic overflow_retrain_edge_test();
     longint latency;
@@ -1471,7 +1501,7 @@ module brubru_lane_events_tb;
     timing_reported = '{0, 0, 0};
     correction = 0;
     for (int target = -3; target <= 1; target++) begin
-      for (int delay_cycles = 0; delay_cycles <= (lane_period_ps - 1) / core_period_ps; delay_cycles++) begin
+      for (int delay_cycles = 0; delay_cycles <= (2 * lane_period_ps - 1) / core_period_ps; delay_cycles++) begin
         reached = 1'b0;
         for (int attempt = 0; attempt < 4 && !reached; attempt++) begin
           retrain_edge_step(target + correction, target, latency, 2, delay_cycles, nearest);
@@ -1491,6 +1521,11 @@ module brubru_lane_events_tb;
                timing_made[timing], timing_reported[timing]);
       if (timing_made[timing] == 0) begin
         $display("FAIL: the retrain sweep made no overflow %s", timing_names[timing]);
+        errors++;
+      end
+      if (timing_reported[timing] != timing_made[timing]) begin
+        $display("FAIL: %0d overflows %s lost", timing_made[timing] - timing_reported[timing],
+                 timing_names[timing]);
         errors++;
       end
     end

@@ -36,11 +36,16 @@ module brubru_lane_tb;
   logic                        core_ctl_lane = 1'b1;
   logic                        core_ctl_retrain = 1'b0;
   logic                        core_ctl_data_go = 1'b0;
+  logic                        core_ctl_start_go = 1'b0;
+  logic [BLOCK_COUNT_BITS-1:0] core_ctl_start_count = '0;
   logic [2:0]                  core_sts_state;
   logic                        core_sts_block_lock;
   logic                        core_sts_polarity;
   logic                        core_sts_partner_lane;
   logic                        core_sts_train_done;
+  logic                        core_sts_start_ready;
+  logic [BLOCK_COUNT_BITS-1:0] core_sts_block_count;
+  logic                        core_sts_tx_started;
   logic                        core_sts_rx_overflow;
   logic                        core_sts_tx_underrun;
   logic                        core_sts_seed_mismatch;
@@ -51,6 +56,13 @@ module brubru_lane_tb;
   logic [LANE_SCAN_CHAINS-1:0] scan_out;
 
   brubru_lane dut (.*);
+
+  // Top, as for a port in single-lane operation: start the lane on its own ready, from its own
+  // block count
+  always @(posedge core_clk) begin
+    core_ctl_start_go <= core_sts_start_ready;
+    core_ctl_start_count <= core_sts_block_count;
+  end
 
   // The transmitter drives the receiver of the same lane, on the same clock
   int tx_half_ps = 800;
@@ -154,7 +166,41 @@ module brubru_lane_tb;
     core_ctl_data_go <= 1'b1;
     wait_state(LANE_DATA, 10, label);
     core_ctl_data_go <= 1'b0;
+    wait_started(label);
   endtask
+
+  // The first read comes within the start count's 12 blocks, or a round of 32 more when the
+  // FIFO was short at that count, and the started level stays up until the lane leaves DATA
+  task automatic wait_started(string label);
+    int waited;
+    waited = 0;
+    while (!core_sts_tx_started && waited < 400) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!core_sts_tx_started) begin
+      $display("FAIL: %s: transmit side not started %0d cycles after DATA", label, waited);
+      errors++;
+    end else begin
+      $display("%s: transmit side started %0d cycles after DATA", label, waited);
+    end
+  endtask
+
+  // The started level crosses to tx_clk and back, so it falls up to about four lane cycles and
+  // three core cycles after the lane leaves DATA
+  int outside_data;
+  int started_after_data;
+
+  always @(posedge core_clk) begin
+    outside_data = (core_rst_n && core_sts_state != LANE_DATA) ? outside_data + 1 : 0;
+    if (outside_data > 0 && core_sts_tx_started && outside_data > started_after_data) begin
+      started_after_data = outside_data;
+    end
+    if (outside_data > 16 && core_sts_tx_started) begin
+      $display("FAIL: core_sts_tx_started high %0d cycles after DATA, in state %b", outside_data, core_sts_state);
+      errors++;
+    end
+  end
 
   // Send and receive a number of FEC blocks
   task automatic traffic(string label, int blocks);
@@ -264,6 +310,7 @@ module brubru_lane_tb;
       $display("FAIL: %0d underruns, %0d overflows, %0d seed mismatches", underruns, overflows, mismatches);
       errors++;
     end
+    $display("core_sts_tx_started fell at most %0d cycles after DATA", started_after_data);
     if (scan_out != '0) begin
       $display("FAIL: scan_out is not tied low");
       errors++;

@@ -18,6 +18,8 @@ module lane_init_fsm_tb;
   logic       core_ctl_lane = 1'b0;
   logic       core_ctl_retrain = 1'b0;
   logic       core_ctl_data_go = 1'b0;
+  logic       core_ctl_start_go = 1'b0;
+  logic [BLOCK_COUNT_BITS-1:0] core_ctl_start_count = '0;
   logic       partner_signal = 1'b1;
   logic       phy_rx_signal;
   logic       rx_block_lock = 1'b0;
@@ -38,11 +40,13 @@ module lane_init_fsm_tb;
   logic       data_state;
   logic       tx_write_run;
   logic       tx_write_flush;
+  logic [BLOCK_COUNT_BITS-1:0] start_count;
   logic [2:0] core_sts_state;
   logic       core_sts_block_lock;
   logic       core_sts_polarity;
   logic       core_sts_partner_lane;
   logic       core_sts_train_done;
+  logic       core_sts_start_ready;
   logic       core_sts_rx_overflow;
   logic       core_sts_tx_underrun;
   logic       core_sts_seed_mismatch;
@@ -65,6 +69,53 @@ module lane_init_fsm_tb;
 
   int errors;
   int cycle;
+
+  // Top: start the lane on its ready unless the bench holds the start back, and give it a
+  // block count that changes in every cycle
+  bit hold_start = 1'b0;
+
+  always @(posedge core_clk) begin
+    core_ctl_start_go <= core_sts_start_ready && !hold_start;
+    core_ctl_start_count <= BLOCK_COUNT_BITS'($urandom());
+  end
+
+  // The start count follows the top's count, 12 blocks on, until the data state begins, and
+  // then holds one of the values of the last cycles before it
+  logic [BLOCK_COUNT_BITS-1:0] count_history [$];
+  logic [BLOCK_COUNT_BITS-1:0] frozen_count;
+  bit                          in_data;
+  int                          start_counts_checked;
+
+  always @(posedge core_clk) begin
+    count_history.push_front(core_ctl_start_count);
+    if (count_history.size() > 8) void'(count_history.pop_back());
+    if (core_rst_n && lane_state == LANE_DATA) begin
+      if (!in_data) begin
+        bit found;
+        found = 1'b0;
+        for (int age = 1; age <= 5; age++) begin
+          if (start_count == BLOCK_COUNT_BITS'(count_history[age] + START_LEAD_BLOCKS)) found = 1'b1;
+        end
+        if (!found) begin
+          $display("FAIL: start count %0d at the entry into DATA, top's counts %p", start_count, count_history);
+          errors++;
+        end
+        frozen_count = start_count;
+        start_counts_checked++;
+      end else if (start_count != frozen_count) begin
+        $display("FAIL: start count moved from %0d to %0d in DATA", frozen_count, start_count);
+        errors++;
+      end
+    end
+    in_data = core_rst_n && lane_state == LANE_DATA;
+  end
+
+  // Each entry into SLOS1 starts the training time-out
+  int slos1_entry;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n && lane_state == LANE_SLOS1 && last_code == LANE_IDLE) slos1_entry = cycle;
+  end
 
   // Count the one-cycle status pulses
   int overflow_pulses;
@@ -187,6 +238,40 @@ module lane_init_fsm_tb;
     end
   endtask
 
+  // Hold a silent partner in one state, then check that training ends after the time-out and
+  // its exit margin, counted from the entry into SLOS1, and the way back to IDLE
+  localparam int TIMEOUT_EXIT_CYCLES = 8192 + 16;
+
+  task automatic timeout_case(string label, logic [2:0] silent, logic [2:0] stuck, logic [2:0] expected_path[$]);
+    int retrains_before;
+    int training;
+    retrains_before = retrains;
+    silent_state = silent;
+    wait_code(LANE_SLOS1, 2000, label);
+    if (stuck != LANE_SLOS1) wait_code(stuck, 2000, label);
+    codes.delete();
+    held.delete();
+    while (lane_state == stuck && cycle - slos1_entry < TIMEOUT_EXIT_CYCLES + 100) @(posedge core_clk);
+    training = cycle - slos1_entry;
+    wait_code(LANE_IDLE, 200, label);
+    repeat (4) @(posedge core_clk);
+    $display("Time-out in %b: training left %0d cycles after the entry into SLOS1, path %p", stuck,
+             training, codes);
+    if (training < TIMEOUT_EXIT_CYCLES || training > TIMEOUT_EXIT_CYCLES + 8) begin
+      $display("FAIL: %s: training left after %0d cycles, expected %0d to %0d", label, training,
+               TIMEOUT_EXIT_CYCLES, TIMEOUT_EXIT_CYCLES + 8);
+      errors++;
+    end
+    if (retrains - retrains_before != 1) begin
+      $display("FAIL: %s: %0d retrain pulses", label, retrains - retrains_before);
+      errors++;
+    end
+    if (codes != expected_path) begin
+      $display("FAIL: %s: path %p, expected %p", label, codes, expected_path);
+      errors++;
+    end
+  endtask
+
   // Apply a cause, then check one retrain pulse and the way back to IDLE
   task automatic retrain_case(string label, logic [2:0] expected_path[$], int limit = 200, int least = 0);
     int retrains_before;
@@ -222,6 +307,7 @@ module lane_init_fsm_tb;
 
   initial begin
     logic [2:0] from_data[$];
+    int         release_cycle;
     errors = 0;
     cycle = 0;
     retrains = 0;
@@ -335,12 +421,10 @@ module lane_init_fsm_tb;
     restore();
 
     $display("Initialization bench: retrain causes during training");
-    silent_state = LANE_SLOS1;
-    wait_code(LANE_SLOS1, 2000, "time-out");
-    retrain_case("time-out in SLOS1", '{LANE_IDLE}, 9000, 8192);
-    silent_state = LANE_SLOS2;
-    wait_code(LANE_SLOS2, 2000, "SLOS2");
-    retrain_case("time-out in SLOS2", '{LANE_SLOS1, LANE_IDLE}, 9000, 8192);
+    timeout_case("time-out in SLOS1", LANE_SLOS1, LANE_SLOS1, '{LANE_IDLE});
+    timeout_case("time-out in SLOS2", LANE_SLOS2, LANE_SLOS2, '{LANE_SLOS1, LANE_IDLE});
+    timeout_case("time-out in TS1", LANE_TS1, LANE_TS1, '{LANE_IDLE});
+    timeout_case("time-out in TS2", LANE_TS2, LANE_TS2, '{LANE_QUIET_B, LANE_IDLE});
     silent_state = LANE_TS1;
     wait_code(LANE_TS1, 2000, "TS1");
     rx_block_lock <= 1'b0;
@@ -352,8 +436,28 @@ module lane_init_fsm_tb;
     @(posedge core_clk);
     core_ctl_retrain <= 1'b0;
     retrain_case("retrain request in TS2", '{LANE_QUIET_B, LANE_IDLE});
-    wait_code(LANE_TS2, 2000, "TS2 without data go");
-    retrain_case("time-out waiting for data go", '{LANE_QUIET_B, LANE_IDLE}, 9000, 8192);
+    timeout_case("time-out waiting for data go", LANE_DATA, LANE_TS2, '{LANE_QUIET_B, LANE_IDLE});
+
+    $display("Initialization bench: IDLE waits for the top's start");
+    hold_start = 1'b1;
+    wait_code(LANE_IDLE, 100, "start held");
+    repeat (2000) @(posedge core_clk);
+    if (lane_state != LANE_IDLE || !core_sts_start_ready) begin
+      $display("FAIL: start held: state %b, start ready %b", lane_state, core_sts_start_ready);
+      errors++;
+    end
+    release_cycle = cycle;
+    hold_start = 1'b0;
+    train("after the start");
+    if (slos1_entry - release_cycle > 6) begin
+      $display("FAIL: SLOS1 entered %0d cycles after the start was given", slos1_entry - release_cycle);
+      errors++;
+    end
+    if (start_counts_checked < 8) begin
+      $display("FAIL: start count checked at only %0d entries into DATA", start_counts_checked);
+      errors++;
+    end
+    $display("Start: IDLE held until the start, start count checked at %0d entries into DATA", start_counts_checked);
 
     // Status pulses seen along the way
     if (overflow_pulses != 1 || underrun_pulses != 1 || mismatch_pulses != 1) begin

@@ -22,7 +22,6 @@ module lane_rx_elastic_buffer_tb;
   logic        core_event_rst_n;
   assign core_event_rst_n = core_rst_n;
   logic        core_data_state = 1'b0;
-  logic        core_data_state_last;
   logic        core_rx_ready = 1'b0;
   logic [63:0] core_rx_data;
   logic [1:0]  core_rx_tag;
@@ -33,11 +32,6 @@ module lane_rx_elastic_buffer_tb;
   logic        scan_en = 1'b0;
 
   lane_rx_elastic_buffer #(.DEPTH(DEPTH)) dut (.*);
-
-  // Delay the data state by one core cycle, as the partition's status register does
-  always @(posedge core_clk) begin
-    core_data_state_last <= core_event_rst_n ? core_data_state : 1'b0;
-  end
 
   // Asynchronous clocks, each half period drawn afresh
   int core_half_ps = bench_clock_pkg::core_period_ps() / 2;

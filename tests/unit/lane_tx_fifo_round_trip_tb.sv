@@ -47,8 +47,13 @@ module lane_tx_fifo_round_trip_tb;
   logic        tx_rate = 1'b1;
   logic [2:0]  tx_lane_state = LANE_IDLE;
   logic        block_request;
+  logic [BLOCK_COUNT_BITS-1:0] block_count;
+  logic [BLOCK_COUNT_BITS-1:0] block_code;
+  logic [BLOCK_COUNT_BITS-1:0] start_count;
+  logic        data_go = 1'b0;
   logic [22:0] lfsr_state = '0;
   logic        read_started;
+  logic        tx_started;
   logic        read_take;
   logic [63:0] read_data0;
   logic [1:0]  read_tag0;
@@ -88,8 +93,11 @@ module lane_tx_fifo_round_trip_tb;
     .tx_rate         (tx_rate),
     .tx_lane_state   (tx_lane_state),
     .read_request    (block_request),
+    .block_count     (block_count),
+    .start_count     (start_count),
     .lfsr_state      (lfsr_state),
     .read_started    (read_started),
+    .tx_started      (tx_started),
     .read_take       (read_take),
     .read_data0      (read_data0),
     .read_tag0       (read_tag0),
@@ -113,13 +121,33 @@ module lane_tx_fifo_round_trip_tb;
     .fifo_data1    (read_data1),
     .fifo_tag1     (read_tag1),
     .block_request (block_request),
+    .block_count   (block_count),
+    .block_code    (block_code),
     .phy_tx_data   (phy_tx_data),
     .phy_tx_idle   (phy_tx_idle),
     .phy_rate      (phy_rate)
   );
 
+  // The lane's own block count comes back as its start count, as for a port in single-lane
+  // operation
+  start_count_path u_start_count (
+    .core_clk    (core_clk),
+    .block_code  (block_code),
+    .data_go     (data_go),
+    .tx_clk      (tx_clk),
+    .start_count (start_count)
+  );
+
   int errors;
   bit checking;
+
+  // Entries written before the first read wait for the start count, as the top's idle fill
+  // does before the link comes up, so latency is judged from the first read on
+  longint first_read_ps;
+
+  always @(posedge tx_clk) begin
+    if (checking && read_take && first_read_ps == 0) first_read_ps = longint'($time);
+  end
 
   // Top: every credit is answered with a payload entry at the lane's pins credit_cycles after
   // its ready, E0 flagged as the block start and E23 with its parity bytes zero. The striping
@@ -198,7 +226,9 @@ module lane_tx_fifo_round_trip_tb;
         end
         errors++;
       end
-      if (longint'($time) - written > residence_max_ps) residence_max_ps = longint'($time) - written;
+      if (first_read_ps > 0 && written > first_read_ps && longint'($time) - written > residence_max_ps) begin
+        residence_max_ps = longint'($time) - written;
+      end
       merge_write_time.push_back(written);
       merge_read_time.push_back(longint'($time));
       merge_offset.push_back(offset);
@@ -237,7 +267,7 @@ module lane_tx_fifo_round_trip_tb;
       end
       word = (int'(u_gearbox.held_count) + merge_offset.pop_front()) / 32;
       first_bit = longint'($time) + longint'(word) * tx_period_ps;
-      if (first_bit - merge_write_time[0] > lane_side_max_ps) begin
+      if (merge_write_time[0] > first_read_ps && first_bit - merge_write_time[0] > lane_side_max_ps) begin
         lane_side_max_ps = first_bit - merge_write_time[0];
       end
       void'(merge_write_time.pop_front());
@@ -259,6 +289,9 @@ module lane_tx_fifo_round_trip_tb;
     merge_write_time.delete();
     merge_read_time.delete();
     merge_offset.delete();
+    first_read_ps = 0;
+    @(posedge core_clk);
+    data_go <= 1'b1;
     @(posedge core_clk);
     checking = 1'b1;
     core_flush <= 1'b0;
@@ -270,6 +303,7 @@ module lane_tx_fifo_round_trip_tb;
   // Leave through QUIET_A and QUIET_B, as the state machine does
   task automatic leave_data();
     @(posedge core_clk);
+    data_go <= 1'b0;
     core_run <= 1'b0;
     checking = 1'b0;
     repeat (3) @(posedge tx_clk);

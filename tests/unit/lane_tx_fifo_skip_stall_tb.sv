@@ -35,8 +35,10 @@ module lane_tx_fifo_skip_stall_tb;
     end
   end
 
-  // Port and striping
+  // Port and striping. The striping fills both FIFOs from the data state on, and the port bus
+  // opens once both lanes have made their first read.
   logic        core_rst_n = 1'b0;
+  logic        in_data = 1'b0;
   logic        link_up = 1'b0;
   logic [63:0] port_tx_data;
   logic        port_tx_valid = 1'b0;
@@ -50,20 +52,20 @@ module lane_tx_fifo_skip_stall_tb;
   port_stripe u_stripe (
     .clk               (core_clk),
     .rst_n             (core_rst_n),
-    .link_up           (link_up),
-    .link_next         (link_up),
+    .link_up           (in_data),
+    .link_next         (in_data),
     .single_lane       (1'b0),
     .upper_lane        (1'b0),
     .tx_data           (port_tx_data),
     .tx_valid          (port_tx_valid),
     .tx_ready          (port_tx_ready),
-    .lower_in_data     (link_up),
+    .lower_in_data     (in_data),
     .lower_credit      (core_tx_ready[0]),
     .lower_data        (core_tx_data[0]),
     .lower_tag         (core_tx_tag[0]),
     .lower_valid       (core_tx_valid[0]),
     .lower_block_start (core_tx_block_start[0]),
-    .upper_in_data     (link_up),
+    .upper_in_data     (in_data),
     .upper_credit      (core_tx_ready[1]),
     .upper_data        (core_tx_data[1]),
     .upper_tag         (core_tx_tag[1]),
@@ -71,8 +73,12 @@ module lane_tx_fifo_skip_stall_tb;
     .upper_block_start (core_tx_block_start[1])
   );
 
-  // Lanes: encoder, FIFO and gearbox each, the entries unscrambled
+  // Lanes: encoder, FIFO and gearbox each, the entries unscrambled. Both take their start count
+  // from lane 0's block count.
   logic       rate = 1'b1;
+  logic       data_go = 1'b0;
+  logic [BLOCK_COUNT_BITS-1:0] lower_block_code;
+  logic [1:0] started;
   logic       core_run = 1'b0;
   logic       core_flush = 1'b1;
   logic       tx_rst_n = 1'b0;
@@ -98,8 +104,12 @@ module lane_tx_fifo_skip_stall_tb;
     logic [1:0]  encoded_tag;
     logic        encoded_valid;
     logic        block_request;
+    logic [BLOCK_COUNT_BITS-1:0] block_count;
+    logic [BLOCK_COUNT_BITS-1:0] block_code;
+    logic [BLOCK_COUNT_BITS-1:0] start_count;
     logic [22:0] lfsr_state;
     logic        read_started;
+    logic        tx_started;
     logic        read_take;
     logic [63:0] read_data0;
     logic [1:0]  read_tag0;
@@ -139,8 +149,11 @@ module lane_tx_fifo_skip_stall_tb;
       .tx_rate         (rate),
       .tx_lane_state   (lane_state[lane]),
       .read_request    (block_request),
+      .block_count     (block_count),
+      .start_count     (start_count),
       .lfsr_state      (lfsr_state),
       .read_started    (read_started),
+      .tx_started      (tx_started),
       .read_take       (read_take),
       .read_data0      (read_data0),
       .read_tag0       (read_tag0),
@@ -163,6 +176,8 @@ module lane_tx_fifo_skip_stall_tb;
       .fifo_data1    (read_data1),
       .fifo_tag1     (read_tag1),
       .block_request (block_request),
+      .block_count   (block_count),
+      .block_code    (block_code),
       .phy_tx_data   (phy_tx_data),
       .phy_tx_idle   (phy_tx_idle),
       .phy_rate      (phy_rate)
@@ -171,6 +186,27 @@ module lane_tx_fifo_skip_stall_tb;
     always @(posedge tx_clk[lane]) begin
       lfsr_state <= 23'($urandom());
     end
+
+    if (lane == 0) begin : g_lower
+      assign lower_block_code = block_code;
+    end
+
+    start_count_path u_start_count (
+      .core_clk    (core_clk),
+      .block_code  (lower_block_code),
+      .data_go     (data_go),
+      .tx_clk      (tx_clk[lane]),
+      .start_count (start_count)
+    );
+
+    // The first read crosses back into core_clk
+    logic [1:0] started_sync;
+
+    always @(posedge core_clk) begin
+      started_sync <= {started_sync[0], tx_started};
+    end
+
+    assign started[lane] = started_sync[1];
 
     // Read stream: a SKIP ordered set, then DATA_SLOTS entries of FEC blocks
     int slot;
@@ -214,7 +250,12 @@ module lane_tx_fifo_skip_stall_tb;
     end
   end
 
-  // Lane 1 enters the data state lane_lag of its own cycles after lane 0, and leaves with it
+  always @(posedge core_clk) begin
+    link_up <= in_data && &started;
+  end
+
+  // Lane 1 enters the data state lane_lag of its own cycles after lane 0, and leaves with it.
+  // Both leave IDLE together.
   logic [2:0] lagged_state;
   logic [2:0] state_history [$];
 
@@ -236,7 +277,7 @@ module lane_tx_fifo_skip_stall_tb;
   always @(posedge core_clk) begin
     core_cycle++;
     for (int lane = 0; lane < 2; lane++) begin
-      if (!link_up) begin
+      if (!in_data) begin
         ready_cycles[lane].delete();
       end else begin
         if (core_tx_ready[lane]) ready_cycles[lane].push_back(core_cycle);
@@ -317,7 +358,9 @@ module lane_tx_fifo_skip_stall_tb;
     idle_slots++;
   endfunction
 
-  // Enter the data state: core side first, the transmit side a few cycles later
+  // Leave IDLE on both lanes in one core cycle, so that both gearboxes start their patterns
+  // within a lane cycle, and train for a while. Then enter the data state: core side first,
+  // the transmit side a few cycles later.
   task automatic enter_data(bit gen3, int offset_ps);
     longint behind_ps;
     rate <= gen3;
@@ -336,11 +379,22 @@ module lane_tx_fifo_skip_stall_tb;
     idle_slots = 0;
     underruns = '{0, 0};
     skip_sets = '{0, 0};
+    @(posedge tx_clk[0]);
+    tx_lane_state <= LANE_SLOS1;
+    repeat (8) @(posedge tx_clk[0]);
+    tx_lane_state <= LANE_SLOS2;
+    repeat (8) @(posedge tx_clk[0]);
+    tx_lane_state <= LANE_TS1;
+    repeat (8) @(posedge tx_clk[0]);
+    tx_lane_state <= LANE_TS2;
+    repeat ($urandom_range(8, 200)) @(posedge tx_clk[0]);
+    @(posedge core_clk);
+    data_go <= 1'b1;
     @(posedge core_clk);
     checking = 1'b1;
     core_flush <= 1'b0;
     core_run <= 1'b1;
-    link_up <= 1'b1;
+    in_data <= 1'b1;
     repeat (3) @(posedge tx_clk[0]);
     tx_lane_state <= LANE_DATA;
     data_state_start = longint'($time);
@@ -348,7 +402,8 @@ module lane_tx_fifo_skip_stall_tb;
 
   task automatic leave_data();
     @(posedge core_clk);
-    link_up <= 1'b0;
+    in_data <= 1'b0;
+    data_go <= 1'b0;
     core_run <= 1'b0;
     checking = 1'b0;
     repeat (3) @(posedge tx_clk[0]);
@@ -468,8 +523,8 @@ module lane_tx_fifo_skip_stall_tb;
     for (int offset = 0; offset < 1600; offset += 400) start_case(1'b1, offset, 0, 32);
     for (int offset = 0; offset < 3200; offset += 800) start_case(1'b0, offset, 0, 16);
 
-    // Lane 1 a gearbox request late, so that it reads each pair about one read interval
-    // after lane 0
+    // Lane 1 takes the data state a gearbox request late, which up to 2.1 made it read each
+    // pair about one read interval after lane 0. Its first read still comes at the start count.
     start_case(1'b1, 400, 4, 16);
     start_case(1'b0, 800, 2, 16);
 

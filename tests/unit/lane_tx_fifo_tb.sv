@@ -32,8 +32,11 @@ module lane_tx_fifo_tb;
   logic        tx_rate = 1'b1;
   logic [2:0]  tx_lane_state = LANE_IDLE;
   logic        read_request = 1'b0;
+  logic [BLOCK_COUNT_BITS-1:0] block_count = '0;
+  logic [BLOCK_COUNT_BITS-1:0] start_count = '0;
   logic [22:0] lfsr_state = '0;
   logic        read_started;
+  logic        tx_started;
   logic        read_take;
   logic [63:0] read_data0;
   logic [1:0]  read_tag0;
@@ -62,6 +65,7 @@ module lane_tx_fifo_tb;
   int          credits;
   int          hold;
   int          sequence_number;
+  int          start_entries;
   logic [65:0] top_stage;
   logic        top_stage_valid;
   logic [65:0] sent[$];
@@ -78,6 +82,7 @@ module lane_tx_fifo_tb;
     top_stage_valid <= 1'b0;
     if (credits > 0 && hold == 0) begin
       logic [65:0] entry;
+      if (checking && !started_seen) start_entries++;
       entry = {16'hDA7A, 16'(sequence_number / BLOCK_ENTRIES), 32'(sequence_number),
                ($urandom_range(0, 1) == 1) ? TAG_DATA : TAG_CONTROL};
       sequence_number++;
@@ -91,7 +96,7 @@ module lane_tx_fifo_tb;
     end
   end
 
-  // Gearbox cadence: 132 or 66 bits a block through 32-bit words
+  // Gearbox cadence: 132 or 66 bits a block through 32-bit words, each request numbered
   int held_bits;
 
   always @(posedge tx_clk) begin
@@ -101,7 +106,34 @@ module lane_tx_fifo_tb;
     after = (held_bits < 32) ? held_bits + width - 32 : held_bits - 32;
     held_bits <= after;
     read_request <= after < 32;
+    if (read_request) block_count <= block_count + 1'b1;
     lfsr_state <= 23'($urandom());
+  end
+
+  // The first read comes at the request numbered by the start count, and the started level
+  // follows it until the data state ends
+  int  first_read_count;
+  int  requests_to_first_read;
+  bit  started_seen;
+  int  requests_in_data;
+
+  always @(posedge tx_clk) begin
+    if (checking && read_request) requests_in_data++;
+    if (checking && tx_lane_state == LANE_DATA && tx_started !== started_seen) begin
+      if (errors < 10) $display("FAIL: tx_started %b with the first read %s", tx_started,
+                                started_seen ? "made" : "not made");
+      errors++;
+    end
+    if (checking && read_take && !started_seen) begin
+      started_seen = 1'b1;
+      first_read_count = int'(block_count);
+      requests_to_first_read = requests_in_data;
+      if (!read_request || block_count != start_count) begin
+        $display("FAIL: first read at block count %0d, request %b, start count %0d", block_count,
+                 read_request, start_count);
+        errors++;
+      end
+    end
   end
 
   // Expected read stream: a SKIP ordered set, then DATA_SLOTS entries from the top
@@ -131,8 +163,14 @@ module lane_tx_fifo_tb;
       logic [65:0] expected;
       longint      residence;
       expected = sent.pop_front();
+      // Entries credited before the first read wait for the start count, as the top's idle
+      // fill before the link comes up, so only later ones count for the residence
       residence = $time - credit_time.pop_front();
-      if (residence > residence_max_ps) residence_max_ps = residence;
+      if (start_entries > 0) begin
+        start_entries--;
+      end else if (residence > residence_max_ps) begin
+        residence_max_ps = residence;
+      end
       if ({data, tag} != expected || !scramble) begin
         if (errors < 10) begin
           $display("FAIL: slot %0d read %h/%b, expected %h/%b", slot, data, tag, expected[65:2], expected[1:0]);
@@ -200,8 +238,9 @@ module lane_tx_fifo_tb;
     end
   end
 
-  // Enter the data state: core side first, the transmit side a few cycles later
-  task automatic enter_data(bit gen3);
+  // Enter the data state: core side first, the transmit side a few cycles later. The start
+  // count is set start_lead blocks ahead of the request count.
+  task automatic enter_data(bit gen3, int start_lead);
     core_rate <= gen3;
     tx_rate <= gen3;
     tx_half_ps = gen3 ? 800 : 1600;
@@ -210,7 +249,10 @@ module lane_tx_fifo_tb;
     sent.delete();
     credit_time.delete();
     credits = 0;
-    held_bits = 0;
+    start_entries = 0;
+    started_seen = 1'b0;
+    requests_in_data = 0;
+    start_count <= block_count + BLOCK_COUNT_BITS'(start_lead);
     @(posedge core_clk);
     core_flush <= 1'b0;
     core_run <= 1'b1;
@@ -235,19 +277,20 @@ module lane_tx_fifo_tb;
     repeat (8) @(posedge tx_clk);
   endtask
 
-  task automatic run_case(bit gen3, int hold, int periods);
+  task automatic run_case(bit gen3, int hold, int periods, int start_lead = START_LEAD_BLOCKS);
     int skip_slots;
     int underruns_before;
     int errors_before;
     string label;
     skip_slots = gen3 ? 2 * (SKIP_BLOCKS_SENT + 1) : SKIP_BLOCKS_SENT + 1;
-    label = $sformatf("depth %0d, Gen %0d, credits held up to %0d cycles", DEPTH, gen3 ? 3 : 2, hold);
+    label = $sformatf("depth %0d, Gen %0d, credits held up to %0d cycles, start count %0d blocks ahead", DEPTH,
+                      gen3 ? 3 : 2, hold, start_lead);
     hold_limit = hold;
     errors_before = errors;
     underruns_before = underruns;
     residence_max_ps = 0;
     entries_read = 0;
-    enter_data(gen3);
+    enter_data(gen3, start_lead);
     while (entries_read < periods * (skip_slots + DATA_SLOTS) + skip_slots + 8) begin
       @(posedge tx_clk);
     end
@@ -259,8 +302,17 @@ module lane_tx_fifo_tb;
       $display("FAIL: %s: %0d ps from credit to read", label, residence_max_ps);
       errors++;
     end
-    $display("%s: %0d entries in order, %0d SKIP ordered sets, at most %0d ps from credit to read, %s",
-             label, entries_read, periods + 1, residence_max_ps, errors == errors_before ? "passed" : "FAILED");
+
+    // A start count due before the FIFO holds its start level is taken a round later
+    if (!started_seen || (start_lead == 0 ? requests_to_first_read < 28 || requests_to_first_read > 33
+                                          : requests_to_first_read > start_lead + 1)) begin
+      $display("FAIL: %s: first read after %0d requests at count %0d", label, requests_to_first_read,
+               first_read_count);
+      errors++;
+    end
+    $display("%s: first read after %0d requests, %0d entries in order, %0d SKIP ordered sets, at most %0d ps from credit to read, %s",
+             label, requests_to_first_read, entries_read, periods + 1, residence_max_ps,
+             errors == errors_before ? "passed" : "FAILED");
     leave_data();
   endtask
 
@@ -285,6 +337,10 @@ module lane_tx_fifo_tb;
     // Leave the data state in the middle of a period, and start again from a SKIP
     run_case(1'b1, 0, 0);
     run_case(1'b0, 1, 0);
+
+    // A start count due before the FIFO holds its start level
+    run_case(1'b1, 0, 1, 0);
+    run_case(1'b0, 0, 1, 0);
 
     if (write_steps == 0 || read_steps == 0) begin
       $display("FAIL: pointers did not move");

@@ -25,7 +25,13 @@ REGISTERS = ["rtl/reset_sync.sv", "rtl/sync_level.sv", "rtl/clock_gate.sv",
 # The transmit path of one lane, its Gray buses behind a set delay
 ROUND_TRIP = PKG + ["rtl/fifo_pointer_pkg.sv", "tests/unit/sync_gray_bus_delay.sv", "rtl/clock_gate.sv",
                     "tests/unit/ICGx1_ASAP7_75t_R.sv", "rtl/lane_fec_encoder.sv", "rtl/lane_tx_fifo.sv",
-                    "rtl/lane_tx_gearbox.sv"]
+                    "rtl/lane_tx_gearbox.sv", "tests/unit/start_count_path.sv"]
+
+# Two lanes with the top's port logic in the bench, and a training far end
+PAIR = LANE + ["tests/unit/training_far_end.sv", "tests/unit/lane_pair_tb.sv"]
+
+# One lane against a far end frozen in a training state
+TIMEOUT = LANE + ["tests/unit/training_far_end.sv", "tests/unit/lane_init_timeout_tb.sv"]
 
 TOP = LANE + ["rtl/gf256_pkg.sv", "macros/fakeregfile_64x64.sv", "rtl/deskew_ram.sv",
               "rtl/deskew_buffer.sv", "rtl/fec_decoder.sv", "rtl/port_stripe.sv",
@@ -64,22 +70,26 @@ BENCHES = [
     ("lane_events_overflow_retrain", "brubru_lane_events_tb", LANE + ["tests/unit/brubru_lane_events_tb.sv"], [], ["+test=overflow_retrain"]),
     ("lane_events_overflow_core_reset", "brubru_lane_events_tb", LANE + ["tests/unit/brubru_lane_events_tb.sv"], [], ["+test=overflow_core_reset"]),
     ("lane_events_overflow_retrain_edge", "brubru_lane_events_tb", LANE + ["tests/unit/brubru_lane_events_tb.sv"], [], ["+test=overflow_retrain_edge"]),
+    ("lane_events_overflow_retrain_gen2", "brubru_lane_events_tb", LANE + ["tests/unit/brubru_lane_events_tb.sv"], [], ["+test=overflow_retrain", "+gen2"]),
+    ("lane_events_overflow_retrain_edge_gen2", "brubru_lane_events_tb", LANE + ["tests/unit/brubru_lane_events_tb.sv"], [], ["+test=overflow_retrain_edge", "+gen2"]),
     ("lane_tx_fifo_round_trip", "lane_tx_fifo_round_trip_tb", ROUND_TRIP + ["tests/unit/lane_tx_fifo_round_trip_tb.sv"], [], []),
     ("lane_tx_fifo_skip_stall", "lane_tx_fifo_skip_stall_tb", ROUND_TRIP + ["rtl/port_stripe.sv", "tests/unit/lane_tx_fifo_skip_stall_tb.sv"], [], []),
+    ("lane_pair_common_start", "lane_pair_tb", PAIR, [], ["+test=common_start"]),
+    ("lane_pair_common_start_gen2", "lane_pair_tb", PAIR, [], ["+test=common_start", "+gen2"]),
+    ("lane_pair_retrain", "lane_pair_tb", PAIR, [], ["+test=retrain"]),
+    ("lane_pair_retrain_gen2", "lane_pair_tb", PAIR, [], ["+test=retrain", "+gen2"]),
+    ("lane_pair_single_lane", "lane_pair_tb", PAIR, [], ["+test=single_lane"]),
+    ("lane_init_timeout", "lane_init_timeout_tb", TIMEOUT, [], []),
+    ("lane_init_timeout_gen2", "lane_init_timeout_tb", TIMEOUT, [], ["+gen2"]),
+    ("lane_init_timeout_normal", "lane_init_timeout_tb", TIMEOUT, [], ["+normal_timers"]),
 ]
 
 # Benches that fail for a known reason at a core period. They run and are reported, but do
 # not fail the suite, and a pass is reported so that the entry can be removed.
-PARTNER_LATE = ("when lane 1 reads later than lane 0 (its clock up to a period behind, or a gearbox "
-                "request late), lane 0 can run dry at the first FEC entries after the data state "
-                "starts: the striping holds lane 0's entries until lane 1's credit, up to 12 cycles "
-                "after lane 0's ready, where the fill target counts on 4 (review case E16, open)")
 MISSES = {
     ("lane_tx_fifo_round_trip", 800):
         "with the Gen 3 fill target of 6 entries, the transmit path takes up to 20.8 ns at "
         "0.8 ns, over its bound of 19.2 ns, because the residence at the target is line time",
-    ("lane_tx_fifo_skip_stall", 941): PARTNER_LATE,
-    ("lane_tx_fifo_skip_stall", 800): PARTNER_LATE,
 }
 
 # Every bench takes its core clock period from this package
@@ -144,6 +154,8 @@ def main():
                         help="core clock period in ps (941 or 800 for the two grades)")
     parser.add_argument("--replace", action="append", default=[], metavar="FILE=COPY",
                         help="build with COPY in place of the source FILE, to show a check failing")
+    parser.add_argument("--rtl", metavar="DIR",
+                        help="take every rtl/ source from DIR instead, for example an earlier release's")
     parser.add_argument("--list", action="store_true", help="list the benches and stop")
     args = parser.parse_args()
 
@@ -163,6 +175,15 @@ def main():
             print(f"cannot replace {path} with {copy}", file=sys.stderr)
             return 2
         replacements[path] = str(pathlib.Path(copy).resolve())
+    if args.rtl:
+        folder = pathlib.Path(args.rtl).resolve()
+        for path in sorted({source for bench in BENCHES for source in bench[2]}):
+            if path.startswith("rtl/") and path not in replacements:
+                copy = folder / pathlib.Path(path).name
+                if not copy.is_file():
+                    print(f"no {copy.name} in {folder}", file=sys.stderr)
+                    return 2
+                replacements[path] = str(copy)
 
     known = {bench[0]: bench for bench in BENCHES}
     unknown = [name for name in args.names if name not in known]
@@ -176,6 +197,8 @@ def main():
         build_dir = ROOT / build_dir
 
     print(f"core clock period {period} ps", flush=True)
+    if args.rtl:
+        print(f"RTL taken from {pathlib.Path(args.rtl).resolve()}", flush=True)
     for path, copy in replacements.items():
         print(f"{path} replaced by {copy}", flush=True)
 
