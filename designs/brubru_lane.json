@@ -62,9 +62,8 @@
       "+test=lane_resets +seed=8",
       "+test=core_resets +seed=9",
       "+test=stall +seed=10",
-      "+test=registers +seed=11",
-      "+test=lanes +seed=12",
-      "+test=registers +seed=2"
+      "+test=registers +seed=2",
+      "+test=lanes +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

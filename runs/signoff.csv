@@ -1,33 +1,33 @@
 name,figure,value
-brubru_lane,bench_line_rate_pct,99.98
-brubru_lane,bench_rx_latency_gen2_ns,27.289
-brubru_lane,bench_rx_latency_ns,20.887
-brubru_lane,bench_rx_latency_retrain10_ns,20.841
-brubru_lane,bench_rx_latency_retrain1_ns,20.643
-brubru_lane,bench_rx_latency_retrain2_ns,20.57
-brubru_lane,bench_rx_latency_retrain3_ns,20.766
-brubru_lane,bench_rx_latency_retrain4_ns,20.564
-brubru_lane,bench_rx_latency_retrain5_ns,20.244
-brubru_lane,bench_rx_latency_retrain6_ns,20.834
-brubru_lane,bench_rx_latency_retrain7_ns,20.805
-brubru_lane,bench_rx_latency_retrain8_ns,20.73
-brubru_lane,bench_rx_latency_retrain9_ns,20.402
-brubru_lane,bench_rx_latency_spread_ns,0.842
-brubru_lane,bench_tx_latency_gen2_ns,21.671
-brubru_lane,bench_tx_latency_ns,19.952
-brubru_lane,cell_area_um2,2615.4
+brubru_lane,bench_line_rate_pct,99.92
+brubru_lane,bench_rx_latency_gen2_ns,27.29
+brubru_lane,bench_rx_latency_ns,20.881
+brubru_lane,bench_rx_latency_retrain10_ns,20.256
+brubru_lane,bench_rx_latency_retrain1_ns,20.775
+brubru_lane,bench_rx_latency_retrain2_ns,20.296
+brubru_lane,bench_rx_latency_retrain3_ns,20.88
+brubru_lane,bench_rx_latency_retrain4_ns,20.823
+brubru_lane,bench_rx_latency_retrain5_ns,20.8
+brubru_lane,bench_rx_latency_retrain6_ns,20.303
+brubru_lane,bench_rx_latency_retrain7_ns,20.797
+brubru_lane,bench_rx_latency_retrain8_ns,20.382
+brubru_lane,bench_rx_latency_retrain9_ns,20.155
+brubru_lane,bench_rx_latency_spread_ns,0.82
+brubru_lane,bench_tx_latency_gen2_ns,21.674
+brubru_lane,bench_tx_latency_ns,19.949
+brubru_lane,cell_area_um2,2660.37
 brubru_lane,core_area_um2,3971.81
 brubru_lane,die_area_um2,4265.28
-brubru_lane,excepted_endpoints,644
+brubru_lane,excepted_endpoints,668
 brubru_lane,exceptions,18
-brubru_lane,hold_slack_ns,0.009564
+brubru_lane,hold_slack_ns,0.013007
 brubru_lane,max_delays_ns,3.241
 brubru_lane,period_ns,0.941
-brubru_lane,power_mw,3.03411
-brubru_lane,setup_slack_ns,0.114903
-brubru_lane,synth_cells,12555
-brubru_lane,timed_endpoints,18955
-brubru_lane,wire_length_um,91694.5
+brubru_lane,power_mw,3.12035
+brubru_lane,setup_slack_ns,0.126824
+brubru_lane,synth_cells,12754
+brubru_lane,timed_endpoints,19217
+brubru_lane,wire_length_um,94609.5
 brubru_lane_1g25,bench_rx_latency_gen2_ns,25.601
 brubru_lane_1g25,bench_tx_latency_gen2_ns,22.235
 brubru_lane_1g25,cell_area_um2,2635.71
