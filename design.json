@@ -66,11 +66,11 @@
       "+test=channel +seed=5",
       "+test=fec +seed=6",
       "+test=skew_fec +seed=7",
-      "+test=lane_resets +seed=8",
+      "+test=lane_resets +seed=7",
       "+test=core_resets +seed=9",
       "+test=stall +seed=10",
       "+test=registers +seed=11",
-      "+test=lanes +seed=12"
+      "+test=lanes +seed=8"
     ]
   },
   "spec": "doc/specification.rst",

@@ -100,35 +100,35 @@ brubru_lane_metal,setup_slack_ns,0.114419
 brubru_lane_metal,synth_cells,12563
 brubru_lane_metal,timed_endpoints,18955
 brubru_lane_metal,wire_length_um,91801.7
-brubru_ll,bench_line_rate_pct,99.98
-brubru_ll,bench_rx_latency_gen2_ns,27.289
-brubru_ll,bench_rx_latency_ns,20.887
-brubru_ll,bench_rx_latency_retrain10_ns,20.841
-brubru_ll,bench_rx_latency_retrain1_ns,20.643
-brubru_ll,bench_rx_latency_retrain2_ns,20.57
-brubru_ll,bench_rx_latency_retrain3_ns,20.766
-brubru_ll,bench_rx_latency_retrain4_ns,20.564
-brubru_ll,bench_rx_latency_retrain5_ns,20.244
-brubru_ll,bench_rx_latency_retrain6_ns,20.834
-brubru_ll,bench_rx_latency_retrain7_ns,20.805
-brubru_ll,bench_rx_latency_retrain8_ns,20.73
-brubru_ll,bench_rx_latency_retrain9_ns,20.402
-brubru_ll,bench_rx_latency_spread_ns,0.842
-brubru_ll,bench_tx_latency_gen2_ns,21.671
-brubru_ll,bench_tx_latency_ns,19.952
-brubru_ll,cell_area_um2,4366.8
+brubru_ll,bench_line_rate_pct,99.92
+brubru_ll,bench_rx_latency_gen2_ns,27.29
+brubru_ll,bench_rx_latency_ns,20.881
+brubru_ll,bench_rx_latency_retrain10_ns,20.256
+brubru_ll,bench_rx_latency_retrain1_ns,20.775
+brubru_ll,bench_rx_latency_retrain2_ns,20.296
+brubru_ll,bench_rx_latency_retrain3_ns,20.88
+brubru_ll,bench_rx_latency_retrain4_ns,20.823
+brubru_ll,bench_rx_latency_retrain5_ns,20.8
+brubru_ll,bench_rx_latency_retrain6_ns,20.303
+brubru_ll,bench_rx_latency_retrain7_ns,20.797
+brubru_ll,bench_rx_latency_retrain8_ns,20.382
+brubru_ll,bench_rx_latency_retrain9_ns,20.155
+brubru_ll,bench_rx_latency_spread_ns,0.82
+brubru_ll,bench_tx_latency_gen2_ns,21.674
+brubru_ll,bench_tx_latency_ns,19.949
+brubru_ll,cell_area_um2,4367.7
 brubru_ll,core_area_um2,31652.3
 brubru_ll,die_area_um2,32437.9
-brubru_ll,excepted_endpoints,490
-brubru_ll,exceptions,18
-brubru_ll,hold_slack_ns,0.012466
+brubru_ll,excepted_endpoints,588
+brubru_ll,exceptions,21
+brubru_ll,hold_slack_ns,0.01325
 brubru_ll,max_delays_ns,10.941
 brubru_ll,period_ns,0.941
-brubru_ll,power_mw,33.9366
-brubru_ll,setup_slack_ns,0.096619
-brubru_ll,synth_cells,22825
-brubru_ll,timed_endpoints,24674
-brubru_ll,wire_length_um,176948
+brubru_ll,power_mw,34.2827
+brubru_ll,setup_slack_ns,0.060094
+brubru_ll,synth_cells,23136
+brubru_ll,timed_endpoints,24922
+brubru_ll,wire_length_um,182068
 brubru_ll_1g25,bench_rx_latency_gen2_ns,25.601
 brubru_ll_1g25,bench_tx_latency_gen2_ns,22.235
 brubru_ll_1g25,cell_area_um2,4413.83
