@@ -254,3 +254,93 @@ E24    The drop analysis of the top takes each      low       None: the locked l
        SRAM's power from the limits (2 mW), not               at both grades, and the grade's top takes
        from a simulation, at either grade                     it from them
 =====  ===========================================  ========  ===========================================  ===================================
+
+Revision 2.2
+------------
+
+Revision 2.2 fixes E12, E14 and E16 of release 2.1 at 1.0625 GHz, in 2.1's top pins,
+pin order and outline. Its plan was reviewed before the RTL, and the cases below are the
+review's findings, the points met while building it, and what the seed sweeps of the
+top-level testbench left. Each row names the test or run that covers it.
+
+=====  ===========================================  ========  ===========================================  ===================================
+Case   Failing case                                 Severity  Fix, or reason for none                      Covered by
+=====  ===========================================  ========  ===========================================  ===================================
+E25    A common event at DATA cannot line the       high      Both lanes of a bonded port leave IDLE on    unit benches lane_pair_common_start
+       gearboxes up: each pattern runs without a              one core_ctl_start_go from the top, on a     and lane_pair_common_start_gen2 (49
+       break from its own IDLE exit, and moving               quiet line, and make their first read at     start phases each, worst lead 1.56
+       one lane's block boundary breaks the far               one block count, the lower lane's count      and 3.16 ns; fail on 2.1); bench
+       end's block lock. A first read keyed to the            plus 12, given to both on                    gen2 and channel runs, 40 and 20
+       event still leaves a lead of one read                  core_ctl_start_count (Common start in the    seeds (2.1 fails 3 and 1)
+       interval when the two synchronized starts              specification)
+       straddle a request
+E26    A Gen 2 target of 4 adds 6.4 or 9.6 ns to    high      The targets stay 6 and 3 entries, as         specification's margin table; the
+       every Gen 2 word and breaks the Gen 2 bound            parameters of the transmit FIFO. The lead    unit benches of E25; make
+       of 33.128 ns, and a lead of two tx_clk                 bound is one tx_clk period plus the state    check-gray-buses (start arrival
+       cycles counted the synchronizer twice                  code's arrival skew between the partitions,  skew, with the planted fault
+                                                              held under 100 ps (1.7 ns at Gen 3, 3.3 ns   start_skew)
+                                                              at Gen 2, margins 5.5 and 3.9 ns)
+E27    Holding the overflow mask open after the     high      The read side clears its pointers only once  unit benches
+       data state lets the write side's last                  the core side sees the write side's level    lane_events_overflow_retrain and
+       data-state edges see the cleared read                  (its data state, fed back through a          lane_events_overflow_retrain_edge,
+       pointer as a full buffer, a false overflow             synchronizer) low, and the mask stays open   each at Gen 3 and Gen 2 (fail on
+       at a plain retrain (E8)                                until then and one cycle more                2.1)
+E28    The lead stays bounded only while both       low       The integration notes state it, as the       hand-off notes; E35 shows a case
+       tx_clk of a port run at one frequency                  PHY's one transmit PLL gives                 outside it
+E29    A coupled retrain must not reach a port in   medium    The top raises core_ctl_retrain on the       lane initialization model (three
+       single-lane operation, and a spare lane                other lane only for a port with both lanes   new checks and two cover points,
+       that times out must not drop its partner's             in use, as a one-cycle request that a lane   each check seen to fail on a bad
+       link                                                   on its way to IDLE ignores. RETRAINSn        model); unit benches
+                                                              counts each lane's own retrains, coupled     lane_pair_retrain,
+                                                              ones included (interface)                    lane_pair_retrain_gen2 and
+                                                                                                           lane_pair_single_lane
+E30    The lane initialization model must take the  low       Changed and run first: 122,807 states, no    make model-lane_init
+       common start and the coupled retrain before            error, about 30 s
+       the RTL
+E31    A time-out that ends at DATA does not stop   low       The specification says what happens: the     unit bench lane_init_timeout (far
+       a lane whose far end freezes in TS2                    lane enters DATA and stays there until       end frozen in each training state)
+                                                              software, the enable or the line ends it
+E32    The common start needs five new partition    low       The pins stand on free M6 tracks of the      partition sign-off, frozen check
+       pins, which a frozen table of 2.1's pins               east edge. The partition's frozen table
+       rejects                                                keeps 2.1's pins, as exceptions the five
+                                                              new ones, and its outline. Pin order is not
+                                                              kept, since 13 neighbours change
+E33    Keying the port's link up to the first read  high      The striping fills the FIFOs with idle       locked bench, all twelve runs;
+       deadlocks: the striping fills the FIFOs                entries from the data state on, as in 2.1,   latency and workload runs, 20 seeds
+       only once the link is up. Without it, the              and the top raises portP_link_up and         each
+       first port words wait up to 12 blocks for              portP_tx_ready only once each lane in use
+       the first read, over the transmit bound                has raised core_sts_tx_started
+       (found in the first bench run of the RTL)
+E34    The start count crosses into tx_clk as a     medium    It holds from the cycle in which the lane    unit bench lane_init_fsm (the count
+       level that changes before the data state               takes core_ctl_data_go, and the transmit     holds in DATA); lane_tx_fifo (first
+                                                              side compares it only once its FIFO holds    read at the start count)
+                                                              entries written in the data state, at least
+                                                              eight core cycles later
+E35    The locked bench's starve spells stop the    medium    None in the RTL, open as a weakness: the     bench sweep: lane_resets seed 14
+       partner lane's tx_clk, so the lanes of a               spells break the specification's             failed on the RTL before the power
+       port lose step by 1.6 to 4.8 ns a round,               one-frequency premise. A lead guard in the   change and passes on the final RTL
+       and after three rounds on one lane the lead            striping (an idle read on a lane whose       by its start phases, not by a fix;
+       passes the 5.5 ns margin; the leading lane             credit waits too long for its partner's)     with 5 entries at Gen 3 (the grade)
+       then runs dry again after the bench's                  was sketched, not built; it needs a new      lane_resets fails at every period
+       damage window                                          crossing and cannot work at Gen 2
+E36    In the locked bench's lane_resets run, a     low       None, open as a weakness: the                bench sweep: lane_resets seed 7
+       port stall must overflow both lanes, but               specification's restart allows it, and no    failed on the RTL before the power
+       the first lane's overflow restarts the                 overflow happens to report                   change and passes on the final RTL
+       port, which drains the partner lane's                                                               by its timing; release 2.1 fails it
+       buffer just before its overflow
+E37    The shift mode timed every top port against  medium    Each clock port gets its own scan clock,     make hold-breakdown on 2.1's top
+       one mean arrival of the scan clock, set by             each interface is timed against its own      (833 buffers for shift) and on
+       the core_clk registers, about 70 ps after              registers' mean, and the register            2.2's
+       the lane and cfg_clk registers that launch             handshake's hold is cut in shift as in
+       the PHY and register port outputs; hold                mission mode, with its proof beside it
+       repair padded those outputs
+E38    The training time-out counted each training  medium    The time-out counts from the entry into      unit benches lane_init_timeout,
+       state on its own, so a lane whose far end              SLOS1 until DATA, with an exit 16 cycles     lane_init_timeout_gen2 and
+       is silent or stops sent for its whole lock             after it for the transmit synchronizer       lane_init_timeout_normal (fail on
+       search and then a whole time-out in a later                                                         2.1); bench fec run, 40 seeds (2.1
+       state (E14)                                                                                         fails 20)
+E39    The merged top GDS held each kit cell        low       The merge reads each cell GDS after a        make check-gds-cells (fails on
+       twice, once from the top's merge and once              geometry compare and keeps the first         2.1's GDS)
+       inside the partition's GDS                             drawing of a cell
+=====  ===========================================  ========  ===========================================  ===================================
+

@@ -403,8 +403,8 @@ so no port word waits in a FIFO for the first read.
 
 The 12 blocks cover the time from the count's sample to the start level at the slower
 lane. The sample is at most 2 blocks old when the start count freezes (the Gray register,
-the synchronizer, the partition's output register, the top's register and the lane's
-input register), the upper lane's count may run one block ahead of the lower lane's, and
+the synchronizer, the partition's output register and the top's two registers), the upper
+lane's count may run one block ahead of the lower lane's, and
 the FIFO reaches its start level about 20 ns after the freeze at either rate (DATA, the
 credits, the round trip of the Fill target section, and the write pointer's synchronizer),
 which is at most 4 blocks, since n blocks take at least 4n ``tx_clk`` cycles at Gen 3 and
