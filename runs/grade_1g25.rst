@@ -1,7 +1,7 @@
 The 1.25 GHz speed grade: release 2.1 at 0.8 ns, the plan, and each change
 ===========================================================================
 
-Release 3.0 is a faster grade of Brubru-LL: ``core_clk`` at 1.25 GHz (0.8 ns, 20 times the
+The 1.25 GHz grade, planned as release 3.0 and not released, is a faster grade of Brubru-LL: ``core_clk`` at 1.25 GHz (0.8 ns, 20 times the
 62.5 MHz reference), in the pins, pin order and outlines of release 2.1 at both levels, on
 the same power grid and SRAMs. Every other target of the requirements stays: the lane
 clocks, ``cfg_clk`` and scan shift, the uncertainties and derates, the port budgets, the
@@ -408,3 +408,36 @@ Other runs of this record
   passed and 2 listed misses at 800 ps (about 15 minutes each, side by side).
 * ``.ci/run`` in a clean clone of d0a3485 with an empty home folder, from 22:31 UTC, 1,027 s:
   passed.
+
+On revision 2.2's RTL
+---------------------
+
+Revision 2.2 puts the two transmit lanes of a bonded port in step (review case E25), which
+takes away the lead that ran a lane dry with 5 entries at Gen 3 (E16). The locked bench was
+swept at 0.8 ns on 2.2's RTL with the grade's design file and a Gen 3 fill target of 5
+entries (``tests/bench_sweep.py --design designs/brubru_ll_1g25.json --period-ps 800``, on
+a copy of ``rtl/`` with the target changed; fec and gen2 over 40 seeds, the others over 20,
+four at a time, 190 s):
+
+===========  =====  =======  ===================================================
+Run          Seeds  Failing  First failure
+===========  =====  =======  ===================================================
+lane_resets  20     20       a corrupt received word, or ``ERROR_STATUS`` with
+                             the wrong event bits after a receive reset
+other 11     260    0
+===========  =====  =======  ===================================================
+
+Every run that measures the transmit latency meets the grade's bound of 19.2 ns with 5
+entries, and every seed of the fec and gen2 runs passes. The lane_resets run fails at every
+seed: its starve spells stop the partner lane's ``tx_clk``, which moves the two lanes of a
+port out of step by 1.6 to 4.8 ns a spell (E35), and 5 entries leave 1.8 ns of margin at
+0.8 ns. The same run with 5 entries fails 8 of 20 seeds at 0.85 ns, 11 at 0.9 ns and 17 at
+0.941 ns, where 5 entries leave no margin at all. With 2.2's 6 entries, every run passes
+its first five seeds at 0.935 ns, and at 0.92 ns the lanes run misses its transmit bound
+(20.259 ns against 20.16 ns), as on 2.1's RTL.
+
+So the grade's function is still not met on 2.2's RTL: 6 entries give a best period of
+0.935 ns, limited by the transmit latency (the residence at the fill target, E15), and
+5 entries meet the latency at 0.8 ns but fail the locked bench's lane_resets run on the
+lanes' lead after a stopped lane clock. The grade's pending rows say so. Its layouts were
+not built again on 2.2's RTL, and it is not signed off or released.
