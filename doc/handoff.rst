@@ -13,16 +13,117 @@ partition's first (``lane_signoff_fourth``) and the top's after it
 (``top_signoff_closing``), and the project's own checks passed on the same layouts
 (``checks, c7984c3``). Release 1.0 is built from 789d479, which has the same layout
 inputs. The sections after the release notes describe the block as 1.0 measured it; the
-Release 2.1 and 2.0 sections give the later figures where they differ.
+Release 2.2, 2.1 and 2.0 sections give what changed later, and the later figures where they
+differ.
+
+Release 2.2
+-----------
+
+Version 2.2 takes the place of 2.1 in your chip. The top's ports, pins, pin order and
+outline, the supply grid and bumps, the SRAMs, the clocks, modes and port budgets, and the
+latency bounds are those of 2.1. Both levels were built again through the whole flow from
+revised RTL, so every view of both levels is new. ``make handoff`` writes its files into
+``build/handoff/``, and ``views/`` holds the LEF, Liberty and SDC of both levels. Replace every
+file of both levels with those.
+
+What you see change
+~~~~~~~~~~~~~~~~~~~
+
+===============================  ===========================================================
+Item                             2.2 against 2.1
+===============================  ===========================================================
+transmit start of a bonded port  both lanes leave IDLE in the same core cycle, once both are
+                                 ready, and make their first FIFO read at one block count,
+                                 so one lane leads the other by less than about 1.7 ns at
+                                 Gen 3 and 3.3 ns at Gen 2 (specification, Common start);
+                                 in 2.1 the lead could reach one read interval and run the
+                                 leading lane dry (review case E16)
+retrain of a bonded port         a retrain of either lane retrains the other as well, in
+                                 any state; each ``RETRAINSn`` counts the retrains that its
+                                 lane starts, so such a retrain counts once on each lane
+                                 (interface, Registers); a port in single-lane operation
+                                 keeps its lanes apart
+training time-out                counted from the entry into SLOS1 until DATA, over the
+                                 whole of training, not per state (E14); a far end that
+                                 stops in TS2 after sending 8 TS2 blocks is not caught by it
+receive overflow at a retrain    an overflow in the last cycle of the data state is reported
+                                 in ``ERROR_STATUS``, and a plain retrain reports none (E12)
+time from enable to DATA         longer by the wait for both lanes of a bonded port to be
+                                 ready to leave IDLE
+time from DATA to link up        up to 12 blocks (about 80 ns), in which each lane keeps
+                                 sending TS2; ``portP_link_up`` and ``portP_tx_ready`` rise
+                                 once each lane in use has made its first read
+latency of a word                unchanged, within the same bounds
+top Liberty                      characterized again from 2.2's layout at every corner
+power                            3.120 mW a partition (2.1: 3.035 mW) and 34.28 mW for the
+                                 top with its partitions (2.1: 33.94 mW)
+top GDS                          each kit cell once; 2.1's held the kit cells' shapes twice,
+                                 once from the kit's GDS and once inside the partition's
+partition views                  five new pins on the east edge (below); the outline and
+                                 every pin of 2.1 are kept, and the pin order of the east
+                                 edge is not
+netlists, SPEF, SDC              new at both levels
+===============================  ===========================================================
+
+The partition's new pins matter only if you use the partition's views. The top drives and
+reads them, and none of them reaches a top pin.
+
+==========================  ===  =====  ==================================================
+Pin                         Dir  Width  Use
+==========================  ===  =====  ==================================================
+``core_ctl_start_go``       in   1      leave IDLE, raised on both lanes of a bonded port
+                                        in the same cycle
+``core_ctl_start_count``    in   5      block count of the port's start, from the lower
+                                        lane of a bonded port
+``core_sts_start_ready``    out  1      ready to leave IDLE
+``core_sts_block_count``    out  5      blocks requested since the transmit pattern
+                                        started, modulo 32
+``core_sts_tx_started``     out  1      the first FIFO read in the data state is made
+==========================  ===  =====  ==================================================
+
+Integration rules
+~~~~~~~~~~~~~~~~~
+
+* Drive both ``tx_clk`` of a port (``tx_clk0`` and ``tx_clk1``, ``tx_clk2`` and
+  ``tx_clk3``) from one PLL at one frequency, as the PHY's transmit PLL gives them. The
+  lead of one lane over the other stays bounded only then, and a lane that leads by more
+  than the fill target's margin runs dry inside an FEC block.
+* Run both link partners in the same port operation and lane: a bonded port facing a
+  bonded port, or two single-lane ports on the same lane. A bonded port facing a port in
+  single-lane operation, or two single-lane ports on different lanes, lose the link at
+  each time-out of the spare lane (specification, Protocol models).
+* Merge the top's GDS as it is. It holds each kit cell once, so no kit cell is defined
+  twice in your merge.
+
+Figures
+~~~~~~~
+
+===================================  ==================  ==================
+Figure                               2.2                 2.1
+===================================  ==================  ==================
+top power, sign-off's workload       34.28 mW                     33.94 mW
+partition power, each copy           3.120 mW                     3.035 mW
+partition setup and hold slack       +126.8, +13.0 ps             +114.4 ps, +9.6 ps
+top setup and hold slack             +60.1, +13.3 ps              +96.6 ps, +12.5 ps
+flat setup and hold slack            +62.4, +13.0 ps              +91.7 ps, +13.0 ps
+core_clk insertion and skew, flat    267.0, 63.1 ps               238.4 ps, 70.5 ps
+top static drop                      0.93%                        0.94%
+top hold buffers                     1,402                        1,689
+start arrival skew in a port         75.0 ps                      no common start
+===================================  ==================  ==================
+
+The 2.1 figures are those of the Release 2.1 section below, and the top's hold buffers
+those of ``top_record_2_0``, whose top 2.1 keeps. The 2.2 figures come from ``lane_whole_2_2``
+and ``top_record_2_2b`` on 2886a35 and d382e12 and from the own checks on the same layout inputs
+(``checks_2_2``).
 
 A faster grade
 --------------
 
 A grade with ``core_clk`` at 1.25 GHz in the same pins, pin order, outlines and grid was
-built and is not released, because its RTL misses the transmit latency bound at 0.8 ns (the
-release notes say why). No view here is timed at 0.8 ns: every committed Liberty, SDC and
-LEF is that of release 2.1, or of an earlier release where 2.1 kept it, at ``core_clk``
-0.941 ns.
+built on 2.1's RTL and is not released, because that RTL misses the transmit latency bound
+at 0.8 ns (the release notes say why). No view here is timed at 0.8 ns: every committed
+Liberty, SDC and LEF is timed at ``core_clk`` 0.941 ns.
 
 Release 2.1
 -----------

@@ -84,3 +84,16 @@ lane_grade_1g25_open,brubru_lane,sign-off (whole; SIGNOFF OPEN on the listed ite
 top_grade_1g25_open,brubru_ll,sign-off (whole; SIGNOFF OPEN on the listed items; record 16 of 16),71b377a,,4413.8,,18.5,,0.0,10.4,0,0,grade_1g25.rst
 releases_check_3,brubru_ll,make releases in a clean clone (1.0 1.1 1.2 2.0 and 2.1 equal to their release builds; 2195 s),e0c89c4,,,,,,,,,,grade_1g25.rst
 ci_grade,brubru_lane,CI (clean clone; empty home; passed in 1027 s),d0a3485,,,,,,,,,,grade_1g25.rst
+model_lane_init_2_2,brubru_ll,lane initialization model with the common start and coupled retrain (122807 states; no error; about 30 s),292d850,,,,,,,,,,revision_2_2.rst
+bench_sweep_2_1,brubru_ll,locked testbench seed sweep at 0.941 ns on 2.1's RTL (254 of 280 pass; fec 20 gen2 3 channel 1 lane_resets 1 lanes 1 fail; 323 s),b2fd43c,,,,,,,,,,revision_2_2.rst
+bench_sweep_2_2a,brubru_ll,locked testbench seed sweep at 0.941 ns on 2.2's RTL before the power change (278 of 280 pass; lane_resets seeds 7 and 14 fail; 365 s),uncommitted,,,,,,,,,,revision_2_2.rst
+bench_sweep_2_2,brubru_ll,locked testbench seed sweep at 0.941 ns on 2.2's RTL (280 of 280 pass; 344 s),cca37c5,,,,,,,,,,revision_2_2.rst
+unit_2_2,brubru_lane,unit benches at 941 ps (43 of 43 pass; worst lead 1.56 ns Gen 3 and 3.16 ns Gen 2),65f6969,,,,,,,,,,revision_2_2.rst
+grade_bench_2_2,brubru_ll,locked testbench seed sweep at 0.8 ns on 2.2's RTL with 5 entries at Gen 3 (260 of 280 pass; lane_resets fails all 20 seeds; 190 s),65f6969,,,,,,,,,,grade_1g25.rst
+hold_breakdown_2_1,brubru_ll,hold buffers by check and path ends on 2.1's top (1689; 833 for shift),b2fd43c,,,,,,,,,,hold_buffers_2_2.rst
+hold_breakdown_2_2,brubru_ll,hold buffers by check and path ends on 2.2's top (1402; 45 for shift),457b098,,,,,,,,,,hold_buffers_2_2.rst
+checks_2_2,brubru_ll,make checks on 2.2's build (10 of 10 pass; flat setup +62.4 ps and hold +13.0 ps; start skew 75.0 ps),457b098,,,,,,,,,,revision_2_2.rst
+lane_record_2_2,brubru_lane,sign-off (whole; --record; SIGNOFF FAIL on the design check alone: 13 bench runs where 12 are allowed),65f6969,14445,2660.4,,126.8,,0.0,13.0,0,0,revision_2_2.rst
+lane_whole_2_2,brubru_lane,sign-off (whole; SIGNOFF PASS; 996 s),2886a35,14445,2660.4,,126.8,,0.0,13.0,0,0,revision_2_2.rst
+top_record_2_2,brubru_ll,sign-off (whole; --record; SIGNOFF FAIL on mutants alone: 24 of 30 caught against 26; 1435 s),2886a35,31803,4367.7,,60.1,,0.0,13.3,0,0,revision_2_2.rst
+top_record_2_2b,brubru_ll,sign-off (whole; --record; SIGNOFF PASS; mutants 26 of 30; about 1250 s),d382e12,31803,4367.7,,60.1,,0.0,13.3,0,0,revision_2_2.rst
