@@ -19,7 +19,7 @@ differ.
 Release 2.2
 -----------
 
-Version 2.2 takes the place of 2.1 in your chip. The top's ports, pins, pin order and
+Version 2.2, made on 8fb0e4a, takes the place of 2.1 in your chip. The top's ports, pins, pin order and
 outline, the supply grid and bumps, the SRAMs, the clocks, modes and port budgets, and the
 latency bounds are those of 2.1. Both levels were built again through the whole flow from
 revised RTL, so every view of both levels is new. ``make handoff`` writes its files into

@@ -138,10 +138,17 @@ The partition's runs are on 2886a35 and the top's record on d382e12 (``lane_whol
 ``top_record_2_2b``), the own checks on the same layout inputs (``checks_2_2``), and the
 sweep on the final RTL (``bench_sweep_2_2``). ``runs/revision_2_2.rst`` keeps the record.
 
-Both levels end whole sign-off runs in SIGNOFF PASS: the partition on 2886a35
-(``lane_whole_2_2``) and the top on d382e12 (``top_record_2_2b``), with the lock compared
-and every goal met. The release run from a clean clone and ``make releases`` beside it are
-added here once recorded.
+Release 2.2 is made on 8fb0e4a. In a clean clone of it beside the locked limits, with an
+empty build folder, ``make signoff SIGNOFF_FLAGS=--release`` rebuilt release 2.1 (2.0
+first) for the frozen starts, built both levels and their views, signed off the partition
+and then the top with the release bars, both SIGNOFF PASS with the lock compared and every
+figure equal to the record (``lane_release_2_2``, ``top_release_2_2``), and ran the ten own
+checks, all passing, in 4,634 s. The release build's final DEFs equal those of the recorded
+whole runs (``lane_whole_2_2`` on 2886a35 and ``top_record_2_2b`` on d382e12, both SIGNOFF
+PASS). Beside it, ``make releases`` rebuilt 1.0 (435 s), 1.1 (512 s), 1.2 (555 s), 2.0
+(359 s) and 2.1 (154 s) from their commits, each equal to its list and its commit's views
+(2,151 s in all), and CI passed from a clean clone of 8fb0e4a with an empty home folder
+(866 s). ``releases/2.2.sha256`` lists the release build's files.
 
 The 1.25 GHz grade (not released)
 ---------------------------------

@@ -226,4 +226,32 @@ top_record_2_2      2886a35   FAIL on mutants alone (24 of 30)       1,435 s at 
 top_record_2_2b     d382e12   SIGNOFF PASS, 32 checks, recorded      about 1,250 s at 12 jobs
 ==================  ========  =====================================  ===========================
 
-The lock was compared in each run. The release run follows in the release notes.
+The lock was compared in each run.
+
+Coverage of the design's bench reached 99.5% of lines and 99.3% of branches in the
+partition and 99.3% and 99.5% at the top. The mutant runs caught 26 of 30 at both levels,
+and 19 of 20 (partition) and 15 of 20 (top) in control logic.
+
+Release
+-------
+
+Release 2.2 is made on 8fb0e4a, which holds the records above. In a clean clone of it
+beside the locked limits, with an empty build folder, ``make THREADS=8 SIGNOFF_JOBS=6
+signoff SIGNOFF_FLAGS=--release`` rebuilt release 2.1 (2.0 first), built both levels and
+their views, signed off the partition and then the top with the release bars and ran the
+own checks, in 4,634 s:
+
+==================  =======================================================
+Run                 Verdict
+==================  =======================================================
+lane_release_2_2    SIGNOFF PASS, 31 checks, every figure equal to the record
+top_release_2_2     SIGNOFF PASS, 33 checks, every figure equal to the record
+own checks          10 of 10 pass
+==================  =======================================================
+
+The release build's final DEFs of both levels are byte for byte those of the whole runs
+above, and ``releases/2.2.sha256`` lists its files. Started 15 minutes later in the same
+clone, ``make THREADS=4 releases`` rebuilt 1.0 (435 s), 1.1 (512 s), 1.2 (555 s), 2.0
+(359 s) and 2.1 (154 s), each equal to its list and its commit's views (2,151 s). CI
+passed from a clean clone of 8fb0e4a with an empty home folder (866 s). Excerpts of the
+sign-off logs are in ``runs/signoff_2_2.txt``.

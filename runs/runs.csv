@@ -97,3 +97,8 @@ lane_record_2_2,brubru_lane,sign-off (whole; --record; SIGNOFF FAIL on the desig
 lane_whole_2_2,brubru_lane,sign-off (whole; SIGNOFF PASS; 996 s),2886a35,14445,2660.4,,126.8,,0.0,13.0,0,0,revision_2_2.rst
 top_record_2_2,brubru_ll,sign-off (whole; --record; SIGNOFF FAIL on mutants alone: 24 of 30 caught against 26; 1435 s),2886a35,31803,4367.7,,60.1,,0.0,13.3,0,0,revision_2_2.rst
 top_record_2_2b,brubru_ll,sign-off (whole; --record; SIGNOFF PASS; mutants 26 of 30; about 1250 s),d382e12,31803,4367.7,,60.1,,0.0,13.3,0,0,revision_2_2.rst
+ci_2_2,brubru_lane,CI (clean clone; empty home; passed in 866 s),8fb0e4a,,,,,,,,,,revision_2_2.rst
+lane_release_2_2,brubru_lane,sign-off (--release; clean clone beside the lock; empty build; SIGNOFF PASS),8fb0e4a,14445,2660.4,,126.8,,0.0,13.0,0,0,revision_2_2.rst
+top_release_2_2,brubru_ll,sign-off (--release; clean clone beside the lock; empty build; SIGNOFF PASS),8fb0e4a,31803,4367.7,,60.1,,0.0,13.3,0,0,revision_2_2.rst
+checks_release_2_2,brubru_ll,make checks in the release run (10 of 10 pass; make signoff in 4634 s),8fb0e4a,,,,,,,,,,revision_2_2.rst
+releases_check_4,brubru_ll,make releases in the clean clone beside the release run (1.0 1.1 1.2 2.0 and 2.1 equal to their release builds; 2151 s),8fb0e4a,,,,,,,,,,revision_2_2.rst
