@@ -63,11 +63,14 @@ link is down. A word accepted on ``portP_tx_data`` reaches the PHY pins within t
 transmit latency bound, and is never held back waiting for the next word.
 
 ``portP_rx_ready`` may stay low for up to 40 consecutive cycles, at any lane skew up to 120
-ns, with no loss. A longer stall can overflow a lane's elastic buffer. The blocks lost that
-way are dropped whole, and the rest of the stream continues in order from the next block
-that follows a SKIP ordered set. Each such restart counts one in ``UNCORRECTABLEP`` and sets
-the port's bits in ``ERROR_STATUS``. Blocks lost inside an elastic buffer never reach the
-top and are not counted one by one.
+ns, with no loss, as long as each such stall follows at least 60 cycles with
+``portP_rx_ready`` high. With shorter high spells between stalls the transport layer takes
+less than a full Gen 3 port receives, and an elastic buffer can overflow, as it can in a
+longer stall. The blocks lost that way are dropped whole, and the rest of the stream
+continues in order from the next block that follows a SKIP ordered set. Each such restart
+of the port counts one in ``UNCORRECTABLEP`` and sets two of the port's bits in
+``ERROR_STATUS``, uncorrectable block (bit 8+P) and block numbering restart (bit 10+P).
+Blocks lost inside an elastic buffer never reach the top and are not counted one by one.
 
 Words in flight when a port's link goes down are lost. Nothing is promised about words
 received between a bit slip on the line and the loss of block lock that it causes.
@@ -87,8 +90,12 @@ synchronized levels with the address and data held stable.
 
 While ``core_rst_n`` holds the core domain in reset, every request is acknowledged within
 4 ``cfg_clk`` cycles with ``reg_error`` set and ``reg_rdata`` zero, and has no effect. A
-read of an unmapped address, or a write to a read-only register or an unmapped address,
-sets ``reg_error``, returns zero and has no effect.
+request that ``cfg_clk`` first samples at the first edge after ``core_rst_n`` rises is held
+for one cycle and then carried out. If the release resolves one cycle late in its
+synchronizer, that request is refused with ``reg_error`` instead, and it has no effect. A
+request first sampled at a later edge is carried out. A read of an unmapped address, or a
+write to a read-only register or an unmapped address, sets ``reg_error``, returns zero and
+has no effect.
 
 Registers
 ---------
@@ -109,7 +116,10 @@ Address  Name                  Access  Reset       Fields
                                                    upper lane
 0x010    ``LANE0_STATUS``      RO                  [2:0] state code; [3] block lock;
                                                    [4] polarity inverted; [5] partner
-                                                   lane; [6] training done
+                                                   lane; [6] training done, 1 only in
+                                                   TS2 from the cycle in which the
+                                                   lane may enter DATA, 0 in every
+                                                   other state (DATA included)
 0x014    ``LANE1_STATUS``      RO                  as lane 0
 0x018    ``LANE2_STATUS``      RO                  as lane 0
 0x01C    ``LANE3_STATUS``      RO                  as lane 0
@@ -118,9 +128,15 @@ Address  Name                  Access  Reset       Fields
                                                    port 1 lanes reversed
 0x030    ``ERROR_STATUS``      RW1C    0           [3:0] receive overflow, per lane;
                                                    [7:4] transmit underrun, per lane;
-                                                   [9:8] uncorrectable block, per port;
-                                                   [11:10] block numbering restart, per
-                                                   port; [15:12] seed mismatch, per lane
+                                                   [9:8] uncorrectable block, per port,
+                                                   set with every count of
+                                                   ``UNCORRECTABLEP``; [11:10] block
+                                                   numbering restart, per port, set at
+                                                   each restart of the port (an
+                                                   elastic-buffer overflow on either
+                                                   lane in use, a short block, or a
+                                                   marker out of place); [15:12] seed
+                                                   mismatch, per lane
 0x040    ``CORRECTED0``        RO      0           codewords corrected on lane 0
 0x044    ``CORRECTED1``        RO      0           lane 1
 0x048    ``CORRECTED2``        RO      0           lane 2

@@ -193,16 +193,17 @@ Code     State     Transmitter sends
 
 Normal training:
 
-#. IDLE holds electrical idle for the warm-reset time, then waits for
-   ``core_ctl_enable``, for the partner to have been seen quiet (``phy_rx_signal``
-   low) since the retrain began, and for both of the lane's domains to be out of reset.
-   Waiting for the partner's signal instead would deadlock two partners that both start
-   in IDLE. The lane then raises ``core_sts_start_ready`` and enters SLOS1 in the first
-   cycle in which ``core_ctl_start_go`` is high as well. The top raises
-   ``core_ctl_start_go`` on both lanes of a bonded port in the same cycle, once both
-   lanes have raised ``core_sts_start_ready``, and on a lane of a port in single-lane
-   operation on that lane's own ``core_sts_start_ready``. The receive side is held in
-   reset from the start of a retrain until the lane enters SLOS1.
+#. IDLE holds electrical idle for the warm-reset time, then waits for ``core_ctl_enable``,
+   for the partner to have been seen quiet (``phy_rx_signal`` low) since the retrain began
+   or since the core reset, and for both of the lane's domains to be out of reset. Waiting
+   for the partner's signal instead would deadlock two partners that both start in IDLE.
+   After a core reset the link can therefore take as long as the partner's training
+   time-out to return. The lane then raises ``core_sts_start_ready`` and enters SLOS1 in
+   the first cycle in which ``core_ctl_start_go`` is high as well. The top raises
+   ``core_ctl_start_go`` on both lanes of a bonded port in the same cycle, once both lanes
+   have raised ``core_sts_start_ready``, and on a lane of a port in single-lane operation
+   on that lane's own ``core_sts_start_ready``. The receive side is held in reset from the
+   start of a retrain until the lane enters SLOS1.
 #. SLOS1 enters SLOS2 once the receiver has block lock.
 #. SLOS2 enters TS1 once the receiver has seen 8 blocks of SLOS2, TS1 or TS2 since lock.
 #. TS1 enters TS2 once the receiver has seen 8 TS1 or TS2 blocks.
@@ -511,10 +512,12 @@ from IDLE, and moving one lane's block boundary would break the far end's block 
 Latency
 -------
 
-Receive latency is measured from the PHY word that carries an FEC block's last symbol
-to the block's first payload word on the port bus, wherever that word sits in the block.
-Transmit latency is measured from a word taken on ``portP_tx_data`` to the PHY word that
-carries its first bit. Both are measured with no lane skew and no backpressure.
+Receive latency runs from the ``rx_clk`` edge that samples the PHY word holding an FEC
+block's last bit to the ``core_clk`` edge that launches the block's first payload word onto
+``portP_rx_data``, wherever that word sits in the block. Transmit latency runs from the
+``core_clk`` edge that takes a word on ``portP_tx_data`` to the ``tx_clk`` edge that
+launches the PHY word holding its first bit. Both are measured at these edges with no lane
+skew and no backpressure.
 
 =========  =========================================  ==========================
 Path       Stages                                     Bound
@@ -546,6 +549,9 @@ Transmit   Gen 3  20.328 ns    19.2 ns
 Transmit   Gen 2  33.128 ns    32.0 ns
 =========  =====  ===========  ===========
 
+Measured at these edges, the block meets every bound of the 1.0625 GHz grade, with a
+transmit latency of up to 19.96 ns at Gen 3.
+
 The stage counts above hold at both grades, and only the core cycles get shorter. The
 residence at the fill target is line time. At Gen 3 the transmit bound leaves 13.36 ns for
 it and for the place of the word's first bit in its block at 1.0625 GHz, but only 12.8 ns
@@ -573,9 +579,10 @@ Clock              Source                1.0625 GHz  1.25 GHz    Reaches
 =================  ====================  ==========  ==========  ===========================
 
 The core clock is 17 times the 62.5 MHz reference in the 1.0625 GHz grade and 20 times in
-the 1.25 GHz grade. The lane clocks run at 3.2 ns at Gen 2 in both grades. All clocks are
-asynchronous to one another. Only Gray pointers, synchronized levels, FIFO storage
-qualified by a synchronized pointer and the register handshake cross between domains.
+the 1.25 GHz grade. The lane clocks run at 3.2 ns at Gen 2 in both grades. Each lane clock
+may run up to 300 ppm from its nominal rate. All clocks are asynchronous to one another.
+Only Gray pointers, synchronized levels, FIFO storage qualified by a synchronized pointer
+and the register handshake cross between domains.
 
 The RTL is the same for both grades. You build the 1.25 GHz grade with ``make GRADE=1g25``,
 which sets the core period of the constraints to 0.8 ns.
