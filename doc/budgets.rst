@@ -165,10 +165,12 @@ stages within 150 ps of each other. That is far below the shortest destination p
 so a sampling edge sees at most one bit in flight and reads the old code or the new
 one. No SDC command holds this spread, so it is measured on each placed partition.
 
-A FIFO entry is written one source cycle before the pointer step that makes it
-visible. The step then crosses in under 700 ps and passes two destination stages, so
-the reader uses the entry at least two of its periods after the entry settled.
-Bounding the storage path to one reading period leaves a whole period of margin.
+A FIFO entry and the pointer step that makes it visible are launched on the same
+source edge. The step reaches the first synchronizer stage in under 700 ps and then
+passes the second stage, and the reader captures the entry at the next edge after
+that. The capture therefore comes more than two reading periods after the entry was
+launched, and bounding the storage path to one reading period leaves more than a
+period of margin.
 
 A synchronized level changes far more slowly than either clock. A bound of one
 destination period puts each change at the first stage before the next sampling edge

@@ -581,13 +581,13 @@ fields take 790.2 ps of their 941 ps. The resets, ``phy_rx_signal`` and ``scan_i
 timed by each level's sign-off, from the pin to the first flop or partition pin, with at
 least 779.3 ps of slack in the partition and 592.8 ps at the top.
 
-A Gray bus steps at most once in a source cycle, never shorter than 941 ps, so 700 ps
-lands each step before the next leaves, and a spread within 150 ps lets a sampling edge
-see at most one bit in flight. A FIFO entry is written one source cycle before the pointer
-step that shows it, and is read two destination cycles after that step arrives, so a bound
-of one reading period leaves a period of margin. A level holds for many cycles of either
-clock. The register fields are held from before their level rises until the handshake
-ends.
+A Gray bus steps at most once in a source cycle, never shorter than 941 ps, so 700 ps lands
+each step before the next leaves, and a spread within 150 ps lets a sampling edge see at
+most one bit in flight. A FIFO entry and the pointer step that shows it are launched on the
+same source edge, and the reader captures the entry two reading cycles after the first
+synchronizer stage takes the step, so a bound of one reading period leaves more than a
+period of margin. A level holds for many cycles of either clock. The register fields are
+held from before their level rises until the handshake ends.
 
 Resets
 ------
