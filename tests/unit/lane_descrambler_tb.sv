@@ -125,6 +125,11 @@ module lane_descrambler_tb;
     end
   endtask
 
+  // The FEC blocks between two SKIP ordered sets
+  task automatic send_interval(input kind_t kind);
+    for (int b = 0; b < SKIP_INTERVAL; b++) send_fec_block(kind);
+  endtask
+
   // Check every output against the expected list
   always @(posedge rx_clk) begin
     if (rx_rst_n && desc_valid) begin
@@ -221,16 +226,16 @@ module lane_descrambler_tb;
     for (int e = 0; e < BLOCK_ENTRIES; e++) drive(scramble({$urandom(), $urandom()}), TAG_DATA, gen3 && (e % 2 == 1));
     scrambler = LFSR_START;
     send_skip_set(2, scrambler, 1'b0, 1'b1);
-    for (int b = 0; b < 3; b++) send_fec_block(MATCH);
+    send_interval(MATCH);
 
     // Keep step through SKIP ordered sets of one to three SKIP blocks, one with two bad bytes
     for (int skips = 1; skips <= 3; skips++) begin
       send_skip_set(skips, scrambler, 1'b0, 1'b1);
-      send_fec_block(MATCH);
+      send_interval(MATCH);
     end
     send_set(corrupt(set_bytes(OS_SKIP), 2, 8'h00));
     send_skip_set(0, scrambler, 1'b0, 1'b1);
-    send_fec_block(MATCH);
+    send_interval(MATCH);
     if (mismatches != start_mismatches) begin
       $display("FAIL: %s: seed mismatch reported in step", rate_label);
       errors++;
@@ -239,9 +244,9 @@ module lane_descrambler_tb;
 
     // A single bad seed costs nothing
     send_skip_set(2, scrambler, 1'b1, 1'b1);
-    send_fec_block(MATCH);
+    send_interval(MATCH);
     send_skip_set(2, scrambler, 1'b0, 1'b1);
-    send_fec_block(MATCH);
+    send_interval(MATCH);
     if (mismatches != start_mismatches + 1) begin
       $display("FAIL: %s: %0d mismatches for one bad seed", rate_label, mismatches - start_mismatches);
       errors++;
@@ -251,11 +256,11 @@ module lane_descrambler_tb;
     seed = 23'h5A5A5;
     scrambler = seed;
     send_skip_set(2, scrambler, 1'b0, 1'b1);
-    send_fec_block(MISMATCH);
+    send_interval(MISMATCH);
     send_skip_set(2, scrambler, 1'b0, 1'b1);
-    send_fec_block(MATCH);
+    send_interval(MATCH);
     send_skip_set(2, scrambler, 1'b0, 1'b1);
-    send_fec_block(MATCH);
+    send_interval(MATCH);
     if (mismatches != start_mismatches + 3) begin
       $display("FAIL: %s: %0d mismatches, expected 3", rate_label, mismatches - start_mismatches);
       errors++;

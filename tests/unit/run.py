@@ -37,6 +37,9 @@ TOP = LANE + ["rtl/gf256_pkg.sv", "macros/fakeregfile_64x64.sv", "rtl/deskew_ram
               "rtl/deskew_buffer.sv", "rtl/fec_decoder.sv", "rtl/port_stripe.sv",
               "rtl/port_merge.sv", "rtl/reg_port.sv", "rtl/reg_file.sv", "rtl/brubru_ll.sv"]
 
+# Two tops facing each other over lines of set lengths
+TOP_PAIR = TOP + ["tests/unit/brubru_ll_pair_tb.sv"]
+
 # One line per bench: name, top, files, Verilator options, run arguments
 BENCHES = [
     ("lane_rx_aligner", "lane_rx_aligner_tb", PKG + ["rtl/lane_rx_aligner.sv", "tests/unit/lane_rx_aligner_tb.sv"], [], []),
@@ -72,6 +75,8 @@ BENCHES = [
     ("lane_events_overflow_retrain_edge", "brubru_lane_events_tb", LANE + ["tests/unit/brubru_lane_events_tb.sv"], [], ["+test=overflow_retrain_edge"]),
     ("lane_events_overflow_retrain_gen2", "brubru_lane_events_tb", LANE + ["tests/unit/brubru_lane_events_tb.sv"], [], ["+test=overflow_retrain", "+gen2"]),
     ("lane_events_overflow_retrain_edge_gen2", "brubru_lane_events_tb", LANE + ["tests/unit/brubru_lane_events_tb.sv"], [], ["+test=overflow_retrain_edge", "+gen2"]),
+    ("lane_events_overflow_receive_reset_late", "brubru_lane_events_tb", LANE + ["tests/unit/brubru_lane_events_tb.sv"], [], ["+test=overflow_receive_reset_late"]),
+    ("lane_events_overflow_receive_reset_late_gen2", "brubru_lane_events_tb", LANE + ["tests/unit/brubru_lane_events_tb.sv"], [], ["+test=overflow_receive_reset_late", "+gen2"]),
     ("lane_tx_fifo_round_trip", "lane_tx_fifo_round_trip_tb", ROUND_TRIP + ["tests/unit/lane_tx_fifo_round_trip_tb.sv"], [], []),
     ("lane_tx_fifo_skip_stall", "lane_tx_fifo_skip_stall_tb", ROUND_TRIP + ["rtl/port_stripe.sv", "tests/unit/lane_tx_fifo_skip_stall_tb.sv"], [], []),
     ("lane_pair_common_start", "lane_pair_tb", PAIR, [], ["+test=common_start"]),
@@ -82,6 +87,9 @@ BENCHES = [
     ("lane_init_timeout", "lane_init_timeout_tb", TIMEOUT, [], []),
     ("lane_init_timeout_gen2", "lane_init_timeout_tb", TIMEOUT, [], ["+gen2"]),
     ("lane_init_timeout_normal", "lane_init_timeout_tb", TIMEOUT, [], ["+normal_timers"]),
+    ("brubru_ll_pair_start", "brubru_ll_pair_tb", TOP_PAIR, [], ["+test=start"]),
+    ("brubru_ll_pair_start_gen2", "brubru_ll_pair_tb", TOP_PAIR, [], ["+test=start", "+gen2"]),
+    ("brubru_ll_pair_clock_stop", "brubru_ll_pair_tb", TOP_PAIR, [], ["+test=clock_stop"]),
 ]
 
 # Benches that fail for a known reason at a core period. They run and are reported, but do
