@@ -51,6 +51,13 @@ module lane_rx_elastic_buffer_tb;
   bit    sending;
   int    until_marker;
   int    errors;
+  bit    marker_like;
+
+  // Tag 2'b00 inside an FEC block arrives only through a line error. It must be stored as
+  // tag 2'b11, so that only the write side's own marker holds tag 2'b00.
+  function automatic logic [1:0] stored_tag(input logic [1:0] tag);
+    return (tag == TAG_MARKER) ? 2'b11 : tag;
+  endfunction
 
   // Drive entries, with a marker between runs of entries
   always @(posedge rx_clk) begin
@@ -63,8 +70,12 @@ module lane_rx_elastic_buffer_tb;
         until_marker = ($urandom_range(0, 3) == 0) ? $urandom_range(1, 30) : 24 * $urandom_range(1, 2);
       end else begin
         item.marker = 1'b0;
-        item.tag = 2'($urandom());
+        item.tag = 2'($urandom_range(1, 3));
         item.data = {$urandom(), $urandom()};
+        if (marker_like && $urandom_range(0, 7) == 0) begin
+          item.tag = TAG_MARKER;
+          if ($urandom_range(0, 1) == 0) item.data = MARKER_DATA;
+        end
         until_marker--;
       end
       sent.push_back(item);
@@ -93,6 +104,7 @@ module lane_rx_elastic_buffer_tb;
   int  gap_markers;
   int  overflows;
   bit  gap_allowed;
+  int  marker_like_received;
 
   always @(posedge core_clk) begin
     if (core_rst_n && core_rx_overflow) overflows++;
@@ -105,13 +117,19 @@ module lane_rx_elastic_buffer_tb;
         next_index++;
       end
       if (next_index < sent.size() && !sent[next_index].marker &&
-          sent[next_index].data == core_rx_data && sent[next_index].tag == core_rx_tag) begin
+          sent[next_index].data == core_rx_data && stored_tag(sent[next_index].tag) == core_rx_tag) begin
         match = next_index;
       end else begin
+        if (next_index + 1 < sent.size() && sent[next_index].tag == TAG_MARKER &&
+            sent[next_index].data == MARKER_DATA && sent[next_index + 1].data == core_rx_data) begin
+          $display("FAIL: entry %0d, tag 2'b00 with the marker's data, was taken as a marker",
+                   next_index);
+          errors++;
+        end
         // Find the first entry after a later marker
         for (int i = next_index; i + 1 < sent.size(); i++) begin
           if (sent[i].marker && !sent[i + 1].marker && sent[i + 1].data == core_rx_data &&
-              sent[i + 1].tag == core_rx_tag) begin
+              stored_tag(sent[i + 1].tag) == core_rx_tag) begin
             match = i + 1;
             break;
           end
@@ -142,6 +160,9 @@ module lane_rx_elastic_buffer_tb;
           $display("FAIL: entry %0d block_start %b at index %0d", match, core_rx_block_start,
                    block_index);
           errors++;
+        end
+        if (sent[match].tag == TAG_MARKER && sent[match].data == MARKER_DATA) begin
+          marker_like_received++;
         end
         block_index = (block_index + 1) % BLOCK_ENTRIES;
         marker_passed = 1'b0;
@@ -248,7 +269,9 @@ module lane_rx_elastic_buffer_tb;
     ready_percent = 100;
     until_marker = 5;
     gap_allowed = 1'b1;
-    $display("Elastic buffer bench, depth %0d", DEPTH);
+    marker_like = $test$plusargs("marker_like");
+    $display("Elastic buffer bench, depth %0d%s", DEPTH,
+             marker_like ? ", with tag 2'b00 entries inside FEC blocks" : "");
     repeat (20) @(posedge core_clk);
     rx_rst_n = 1'b1;
     core_rst_n = 1'b1;
@@ -273,6 +296,14 @@ module lane_rx_elastic_buffer_tb;
     drain();
 
     $display("Pointer steps: %0d write, %0d read, each one bit", write_steps, read_steps);
+    if (marker_like) begin
+      $display("Entries with tag 2'b00 and the marker's data delivered in place: %0d",
+               marker_like_received);
+      if (marker_like_received == 0) begin
+        $display("FAIL: no entry with tag 2'b00 and the marker's data came out");
+        errors++;
+      end
+    end
     if (received < 5 * PHASE_ENTRIES || write_steps == 0 || read_steps == 0) begin
       $display("FAIL: too little traffic");
       errors++;

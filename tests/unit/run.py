@@ -47,6 +47,7 @@ BENCHES = [
     ("lane_rx_elastic_buffer_8", "lane_rx_elastic_buffer_tb", FIFO + ["rtl/lane_rx_elastic_buffer.sv", "tests/unit/lane_rx_elastic_buffer_tb.sv"], ["-GDEPTH=8"], []),
     ("lane_rx_elastic_buffer_16", "lane_rx_elastic_buffer_tb", FIFO + ["rtl/lane_rx_elastic_buffer.sv", "tests/unit/lane_rx_elastic_buffer_tb.sv"], ["-GDEPTH=16"], []),
     ("lane_rx_elastic_buffer_24", "lane_rx_elastic_buffer_tb", FIFO + ["rtl/lane_rx_elastic_buffer.sv", "tests/unit/lane_rx_elastic_buffer_tb.sv"], ["-GDEPTH=24"], []),
+    ("lane_rx_elastic_buffer_marker_like", "lane_rx_elastic_buffer_tb", FIFO + ["rtl/lane_rx_elastic_buffer.sv", "tests/unit/lane_rx_elastic_buffer_tb.sv"], ["-GDEPTH=24"], ["+marker_like"]),
     ("lane_fec_encoder", "lane_fec_encoder_tb", PKG + ["rtl/lane_fec_encoder.sv", "tests/unit/lane_fec_encoder_tb.sv"], [], []),
     ("lane_tx_fifo_8", "lane_tx_fifo_tb", FIFO + ["rtl/lane_tx_fifo.sv", "tests/unit/lane_tx_fifo_tb.sv"], ["-GDEPTH=8"], []),
     ("lane_tx_fifo_16", "lane_tx_fifo_tb", FIFO + ["rtl/lane_tx_fifo.sv", "tests/unit/lane_tx_fifo_tb.sv"], ["-GDEPTH=16"], []),
