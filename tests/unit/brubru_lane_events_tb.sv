@@ -1535,6 +1535,134 @@ module brubru_lane_events_tb;
     end
   endtask
 
+  // Hold the data state late at the write side by a delay within its synchronizer's bound. The
+  // bench runs its own two flops on the delayed level and forces the write side's copy just
+  // after each rx_clk edge.
+  int   data_state_delay_ps = 0;
+  bit   data_state_late_on = 1'b0;
+  logic data_state_late = 1'b0;
+  logic data_state_late_meta = 1'b0;
+  logic data_state_late_out = 1'b0;
+
+  always @(dut.data_state) data_state_late <= #(data_state_delay_ps) dut.data_state;
+
+  always @(posedge rx_clk) begin
+    data_state_late_meta <= data_state_late;
+    data_state_late_out <= data_state_late_meta;
+  end
+
+  initial begin
+    wait (data_state_late_on);
+    forever begin
+      @(posedge rx_clk);
+      #1;
+      if (data_state_late_out) force dut.u_rx_buffer.data_state_rx = 1'b1;
+      else force dut.u_rx_buffer.data_state_rx = 1'b0;
+    end
+  end
+
+  // Count the write side's edges at which it still holds its data state and its count, and its
+  // synchronized read pointer shows the read side's clear. Its own reset does not stop the
+  // comparison in that edge, since the count clears only at the edge.
+  int cleared_compares = 0;
+
+  always @(negedge tx_clk) begin
+    if (data_state_late_on && dut.u_rx_buffer.data_state_rx && dut.u_rx_buffer.write_count != '0 &&
+        !dut.data_state &&
+        dut.u_rx_buffer.read_count_rx == '0 && shadow_read_count != 0) begin
+      if (cleared_compares < 5) begin
+        $display("Write side at lane edge %0d compares write count %0d with the cleared read pointer",
+                 lane_edge + 1, dut.u_rx_buffer.write_count);
+      end
+      cleared_compares++;
+    end
+  end
+
+  // Train again without a report, and restart the stream
+  task automatic train_quietly(string label);
+    wait_state(LANE_TS2, 40000, label);
+    wait (core_sts_train_done);
+    core_ctl_data_go <= 1'b1;
+    wait_state(LANE_DATA, 10, label);
+    core_ctl_data_go <= 1'b0;
+    sent.delete();
+    sent_index.delete();
+    credits = 0;
+    sequence_number = 0;
+    received = 0;
+    sending = 1'b1;
+    checking = 1'b1;
+  endtask
+
+  // Receive resets alone in mid-traffic, each aimed near the write count that a cleared read
+  // pointer would show as a full buffer, at a random lane phase and data-state delay. The top
+  // is always ready, so no overflow is real and none may be reported.
+  task automatic receive_reset_late_test(int rounds, int reset_cycles);
+    int write_events_before;
+    valid_watch = 1'b1;
+    data_state_late_on = 1'b1;
+    write_events_before = lane_events[OVERFLOW];
+    for (int round = 1; round <= rounds; round++) begin
+      string label;
+      int    target;
+      int    phase_ps;
+      int    waited;
+      target = FIFO_DEPTH - 3 + $urandom_range(0, 4);
+      phase_ps = $urandom_range(0, lane_period_ps - 1);
+      data_state_delay_ps = $urandom_range(300, 1400);
+      label = $sformatf("receive reset %0d", round);
+
+      // Let the stream run through the buffer, then wait for the target write count
+      waited = 0;
+      while ((received < 2 * FIFO_DEPTH || int'(dut.u_rx_buffer.write_count) != target) &&
+             waited < 20000) begin
+        @(negedge tx_clk);
+        waited++;
+      end
+      if (waited >= 20000) begin
+        $display("FAIL: %s: write count %0d not reached, %0d entries received", label, target, received);
+        errors++;
+        break;
+      end
+
+      // Reset the receive side alone for reset_cycles rx_clk cycles
+      #(phase_ps);
+      disturbance = "receive reset";
+      disturbance_edge = core_edge();
+      disturbed = 1'b1;
+      checking = 1'b0;
+      rx_rst_n = 1'b0;
+      repeat (reset_cycles) @(posedge rx_clk);
+      rx_rst_n = 1'b1;
+      while (core_sts_state == LANE_DATA) @(posedge core_clk);
+      sending = 1'b0;
+      train_quietly(label);
+      disturbed = 1'b0;
+      if (round % 250 == 0 || round == rounds) begin
+        $display("receive reset %0d of %0d: last aimed at write count %0d, data state %0d ps late; %0d full buffers seen by the write side, %0d overflow pulses so far",
+                 round, rounds, target, data_state_delay_ps, lane_events[OVERFLOW] - write_events_before,
+                 pulses[OVERFLOW]);
+        $display("receive reset %0d of %0d: %0d write-side edges compared with a cleared read pointer so far",
+                 round, rounds, cleared_compares);
+      end
+    end
+    if (pulses[OVERFLOW] != 0) begin
+      $display("FAIL: %0d overflow pulses after receive resets with the top always ready",
+               pulses[OVERFLOW]);
+      errors++;
+    end
+    if (cleared_compares != 0) begin
+      $display("FAIL: the write side compared its count with a cleared read pointer at %0d edges",
+               cleared_compares);
+      errors++;
+    end
+    if (lane_events[OVERFLOW] != write_events_before) begin
+      $display("FAIL: the write side flipped its overflow toggle %0d times without a full buffer",
+               lane_events[OVERFLOW] - write_events_before);
+      errors++;
+    end
+  endtask
+
   // Run the disturbance tests of one reset or a retrain
   task automatic disturbance_test(string test, int reset_cycles);
     // One seed disagreement, then an odd number of underruns
@@ -1570,6 +1698,7 @@ module brubru_lane_events_tb;
     string title;
     int    reset_cycles;
     int    data_state_lag;
+    int    rounds;
     bit    gen2;
     errors = 0;
     skip_ends_seen = 0;
@@ -1590,6 +1719,8 @@ module brubru_lane_events_tb;
     // Hold a reset for 20 tx_clk cycles, above the 16-cycle minimum of the slowest clock
     if (!$value$plusargs("reset_cycles=%d", reset_cycles)) reset_cycles = 20;
     if (!$value$plusargs("data_state_lag=%d", data_state_lag)) data_state_lag = 2;
+    if (!$value$plusargs("rounds=%d", rounds)) rounds = 600;
+    if (test == "overflow_receive_reset_late") watchdog_ps += longint'(rounds) * 64'd8_000_000;
     gen2 = $test$plusargs("gen2");
     case (test)
       "core":          title = "core reset";
@@ -1603,6 +1734,7 @@ module brubru_lane_events_tb;
       "overflow_retrain":       title = "retrain with a full or a falsely full elastic buffer";
       "overflow_core_reset":    title = "core and receive reset together at a full elastic buffer";
       "overflow_retrain_edge":  title = "retrain at an overflow";
+      "overflow_receive_reset_late": title = "receive reset with the data state late at the write side";
       default: begin
         $display("FAIL brubru_lane_events_tb: unknown test %s", test);
         $finish;
@@ -1640,6 +1772,7 @@ module brubru_lane_events_tb;
       "overflow_retrain":       overflow_retrain_test(data_state_lag);
       "overflow_core_reset":    overflow_core_reset_test(reset_cycles);
       "overflow_retrain_edge":  overflow_retrain_edge_test();
+      "overflow_receive_reset_late": receive_reset_late_test(rounds, reset_cycles);
       default:         disturbance_test(title, reset_cycles);
     endcase
 
@@ -1651,9 +1784,12 @@ module brubru_lane_events_tb;
     $finish;
   end
 
-  // Watchdog
+  // Watchdog, longer for the runs of many receive resets
+  longint watchdog_ps = 64'd500_000_000;
+
   initial begin
-    #(64'd500_000_000);
+    #1;
+    #(watchdog_ps);
     $display("FAIL brubru_lane_events_tb: watchdog expired");
     $finish;
   end
