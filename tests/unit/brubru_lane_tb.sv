@@ -169,20 +169,37 @@ module brubru_lane_tb;
     wait_started(label);
   endtask
 
-  // The first read comes within the start count's 12 blocks, or a round of 32 more when the
-  // FIFO was short at that count, and the started level stays up until the lane leaves DATA
+  // The start count leads the count that the top gave by 31 blocks of 6.6 ns at either rate,
+  // and that count is up to 2 blocks old, so the first read comes 29 to 31 blocks after DATA.
+  // Allow two lane cycles either side for the gearbox, and the started level's synchronizer.
+  localparam int BLOCK_PS         = 6600;
+  localparam int FIRST_READ_EARLY = 29;
+  localparam int FIRST_READ_LATE  = 31;
+
   task automatic wait_started(string label);
-    int waited;
+    int     waited;
+    longint started_ps;
+    longint earliest_ps;
+    longint latest_ps;
     waited = 0;
-    while (!core_sts_tx_started && waited < 400) begin
+    while (!core_sts_tx_started && waited < 1000) begin
       @(posedge core_clk);
       waited++;
     end
+    started_ps = longint'(waited) * core_period_ps;
+    earliest_ps = FIRST_READ_EARLY * BLOCK_PS - 4 * tx_half_ps;
+    latest_ps = FIRST_READ_LATE * BLOCK_PS + 4 * tx_half_ps + 4 * core_period_ps;
     if (!core_sts_tx_started) begin
       $display("FAIL: %s: transmit side not started %0d cycles after DATA", label, waited);
       errors++;
     end else begin
-      $display("%s: transmit side started %0d cycles after DATA", label, waited);
+      $display("%s: transmit side started %0d cycles (%0d ps) after DATA, %0d to %0d ps expected",
+               label, waited, started_ps, earliest_ps, latest_ps);
+      if (started_ps < earliest_ps || started_ps > latest_ps) begin
+        $display("FAIL: %s: first read %0d ps after DATA, outside %0d to %0d ps", label, started_ps,
+                 earliest_ps, latest_ps);
+        errors++;
+      end
     end
   endtask
 

@@ -79,7 +79,9 @@ module lane_init_fsm_tb;
     core_ctl_start_count <= BLOCK_COUNT_BITS'($urandom());
   end
 
-  // The start count follows the top's count, 12 blocks on, until the data state begins, and
+  localparam int START_LEAD = 31;
+
+  // The start count follows the top's count, 31 blocks on, until the data state begins, and
   // then holds one of the values of the last cycles before it
   logic [BLOCK_COUNT_BITS-1:0] count_history [$];
   logic [BLOCK_COUNT_BITS-1:0] frozen_count;
@@ -94,7 +96,7 @@ module lane_init_fsm_tb;
         bit found;
         found = 1'b0;
         for (int age = 1; age <= 5; age++) begin
-          if (start_count == BLOCK_COUNT_BITS'(count_history[age] + START_LEAD_BLOCKS)) found = 1'b1;
+          if (start_count == BLOCK_COUNT_BITS'(count_history[age] + START_LEAD)) found = 1'b1;
         end
         if (!found) begin
           $display("FAIL: start count %0d at the entry into DATA, top's counts %p", start_count, count_history);

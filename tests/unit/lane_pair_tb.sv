@@ -450,6 +450,9 @@ module lane_pair_tb;
     g_lane[1].watch = 1'b1;
   endtask
 
+  // The first read comes 31 blocks after the start count given
+  localparam int START_LEAD = 31;
+
   // Check the common start of the two lanes: the first read at one block number, which is the
   // start count given, both within the lead bound, and no underrun while traffic runs
   int     worst_lead_ps = 0;
@@ -483,7 +486,7 @@ module lane_pair_tb;
     if (pattern_lead > worst_pattern_lead_ps) worst_pattern_lead_ps = pattern_lead;
     count_given = 1'b0;
     foreach (start_counts_at_data[age]) begin
-      if (BLOCK_COUNT_BITS'(g_lane[0].skip_block) == BLOCK_COUNT_BITS'(start_counts_at_data[age] + START_LEAD_BLOCKS)) begin
+      if (BLOCK_COUNT_BITS'(g_lane[0].skip_block) == BLOCK_COUNT_BITS'(start_counts_at_data[age] + START_LEAD)) begin
         count_given = 1'b1;
       end
     end
@@ -499,8 +502,8 @@ module lane_pair_tb;
       errors++;
     end
     if (!count_given) begin
-      $display("FAIL: %s: first read at block %0d, not 12 after a start count given, %p", label,
-               g_lane[0].skip_block, start_counts_at_data);
+      $display("FAIL: %s: first read at block %0d, not %0d after a start count given, %p", label,
+               g_lane[0].skip_block, START_LEAD, start_counts_at_data);
       errors++;
     end
     if (lead > lead_bound_ps) begin

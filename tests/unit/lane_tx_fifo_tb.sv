@@ -277,7 +277,10 @@ module lane_tx_fifo_tb;
     repeat (8) @(posedge tx_clk);
   endtask
 
-  task automatic run_case(bit gen3, int hold, int periods, int start_lead = START_LEAD_BLOCKS);
+  // The lane sets its start count 31 blocks ahead of the count that the top gives
+  localparam int START_LEAD = 31;
+
+  task automatic run_case(bit gen3, int hold, int periods, int start_lead = START_LEAD);
     int skip_slots;
     int underruns_before;
     int errors_before;

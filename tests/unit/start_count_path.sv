@@ -21,6 +21,9 @@ module start_count_path
   logic [BLOCK_COUNT_BITS-1:0] start_count_core;
   logic                        data_go_lane;
 
+  // The lane's start count leads the top's count by 31 blocks
+  localparam int START_LEAD = 31;
+
   function automatic logic [BLOCK_COUNT_BITS-1:0] gray_to_binary(logic [BLOCK_COUNT_BITS-1:0] code);
     logic [BLOCK_COUNT_BITS-1:0] value;
     for (int i = 0; i < BLOCK_COUNT_BITS; i++) value[i] = ^(code >> i);
@@ -34,7 +37,7 @@ module start_count_path
     top_count <= partition_count;
     lane_count <= top_count;
     data_go_lane <= data_go;
-    if (!data_go_lane) start_count_core <= lane_count + BLOCK_COUNT_BITS'(START_LEAD_BLOCKS);
+    if (!data_go_lane) start_count_core <= lane_count + BLOCK_COUNT_BITS'(START_LEAD);
   end
 
   // The frozen start count reaches tx_clk as a level through two flops
