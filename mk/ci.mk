@@ -4,8 +4,8 @@ CI_OUT  ?= $(BUILD)/ci
 CI_JOBS ?= 4
 CI_PARALLEL ?= 5
 
-# Mutants joined once the bench passed every run; coverage joins at RTL freeze
-CI_FUNCTION ?= lock,design,bench,mutants
+# Function checks of each level
+CI_FUNCTION ?= lock,design,bench,mutants,coverage
 
 .PHONY: ci ci-function-lane ci-function-top ci-function-lane-eco ci-function-top-eco ci-function-top-grid ci-function-metal ci-function-grade \
 	ci-layout ci-early ci-floorplan ci-floorplan-cases
@@ -14,11 +14,10 @@ CI_FUNCTION ?= lock,design,bench,mutants
 ci:
 	@echo "ci: function and layout checks"
 	$(MAKE) --no-print-directory -k -j $(CI_PARALLEL) --output-sync=recurse ci-function-lane ci-function-top \
-	  ci-function-lane-eco ci-function-top-eco ci-function-top-grid ci-function-metal ci-function-grade ci-layout \
-	  ci-floorplan-cases
+	  ci-function-grade ci-layout ci-floorplan-cases
 	@echo "ci: passed"
 
-# Lock, design description, bench and mutants at each level
+# Lock, design description, bench, mutants and coverage at each level
 ci-function-lane:
 	@echo "ci: $(CI_FUNCTION) of the partition"
 	signoff run signoff/brubru_lane.toml --only $(CI_FUNCTION) -j $(CI_JOBS) --out $(CI_OUT)/brubru_lane.function
@@ -27,7 +26,9 @@ ci-function-top:
 	@echo "ci: $(CI_FUNCTION) of the top"
 	signoff run signoff/brubru_ll.toml --only $(CI_FUNCTION) -j $(CI_JOBS) --out $(CI_OUT)/brubru_ll.function
 
-# The same checks of release 1.1, on the patched sources of its release commit
+# The checks of earlier releases' configurations, outside CI: release 1.1's on the patched sources of its
+# release commit, 1.2's and 2.1's lock and design description. The layouts of those releases build only
+# from their own commits (make releases).
 ci-function-lane-eco: eco-src
 	@echo "ci: $(CI_FUNCTION) of the ECO partition"
 	signoff run signoff/brubru_lane_eco.toml --only $(CI_FUNCTION) -j $(CI_JOBS) --out $(CI_OUT)/brubru_lane_eco.function

@@ -2,17 +2,17 @@
 include = "signoff/brubru_lane.limits.toml"
 design = "designs/brubru_lane.json"
 
-# Revision 2.2's bounds, from release 2.1's partition (brubru_lane_metal): power 3.0346 mW x 1.03 = 3.1256 mW,
-# cell area 2,615.40 um2 x 1.03 = 2,693.87 um2, and the same outline (91.314 x 46.71 um = 4,265.28 um2). The
+# Revision 2.3's bounds, from release 2.2's partition (lane_whole_2_2): power 3.1203 mW x 1.03 = 3.2139 mW,
+# cell area 2,660.4 um2 x 1.03 = 2,740.2 um2, and the same outline (91.314 x 46.71 um = 4,265.28 um2). The
 # flow's own bound of 700 hold buffers has no sign-off figure; make check-hold-buffers holds the built
 # partition to it.
 [[goal]]
 figure = "power_mw"
-max = 3.125
+max = 3.213
 
 [[goal]]
 figure = "cell_area_um2"
-max = 2693.8
+max = 2740.2
 
 [[goal]]
 figure = "die_area_um2"
@@ -24,17 +24,11 @@ synth = "build/brubru_lane/synth.v"
 def = "build/brubru_lane/final.def"
 gds = "build/brubru_lane/final.gds"
 
-# Release 2.1's routed partition, as make release-2.1 builds it. The common start of a port's transmit
-# lanes needs five ports more, which the top drives and reads: core_ctl_start_go (leave IDLE with the
-# partner lane), core_ctl_start_count (the block count of the first read), core_sts_start_ready (ready to
-# leave IDLE), core_sts_block_count (blocks sent since the start) and core_sts_tx_started (first read made).
-# They stand on free M6 tracks of the east edge; every other pin keeps its shape and place. Pin order is
-# not kept, because the new pins stand between 2.1's pins of the east edge, which changes 13 neighbours.
+# Release 2.2's routed partition, as make release-2.2 builds it
 [frozen]
-start = "build/releases/2.1/build/metal/brubru_lane/final.def"
-keep = ["pins", "outline"]
-except = ["core_ctl_start_go", "core_ctl_start_count*", "core_sts_start_ready", "core_sts_block_count*", "core_sts_tx_started"]
-reason = "revision 2.2 drops into release 2.1's top floorplan: the partition keeps 2.1's outline and every 2.1 pin, and adds only the five ports of the common start listed above"
+start = "build/releases/2.2/build/brubru_lane/final.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "revision 2.3 drops into release 2.2's top floorplan: the partition keeps 2.2's pins, pin order and outline"
 
 # Modes
 [[mode]]

@@ -2,18 +2,17 @@
 include = "signoff/brubru_ll.limits.toml"
 design = "design.json"
 
-# Revision 2.2's bounds, from release 2.1's top (brubru_ll_metal): power 33.9385 mW x 1.03 = 34.956 mW, cell
-# area 4,366.80 um2 x 1.03 = 4,497.80 um2, the same outline (32,437.88 um2), and 1.2's static drop of at most
+# Revision 2.3's bounds, from release 2.2's top (top_record_2_2b): power 34.28 mW x 1.03 = 35.31 mW, cell
+# area 4,367.7 um2 x 1.03 = 4,498.7 um2, the same outline (32,437.88 um2), and 1.2's static drop of at most
 # 1.5% on each rail. The top's hold buffers have no sign-off figure: make check-hold-buffers holds them to
-# release 2.1's 1,689, of which the corrected shift constraints no longer need the 833 that shift mode
-# needed (runs/hold_buffers_2_2.rst)
+# release 2.1's 1,689 (runs/hold_buffers_2_2.rst)
 [[goal]]
 figure = "power_mw"
-max = 34.95
+max = 35.30
 
 [[goal]]
 figure = "cell_area_um2"
-max = 4497.8
+max = 4498.7
 
 [[goal]]
 figure = "die_area_um2"
@@ -29,11 +28,11 @@ synth = "build/brubru_ll/synth.v"
 def = "build/brubru_ll/final.def"
 gds = "build/brubru_ll/final.gds"
 
-# Release 2.1's routed top, as make release-2.1 builds it
+# Release 2.2's routed top, as make release-2.2 builds it
 [frozen]
-start = "build/releases/2.1/build/metal/brubru_ll/final.def"
+start = "build/releases/2.2/build/brubru_ll/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "revision 2.2 drops into the chip in place of release 2.1: the top keeps 2.1's ports, pins, pin order and outline"
+reason = "revision 2.3 drops into the chip in place of release 2.2: the top keeps 2.2's ports, pins, pin order and outline"
 
 # Modes
 [[mode]]
