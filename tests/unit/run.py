@@ -40,10 +40,18 @@ TOP = LANE + ["rtl/gf256_pkg.sv", "macros/fakeregfile_64x64.sv", "rtl/deskew_ram
 # Two tops facing each other over lines of set lengths
 TOP_PAIR = TOP + ["tests/unit/brubru_ll_pair_tb.sv"]
 
+# The descrambler alone, fed entries as the aligner leaves them
+FRAMING = PKG + ["rtl/lane_descrambler.sv", "tests/unit/lane_descrambler_framing_tb.sv"]
+
 # One line per bench: name, top, files, Verilator options, run arguments
 BENCHES = [
     ("lane_rx_aligner", "lane_rx_aligner_tb", PKG + ["rtl/lane_rx_aligner.sv", "tests/unit/lane_rx_aligner_tb.sv"], [], []),
     ("lane_descrambler", "lane_descrambler_tb", PKG + ["rtl/lane_descrambler.sv", "rtl/lane_rx_monitor.sv", "tests/unit/lane_descrambler_tb.sv"], [], []),
+    ("lane_descrambler_skip_end_payload", "lane_descrambler_framing_tb", FRAMING, [], ["+test=skip_end_payload"]),
+    ("lane_descrambler_skip_payload", "lane_descrambler_framing_tb", FRAMING, [], ["+test=skip_payload"]),
+    ("lane_descrambler_idle_skip_end", "lane_descrambler_framing_tb", FRAMING, [], ["+test=idle_skip_end"]),
+    ("lane_descrambler_skip_replaced", "lane_descrambler_framing_tb", FRAMING, [], ["+test=skip_replaced"]),
+    ("lane_descrambler_skip_end_replaced", "lane_descrambler_framing_tb", FRAMING, [], ["+test=skip_end_replaced"]),
     ("lane_rx_elastic_buffer_8", "lane_rx_elastic_buffer_tb", FIFO + ["rtl/lane_rx_elastic_buffer.sv", "tests/unit/lane_rx_elastic_buffer_tb.sv"], ["-GDEPTH=8"], []),
     ("lane_rx_elastic_buffer_16", "lane_rx_elastic_buffer_tb", FIFO + ["rtl/lane_rx_elastic_buffer.sv", "tests/unit/lane_rx_elastic_buffer_tb.sv"], ["-GDEPTH=16"], []),
     ("lane_rx_elastic_buffer_24", "lane_rx_elastic_buffer_tb", FIFO + ["rtl/lane_rx_elastic_buffer.sv", "tests/unit/lane_rx_elastic_buffer_tb.sv"], ["-GDEPTH=24"], []),
