@@ -162,6 +162,14 @@ module brubru_ll_tb;
   bit          traffic = 0;
   bit          taken [2];
 
+  // With +marker_word every 97th word of port 0 equals the elastic buffer marker's data
+  bit marker_word = $test$plusargs("marker_word");
+
+  function automatic logic [63:0] tx_word(input int port, input logic [31:0] number);
+    if (marker_word && port == 0 && number % 97 == 50) return MARKER_DATA;
+    return {number, ~number ^ 32'(port)};
+  endfunction
+
   always @(posedge core_clk) begin
     for (int port = 0; port < 2; port++) begin
       taken[port] <= port_tx_valid[port] && port_tx_ready[port];
@@ -172,12 +180,16 @@ module brubru_ll_tb;
         if (lossy[port] && port_rx_data[port][63:32] > expected[port] &&
             port_rx_data[port][31:0] === (~port_rx_data[port][63:32] ^ 32'(port))) begin
           lost[port] <= lost[port] + int'(port_rx_data[port][63:32] - expected[port]);
-        end else if (port_rx_data[port] !== {expected[port], ~expected[port] ^ 32'(port)}) begin
+        end else if (port_rx_data[port] !== tx_word(port, expected[port])) begin
           $display("ERROR: port %0d received %h, expected word %0d", port, port_rx_data[port],
                    expected[port]);
           errors++;
         end
-        expected[port] <= port_rx_data[port][63:32] + 32'd1;
+        if (port_rx_data[port] === tx_word(port, expected[port])) begin
+          expected[port] <= expected[port] + 32'd1;
+        end else begin
+          expected[port] <= port_rx_data[port][63:32] + 32'd1;
+        end
         received[port] <= received[port] + 1;
       end
     end
@@ -185,7 +197,7 @@ module brubru_ll_tb;
 
   always @(negedge core_clk) begin
     for (int port = 0; port < 2; port++) begin
-      port_tx_data[port] = {sent[port], ~sent[port] ^ 32'(port)};
+      port_tx_data[port] = tx_word(port, sent[port]);
       if (!port_tx_valid[port] || taken[port] || !port_link_up[port]) begin
         port_tx_valid[port] = traffic && port_link_up[port] && $urandom_range(0, 3) != 0;
       end
@@ -242,6 +254,51 @@ module brubru_ll_tb;
     register_access(1'b1, 12'h030, 32'hFFFF_FFFF, value);
   endtask
 
+
+  // Flip tag bit 0 of each data entry of port 0 that descrambles to the marker's data, as a
+  // line error would. Tags are not scrambled, so the descrambler's input is the line's tag.
+  int marker_flips = 0;
+
+  always @(negedge lane_clk[0]) begin
+    release dut.u_lane0.u_descrambler.align_tag;
+    if (marker_word && dut.u_lane0.u_descrambler.align_valid &&
+        dut.u_lane0.u_descrambler.align_tag == TAG_DATA &&
+        (dut.u_lane0.u_descrambler.align_data ^ dut.u_lane0.u_descrambler.keystream) == MARKER_DATA) begin
+      force dut.u_lane0.u_descrambler.align_tag = TAG_MARKER;
+      marker_flips++;
+    end
+  end
+
+  always @(negedge lane_clk[1]) begin
+    release dut.u_lane1.u_descrambler.align_tag;
+    if (marker_word && dut.u_lane1.u_descrambler.align_valid &&
+        dut.u_lane1.u_descrambler.align_tag == TAG_DATA &&
+        (dut.u_lane1.u_descrambler.align_data ^ dut.u_lane1.u_descrambler.keystream) == MARKER_DATA) begin
+      force dut.u_lane1.u_descrambler.align_tag = TAG_MARKER;
+      marker_flips++;
+    end
+  end
+
+  // Each flipped tag costs one corrected codeword and no dropped block
+  task automatic check_marker_words();
+    logic [31:0] corrected [2];
+    logic [31:0] value;
+    register_access(1'b0, 12'h040, 32'h0, corrected[0]);
+    register_access(1'b0, 12'h044, 32'h0, corrected[1]);
+    register_access(1'b0, 12'h050, 32'h0, value);
+    $display("brubru_ll_tb: %0d marker-like entries arrived with tag 2'b00, CORRECTED0 %0d, CORRECTED1 %0d, UNCORRECTABLE0 %0d",
+             marker_flips, corrected[0], corrected[1], value);
+    if (marker_flips == 0) begin
+      $display("ERROR: no word of the marker's data reached a lane as a whole entry");
+      errors++;
+    end
+    if (corrected[0] + corrected[1] != 32'(marker_flips) || value !== 32'h0) begin
+      $display("ERROR: %0d flipped tags should be %0d corrected codewords and no dropped block",
+               marker_flips, marker_flips);
+      errors++;
+    end
+  endtask
+
   initial begin
     logic [31:0] value;
 
@@ -294,6 +351,7 @@ module brubru_ll_tb;
         errors++;
       end
     end
+    if (marker_word) check_marker_words();
     register_access(1'b0, 12'h030, 32'h0, value);
     $display("brubru_ll_tb: error status %h", value);
     if (value !== 32'h0) begin

@@ -67,6 +67,8 @@ BENCHES = [
     ("port_path", "port_path_tb", PORT + ["tests/unit/port_path_tb.sv"], [], []),
     ("brubru_ll", "brubru_ll_tb", TOP + ["tests/unit/brubru_ll_tb.sv"], [], []),
     ("brubru_ll_gen2", "brubru_ll_tb", TOP + ["tests/unit/brubru_ll_tb.sv"], [], ["+gen2"]),
+    ("brubru_ll_marker_word", "brubru_ll_tb", TOP + ["tests/unit/brubru_ll_tb.sv"], [], ["+marker_word"]),
+    ("brubru_ll_marker_word_gen2", "brubru_ll_tb", TOP + ["tests/unit/brubru_ll_tb.sv"], [], ["+marker_word", "+gen2"]),
     ("brubru_ll_receive_stall", "brubru_ll_tb", TOP + ["tests/unit/brubru_ll_tb.sv"], [], ["+rx_stall"]),
     ("lane_rx_aligner_payload_sync", "lane_rx_aligner_tb", PKG + ["rtl/lane_rx_aligner.sv", "tests/unit/lane_rx_aligner_tb.sv"], [], ["+payload_sync", "+passes=10"]),
     ("lane_events_receive_reset", "brubru_lane_events_tb", LANE + ["tests/unit/brubru_lane_events_tb.sv"], [], ["+test=receive"]),
