@@ -299,6 +299,68 @@ module brubru_ll_tb;
     end
   endtask
 
+
+  // With +skip_replaced or +skip_end_replaced, lane 0 receives the fourth SKIP ordered set after
+  // traffic begins with its first SKIP block or its SKIP_END block replaced by a random control
+  // block (both entries at Gen 3)
+  bit skip_replaced = $test$plusargs("skip_replaced");
+  bit skip_end_replaced = $test$plusargs("skip_end_replaced");
+  int sets_seen = 0;
+  int replaced_entries = 0;
+  bit in_set = 0;
+  bit replace_twin = 0;
+
+  function automatic int code_bytes(input logic [63:0] data, input logic [7:0] code,
+                                    input logic [7:0] bytes);
+    int count;
+    count = 0;
+    for (int i = 0; i < 8; i++) count += int'(bytes[i] && data[8*i +: 8] == code);
+    return count;
+  endfunction
+
+  always @(negedge lane_clk[0]) begin
+    logic [63:0] data;
+    bit          replace;
+    release dut.u_lane0.u_descrambler.align_data;
+    data = dut.u_lane0.u_descrambler.align_data;
+    replace = 1'b0;
+    if ((skip_replaced || skip_end_replaced) && traffic && dut.u_lane0.u_descrambler.align_valid) begin
+      if (dut.u_lane0.u_descrambler.align_second) begin
+        replace = replace_twin;
+        replace_twin = 1'b0;
+      end else if (code_bytes(data, OS_SKIP, 8'hFF) >= 6) begin
+        if (!in_set) sets_seen++;
+        replace = skip_replaced && !in_set && sets_seen == 4;
+        in_set = 1'b1;
+      end else if (code_bytes(data, OS_SKIP_END, 8'hE3) >= 4) begin
+        replace = skip_end_replaced && in_set && sets_seen == 4;
+        in_set = 1'b0;
+      end
+      if (replace) begin
+        force dut.u_lane0.u_descrambler.align_data = {$urandom(), $urandom()};
+        replaced_entries++;
+        if (!dut.u_lane0.u_descrambler.align_second) replace_twin = !gen2;
+      end
+    end
+  end
+
+  // Words may be lost, never altered, and the dropped blocks are counted
+  task automatic check_replaced_set();
+    logic [31:0] value;
+    register_access(1'b0, 12'h050, 32'h0, value);
+    $display("brubru_ll_tb: %0d entries of a SKIP ordered set replaced on lane 0, port 0 lost %0d words, UNCORRECTABLE0 %0d",
+             replaced_entries, lost[0], value);
+    if (replaced_entries != (gen2 ? 1 : 2)) begin
+      $display("ERROR: %0d entries replaced, expected one block", replaced_entries);
+      errors++;
+    end
+    if (value == 32'h0) begin
+      $display("ERROR: UNCORRECTABLE0 did not count the dropped blocks");
+      errors++;
+    end
+    register_access(1'b1, 12'h030, 32'hFFFF_FFFF, value);
+  endtask
+
   initial begin
     logic [31:0] value;
 
@@ -339,6 +401,7 @@ module brubru_ll_tb;
     // Traffic on both ports
     $display("brubru_ll_tb: traffic for %0d core cycles", TRAFFIC_CYCLES);
     traffic = 1'b1;
+    lossy[0] = skip_replaced || skip_end_replaced;
     if ($test$plusargs("rx_stall")) stall_receive();
     repeat (TRAFFIC_CYCLES) @(negedge core_clk);
     traffic = 1'b0;
@@ -352,6 +415,7 @@ module brubru_ll_tb;
       end
     end
     if (marker_word) check_marker_words();
+    if (skip_replaced || skip_end_replaced) check_replaced_set();
     register_access(1'b0, 12'h030, 32'h0, value);
     $display("brubru_ll_tb: error status %h", value);
     if (value !== 32'h0) begin
