@@ -93,8 +93,9 @@ set_false_path -hold -to $gray_heads
 set rx_storage [get_cells -hierarchical u_rx_buffer.g_entry*.entry*]
 set tx_storage [get_cells -hierarchical u_tx_fifo.g_entry*.entry*]
 
-# Bound the entries to one period of the reading clock. The pointer step that makes an entry
-# visible passes two reading stages after it, so the bound leaves a period of margin.
+# Bound the entries to one period of the reading clock. An entry leaves on the same edge as the
+# pointer step that makes it visible, and the reader uses it only two synchronizer stages after
+# the step arrives, so the bound leaves a period of margin.
 set_max_delay $core_period -ignore_clock_latency -from $rx_storage -to [get_clocks core_clk]
 set_max_delay 1600 -ignore_clock_latency -from $tx_storage -to [get_clocks tx_clk]
 set_false_path -hold -from $rx_storage -to [get_clocks core_clk]

@@ -73,7 +73,6 @@ module brubru_lane
   logic tx_core_reset_n;
   logic rx_reset_n;
   logic tx_reset_n;
-  logic rx_read_reset_n;
 
   reset_sync u_core_reset (
     .clk       (core_clk),
@@ -124,10 +123,11 @@ module brubru_lane
     .rst_out_n (tx_core_reset_n)
   );
 
-  // Reset the lane sides with the core, and the elastic buffer's read side with the receive side
-  assign rx_reset_n      = rx_own_reset_n && rx_core_reset_n;
-  assign tx_reset_n      = tx_own_reset_n && tx_core_reset_n;
-  assign rx_read_reset_n = core_reset_n && rx_reset_core_n;
+  // Reset the lane sides with the core. The elastic buffer's read side takes only the core reset:
+  // a receive reset retrains the lane, and the read side clears once the write side is seen out of
+  // the data state.
+  assign rx_reset_n = rx_own_reset_n && rx_core_reset_n;
+  assign tx_reset_n = tx_own_reset_n && tx_core_reset_n;
 
   // Lane initialization
   logic [2:0] lane_state;
@@ -271,7 +271,7 @@ module brubru_lane
     .desc_valid          (desc_valid),
     .desc_marker         (desc_marker),
     .core_clk            (core_clk),
-    .core_rst_n          (rx_read_reset_n),
+    .core_rst_n          (core_reset_n),
     .core_event_rst_n    (core_reset_n),
     .core_data_state     (data_state),
     .core_rx_ready       (core_rx_ready),

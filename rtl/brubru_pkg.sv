@@ -12,6 +12,7 @@ package brubru_pkg;
   localparam logic [1:0] TAG_DATA    = 2'b01;
   localparam logic [1:0] TAG_CONTROL = 2'b10;
   localparam logic [1:0] TAG_MARKER  = 2'b00;
+  localparam logic [1:0] TAG_NONE    = 2'b11;
 
   // Ordered set bytes, before scrambling
   localparam logic [7:0] OS_SYNC     = 8'hE1;
@@ -35,7 +36,7 @@ package brubru_pkg;
 
   // Common start of a port's transmit lanes: block count width and the start count's lead
   localparam int BLOCK_COUNT_BITS  = 5;
-  localparam int START_LEAD_BLOCKS = 12;
+  localparam int START_LEAD_BLOCKS = 31;
 
   // FEC block framing
   localparam int BLOCK_ENTRIES      = 24;

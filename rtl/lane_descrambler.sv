@@ -76,37 +76,55 @@ module lane_descrambler
   // ---------------------------------------------------------------------------
   // Framing
 
-  // Framing and the LFSR start together at the first SKIP_END. At a block boundary the
-  // second entry of a Gen 3 block is always the twin of an ordered set, so it is dropped.
+  // Framing and the LFSR start together at the first SKIP_END. In step, a SKIP or SKIP_END is
+  // taken only where a SKIP ordered set is due, after every 16th FEC block, and every other entry
+  // belongs to an FEC block whatever it holds, since scrambled entries are random. At a block
+  // boundary the second entry of a Gen 3 block is always the twin of an ordered set, so it is
+  // dropped.
   logic       framed;
   logic       in_block;
   logic [4:0] entry_index;
+  logic [4:0] block_index;
+  logic       set_due;
+  logic       lost;
   logic       seed_disagreed;
   logic       at_boundary;
+  logic       control_set;
+  logic       set_found;
   logic       start_framing;
   logic       skip_end_seen;
   logic       realign;
+  logic       boundary_set;
+  logic       framing_lost;
   logic       fec_entry;
   logic       marker;
   logic       seed_differs;
+  logic       reload;
 
-  assign at_boundary       = framed & ~in_block;
-  assign start_framing     = align_valid & ~framed & ~align_second & skip_end_found;
-  assign skip_end_seen     = align_valid & framed & ~align_second & skip_end_found;
-  assign fec_entry         = align_valid & ((in_block & ~realign) | (at_boundary & ~align_second & ~skip_found & ~skip_end_found));
-  assign marker            = start_framing | skip_end_seen;
+  assign at_boundary   = framed & ~in_block;
+  assign set_due       = block_index == 5'(SKIP_INTERVAL);
+  assign set_found     = skip_found | skip_end_found;
+  assign control_set   = set_found & (align_tag == TAG_CONTROL);
+  assign start_framing = align_valid & ~framed & ~align_second & skip_end_found;
 
-  // End the block early at a SKIP or SKIP_END found inside it, so that framing lost to a
-  // SKIP corrupted past recognition comes back at the next SKIP ordered set. The top
-  // drops the short block.
-  assign realign = align_valid & in_block & ~align_second & (skip_found | skip_end_found);
-  assign seed_differs      = seed != lfsr;
+  // Where a set is due, take it by byte counts alone. Once framing is lost, take a set from a
+  // control entry at any place: inside a block it ends the block early, so that framing returns
+  // at the next SKIP ordered set, and the top drops the short block.
+  assign boundary_set  = at_boundary & ~align_second & (set_due ? set_found : lost & control_set);
+  assign realign       = align_valid & in_block & ~align_second & lost & control_set;
+  assign skip_end_seen = align_valid & ~align_second & skip_end_found & (boundary_set | realign);
+  assign framing_lost  = align_valid & at_boundary & ~align_second & set_due & ~set_found;
+  assign fec_entry     = align_valid & ((in_block & ~realign) | (at_boundary & ~align_second & ~boundary_set));
+  assign marker        = start_framing | skip_end_seen;
+  assign seed_differs  = seed != lfsr;
 
   always_ff @(posedge rx_clk) begin
     if (!rx_rst_n || !framing_enable) begin
       framed         <= 1'b0;
       in_block       <= 1'b0;
       entry_index    <= '0;
+      block_index    <= '0;
+      lost           <= 1'b0;
       seed_disagreed <= 1'b0;
     end else begin
       if (start_framing) begin
@@ -120,20 +138,32 @@ module lane_descrambler
         if (entry_index == 5'(BLOCK_ENTRIES - 1)) begin
           in_block    <= 1'b0;
           entry_index <= '0;
+          block_index <= set_due ? 5'd1 : block_index + 5'd1;
         end else begin
           in_block    <= 1'b1;
           entry_index <= entry_index + 5'd1;
         end
       end
       if (skip_end_seen) begin
-        seed_disagreed <= seed_differs & ~seed_disagreed;
+        block_index <= '0;
+      end
+      if (framing_lost) begin
+        lost <= 1'b1;
+      end else if (skip_end_seen) begin
+        lost <= 1'b0;
+      end
+      if (skip_end_seen) begin
+        seed_disagreed <= seed_differs & ~seed_disagreed & ~lost;
       end
     end
   end
 
-  // Reload the LFSR on the first SKIP_END, or when two in a row disagree with it
+  // Reload the LFSR on the first SKIP_END, on the SKIP_END at which lost framing returns, and
+  // when two in a row disagree with it. In step, one bad seed then costs nothing.
+  assign reload = start_framing | (skip_end_seen & (lost | (seed_differs & seed_disagreed)));
+
   always_ff @(posedge rx_clk) begin
-    if (start_framing | (skip_end_seen & seed_differs & seed_disagreed)) begin
+    if (reload) begin
       lfsr <= seed;
     end else if (fec_entry) begin
       lfsr <= lfsr_advanced;

@@ -254,6 +254,18 @@ module lane_init_fsm
     end
   end
 
+  // Take block lock in SLOS1 only once it has been seen low since the retrain or core reset began.
+  // A receive clock that stops before the receive side's reset reaches it leaves the old lock.
+  logic lock_dropped;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n || leave) begin
+      lock_dropped <= 1'b0;
+    end else if (!block_lock) begin
+      lock_dropped <= 1'b1;
+    end
+  end
+
   // Hold a cause until the current code has been sent for long enough
   always_ff @(posedge core_clk) begin
     if (!core_rst_n || !active) begin
@@ -283,7 +295,7 @@ module lane_init_fsm
       STATE_SLOS1: begin
         if (leave) begin
           next_state = STATE_IDLE;
-        end else if (hold_done && block_lock) begin
+        end else if (hold_done && block_lock && lock_dropped) begin
           next_state = STATE_SLOS2;
         end
       end

@@ -40,8 +40,6 @@ module lane_rx_elastic_buffer
   localparam logic [POINTER_BITS-1:0] COUNT_FULL  = POINTER_BITS'(DEPTH);
   localparam logic [ADDRESS_BITS-1:0] ADDRESS_END = ADDRESS_BITS'(DEPTH - 1);
 
-  // Recognize the marker by its whole entry. A line error can deliver tag 2'b00 inside an
-  // FEC block, but not with these 64 data bits as well, short of a 2^-64 coincidence.
   localparam logic [ENTRY_BITS-1:0] MARKER_ENTRY = {TAG_MARKER, MARKER_DATA};
 
   // ---------------------------------------------------------------------------
@@ -60,6 +58,7 @@ module lane_rx_elastic_buffer
   logic                    write_enable;
   logic                    overflow;
   logic                    overflow_toggle;
+  logic [1:0]              fec_tag;
   logic [ENTRY_BITS-1:0]   write_entry;
 
   sync_level u_data_state_sync (
@@ -80,7 +79,11 @@ module lane_rx_elastic_buffer
   assign full          = POINTER_BITS'(occupancy(pointer_t'(write_count), pointer_t'(read_count_rx), DEPTH)) == COUNT_FULL;
   assign write_enable  = data_state_rx & desc_valid & ~full & (~discarding | desc_marker);
   assign overflow      = data_state_rx & desc_valid & full & ~discarding;
-  assign write_entry   = desc_marker ? MARKER_ENTRY : {desc_tag, desc_data};
+  // Keep tag 2'b00 for markers alone. An FEC entry whose tag arrives as 2'b00 is stored with
+  // 2'b11, which leaves FEC the same single-byte error to correct, so payload can never pass for
+  // a marker.
+  assign fec_tag       = (desc_tag == TAG_MARKER) ? TAG_NONE : desc_tag;
+  assign write_entry   = desc_marker ? MARKER_ENTRY : {fec_tag, desc_data};
 
   // Hold the write side empty outside the data state. It then waits for the first marker,
   // so the read side never starts inside an FEC block.
@@ -175,7 +178,7 @@ module lane_rx_elastic_buffer
   // Storage is read across the domain, qualified by the synchronized write pointer
   assign empty      = write_code_core == read_code;
   assign top        = storage[read_address];
-  assign top_marker = top == MARKER_ENTRY;
+  assign top_marker = top[65:64] == TAG_MARKER;
   assign read       = core_data_state & ~empty & (ready_last | top_marker);
   assign send       = read & ~top_marker;
 
