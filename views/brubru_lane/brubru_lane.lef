@@ -1,4 +1,4 @@
-# brubru_lane abstract written by flow/abstract.tcl from the routed layout with layout inputs digest 9c9dfee5fc3a
+# brubru_lane abstract written by flow/abstract.tcl from the routed layout with layout inputs digest f64090d686f3
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;
