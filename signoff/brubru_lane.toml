@@ -130,6 +130,12 @@ from = ["core_rst_n", "rx_rst_n", "tx_rst_n"]
 modes = ["func"]
 reason = "each reset is synchronized into every domain that it resets"
 
+# The partition's own bench: receive framing against a far end, the transmit line and block count, and each reset
+[[extra_bench]]
+top = "brubru_lane_bench_tb"
+files = ["tests/lane_bench/brubru_lane_bench_tb.sv"]
+plusargs = ["+test=receive +seed=1", "+test=receive +gen2 +seed=2", "+test=core_reset +seed=3", "+test=core_reset +gen2 +seed=4", "+test=lane_resets +seed=5", "+test=lane_resets +gen2 +seed=6"]
+
 # Coverage exclusions
 [[coverage.exclude]]
 module = "lane_init_fsm"
