@@ -342,5 +342,51 @@ E38    The training time-out counted each training  medium    The time-out count
 E39    The merged top GDS held each kit cell        low       The merge reads each cell GDS after a        make check-gds-cells (fails on
        twice, once from the top's merge and once              geometry compare and keeps the first         2.1's GDS)
        inside the partition's GDS                             drawing of a cell
+E40    A payload word equal to the marker's data    high      An FEC entry whose tag arrives as 2'b00 is   unit benches
+       whose data tag arrives as 2'b00 (one line              stored with 2'b11, which leaves FEC the      lane_rx_elastic_buffer_marker_like,
+       error) reads as the whole marker entry, so             same single-byte error; only markers hold    brubru_ll_marker_word and _gen2
+       the port loses the rest of its SKIP                    2'b00, and the read side takes a marker by   (fail on 2.2)
+       interval (705 words) and counts it                     its tag
+       uncorrectable
+E41    Recognition of SKIP and SKIP_END acted on    high      SKIP and SKIP_END are recognized only where  unit benches
+       every entry inside an FEC block: payload or            a SKIP ordered set is due, after every 16th  lane_descrambler_skip_end_payload,
+       an idle entry whose line image meets the               FEC block, while framing is in step; every   _skip_payload and _idle_skip_end,
+       byte rule ends the block (423 words lost, a            other entry belongs to its block             both rates (fail on 2.2)
+       false seed mismatch), about every 6 s at
+       full load, or shifts framing by one entry
+       and delivers words never sent
+E42    A SKIP ordered set corrupted past            high      An entry that is no set where one is due     unit benches
+       recognition: the replaced entry advances               marks framing lost; only then does a         lane_descrambler_skip_replaced and
+       the LFSR, and at the next SKIP_END the two-            control entry that is a set end a block      _skip_end_replaced,
+       in-a-row rule keeps the wrong keystream for            early, and the SKIP_END at which framing     brubru_ll_skip_replaced and
+       one more interval, whose miscorrected                  returns reloads the LFSR. The top already    _skip_end_replaced, both rates
+       blocks (about 15%) deliver words never sent            drops the interval that lacks its marker     (fail on 2.2)
+E43    Two ports facing each other with one         high      The common start's lead grows from 12 to 31  unit benches brubru_ll_pair_start
+       receiving lane up to 120 ns longer: the                blocks, so the first SKIP ordered set        and _gen2, 14 skews to 120 ns, from
+       early lane's first SKIP_END arrives before             leaves 29 to 31 blocks (191 ns or more)      reset and after a retrain (fail 4
+       its data state, so the lanes start one                 after DATA; the specification states that    and 6 of 28 trials on 2.2)
+       interval apart, the late lane overflows and            payload starts at the first set after DATA
+       the first interval (505 words or more) is              and what a partner must send
+       lost
+E44    A receive clock that stops before the        medium    SLOS1 takes block lock only once lock has    unit bench
+       receive side's reset reaches it leaves the             been seen low since the retrain or core      brubru_ll_pair_clock_stop (fails on
+       old block lock; SLOS1 takes it, SLOS2                  reset began                                  2.2)
+       retrains on the stopped clock, and the lane
+       cycles through IDLE (16 retrains in 4 us)
+E45    A receive reset alone at Gen 2 cleared the   medium    The read side takes the core reset alone;    unit benches lane_events_overflow_r
+       elastic buffer's read pointer at once; with            at a receive reset, as at a retrain, it      eceive_reset_late_gen2 (fails on
+       the data state late at the write side                  clears once the write side is seen out of    2.2) and _late at Gen 3
+       within its bound, the write side saw a full            the data state
+       buffer and set ERROR_STATUS (7 to 24 false
+       pulses in 10,000 resets)
+E46    Found by reasoning, no fix: the transmit     low       None, open as a weakness: the unit would go  not covered: no bench moves the two
+       FIFO's write side empties in QUIET_B, 4                to a link that is already retraining or in   synchronizer inputs apart
+       core cycles (3.76 ns) after DATA ends,                 reset, and the Gray paths are bounded at
+       which leaves 0.56 ns over one Gen 2 tx_clk             700 ps, so the case needs 0.56 ns more skew
+       period for the path skew between the state             between two adjacent paths
+       code and the write pointer; a core reset
+       clears both at once. Past that, the
+       transmit side may read one stale unit in
+       its last DATA cycle
 =====  ===========================================  ========  ===========================================  ===================================
 

@@ -24,14 +24,15 @@ Entries
 
 Both levels move data in 66-bit entries. An entry is 64 data bits and a 2-bit tag.
 
-=========  =======  =====================================================
+=========  =======  ====================================================================
 Tag        Name     Meaning
-=========  =======  =====================================================
+=========  =======  ====================================================================
 ``2'b01``  data     the 64 bits are payload, or FEC parity in entry 23
 ``2'b10``  control  the 64 bits are an ordered set or an idle entry
 ``2'b00``  marker   inside the lane only, the elastic buffer's SKIP marker
-``2'b11``  none     never sent, received only through a line error
-=========  =======  =====================================================
+``2'b11``  none     never sent; received through a line error, and stored in the elastic
+                    buffer for an FEC entry whose tag arrives as ``2'b00``
+=========  =======  ====================================================================
 
 Data byte *k* of an entry is ``data[8k+7:8k]``. Bit 0 of an entry goes first on the line.
 
@@ -89,7 +90,9 @@ A receiver recognizes a set by byte counts, so that one bit error doesn't hide i
 entry is a SYNC, SLOS1, SLOS2, TS1, TS2 or SKIP when at least 6 of its bytes that hold the
 code (bytes 0 and 2 to 7 for TS1 and TS2, all 8 otherwise) equal that code. It is a
 SKIP_END when at least 4 of bytes 0, 1, 5, 6 and 7 equal 0x78. Tags are not used to
-recognize a set.
+recognize a set. Once framing has started, the receive side looks for SKIP and SKIP_END
+only where a SKIP ordered set is due (see Framing and the elastic buffer), since scrambled
+entries are random and meet the SKIP_END rule about once in 10^9.
 
 Idle entries
 ~~~~~~~~~~~~
@@ -113,8 +116,10 @@ The transmitter starts the LFSR at ``23'h7FFFFF`` when it enters the data state,
 SKIP_END carries the state that will scramble the next entry. The descrambler loads the
 seed of the first SKIP_END after it is enabled and is then in step. At Gen 3 the seed is
 taken from the first entry of the SKIP_END block. In step, it runs on
-and compares each SKIP_END's seed with its own state. It reloads only when two SKIP_ENDs in
-a row disagree with it, so one bit error in a seed costs nothing. Each disagreement raises
+and compares each SKIP_END's seed with its own state. In step, it reloads only when two
+SKIP_ENDs in a row disagree with it, so one bit error in a seed costs nothing. Once
+framing has been lost, it reloads at the SKIP_END at which framing returns, so it is in
+step again from there. Each disagreement raises
 ``core_sts_seed_mismatch`` for one cycle.
 
 FEC blocks
@@ -204,7 +209,10 @@ Normal training:
    have raised ``core_sts_start_ready``, and on a lane of a port in single-lane operation
    on that lane's own ``core_sts_start_ready``. The receive side is held in reset from the
    start of a retrain until the lane enters SLOS1.
-#. SLOS1 enters SLOS2 once the receiver has block lock.
+#. SLOS1 enters SLOS2 once the receiver has block lock, taken only after lock has been
+   seen low since the retrain or the core reset began. A receive clock that stops before
+   the receive side's reset reaches it leaves the old lock standing, and taking that lock
+   would retrain the lane again at once in SLOS2.
 #. SLOS2 enters TS1 once the receiver has seen 8 blocks of SLOS2, TS1 or TS2 since lock.
 #. TS1 enters TS2 once the receiver has seen 8 TS1 or TS2 blocks.
 #. TS2 raises ``core_sts_train_done`` once the receiver has seen 8 TS2 blocks and the
@@ -307,16 +315,31 @@ Framing and the elastic buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The receive side starts framing at the first SKIP_END after it is enabled by the TS2
-state. From there it counts entries in blocks of 24. At each block boundary, an entry that
-is a SKIP or SKIP_END is part of a SKIP ordered set, and anything else starts the next FEC
-block. A SKIP or SKIP_END found inside an FEC block ends that block early and restarts the
-count, so framing lost to a SKIP corrupted past recognition returns at the next SKIP
-ordered set. SKIP entries are dropped. At each SKIP_END the write side puts one marker entry
-(tag ``2'b00``, data ``64'hA55A_5AA5_C33C_3CC3``) into the elastic buffer in place of the
-SKIP ordered set, and every entry of an FEC block is written as received, after
-descrambling. An entry of an FEC block whose tag arrives as ``2'b00`` is written as it is,
-and FEC corrects its tag. Only the whole 66-bit marker entry is taken as a marker. After the buffer is emptied, the write side writes nothing until the first
-marker, so the top never starts inside an FEC block.
+state. From there it counts entries in blocks of 24 and FEC blocks from each SKIP_END. A
+SKIP ordered set is due after the 16th FEC block, and only there are SKIP and SKIP_END
+recognized, by byte counts alone: SKIP entries are dropped, and the SKIP_END ends the set.
+Every other entry belongs to an FEC block, whatever it holds, so payload or an idle entry
+that looks like a SKIP or SKIP_END has no effect. A link partner must therefore keep the
+schedule of SKIP ordered sets.
+
+Where a set is due and the entry is neither a SKIP nor a SKIP_END, framing is lost, and
+that entry starts an FEC block. Until framing returns, a control entry that is a SKIP or
+SKIP_END by byte counts is recognized at any place. Inside an FEC block it ends that block
+early and restarts the count, so framing returns at the next SKIP ordered set, and the top
+drops the short block. The descrambler reloads at that SKIP_END (see Scrambling).
+
+At each SKIP_END the write side puts one marker entry (tag ``2'b00``, data
+``64'hA55A_5AA5_C33C_3CC3``) into the elastic buffer in place of the SKIP ordered set, and
+every entry of an FEC block is written as received, after descrambling. An FEC entry whose
+tag arrives as ``2'b00`` is written with tag ``2'b11``, which leaves FEC the same
+single-byte error of the tag byte to correct, so only markers hold tag ``2'b00`` and the
+read side takes an entry as a marker by its tag. Outside the data state the write side is
+held empty, and in the data state it writes nothing until the first marker, so the top
+never starts inside an FEC block. A lane therefore delivers payload from the first SKIP
+ordered set that reaches its write side after the lane enters DATA. A bonded port enters
+DATA up to about 53 ns plus its lane skew after its link partner, so a partner must send
+its first SKIP ordered set at least 190 ns after it enters DATA. This block sends its own
+29 to 31 blocks (191 to 205 ns) after it (see Common start).
 
 The read side takes an entry as soon as the buffer is not empty and the top is ready. It
 never sends a marker to the top. It counts entries in blocks of 24, restarting at each
@@ -388,7 +411,7 @@ count stops, since nothing reads it after that. The count crosses into ``core_cl
 Gray code through a two-flop synchronizer and leaves the partition, registered, on
 ``core_sts_block_count``. The top registers the lower lane's count of a bonded port and
 gives it to both lanes on ``core_ctl_start_count``, and to a lane of a port in single-lane
-operation its own count. Each lane loads its start count, ``core_ctl_start_count`` plus 12
+operation its own count. Each lane loads its start count, ``core_ctl_start_count`` plus 31
 modulo 32, in every core cycle in which its registered ``core_ctl_data_go`` is low and it
 is not in DATA, so the start count holds from one cycle before the lane enters DATA until
 it leaves. It reaches
@@ -402,16 +425,18 @@ The lane then raises ``core_sts_tx_started``, through a two-flop synchronizer in
 only once each lane in use has raised it, and fills the FIFOs with idle entries until then,
 so no port word waits in a FIFO for the first read.
 
-The 12 blocks cover the time from the count's sample to the start level at the slower
-lane. The sample is at most 2 blocks old when the start count freezes (the Gray register,
-the synchronizer, the partition's output register and the top's two registers), the upper
-lane's count may run one block ahead of the lower lane's, and
-the FIFO reaches its start level about 20 ns after the freeze at either rate (DATA, the
-credits, the round trip of the Fill target section, and the write pointer's synchronizer),
-which is at most 4 blocks, since n blocks take at least 4n ``tx_clk`` cycles at Gen 3 and
-2n at Gen 2. That is 7 of the 12 blocks. The start waits up to 12 blocks (about 80 ns) in
-the data state, which adds to the time from enable to link up, and not to the latency of
-any word.
+The 31 blocks cover the time from the count's sample to the start level at the slower
+lane, and put the first SKIP ordered set late enough for a partner with 120 ns of lane
+skew (see Framing and the elastic buffer). The sample is at most 2 blocks old when the
+start count freezes (the Gray register, the synchronizer, the partition's output register
+and the top's two registers), the upper lane's count may run one block ahead of the lower
+lane's, and the FIFO reaches its start level about 20 ns after the freeze at either rate
+(DATA, the credits, the round trip of the Fill target section, and the write pointer's
+synchronizer), which is at most 4 blocks, since n blocks take at least 4n ``tx_clk``
+cycles at Gen 3 and 2n at Gen 2. That is 7 of the 31 blocks. The first read, and with it
+the first SKIP ordered set, therefore comes 29 to 31 blocks (191 to 205 ns, 6.6 ns a block
+at either rate) after the lane enters DATA. The start adds that time to the time from
+enable to link up, and nothing to the latency of any word.
 
 Fill target
 ~~~~~~~~~~~
@@ -632,7 +657,10 @@ resets.
 
 ``lane_rx_elastic_buffer`` and the transmit FIFO are emptied whenever their lane leaves
 the data state, by levels from the initialization state machine, so a reset of one side
-alone never leaves a pointer that the other side misreads.
+alone never leaves a pointer that the other side misreads. The elastic buffer's read side
+takes the core reset alone: at a receive reset, as at a retrain, it clears its pointer only
+once the write side is seen out of the data state, so the write side never compares a
+cleared read pointer with its own count.
 
 ===============  ====================================================================
 Reset            What it resets
@@ -643,7 +671,8 @@ Reset            What it resets
                  ``reg_error`` set. Held for at least 51.2 ns, with the lane clocks
                  running.
 ``rx_rst_nN``    lane N's receive side. The lane retrains, its port's link goes down and
-                 the port's receive bus stops.
+                 the port's receive bus stops. The elastic buffer's read side clears
+                 once the write side has left the data state, and no event is raised.
 ``tx_rst_nN``    lane N's transmit side. The lane retrains, its port's link goes down and
                  the port's transmit bus stops accepting words.
 ``cfg_rst_n``    the ``cfg_clk`` side of the register port. Registers keep their values.
