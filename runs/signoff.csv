@@ -1,33 +1,33 @@
 name,figure,value
 brubru_lane,bench_line_rate_pct,99.92
-brubru_lane,bench_rx_latency_gen2_ns,27.29
-brubru_lane,bench_rx_latency_ns,20.881
-brubru_lane,bench_rx_latency_retrain10_ns,20.256
-brubru_lane,bench_rx_latency_retrain1_ns,20.775
-brubru_lane,bench_rx_latency_retrain2_ns,20.296
-brubru_lane,bench_rx_latency_retrain3_ns,20.88
-brubru_lane,bench_rx_latency_retrain4_ns,20.823
-brubru_lane,bench_rx_latency_retrain5_ns,20.8
-brubru_lane,bench_rx_latency_retrain6_ns,20.303
-brubru_lane,bench_rx_latency_retrain7_ns,20.797
-brubru_lane,bench_rx_latency_retrain8_ns,20.382
-brubru_lane,bench_rx_latency_retrain9_ns,20.155
-brubru_lane,bench_rx_latency_spread_ns,0.82
+brubru_lane,bench_rx_latency_gen2_ns,27.283
+brubru_lane,bench_rx_latency_ns,20.89
+brubru_lane,bench_rx_latency_retrain10_ns,20.886
+brubru_lane,bench_rx_latency_retrain1_ns,20.779
+brubru_lane,bench_rx_latency_retrain2_ns,20.201
+brubru_lane,bench_rx_latency_retrain3_ns,20.011
+brubru_lane,bench_rx_latency_retrain4_ns,20.885
+brubru_lane,bench_rx_latency_retrain5_ns,20.549
+brubru_lane,bench_rx_latency_retrain6_ns,20.664
+brubru_lane,bench_rx_latency_retrain7_ns,20.465
+brubru_lane,bench_rx_latency_retrain8_ns,20.526
+brubru_lane,bench_rx_latency_retrain9_ns,20.15
+brubru_lane,bench_rx_latency_spread_ns,0.892
 brubru_lane,bench_tx_latency_gen2_ns,21.674
-brubru_lane,bench_tx_latency_ns,19.949
-brubru_lane,cell_area_um2,2660.37
+brubru_lane,bench_tx_latency_ns,19.945
+brubru_lane,cell_area_um2,2675.53
 brubru_lane,core_area_um2,3971.81
 brubru_lane,die_area_um2,4265.28
-brubru_lane,excepted_endpoints,668
+brubru_lane,excepted_endpoints,670
 brubru_lane,exceptions,18
-brubru_lane,hold_slack_ns,0.013007
+brubru_lane,hold_slack_ns,0.013772
 brubru_lane,max_delays_ns,3.241
 brubru_lane,period_ns,0.941
-brubru_lane,power_mw,3.12035
-brubru_lane,setup_slack_ns,0.126824
-brubru_lane,synth_cells,12754
-brubru_lane,timed_endpoints,19217
-brubru_lane,wire_length_um,94609.5
+brubru_lane,power_mw,3.10636
+brubru_lane,setup_slack_ns,0.09974
+brubru_lane,synth_cells,12684
+brubru_lane,timed_endpoints,19246
+brubru_lane,wire_length_um,93346.9
 brubru_lane_1g25,bench_rx_latency_gen2_ns,25.601
 brubru_lane_1g25,bench_tx_latency_gen2_ns,22.235
 brubru_lane_1g25,cell_area_um2,2635.71
@@ -101,34 +101,34 @@ brubru_lane_metal,synth_cells,12563
 brubru_lane_metal,timed_endpoints,18955
 brubru_lane_metal,wire_length_um,91801.7
 brubru_ll,bench_line_rate_pct,99.92
-brubru_ll,bench_rx_latency_gen2_ns,27.29
-brubru_ll,bench_rx_latency_ns,20.881
-brubru_ll,bench_rx_latency_retrain10_ns,20.256
-brubru_ll,bench_rx_latency_retrain1_ns,20.775
-brubru_ll,bench_rx_latency_retrain2_ns,20.296
-brubru_ll,bench_rx_latency_retrain3_ns,20.88
-brubru_ll,bench_rx_latency_retrain4_ns,20.823
-brubru_ll,bench_rx_latency_retrain5_ns,20.8
-brubru_ll,bench_rx_latency_retrain6_ns,20.303
-brubru_ll,bench_rx_latency_retrain7_ns,20.797
-brubru_ll,bench_rx_latency_retrain8_ns,20.382
-brubru_ll,bench_rx_latency_retrain9_ns,20.155
-brubru_ll,bench_rx_latency_spread_ns,0.82
+brubru_ll,bench_rx_latency_gen2_ns,27.283
+brubru_ll,bench_rx_latency_ns,20.89
+brubru_ll,bench_rx_latency_retrain10_ns,20.886
+brubru_ll,bench_rx_latency_retrain1_ns,20.779
+brubru_ll,bench_rx_latency_retrain2_ns,20.201
+brubru_ll,bench_rx_latency_retrain3_ns,20.011
+brubru_ll,bench_rx_latency_retrain4_ns,20.885
+brubru_ll,bench_rx_latency_retrain5_ns,20.549
+brubru_ll,bench_rx_latency_retrain6_ns,20.664
+brubru_ll,bench_rx_latency_retrain7_ns,20.465
+brubru_ll,bench_rx_latency_retrain8_ns,20.526
+brubru_ll,bench_rx_latency_retrain9_ns,20.15
+brubru_ll,bench_rx_latency_spread_ns,0.892
 brubru_ll,bench_tx_latency_gen2_ns,21.674
-brubru_ll,bench_tx_latency_ns,19.949
-brubru_ll,cell_area_um2,4367.7
+brubru_ll,bench_tx_latency_ns,19.945
+brubru_ll,cell_area_um2,4329.65
 brubru_ll,core_area_um2,31652.3
 brubru_ll,die_area_um2,32437.9
 brubru_ll,excepted_endpoints,588
 brubru_ll,exceptions,21
-brubru_ll,hold_slack_ns,0.01325
+brubru_ll,hold_slack_ns,0.011216
 brubru_ll,max_delays_ns,10.941
 brubru_ll,period_ns,0.941
-brubru_ll,power_mw,34.2827
-brubru_ll,setup_slack_ns,0.060094
+brubru_ll,power_mw,34.0359
+brubru_ll,setup_slack_ns,0.068453
 brubru_ll,synth_cells,23136
 brubru_ll,timed_endpoints,24922
-brubru_ll,wire_length_um,182068
+brubru_ll,wire_length_um,181791
 brubru_ll_1g25,bench_rx_latency_gen2_ns,25.601
 brubru_ll_1g25,bench_tx_latency_gen2_ns,22.235
 brubru_ll_1g25,cell_area_um2,4413.83
