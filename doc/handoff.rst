@@ -13,8 +13,73 @@ partition's first (``lane_signoff_fourth``) and the top's after it
 (``top_signoff_closing``), and the project's own checks passed on the same layouts
 (``checks, c7984c3``). Release 1.0 is built from 789d479, which has the same layout
 inputs. The sections after the release notes describe the block as 1.0 measured it; the
-Release 2.2, 2.1 and 2.0 sections give what changed later, and the later figures where they
+Release 2.3, 2.2, 2.1 and 2.0 sections give what changed later, and the later figures where they
 differ.
+
+Release 2.3
+-----------
+
+Version 2.3 takes the place of 2.2 in your chip. The top's ports, pins, pin order and
+outline, the partition's pins, pin order and outline, the supply grid and bumps, the SRAMs,
+the clocks, modes and port budgets, and the latency bounds are those of 2.2. Both levels
+were built again through the whole flow from revised RTL, so every view of both levels is
+new. ``make handoff`` writes its files into ``build/handoff/``, and ``views/`` holds the LEF,
+Liberty and SDC of both levels. Replace every file of both levels with those. Both levels
+are signed off, but 2.3 is not made as a release (release notes, Open in 2.3).
+
+What you see change
+~~~~~~~~~~~~~~~~~~~
+
+===============================  ===========================================================
+Item                             2.3 against 2.2
+===============================  ===========================================================
+received data                    a payload word that looks like the elastic buffer's marker,
+                                 or payload and idle entries that look like a SKIP or
+                                 SKIP_END, no longer lose or corrupt data; after a SKIP
+                                 ordered set corrupted past recognition the lane is in
+                                 step again from the next SKIP_END (E40 to E42)
+start of data                    a lane delivers payload from the first SKIP ordered set
+                                 after it enters DATA; this block sends its first set 29 to
+                                 31 blocks (191 to 205 ns) after DATA, and a link partner
+                                 must send its own at least 190 ns after its DATA entry
+                                 (interface, Port buses; E43)
+time from DATA to link up        29 to 31 blocks (191 to 205 ns), about 125 ns more
+stopped receive clock            the lane retrains once and waits in SLOS1, where 2.2
+                                 cycled through IDLE (E44)
+receive reset                    sets no ``ERROR_STATUS`` bit (E45)
+power                            3.106 mW a partition (2.2: 3.120 mW) and 34.04 mW for the
+                                 top with its partitions (2.2: 34.28 mW)
+netlists, SPEF, Liberty, SDC     new at both levels
+LEF                              2.2's outlines and pins; only the first line differs
+===============================  ===========================================================
+
+Integration rules
+~~~~~~~~~~~~~~~~~
+
+* A link partner must keep the specification's SKIP schedule, one SKIP ordered set before
+  block 0 and one after every 16th FEC block. A set off the schedule is taken for FEC
+  entries, and framing is lost until the next set.
+* The rules of Release 2.2 below still hold.
+
+Figures
+~~~~~~~
+
+===================================  ==================  ==================
+Figure                               2.3                 2.2
+===================================  ==================  ==================
+top power, sign-off's workload       34.04 mW            34.28 mW
+partition power, each copy           3.106 mW            3.120 mW
+partition setup and hold slack       +99.7, +13.8 ps     +126.8, +13.0 ps
+top setup and hold slack             +68.5, +11.2 ps     +60.1, +13.3 ps
+flat setup and hold slack            +68.3, +13.0 ps     +62.4, +13.0 ps
+core_clk insertion and skew, flat    245.8, 79.8 ps      267.0, 63.1 ps
+top static drop                      0.93%               0.93%
+top hold buffers                     1,018               1,402
+start arrival skew in a port         68.9 ps             75.0 ps
+===================================  ==================  ==================
+
+The 2.3 figures come from ``lane_record_2_3`` and ``top_record_2_3`` on befbdd8, both
+ended in SIGNOFF PASS, and from the own checks on the same build (``checks_2_3``).
 
 Release 2.2
 -----------

@@ -6,6 +6,118 @@ the ASAP7 kit as one hardened block with four lane partitions and four deskew SR
 hand-off notes tell you how to integrate it. Each release below gives what changed, its
 figures with the runs that made them, and what it left closed and open.
 
+Version 2.3
+-----------
+
+Version 2.3 is the 1.0625 GHz block built again through the whole flow from revised RTL.
+It drops into the chip in place of 2.2: the top's ports, pins, pin order and outline, the
+partition's pins, pin order and outline, the supply grid and the SRAMs are those of 2.2,
+and every target stays. It fixes six faults of 2.2 in which legal input lost or corrupted
+received data, retrained a lane over and over, or reported a false overflow (review cases
+E40 to E45). Its status below names the runs that judged it and their commits. Both levels
+are signed off in whole runs, but 2.3 is not made as a release, since a release run would
+fail the partition's mutant check (Open in 2.3 below).
+
+What changes
+~~~~~~~~~~~~
+
+* **Marker.** A payload word equal to the elastic buffer's marker data, whose tag a line
+  error turned into ``2'b00``, was taken for a marker, and the port lost the rest of its
+  SKIP interval (E40). The buffer now stores such an entry with tag ``2'b11``, which FEC
+  corrects as before, so only markers hold ``2'b00``. The word is delivered and counted in
+  ``CORRECTEDn``.
+* **SKIP recognition.** Payload, or an idle entry, whose line image met the byte rule of a
+  SKIP or SKIP_END ended its FEC block or shifted framing by one entry, about every 6 s at
+  full load for the SKIP_END rule (E41). The receive side now looks for SKIP ordered sets
+  only where one is due, after every 16th FEC block.
+* **Return from lost framing.** After a SKIP ordered set corrupted past recognition, the
+  descrambler kept the wrong keystream for one more interval, and miscorrected blocks
+  delivered words that were never sent (E42). The SKIP_END at which framing returns now
+  reloads the descrambler. The interval without its marker is dropped whole, as before.
+* **Start of data.** With one receiving lane up to 120 ns longer than its partner, the
+  early lane's first SKIP ordered set could arrive before its data state, and the port lost
+  its first interval (E43). The transmit side now sends its first SKIP ordered set 29 to
+  31 blocks (191 to 205 ns) after it enters DATA, in place of 10 to 12, so
+  ``portP_link_up`` rises about 125 ns later after DATA. A lane delivers payload from the
+  first SKIP ordered set after it enters DATA, and a link partner must send its first set
+  at least 190 ns after its own DATA entry (interface, Port buses).
+* **Stopped receive clock.** A receive clock that stopped before the receive side's reset
+  reached it left the old block lock, and the lane cycled through IDLE, 16 retrains in
+  4 us (E44). SLOS1 now takes only lock seen low since the retrain or core reset began.
+* **Receive reset.** A receive reset at Gen 2 could set a lane's overflow bit in
+  ``ERROR_STATUS`` (E45). The elastic buffer's read side now clears at a receive reset, as
+  at a retrain, once the write side has left the data state.
+
+What stays
+~~~~~~~~~~
+
+The top's ports, pins, pin order and outline, the partition's pins, pin order and outline,
+the supply grid and bumps, the SRAMs, the clocks, modes and port budgets, and the latency
+bounds are those of 2.2. A link partner that keeps the SKIP schedule of the specification
+and sends its first SKIP ordered set at least 190 ns after its own DATA entry sees no other
+change. One that sends SKIP ordered sets off the schedule loses framing at each of them.
+
+What changed for an integrator
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============================  ================================================================
+Item                           2.3 against 2.2
+=============================  ================================================================
+function                       the six fixes above (E40 to E45)
+time from DATA to link up      29 to 31 blocks (191 to 205 ns), about 19 blocks (125 ns) more
+netlists, layouts, GDS         new at both levels, from the whole flow
+SPEF, Liberty, SDC             new at both levels, written from the new layouts
+partition and top LEF          2.2's outline and pins; only the first line, which names the
+                               build, differs
+supply grid, bumps, SRAMs      2.2's
+power                          partition 3.106 mW against 3.120 mW, top 34.04 mW against
+                               34.28 mW, on sign-off's workload
+latency bounds                 unchanged
+=============================  ================================================================
+
+Replace every file of both levels with those that ``make handoff`` writes into
+``build/handoff/``.
+
+Status
+~~~~~~
+
+================================  ========================  ==================  ================
+Figure                            Goal or limit             Measured            Run
+================================  ========================  ==================  ================
+Partition power                   3.213 mW                  3.106 mW            lane_record_2_3
+Partition cell area               2,740.2 um2               2,675.5 um2         lane_record_2_3
+Partition hold buffers            700                       385                 checks_2_3
+Top power                         35.30 mW                  34.04 mW            top_record_2_3
+Top cell area                     4,498.7 um2               4,329.6 um2         top_record_2_3
+Top hold buffers                  1,689 (2.1's)             1,018               checks_2_3
+Top static drop                   1.5%                      0.93%               top_record_2_3
+Die area, partition, top          2.2's                     equal               both runs
+Setup slack, partition, top       0 or more                 +99.7, +68.5 ps     both runs
+Hold slack, partition, top        0 or more                 +13.8, +11.2 ps     both runs
+Flat setup and hold               0 or more                 +68.3, +13.0 ps     checks_2_3
+Start arrival skew                100 ps                    68.9 ps             checks_2_3
+Receive, transmit latency Gen 3   24.656 ns, 20.328 ns      20.890, 19.945 ns   top_record_2_3
+Line rate, full duplex            99%                       99.92%              top_record_2_3
+Seed sweep, locked testbench      every seed passes         280 of 280          bench_sweep_2_3
+Unit benches                      every bench passes        54 of 54            unit_2_3
+================================  ========================  ==================  ================
+
+Both sign-off runs are on befbdd8 and ended in SIGNOFF PASS (``lane_record_2_3``,
+``top_record_2_3``), with the own checks on the same build (``checks_2_3``).
+``runs/revision_2_3.rst`` keeps the record.
+
+Open in 2.3
+~~~~~~~~~~~
+
+* The partition's mutant check passes with the partition's own second bench (28 of 30).
+  The locked testbench alone catches 25 of 30, since it never loses framing, so a run with
+  ``--release`` fails that check, and no release run was made.
+* The locked testbench's starve spells, which stop a partner lane's ``tx_clk``, still leave
+  a lead over the fill target's margin in some seeds outside the sweep (E35); a port stall
+  may overflow one lane only (E36).
+* The transmit FIFO's flush at Gen 2 has 0.56 ns of margin for the skew between two
+  synchronizer paths (E46).
+
 Version 2.2
 -----------
 

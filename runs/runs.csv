@@ -102,3 +102,13 @@ lane_release_2_2,brubru_lane,sign-off (--release; clean clone beside the lock; e
 top_release_2_2,brubru_ll,sign-off (--release; clean clone beside the lock; empty build; SIGNOFF PASS),8fb0e4a,31803,4367.7,,60.1,,0.0,13.3,0,0,revision_2_2.rst
 checks_release_2_2,brubru_ll,make checks in the release run (10 of 10 pass; make signoff in 4634 s),8fb0e4a,,,,,,,,,,revision_2_2.rst
 releases_check_4,brubru_ll,make releases in the clean clone beside the release run (1.0 1.1 1.2 2.0 and 2.1 equal to their release builds; 2151 s),8fb0e4a,,,,,,,,,,revision_2_2.rst
+release_2_2_rebuilt,brubru_ll,make release-2.2 (2.2 rebuilt from 8fb0e4a equal to releases/2.2.sha256 and its views; 184 s),8fb0e4a,,,,,,,,,,revision_2_3.rst
+release_build_2_2,brubru_ll,make check-clocks check-slvt on the build of make release-2.2 (lane clock insertion 172.6 ps and skew 17.8 ps; SLVT 1.4% and 8.6%),8fb0e4a,,,,,,,,,,revision_2_3.rst
+unit_2_3,brubru_lane,unit benches at 941 ps on 2.3's RTL (54 of 54 pass; worst first SKIP_END margin 76.8 ns Gen 3 and 60.8 ns Gen 2),8c5d45f,,,,,,,,,,revision_2_3.rst
+bench_sweep_2_3,brubru_ll,locked testbench seed sweep at 0.941 ns on 2.3's RTL (280 of 280 pass; 227 s),8c5d45f,,,,,,,,,,revision_2_3.rst
+lane_resets_21_40,brubru_ll,locked testbench lane_resets seeds 21 to 40 (2.3's RTL fails 21 31 36; 2.2's fails 35; all E35),8c5d45f,,,,,,,,,,revision_2_3.rst
+lane_mutant_scan_2_3,brubru_lane,survivors 7 14 21 over seeds 1-5 of twelve runs and 6-30 of five (none caught),8c5d45f,,,,,,,,,,revision_2_3.rst
+lane_record_2_3,brubru_lane,sign-off (whole; --record; SIGNOFF PASS; mutants 28 of 30 with the second bench and 25 of 30 with the locked testbench alone),befbdd8,14372,2675.5,,99.7,,0.0,13.8,0,0,revision_2_3.rst
+top_record_2_3,brubru_ll,sign-off (whole; --record; SIGNOFF PASS; mutants 26 of 30; 15 of 20 control),befbdd8,31444,4329.6,,68.5,,0.0,11.2,0,0,revision_2_3.rst
+checks_2_3,brubru_ll,make checks on 2.3's build (10 of 10 pass; flat setup +68.3 ps and hold +13.0 ps; start skew 68.9 ps; hold buffers 385 and 1018),befbdd8,,,,,,,,,,revision_2_3.rst
+ci_2_3,brubru_lane,CI (clean clone; empty home; passed in 748 s with coverage at both levels),88e179b,,,,,,,,,,revision_2_3.rst
