@@ -191,6 +191,13 @@ The function checks of both levels in CI now include coverage, and the function 
 release 1.1's, 1.2's and 2.1's configurations left CI, since those releases build only
 from their own commits (``make releases``). CI passed from a clean clone of 88e179b with an empty home folder in 748 s (``ci_2_3``), against 866 s for 2.2; coverage took 125 s at the partition and 93 s at the top, beside the other checks.
 
+In a clean clone of 88e179b beside the locked limits, with an empty build folder, ``make
+signoff`` rebuilt release 2.2 (equal to its list), built both levels and signed them off:
+SIGNOFF PASS at both levels with every figure equal to the record (the partition 31
+checks, the top 33), and the ten own checks passed, in 2,955 s (``lane_clean_2_3``,
+``top_clean_2_3``). Its final DEFs are byte for byte those of the recorded runs; the GDS
+files differ only in their header's time stamp.
+
 Not run or open
 ---------------
 

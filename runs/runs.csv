@@ -112,3 +112,5 @@ lane_record_2_3,brubru_lane,sign-off (whole; --record; SIGNOFF PASS; mutants 28 
 top_record_2_3,brubru_ll,sign-off (whole; --record; SIGNOFF PASS; mutants 26 of 30; 15 of 20 control),befbdd8,31444,4329.6,,68.5,,0.0,11.2,0,0,revision_2_3.rst
 checks_2_3,brubru_ll,make checks on 2.3's build (10 of 10 pass; flat setup +68.3 ps and hold +13.0 ps; start skew 68.9 ps; hold buffers 385 and 1018),befbdd8,,,,,,,,,,revision_2_3.rst
 ci_2_3,brubru_lane,CI (clean clone; empty home; passed in 748 s with coverage at both levels),88e179b,,,,,,,,,,revision_2_3.rst
+lane_clean_2_3,brubru_lane,make signoff in a clean clone beside the lock (empty build; SIGNOFF PASS; record equal),88e179b,14372,2675.5,,99.7,,0.0,13.8,0,0,revision_2_3.rst
+top_clean_2_3,brubru_ll,make signoff in a clean clone beside the lock (empty build; SIGNOFF PASS; record equal; own checks 10 of 10; 2955 s),88e179b,31444,4329.6,,68.5,,0.0,11.2,0,0,revision_2_3.rst
