@@ -1072,6 +1072,35 @@ module brubru_tb;
     expect_reg(REG_UNCORRECTABLE, 32'hFFFF_FFFF, dropped_after, "no loss once two good seeds have reloaded the descrambler");
     reg_write_value(REG_ERROR_STATUS, 32'hFFFF);
 
+    // A SKIP ordered set damaged past recognition on lane 0, first at its first SKIP block and then at
+    // its SKIP_END block. Framing is lost until the next SKIP_END, where the descrambler reloads, so
+    // the port drops at most the interval after the set, whole, and no word arrives that was not sent.
+    for (int k = 0; k < 2; k++) begin
+      note($sformatf("%s damaged past recognition on lane 0", k ? "SKIP_END" : "first SKIP"));
+      reg_read(REG_UNCORRECTABLE, dropped_before);
+      line[0].replace_set_end = k;
+      line[0].sets_replaced = 0;
+      line[0].set_replacements = 1;
+      while (line[0].sets_replaced < 1) @(posedge core_clk);
+      drop_from[0] = line[0].replaced_serial - 2;
+      drop_to[0] = line[0].replaced_serial + SKIP_INTERVAL + 1;
+      wait_ns(2 * (SKIP_INTERVAL * 12 + 3) * 6.6 + 1200);
+      reg_read(REG_UNCORRECTABLE, dropped_after);
+      note($sformatf("UNCORRECTABLE0 rose by %0d, %0d blocks of port 0 dropped in all", dropped_after - dropped_before, dropped_blocks[0]));
+      if (dropped_after - dropped_before < 1 || dropped_after - dropped_before > 3) begin
+        fail($sformatf("a damaged SKIP ordered set counted %0d in UNCORRECTABLE0, expected 1 to 3 restarts", dropped_after - dropped_before));
+      end
+      drop_from[0] = -1;
+      drop_to[0] = -2;
+      wait_ns(1500);
+      expect_reg(REG_UNCORRECTABLE, 32'hFFFF_FFFF, dropped_after, "no loss once framing has returned");
+      reg_read(REG_ERROR_STATUS, value);
+      if ((value & 32'h0500) != 32'h0500 || (value & 32'hEAFC) != 0) begin
+        fail($sformatf("ERROR_STATUS %h after a damaged SKIP ordered set on lane 0, expected port 0's restart bits", value & 32'hFFFF));
+      end
+      reg_write_value(REG_ERROR_STATUS, 32'hFFFF);
+    end
+
     // A bit slip loses block lock, and the lane retrains
     note("bit slip on lane 0");
     garble_ok[0] = 1;

@@ -30,6 +30,8 @@ package channel_model;
     int skip_drops;
     int seed_faults;
     int seed_bit;
+    int set_replacements;
+    bit replace_set_end;
     byte_fault_t byte_faults[$];
 
     // Bytes to invert in every training block of a set, by set kind
@@ -40,6 +42,8 @@ package channel_model;
     int skips_added;
     int skips_dropped;
     int seeds_corrupted;
+    int sets_replaced;
+    longint replaced_serial;
     int sets_damaged;
     int train_delivered;
     int codeword_bytes[longint];
@@ -130,6 +134,17 @@ package channel_model;
         skip_drops--;
         skips_dropped++;
         return;
+      end
+
+      // Replace the first SKIP block, or the SKIP_END block, of a SKIP ordered set by a control block
+      // that is no ordered set, with every data bit of both entries inverted
+      if (set_replacements > 0 && (replace_set_end ? info.kind == LINE_SKIP_END : info.kind == LINE_SKIP && info.skip_index == 0)) begin
+        for (int index = 0; index < per_block; index++) begin
+          for (int b = 0; b < 64; b++) bits[data_offset(index, gen3) + b] = ~bits[data_offset(index, gen3) + b];
+        end
+        set_replacements--;
+        sets_replaced++;
+        replaced_serial = info.serial;
       end
 
       // Flip one seed bit in every entry of the SKIP_END
