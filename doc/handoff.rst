@@ -39,11 +39,13 @@ received data                    a payload word that looks like the elastic buff
                                  ordered set corrupted past recognition the lane is in
                                  step again from the next SKIP_END (E40 to E42)
 start of data                    a lane delivers payload from the first SKIP ordered set
-                                 after it enters DATA; this block sends its first set 29 to
-                                 31 blocks (191 to 205 ns) after DATA, and a link partner
-                                 must send its own at least 190 ns after its DATA entry
-                                 (interface, Port buses; E43)
-time from DATA to link up        29 to 31 blocks (191 to 205 ns), about 125 ns more
+                                 after it enters DATA; this block sends its first set at
+                                 least 192.6 ns after DATA, and a link partner must send
+                                 its own at least 190 ns after its DATA entry (interface,
+                                 Port buses; E43)
+time from DATA to link up        192.6 to 208.9 ns to each lane's first transmit read
+                                 (195.8 to 207.3 ns at Gen 3), then up to 4 core cycles,
+                                 about 125 ns more
 stopped receive clock            the lane retrains once and waits in SLOS1, where 2.2
                                  cycled through IDLE (E44)
 receive reset                    sets no ``ERROR_STATUS`` bit (E45)

@@ -76,13 +76,16 @@ Words in flight when a port's link goes down are lost. Nothing is promised about
 received between a bit slip on the line and the loss of block lock that it causes.
 
 ``portP_link_up`` rises once both lanes of the port (or its single lane) are in the data
-state and have made their first transmit read, 29 to 31 blocks (191 to 205 ns) after they
-enter it, and falls when either leaves the data state. The port delivers received words
-from the first SKIP ordered set that reaches each lane after the lane enters the data
-state. A link partner must therefore send its first SKIP ordered set at least 190 ns after
-it enters its own data state, as this block does, so that a port whose lanes are skewed by
-up to 120 ns has entered the data state when that set arrives. Words that a partner sends
-earlier than that can be lost.
+state and have made their first transmit read, within 4 ``core_clk`` cycles of the later
+read, and falls when either leaves the data state. A lane makes that read, which takes its
+first SKIP ordered set, 195.8 to 207.3 ns after it enters the data state at Gen 3 and 192.6
+to 208.9 ns at Gen 2, from the ``core_clk`` edge of the entry to the ``tx_clk`` edge of the
+read (specification, Common start). The port delivers received words from the first SKIP
+ordered set that reaches each lane after the lane enters the data state. A link partner
+must therefore send its first SKIP ordered set at least 190 ns after it enters its own data
+state, as this block does, so that a port whose lanes are skewed by up to 120 ns has
+entered the data state when that set arrives. Words that a partner sends earlier than that
+can be lost.
 
 Register port
 ~~~~~~~~~~~~~

@@ -36,11 +36,11 @@ What changes
   reloads the descrambler. The interval without its marker is dropped whole, as before.
 * **Start of data.** With one receiving lane up to 120 ns longer than its partner, the
   early lane's first SKIP ordered set could arrive before its data state, and the port lost
-  its first interval (E43). The transmit side now sends its first SKIP ordered set 29 to
-  31 blocks (191 to 205 ns) after it enters DATA, in place of 10 to 12, so
-  ``portP_link_up`` rises about 125 ns later after DATA. A lane delivers payload from the
-  first SKIP ordered set after it enters DATA, and a link partner must send its first set
-  at least 190 ns after its own DATA entry (interface, Port buses).
+  its first interval (E43). The common start now leads by 31 blocks in place of 12, so the
+  transmit side sends its first SKIP ordered set 192.6 to 208.9 ns after it enters DATA,
+  and ``portP_link_up`` rises about 125 ns later after DATA. A lane delivers payload from
+  the first SKIP ordered set after it enters DATA, and a link partner must send its first
+  set at least 190 ns after its own DATA entry (interface, Port buses).
 * **Stopped receive clock.** A receive clock that stopped before the receive side's reset
   reached it left the old block lock, and the lane cycled through IDLE, 16 retrains in
   4 us (E44). SLOS1 now takes only lock seen low since the retrain or core reset began.
@@ -64,7 +64,9 @@ What changed for an integrator
 Item                           2.3 against 2.2
 =============================  ================================================================
 function                       the six fixes above (E40 to E45)
-time from DATA to link up      29 to 31 blocks (191 to 205 ns), about 19 blocks (125 ns) more
+time from DATA to link up      192.6 to 208.9 ns to each lane's first transmit read (195.8 to
+                               207.3 ns at Gen 3), then up to 4 core cycles, about 19 blocks
+                               (125 ns) more
 netlists, layouts, GDS         new at both levels, from the whole flow
 SPEF, Liberty, SDC             new at both levels, written from the new layouts
 partition and top LEF          2.2's outline and pins; only the first line, which names the

@@ -339,7 +339,7 @@ never starts inside an FEC block. A lane therefore delivers payload from the fir
 ordered set that reaches its write side after the lane enters DATA. A bonded port enters
 DATA up to about 53 ns plus its lane skew after its link partner, so a partner must send
 its first SKIP ordered set at least 190 ns after it enters DATA. This block sends its own
-29 to 31 blocks (191 to 205 ns) after it (see Common start).
+at least 192.6 ns after it (see Common start).
 
 The read side takes an entry as soon as the buffer is not empty and the top is ready. It
 never sends a marker to the top. It counts entries in blocks of 24, restarting at each
@@ -433,10 +433,37 @@ and the top's two registers), the upper lane's count may run one block ahead of 
 lane's, and the FIFO reaches its start level about 20 ns after the freeze at either rate
 (DATA, the credits, the round trip of the Fill target section, and the write pointer's
 synchronizer), which is at most 4 blocks, since n blocks take at least 4n ``tx_clk``
-cycles at Gen 3 and 2n at Gen 2. That is 7 of the 31 blocks. The first read, and with it
-the first SKIP ordered set, therefore comes 29 to 31 blocks (191 to 205 ns, 6.6 ns a block
-at either rate) after the lane enters DATA. The start adds that time to the time from
-enable to link up, and nothing to the latency of any word.
+cycles at Gen 3 and 2n at Gen 2. That is 7 of the 31 blocks.
+
+The time from DATA to the first read, which takes the first SKIP ordered set, follows from
+the registers. The block count that the start count holds is sampled by the first flop of
+the count's synchronizer 6 core cycles before the lane enters DATA. The six registers are
+that flop, the synchronizer's second flop, the partition's output register, the top's two
+registers and the lane's start count, which loads for the last time one cycle before DATA.
+The sampled count is that of the next request, so the request at the start count comes 31
+to 32 request intervals after the sample. Only one interval in each 33-cycle pattern is
+long, so 31 intervals take at least 127 ``tx_clk`` cycles at Gen 3 and 63 at Gen 2
+(203.2 and 201.6 ns). 32 intervals are four whole patterns at Gen 3 and two at Gen 2, 132
+and 66 cycles (211.2 ns). A lane that reads at its own count does so that time less the 6
+core cycles (5.65 ns) after DATA. The upper lane of a bonded port reads at its own request
+of the lower lane's count, up to the lead bound (1.7 ns at Gen 3 and 3.3 ns at Gen 2, see
+Fill target) before or after the lower lane. The time is measured from the ``core_clk``
+edge at which the lane enters DATA to the ``tx_clk`` edge of the read:
+
+=====  ==================  =========================  ============================
+Rate   Sample to read      Lower lane or single lane  Upper lane of a bonded port
+=====  ==================  =========================  ============================
+Gen 3  203.2 to 211.2 ns   197.5 to 205.6 ns          195.8 to 207.3 ns
+Gen 2  201.6 to 211.2 ns   195.9 to 205.6 ns          192.6 to 208.9 ns
+=====  ==================  =========================  ============================
+
+That is about 29.2 to 31.7 blocks of 6.6 ns. The range reaches past 31 blocks (204.6 ns)
+because the sampled count can be almost one interval old, so the read can come a whole 32
+intervals after the sample while only 6 core cycles of them fall before DATA, and because
+the upper lane reads up to one ``tx_clk`` period and the start's arrival skew after the
+lower lane. At a core period of 0.8 ns the 6 core cycles take 4.8 ns, and every bound is
+0.85 ns later. The start adds this time to the time from enable to link up, and nothing to
+the latency of any word.
 
 Fill target
 ~~~~~~~~~~~

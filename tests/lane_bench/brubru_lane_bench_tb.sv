@@ -692,9 +692,10 @@ module brubru_lane_bench_tb;
     repeat (cycles) @(posedge core_clk);
   endtask
 
-  // The first read comes at the start count given plus 31 modulo 32, which is 29 to 31 blocks of
-  // 6.6 ns after DATA at either rate. The line shows it up to two lane cycles after the read, and
-  // DATA is seen here one core cycle late.
+  // The first read comes at the start count given plus 31 modulo 32, 31 to 32 request intervals
+  // after the count was sampled a few core cycles before DATA (at least 203.2 ns at Gen 3 and
+  // 201.6 ns at Gen 2, at most 211.2 ns). The line shows it up to two lane cycles after the read,
+  // and DATA is seen here one core cycle late.
   task automatic check_first_read(input string label);
     longint earliest;
     longint latest;

@@ -169,9 +169,10 @@ module brubru_lane_tb;
     wait_started(label);
   endtask
 
-  // The start count leads the count that the top gave by 31 blocks of 6.6 ns at either rate,
-  // and that count is up to 2 blocks old, so the first read comes 29 to 31 blocks after DATA.
-  // Allow two lane cycles either side for the gearbox, and the started level's synchronizer.
+  // The start count leads the sampled block count by 31, so the first read comes 31 to 32 request
+  // intervals after the sample, a few core cycles before DATA. 31 intervals take at least 203.2 ns
+  // at Gen 3 and 201.6 ns at Gen 2, and 32 take 211.2 ns. The window is 29 to 31 blocks of 6.6 ns,
+  // with two lane cycles either side for the gearbox and the started level's synchronizer.
   localparam int BLOCK_PS         = 6600;
   localparam int FIRST_READ_EARLY = 29;
   localparam int FIRST_READ_LATE  = 31;
