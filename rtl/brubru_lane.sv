@@ -148,6 +148,7 @@ module brubru_lane
   logic       partner_lane;
   logic       seed_mismatch_toggle;
   logic       rx_overflow;
+  logic       rx_search_held;
   logic       underrun_toggle;
 
   lane_init_fsm u_init_fsm (
@@ -173,6 +174,7 @@ module brubru_lane
     .rx_partner_lane         (partner_lane),
     .rx_seed_mismatch_toggle (seed_mismatch_toggle),
     .rx_overflow             (rx_overflow),
+    .rx_search_held          (rx_search_held),
     .tx_underrun_toggle      (underrun_toggle),
     .lane_state              (lane_state),
     .lane_rate               (lane_rate),
@@ -217,6 +219,11 @@ module brubru_lane
 
   // Restart the block search on every pass through IDLE
   assign rx_search_reset_n = rx_reset_n && receive_enable_rx;
+
+  // Report each edge at which the search was held in reset
+  always_ff @(posedge rx_clk) begin
+    rx_search_held <= !rx_search_reset_n;
+  end
 
   lane_rx_aligner u_rx_aligner (
     .rx_clk       (rx_clk),

@@ -29,6 +29,7 @@ module lane_init_fsm
   input  logic       rx_partner_lane,
   input  logic       rx_seed_mismatch_toggle,
   input  logic       rx_overflow,
+  input  logic       rx_search_held,
 
   // Transmit status, on tx_clk
   input  logic       tx_underrun_toggle,
@@ -121,15 +122,16 @@ module lane_init_fsm
   logic ts2_seen;
   logic partner_lane;
   logic seed_mismatch_toggle;
+  logic search_held;
   logic signal_present;
   logic underrun_toggle;
 
-  sync_level #(.WIDTH(8)) u_rx_status_sync (
+  sync_level #(.WIDTH(9)) u_rx_status_sync (
     .clk       (core_clk),
     .level_in  ({rx_block_lock, rx_polarity, rx_activity, rx_slos2_seen, rx_ts1_seen, rx_ts2_seen,
-                 rx_partner_lane, rx_seed_mismatch_toggle}),
+                 rx_partner_lane, rx_seed_mismatch_toggle, rx_search_held}),
     .level_out ({block_lock, polarity, activity, slos2_seen, ts1_seen, ts2_seen, partner_lane,
-                 seed_mismatch_toggle})
+                 seed_mismatch_toggle, search_held})
   );
 
   sync_level u_signal_sync (
@@ -254,14 +256,28 @@ module lane_init_fsm
     end
   end
 
-  // Take block lock in SLOS1 only once it has been seen low since the retrain or core reset began.
-  // A receive clock that stops before the receive side's reset reaches it leaves the old lock.
+  // Wait for the receive side to report an rx_clk edge in reset since the retrain or core reset
+  // began. Its reset is synchronized on rx_clk, so a receive clock that is stopped while the lane
+  // passes through IDLE would otherwise leave the old lock and set counts. The report is read from
+  // the fourth cycle of a state on, so that it was sampled after the retrain began.
+  logic rx_reset_seen;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n || leave) begin
+      rx_reset_seen <= 1'b0;
+    end else if (!receive_enable && hold_done && search_held) begin
+      rx_reset_seen <= 1'b1;
+    end
+  end
+
+  // Take block lock in SLOS1 only once it has been seen low after that report, since the lock
+  // and the report cross in separate synchronizer bits
   logic lock_dropped;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n || leave) begin
       lock_dropped <= 1'b0;
-    end else if (!block_lock) begin
+    end else if (rx_reset_seen && !block_lock) begin
       lock_dropped <= 1'b1;
     end
   end
@@ -360,12 +376,13 @@ module lane_init_fsm
     end
   end
 
-  // Hold the receive side in reset from the start of a retrain until SLOS1
+  // Hold the receive side in reset from the start of a retrain until SLOS1, and in SLOS1 until it
+  // has been seen in reset
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       receive_enable <= 1'b0;
     end else begin
-      receive_enable <= next_state == STATE_SLOS1 || next_state == STATE_SLOS2 ||
+      receive_enable <= (next_state == STATE_SLOS1 && rx_reset_seen) || next_state == STATE_SLOS2 ||
                         next_state == STATE_TS1 || next_state == STATE_TS2 ||
                         next_state == STATE_DATA;
     end
