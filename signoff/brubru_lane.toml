@@ -2,17 +2,17 @@
 include = "signoff/brubru_lane.limits.toml"
 design = "designs/brubru_lane.json"
 
-# Revision 2.3's bounds, from release 2.2's partition (lane_whole_2_2): power 3.1203 mW x 1.03 = 3.2139 mW,
-# cell area 2,660.4 um2 x 1.03 = 2,740.2 um2, and the same outline (91.314 x 46.71 um = 4,265.28 um2). The
-# flow's own bound of 700 hold buffers has no sign-off figure; make check-hold-buffers holds the built
+# Revision 2.4's bounds, from revision 2.3's partition (lane_record_2_3): power 3.1064 mW x 1.03 = 3.1996 mW,
+# cell area 2,675.5 um2 x 1.03 = 2,755.8 um2, and release 2.2's outline (91.314 x 46.71 um = 4,265.28 um2).
+# The flow's own bound of 700 hold buffers has no sign-off figure; make check-hold-buffers holds the built
 # partition to it.
 [[goal]]
 figure = "power_mw"
-max = 3.213
+max = 3.199
 
 [[goal]]
 figure = "cell_area_um2"
-max = 2740.2
+max = 2755.7
 
 [[goal]]
 figure = "die_area_um2"
@@ -28,7 +28,7 @@ gds = "build/brubru_lane/final.gds"
 [frozen]
 start = "build/releases/2.2/build/brubru_lane/final.def"
 keep = ["pins", "pin_order", "outline"]
-reason = "revision 2.3 drops into release 2.2's top floorplan: the partition keeps 2.2's pins, pin order and outline"
+reason = "revision 2.4 drops into release 2.2's top floorplan: the partition keeps 2.2's pins, pin order and outline"
 
 # Modes
 [[mode]]
@@ -91,7 +91,7 @@ from = [
   "u_rx_monitor.slos2_seen", "u_rx_monitor.ts1_seen", "u_rx_monitor.ts2_seen", "u_rx_monitor.partner_lane",
   "u_descrambler.seed_mismatch_toggle", "u_rx_buffer.overflow_toggle", "u_tx_fifo.underrun_toggle",
   "u_init_fsm.lane_rate", "u_init_fsm.lane_number", "u_init_fsm.framing_enable", "u_init_fsm.receive_enable",
-  "u_tx_fifo.tx_started", "u_rx_buffer.write_running",
+  "u_tx_fifo.tx_started", "u_rx_buffer.write_running", "rx_search_held",
 ]
 reason = "levels and toggles that hold for many cycles of either clock, through sync_level"
 

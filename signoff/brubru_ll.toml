@@ -2,17 +2,17 @@
 include = "signoff/brubru_ll.limits.toml"
 design = "design.json"
 
-# Revision 2.3's bounds, from release 2.2's top (top_record_2_2b): power 34.28 mW x 1.03 = 35.31 mW, cell
-# area 4,367.7 um2 x 1.03 = 4,498.7 um2, the same outline (32,437.88 um2), and 1.2's static drop of at most
-# 1.5% on each rail. The top's hold buffers have no sign-off figure: make check-hold-buffers holds them to
-# release 2.1's 1,689 (runs/hold_buffers_2_2.rst)
+# Revision 2.4's bounds, from revision 2.3's top (top_record_2_3): power 34.036 mW x 1.03 = 35.057 mW, cell
+# area 4,329.6 um2 x 1.03 = 4,459.5 um2, release 2.2's outline (32,437.88 um2), and 1.2's static drop of at
+# most 1.5% on each rail. The top's hold buffers have no sign-off figure: make check-hold-buffers holds them
+# to release 2.1's 1,689 (runs/hold_buffers_2_2.rst)
 [[goal]]
 figure = "power_mw"
-max = 35.30
+max = 35.05
 
 [[goal]]
 figure = "cell_area_um2"
-max = 4498.7
+max = 4459.5
 
 [[goal]]
 figure = "die_area_um2"
@@ -32,7 +32,7 @@ gds = "build/brubru_ll/final.gds"
 [frozen]
 start = "build/releases/2.2/build/brubru_ll/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "revision 2.3 drops into the chip in place of release 2.2: the top keeps 2.2's ports, pins, pin order and outline"
+reason = "revision 2.4 drops into the chip in place of release 2.2: the top keeps 2.2's ports, pins, pin order and outline"
 
 # Modes
 [[mode]]
