@@ -31,6 +31,7 @@ module lane_init_fsm_tb;
   logic       rx_partner_lane = 1'b0;
   logic       rx_seed_mismatch_toggle = 1'b0;
   logic       rx_overflow = 1'b0;
+  logic       rx_search_held = 1'b0;
   logic       tx_underrun_toggle = 1'b0;
   logic [2:0] lane_state;
   logic       lane_rate;
@@ -59,12 +60,13 @@ module lane_init_fsm_tb;
 
   always #(core_period_ps / 2) core_clk = ~core_clk;
 
-  // The receive clock toggles the activity level while it runs
-  bit rx_clock_running = 1'b1;
+  // Stop the receive clock low when the bench stops it
+  logic rx_clk = 1'b0;
+  bit   rx_clock_running = 1'b1;
 
   initial forever begin
-    #(RX_PERIOD_PS);
-    if (rx_clock_running) rx_activity = ~rx_activity;
+    #(RX_PERIOD_PS / 2);
+    if (rx_clock_running || rx_clk) rx_clk = ~rx_clk;
   end
 
   int errors;
@@ -188,25 +190,106 @@ module lane_init_fsm_tb;
     @(posedge core_clk);
   endtask
 
-  // Receiver model: answer each state with the status a link partner would give, except the
-  // state named silent
+  // Line model: the status that the receive side would find on the line in each state, as a
+  // link partner would answer it, except in the state named silent
   logic [2:0] silent_state = LANE_DATA;
+  logic       line_lock = 1'b0;
+  logic       line_slos2_seen = 1'b0;
+  logic       line_ts1_seen = 1'b0;
+  logic       line_ts2_seen = 1'b0;
 
   always @(posedge core_clk) begin
     if (lane_state != silent_state) begin
       case (lane_state)
-        LANE_SLOS1: rx_block_lock <= 1'b1;
-        LANE_SLOS2: rx_slos2_seen <= 1'b1;
-        LANE_TS1:   rx_ts1_seen <= 1'b1;
-        LANE_TS2:   rx_ts2_seen <= 1'b1;
+        LANE_SLOS1: line_lock <= 1'b1;
+        LANE_SLOS2: line_slos2_seen <= 1'b1;
+        LANE_TS1:   line_ts1_seen <= 1'b1;
+        LANE_TS2:   line_ts2_seen <= 1'b1;
         default:    ;
       endcase
     end
     if (lane_state == LANE_IDLE) begin
+      line_lock <= 1'b0;
+      line_slos2_seen <= 1'b0;
+      line_ts1_seen <= 1'b0;
+      line_ts2_seen <= 1'b0;
+    end
+  end
+
+  // Model the receive side on rx_clk. The search is held in reset by receive_enable through two
+  // flops or by a reset, and a register reports each held edge, so a stopped clock freezes the
+  // report. Lock takes 64 edges (about 16 Gen 3 blocks) from the start of the search.
+  localparam int LOCK_CYCLES = 64;
+
+  logic receive_enable_meta = 1'b0;
+  logic receive_enable_rx = 1'b0;
+  logic search_reset_n;
+  int   lock_time;
+
+  assign search_reset_n = rx_reset_n && core_rst_n && receive_enable_rx;
+
+  always @(posedge rx_clk) begin
+    receive_enable_meta <= receive_enable;
+    receive_enable_rx <= receive_enable_meta;
+    rx_search_held <= !search_reset_n;
+    rx_activity <= ~rx_activity;
+    if (!search_reset_n || !line_lock) begin
+      lock_time <= 0;
       rx_block_lock <= 1'b0;
-      rx_slos2_seen <= 1'b0;
-      rx_ts1_seen <= 1'b0;
-      rx_ts2_seen <= 1'b0;
+    end else if (lock_time < LOCK_CYCLES) begin
+      lock_time <= lock_time + 1;
+    end else begin
+      rx_block_lock <= 1'b1;
+    end
+    rx_slos2_seen <= search_reset_n && line_slos2_seen;
+    rx_ts1_seen <= search_reset_n && line_ts1_seen;
+    rx_ts2_seen <= search_reset_n && line_ts2_seen;
+  end
+
+  // Note every edge that reports the search held, from the retrain or the core reset on
+  bit reset_reported;
+
+  always @(posedge rx_clk) begin
+    if (!search_reset_n) reset_reported = 1'b1;
+  end
+
+  always @(posedge core_clk) begin
+    if (core_sts_retrain) reset_reported = 1'b0;
+  end
+
+  // Hold the receive side in reset outside training, and in SLOS1 until the report. With the
+  // receive clock running through IDLE the report is in, so receive_enable rises at SLOS1 entry.
+  bit idle_clock_stopped;
+  bit early_enable_seen;
+  int enable_entries_checked;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n) begin
+      if (receive_enable && (lane_state == LANE_IDLE || lane_state == LANE_QUIET_A ||
+                             lane_state == LANE_QUIET_B)) begin
+        $display("FAIL: receive enable high in state %b", lane_state);
+        errors++;
+      end
+      if (lane_state != LANE_SLOS1) begin
+        early_enable_seen = 1'b0;
+      end else if (receive_enable && !reset_reported && !early_enable_seen) begin
+        $display("FAIL: receive enable high in SLOS1, %0d cycles after its entry, before the receive side reported its reset",
+                 cycle - slos1_entry);
+        early_enable_seen = 1'b1;
+        errors++;
+      end
+      if (lane_state == LANE_SLOS1 && last_code == LANE_IDLE && !idle_clock_stopped) begin
+        if (!receive_enable) begin
+          $display("FAIL: receive enable low at the entry into SLOS1 with the receive clock running through IDLE");
+          errors++;
+        end
+        enable_entries_checked++;
+      end
+      if (lane_state == LANE_IDLE && last_code != LANE_IDLE) begin
+        idle_clock_stopped = !rx_clock_running;
+      end else if (lane_state == LANE_IDLE && !rx_clock_running) begin
+        idle_clock_stopped = 1'b1;
+      end
     end
   end
 
@@ -298,6 +381,117 @@ module lane_init_fsm_tb;
     end
   endtask
 
+  // Stop the receive clock in DATA with block lock held, so that the lane retrains and passes
+  // IDLE with its receive side frozen, then return the clock in SLOS1. The receive side stays
+  // in reset until it reports so after the return, and only a fresh lock takes the lane on.
+  localparam int RETURN_LIMIT_PS = 2_000_000;
+
+  function automatic string since(int start, int event_cycle);
+    return event_cycle < 0 ? "none" : $sformatf("%0d", event_cycle - start);
+  endfunction
+
+  task automatic clock_return_case(string label, int stopped_cycles);
+    int   retrains_before;
+    int   return_cycle;
+    int   report_cycle;
+    int   enable_cycle;
+    int   lock_low_cycle;
+    int   fresh_lock_cycle;
+    int   slos2_cycle;
+    int   late_enables;
+    int   return_limit;
+    logic [2:0] expected_path[$];
+    if (lane_state != LANE_DATA || !rx_block_lock) begin
+      $display("FAIL: %s: started in state %b with block lock %b", label, lane_state, rx_block_lock);
+      errors++;
+    end
+    retrains_before = retrains;
+    codes.delete();
+    held.delete();
+    rx_clock_running = 1'b0;
+
+    // Wait in SLOS1 with the clock stopped
+    wait_code(LANE_SLOS1, 2000, label);
+    late_enables = 0;
+    repeat (stopped_cycles) begin
+      if (receive_enable) late_enables++;
+      if (lane_state != LANE_SLOS1) break;
+      @(posedge core_clk);
+    end
+    if (lane_state != LANE_SLOS1) begin
+      $display("FAIL: %s: left SLOS1 for %b with the receive clock stopped", label, lane_state);
+      errors++;
+    end
+    if (late_enables != 0) begin
+      $display("FAIL: %s: receive enable high for %0d of %0d cycles in SLOS1 with the receive clock stopped",
+               label, late_enables, stopped_cycles);
+      errors++;
+    end
+
+    // Return the clock and follow the report, the lock and the state
+    rx_clock_running = 1'b1;
+    return_cycle = cycle;
+    report_cycle = -1;
+    enable_cycle = -1;
+    lock_low_cycle = -1;
+    fresh_lock_cycle = -1;
+    return_limit = 12 * RETURN_LIMIT_PS / core_period_ps;
+
+    // Skip the return's checks when the lane has already left SLOS1
+    if (lane_state == LANE_SLOS1) begin
+      while (lane_state != LANE_SLOS2 && cycle - return_cycle < return_limit) begin
+        if (report_cycle < 0 && rx_search_held) report_cycle = cycle;
+        if (enable_cycle < 0 && receive_enable) enable_cycle = cycle;
+        if (lock_low_cycle < 0 && !rx_block_lock) lock_low_cycle = cycle;
+        if (lock_low_cycle >= 0 && fresh_lock_cycle < 0 && rx_block_lock) fresh_lock_cycle = cycle;
+        @(posedge core_clk);
+      end
+      slos2_cycle = cycle;
+      $display("Clock return: report %s, receive enable %s, lock low %s, fresh lock %s, SLOS2 %s cycles after the return",
+               since(return_cycle, report_cycle), since(return_cycle, enable_cycle),
+               since(return_cycle, lock_low_cycle), since(return_cycle, fresh_lock_cycle),
+               since(return_cycle, lane_state == LANE_SLOS2 ? slos2_cycle : -1));
+      if (enable_cycle < 0) begin
+        $display("FAIL: %s: receive enable still low %0d cycles after the return", label, cycle - return_cycle);
+        errors++;
+      end else if (report_cycle < 0 || enable_cycle < report_cycle) begin
+        $display("FAIL: %s: receive enable high %0d cycles after the return, before the receive side reported its reset",
+                 label, enable_cycle - return_cycle);
+        errors++;
+      end else if (enable_cycle - return_cycle > 40) begin
+        $display("FAIL: %s: receive enable rose %0d cycles after the return", label, enable_cycle - return_cycle);
+        errors++;
+      end
+      if (lane_state != LANE_SLOS2) begin
+        $display("FAIL: %s: SLOS2 not reached within %0d cycles of the return, at %b", label, return_limit, lane_state);
+        errors++;
+      end else if (fresh_lock_cycle < 0 || slos2_cycle < fresh_lock_cycle + 2) begin
+        $display("FAIL: %s: SLOS2 entered on the old lock", label);
+        errors++;
+      end else if (64'(slos2_cycle - return_cycle) * core_period_ps > RETURN_LIMIT_PS) begin
+        $display("FAIL: %s: SLOS2 entered %0d ns after the return, expected within %0d ns", label,
+                 64'(slos2_cycle - return_cycle) * core_period_ps / 1000, RETURN_LIMIT_PS / 1000);
+        errors++;
+      end
+    end
+
+    // Finish training and check for one retrain along the way
+    wait_code(LANE_TS2, 20000, label);
+    wait (core_sts_train_done);
+    core_ctl_data_go <= 1'b1;
+    wait_code(LANE_DATA, 10, label);
+    core_ctl_data_go <= 1'b0;
+    expected_path = '{LANE_QUIET_A, LANE_QUIET_B, LANE_IDLE, LANE_SLOS1, LANE_SLOS2, LANE_TS1, LANE_TS2, LANE_DATA};
+    if (retrains - retrains_before != 1) begin
+      $display("FAIL: %s: lane retrained %0d times, once expected", label, retrains - retrains_before);
+      errors++;
+    end
+    if (codes != expected_path) begin
+      $display("FAIL: %s: path %p, expected %p", label, codes, expected_path);
+      errors++;
+    end
+  endtask
+
   task automatic restore();
     partner_signal <= 1'b1;
     rx_clock_running = 1'b1;
@@ -382,7 +576,7 @@ module lane_init_fsm_tb;
     end
 
     $display("Initialization bench: retrain causes from DATA");
-    rx_block_lock <= 1'b0;
+    line_lock <= 1'b0;
     silent_state = LANE_SLOS1;
     retrain_case("loss of block lock", from_data);
     restore();
@@ -422,6 +616,14 @@ module lane_init_fsm_tb;
     retrain_case("transmit reset", from_data);
     restore();
 
+    $display("Initialization bench: receive clock stopped across a retrain");
+    train("before the receive clock stops");
+    clock_return_case("receive clock returned in SLOS1", 1000);
+    rx_clock_running = 1'b0;
+    wait_code(LANE_SLOS1, 2000, "receive clock stopped through the time-out");
+    timeout_case("time-out in SLOS1 with the receive clock stopped", LANE_SLOS1, LANE_SLOS1, '{LANE_IDLE});
+    restore();
+
     $display("Initialization bench: retrain causes during training");
     timeout_case("time-out in SLOS1", LANE_SLOS1, LANE_SLOS1, '{LANE_IDLE});
     timeout_case("time-out in SLOS2", LANE_SLOS2, LANE_SLOS2, '{LANE_SLOS1, LANE_IDLE});
@@ -429,7 +631,7 @@ module lane_init_fsm_tb;
     timeout_case("time-out in TS2", LANE_TS2, LANE_TS2, '{LANE_QUIET_B, LANE_IDLE});
     silent_state = LANE_TS1;
     wait_code(LANE_TS1, 2000, "TS1");
-    rx_block_lock <= 1'b0;
+    line_lock <= 1'b0;
     silent_state = LANE_SLOS1;
     retrain_case("loss of block lock in TS1", '{LANE_IDLE});
     silent_state = LANE_DATA;
@@ -468,6 +670,12 @@ module lane_init_fsm_tb;
       errors++;
     end
     $display("Status: polarity, partner lane, overflow, underrun and seed mismatch passed through");
+    if (enable_entries_checked < 10) begin
+      $display("FAIL: receive enable checked at only %0d entries into SLOS1", enable_entries_checked);
+      errors++;
+    end
+    $display("Receive enable: high at %0d entries into SLOS1 with the receive clock running through IDLE",
+             enable_entries_checked);
     if (errors == 0) begin
       $display("PASS lane_init_fsm_tb");
     end else begin
