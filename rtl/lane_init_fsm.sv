@@ -256,10 +256,11 @@ module lane_init_fsm
     end
   end
 
-  // Wait for the receive side to report an rx_clk edge in reset since the retrain or core reset
-  // began. Its reset is synchronized on rx_clk, so a receive clock that is stopped while the lane
-  // passes through IDLE would otherwise leave the old lock and set counts. The report is read from
-  // the fourth cycle of a state on, so that it was sampled after the retrain began.
+  // Wait until the receive side is seen held in reset after the retrain or core reset began. Its
+  // reset is synchronized on rx_clk, so a receive clock that is stopped while the lane passes
+  // through IDLE would otherwise leave the old lock and set counts. The report is read from the
+  // fourth cycle of a state on, so that it was sampled after the retrain began. A receive side
+  // whose last edge was held in reset keeps its reset state until its next edge.
   logic rx_reset_seen;
 
   always_ff @(posedge core_clk) begin
