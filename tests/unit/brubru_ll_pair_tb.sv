@@ -63,10 +63,22 @@ module brubru_ll_pair_tb;
 
   // Line of each lane in each direction. The receiving end's clock is the sending end's
   // transmit clock, late by a fraction of a word that is fixed per line, and the words are late
-  // by a whole number that the bench sets. A cut line shows electrical idle.
+  // by a whole number that the bench sets. A cut line shows electrical idle. Signal detect
+  // follows the line on the free-running clock, so it still sees the far end go quiet and
+  // return while the receive clock is stopped.
   int line_words [2][4];
   bit line_cut [2][4];
   bit stop_rx_clock [2][4];
+
+  // Phase of each received word in the sender's 33-word gearbox pattern, which restarts at
+  // the first word after electrical idle. A block boundary falls at the same place only
+  // where the phase repeats.
+  int line_phase [2][4];
+  int held_phase [2][4];
+  int pattern_starts [2][4];
+  int starts_at_stop [2][4];
+  bit line_idle_last [2][4];
+  bit return_aligned = 1'b0;
 
   function automatic int line_fraction_ps(int chip, int lane);
     return 200 + (chip * 4 + lane) * 173 % (lane_period_ps - 400);
@@ -86,13 +98,30 @@ module brubru_ll_pair_tb;
       initial begin
         rx_clk_free[1 - chip][lane] = 1'b0;
         rx_clk_run[1 - chip][lane] = 1'b1;
+        line_phase[1 - chip][lane] = 0;
+        held_phase[1 - chip][lane] = 0;
+        pattern_starts[1 - chip][lane] = 0;
+        starts_at_stop[1 - chip][lane] = 0;
+        line_idle_last[1 - chip][lane] = 1'b1;
         #(1000 + chip * 541 + lane * 377 + line_fraction_ps(chip, lane));
         forever #(lane_period_ps / 2) rx_clk_free[1 - chip][lane] = ~rx_clk_free[1 - chip][lane];
       end
 
-      // Stop a receive clock only while it is low
+      // Stop a receive clock only while it is low. With return_aligned, hold a stopped clock
+      // until the sender has restarted its pattern and the next word has the phase that the
+      // aligner expects, so that the aligner finds the blocks where it held them.
       always @(negedge rx_clk_free[1 - chip][lane]) begin
-        rx_clk_run[1 - chip][lane] = !stop_rx_clock[1 - chip][lane];
+        if (stop_rx_clock[1 - chip][lane]) begin
+          if (rx_clk_run[1 - chip][lane]) begin
+            held_phase[1 - chip][lane] = line_phase[1 - chip][lane];
+            starts_at_stop[1 - chip][lane] = pattern_starts[1 - chip][lane];
+          end
+          rx_clk_run[1 - chip][lane] = 1'b0;
+        end else if (!return_aligned || rx_clk_run[1 - chip][lane] ||
+                     (pattern_starts[1 - chip][lane] != starts_at_stop[1 - chip][lane] &&
+                      line_phase[1 - chip][lane] == held_phase[1 - chip][lane])) begin
+          rx_clk_run[1 - chip][lane] = 1'b1;
+        end
       end
 
       assign rx_clk[1 - chip][lane] = rx_clk_free[1 - chip][lane] & rx_clk_run[1 - chip][lane];
@@ -102,12 +131,21 @@ module brubru_ll_pair_tb;
         history[newest] = {phy_tx_idle[chip][lane], phy_tx_data[chip][lane]};
       end
 
-      always @(posedge rx_clk[1 - chip][lane]) begin
+      always @(posedge rx_clk_free[1 - chip][lane]) begin
         logic [32:0] word;
         word = history[(newest - line_words[chip][lane] + HISTORY) % HISTORY];
         if (line_cut[chip][lane]) word = {1'b1, 32'h0};
-        phy_rx_data[1 - chip][lane] <= word[31:0];
+        if (rx_clk_run[1 - chip][lane]) phy_rx_data[1 - chip][lane] <= word[31:0];
         phy_rx_signal[1 - chip][lane] <= !word[32];
+
+        // Track the pattern phase on the line
+        if (line_idle_last[1 - chip][lane] && word[32] === 1'b0) begin
+          line_phase[1 - chip][lane] = 0;
+          pattern_starts[1 - chip][lane]++;
+        end else begin
+          line_phase[1 - chip][lane] = (line_phase[1 - chip][lane] + 1) % 33;
+        end
+        line_idle_last[1 - chip][lane] = word[32] !== 1'b0;
       end
     end
 
@@ -255,6 +293,7 @@ module brubru_ll_pair_tb;
   // each lane's elastic buffer write side, and each receiving lane's first SKIP_END at its pins
   longint sender_data_ps;
   longint sender_link_ps;
+  longint receiver_link_ps;
   longint write_data_ps [2];
   longint skip_end_ps [2];
   bit     timing_armed = 1'b0;
@@ -264,6 +303,10 @@ module brubru_ll_pair_tb;
       sender_data_ps = $time;
     end
     if (timing_armed && sender_link_ps < 0 && port_link_up[SENDER]) sender_link_ps = $time;
+  end
+
+  always @(posedge core_clk[RECEIVER]) begin
+    if (timing_armed && receiver_link_ps < 0 && port_link_up[RECEIVER]) receiver_link_ps = $time;
   end
 
   always @(posedge rx_clk[RECEIVER][0]) begin
@@ -391,6 +434,7 @@ module brubru_ll_pair_tb;
     receiver_link_drops = 0;
     sender_data_ps = -1;
     sender_link_ps = -1;
+    receiver_link_ps = -1;
     write_data_ps = '{-1, -1};
     skip_end_ps = '{-1, -1};
     timing_armed = 1'b1;
@@ -547,6 +591,201 @@ module brubru_ll_pair_tb;
     end
   endtask
 
+  // Receive clocks that return after SLOS1 entry. The near port's receive clocks, both or one
+  // alone, stop in DATA with traffic while the far end keeps sending. The near port retrains,
+  // the far end follows it through IDLE, and the clocks run again once the near lanes wait in
+  // SLOS1. The line keeps its delay, so an aligner that missed the receive reset still finds
+  // the far end's blocks at its old offset.
+  //
+  // Bound on link up after the clocks return, in blocks of 6.6 ns at either rate. The header
+  // search walks the offsets, and against training sets a wrong offset shows an invalid header
+  // within 4 blocks, except where every set's header reads as valid (1 offset at Gen 3, 16 at
+  // Gen 2 against SLOS2), which costs 8 headers and 16 blocks without SYNC. Walked from every
+  // start, with the far end's sets changing from SLOS1 to SLOS2 at any time, lock takes at most
+  // 263 blocks at Gen 3 and 520 at Gen 2. The far end has searched since its own SLOS1 entry,
+  // so it locks no later. Training then needs three hops between the ends, each 8 sets (11
+  // blocks with the SYNCs) and 5 blocks for a state to reach the line and its status to come
+  // back, so 48 blocks. The TS2 hold adds 1,024 core cycles, the first transmit read comes at
+  // most 32 blocks after DATA, and 16 blocks cover the receive reset, the code holds and the
+  // start and data events. That is 359 blocks and the hold (3.33 us) at Gen 3 and 616 blocks
+  // and the hold (5.03 us) at Gen 2, under the short training time-out of 8,192 cycles (7.7 us).
+  function automatic longint return_bound_ps();
+    return longint'(gen2 ? 520 + 96 : 263 + 96) * 6600 + longint'(1024) * core_period_ps;
+  endfunction
+
+  int return_points = 0;
+  int failed_points = 0;
+
+  task automatic clock_return_point(string label, bit [1:0] stopped, bit after_far, int offset_ns);
+    logic [31:0] retrains_before [2];
+    logic [31:0] value;
+    longint      stop_ps;
+    longint      near_slos1_ps;
+    longint      far_slos1_ps;
+    longint      reference_ps;
+    longint      return_ps;
+    bit          far_idle_seen;
+    string       clocks;
+    int          errors_before;
+    errors_before = errors;
+    return_points++;
+
+    // Run traffic into the near port
+    arm_trial();
+    #(64'd1_000_000);
+    if (received == 0 || lost != 0 || wrong != 0) begin
+      $display("ERROR: %s: %0d words received, %0d lost, %0d wrong before the stop", label,
+               received, lost, wrong);
+      errors++;
+    end
+    for (int lane = 0; lane < 2; lane++) begin
+      register_access(NEAR, 1'b0, RETRAINS0 + 12'(4 * lane), 32'h0, retrains_before[lane]);
+    end
+
+    // Stop the receive clocks in DATA
+    slos1_entries = '{0, 0};
+    slos2_entries = '{0, 0};
+    watching_states = 1'b1;
+    @(posedge core_clk[NEAR]);
+    if (g_chip[NEAR].u_ll.u_lane0.core_sts_state != LANE_DATA ||
+        g_chip[NEAR].u_ll.u_lane1.core_sts_state != LANE_DATA) begin
+      $display("ERROR: %s: near lanes not in DATA at the stop", label);
+      errors++;
+    end
+    offering = 1'b0;
+    timing_armed = 1'b0;
+    for (int lane = 0; lane < 2; lane++) stop_rx_clock[NEAR][lane] = stopped[lane];
+    stop_ps = $time;
+    clocks = stopped == 2'b11 ? "0 and 1" : $sformatf("%0d", stopped[1]);
+    $display("%s: receive clocks %s stopped at %0t ps with %0d words received", label, clocks,
+             stop_ps, received);
+
+    // Wait for the near lanes in SLOS1, and the far end's SLOS1 entry after IDLE
+    near_slos1_ps = -1;
+    far_slos1_ps = -1;
+    far_idle_seen = 1'b0;
+    reference_ps = -1;
+    while (reference_ps < 0 || $time < reference_ps + longint'(offset_ns) * 1000) begin
+      @(posedge core_clk[NEAR]);
+      if (g_chip[FAR].u_ll.u_lane0.core_sts_state == LANE_IDLE) far_idle_seen = 1'b1;
+      if (far_idle_seen && far_slos1_ps < 0 && g_chip[FAR].u_ll.u_lane0.core_sts_state == LANE_SLOS1) begin
+        far_slos1_ps = $time;
+      end
+      if (near_slos1_ps < 0 && slos1_entries[0] > 0 && slos1_entries[1] > 0) near_slos1_ps = $time;
+      reference_ps = after_far ? far_slos1_ps : near_slos1_ps;
+      if ($time - stop_ps > 64'd10_000_000) break;
+    end
+    if (reference_ps < 0) begin
+      $display("ERROR: %s: no SLOS1 entry within 10 us of the stop (near %0t ps, far %0t ps)",
+               label, near_slos1_ps, far_slos1_ps);
+      errors++;
+    end
+
+    // Let the clocks run again while the near lanes wait in SLOS1, each at its first word in
+    // the phase that its aligner holds
+    for (int lane = 0; lane < 2; lane++) stop_rx_clock[NEAR][lane] = 1'b0;
+    while (!(rx_clk_run[NEAR][0] && rx_clk_run[NEAR][1]) && $time - stop_ps < 64'd11_000_000) begin
+      @(posedge core_clk[NEAR]);
+    end
+    return_ps = $time;
+    arm_trial();
+    $display("%s: near lanes enter SLOS1 %0.1f ns and the far end %0.1f ns after the stop, clocks run %0.1f ns after the near entry; at the return near states %b %b, far states %b %b, near SLOS2 entries %0d %0d",
+             label, real'(near_slos1_ps - stop_ps) / 1000.0, real'(far_slos1_ps - stop_ps) / 1000.0,
+             real'(return_ps - near_slos1_ps) / 1000.0,
+             g_chip[NEAR].u_ll.u_lane0.core_sts_state, g_chip[NEAR].u_ll.u_lane1.core_sts_state,
+             g_chip[FAR].u_ll.u_lane0.core_sts_state, g_chip[FAR].u_ll.u_lane1.core_sts_state,
+             slos2_entries[0], slos2_entries[1]);
+    if (!(rx_clk_run[NEAR][0] && rx_clk_run[NEAR][1])) begin
+      $display("ERROR: %s: receive clocks still stopped", label);
+      errors++;
+    end
+    if (far_slos1_ps < 0) begin
+      $display("ERROR: %s: far end not through IDLE and back in SLOS1 when the clocks return", label);
+      errors++;
+    end
+    for (int lane = 0; lane < 2; lane++) begin
+      logic [2:0] state;
+      state = lane == 0 ? g_chip[NEAR].u_ll.u_lane0.core_sts_state : g_chip[NEAR].u_ll.u_lane1.core_sts_state;
+      if (stopped[lane] && state != LANE_SLOS1) begin
+        $display("ERROR: %s: near lane %0d in state %b, not waiting in SLOS1, when its clock returns",
+                 label, lane, state);
+        errors++;
+      end
+      if (stopped[lane] && slos2_entries[lane] != 0) begin
+        $display("ERROR: %s: near lane %0d entered SLOS2 %0d times before its clock returned",
+                 label, lane, slos2_entries[lane]);
+        errors++;
+      end
+    end
+
+    // Clear what the stop left in the error status
+    register_access(NEAR, 1'b0, ERROR_STATUS, 32'h0, value);
+    $display("%s: ERROR_STATUS %h after the stop, cleared", label, value);
+    register_access(NEAR, 1'b1, ERROR_STATUS, 32'hFFFF_FFFF, value);
+
+    // Wait for both links, well past the bound
+    while ((receiver_link_ps < 0 || sender_link_ps < 0) && $time - return_ps < 64'd20_000_000) begin
+      @(posedge core_clk[NEAR]);
+    end
+    $display("%s: near link up %s and far link up %s after the clocks returned, bound %0.1f ns",
+             label,
+             receiver_link_ps < 0 ? "never" : $sformatf("%0.1f ns", real'(receiver_link_ps - return_ps) / 1000.0),
+             sender_link_ps < 0 ? "never" : $sformatf("%0.1f ns", real'(sender_link_ps - return_ps) / 1000.0),
+             real'(return_bound_ps()) / 1000.0);
+    if (receiver_link_ps < 0 || sender_link_ps < 0 || receiver_link_ps - return_ps > return_bound_ps() ||
+        sender_link_ps - return_ps > return_bound_ps()) begin
+      $display("ERROR: %s: links not up within %0.1f ns of the return", label,
+               real'(return_bound_ps()) / 1000.0);
+      errors++;
+    end
+
+    // One retrain of each near lane for the one stop
+    for (int lane = 0; lane < 2; lane++) begin
+      logic [31:0] retrains;
+      register_access(NEAR, 1'b0, RETRAINS0 + 12'(4 * lane), 32'h0, retrains);
+      $display("%s: near lane %0d: %0d retrains since the stop, %0d entries into SLOS1", label, lane,
+               retrains - retrains_before[lane], slos1_entries[lane]);
+      if (retrains - retrains_before[lane] != 1) begin
+        $display("ERROR: %s: near lane %0d retrained %0d times since the stop, once expected",
+                 label, lane, retrains - retrains_before[lane]);
+        errors++;
+      end
+    end
+    watching_states = 1'b0;
+
+    // Check the words sent after the far end's link up
+    run_trial(label, 0);
+    if (errors != errors_before) failed_points++;
+  endtask
+
+  task automatic clock_return_test(bit single_lane);
+    logic [31:0] control;
+    logic [31:0] value;
+    int          offsets_ns[$];
+    control = gen2 ? 32'h0000_0203 : 32'h0000_0303;
+    return_aligned = 1'b1;
+    offsets_ns = single_lane ? '{20, 60, 150, 400} : '{100, 600, 1200, 2000};
+    set_lines(0, 0);
+    #(64'd200_000);
+    core_rst_n = 1'b1;
+    register_access(FAR, 1'b1, LANE_CONTROL, control, value);
+    register_access(NEAR, 1'b1, LANE_CONTROL, control, value);
+    wait_link_up(NEAR, "clock return");
+    wait_link_up(FAR, "clock return");
+    foreach (offsets_ns[index]) begin
+      string label;
+      bit [1:0] stopped;
+      stopped = single_lane ? 2'(1 << (index % 2)) : 2'b11;
+      label = single_lane ?
+              $sformatf("Gen %0d, receive clock %0d, return %0d ns after the far end's SLOS1 entry",
+                        gen2 ? 2 : 3, index % 2, offsets_ns[index]) :
+              $sformatf("Gen %0d, both receive clocks, return %0d ns after the near SLOS1 entry",
+                        gen2 ? 2 : 3, offsets_ns[index]);
+      clock_return_point(label, stopped, single_lane, offsets_ns[index]);
+    end
+    $display("clock return: %0d of %0d points failed", failed_points, return_points);
+  endtask
+
   initial begin
     string test;
     if (!$value$plusargs("test=%s", test)) test = "start";
@@ -568,6 +807,8 @@ module brubru_ll_pair_tb;
     case (test)
       "start":      start_test();
       "clock_stop": clock_stop_test();
+      "clock_return": clock_return_test(1'b0);
+      "clock_return_lane": clock_return_test(1'b1);
       default: begin
         $display("ERROR: unknown test %s", test);
         errors++;

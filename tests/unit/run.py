@@ -105,6 +105,10 @@ BENCHES = [
     ("brubru_ll_pair_start", "brubru_ll_pair_tb", TOP_PAIR, [], ["+test=start"]),
     ("brubru_ll_pair_start_gen2", "brubru_ll_pair_tb", TOP_PAIR, [], ["+test=start", "+gen2"]),
     ("brubru_ll_pair_clock_stop", "brubru_ll_pair_tb", TOP_PAIR, [], ["+test=clock_stop"]),
+    ("brubru_ll_pair_clock_return", "brubru_ll_pair_tb", TOP_PAIR, [], ["+test=clock_return"]),
+    ("brubru_ll_pair_clock_return_gen2", "brubru_ll_pair_tb", TOP_PAIR, [], ["+test=clock_return", "+gen2"]),
+    ("brubru_ll_pair_clock_return_lane", "brubru_ll_pair_tb", TOP_PAIR, [], ["+test=clock_return_lane"]),
+    ("brubru_ll_pair_clock_return_lane_gen2", "brubru_ll_pair_tb", TOP_PAIR, [], ["+test=clock_return_lane", "+gen2"]),
 ]
 
 # Benches that fail for a known reason at a core period. They run and are reported, but do
