@@ -363,7 +363,7 @@ E42    A SKIP ordered set corrupted past            high      An entry that is n
        blocks (about 15%) deliver words never sent            drops the interval that lacks its marker     (fail on 2.2)
 E43    Two ports facing each other with one         high      The common start's lead grows from 12 to 31  unit benches brubru_ll_pair_start
        receiving lane up to 120 ns longer: the                blocks, so the first SKIP ordered set        and _gen2, 14 skews to 120 ns, from
-       early lane's first SKIP_END arrives before             leaves 29 to 31 blocks (191 ns or more)      reset and after a retrain (fail 4
+       early lane's first SKIP_END arrives before             leaves at least 192.6 ns                     reset and after a retrain (fail 4
        its data state, so the lanes start one                 after DATA; the specification states that    and 6 of 28 trials on 2.2)
        interval apart, the late lane overflows and            payload starts at the first set after DATA
        the first interval (505 words or more) is              and what a partner must send
@@ -388,5 +388,14 @@ E46    Found by reasoning, no fix: the transmit     low       None, open as a we
        clears both at once. Past that, the
        transmit side may read one stale unit in
        its last DATA cycle
+E47    A receive clock that stops in DATA and runs  medium    The receive side reports each rx_clk edge    unit benches
+       again only after the lane has entered SLOS1            at which it is held in reset, and in SLOS1   brubru_ll_pair_clock_return, _gen2,
+       was never reset, since receive_enable,                 receive_enable rises only once that report,  _lane and _lane_gen2 (16 points,
+       which carries its reset on rx_clk, rose                read from the fourth cycle of a state after  all fail on 2.3) and lane_init_fsm
+       again at SLOS1 entry; with the line's block            the retrain, shows it in reset; SLOS1        (fails on 2.3)
+       alignment kept the old lock stood, SLOS1               counts lock only once seen low after the
+       never took it, and the lane waited for the             report. A clock that returns too late for
+       training time-out and retrained twice (link            training to end within the training
+       back 9.6 us after the clock)                           time-out still retrains once more
 =====  ===========================================  ========  ===========================================  ===================================
 

@@ -208,11 +208,21 @@ Normal training:
    ``core_ctl_start_go`` on both lanes of a bonded port in the same cycle, once both lanes
    have raised ``core_sts_start_ready``, and on a lane of a port in single-lane operation
    on that lane's own ``core_sts_start_ready``. The receive side is held in reset from the
-   start of a retrain until the lane enters SLOS1.
-#. SLOS1 enters SLOS2 once the receiver has block lock, taken only after lock has been
-   seen low since the retrain or the core reset began. A receive clock that stops before
-   the receive side's reset reaches it leaves the old lock standing, and taking that lock
-   would retrain the lane again at once in SLOS2.
+   start of a retrain until the lane is in SLOS1 and the receive side has been seen in
+   reset since the retrain or the core reset began. The receive side reports, at each
+   ``rx_clk`` edge, whether it was held in reset at that edge, and the lane reads the
+   report only from the fourth core cycle after the retrain on. A receive side whose last
+   edge was held in reset keeps its reset state until its next edge. Its reset is
+   synchronized on ``rx_clk``, so it reaches a receive side only while its clock runs.
+   With a running clock the report arrives during the warm-reset time, and the receive
+   side leaves reset as the lane enters SLOS1. A receive side whose clock is stopped
+   across the retrain stays in reset in SLOS1, while the lane sends SLOS1 and its training
+   time-out runs, until its clock runs again. It is then reset within a few ``rx_clk``
+   cycles and the lane trains on it as on any other, so its old lock and set counts are
+   never used.
+#. SLOS1 enters SLOS2 once the receiver has block lock, counted only after lock has been
+   seen low since that report, since the report and the lock cross into ``core_clk``
+   through separate synchronizer bits.
 #. SLOS2 enters TS1 once the receiver has seen 8 blocks of SLOS2, TS1 or TS2 since lock.
 #. TS1 enters TS2 once the receiver has seen 8 TS1 or TS2 blocks.
 #. TS2 raises ``core_sts_train_done`` once the receiver has seen 8 TS2 blocks and the
