@@ -7,14 +7,68 @@ holds four copies of the hardened lane partition ``brubru_lane`` (``u_lane0`` to
 ``fakeregfile_64x64``. You place and time ``brubru_ll`` alone. The partition's views are
 handed over as well, for flat timing, gate-level simulation and review.
 
-The figures below come from the closing runs on commit c7984c3, whose records stand
-under ``runs/``. Both levels' whole sign-off runs ended in SIGNOFF PASS there, the
-partition's first (``lane_signoff_fourth``) and the top's after it
-(``top_signoff_closing``), and the project's own checks passed on the same layouts
-(``checks, c7984c3``). Release 1.0 is built from 789d479, which has the same layout
-inputs. The sections after the release notes describe the block as 1.0 measured it; the
-Release 2.3, 2.2, 2.1 and 2.0 sections give what changed later, and the later figures where they
-differ.
+The figures below come from the closing runs on commit c7984c3, whose records stand under
+``runs/``. Both levels' whole sign-off runs ended in SIGNOFF PASS there, the partition's
+first (``lane_signoff_fourth``) and the top's after it (``top_signoff_closing``), and the
+project's own checks passed on the same layouts (``checks, c7984c3``). Release 1.0 is
+built from 789d479, which has the same layout inputs. The sections after the release notes
+describe the block as 1.0 measured it; the Release 2.4, 2.3, 2.2, 2.1 and 2.0 sections
+give what changed later, and the later figures where they differ.
+
+Release 2.4
+-----------
+
+Version 2.4, made on 54b5d1f, takes the place of 2.2 or 2.3 in your chip. The top's ports,
+pins, pin order and outline, the partition's pins, pin order and outline, the supply grid
+and bumps, the SRAMs, the clocks, modes and port budgets, and the latency bounds are those
+of 2.2. Both levels were built again through the whole flow from revised RTL, so every
+view of both levels is new. ``make handoff`` writes its files into ``build/handoff/``, and
+``views/`` holds the LEF, Liberty and SDC of both levels. Replace every file of both
+levels with those.
+
+What you see change
+~~~~~~~~~~~~~~~~~~~
+
+===============================  ===========================================================
+Item                             2.4 against 2.3
+===============================  ===========================================================
+receive clock stopped across a   the lane waits in SLOS1, sending SLOS1, with its receive
+retrain                          side in reset until the clock runs, then trains as usual:
+                                 one retrain for the stop, and the link back in the normal
+                                 training time, where 2.3 waited for the training time-out
+                                 and retrained twice (E47)
+time from DATA to first read     192.6 to 208.9 ns at Gen 2, 195.8 to 207.3 ns at Gen 3, as
+                                 in 2.3, whose documents gave 191 to 205 ns
+power                            3.126 mW a partition (2.3: 3.106 mW) and 34.22 mW for the
+                                 top with its partitions (2.3: 34.04 mW)
+netlists, SPEF, Liberty, SDC     new at both levels
+LEF                              2.2's outlines and pins; only the first line differs
+===============================  ===========================================================
+
+A lane's receive clock that stops and returns no longer needs a retrain requested by
+software: the lane trains once the clock runs, within its training time-out. A clock that
+returns so late in SLOS1 that training cannot end within the time-out still retrains once
+more at the time-out, as a silent far end does.
+
+Figures
+~~~~~~~
+
+===================================  ==================  ==================
+Figure                               2.4                 2.3
+===================================  ==================  ==================
+top power, sign-off's workload       34.22 mW            34.04 mW
+partition power, each copy           3.126 mW            3.106 mW
+partition setup and hold slack       +126.2, +11.3 ps    +99.7, +13.8 ps
+top setup and hold slack             +83.4, +13.1 ps     +68.5, +11.2 ps
+flat setup and hold slack            +80.0, +11.3 ps     +68.3, +13.0 ps
+core_clk insertion and skew, flat    226.5, 62.1 ps      245.8, 79.8 ps
+top static drop                      0.93%               0.93%
+top hold buffers                     1,038               1,018
+start arrival skew in a port         84.0 ps             68.9 ps
+===================================  ==================  ==================
+
+The 2.4 figures come from ``lane_record_2_4`` and ``top_record_2_4`` on 9e24bdf, both
+ended in SIGNOFF PASS, and from the own checks on the same build (``checks_2_4``).
 
 Release 2.3
 -----------

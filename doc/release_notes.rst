@@ -6,6 +6,105 @@ the ASAP7 kit as one hardened block with four lane partitions and four deskew SR
 hand-off notes tell you how to integrate it. Each release below gives what changed, its
 figures with the runs that made them, and what it left closed and open.
 
+Version 2.4
+-----------
+
+Version 2.4, made on 54b5d1f, is revision 2.3 with one more fault fixed, built again
+through the whole flow. It drops into the chip in place of 2.2 and 2.3: the top's ports,
+pins, pin order and outline, the partition's pins, pin order and outline, the supply grid
+and the SRAMs are those of 2.2, and every target stays. It fixes the lane's start of
+training after a receive clock that stopped across a retrain (review case E47). Its status
+below names the runs that judged it and their commits.
+
+What changes
+~~~~~~~~~~~~
+
+* **Receive clock stopped across a retrain.** When a lane's receive clock stopped in DATA
+  and ran again only after the lane had entered SLOS1, the receive side had never been
+  reset, since its reset is synchronized on ``rx_clk``. With the line's block alignment
+  kept, its old block lock stood, SLOS1 never took it, and the lane waited for the training
+  time-out and retrained a second time (E47). The receive side now reports each ``rx_clk``
+  edge at which it is held in reset, and a lane in SLOS1 releases the receive side only
+  once that report shows it in reset since the retrain or core reset began. Such a lane
+  waits in SLOS1, sending SLOS1, until its clock runs, and then trains as usual: one
+  retrain for the stop, and the link back in the normal training time.
+* **Documents.** The time from DATA to a lane's first transmit read, and with it its first
+  SKIP ordered set, is 192.6 to 208.9 ns at Gen 2 and 195.8 to 207.3 ns at Gen 3
+  (specification, Common start). The 2.3 documents gave 191 to 205 ns. The design is the
+  same in both versions, and the lower bound, which the link partner's 190 ns rests on,
+  holds.
+
+What stays
+~~~~~~~~~~
+
+Everything else is as in 2.3: the pins, outlines, grid, SRAMs, clocks, modes, port
+budgets, latency bounds and the rules for a link partner. A lane whose receive clock runs
+through IDLE trains exactly as in 2.3.
+
+What changed for an integrator
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============================  ================================================================
+Item                           2.4 against 2.3
+=============================  ================================================================
+function                       the fix above (E47); a lane whose receive clock runs through
+                               IDLE trains as before
+netlists, layouts, GDS         new at both levels, from the whole flow
+SPEF, Liberty, SDC             new at both levels, written from the new layouts
+partition and top LEF          2.2's outline and pins; only the first line, which names the
+                               build, differs
+supply grid, bumps, SRAMs      2.2's
+power                          partition 3.126 mW against 3.106 mW, top 34.22 mW against
+                               34.04 mW, on sign-off's workload
+latency bounds                 unchanged
+=============================  ================================================================
+
+Replace every file of both levels with those that ``make handoff`` writes into
+``build/handoff/``.
+
+Status
+~~~~~~
+
+================================  ========================  ==================  ================
+Figure                            Goal or limit             Measured            Run
+================================  ========================  ==================  ================
+Partition power                   3.199 mW                  3.126 mW            lane_record_2_4
+Partition cell area               2,755.7 um2               2,667.2 um2         lane_record_2_4
+Partition hold buffers            700                       373                 checks_2_4
+Top power                         35.05 mW                  34.22 mW            top_record_2_4
+Top cell area                     4,459.5 um2               4,371.4 um2         top_record_2_4
+Top hold buffers                  1,689 (2.1's)             1,038               checks_2_4
+Top static drop                   1.5%                      0.93%               top_record_2_4
+Die area, partition, top          2.2's                     equal               both runs
+Setup slack, partition, top       0 or more                 +126.2, +83.4 ps    both runs
+Hold slack, partition, top        0 or more                 +11.3, +13.1 ps     both runs
+Flat setup and hold               0 or more                 +80.0, +11.3 ps     checks_2_4
+Start arrival skew                100 ps                    84.0 ps             checks_2_4
+Receive, transmit latency Gen 3   24.656 ns, 20.328 ns      20.890, 19.945 ns   top_record_2_4
+Line rate, full duplex            99%                       99.92%              top_record_2_4
+Partition mutants, locked bench   85%                       86.7% (26 of 30)    lane_record_2_4
+Seed sweep, locked testbench      every seed passes         280 of 280          bench_sweep_2_4
+Unit benches                      every bench passes        64 of 64            unit_2_4
+================================  ========================  ==================  ================
+
+Both sign-off runs are on 9e24bdf and ended in SIGNOFF PASS (``lane_record_2_4``,
+``top_record_2_4``), with the own checks on the same build (``checks_2_4``). The release
+run, ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of 54b5d1f with an empty
+build folder, ended in SIGNOFF PASS at both levels with every figure equal to the record,
+and the own checks passed (``lane_release_2_4``, ``top_release_2_4``).
+``releases/2.4.sha256`` lists its files. ``runs/revision_2_4.rst`` keeps the record.
+
+Open in 2.4
+~~~~~~~~~~~
+
+* A receive clock that returns too late in SLOS1 for training to end within the training
+  time-out still retrains once more at the time-out.
+* The locked testbench's starve spells, which stop a partner lane's ``tx_clk``, still leave
+  a lead over the fill target's margin in some seeds outside the sweep (E35); a port stall
+  may overflow one lane only (E36).
+* The transmit FIFO's flush at Gen 2 has 0.56 ns of margin for the skew between two
+  synchronizer paths (E46).
+
 Version 2.3
 -----------
 

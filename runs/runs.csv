@@ -114,3 +114,14 @@ checks_2_3,brubru_ll,make checks on 2.3's build (10 of 10 pass; flat setup +68.3
 ci_2_3,brubru_lane,CI (clean clone; empty home; passed in 748 s with coverage at both levels),88e179b,,,,,,,,,,revision_2_3.rst
 lane_clean_2_3,brubru_lane,make signoff in a clean clone beside the lock (empty build; SIGNOFF PASS; record equal),88e179b,14372,2675.5,,99.7,,0.0,13.8,0,0,revision_2_3.rst
 top_clean_2_3,brubru_ll,make signoff in a clean clone beside the lock (empty build; SIGNOFF PASS; record equal; own checks 10 of 10; 2955 s),88e179b,31444,4329.6,,68.5,,0.0,11.2,0,0,revision_2_3.rst
+unit_2_4,brubru_lane,unit benches at 941 ps on 2.4's RTL (64 of 64 pass; the four clock_return benches and lane_init_fsm fail on 2.3's RTL),7fb9be0,,,,,,,,,,revision_2_4.rst
+bench_sweep_2_4,brubru_ll,locked testbench (channel run with damaged SKIP ordered sets) seed sweep at 0.941 ns on 2.4's RTL (280 of 280 pass; 276 s),a44f947,,,,,,,,,,revision_2_4.rst
+lane_resets_21_40_2_4,brubru_ll,locked testbench lane_resets seeds 21 to 40 on 2.4's RTL (fails 21 31 36 as on 2.3; E35),7fb9be0,,,,,,,,,,revision_2_4.rst
+lane_signoff_2_4a,brubru_lane,sign-off (whole; --record not committed; SIGNOFF PASS; layout equal to lane_record_2_4),a44f947,14304,2667.2,,126.2,,0.0,11.3,0,0,revision_2_4.rst
+lane_record_2_4,brubru_lane,sign-off (whole; --record; SIGNOFF PASS; mutants 26 of 30 with the locked testbench alone and 28 of 30 with the second bench; 20 of 20 control),9e24bdf,14304,2667.2,,126.2,,0.0,11.3,0,0,revision_2_4.rst
+top_record_2_4,brubru_ll,sign-off (whole; --record; SIGNOFF PASS; mutants 26 of 30; 15 of 20 control),9e24bdf,31777,4371.4,,83.4,,0.0,13.1,0,0,revision_2_4.rst
+checks_2_4,brubru_ll,make checks on 2.4's build (10 of 10 pass; flat setup +80.0 ps and hold +11.3 ps; start skew 84.0 ps; hold buffers 373 and 1038),9e24bdf,,,,,,,,,,revision_2_4.rst
+ci_2_4,brubru_lane,CI (clean clone; empty home; passed in 750 s with coverage at both levels),54b5d1f,,,,,,,,,,revision_2_4.rst
+lane_release_2_4,brubru_lane,make signoff SIGNOFF_FLAGS=--release in a clean clone beside the lock (empty build; SIGNOFF PASS; record equal; mutants 26 of 30 with the locked testbench alone),54b5d1f,14304,2667.2,,126.2,,0.0,11.3,0,0,revision_2_4.rst
+top_release_2_4,brubru_ll,make signoff SIGNOFF_FLAGS=--release in a clean clone beside the lock (empty build; SIGNOFF PASS; record equal; own checks 10 of 10; 4473 s),54b5d1f,31777,4371.4,,83.4,,0.0,13.1,0,0,revision_2_4.rst
+release_2_4_rebuilt,brubru_ll,make release-2.4 (2.4 rebuilt from 54b5d1f equal to releases/2.4.sha256 and its views; 233 s),54b5d1f,,,,,,,,,,revision_2_4.rst
