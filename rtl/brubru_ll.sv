@@ -393,6 +393,8 @@ module brubru_ll
   logic             port_tx_valid [PORTS];
   logic             port_tx_ready [PORTS];
   logic [PORTS-1:0] port_link_up;
+  logic [LANES-1:0] lane_link_up;
+  logic [LANES-1:0] lane_underrun;
   logic [PORTS-1:0] port_reversed;
   logic [PORTS-1:0] port_dropped;
   logic [PORTS-1:0] port_restart;
@@ -490,6 +492,14 @@ module brubru_ll
     end
 
     assign port_link_up[port]  = link_up && tx_open;
+
+    // Take a lane's transmit underrun only while its port's link is up. The striping stops at link
+    // down and drops the credits that the lanes granted and it had not filled, so a FIFO may run dry
+    // in its last data-state cycles. Such a read comes after link_up has fallen, and its event
+    // reaches the register file through the lane's synchronizer and status register at least three
+    // core cycles later, while link_up stays low until both lanes have retrained.
+    assign lane_link_up[LOWER] = link_up;
+    assign lane_link_up[UPPER] = link_up;
     assign port_tx_ready[port] = stripe_ready && tx_open;
 
     // Transmit striping
@@ -698,6 +708,8 @@ module brubru_ll
     .response_rdata (response_rdata)
   );
 
+  assign lane_underrun = sts_tx_underrun & lane_link_up;
+
   reg_file u_reg_file (
     .clk                (core_clk),
     .rst_n              (core_reset_n),
@@ -723,7 +735,7 @@ module brubru_ll
     .port_link_up       (port_link_up),
     .port_reversed      (port_reversed),
     .rx_overflow        (sts_rx_overflow),
-    .tx_underrun        (sts_tx_underrun),
+    .tx_underrun        (lane_underrun),
     .seed_mismatch      (sts_seed_mismatch),
     .retrain_started    (sts_retrain),
     .codewords_corrected(codewords_corrected),

@@ -236,7 +236,8 @@ module lane_tx_fifo
   assign start_level     = tx_rate ? count_t'(FILL_TARGET_GEN3) : count_t'(FILL_TARGET_GEN2);
   assign available       = visible_entries >= read_unit;
 
-  // Serve each request once started, from the FIFO or with an idle unit when it is dry
+  // Serve each request once started and in the data state, from the FIFO or with an idle unit when
+  // it is dry
   assign read_take = read_request && read_started;
   assign from_fifo = read_take && available;
   assign underrun  = read_take && !available;
@@ -264,9 +265,10 @@ module lane_tx_fifo
   end
 
   // Start at the request whose block count is the start count, which both lanes of a port share,
-  // once the FIFO holds its fill target
+  // once the FIFO holds its fill target. tx_started clears only at the end of the first cycle in which
+  // the state code no longer reads DATA, so the read side stops with the state code, not a cycle later.
   assign start_now    = tx_run && !tx_started && block_count == start_count && visible_entries >= start_level;
-  assign read_started = tx_started || start_now;
+  assign read_started = (tx_run && tx_started) || start_now;
 
   always_ff @(posedge tx_clk) begin
     if (!tx_rst_n || !tx_run) begin
