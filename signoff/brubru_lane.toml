@@ -2,17 +2,17 @@
 include = "signoff/brubru_lane.limits.toml"
 design = "designs/brubru_lane.json"
 
-# Revision 2.4's bounds, from revision 2.3's partition (lane_record_2_3): power 3.1064 mW x 1.03 = 3.1996 mW,
-# cell area 2,675.5 um2 x 1.03 = 2,755.8 um2, and release 2.2's outline (91.314 x 46.71 um = 4,265.28 um2).
+# Revision 2.5's bounds, from revision 2.4's partition (lane_record_2_4): power 3.1264 mW x 1.03 = 3.2202 mW,
+# cell area 2,667.2 um2 x 1.03 = 2,747.2 um2, and release 2.2's outline (91.314 x 46.71 um = 4,265.28 um2).
 # The flow's own bound of 700 hold buffers has no sign-off figure; make check-hold-buffers holds the built
 # partition to it.
 [[goal]]
 figure = "power_mw"
-max = 3.199
+max = 3.220
 
 [[goal]]
 figure = "cell_area_um2"
-max = 2755.7
+max = 2747.2
 
 [[goal]]
 figure = "die_area_um2"
@@ -28,7 +28,7 @@ gds = "build/brubru_lane/final.gds"
 [frozen]
 start = "build/releases/2.2/build/brubru_lane/final.def"
 keep = ["pins", "pin_order", "outline"]
-reason = "revision 2.4 drops into release 2.2's top floorplan: the partition keeps 2.2's pins, pin order and outline"
+reason = "revision 2.5 drops into release 2.2's top floorplan: the partition keeps 2.2's pins, pin order and outline"
 
 # Modes
 [[mode]]

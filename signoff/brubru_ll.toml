@@ -2,17 +2,17 @@
 include = "signoff/brubru_ll.limits.toml"
 design = "design.json"
 
-# Revision 2.4's bounds, from revision 2.3's top (top_record_2_3): power 34.036 mW x 1.03 = 35.057 mW, cell
-# area 4,329.6 um2 x 1.03 = 4,459.5 um2, release 2.2's outline (32,437.88 um2), and 1.2's static drop of at
+# Revision 2.5's bounds, from revision 2.4's top (top_record_2_4): power 34.223 mW x 1.03 = 35.250 mW, cell
+# area 4,371.4 um2 x 1.03 = 4,502.6 um2, release 2.2's outline (32,437.88 um2), and 1.2's static drop of at
 # most 1.5% on each rail. The top's hold buffers have no sign-off figure: make check-hold-buffers holds them
 # to release 2.1's 1,689 (runs/hold_buffers_2_2.rst)
 [[goal]]
 figure = "power_mw"
-max = 35.05
+max = 35.25
 
 [[goal]]
 figure = "cell_area_um2"
-max = 4459.5
+max = 4502.5
 
 [[goal]]
 figure = "die_area_um2"
@@ -32,7 +32,7 @@ gds = "build/brubru_ll/final.gds"
 [frozen]
 start = "build/releases/2.2/build/brubru_ll/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "revision 2.4 drops into the chip in place of release 2.2: the top keeps 2.2's ports, pins, pin order and outline"
+reason = "revision 2.5 drops into the chip in place of release 2.2: the top keeps 2.2's ports, pins, pin order and outline"
 
 # Modes
 [[mode]]
