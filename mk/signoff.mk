@@ -5,7 +5,7 @@ SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-2.1 signoff-levels signoff-grade signoff-grade-levels signoff-2.0 signoff-eco checks-eco signoff-grid checks-grid
 
-# Revision 2.4: rebuild release 2.2 from its commit, since its layouts are the start that the drop-in
+# Revision 2.5: rebuild release 2.2 from its commit, since its layouts are the start that the drop-in
 # checks compare pins and outlines with; then build both levels of this checkout with their hand-off views,
 # sign off the partition before the top that reads its report, and run the own checks
 signoff:
@@ -21,9 +21,9 @@ signoff-2.1:
 	($(call release_make,2.1) -k signoff-metal-levels checks-metal SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)')
 
 signoff-levels:
-	@echo "signoff: brubru_lane, revision 2.4"
+	@echo "signoff: brubru_lane, revision 2.5"
 	signoff run signoff/brubru_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	@echo "signoff: brubru_ll, revision 2.4"
+	@echo "signoff: brubru_ll, revision 2.5"
 	signoff run signoff/brubru_ll.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # The 1.25 GHz grade, which is no release: rebuild release 2.1 (and 2.0, which it starts from) from their
