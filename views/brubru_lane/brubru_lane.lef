@@ -1,4 +1,4 @@
-# brubru_lane abstract written by flow/abstract.tcl from the routed layout with layout inputs digest 965efa196de4
+# brubru_lane abstract written by flow/abstract.tcl from the routed layout with layout inputs digest ad9d7775bd49
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;
