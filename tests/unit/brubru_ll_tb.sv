@@ -44,11 +44,16 @@ module brubru_ll_tb;
   always #(core_period_ps / 2) core_clk = ~core_clk;
   always #(CFG_PERIOD_PS / 2) cfg_clk = ~cfg_clk;
 
-  // Each lane's clock at its own phase
+  // Each lane's clock at its own phase, held low while clock_held is set
+  logic [3:0] clock_held = '0;
+
   for (genvar lane = 0; lane < 4; lane++) begin : g_clock
     initial begin
       #(lane * 377);
-      forever #(lane_period_ps / 2) lane_clk[lane] = ~lane_clk[lane];
+      forever begin
+        #(lane_period_ps / 2);
+        if (!clock_held[lane] || lane_clk[lane]) lane_clk[lane] = ~lane_clk[lane];
+      end
     end
 
     // Loop the transmitter back to the receiver through one register, with signal detect
@@ -361,6 +366,217 @@ module brubru_ll_tb;
     register_access(1'b1, 12'h030, 32'hFFFF_FFFF, value);
   endtask
 
+  // Transmit underruns reported by each lane, while its port's link is up and while it is down
+  int underruns_link_up [4];
+  int underruns_link_down [4];
+  logic [3:0] lane_link_up;
+
+  assign lane_link_up = {{2{dut.g_port[1].link_up}}, {2{dut.g_port[0].link_up}}};
+
+  always @(posedge core_clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      if (dut.sts_tx_underrun[lane] === 1'b1) begin
+        if (lane_link_up[lane]) underruns_link_up[lane]++;
+        else underruns_link_down[lane]++;
+      end
+    end
+  end
+
+  // Count the falls of each port's link
+  int link_falls [2];
+  logic [1:0] link_last = '0;
+
+  always @(posedge core_clk) begin
+    for (int port = 0; port < 2; port++) begin
+      if (link_last[port] && !port_link_up[port]) link_falls[port]++;
+    end
+    link_last <= port_link_up;
+  end
+
+  // Wait for a port's link to fall and come up again
+  task automatic relink(input int port, input string cause);
+    int cycles;
+    cycles = 0;
+    while (port_link_up[port] && cycles < 10000) begin
+      @(negedge core_clk);
+      cycles++;
+    end
+    if (port_link_up[port]) begin
+      $display("ERROR: port %0d link stayed up after %s", port, cause);
+      errors++;
+    end
+    cycles = 0;
+    while (!port_link_up[port] && cycles < 100000) begin
+      @(negedge core_clk);
+      cycles++;
+    end
+    if (!port_link_up[port]) begin
+      $display("ERROR: port %0d link not up again %0d core cycles after %s", port, cycles, cause);
+      errors++;
+    end else begin
+      $display("brubru_ll_tb: port %0d link up again %0d core cycles after %s", port, cycles, cause);
+    end
+  endtask
+
+  // Stop lane 1's clocks with the link up. The striping fills both lanes of port 0 in pairs, so
+  // without lane 1's credits lane 0's FIFO runs dry, and its underrun bit must be set. The stop
+  // and the four receive clock cycles between activity changes stay under the 64 core cycles
+  // after which lane 1 would take its receive clock as stopped and retrain. Then each lane reset
+  // and retrain of port 0 must leave the underrun bits clear.
+  localparam int CLOCK_STOP_CYCLES = 36;
+  localparam int RELINKS = 4;
+
+  task automatic underrun_case();
+    logic [31:0] value;
+    logic [31:0] lane_control;
+    int          falls_before;
+    int          up_before [2];
+    logic [1:0]  expected;
+    lane_control = gen2 ? 32'h0000_020F : 32'h0000_030F;
+    repeat (2000) @(negedge core_clk);
+    register_access(1'b0, 12'h030, 32'h0, value);
+    if (value !== 32'h0) begin
+      $display("ERROR: error status %h before the clock stop", value);
+      errors++;
+    end
+
+    // Starve lane 0 with the link up
+    $display("brubru_ll_tb: lane 1 clocks stopped for %0d core cycles", CLOCK_STOP_CYCLES);
+    lossy[0] = 1'b1;
+    falls_before = link_falls[0];
+    up_before = '{underruns_link_up[0], underruns_link_up[1]};
+    clock_held[1] = 1'b1;
+    repeat (CLOCK_STOP_CYCLES) @(negedge core_clk);
+    clock_held[1] = 1'b0;
+    repeat (200) @(negedge core_clk);
+    for (int lane = 0; lane < 2; lane++) expected[lane] = underruns_link_up[lane] != up_before[lane];
+    $display("brubru_ll_tb: lane 0 reported %0d underruns with the link up, lane 1 %0d, port 0 link fell %0d times",
+             underruns_link_up[0] - up_before[0], underruns_link_up[1] - up_before[1],
+             link_falls[0] - falls_before);
+    if (link_falls[0] != falls_before || !port_link_up[0]) begin
+      $display("ERROR: port 0 link went down during the clock stop, so no underrun can be shown with the link up");
+      errors++;
+    end
+    if (!expected[0]) begin
+      $display("ERROR: lane 0 reported no underrun while lane 1 was stopped");
+      errors++;
+    end
+    register_access(1'b0, 12'h030, 32'h0, value);
+    $display("brubru_ll_tb: error status %h after the clock stop", value);
+    if (value[4] !== 1'b1 || value[5:4] !== expected || value[7:6] !== 2'b00) begin
+      $display("ERROR: transmit underrun bits %b, expected %b", value[7:4], {2'b00, expected[1], 1'b1});
+      errors++;
+    end
+
+    // Clear the register
+    register_access(1'b1, 12'h030, 32'hFFFF_FFFF, value);
+    register_access(1'b0, 12'h030, 32'h0, value);
+    if (value[7:4] !== 4'h0) begin
+      $display("ERROR: error status %h after a write of ones", value);
+      errors++;
+    end
+
+    // Take port 0 down by a lane reset or a retrain of either lane, and bring it up again
+    for (int relink_index = 0; relink_index < RELINKS; relink_index++) begin
+      int    lane;
+      int    down_before [2];
+      string cause;
+      lane = relink_index % 2;
+      down_before = '{underruns_link_down[0], underruns_link_down[1]};
+      if (relink_index < RELINKS / 2) begin
+        cause = $sformatf("a reset of lane %0d", lane);
+        lane_rst_n[lane] = 1'b0;
+        repeat (64) @(negedge lane_clk[lane]);
+        lane_rst_n[lane] = 1'b1;
+      end else begin
+        cause = $sformatf("a retrain of lane %0d", lane);
+        register_access(1'b1, 12'h004, lane_control | (32'h1 << (16 + lane)), value);
+      end
+      relink(0, cause);
+      repeat (500) @(negedge core_clk);
+      register_access(1'b0, 12'h030, 32'h0, value);
+      $display("brubru_ll_tb: error status %h after %s, underruns with the link down: lane 0 %0d, lane 1 %0d",
+               value, cause, underruns_link_down[0] - down_before[0],
+               underruns_link_down[1] - down_before[1]);
+      if (value[7:4] !== 4'h0) begin
+        $display("ERROR: transmit underrun bits %b set by %s", value[7:4], cause);
+        errors++;
+      end
+      register_access(1'b1, 12'h030, 32'hFFFF_FFFF, value);
+    end
+
+    // Let the words lost at each link fall be counted before the port is lossless again
+    repeat (2000) @(negedge core_clk);
+    lossy[0] = 1'b0;
+    register_access(1'b1, 12'h030, 32'hFFFF_FFFF, value);
+  endtask
+
+  // Stop lane 1's clocks and reset lane 1 a set number of core cycles later. The steps move the
+  // link's fall across the time at which lane 0's FIFO runs dry, so some steps leave it dry only
+  // in its last data-state cycles after the fall. An underrun bit must be set exactly when its
+  // lane reported an underrun with the link up.
+  localparam int LEAD_STEPS = 16;
+  localparam int LEAD_STEP_CYCLES = 2;
+
+  task automatic underrun_link_down_case();
+    logic [31:0] value;
+    int          up_before [2];
+    int          down_before [2];
+    int          up_count [2];
+    int          down_count [2];
+    logic [1:0]  expected;
+    int          gated_steps;
+    gated_steps = 0;
+    repeat (2000) @(negedge core_clk);
+    lossy[0] = 1'b1;
+    for (int step = 0; step < LEAD_STEPS; step++) begin
+      int lead;
+      lead = step * LEAD_STEP_CYCLES;
+      register_access(1'b1, 12'h030, 32'hFFFF_FFFF, value);
+      repeat (200) @(negedge core_clk);
+      up_before = '{underruns_link_up[0], underruns_link_up[1]};
+      down_before = '{underruns_link_down[0], underruns_link_down[1]};
+
+      // Starve lane 0, then take the link down through a reset of lane 1
+      clock_held[1] = 1'b1;
+      repeat (lead) @(negedge core_clk);
+      lane_rst_n[1] = 1'b0;
+      repeat (10) @(negedge core_clk);
+      clock_held[1] = 1'b0;
+      repeat (64) @(negedge lane_clk[1]);
+      lane_rst_n[1] = 1'b1;
+      relink(0, $sformatf("lane 1 stopped for %0d core cycles and reset", lead));
+      repeat (500) @(negedge core_clk);
+
+      // Compare the underrun bits with the underruns reported with the link up
+      for (int lane = 0; lane < 2; lane++) begin
+        up_count[lane] = underruns_link_up[lane] - up_before[lane];
+        down_count[lane] = underruns_link_down[lane] - down_before[lane];
+        expected[lane] = up_count[lane] != 0;
+      end
+      if (up_count[0] == 0 && down_count[0] != 0) gated_steps++;
+      register_access(1'b0, 12'h030, 32'h0, value);
+      $display("brubru_ll_tb: lead %0d core cycles: lane 0 underruns %0d with the link up and %0d down, lane 1 %0d and %0d, error status %h",
+               lead, up_count[0], down_count[0], up_count[1], down_count[1], value);
+      if (value[5:4] !== expected || value[7:6] !== 2'b00) begin
+        $display("ERROR: transmit underrun bits %b, expected %b from the underruns with the link up",
+                 value[7:4], {2'b00, expected});
+        errors++;
+      end
+    end
+    $display("brubru_ll_tb: %0d of %0d steps had lane 0 run dry only after the link fell", gated_steps,
+             LEAD_STEPS);
+    if (gated_steps == 0) begin
+      $display("ERROR: no step made lane 0 run dry after the link fell, so the gating went unchecked");
+      errors++;
+    end
+
+    // Let the words lost at each link fall be counted before the port is lossless again
+    repeat (2000) @(negedge core_clk);
+    lossy[0] = 1'b0;
+    register_access(1'b1, 12'h030, 32'hFFFF_FFFF, value);
+  endtask
+
   initial begin
     logic [31:0] value;
 
@@ -403,6 +619,8 @@ module brubru_ll_tb;
     traffic = 1'b1;
     lossy[0] = skip_replaced || skip_end_replaced;
     if ($test$plusargs("rx_stall")) stall_receive();
+    if ($test$plusargs("underrun")) underrun_case();
+    if ($test$plusargs("link_down_underrun")) underrun_link_down_case();
     repeat (TRAFFIC_CYCLES) @(negedge core_clk);
     traffic = 1'b0;
     repeat (4000) @(negedge core_clk);

@@ -31,6 +31,7 @@ module lane_tx_fifo_tb;
   assign tx_core_rst_n = tx_rst_n;
   logic        tx_rate = 1'b1;
   logic [2:0]  tx_lane_state = LANE_IDLE;
+  logic [2:0]  state_code = LANE_IDLE;
   logic        read_request = 1'b0;
   logic [BLOCK_COUNT_BITS-1:0] block_count = '0;
   logic [BLOCK_COUNT_BITS-1:0] start_count = '0;
@@ -47,6 +48,10 @@ module lane_tx_fifo_tb;
   logic        scan_en = 1'b0;
 
   lane_tx_fifo #(.DEPTH(DEPTH)) dut (.*);
+
+  // Register the state code on tx_clk, as its synchronizer does. The tasks set the next code,
+  // so that every process at an edge sees the code of the cycle that the edge ends.
+  always @(posedge tx_clk) tx_lane_state <= state_code;
 
   // Asynchronous clocks with a fresh half period every time
   int tx_half_ps = 800;
@@ -66,15 +71,24 @@ module lane_tx_fifo_tb;
   int          hold;
   int          sequence_number;
   int          start_entries;
+  int          data_written;
+  bit          top_stopped;
   logic [65:0] top_stage;
   logic        top_stage_valid;
   logic [65:0] sent[$];
   longint      credit_time[$];
 
   always @(posedge core_clk) begin
+    if (write_valid) data_written++;
     if (core_tx_ready) begin
       credits++;
       credit_time.push_back($time);
+    end
+
+    // Drop the credits not yet answered, as the striping does at link down
+    if (top_stopped) begin
+      repeat (credits) void'(credit_time.pop_back());
+      credits = 0;
     end
     write_valid <= top_stage_valid;
     write_data <= top_stage[65:2];
@@ -249,6 +263,7 @@ module lane_tx_fifo_tb;
     sent.delete();
     credit_time.delete();
     credits = 0;
+    data_written = 0;
     start_entries = 0;
     started_seen = 1'b0;
     requests_in_data = 0;
@@ -257,7 +272,7 @@ module lane_tx_fifo_tb;
     core_flush <= 1'b0;
     core_run <= 1'b1;
     repeat (3) @(posedge tx_clk);
-    tx_lane_state <= LANE_DATA;
+    state_code = LANE_DATA;
     checking = 1'b1;
   endtask
 
@@ -267,13 +282,13 @@ module lane_tx_fifo_tb;
     core_run <= 1'b0;
     checking = 1'b0;
     repeat (3) @(posedge tx_clk);
-    tx_lane_state <= LANE_QUIET_A;
+    state_code = LANE_QUIET_A;
     repeat (4) @(posedge core_clk);
     core_flush <= 1'b1;
     repeat (3) @(posedge tx_clk);
-    tx_lane_state <= LANE_QUIET_B;
+    state_code = LANE_QUIET_B;
     repeat (4) @(posedge core_clk);
-    tx_lane_state <= LANE_IDLE;
+    state_code = LANE_IDLE;
     repeat (8) @(posedge tx_clk);
   endtask
 
@@ -319,7 +334,218 @@ module lane_tx_fifo_tb;
     leave_data();
   endtask
 
+  // Exit from the data state. The bench counts the entries written (its own data entries and
+  // the SKIP slots that the schedule adds before them) and the entries read, and from these
+  // decides which requests find the FIFO dry. A write reaches the read side two tx_clk edges
+  // after it, so a count one edge older and one edge newer bound what the read side sees.
+  localparam int EXIT_PASSES     = 3;
+  localparam int EXIT_FIRST      = -8;
+  localparam int EXIT_LAST       = 31;
+  localparam int LONG_DRY_OFFSET = 200;
+
+  bit         exit_checking;
+  int         written_early;
+  int         written_middle;
+  int         written_late;
+  int         model_read;
+  bit         model_started;
+  logic       toggle_expected;
+  logic [2:0] state_last;
+  int         dry_in_data;
+  int         dry_first_quiet;
+  int         full_first_quiet;
+  int         reads_outside;
+  int         flips_outside;
+  int         toggle_misses;
+  int         undecided;
+
+  function automatic int entries_written(int data_entries, bit gen3);
+    int skip_slots;
+    skip_slots = gen3 ? 2 * (SKIP_BLOCKS_SENT + 1) : SKIP_BLOCKS_SENT + 1;
+    return data_entries + skip_slots * (data_entries / DATA_SLOTS + 1);
+  endfunction
+
+  function automatic string state_name(logic [2:0] state);
+    case (state)
+      LANE_IDLE:    return "IDLE";
+      LANE_DATA:    return "DATA";
+      LANE_QUIET_A: return "QUIET_A";
+      LANE_QUIET_B: return "QUIET_B";
+      default:      return $sformatf("%b", state);
+    endcase
+  endfunction
+
+  always @(posedge tx_clk) begin
+    int  unit;
+    int  seen_least;
+    int  seen_most;
+    bit  first_quiet;
+    if (exit_checking) begin
+      unit = tx_rate ? 2 : 1;
+      seen_least = entries_written(written_late, tx_rate) - model_read;
+      seen_most = entries_written(written_early, tx_rate) - model_read;
+      first_quiet = tx_lane_state == LANE_QUIET_A && state_last == LANE_DATA;
+
+      // Compare the toggle with the requests up to the cycle before
+      if (underrun_toggle !== toggle_expected) begin
+        if (state_last != LANE_DATA) flips_outside++;
+        else toggle_misses++;
+        if (errors < 20) begin
+          $display("FAIL: underrun toggle %b, expected %b, after a request in %s, %0d entries left by the bench's count",
+                   underrun_toggle, toggle_expected, state_name(state_last), seen_most);
+        end
+        errors++;
+        toggle_expected = underrun_toggle;
+      end
+
+      // Serve requests only in the data state, with an underrun exactly when the FIFO is dry
+      if (tx_lane_state != LANE_DATA) begin
+        if (first_quiet && read_request) begin
+          if (seen_most < unit) dry_first_quiet++;
+          else if (seen_least >= unit) full_first_quiet++;
+        end
+        if (read_take) begin
+          reads_outside++;
+          if (errors < 20) begin
+            $display("FAIL: read in %s%s, %0d entries left by the bench's count",
+                     state_name(tx_lane_state), first_quiet ? " (its first cycle)" : "", seen_most);
+          end
+          errors++;
+        end
+      end else if (read_take) begin
+        model_started = 1'b1;
+        if (seen_most < unit) begin
+          dry_in_data++;
+          toggle_expected = !toggle_expected;
+        end else if (seen_least >= unit) begin
+          model_read += unit;
+        end else begin
+          // A write still crossing: follow the FIFO, and count the case
+          undecided++;
+          if (dut.available) begin
+            model_read += unit;
+          end else begin
+            dry_in_data++;
+            toggle_expected = !toggle_expected;
+          end
+        end
+      end else if (read_request && model_started) begin
+        if (errors < 20) $display("FAIL: request in DATA not served");
+        errors++;
+      end
+
+      state_last = tx_lane_state;
+      written_late = written_middle;
+      written_middle = written_early;
+      written_early = data_written;
+    end
+  end
+
+  // Run in the data state until well past the first SKIP ordered set, stop the top's writes and
+  // leave the data state offset tx_clk cycles later. A negative offset leaves first and stops
+  // the writes after it, so the FIFO still holds entries at the exit.
+  task automatic exit_step(bit gen3, int offset);
+    int skip_slots;
+    int dry_before;
+    int dry_quiet_before;
+    int full_quiet_before;
+    int errors_before;
+    string first_request;
+    skip_slots = gen3 ? 2 * (SKIP_BLOCKS_SENT + 1) : SKIP_BLOCKS_SENT + 1;
+    hold_limit = 0;
+    errors_before = errors;
+    dry_before = dry_in_data;
+    dry_quiet_before = dry_first_quiet;
+    full_quiet_before = full_first_quiet;
+    enter_data(gen3, START_LEAD);
+
+    // Start the bench's count with the data state
+    model_read = 0;
+    model_started = 1'b0;
+    written_early = 0;
+    written_middle = 0;
+    written_late = 0;
+    state_last = LANE_IDLE;
+    toggle_expected = underrun_toggle;
+    exit_checking = 1'b1;
+    while (model_read < skip_slots + 8) @(posedge tx_clk);
+
+    // Stop the writes and leave as the state machine does
+    @(posedge core_clk);
+    if (offset >= 0) begin
+      top_stopped = 1'b1;
+      repeat (offset) @(posedge tx_clk);
+      @(posedge core_clk);
+    end
+    core_run <= 1'b0;
+    fork
+      begin
+        repeat (-offset) @(posedge tx_clk);
+        top_stopped = 1'b1;
+      end
+    join_none
+    repeat (3) @(posedge tx_clk);
+    state_code = LANE_QUIET_A;
+    repeat (4) @(posedge core_clk);
+    core_flush <= 1'b1;
+    repeat (3) @(posedge tx_clk);
+    state_code = LANE_QUIET_B;
+    repeat (4) @(posedge core_clk);
+    state_code = LANE_IDLE;
+    repeat (8) @(posedge tx_clk);
+    exit_checking = 1'b0;
+    checking = 1'b0;
+    top_stopped = 1'b0;
+
+    if (dry_first_quiet != dry_quiet_before) first_request = "dry";
+    else if (full_first_quiet != full_quiet_before) first_request = "not dry";
+    else first_request = "none";
+    $display("exit at Gen %0d, offset %0d: %0d dry requests in DATA, request in the first QUIET_A cycle: %s, %s",
+             gen3 ? 3 : 2, offset, dry_in_data - dry_before, first_request,
+             errors == errors_before ? "passed" : "FAILED");
+  endtask
+
+  // Sweep the exit across the last reads, then let the FIFO run dry for long inside DATA
+  task automatic exit_sweep(bit gen3);
+    int dry_before;
+    int long_dry_before;
+    dry_first_quiet = 0;
+    full_first_quiet = 0;
+    reads_outside = 0;
+    flips_outside = 0;
+    toggle_misses = 0;
+    undecided = 0;
+    dry_before = dry_in_data;
+    $display("Exit sweep at Gen %0d: %0d passes over offsets %0d to %0d, then offset %0d (tx_clk cycles from the end of the writes to the exit, negative when the writes end later)",
+             gen3 ? 3 : 2, EXIT_PASSES, EXIT_FIRST, EXIT_LAST, LONG_DRY_OFFSET);
+    for (int pass = 0; pass < EXIT_PASSES; pass++) begin
+      for (int offset = EXIT_FIRST; offset <= EXIT_LAST; offset++) begin
+        exit_step(gen3, offset);
+      end
+    end
+    long_dry_before = dry_in_data;
+    exit_step(gen3, LONG_DRY_OFFSET);
+
+    $display("Exit sweep at Gen %0d: %0d dry requests in DATA, %0d of them with a wrong toggle; first QUIET_A cycle requested with the FIFO dry in %0d steps, not dry in %0d; %0d reads and %0d underrun flips outside DATA; %0d requests met a write still crossing",
+             gen3 ? 3 : 2, dry_in_data - dry_before, toggle_misses, dry_first_quiet, full_first_quiet,
+             reads_outside, flips_outside, undecided);
+    if (dry_first_quiet == 0) begin
+      $display("FAIL: no step had a request in the first QUIET_A cycle with the FIFO dry");
+      errors++;
+    end
+    if (full_first_quiet == 0) begin
+      $display("FAIL: no step had a request in the first QUIET_A cycle with entries left");
+      errors++;
+    end
+    if (dry_in_data - long_dry_before < LONG_DRY_OFFSET / (gen3 ? 5 : 3) - 8) begin
+      $display("FAIL: a FIFO dry for %0d tx_clk cycles in DATA made only %0d underruns",
+               LONG_DRY_OFFSET, dry_in_data - long_dry_before);
+      errors++;
+    end
+  endtask
+
   initial begin
+    string test;
     errors = 0;
     underruns = 0;
     checking = 1'b0;
@@ -332,18 +558,24 @@ module lane_tx_fifo_tb;
     tx_rst_n <= 1'b1;
     repeat (4) @(posedge tx_clk);
 
-    run_case(1'b1, 0, PERIODS);
-    run_case(1'b1, 1, PERIODS);
-    run_case(1'b0, 0, PERIODS);
-    run_case(1'b0, 2, PERIODS);
+    test = "";
+    void'($value$plusargs("test=%s", test));
+    if (test == "exit") begin
+      exit_sweep(!$test$plusargs("gen2"));
+    end else begin
+      run_case(1'b1, 0, PERIODS);
+      run_case(1'b1, 1, PERIODS);
+      run_case(1'b0, 0, PERIODS);
+      run_case(1'b0, 2, PERIODS);
 
-    // Leave the data state in the middle of a period, and start again from a SKIP
-    run_case(1'b1, 0, 0);
-    run_case(1'b0, 1, 0);
+      // Leave the data state in the middle of a period, and start again from a SKIP
+      run_case(1'b1, 0, 0);
+      run_case(1'b0, 1, 0);
 
-    // A start count due before the FIFO holds its start level
-    run_case(1'b1, 0, 1, 0);
-    run_case(1'b0, 0, 1, 0);
+      // A start count due before the FIFO holds its start level
+      run_case(1'b1, 0, 1, 0);
+      run_case(1'b0, 0, 1, 0);
+    end
 
     if (write_steps == 0 || read_steps == 0) begin
       $display("FAIL: pointers did not move");
