@@ -15,19 +15,19 @@ brubru_lane,bench_rx_latency_retrain9_ns,20.15
 brubru_lane,bench_rx_latency_spread_ns,0.892
 brubru_lane,bench_tx_latency_gen2_ns,21.674
 brubru_lane,bench_tx_latency_ns,19.945
-brubru_lane,cell_area_um2,2667.22
+brubru_lane,cell_area_um2,2662.45
 brubru_lane,core_area_um2,3971.81
 brubru_lane,die_area_um2,4265.28
 brubru_lane,excepted_endpoints,672
 brubru_lane,exceptions,18
-brubru_lane,hold_slack_ns,0.011345
+brubru_lane,hold_slack_ns,0.014739
 brubru_lane,max_delays_ns,3.241
 brubru_lane,period_ns,0.941
-brubru_lane,power_mw,3.12641
-brubru_lane,setup_slack_ns,0.126219
-brubru_lane,synth_cells,12681
+brubru_lane,power_mw,3.14408
+brubru_lane,setup_slack_ns,0.124867
+brubru_lane,synth_cells,12751
 brubru_lane,timed_endpoints,19262
-brubru_lane,wire_length_um,91912.8
+brubru_lane,wire_length_um,92725.2
 brubru_lane_1g25,bench_rx_latency_gen2_ns,25.601
 brubru_lane_1g25,bench_tx_latency_gen2_ns,22.235
 brubru_lane_1g25,cell_area_um2,2635.71
@@ -116,19 +116,19 @@ brubru_ll,bench_rx_latency_retrain9_ns,20.15
 brubru_ll,bench_rx_latency_spread_ns,0.892
 brubru_ll,bench_tx_latency_gen2_ns,21.674
 brubru_ll,bench_tx_latency_ns,19.945
-brubru_ll,cell_area_um2,4371.45
+brubru_ll,cell_area_um2,4352.36
 brubru_ll,core_area_um2,31652.3
 brubru_ll,die_area_um2,32437.9
 brubru_ll,excepted_endpoints,588
 brubru_ll,exceptions,21
-brubru_ll,hold_slack_ns,0.013051
+brubru_ll,hold_slack_ns,0.012637
 brubru_ll,max_delays_ns,10.941
 brubru_ll,period_ns,0.941
-brubru_ll,power_mw,34.2231
-brubru_ll,setup_slack_ns,0.083416
-brubru_ll,synth_cells,23136
+brubru_ll,power_mw,34.2318
+brubru_ll,setup_slack_ns,0.057326
+brubru_ll,synth_cells,23097
 brubru_ll,timed_endpoints,24922
-brubru_ll,wire_length_um,181966
+brubru_ll,wire_length_um,177979
 brubru_ll_1g25,bench_rx_latency_gen2_ns,25.601
 brubru_ll_1g25,bench_tx_latency_gen2_ns,22.235
 brubru_ll_1g25,cell_area_um2,4413.83
