@@ -1,6 +1,6 @@
 # Released versions, rebuilt from their own commits
 
-RELEASES        := 1.0 1.1 1.2 2.0 2.1 2.2 2.4
+RELEASES        := 1.0 1.1 1.2 2.0 2.1 2.2 2.4 2.5
 RELEASES_DIR    := $(BUILD)/releases
 RELEASE_THREADS ?= $(THREADS)
 RELEASE_PYTHON  ?= $(or $(PYTHON_EXE),python3)
@@ -13,6 +13,7 @@ RELEASE_COMMIT_2.0 := 42e0002
 RELEASE_COMMIT_2.1 := 03ed938
 RELEASE_COMMIT_2.2 := 8fb0e4a
 RELEASE_COMMIT_2.4 := 54b5d1f
+RELEASE_COMMIT_2.5 := fe4de6e
 
 # The commits that each release's views name. The release commits' Makefiles find them with git log,
 # which an exported tree has no history for, so they are given on the command line.
@@ -24,6 +25,7 @@ RELEASE_STAMPS_2.0 :=
 RELEASE_STAMPS_2.1 :=
 RELEASE_STAMPS_2.2 :=
 RELEASE_STAMPS_2.4 :=
+RELEASE_STAMPS_2.5 :=
 
 # Goals of the release's own make, in order
 RELEASE_GOALS_1.0 := flow handoff
@@ -33,6 +35,7 @@ RELEASE_GOALS_2.0 := flow handoff
 RELEASE_GOALS_2.1 := metal metal-handoff
 RELEASE_GOALS_2.2 := flow handoff
 RELEASE_GOALS_2.4 := flow handoff
+RELEASE_GOALS_2.5 := flow handoff
 
 # Releases made on the routed build of an earlier one. Their make reads it from build/releases/VERSION,
 # which is linked to this checkout's release build of that version, so that release is built first.
@@ -48,6 +51,7 @@ RELEASE_FILES_2.0 := $(RELEASE_FILES_1.0)
 RELEASE_FILES_2.1 := metal/brubru_lane/final.def metal/brubru_ll/final.def metal/handoff/brubru_lane/* metal/handoff/brubru_ll/*
 RELEASE_FILES_2.2 := $(RELEASE_FILES_1.0)
 RELEASE_FILES_2.4 := $(RELEASE_FILES_1.0)
+RELEASE_FILES_2.5 := $(RELEASE_FILES_1.0)
 
 RELEASE_VIEWS_1.0 := views/brubru_lane=handoff/brubru_lane views/brubru_ll=handoff/brubru_ll
 RELEASE_VIEWS_1.1 := views/eco/brubru_lane=eco/handoff/brubru_lane views/eco/brubru_ll=eco/handoff/brubru_ll
@@ -56,6 +60,7 @@ RELEASE_VIEWS_2.0 := $(RELEASE_VIEWS_1.0)
 RELEASE_VIEWS_2.1 := views/metal/brubru_lane=metal/handoff/brubru_lane views/metal/brubru_ll=metal/handoff/brubru_ll
 RELEASE_VIEWS_2.2 := $(RELEASE_VIEWS_1.0)
 RELEASE_VIEWS_2.4 := $(RELEASE_VIEWS_1.0)
+RELEASE_VIEWS_2.5 := $(RELEASE_VIEWS_1.0)
 
 # The release's make must see none of this checkout's command line or exports
 RELEASE_UNSET := MAKEFLAGS MFLAGS MAKELEVEL MAKEOVERRIDES GNUMAKEFLAGS PLATFORM_DIR THREADS PNR_LIBS DONT_USE \
