@@ -35,13 +35,15 @@ module brubru_ll_pair_tb;
   logic [3:0]  phy_tx_idle [2];
   logic [31:0] phy_rx_data [2][4];
   logic [3:0]  phy_rx_signal [2];
-  logic [63:0] port_rx_data [2];
-  logic        port_rx_valid [2];
-  logic        port_rx_ready [2];
-  logic [63:0] port_tx_data [2];
-  logic        port_tx_valid [2];
-  logic        port_tx_ready [2];
-  logic        port_link_up [2];
+  logic [63:0] port_rx_data [2][2];
+  logic        port_rx_valid [2][2];
+  logic        port_rx_ready [2][2];
+  logic [63:0] port_tx_data [2][2];
+  logic        port_tx_valid [2][2];
+  logic        port_tx_ready [2][2];
+  logic        port_link_up [2][2];
+  logic [3:0]  rx_rst_n [2] = '{4'hF, 4'hF};
+  logic [3:0]  tx_rst_n [2] = '{4'hF, 4'hF};
   logic        reg_req [2];
   logic        reg_write [2];
   logic [11:0] reg_addr [2];
@@ -84,18 +86,40 @@ module brubru_ll_pair_tb;
     return 200 + (chip * 4 + lane) * 173 % (lane_period_ps - 400);
   endfunction
 
+  // Start of each transmit clock. The upper lane's edges follow the lower lane's by 377 ps in
+  // port 0, and the lower lane's follow the upper lane's in port 1.
+  function automatic int lane_offset_ps(int chip, int lane);
+    return 1000 + chip * 541 + (lane < 2 ? lane : 5 - lane) * 377;
+  endfunction
+
+  // Offset of each port's transmit clocks from the nominal lane period, which the far end's
+  // receive clocks follow. The edges come from a running sum in fs, so that the mean period
+  // holds at 1 ps resolution, and a port with no offset toggles every half period exactly.
+  int port_ppm [2][2] = '{'{0, 0}, '{0, 0}};
+
+  function automatic longint half_period_fs(int chip, int lane);
+    return longint'(lane_period_ps) * 500 + longint'(lane_period_ps) * port_ppm[chip][lane / 2] / 2000;
+  endfunction
+
   for (genvar chip = 0; chip < 2; chip++) begin : g_chip
     for (genvar lane = 0; lane < 4; lane++) begin : g_lane
       logic [32:0] history [HISTORY];
       int          newest = 0;
 
       initial begin
+        longint edge_fs;
         tx_clk[chip][lane] = 1'b0;
-        #(1000 + chip * 541 + lane * 377);
-        forever #(lane_period_ps / 2) tx_clk[chip][lane] = ~tx_clk[chip][lane];
+        #(lane_offset_ps(chip, lane));
+        edge_fs = longint'($time) * 1000;
+        forever begin
+          edge_fs += half_period_fs(chip, lane);
+          #(edge_fs / 1000 - longint'($time));
+          tx_clk[chip][lane] = ~tx_clk[chip][lane];
+        end
       end
 
       initial begin
+        longint edge_fs;
         rx_clk_free[1 - chip][lane] = 1'b0;
         rx_clk_run[1 - chip][lane] = 1'b1;
         line_phase[1 - chip][lane] = 0;
@@ -103,8 +127,13 @@ module brubru_ll_pair_tb;
         pattern_starts[1 - chip][lane] = 0;
         starts_at_stop[1 - chip][lane] = 0;
         line_idle_last[1 - chip][lane] = 1'b1;
-        #(1000 + chip * 541 + lane * 377 + line_fraction_ps(chip, lane));
-        forever #(lane_period_ps / 2) rx_clk_free[1 - chip][lane] = ~rx_clk_free[1 - chip][lane];
+        #(lane_offset_ps(chip, lane) + line_fraction_ps(chip, lane));
+        edge_fs = longint'($time) * 1000;
+        forever begin
+          edge_fs += half_period_fs(chip, lane);
+          #(edge_fs / 1000 - longint'($time));
+          rx_clk_free[1 - chip][lane] = ~rx_clk_free[1 - chip][lane];
+        end
       end
 
       // Stop a receive clock only while it is low. With return_aligned, hold a stopped clock
@@ -152,8 +181,8 @@ module brubru_ll_pair_tb;
     brubru_ll u_ll (
       .rx_clk0       (rx_clk[chip][0]),
       .tx_clk0       (tx_clk[chip][0]),
-      .rx_rst_n0     (1'b1),
-      .tx_rst_n0     (1'b1),
+      .rx_rst_n0     (rx_rst_n[chip][0]),
+      .tx_rst_n0     (tx_rst_n[chip][0]),
       .phy_rx_data0  (phy_rx_data[chip][0]),
       .phy_rx_valid0 (1'b1),
       .phy_rx_signal0(phy_rx_signal[chip][0]),
@@ -162,8 +191,8 @@ module brubru_ll_pair_tb;
       .phy_rate0     (),
       .rx_clk1       (rx_clk[chip][1]),
       .tx_clk1       (tx_clk[chip][1]),
-      .rx_rst_n1     (1'b1),
-      .tx_rst_n1     (1'b1),
+      .rx_rst_n1     (rx_rst_n[chip][1]),
+      .tx_rst_n1     (tx_rst_n[chip][1]),
       .phy_rx_data1  (phy_rx_data[chip][1]),
       .phy_rx_valid1 (1'b1),
       .phy_rx_signal1(phy_rx_signal[chip][1]),
@@ -172,8 +201,8 @@ module brubru_ll_pair_tb;
       .phy_rate1     (),
       .rx_clk2       (rx_clk[chip][2]),
       .tx_clk2       (tx_clk[chip][2]),
-      .rx_rst_n2     (1'b1),
-      .tx_rst_n2     (1'b1),
+      .rx_rst_n2     (rx_rst_n[chip][2]),
+      .tx_rst_n2     (tx_rst_n[chip][2]),
       .phy_rx_data2  (phy_rx_data[chip][2]),
       .phy_rx_valid2 (1'b1),
       .phy_rx_signal2(phy_rx_signal[chip][2]),
@@ -182,8 +211,8 @@ module brubru_ll_pair_tb;
       .phy_rate2     (),
       .rx_clk3       (rx_clk[chip][3]),
       .tx_clk3       (tx_clk[chip][3]),
-      .rx_rst_n3     (1'b1),
-      .tx_rst_n3     (1'b1),
+      .rx_rst_n3     (rx_rst_n[chip][3]),
+      .tx_rst_n3     (tx_rst_n[chip][3]),
       .phy_rx_data3  (phy_rx_data[chip][3]),
       .phy_rx_valid3 (1'b1),
       .phy_rx_signal3(phy_rx_signal[chip][3]),
@@ -192,20 +221,20 @@ module brubru_ll_pair_tb;
       .phy_rate3     (),
       .core_clk      (core_clk[chip]),
       .core_rst_n    (core_rst_n),
-      .port0_rx_data (port_rx_data[chip]),
-      .port0_rx_valid(port_rx_valid[chip]),
-      .port0_rx_ready(port_rx_ready[chip]),
-      .port0_tx_data (port_tx_data[chip]),
-      .port0_tx_valid(port_tx_valid[chip]),
-      .port0_tx_ready(port_tx_ready[chip]),
-      .port0_link_up (port_link_up[chip]),
-      .port1_rx_data (),
-      .port1_rx_valid(),
-      .port1_rx_ready(1'b1),
-      .port1_tx_data ('0),
-      .port1_tx_valid(1'b0),
-      .port1_tx_ready(),
-      .port1_link_up (),
+      .port0_rx_data (port_rx_data[chip][0]),
+      .port0_rx_valid(port_rx_valid[chip][0]),
+      .port0_rx_ready(port_rx_ready[chip][0]),
+      .port0_tx_data (port_tx_data[chip][0]),
+      .port0_tx_valid(port_tx_valid[chip][0]),
+      .port0_tx_ready(port_tx_ready[chip][0]),
+      .port0_link_up (port_link_up[chip][0]),
+      .port1_rx_data (port_rx_data[chip][1]),
+      .port1_rx_valid(port_rx_valid[chip][1]),
+      .port1_rx_ready(port_rx_ready[chip][1]),
+      .port1_tx_data (port_tx_data[chip][1]),
+      .port1_tx_valid(port_tx_valid[chip][1]),
+      .port1_tx_ready(port_tx_ready[chip][1]),
+      .port1_link_up (port_link_up[chip][1]),
       .cfg_clk       (cfg_clk),
       .cfg_rst_n     (cfg_rst_n),
       .reg_req       (reg_req[chip]),
@@ -255,32 +284,58 @@ module brubru_ll_pair_tb;
     return {number, ~number ^ 32'h5A5A_0000};
   endfunction
 
-  assign port_tx_valid[SENDER]   = offering && port_link_up[SENDER];
-  assign port_tx_data[SENDER]    = word_of(sent);
-  assign port_tx_valid[RECEIVER] = 1'b0;
-  assign port_tx_data[RECEIVER]  = '0;
-  assign port_rx_ready[SENDER]   = 1'b1;
-  assign port_rx_ready[RECEIVER] = 1'b1;
+  // Drive every port bus: the numbered words on the sender's port 0, or random words on all
+  // four ports in the lane reset test
+  bit          random_traffic = 1'b0;
+  logic [63:0] in_flight [2][2][$];
+
+  for (genvar chip = 0; chip < 2; chip++) begin : g_port_bus
+    for (genvar port = 0; port < 2; port++) begin : g_port
+      logic [63:0] source_data;
+      logic        source_valid = 1'b0;
+
+      // Offer a new random word in about three of four cycles once the last one is taken, and
+      // queue each word taken for the other chip
+      always @(posedge core_clk[chip]) begin
+        if (!random_traffic) begin
+          source_valid <= 1'b0;
+        end else if (!source_valid || port_tx_ready[chip][port]) begin
+          if (source_valid) in_flight[chip][port].push_back(source_data);
+          source_valid <= $urandom_range(3) != 0;
+          source_data  <= {$urandom, $urandom};
+        end
+      end
+
+      if (chip == SENDER && port == 0) begin : g_numbered
+        assign port_tx_valid[chip][port] = random_traffic ? source_valid : offering && port_link_up[chip][port];
+        assign port_tx_data[chip][port]  = random_traffic ? source_data : word_of(sent);
+      end else begin : g_random
+        assign port_tx_valid[chip][port] = random_traffic && source_valid;
+        assign port_tx_data[chip][port]  = source_data;
+      end
+      assign port_rx_ready[chip][port] = 1'b1;
+    end
+  end
 
   always @(posedge core_clk[SENDER]) begin
-    if (port_tx_valid[SENDER] && port_tx_ready[SENDER]) sent <= sent + 32'd1;
+    if (!random_traffic && port_tx_valid[SENDER][0] && port_tx_ready[SENDER][0]) sent <= sent + 32'd1;
   end
 
   always @(posedge core_clk[RECEIVER]) begin
-    if (port_rx_valid[RECEIVER] && port_rx_ready[RECEIVER]) begin
-      if (port_rx_data[RECEIVER] === word_of(expected)) begin
+    if (!random_traffic && port_rx_valid[RECEIVER][0] && port_rx_ready[RECEIVER][0]) begin
+      if (port_rx_data[RECEIVER][0] === word_of(expected)) begin
         expected <= expected + 32'd1;
-      end else if (port_rx_data[RECEIVER][31:0] === ~port_rx_data[RECEIVER][63:32] ^ 32'h5A5A_0000 &&
-                   port_rx_data[RECEIVER][63:32] > expected) begin
+      end else if (port_rx_data[RECEIVER][0][31:0] === ~port_rx_data[RECEIVER][0][63:32] ^ 32'h5A5A_0000 &&
+                   port_rx_data[RECEIVER][0][63:32] > expected) begin
         if (lost == 0) begin
           $display("ERROR: word %0d received at %0t ps, words %0d to %0d lost",
-                   port_rx_data[RECEIVER][63:32], $time, expected, port_rx_data[RECEIVER][63:32] - 1);
+                   port_rx_data[RECEIVER][0][63:32], $time, expected, port_rx_data[RECEIVER][0][63:32] - 1);
         end
-        lost <= lost + int'(port_rx_data[RECEIVER][63:32] - expected);
-        expected <= port_rx_data[RECEIVER][63:32] + 32'd1;
+        lost <= lost + int'(port_rx_data[RECEIVER][0][63:32] - expected);
+        expected <= port_rx_data[RECEIVER][0][63:32] + 32'd1;
       end else begin
         if (wrong < 5) begin
-          $display("ERROR: %h received at %0t ps, expected word %0d", port_rx_data[RECEIVER], $time,
+          $display("ERROR: %h received at %0t ps, expected word %0d", port_rx_data[RECEIVER][0], $time,
                    expected);
         end
         wrong <= wrong + 1;
@@ -302,11 +357,11 @@ module brubru_ll_pair_tb;
     if (timing_armed && sender_data_ps < 0 && g_chip[SENDER].u_ll.u_lane0.core_sts_state == LANE_DATA) begin
       sender_data_ps = $time;
     end
-    if (timing_armed && sender_link_ps < 0 && port_link_up[SENDER]) sender_link_ps = $time;
+    if (timing_armed && sender_link_ps < 0 && port_link_up[SENDER][0]) sender_link_ps = $time;
   end
 
   always @(posedge core_clk[RECEIVER]) begin
-    if (timing_armed && receiver_link_ps < 0 && port_link_up[RECEIVER]) receiver_link_ps = $time;
+    if (timing_armed && receiver_link_ps < 0 && port_link_up[RECEIVER][0]) receiver_link_ps = $time;
   end
 
   always @(posedge rx_clk[RECEIVER][0]) begin
@@ -351,18 +406,18 @@ module brubru_ll_pair_tb;
   bit receiver_link_last = 1'b0;
 
   always @(posedge core_clk[RECEIVER]) begin
-    if (receiver_link_last && !port_link_up[RECEIVER] && timing_armed) receiver_link_drops++;
-    receiver_link_last <= port_link_up[RECEIVER];
+    if (receiver_link_last && !port_link_up[RECEIVER][0] && timing_armed) receiver_link_drops++;
+    receiver_link_last <= port_link_up[RECEIVER][0];
   end
 
   task automatic wait_link_up(int chip, string label);
     int waited;
     waited = 0;
-    while (port_link_up[chip] !== 1'b1 && waited < 40000) begin
+    while (port_link_up[chip][0] !== 1'b1 && waited < 40000) begin
       #1000;
       waited++;
     end
-    if (port_link_up[chip] !== 1'b1) begin
+    if (port_link_up[chip][0] !== 1'b1) begin
       $display("ERROR: %s: chip %0d link not up", label, chip);
       errors++;
     end
@@ -494,7 +549,7 @@ module brubru_ll_pair_tb;
       $display("%s: retraining", label);
       timing_armed = 1'b0;
       register_access(RECEIVER, 1'b1, LANE_CONTROL, control | 32'h0001_0000, value);
-      while (port_link_up[SENDER] !== 1'b0) #1000;
+      while (port_link_up[SENDER][0] !== 1'b0) #1000;
       arm_trial();
       run_trial(label, skews_ps[index]);
     end
@@ -556,7 +611,7 @@ module brubru_ll_pair_tb;
     line_cut[FAR][0] = 1'b1;
     line_cut[FAR][1] = 1'b1;
     $display("clock stop: far end in electrical idle at %0t ps", $time);
-    while (port_link_up[NEAR] !== 1'b0) @(posedge core_clk[NEAR]);
+    while (port_link_up[NEAR][0] !== 1'b0) @(posedge core_clk[NEAR]);
     stop_rx_clock[NEAR][0] = 1'b1;
     stop_rx_clock[NEAR][1] = 1'b1;
     stop_ps = $time;
@@ -786,6 +841,384 @@ module brubru_ll_pair_tb;
     $display("clock return: %0d of %0d points failed", failed_points, return_points);
   endtask
 
+  // Lane resets in traffic. Every word taken on a port bus is queued for the other chip's port,
+  // which must deliver the queue in order. Words in flight when a port's link goes down may be
+  // lost, so a gap is accepted only across a fall of that port's link on either chip.
+  localparam int PATTERN_WORDS = 33;
+
+  int          delivered [2][2];
+  int          words_lost [2][2];
+  int          words_wrong [2][2];
+  int          link_falls [2];
+  int          falls_at_word [2][2];
+  int          link_drops [2][2];
+  bit          link_last [2][2];
+  bit          bus_checks = 1'b0;
+  longint      pattern_start_ps [2][4];
+  longint      pattern_first_ps [2][4];
+  longint      tx_edge_ps [2][4];
+  longint      leave_idle_ps [2][4];
+
+  for (genvar chip = 0; chip < 2; chip++) begin : g_traffic
+    for (genvar port = 0; port < 2; port++) begin : g_port
+      // Match each word delivered by the other chip against the queue
+      always @(posedge core_clk[1 - chip]) begin
+        if (random_traffic && port_rx_valid[1 - chip][port] && port_rx_ready[1 - chip][port]) begin
+          int position;
+          position = -1;
+          for (int index = 0; index < in_flight[chip][port].size() && position < 0; index++) begin
+            if (in_flight[chip][port][index] === port_rx_data[1 - chip][port]) position = index;
+          end
+          if (position < 0) begin
+            if (words_wrong[chip][port] < 5) begin
+              $display("ERROR: chip %0d port %0d delivered %h at %0t ps, which chip %0d never sent",
+                       1 - chip, port, port_rx_data[1 - chip][port], $time, chip);
+            end
+            words_wrong[chip][port]++;
+            errors++;
+          end else begin
+            if (position > 0 && falls_at_word[chip][port] == link_falls[port]) begin
+              $display("ERROR: chip %0d port %0d lost %0d words at %0t ps with its link up",
+                       1 - chip, port, position, $time);
+              errors++;
+            end
+            words_lost[chip][port] += position;
+            repeat (position + 1) void'(in_flight[chip][port].pop_front());
+            delivered[chip][port]++;
+          end
+          falls_at_word[chip][port] = link_falls[port];
+        end
+      end
+
+      // Count the falls of each link, and hold both buses quiet while it is down
+      always @(posedge core_clk[chip]) begin
+        if (bus_checks) begin
+          if (link_last[chip][port] && !port_link_up[chip][port]) begin
+            link_falls[port]++;
+            link_drops[chip][port]++;
+          end
+          if (port_link_up[chip][port] !== 1'b1 &&
+              (port_tx_ready[chip][port] !== 1'b0 || port_rx_valid[chip][port] !== 1'b0)) begin
+            $display("ERROR: chip %0d port %0d ready %b and valid %b at %0t ps with its link down",
+                     chip, port, port_tx_ready[chip][port], port_rx_valid[chip][port], $time);
+            errors++;
+          end
+        end
+        link_last[chip][port] = port_link_up[chip][port] === 1'b1;
+      end
+    end
+
+    for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+      logic       idle_last = 1'b1;
+      int         pattern_cycle = 0;
+      logic [2:0] state;
+      logic [2:0] state_last = LANE_IDLE;
+      logic       dry;
+      logic [2:0] read_state;
+
+      if (lane == 0) begin : g_probe
+        assign state      = g_chip[chip].u_ll.u_lane0.lane_state;
+        assign dry        = g_chip[chip].u_ll.u_lane0.u_tx_fifo.underrun;
+        assign read_state = g_chip[chip].u_ll.u_lane0.u_tx_fifo.tx_lane_state;
+      end else if (lane == 1) begin : g_probe
+        assign state      = g_chip[chip].u_ll.u_lane1.lane_state;
+        assign dry        = g_chip[chip].u_ll.u_lane1.u_tx_fifo.underrun;
+        assign read_state = g_chip[chip].u_ll.u_lane1.u_tx_fifo.tx_lane_state;
+      end else if (lane == 2) begin : g_probe
+        assign state      = g_chip[chip].u_ll.u_lane2.lane_state;
+        assign dry        = g_chip[chip].u_ll.u_lane2.u_tx_fifo.underrun;
+        assign read_state = g_chip[chip].u_ll.u_lane2.u_tx_fifo.tx_lane_state;
+      end else begin : g_probe
+        assign state      = g_chip[chip].u_ll.u_lane3.lane_state;
+        assign dry        = g_chip[chip].u_ll.u_lane3.u_tx_fifo.underrun;
+        assign read_state = g_chip[chip].u_ll.u_lane3.u_tx_fifo.tx_lane_state;
+      end
+
+      // Mark each transmit clock edge and the start of each 33-cycle pattern, which restarts
+      // at the first word after electrical idle
+      always @(posedge tx_clk[chip][lane]) begin
+        if (idle_last && phy_tx_idle[chip][lane] === 1'b0) begin
+          pattern_cycle = 0;
+          pattern_first_ps[chip][lane] = $time;
+        end else begin
+          pattern_cycle = (pattern_cycle + 1) % PATTERN_WORDS;
+        end
+        if (pattern_cycle == 0) pattern_start_ps[chip][lane] = $time;
+        idle_last = phy_tx_idle[chip][lane] !== 1'b0;
+        tx_edge_ps[chip][lane] = $time;
+      end
+
+      // Mark the core edge at which the lane leaves IDLE
+      always @(posedge core_clk[chip]) begin
+        if (state_last == LANE_IDLE && state != LANE_IDLE) leave_idle_ps[chip][lane] = $time - core_period_ps;
+        state_last = state;
+      end
+
+      // Show each read of a dry transmit FIFO, with the state code at the read side
+      always @(posedge tx_clk[chip][lane]) begin
+        if (random_traffic && dry === 1'b1) begin
+          $display("chip %0d lane %0d: read of a dry transmit FIFO at %0t ps, state code %b, port link up %b",
+                   chip, lane, $time, read_state, port_link_up[chip][lane / 2]);
+        end
+      end
+    end
+  end
+
+  // Skew the lanes of each port in both directions by up to the 120 ns that a port must take
+  task automatic set_skewed_lines();
+    int skew_ps [2][4];
+    skew_ps = '{'{0, 120000, 60000, 0}, '{120000, 0, 0, 90000}};
+    for (int chip = 0; chip < 2; chip++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        line_words[chip][lane] = (BASE_LINE_PS + skew_ps[chip][lane] - line_fraction_ps(chip, lane)) /
+                                 lane_period_ps;
+      end
+    end
+  endtask
+
+  task automatic wait_port_links(int port, longint limit_ps, output bit up);
+    longint start_ps;
+    start_ps = $time;
+    while (!(port_link_up[NEAR][port] === 1'b1 && port_link_up[FAR][port] === 1'b1) &&
+           $time - start_ps < limit_ps) begin
+      @(posedge core_clk[NEAR]);
+    end
+    up = port_link_up[NEAR][port] === 1'b1 && port_link_up[FAR][port] === 1'b1;
+  endtask
+
+  // Wait until every bus has delivered some words more
+  task automatic wait_traffic(int words, longint limit_ps, output bit flowing);
+    int     counted [2][2];
+    longint start_ps;
+    counted = delivered;
+    start_ps = $time;
+    flowing = 1'b0;
+    while (!flowing && $time - start_ps < limit_ps) begin
+      @(posedge core_clk[NEAR]);
+      flowing = 1'b1;
+      for (int chip = 0; chip < 2; chip++) begin
+        for (int port = 0; port < 2; port++) begin
+          if (delivered[chip][port] - counted[chip][port] < words) flowing = 1'b0;
+        end
+      end
+    end
+  endtask
+
+  function automatic int circular_distance(int a, int b, int period);
+    int difference;
+    difference = a > b ? a - b : b - a;
+    return difference < period - difference ? difference : period - difference;
+  endfunction
+
+  // Core cycles from the edge that takes a reset's release to the lanes' exit from IDLE, taken
+  // from each relink
+  int    start_cycles = 6;
+  int    reset_steps = 0;
+  int    failed_steps = 0;
+  string failed_labels [$];
+
+  // Reset one near lane in traffic, with the core edge that first samples the reset at a set
+  // phase in the partner lane's transmit pattern, and check the port after the relink
+  task automatic lane_reset_step(int step, int lane, bit transmit, int phase_ps, int tolerance_ps,
+                                 int hold_ns);
+    int          partner;
+    int          port;
+    int          leader;
+    int          follower;
+    int          pattern_ps;
+    int          offset_ps;
+    int          errors_before;
+    int          drops_before [2][2];
+    logic [31:0] retrains_before [2];
+    logic [31:0] retrains [2];
+    logic [31:0] status [2];
+    logic [31:0] value;
+    longint      search_ps;
+    longint      assert_ps;
+    longint      release_ps;
+    longint      link_ps;
+    bit          up;
+    bit          flowing;
+    string       label;
+    partner = lane ^ 1;
+    port = lane / 2;
+    leader = port == 0 ? 1 : 2;
+    follower = leader ^ 1;
+    pattern_ps = PATTERN_WORDS * lane_period_ps;
+    errors_before = errors;
+    reset_steps++;
+    label = $sformatf("step %0d, %s%0d low for %0d ns", step, transmit ? "tx_rst_n" : "rx_rst_n",
+                      lane, hold_ns);
+
+    // Count the near port's retrains and both ports' restarts from here
+    for (int side = 0; side < 2; side++) begin
+      register_access(NEAR, 1'b0, RETRAINS0 + 12'(4 * (2 * port + side)), 32'h0, retrains_before[side]);
+    end
+    drops_before = link_drops;
+
+    // Assert the reset a quarter cycle ahead of the core edge at the phase
+    search_ps = $time;
+    forever begin
+      @(posedge core_clk[NEAR]);
+      offset_ps = int'(($time + core_period_ps - pattern_start_ps[NEAR][partner]) % pattern_ps);
+      if (circular_distance(offset_ps, phase_ps, pattern_ps) <= tolerance_ps) break;
+      if ($time - search_ps > 64'd10_000_000) begin
+        $display("ERROR: %s: no core edge within %0d ps of the phase in 10 us", label, tolerance_ps);
+        errors++;
+        break;
+      end
+    end
+    #(core_period_ps / 4);
+    if (transmit) tx_rst_n[NEAR][lane] = 1'b0;
+    else rx_rst_n[NEAR][lane] = 1'b0;
+    assert_ps = $time;
+
+    // Take no word and deliver none while the lane is in reset, once the reset has crossed
+    repeat (4) @(posedge core_clk[NEAR]);
+    while ($time < assert_ps + longint'(hold_ns) * 1000) begin
+      if (port_tx_ready[NEAR][port] !== 1'b0 || port_rx_valid[NEAR][port] !== 1'b0 ||
+          port_link_up[NEAR][port] !== 1'b0) begin
+        $display("ERROR: %s: port %0d link up %b, ready %b, valid %b at %0t ps in the reset", label,
+                 port, port_link_up[NEAR][port], port_tx_ready[NEAR][port], port_rx_valid[NEAR][port],
+                 $time);
+        errors++;
+      end
+      @(posedge core_clk[NEAR]);
+    end
+
+    // The reset is held past the warm-reset time, so its release starts the port again. Release
+    // it at the core edge that puts that start between the follower's and the leader's
+    // transmit clock edges, 377 ps apart, so that the leader samples the state code first and
+    // leads by nearly one tx_clk period, the largest lead that the common start allows. Its
+    // credits then wait longest for the follower's, and the most are in flight when a later
+    // reset takes the link down.
+    forever begin
+      longint start_fs;
+      longint period_fs;
+      @(posedge core_clk[NEAR]);
+      period_fs = 2 * half_period_fs(NEAR, follower);
+      start_fs = (longint'($time) + longint'(start_cycles + 1) * core_period_ps - tx_edge_ps[NEAR][follower]) * 1000;
+      if (start_fs % period_fs >= 80_000 && start_fs % period_fs <= 300_000) break;
+    end
+    #(core_period_ps / 4);
+    if (transmit) tx_rst_n[NEAR][lane] = 1'b1;
+    else rx_rst_n[NEAR][lane] = 1'b1;
+    release_ps = $time;
+
+    // Read the lane's status in the first register cycle after the reset ends
+    register_access(NEAR, 1'b0, LANE0_STATUS + 12'(4 * lane), 32'h0, value);
+
+    // Wait for both chips' links and for words on all four buses
+    wait_port_links(port, 64'd30_000_000, up);
+    link_ps = $time;
+    if (!up) begin
+      $display("ERROR: %s: port %0d links not up within 30 us of the release", label, port);
+      errors++;
+    end
+    start_cycles = int'((leave_idle_ps[NEAR][lane] - release_ps - core_period_ps / 4) / core_period_ps);
+    wait_traffic(64, 64'd5_000_000, flowing);
+    if (!flowing) begin
+      $display("ERROR: %s: fewer than 64 words on some bus within 5 us of link up", label);
+      errors++;
+    end
+
+    // No error bit on either chip, then clear the register for the next step
+    for (int chip = 0; chip < 2; chip++) begin
+      register_access(chip, 1'b0, ERROR_STATUS, 32'h0, status[chip]);
+      if (status[chip][7:4] !== 4'h0) begin
+        $display("ERROR: %s: chip %0d ERROR_STATUS %h, transmit underrun on lanes %b", label, chip,
+                 status[chip], status[chip][7:4]);
+        errors++;
+      end else if (status[chip] !== 32'h0) begin
+        $display("ERROR: %s: chip %0d ERROR_STATUS %h", label, chip, status[chip]);
+        errors++;
+      end
+      register_access(chip, 1'b1, ERROR_STATUS, 32'h0000_FFFF, value);
+    end
+
+    // One retrain of each near lane of the port, and one restart of that port on each chip
+    for (int side = 0; side < 2; side++) begin
+      register_access(NEAR, 1'b0, RETRAINS0 + 12'(4 * (2 * port + side)), 32'h0, retrains[side]);
+      if (retrains[side] - retrains_before[side] != 1) begin
+        $display("ERROR: %s: lane %0d retrained %0d times, once expected", label, 2 * port + side,
+                 retrains[side] - retrains_before[side]);
+        errors++;
+      end
+    end
+    for (int chip = 0; chip < 2; chip++) begin
+      for (int other = 0; other < 2; other++) begin
+        if (link_drops[chip][other] - drops_before[chip][other] != (other == port ? 1 : 0)) begin
+          $display("ERROR: %s: chip %0d port %0d link fell %0d times", label, chip, other,
+                   link_drops[chip][other] - drops_before[chip][other]);
+          errors++;
+        end
+      end
+    end
+
+    $display("%s: phase %0.2f ns in lane %0d's pattern, links up %0.1f ns after the release with lane %0d %0.2f ns ahead, ERROR_STATUS %h near and %h far, %0d %0d %0d %0d words delivered, %0d lost: %s",
+             label, real'(offset_ps) / 1000.0, partner, real'(link_ps - release_ps) / 1000.0, leader,
+             real'(pattern_first_ps[NEAR][follower] - pattern_first_ps[NEAR][leader]) / 1000.0,
+             status[NEAR], status[FAR], delivered[0][0], delivered[0][1], delivered[1][0],
+             delivered[1][1], words_lost[0][0] + words_lost[0][1] + words_lost[1][0] + words_lost[1][1],
+             errors == errors_before ? "ok" : "FAILED");
+    if (errors != errors_before) begin
+      failed_steps++;
+      failed_labels.push_back(label);
+    end
+  endtask
+
+  task automatic lane_reset_test();
+    logic [31:0] control;
+    logic [31:0] value;
+    bit          up;
+    bit          flowing;
+    control = gen2 ? 32'h0000_020F : 32'h0000_030F;
+
+    // Bring up both bonded ports with random words on every bus, each port's transmit clocks
+    // off nominal within the 300 ppm that a lane clock may run
+    port_ppm = '{'{-200, 120}, '{250, -150}};
+    set_skewed_lines();
+    #(64'd200_000);
+    core_rst_n = 1'b1;
+    random_traffic = 1'b1;
+    register_access(FAR, 1'b1, LANE_CONTROL, control, value);
+    register_access(NEAR, 1'b1, LANE_CONTROL, control, value);
+    for (int port = 0; port < 2; port++) begin
+      wait_port_links(port, 64'd40_000_000, up);
+      if (!up) begin
+        $display("ERROR: lane reset: port %0d links not up", port);
+        errors++;
+      end
+    end
+    bus_checks = 1'b1;
+    wait_traffic(64, 64'd5_000_000, flowing);
+    for (int chip = 0; chip < 2; chip++) begin
+      register_access(chip, 1'b0, ERROR_STATUS, 32'h0, value);
+      $display("lane reset: chip %0d links up, ERROR_STATUS %h, cleared", chip, value);
+      register_access(chip, 1'b1, ERROR_STATUS, 32'h0000_FFFF, value);
+    end
+
+    // Walk the phase of the core edge that takes each reset across a whole read interval of the
+    // partner lane. The partner leaves DATA a fixed number of core cycles after that edge, so
+    // whether its FIFO is dry at its last reads depends on the edge's phase against its read
+    // requests and on the credits in flight. The requests come every 2 tx_clk cycles at Gen 2
+    // (6.4 ns, and 9.6 ns once near the end of each pattern) and every 4 or 5 at Gen 3 (6.4 or
+    // 8 ns). 32 steps of 250 ps, each edge within 100 ps of its step, cover 0 to 7.85 ns after
+    // the start of the partner's 33-cycle pattern, which holds a whole read interval at both
+    // rates. The ppm offsets move the core edges against the tx_clk edges from one relink to the
+    // next. On the RTL of version 2.4 the underrun shows at Gen 2 in one window, 4.9 to 5.6 ns
+    // into the pattern, that three of the steps fall in.
+    for (int step = 0; step < 32; step++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        for (int kind = 0; kind < 2; kind++) begin
+          lane_reset_step(step, lane, kind == 1, 250 * step, 100, 300 + (7 * step + 3 * lane + kind) * 37 % 151);
+        end
+      end
+    end
+    $display("lane reset: %0d of %0d resets failed", failed_steps, reset_steps);
+    foreach (failed_labels[index]) $display("lane reset: failed %s", failed_labels[index]);
+  endtask
+
   initial begin
     string test;
     if (!$value$plusargs("test=%s", test)) test = "start";
@@ -809,6 +1242,7 @@ module brubru_ll_pair_tb;
       "clock_stop": clock_stop_test();
       "clock_return": clock_return_test(1'b0);
       "clock_return_lane": clock_return_test(1'b1);
+      "lane_reset": lane_reset_test();
       default: begin
         $display("ERROR: unknown test %s", test);
         errors++;
@@ -824,7 +1258,7 @@ module brubru_ll_pair_tb;
   end
 
   initial begin
-    #(64'd2_000_000_000);
+    #(64'd4_000_000_000);
     $display("FAIL brubru_ll_pair_tb: watchdog");
     $finish;
   end

@@ -115,6 +115,8 @@ BENCHES = [
     ("brubru_ll_pair_clock_return_gen2", "brubru_ll_pair_tb", TOP_PAIR, [], ["+test=clock_return", "+gen2"]),
     ("brubru_ll_pair_clock_return_lane", "brubru_ll_pair_tb", TOP_PAIR, [], ["+test=clock_return_lane"]),
     ("brubru_ll_pair_clock_return_lane_gen2", "brubru_ll_pair_tb", TOP_PAIR, [], ["+test=clock_return_lane", "+gen2"]),
+    ("brubru_ll_pair_lane_reset", "brubru_ll_pair_tb", TOP_PAIR, [], ["+test=lane_reset"]),
+    ("brubru_ll_pair_lane_reset_gen2", "brubru_ll_pair_tb", TOP_PAIR, [], ["+test=lane_reset", "+gen2"]),
 ]
 
 # Benches that fail for a known reason at a core period. They run and are reported, but do
