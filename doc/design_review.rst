@@ -379,15 +379,15 @@ E45    A receive reset alone at Gen 2 cleared the   medium    The read side take
        within its bound, the write side saw a full            the data state
        buffer and set ERROR_STATUS (7 to 24 false
        pulses in 10,000 resets)
-E46    Found by reasoning, no fix: the transmit     low       None, open as a weakness: the unit would go  not covered: no bench moves the two
-       FIFO's write side empties in QUIET_B, 4                to a link that is already retraining or in   synchronizer inputs apart
-       core cycles (3.76 ns) after DATA ends,                 reset, and the Gray paths are bounded at
-       which leaves 0.56 ns over one Gen 2 tx_clk             700 ps, so the case needs 0.56 ns more skew
-       period for the path skew between the state             between two adjacent paths
-       code and the write pointer; a core reset
-       clears both at once. Past that, the
-       transmit side may read one stale unit in
-       its last DATA cycle
+E46    Found by reasoning: the transmit FIFO's      low       Open up to 2.4. From 2.5 the read side       not covered: no bench moves the two
+       write side empties in QUIET_B, 4 core                  reads only while its state code reads DATA   synchronizer inputs apart
+       cycles (3.76 ns) after DATA ends, which                (E48), so the emptied write pointer would
+       leaves 0.56 ns over one Gen 2 tx_clk period            have to arrive 3.76 ns ahead of the state
+       for the path skew between the state code               code, against the Gray paths' bound of 700
+       and the write pointer; a core reset clears             ps
+       both at once. Past that, the transmit side
+       may read one stale unit in the cycle after
+       its state code leaves DATA
 E47    A receive clock that stops in DATA and runs  medium    The receive side reports each rx_clk edge    unit benches
        again only after the lane has entered SLOS1            at which it is held in reset, and in SLOS1   brubru_ll_pair_clock_return, _gen2,
        was never reset, since receive_enable,                 receive_enable rises only once that report,  _lane and _lane_gen2 (16 points,
@@ -397,5 +397,16 @@ E47    A receive clock that stops in DATA and runs  medium    The receive side r
        never took it, and the lane waited for the             report. A clock that returns too late for
        training time-out and retrained twice (link            training to end within the training
        back 9.6 us after the clock)                           time-out still retrains once more
+E48    A receive or transmit reset of one lane of   medium    The read side reads only while its state     unit benches
+       a bonded port in traffic at Gen 2 set the              code reads DATA, and the top sets a lane's   brubru_ll_pair_lane_reset_gen2 (256
+       transmit underrun bit of a lane of the port            underrun bit only while the port's link_up,  resets, 12 fail on 2.4) and
+       (0x0080 after tx_rst_n2, about 3 in 300                which the striping follows, is high. A FIFO  brubru_ll_pair_lane_reset (passes
+       runs of six resets): the striping stops at             that the dropped credits leave dry in its    on 2.4), lane_tx_fifo_exit and
+       link down and drops the credits it has not             last data-state cycles runs dry only after   _gen2 (fail on 2.4),
+       filled, the lanes leave DATA below their               link_up fell, and its event arrives at       brubru_ll_underrun_link_down and
+       fill target, and the read side served one              least three core cycles later                _gen2 (fail on 2.4),
+       request in the first cycle whose state code                                                         brubru_ll_underrun and _gen2
+       read QUIET_A, found the FIFO dry and
+       counted an underrun
 =====  ===========================================  ========  ===========================================  ===================================
 

@@ -136,7 +136,8 @@ Address  Name                  Access  Reset       Fields
                                                    up; [4] port 0 lanes reversed; [5]
                                                    port 1 lanes reversed
 0x030    ``ERROR_STATUS``      RW1C    0           [3:0] receive overflow, per lane;
-                                                   [7:4] transmit underrun, per lane;
+                                                   [7:4] transmit underrun, per lane,
+                                                   while the lane's port link is up;
                                                    [9:8] uncorrectable block, per port,
                                                    set with every count of
                                                    ``UNCORRECTABLEP``; [11:10] block
@@ -177,7 +178,8 @@ meets an event inside the block on one register:
 * From version 1.1, the per-lane bits of ``ERROR_STATUS`` (receive overflow, transmit
   underrun, seed mismatch) are set only by real events. A lane's receive reset, transmit
   reset or retrain sets none of them, whatever number of events came before, and an event
-  in the first cycle after such a reset ends is still set. ``core_rst_n`` clears the
+  in the first cycle after such a reset ends is still set. Up to version 2.4 such a reset
+  could still set a transmit underrun bit of its port in a rare phase (review case E48). ``core_rst_n`` clears the
   register. Version 1.0 could set the seed-mismatch bit after a receive reset or a
   retrain, and the underrun bit after a transmit reset, when an odd number of those
   events had come before (the specification's event toggles).
@@ -227,8 +229,12 @@ Port                        Dir  Width  Use
                                         in the data state (2.2)
 ``core_sts_rx_overflow``    out  1      one cycle for each elastic-buffer overflow in the
                                         data state; none for a reset or a retrain (1.1)
-``core_sts_tx_underrun``    out  1      one cycle for each transmit FIFO underrun; none
-                                        for a reset or a retrain (1.1)
+``core_sts_tx_underrun``    out  1      one cycle for each request that finds the
+                                        transmit FIFO dry in the data state; none for a
+                                        reset or a retrain itself (1.1). After the port's
+                                        link goes down the FIFO can run dry in its last
+                                        data-state cycles, and the top ignores those
+                                        pulses (2.5)
 ``core_sts_seed_mismatch``  out  1      one cycle for each SKIP_END seed that disagrees;
                                         none for a reset or a retrain (1.1)
 ``core_sts_retrain``        out  1      one cycle when a retrain starts

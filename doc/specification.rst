@@ -401,7 +401,19 @@ the top sends at most one entry for each credit, with ``core_tx_valid``. The lan
 FIFO at a fill target derived from the worst pointer round trip, so that it never runs dry
 inside an FEC block. The write side holds ``core_tx_ready`` low during the slots of each
 SKIP ordered set, so a SKIP never delays an entry that was already accepted. A FIFO that
-runs dry inside the data state raises ``core_sts_tx_underrun`` and sends idle entries.
+runs dry inside the data state raises ``core_sts_tx_underrun`` and sends idle entries. The
+read side reads only while its state code reads DATA, so a request in the first cycle of
+QUIET_A is neither served nor counted.
+
+When a port's link goes down, the striping stops at once and drops the credits that it has
+not filled, and a lane still in DATA grants credits for a few more core cycles. A FIFO can
+therefore run dry in its last data-state cycles, and its lane then raises
+``core_sts_tx_underrun``. The top sets a lane's underrun bit in ``ERROR_STATUS`` only while
+the port's link is up, as the striping sees it. Such an underrun comes after that link
+state has fallen, its pulse reaches the register file at least three core cycles later,
+and the link stays down until both lanes have trained again, so a lane reset or a retrain
+sets no underrun bit (review case E48). An underrun whose pulse reaches the top after the
+link has gone down is not reported, whatever its cause.
 
 Common start
 ~~~~~~~~~~~~
@@ -732,24 +744,27 @@ reset resets lane-clock flops, its minimum length is 16 cycles of the slowest la
 (51.2 ns at Gen 2), and the lane clocks must run while it is held. The cleared toggle then
 reaches the core side's last value about 8 ns after the reset begins, while both are still
 held. A receive reset, a retrain and a transmit reset leave the toggles as they are, so
-none of them raises an event, and an event in the first cycle after any reset ends flips
-the toggle and is reported. Each reset alone does this to each event:
+none of them raises an event by clearing one, and an event in the first cycle after any
+reset ends flips the toggle and is reported. Each reset alone does this to each event:
 
 ===============  ===============  ===============  ================  ===================
 Reset            seed mismatch    overflow         underrun          ``ERROR_STATUS``
 ===============  ===============  ===============  ================  ===================
 ``core_rst_n``   toggle and       toggle and       toggle and        cleared with the
                  pulse cleared    pulse cleared    pulse cleared     core domain
-``rx_rst_nN``    toggle kept; no  toggle kept; no  unchanged         kept; no bit set
-                 events while     events while
-                 held             held
-retrain          toggle kept; no  toggle kept      unchanged         kept; no bit set
-                 events while
+``rx_rst_nN``    toggle kept; no  toggle kept; no  may flip after    kept; no bit set
+                 events while     events while     link down (see
+                 held             held             Transmit path)
+retrain          toggle kept; no  toggle kept      may flip after    kept; no bit set
+                 events while                      link down
                  the search is
                  held
 ``tx_rst_nN``    unchanged        unchanged        toggle kept; no   kept; no bit set
                                                    events while
-                                                   held
+                                                   held; the
+                                                   partner's may
+                                                   flip after link
+                                                   down
 ``cfg_rst_n``    unchanged        unchanged        unchanged         kept
 ===============  ===============  ===============  ================  ===================
 
