@@ -12,8 +12,62 @@ The figures below come from the closing runs on commit c7984c3, whose records st
 first (``lane_signoff_fourth``) and the top's after it (``top_signoff_closing``), and the
 project's own checks passed on the same layouts (``checks, c7984c3``). Release 1.0 is
 built from 789d479, which has the same layout inputs. The sections after the release notes
-describe the block as 1.0 measured it; the Release 2.4, 2.3, 2.2, 2.1 and 2.0 sections
-give what changed later, and the later figures where they differ.
+describe the block as 1.0 measured it; the Release 2.5, 2.4, 2.3, 2.2, 2.1 and 2.0
+sections give what changed later, and the later figures where they differ.
+
+Release 2.5
+-----------
+
+Version 2.5, made on fe4de6e, takes the place of 2.2, 2.3 or 2.4 in your chip. The top's
+ports, pins, pin order and outline, the partition's pins, pin order and outline, the
+supply grid and bumps, the SRAMs, the clocks, modes and port budgets, and the latency
+bounds are those of 2.2. Both levels were built again through the whole flow from revised
+RTL, so every view of both levels is new. ``make handoff`` writes its files into
+``build/handoff/``, and ``views/`` holds the LEF, Liberty and SDC of both levels. Replace
+every file of both levels with those.
+
+What you see change
+~~~~~~~~~~~~~~~~~~~
+
+===============================  ===========================================================
+Item                             2.5 against 2.4
+===============================  ===========================================================
+``ERROR_STATUS`` after a lane    a receive or transmit reset of a lane, or the retrain it
+reset                            causes, sets no transmit underrun bit on either lane of
+                                 the port, where 2.4 could set one (E48)
+transmit underrun bits           set only while the lane's port link is up; an underrun
+                                 whose event reaches the top after the link went down is
+                                 not reported
+power                            3.144 mW a partition (2.4: 3.126 mW) and 34.23 mW for the
+                                 top with its partitions (2.4: 34.22 mW)
+netlists, SPEF, Liberty, SDC     new at both levels
+LEF                              2.2's outlines and pins; only the first line differs
+===============================  ===========================================================
+
+At the specified clocks no legal input starves a transmit FIFO while the link is up, so
+an underrun bit still points to a ``tx_clk`` off its frequency or stopped. When a link
+goes down, the words in flight may be lost, and a lane may send idle entries, which carry
+no words, in its last data-state cycles.
+
+Figures
+~~~~~~~
+
+===================================  ==================  ==================
+Figure                               2.5                 2.4
+===================================  ==================  ==================
+top power, sign-off's workload       34.23 mW            34.22 mW
+partition power, each copy           3.144 mW            3.126 mW
+partition setup and hold slack       +124.9, +14.7 ps    +126.2, +11.3 ps
+top setup and hold slack             +57.3, +12.6 ps     +83.4, +13.1 ps
+flat setup and hold slack            +60.7, +12.3 ps     +80.0, +11.3 ps
+core_clk insertion and skew, flat    232.3, 48.0 ps      226.5, 62.1 ps
+top static drop                      0.92%               0.93%
+top hold buffers                     1,009               1,038
+start arrival skew in a port         61.9 ps             84.0 ps
+===================================  ==================  ==================
+
+The 2.5 figures come from ``lane_record_2_5`` and ``top_record_2_5`` on b56316d, both
+ended in SIGNOFF PASS, and from the own checks on the same build (``checks_2_5``).
 
 Release 2.4
 -----------

@@ -6,6 +6,105 @@ the ASAP7 kit as one hardened block with four lane partitions and four deskew SR
 hand-off notes tell you how to integrate it. Each release below gives what changed, its
 figures with the runs that made them, and what it left closed and open.
 
+Version 2.5
+-----------
+
+Version 2.5, made on fe4de6e, is revision 2.4 with one more fault fixed, built again
+through the whole flow. It drops into the chip in place of 2.2, 2.3 and 2.4: the top's
+ports, pins, pin order and outline, the partition's pins, pin order and outline, the
+supply grid and the SRAMs are those of 2.2, and every target stays. It stops a lane's
+receive or transmit reset from setting a transmit underrun bit in ``ERROR_STATUS`` (review
+case E48). Its status below names the runs that judged it and their commits.
+
+What changes
+~~~~~~~~~~~~
+
+* **Underrun bit after a lane reset.** A receive or transmit reset of one lane of a bonded
+  port in traffic could set the transmit underrun bit of either lane of that port (about 3
+  in 300 runs of six lane resets at Gen 2). The striping stops at link down and drops the
+  credits that it has not filled, so a lane leaves DATA below its fill target, and the
+  read side served one more request in the first ``tx_clk`` cycle whose state code no
+  longer read DATA, found the FIFO dry and counted an underrun (E48). The read side now
+  reads only while its state code reads DATA, and the top sets a lane's underrun bit only
+  while the port's link is up, so a FIFO left dry by the dropped credits in its last
+  data-state cycles sets no bit either. A lane reset or a retrain now sets no underrun bit
+  at either rate, as the interface states.
+* **Transmit flush margin.** With the read side stopped as soon as the state code leaves
+  DATA, the write side's flush in QUIET_B comes 3.76 ns after the state code, against the
+  Gray paths' bound of 700 ps, where 2.4 left 0.56 ns (E46).
+
+What stays
+~~~~~~~~~~
+
+Everything else is as in 2.4: the pins, outlines, grid, SRAMs, clocks, modes, port
+budgets, latency bounds and the rules for a link partner. An underrun while the link is up
+is reported as before. An underrun whose event reaches the top after the link has gone
+down, a few core cycles after the dry read, is not reported.
+
+What changed for an integrator
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============================  ================================================================
+Item                           2.5 against 2.4
+=============================  ================================================================
+function                       the fix above (E48); ``ERROR_STATUS`` bits 7 to 4 are set only
+                               while the lane's port link is up
+netlists, layouts, GDS         new at both levels, from the whole flow
+SPEF, Liberty, SDC             new at both levels, written from the new layouts
+partition and top LEF          2.2's outline and pins; only the first line, which names the
+                               build, differs
+supply grid, bumps, SRAMs      2.2's
+power                          partition 3.144 mW against 3.126 mW, top 34.23 mW against
+                               34.22 mW, on sign-off's workload
+latency bounds                 unchanged
+=============================  ================================================================
+
+Replace every file of both levels with those that ``make handoff`` writes into
+``build/handoff/``.
+
+Status
+~~~~~~
+
+================================  ========================  ==================  ================
+Figure                            Goal or limit             Measured            Run
+================================  ========================  ==================  ================
+Partition power                   3.220 mW                  3.144 mW            lane_record_2_5
+Partition cell area               2,747.2 um2               2,662.5 um2         lane_record_2_5
+Partition hold buffers            700                       391                 checks_2_5
+Top power                         35.25 mW                  34.23 mW            top_record_2_5
+Top cell area                     4,502.5 um2               4,352.4 um2         top_record_2_5
+Top hold buffers                  1,689 (2.1's)             1,009               checks_2_5
+Top static drop                   1.5%                      0.92%               top_record_2_5
+Die area, partition, top          2.2's                     equal               both runs
+Setup slack, partition, top       0 or more                 +124.9, +57.3 ps    both runs
+Hold slack, partition, top        0 or more                 +14.7, +12.6 ps     both runs
+Flat setup and hold               0 or more                 +60.7, +12.3 ps     checks_2_5
+Start arrival skew                100 ps                    61.9 ps             checks_2_5
+Receive, transmit latency Gen 3   24.656 ns, 20.328 ns      20.890, 19.945 ns   top_record_2_5
+Line rate, full duplex            99%                       99.92%              top_record_2_5
+Partition mutants, locked bench   85%                       86.7% (26 of 30)    lane_record_2_5
+Seed sweep, locked testbench      every seed passes         280 of 280          bench_sweep_2_5
+Unit benches                      every bench passes        72 of 72            unit_2_5, _pair
+================================  ========================  ==================  ================
+
+Both sign-off runs are on b56316d and ended in SIGNOFF PASS (``lane_record_2_5``,
+``top_record_2_5``), with the own checks on the same build (``checks_2_5``). The release
+run, ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of fe4de6e with an empty
+build folder, ended in SIGNOFF PASS at both levels with every figure equal to the record,
+and the own checks passed (``lane_release_2_5``, ``top_release_2_5``).
+``releases/2.5.sha256`` lists its files. ``runs/revision_2_5.rst`` keeps the record.
+
+Open in 2.5
+~~~~~~~~~~~
+
+* A receive clock that returns too late in SLOS1 for training to end within the training
+  time-out still retrains once more at the time-out, as in 2.4.
+* The locked testbench's starve spells, which stop a partner lane's ``tx_clk``, still leave
+  a lead over the fill target's margin in some seeds outside the sweep (E35); a port stall
+  may overflow one lane only (E36).
+* An underrun whose event reaches the top after the link has gone down is not reported,
+  whatever its cause.
+
 Version 2.4
 -----------
 

@@ -125,3 +125,14 @@ ci_2_4,brubru_lane,CI (clean clone; empty home; passed in 750 s with coverage at
 lane_release_2_4,brubru_lane,make signoff SIGNOFF_FLAGS=--release in a clean clone beside the lock (empty build; SIGNOFF PASS; record equal; mutants 26 of 30 with the locked testbench alone),54b5d1f,14304,2667.2,,126.2,,0.0,11.3,0,0,revision_2_4.rst
 top_release_2_4,brubru_ll,make signoff SIGNOFF_FLAGS=--release in a clean clone beside the lock (empty build; SIGNOFF PASS; record equal; own checks 10 of 10; 4473 s),54b5d1f,31777,4371.4,,83.4,,0.0,13.1,0,0,revision_2_4.rst
 release_2_4_rebuilt,brubru_ll,make release-2.4 (2.4 rebuilt from 54b5d1f equal to releases/2.4.sha256 and its views; 233 s),54b5d1f,,,,,,,,,,revision_2_4.rst
+unit_2_5,brubru_lane,unit benches at 941 ps on 2.5's RTL (70 of 70 pass; lane_tx_fifo_exit and _gen2 and brubru_ll_underrun_link_down and _gen2 fail on 2.4's RTL; 25.9 min),fe4de6e,,,,,,,,,,revision_2_5.rst
+unit_2_5_pair,brubru_ll,the nine pair benches at 941 ps with the changed pair bench (9 of 9 pass; brubru_ll_pair_lane_reset_gen2 fails 12 of 256 resets on 2.4's RTL),b9fbdaa,,,,,,,,,,revision_2_5.rst
+bench_sweep_2_5,brubru_ll,locked testbench seed sweep at 0.941 ns on 2.5's RTL (280 of 280 pass; 251 s),8b612ad,,,,,,,,,,revision_2_5.rst
+probe_resets_2_5,brubru_ll,locked testbench lane_resets seeds 41 to 340 on 2.4's and 2.5's RTL (the same 11 seeds fail with the same messages on both; E35 and E36),8b612ad,,,,,,,,,,revision_2_5.rst
+lane_record_2_5,brubru_lane,sign-off (whole; --record; SIGNOFF PASS; mutants 26 of 30 with the locked testbench alone and 28 of 30 with the second bench; 20 of 20 control),b56316d,14470,2662.5,,124.9,,0.0,14.7,0,0,revision_2_5.rst
+top_record_2_5,brubru_ll,sign-off (whole; --record; SIGNOFF PASS; mutants 26 of 30; 15 of 20 control),b56316d,31413,4352.4,,57.3,,0.0,12.6,0,0,revision_2_5.rst
+checks_2_5,brubru_ll,make checks on 2.5's build (10 of 10 pass; flat setup +60.7 ps and hold +12.3 ps; start skew 61.9 ps; hold buffers 391 and 1009),b56316d,,,,,,,,,,revision_2_5.rst
+lane_release_2_5,brubru_lane,make signoff SIGNOFF_FLAGS=--release in a clean clone beside the lock (empty build; SIGNOFF PASS; record equal; mutants 26 of 30 with the locked testbench alone),fe4de6e,14470,2662.5,,124.9,,0.0,14.7,0,0,revision_2_5.rst
+top_release_2_5,brubru_ll,make signoff SIGNOFF_FLAGS=--release in a clean clone beside the lock (empty build; SIGNOFF PASS; record equal; own checks 10 of 10; 4231 s),fe4de6e,31413,4352.4,,57.3,,0.0,12.6,0,0,revision_2_5.rst
+release_2_5_rebuilt,brubru_ll,make release-2.5 (2.5 rebuilt from fe4de6e equal to releases/2.5.sha256 and its views; 244 s),fe4de6e,,,,,,,,,,revision_2_5.rst
+ci_2_5,brubru_lane,CI (clean clone; empty home; passed in 788 s with coverage at both levels),fe4de6e,,,,,,,,,,revision_2_5.rst
